@@ -1,0 +1,275 @@
+Protected writeback engine: design plan
+========================================
+
+``pwe`` sits at the GPU's display-surface write port. It takes compressed 16-byte sectors from the compressor, encrypts each one in counter
+mode with AES-128 of its sector address and its block's 56-bit write counter, and writes the ciphertext to DRAM over AXI. The counters
+live in memory and are cached in a two-way counter cache. Per-block compressed sizes are gathered into 64-byte metadata lines and
+encrypted like data. The scheme follows *Common Counters: Compressed Encryption Counters for Secure GPU Memory*, Section I (counter-mode
+encryption with per-block counters held in a counter cache), without the common-counter compression of its later sections.
+
+The block is one flat level, ``pwe``, on ASAP7 at 1.1 GHz, with nine SRAM macros and an L-shaped outline. The 256x128 SRAM is not in the
+memory release, so the build removes it from the macro list and every memory is built from 256x64 and 64x28 macros. What you see at the
+ports and registers is specified in the interface document. This plan gives the structure behind it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 0.909 ns
+     - 10 ns
+     - everything but the ring node and the ring half of the configuration transfer
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - ring node, snapshot, commit handshake, status capture
+
+The clocks are asynchronous. Three signals cross between them: the commit request and acknowledge, the status request and
+acknowledge, and the core reset pin into the ring domain. Each goes through a two-flop synchronizer (``pwe_sync``). The snapshot and the
+status word are held stable while their request is high, so they cross as qualified data.
+
+Each clock has its own reset pin. ``pwe_reset_sync`` asserts its output asynchronously and releases it after two edges of its clock. Its
+two flops are the only ones with an asynchronous clear. Every other flop has a synchronous reset or none, because ASAP7 has no scan flop
+with an asynchronous reset. In ``scan_mode`` the synchronizers pass the reset pin straight through, so a tester controls reset directly.
+
+The minimum reset lengths follow from the synchronizers. The core reset must reach the ring domain through ``pwe_sync`` (two
+``ring_clk`` edges) and set the core-reset flag (one more), and the core's own synchronizer needs two ``clk`` edges before the
+synchronous resets act. That gives 3 ``ring_clk`` cycles and 3 ``clk`` cycles, and the interface asks for 4 of each to leave one cycle
+of margin for the asynchronous phase. ``ring_rst_n`` needs 3 ``ring_clk`` cycles by the same count and is specified at 4.
+
+Two modes are signed off. In ``func`` both clocks run at speed with ``scan_en`` and ``scan_mode`` at 0. In ``shift`` both are 1 and both
+clocks run at 10 ns. Clock gates are the kit's ICG cell behind ``pwe_clock_gate``, whose test enable is ``scan_en``, so every gated
+register shifts.
+
+There are 16 scan chains. Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``ring_clk`` flops, so no chain crosses domains. No chain
+ends on a synchronizer's first stage, and the reset synchronizers' flops are not scanned.
+
+Data flow
+---------
+
+A sector is accepted at the west edge. Its data goes into the sector buffer and its request into the writeback queue. The counter
+pipeline looks up and increments the block's counter and places the result in the resolved queue. The dispatcher hands one job per
+sector, ``{sector address, counter}``, to the next AES engine in turn. The write-out XORs the keystream with the buffered plaintext and
+issues the AXI write. Completion is in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Storage
+   * - Ingress
+     - ``pwe_ingress``
+     - skid buffers, 64-entry writeback queue, 8-entry resolved queue, all in flops
+   * - Sector buffer
+     - ``pwe_sector_buffer``
+     - two 256x64 macros side by side (256 sectors of 128 bits)
+   * - Counter cache
+     - ``pwe_counter_cache``
+     - two 64x28 tag macros, four 256x64 counter banks, valid, dirty and LRU flops
+   * - Keystream
+     - ``pwe_keystream``, ``pwe_aes_engine``, ``pwe_key_schedule``
+     - 11 x 128 round-key flops, ``ENGINES`` engines
+   * - Metadata assembly
+     - ``pwe_meta_assembly``
+     - one 256x64 macro (32 lines of 64 bytes), line tags and entry masks in flops
+   * - Write-out
+     - ``pwe_writeout``
+     - 512-bit metadata staging register, counter-line buffer, outstanding-write tracking
+   * - Ring and configuration
+     - ``pwe_ring_node``, ``pwe_config_sync``
+     - ring registers, snapshot, handshakes
+   * - Control
+     - ``pwe_control``
+     - fence, key change and error halt
+   * - Wrappers
+     - ``pwe_sram_256x64``, ``pwe_sram_64x28``, ``pwe_clock_gate``, ``pwe_sync``, ``pwe_reset_sync``
+     -
+
+Writebacks
+~~~~~~~~~~
+
+The ingress merges a sector into the tail of the writeback queue when it directly follows the tail's last sector in the same block, so an
+entry is ``{block, first sector, count}`` and 64 entries hold 256 sectors of whole blocks. The counter pipeline decides continuation
+against its open-writeback register ``{block, next sector, counter}``. A data request that starts at the register's next sector of the
+same block takes the register's counter without an increment, even when the earlier part of the writeback has already left the queue.
+Any other data request is a new writeback and increments its block's counter. Metadata requests never touch the register. A key commit, an
+error halt and a core reset clear it, and a fence does not.
+
+Counter cache
+~~~~~~~~~~~~~
+
+The cache holds 128 lines of eight counters, two ways of 64 sets. For sector address ``A``, the line address is ``A[39:9]``, the set
+``A[14:9]``, the tag ``A[39:15]`` (25 bits) and the counter index ``c = A[8:6]``. Way ``w``'s tag is in tag macro ``w`` at row ``set``.
+Counter ``c`` of way ``w`` is in bank ``{w, c[0]}`` at row ``{set, c[2:1]}``, one counter per 64-bit word with the key ID in bits 63:56.
+Both ways' candidate counters sit in different banks, so they are read in the same cycle and the bank mux after the read selects by
+``c[0]`` and the way.
+
+.. list-table:: Hit schedule (edge 0 accepts the sector)
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - sector captured in the ingress register
+   * - 1
+     - tag macros and the two candidate counter banks read (writeback queue bypassed when empty)
+   * - 2
+     - tag compare, way select and bank mux registered
+   * - 3
+     - 56-bit increment registered and written back to its bank
+   * - 4
+     - counter in the engine dispatch register (resolved queue bypassed when empty)
+
+The pipeline has no forwarding. A request whose block is in edge 2 or 3 waits at the read until the write has landed, and a read that
+needs the bank being written waits one cycle. A miss blocks. The missing request and the younger ones behind it are flushed into a replay
+buffer and replayed after the fill. The miss handler takes the LRU way. A dirty victim is read out in four cycles into the write-out's
+counter-line buffer and written as a 4-beat burst. The fill is a 4-beat read written into both banks of the way in four cycles, then the
+tag and valid bit. A fill is not issued while a counter writeback to the same line is waiting for its response, and up to eight counter
+writebacks can be outstanding, each with its address. A fill that returns an error is not installed.
+
+Keystream
+~~~~~~~~~
+
+Each engine does one AES round per cycle. It loads ``block XOR K0`` in one cycle, runs rounds 1 to 10, and delivers round 10 into its
+output register while it loads the next block, so a block takes 11 cycles. Jobs go to the engines strictly in turn and come back in the
+same order. The round keys are expanded once per key change, one round per cycle, into 11 x 128 flops shared by all engines and gated
+off outside expansion. Each engine registers its next round key one cycle ahead, so the 11-to-1 select and the wire from the store have
+a cycle of their own. A metadata merge issues eight jobs: the four sectors under the line's previous counter to decrypt the copy read
+back, then the four under the new counter.
+
+With three engines the keystream rate is one sector per 3.67 cycles, against the requirement of 4. The margin rests on the 11-cycle
+engine and on the resolved queue, which holds eight writebacks (up to 32 sectors of engine work) so that a counter miss of about 52
+cycles at 40-cycle memory is hidden.
+
+Metadata and write-out
+~~~~~~~~~~~~~~~~~~~~~~
+
+Open metadata lines live in one 256x64 macro, line slot ``s`` at rows ``8s`` to ``8s+7``, found by a fully associative table of 20-bit line
+tags with a 16-bit entry mask each. Entries are merged by read-modify-write of their row. A closing line is copied in eight reads into the
+write-out's 512-bit staging register, so the macro row is free at once and the line's four sectors can finish on consecutive cycles.
+One line is staged at a time.
+
+The write-out keeps the descriptors of dispatched writebacks in AW order. For a data sector it reads the plaintext one cycle ahead from
+the sector buffer, whose reads have priority over writes, and registers the XOR with the keystream into ``axi_wdata``. For a partial
+metadata line written under a counter other than 1, it first waits for every earlier write response, reads the line back, decrypts it,
+fills in the missing entries and then encrypts and writes it. Counter lines from the cache are written between sector writes. Write
+responses retire an outstanding-write count (up to 32).
+
+Fence, key change and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control unit runs one drain for a fence and for a commit. It holds both streams, waits for every unit to go idle, closes every open
+metadata line, waits again, writes back every dirty counter line, and waits for every response. The counter writebacks start only after
+the last metadata write has taken its counter. A fence then raises ``fence_ack``. A commit invalidates the counter cache, expands the new
+key and resumes. An error response raises ``halted`` at once. The dispatcher stops, the write-out issues nothing more, and once the
+engines have emptied, every undispatched writeback, every open metadata line and every counter line is dropped.
+
+Ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node registers each word in and out. Writing ``CONTROL`` checks the commit rules, copies the registers into a snapshot that has no
+reset, and starts a four-phase transfer into the core. The core copies the snapshot at once and acknowledges, so the transfer is short and
+a ring reset in the middle of it leaves the snapshot intact. The ring node keeps the last committed key, ID and counter base, and a flag set
+directly from the core reset pin, through a ring reset. Core status returns over a second handshake that runs continuously.
+
+Floorplan
+---------
+
+The outline is an L, the bounding box ``W x H`` less a notch over ``x`` from ``W/3`` to ``W`` and ``y`` from ``H/2`` to ``H``, where the
+GPU's L2 slice sits. The short arm is the north-west column, ``W/3`` wide, and its top edge is the north stub. The die is the bounding box,
+with the notch blocked for placement and on every routing layer, and the LEF view shows the L.
+
+.. code-block:: text
+
+    +---------+
+    | counter |   notch (L2 slice)
+    | cache   |
+    | ring    |
+    +---------+---------------------------------+
+    | ingress | write-out | engines              |
+    | sector  | AXI       | key store over them  |
+    | buffer, |           |                      |
+    | metadata|           |                      |
+    +---------+---------------------------------+
+      west: compressor        south: AXI
+
+The four counter banks form a 2 x 2 block in the short arm. The two columns are mirrored, so their pin edges face a shared channel of
+about 19 um that holds the tag compare, bank mux and increment, and the two tag macros sit inside the channel at its ends. A 256x64 macro
+is 16.72 x 42.0 um with every pin on one 42 um edge on M4, so every macro stands upright (R0 or MY) with a pin channel in front of it. The
+bank block is then about 2 x 16.7 + 19 plus halos, about 56 um wide, and two macros plus halos, about 92 um tall, which sets ``W/3`` and
+``H/2`` from below. The sector-buffer pair and the metadata macro sit along the south edge from the south-west corner eastward, between
+the ingress and the write-out. The engines sit in a row along the south arm with the round-key store between them and the notch edge.
+
+The outline is sized for 46% utilization of the area left by the macros, their halos and the notch. The measured outline is recorded in
+the README with the run that gave it.
+
+Pins are placed by interface: the compressor ports on the west edge, the AXI ports on the south edge with ``clk`` and ``rst_n`` in its
+middle, and the ring, fence and test ports on the north stub. Bus bits keep ascending order along their edge. The pin order is written
+in the flow's pin script.
+
+Power grid
+----------
+
+Rails run on M1 and M2 and straps on M8 and M9, joined through via stacks, with M5 straps over the macros' M4 pins. Signals route on M1 to
+M7. The static drop limit is 3% per rail, with each 256x64 macro at 3 mW and each 64x28 at 1 mW (estimates), fed at the ends of the M8 and
+M9 straps on the outline.
+
+Timing budgets
+--------------
+
+.. list-table:: Budgets at the slow corner, 909 ps
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget
+   * - Input port to first register
+     - 909 - 364 - 27 = 518 ps (compressor), 427 ps (AXI), 473 ps (fence)
+   * - Ring port to register at 4 ns
+     - 4000 - 1600 - 27 = 2373 ps
+   * - AES round with a table S-box
+     - clock to Q 76, S-box about 10 levels, MixColumns 3 XOR levels, key XOR, two muxes, wire, 5% derate, setup 25 and uncertainty 27:
+       about 815 ps with LVT cells
+   * - SRAM read to registered way select
+     - 218 ps plus 10% derate for the typical-only view, 25-bit compare, two muxes: about 690 ps
+
+SLVT cells are limited to 25% of the instances and LVT is unrestricted. The compact S-box (14 to 16 levels) does not fit one cycle. If a
+table-S-box round still misses at placement, the round is cut after SubBytes and each engine interleaves two blocks, which keeps 11
+cycles per block.
+
+Sizing
+------
+
+``ENGINES`` (2 to 4, in ``pwe_pkg``) is the sizing parameter. The cell estimate per unit is below. Placement and the clock tree add
+about 6,800 buffers for SRAM input hold, scan hold, ports and the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+   * - Ingress and queues
+     - 5,500
+   * - Counter cache
+     - 3,500
+   * - Keystream, per engine
+     - 8,400 (compact S-box) to 13,500 (table S-box)
+   * - Key schedule and store
+     - about 3,000
+   * - Metadata assembly
+     - 3,000
+   * - Write-out
+     - 2,500
+   * - Ring, configuration and control
+     - 1,500
+
+The measured counts, the S-box form and the chosen ``ENGINES`` are recorded in the Sizing section of the README with the runs that gave
+them.
