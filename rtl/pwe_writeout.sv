@@ -1,0 +1,777 @@
+// Write-out and AXI master
+
+module pwe_writeout
+  import pwe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Control
+  input  logic         halted,
+  output logic         wo_idle,
+  output logic         wo_quiet,
+  output logic         wo_error,
+
+  // Descriptors from the dispatcher
+  input  logic         desc_valid,
+  output logic         desc_ready,
+  input  logic         desc_source,
+  input  logic [33:0]  desc_block,
+  input  logic [1:0]   desc_first,
+  input  logic [2:0]   desc_count,
+  input  logic         desc_merge,
+
+  // Keystream
+  input  logic         ks_valid,
+  output logic         ks_ready,
+  input  logic [127:0] ks_data,
+
+  // Sector buffer
+  output logic         sb_pop,
+  input  logic [127:0] sb_pop_data,
+
+  // Metadata staging
+  input  logic         stage_write,
+  input  logic [2:0]   stage_index,
+  input  logic [63:0]  stage_word,
+  input  logic [15:0]  stage_mask,
+  output logic         stage_free,
+
+  // Counter fills
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [39:0]  fill_addr,
+  output logic         fill_beat_valid,
+  output logic [127:0] fill_beat_data,
+  output logic         fill_beat_error,
+
+  // Counter writebacks
+  output logic         cwb_free,
+  input  logic         cwb_beat_valid,
+  input  logic [39:0]  cwb_addr,
+  input  logic [127:0] cwb_beat_data,
+
+  // AXI write
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [39:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [127:0] axi_wdata,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  // Bit 0 only tells OKAY from EXOKAY and SLVERR from DECERR
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]   axi_bresp,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // AXI read
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [127:0] axi_rdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]   axi_rresp,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic         axi_rlast
+);
+
+  localparam int DESC_DEPTH = 8;
+  localparam int READ_DEPTH = 4;
+
+  // Expand four entry mask bits to a sector
+  function automatic logic [127:0] entry_bits(input logic [3:0] mask);
+    for (int e = 0; e < 4; e++) begin
+      entry_bits[32*e +: 32] = {32{mask[e]}};
+    end
+  endfunction
+
+  // Register the responses
+  logic         response_ready_q;
+  logic         b_valid_q;
+  logic         b_error_q;
+  logic         r_valid_q;
+  logic         r_error_q;
+  logic         r_last_q;
+  logic [127:0] r_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_ready_q <= 1'b0;
+      b_valid_q <= 1'b0;
+      r_valid_q <= 1'b0;
+    end else begin
+      response_ready_q <= 1'b1;
+      b_valid_q <= axi_bvalid & axi_bready;
+      r_valid_q <= axi_rvalid & axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_error_q <= 1'b0;
+      r_error_q <= 1'b0;
+      r_last_q <= 1'b0;
+    end else begin
+      if (axi_bvalid) begin
+        b_error_q <= axi_bresp[1];
+      end
+      if (axi_rvalid) begin
+        r_error_q <= axi_rresp[1];
+        r_last_q <= axi_rlast;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rvalid) begin
+      r_data_q <= axi_rdata;
+    end
+  end
+
+  assign axi_bready = response_ready_q & rst_n;
+  assign axi_rready = response_ready_q & rst_n;
+
+  // Flag error responses
+  logic error_seen_q;
+  logic stop;
+
+  assign wo_error = (b_valid_q & b_error_q) | (r_valid_q & r_error_q);
+
+  // Hold the local stop until control raises halted, so nothing is issued in the cycles between the error and the halt
+  always_ff @(posedge clk) begin
+    if (!rst_n || halted) begin
+      error_seen_q <= 1'b0;
+    end else if (wo_error) begin
+      error_seen_q <= 1'b1;
+    end
+  end
+
+  assign stop = halted | error_seen_q | wo_error;
+
+  // Descriptor queue
+  logic [DESC_DEPTH-1:0] queue_source_q;
+  logic [DESC_DEPTH-1:0] queue_merge_q;
+  logic [33:0]           queue_block_q [DESC_DEPTH];
+  logic [1:0]            queue_first_q [DESC_DEPTH];
+  logic [2:0]            queue_count_q [DESC_DEPTH];
+  logic [2:0]            queue_in_q;
+  logic [2:0]            queue_out_q;
+  logic [3:0]            queue_used_q;
+  logic                  queue_push;
+  logic                  queue_pop;
+
+  assign desc_ready = queue_used_q != 4'(DESC_DEPTH);
+  assign queue_push = desc_valid & desc_ready;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_source_q[queue_in_q] <= desc_source;
+      queue_merge_q[queue_in_q] <= desc_merge;
+      queue_block_q[queue_in_q] <= desc_block;
+      queue_first_q[queue_in_q] <= desc_first;
+      queue_count_q[queue_in_q] <= desc_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_in_q <= 3'd0;
+      queue_out_q <= 3'd0;
+      queue_used_q <= 4'd0;
+    end else begin
+      queue_in_q <= queue_in_q + {2'd0, queue_push};
+      queue_out_q <= queue_out_q + {2'd0, queue_pop};
+      queue_used_q <= queue_used_q + {3'd0, queue_push} - {3'd0, queue_pop};
+    end
+  end
+
+  // Head descriptor
+  logic        head_valid;
+  logic        head_data;
+  logic        head_meta;
+  logic        head_merge;
+  logic [33:0] head_block;
+  logic [1:0]  head_first;
+  logic [1:0]  head_last;
+
+  assign head_valid = queue_used_q != 4'd0;
+  assign head_data = head_valid & ~queue_source_q[queue_out_q];
+  assign head_meta = head_valid & queue_source_q[queue_out_q];
+  assign head_merge = queue_merge_q[queue_out_q];
+  assign head_block = queue_block_q[queue_out_q];
+  assign head_first = queue_first_q[queue_out_q];
+  assign head_last = 2'(queue_count_q[queue_out_q] - 3'd1);
+
+  // Outstanding writes
+  logic [5:0]                    write_used_q;
+  logic [OUTSTANDING_WRITES-1:0] write_counter_q;
+  logic [4:0]                    write_in_q;
+  logic [4:0]                    write_out_q;
+  logic                          write_room;
+  logic                          b_retire;
+  logic                          b_counter;
+
+  assign write_room = write_used_q != 6'(OUTSTANDING_WRITES);
+  assign b_retire = b_valid_q & (write_used_q != 6'd0);
+  assign b_counter = b_retire & write_counter_q[write_out_q];
+
+  // Outstanding reads
+  logic [READ_DEPTH-1:0] read_merge_q;
+  logic [1:0]            read_in_q;
+  logic [1:0]            read_out_q;
+  logic [2:0]            read_used_q;
+  logic                  read_room;
+  logic                  r_beat;
+  logic                  r_fill;
+  logic                  r_merge;
+
+  assign read_room = read_used_q != 3'(READ_DEPTH);
+  assign r_beat = r_valid_q & (read_used_q != 3'd0);
+  assign r_fill = r_beat & ~read_merge_q[read_out_q];
+  assign r_merge = r_beat & read_merge_q[read_out_q];
+
+  // Write address and data channels
+  logic         aw_valid_q;
+  logic [39:0]  aw_addr_q;
+  logic [7:0]   aw_len_q;
+  logic         aw_skid_valid_q;
+  logic [39:0]  aw_skid_addr_q;
+  logic [7:0]   aw_skid_len_q;
+  logic         aw_take;
+  logic         aw_space;
+  logic         aw_push;
+  logic [39:0]  aw_push_addr;
+  logic [7:0]   aw_push_len;
+  logic         w_valid_q;
+  logic [127:0] w_data_q;
+  logic         w_last_q;
+  logic         w_skid_valid_q;
+  logic [127:0] w_skid_data_q;
+  logic         w_skid_last_q;
+  logic         w_take;
+  logic         w_space;
+  logic         w_push;
+  logic [127:0] w_push_data;
+  logic         w_push_last;
+
+  assign axi_awvalid = aw_valid_q & rst_n;
+  assign axi_awaddr = aw_addr_q;
+  assign axi_awlen = aw_len_q;
+  assign aw_take = axi_awvalid & axi_awready;
+  assign aw_space = ~aw_skid_valid_q;
+
+  assign axi_wvalid = w_valid_q & rst_n;
+  assign axi_wdata = w_data_q;
+  assign axi_wlast = w_last_q;
+  assign w_take = axi_wvalid & axi_wready;
+  assign w_space = ~w_skid_valid_q;
+
+  // Issue only from registered state, so the ready inputs reach nothing but these enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid_q <= 1'b0;
+      aw_skid_valid_q <= 1'b0;
+    end else if (aw_skid_valid_q) begin
+      aw_skid_valid_q <= ~aw_take;
+    end else if (aw_push) begin
+      aw_valid_q <= 1'b1;
+      aw_skid_valid_q <= aw_valid_q & ~aw_take;
+    end else if (aw_take) begin
+      aw_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_skid_valid_q) begin
+      if (aw_take) begin
+        aw_addr_q <= aw_skid_addr_q;
+        aw_len_q <= aw_skid_len_q;
+      end
+    end else if (aw_push) begin
+      if (!aw_valid_q || aw_take) begin
+        aw_addr_q <= aw_push_addr;
+        aw_len_q <= aw_push_len;
+      end else begin
+        aw_skid_addr_q <= aw_push_addr;
+        aw_skid_len_q <= aw_push_len;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid_q <= 1'b0;
+      w_skid_valid_q <= 1'b0;
+    end else if (w_skid_valid_q) begin
+      w_skid_valid_q <= ~w_take;
+    end else if (w_push) begin
+      w_valid_q <= 1'b1;
+      w_skid_valid_q <= w_valid_q & ~w_take;
+    end else if (w_take) begin
+      w_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_skid_valid_q) begin
+      if (w_take) begin
+        w_data_q <= w_skid_data_q;
+        w_last_q <= w_skid_last_q;
+      end
+    end else if (w_push) begin
+      if (!w_valid_q || w_take) begin
+        w_data_q <= w_push_data;
+        w_last_q <= w_push_last;
+      end else begin
+        w_skid_data_q <= w_push_data;
+        w_skid_last_q <= w_push_last;
+      end
+    end
+  end
+
+  // Plaintext prefetch
+  logic [5:0]   unpopped_q;
+  logic         pop_pending_q;
+  logic         plain_valid_q;
+  logic         plain_spare_valid_q;
+  logic [127:0] plain_q;
+  logic [127:0] plain_spare_q;
+  logic         plain_take;
+  logic [5:0]   unpopped_add;
+
+  // Keep at most two sectors read ahead, counted from registers only, so the pop does not wait on the keystream.
+  // Pop nothing while stopped, because the dispatcher drops its unsent jobs and the drop that follows empties the buffer.
+  assign sb_pop = ~stop & (unpopped_q != 6'd0) & ~plain_spare_valid_q & ~(plain_valid_q & pop_pending_q);
+  assign unpopped_add = (queue_push && !desc_source) ? {3'd0, desc_count} : 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop) begin
+      unpopped_q <= 6'd0;
+      pop_pending_q <= 1'b0;
+    end else begin
+      unpopped_q <= unpopped_q + unpopped_add - {5'd0, sb_pop};
+      pop_pending_q <= sb_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop) begin
+      plain_valid_q <= 1'b0;
+      plain_spare_valid_q <= 1'b0;
+    end else if (plain_take) begin
+      plain_valid_q <= plain_spare_valid_q | pop_pending_q;
+      plain_spare_valid_q <= plain_spare_valid_q & pop_pending_q;
+    end else if (pop_pending_q) begin
+      plain_valid_q <= 1'b1;
+      plain_spare_valid_q <= plain_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plain_take) begin
+      if (plain_spare_valid_q) begin
+        plain_q <= plain_spare_q;
+        if (pop_pending_q) begin
+          plain_spare_q <= sb_pop_data;
+        end
+      end else if (pop_pending_q) begin
+        plain_q <= sb_pop_data;
+      end
+    end else if (pop_pending_q) begin
+      if (plain_valid_q) begin
+        plain_spare_q <= sb_pop_data;
+      end else begin
+        plain_q <= sb_pop_data;
+      end
+    end
+  end
+
+  // Counter-line buffer
+  logic [127:0] cwb_beat_q [4];
+  logic [39:0]  cwb_line_q;
+  logic [2:0]   cwb_received_q;
+  logic         cwb_full;
+  logic         cwb_end;
+  logic         cwb_capture;
+  logic         cwb_shift;
+
+  assign cwb_full = cwb_received_q[2];
+  assign cwb_capture = cwb_beat_valid & ~cwb_full;
+
+  // Shift beats in at the top and out at the bottom, so the write beat needs no select
+  always_ff @(posedge clk) begin
+    if (cwb_capture || cwb_shift) begin
+      cwb_beat_q[0] <= cwb_beat_q[1];
+      cwb_beat_q[1] <= cwb_beat_q[2];
+      cwb_beat_q[2] <= cwb_beat_q[3];
+      cwb_beat_q[3] <= cwb_beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cwb_capture && cwb_received_q == 3'd0) begin
+      cwb_line_q <= cwb_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cwb_end) begin
+      cwb_received_q <= 3'd0;
+    end else if (cwb_capture) begin
+      cwb_received_q <= cwb_received_q + 3'd1;
+    end
+  end
+
+  // Counter writebacks awaiting their response
+  logic [33:0]                   pending_line_q [COUNTER_WRITEBACKS];
+  logic [COUNTER_WRITEBACKS-1:0] pending_valid_q;
+  logic [2:0]                    pending_in_q;
+  logic [2:0]                    pending_out_q;
+  logic [3:0]                    pending_used_q;
+  logic                          cwb_go;
+
+  assign cwb_free = (cwb_received_q == 3'd0) & (pending_used_q != 4'(COUNTER_WRITEBACKS));
+
+  always_ff @(posedge clk) begin
+    if (cwb_go) begin
+      pending_line_q[pending_in_q] <= cwb_line_q[39:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid_q <= '0;
+      pending_in_q <= 3'd0;
+      pending_out_q <= 3'd0;
+      pending_used_q <= 4'd0;
+    end else begin
+      if (cwb_go) begin
+        pending_valid_q[pending_in_q] <= 1'b1;
+      end
+      if (b_counter) begin
+        pending_valid_q[pending_out_q] <= 1'b0;
+      end
+      pending_in_q <= pending_in_q + {2'd0, cwb_go};
+      pending_out_q <= pending_out_q + {2'd0, b_counter};
+      pending_used_q <= pending_used_q + {3'd0, cwb_go} - {3'd0, b_counter};
+    end
+  end
+
+  // Metadata staging line
+  logic [127:0] stage_q [4];
+  logic [127:0] stage_next [4];
+  logic [15:0]  stage_mask_q;
+  logic [7:0]   stage_rows_q;
+  logic         stage_busy_q;
+  logic         meta_end;
+  logic         stage_discard;
+
+  assign stage_free = ~stage_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || meta_end || stage_discard) begin
+      stage_busy_q <= 1'b0;
+      stage_rows_q <= 8'd0;
+    end else if (stage_write && !stop) begin
+      stage_busy_q <= 1'b1;
+      stage_rows_q[stage_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_write) begin
+      stage_mask_q <= stage_mask;
+    end
+  end
+
+  // Metadata writeback progress
+  logic       meta_cleared_q;
+  logic [3:0] meta_blocks_q;
+  logic       merge_issued_q;
+  logic       merge_done_q;
+  logic [1:0] merge_beat_q;
+  logic [3:0] meta_blocks_needed;
+  logic       meta_clear;
+  logic       meta_absorb_open;
+  logic       meta_take;
+  logic       meta_old_block;
+  logic [1:0] meta_sector;
+  logic       line_ready;
+  logic       merge_hold;
+  logic       merge_read_want;
+  logic       merge_read_go;
+
+  assign meta_blocks_needed = head_merge ? 4'd8 : 4'd4;
+  assign meta_clear = ~stop & head_meta & (stage_rows_q == 8'hff) & ~meta_cleared_q;
+  assign meta_absorb_open = ~stop & head_meta & meta_cleared_q & (meta_blocks_q != meta_blocks_needed);
+  assign meta_take = meta_absorb_open & ks_valid;
+  assign meta_old_block = head_merge & ~meta_blocks_q[2];
+  assign meta_sector = meta_blocks_q[1:0];
+
+  assign line_ready = head_meta & meta_cleared_q & (meta_blocks_q == meta_blocks_needed) & (~head_merge | merge_done_q);
+  assign merge_hold = head_meta & head_merge & ~merge_issued_q & ~stop;
+  assign merge_read_want = merge_hold & meta_cleared_q & (write_used_q == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || meta_end || stop) begin
+      meta_cleared_q <= 1'b0;
+      meta_blocks_q <= 4'd0;
+      merge_issued_q <= 1'b0;
+      merge_done_q <= 1'b0;
+      merge_beat_q <= 2'd0;
+    end else begin
+      if (meta_clear) begin
+        meta_cleared_q <= 1'b1;
+      end
+      if (meta_take) begin
+        meta_blocks_q <= meta_blocks_q + 4'd1;
+      end
+      if (merge_read_go) begin
+        merge_issued_q <= 1'b1;
+      end
+      if (r_merge) begin
+        merge_beat_q <= merge_beat_q + 2'd1;
+        merge_done_q <= r_last_q;
+      end
+    end
+  end
+
+  // Zero the missing entries, then fold in the read-back copy and both keystreams by XOR, in whatever order they arrive
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      stage_next[s] = stage_q[s];
+      if (stage_write && stage_index[2:1] == 2'(s)) begin
+        if (stage_index[0]) begin
+          stage_next[s][127:64] = stage_word;
+        end else begin
+          stage_next[s][63:0] = stage_word;
+        end
+      end
+      if (meta_clear) begin
+        stage_next[s] = stage_next[s] & entry_bits(stage_mask_q[4*s +: 4]);
+      end
+      if (meta_take && meta_sector == 2'(s)) begin
+        if (meta_old_block) begin
+          stage_next[s] = stage_next[s] ^ (ks_data & ~entry_bits(stage_mask_q[4*s +: 4]));
+        end else begin
+          stage_next[s] = stage_next[s] ^ ks_data;
+        end
+      end
+      if (r_merge && merge_beat_q == 2'(s)) begin
+        stage_next[s] = stage_next[s] ^ (r_data_q & ~entry_bits(stage_mask_q[4*s +: 4]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      stage_q[s] <= stage_next[s];
+    end
+  end
+
+  // Issue arbitration
+  logic       burst_active_q;
+  logic       burst_meta_q;
+  logic [1:0] burst_beat_q;
+  logic [1:0] sector_index_q;
+  logic       issue_open;
+  logic       data_open;
+  logic       data_go;
+  logic       meta_go;
+  logic       burst_step;
+  logic       burst_last;
+  logic       cwb_discard;
+
+  assign issue_open = ~stop & ~burst_active_q & aw_space & w_space & write_room;
+  assign data_open = issue_open & ~cwb_full;
+  assign cwb_go = issue_open & cwb_full & ~merge_hold;
+  assign meta_go = data_open & line_ready;
+  assign burst_step = burst_active_q & w_space;
+  assign burst_last = burst_step & (burst_beat_q == 2'd3);
+  assign plain_take = head_data & plain_valid_q & ks_valid & data_open;
+  assign data_go = plain_take;
+  assign meta_end = burst_last & burst_meta_q;
+
+  // Discard everything that arrives while stopped, except the buffers of a burst that must finish
+  assign ks_ready = stop | (head_data & plain_valid_q & data_open) | meta_absorb_open;
+  assign stage_discard = stop & ~(burst_active_q & burst_meta_q);
+  assign cwb_discard = stop & cwb_full & ~(burst_active_q & ~burst_meta_q);
+  assign cwb_end = (burst_last & ~burst_meta_q) | cwb_discard;
+  assign queue_pop = stop ? head_valid : ((plain_take & (sector_index_q == head_last)) | meta_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_active_q <= 1'b0;
+      burst_meta_q <= 1'b0;
+      burst_beat_q <= 2'd0;
+    end else if (cwb_go || meta_go) begin
+      burst_active_q <= 1'b1;
+      burst_meta_q <= meta_go;
+      burst_beat_q <= 2'd1;
+    end else if (burst_step) begin
+      burst_active_q <= ~burst_last;
+      burst_beat_q <= burst_beat_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || queue_pop) begin
+      sector_index_q <= 2'd0;
+    end else if (plain_take) begin
+      sector_index_q <= sector_index_q + 2'd1;
+    end
+  end
+
+  // Select the next write
+  logic         line_source_meta;
+  logic [1:0]   line_beat_index;
+  logic [127:0] line_beat;
+
+  assign line_source_meta = burst_active_q ? burst_meta_q : meta_go;
+  assign line_beat_index = burst_active_q ? burst_beat_q : 2'd0;
+  assign line_beat = line_source_meta ? stage_q[line_beat_index] : cwb_beat_q[0];
+  assign cwb_shift = cwb_go | (burst_step & ~burst_meta_q);
+
+  assign aw_push = data_go | cwb_go | meta_go;
+  assign w_push = aw_push | burst_step;
+  assign w_push_data = data_go ? (plain_q ^ ks_data) : line_beat;
+  assign w_push_last = data_go | burst_last;
+
+  always_comb begin
+    if (data_go) begin
+      aw_push_addr = {head_block, head_first + sector_index_q, 4'd0};
+      aw_push_len = 8'd0;
+    end else if (meta_go) begin
+      aw_push_addr = {head_block, 6'd0};
+      aw_push_len = 8'd3;
+    end else begin
+      aw_push_addr = cwb_line_q;
+      aw_push_len = 8'd3;
+    end
+  end
+
+  // Count writes from issue to response
+  always_ff @(posedge clk) begin
+    if (aw_push) begin
+      write_counter_q[write_in_q] <= cwb_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_used_q <= 6'd0;
+      write_in_q <= 5'd0;
+      write_out_q <= 5'd0;
+    end else begin
+      write_used_q <= write_used_q + {5'd0, aw_push} - {5'd0, b_retire};
+      write_in_q <= write_in_q + {4'd0, aw_push};
+      write_out_q <= write_out_q + {4'd0, b_retire};
+    end
+  end
+
+  // Hold a fill behind any counter writeback to its line
+  logic [33:0] fill_line;
+  logic        fill_conflict;
+  logic        fill_take;
+  logic        fill_go;
+  logic        ar_valid_q;
+  logic [39:0] ar_addr_q;
+  logic        ar_open;
+  logic        ar_push;
+  logic [2:0]  reply_left_q;
+
+  assign fill_line = fill_addr[39:6];
+
+  always_comb begin
+    fill_conflict = (cwb_received_q != 3'd0) && (cwb_line_q[39:6] == fill_line);
+    if (cwb_beat_valid && cwb_addr[39:6] == fill_line) begin
+      fill_conflict = 1'b1;
+    end
+    for (int i = 0; i < COUNTER_WRITEBACKS; i++) begin
+      if (pending_valid_q[i] && pending_line_q[i] == fill_line) begin
+        fill_conflict = 1'b1;
+      end
+    end
+  end
+
+  // Answer a fill while stopped with four error beats, after every earlier read has returned
+  assign ar_open = ~ar_valid_q & read_room;
+  assign merge_read_go = merge_read_want & ar_open;
+  assign fill_ready = stop ? (~ar_valid_q & (read_used_q == 3'd0) & (reply_left_q == 3'd0))
+                           : (ar_open & ~merge_read_want & ~fill_conflict & (reply_left_q == 3'd0));
+  assign fill_take = fill_valid & fill_ready;
+  assign fill_go = fill_take & ~stop;
+  assign ar_push = merge_read_go | fill_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_left_q <= 3'd0;
+    end else if (fill_take && stop) begin
+      reply_left_q <= 3'd4;
+    end else if (reply_left_q != 3'd0) begin
+      reply_left_q <= reply_left_q - 3'd1;
+    end
+  end
+
+  // Read address channel
+  assign axi_arvalid = ar_valid_q & rst_n;
+  assign axi_araddr = ar_addr_q;
+  assign axi_arlen = 8'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid_q <= 1'b0;
+    end else if (ar_push) begin
+      ar_valid_q <= 1'b1;
+    end else if (axi_arready) begin
+      ar_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_read_go) begin
+      ar_addr_q <= {head_block, 6'd0};
+    end else if (fill_go) begin
+      ar_addr_q <= fill_addr;
+    end
+  end
+
+  // Track read kinds in AR order
+  logic r_done;
+
+  assign r_done = r_beat & r_last_q;
+
+  always_ff @(posedge clk) begin
+    if (ar_push) begin
+      read_merge_q[read_in_q] <= merge_read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_in_q <= 2'd0;
+      read_out_q <= 2'd0;
+      read_used_q <= 3'd0;
+    end else begin
+      read_in_q <= read_in_q + {1'b0, ar_push};
+      read_out_q <= read_out_q + {1'b0, r_done};
+      read_used_q <= read_used_q + {2'd0, ar_push} - {2'd0, r_done};
+    end
+  end
+
+  // Route fill beats
+  assign fill_beat_valid = r_fill | (reply_left_q != 3'd0);
+  assign fill_beat_data = r_data_q;
+  assign fill_beat_error = r_error_q | (reply_left_q != 3'd0);
+
+  // Report idleness
+  assign wo_idle = ~head_valid & ~burst_active_q & (cwb_received_q == 3'd0) & ~aw_valid_q & ~w_valid_q;
+  assign wo_quiet = wo_idle & (write_used_q == 6'd0) & (read_used_q == 3'd0) & ~ar_valid_q & (reply_left_q == 3'd0);
+
+endmodule
