@@ -1,0 +1,28 @@
+# Murphi models of the counter cache
+
+MODEL_OUT ?= $(BUILD)/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+MODEL_CHECK = MODEL_OUT=$(MODEL_OUT) MODEL_THREADS=$(MODEL_THREADS) MODEL_TIMEOUT=$(MODEL_TIMEOUT) bash model/check_model.sh
+
+MESSAGE_RULES := FILL_HOLD MERGE_WAIT HALT_ABANDONS_FILL ZERO_ON_ID_REUSE
+PIPELINE_RULES := SAME_BLOCK_STALL BANK_STALL CREDIT_CHECK OPEN_AHEAD_CHECK
+
+.PHONY: model model-messages model-pipeline model-rules
+
+model: model-messages model-pipeline model-rules
+
+model-messages:
+	$(MODEL_CHECK) model/counter_messages.m stuck
+
+model-pipeline:
+	$(MODEL_CHECK) model/counter_pipeline.m off
+
+# Each model must fail once one of its rules is taken out
+model-rules:
+	@for rule in $(MESSAGE_RULES); do \
+	  $(MODEL_CHECK) model/counter_messages.m stuck $$rule || exit 1; \
+	done
+	@for rule in $(PIPELINE_RULES); do \
+	  $(MODEL_CHECK) model/counter_pipeline.m off $$rule || exit 1; \
+	done
