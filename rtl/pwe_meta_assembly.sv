@@ -1,0 +1,410 @@
+// Metadata assembly
+
+module pwe_meta_assembly
+  import pwe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [39:0]  meta_base,
+
+  // Control
+  input  logic         halted,
+  input  logic         drop,
+  input  logic         meta_flush_req,
+  output logic         meta_flush_done,
+  output logic         meta_idle,
+  output logic [5:0]   meta_dropped,
+
+  // Entries from the ingress
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [31:0]  in_data,
+
+  // Line request to the counter cache
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [33:0]  req_block,
+  output logic         req_merge,
+
+  // Staging register in the write-out
+  output logic         stage_write,
+  output logic [2:0]   stage_index,
+  output logic [63:0]  stage_word,
+  output logic [15:0]  stage_mask,
+  input  logic         stage_free
+);
+
+  localparam int SLOTS = META_LINES;
+
+  typedef enum logic [2:0] {
+    CLOSE_IDLE,
+    CLOSE_WAIT,
+    CLOSE_COPY,
+    CLOSE_FINISH,
+    CLOSE_REQUEST
+  } close_state_t;
+
+  // Line table
+  logic [SLOTS-1:0] line_valid_q;
+  logic [SLOTS-1:0] line_closing_q;
+  logic [19:0]      line_tag_q [SLOTS];
+  logic [15:0]      line_mask_q [SLOTS];
+  logic [30:0]      lru_q;
+  logic [5:0]       open_count_q;
+  logic             closing_any;
+
+  assign closing_any = |line_closing_q;
+  assign meta_dropped = open_count_q;
+
+  // Macro users, declared ahead of the entry pipeline that arbitrates for the macro
+  logic             merge_valid_q;
+  close_state_t     close_state_q;
+  logic [4:0]       close_slot_q;
+  logic [2:0]       close_row_q;
+  logic             copy_claim;
+  logic             line_free;
+
+  // Input register
+  logic             input_valid_q;
+  logic [31:0]      input_word_q;
+  logic             flush_done_q;
+  logic             input_accept;
+  logic             entry_load;
+  logic             entry_proceed;
+
+  assign in_ready = ~input_valid_q & ~halted & ~flush_done_q;
+  assign input_accept = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      input_valid_q <= 1'b0;
+    end else begin
+      input_valid_q <= (input_valid_q & ~entry_load) | input_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_accept) begin
+      input_word_q <= in_data;
+    end
+  end
+
+  // Entry stage, alternating between match and allocate until it issues its read
+  logic             entry_valid_q;
+  logic             entry_allocating_q;
+  logic [31:0]      entry_word_q;
+  logic [19:0]      entry_line;
+  logic [3:0]       entry_index;
+
+  assign entry_line = entry_word_q[31:12];
+  assign entry_index = entry_word_q[11:8];
+  assign entry_load = input_valid_q & (~entry_valid_q | entry_proceed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      entry_valid_q <= 1'b0;
+      entry_allocating_q <= 1'b0;
+    end else if (entry_load) begin
+      entry_valid_q <= 1'b1;
+      entry_allocating_q <= 1'b0;
+    end else if (entry_proceed) begin
+      entry_valid_q <= 1'b0;
+    end else if (entry_valid_q) begin
+      entry_allocating_q <= ~entry_allocating_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_load) begin
+      entry_word_q <= input_word_q;
+    end
+  end
+
+  // Match the line tag and find a free slot
+  logic [SLOTS-1:0] tag_hit;
+  logic [4:0]       hit_slot;
+  logic [4:0]       free_slot;
+
+  always_comb begin
+    hit_slot = 5'd0;
+    free_slot = 5'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      tag_hit[s] = line_valid_q[s] && (line_tag_q[s] == entry_line);
+      if (tag_hit[s]) begin
+        hit_slot = hit_slot | 5'(s);
+      end
+    end
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!line_valid_q[s]) begin
+        free_slot = 5'(s);
+      end
+    end
+  end
+
+  // Register the match
+  // A slot can only lose its line while it is closing, which the allocate step checks, so the registered match stays usable.
+  logic             match_hit_q;
+  logic [4:0]       match_slot_q;
+  logic             free_any_q;
+  logic [4:0]       free_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (entry_valid_q && !entry_allocating_q) begin
+      match_hit_q <= |tag_hit;
+      match_slot_q <= hit_slot;
+      free_any_q <= ~&line_valid_q;
+      free_slot_q <= free_slot;
+    end
+  end
+
+  // Pick the least recently used slot from the tree
+  logic [4:0]       victim;
+
+  always_comb begin
+    victim[4] = lru_q[0];
+    victim[3] = lru_q[5'd1 + {4'd0, victim[4]}];
+    victim[2] = lru_q[5'd3 + {3'd0, victim[4:3]}];
+    victim[1] = lru_q[5'd7 + {2'd0, victim[4:2]}];
+    victim[0] = lru_q[5'd15 + {1'b0, victim[4:1]}];
+  end
+
+  // Issue the read, allocate a slot, or ask for an eviction
+  // Eviction looks at the live valid bits, because a slot freed since the match would otherwise be closed a second time.
+  logic             slot_open;
+  logic             port_free;
+  logic [4:0]       target_slot;
+  logic             allocate;
+  logic             evict;
+
+  assign slot_open = match_hit_q ? (line_valid_q[match_slot_q] & ~line_closing_q[match_slot_q]) : free_any_q;
+  assign port_free = ~merge_valid_q & (close_state_q != CLOSE_COPY) & ~copy_claim;
+  assign entry_proceed = entry_valid_q & entry_allocating_q & slot_open & port_free & ~halted;
+  assign target_slot = match_hit_q ? match_slot_q : free_slot_q;
+  assign allocate = entry_proceed & ~match_hit_q;
+  assign evict = entry_valid_q & entry_allocating_q & ~match_hit_q & (&line_valid_q) & ~closing_any & ~halted;
+
+  // Touch the slot in the tree
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lru_q <= 31'd0;
+    end else if (entry_proceed) begin
+      lru_q[0] <= ~target_slot[4];
+      lru_q[5'd1 + {4'd0, target_slot[4]}] <= ~target_slot[3];
+      lru_q[5'd3 + {3'd0, target_slot[4:3]}] <= ~target_slot[2];
+      lru_q[5'd7 + {2'd0, target_slot[4:2]}] <= ~target_slot[1];
+      lru_q[5'd15 + {1'b0, target_slot[4:1]}] <= ~target_slot[0];
+    end
+  end
+
+  // Merge stage, one cycle after the read
+  logic [4:0]       merge_slot_q;
+  logic [3:0]       merge_index_q;
+  logic [31:0]      merge_word_q;
+  logic [63:0]      sram_rdata;
+  logic [63:0]      merged_row;
+  logic [15:0]      merged_mask;
+  logic             line_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      merge_valid_q <= 1'b0;
+    end else begin
+      merge_valid_q <= entry_proceed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_proceed) begin
+      merge_slot_q <= target_slot;
+      merge_index_q <= entry_index;
+      merge_word_q <= entry_word_q;
+    end
+  end
+
+  assign merged_row = merge_index_q[0] ? {merge_word_q, sram_rdata[31:0]} : {sram_rdata[63:32], merge_word_q};
+  assign merged_mask = line_mask_q[merge_slot_q] | (16'd1 << merge_index_q);
+  assign line_full = &merged_mask;
+
+  // Update valid and closing flags
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      line_valid_q <= '0;
+      line_closing_q <= '0;
+      open_count_q <= 6'd0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (line_free && close_slot_q == 5'(s)) begin
+          line_valid_q[s] <= 1'b0;
+          line_closing_q[s] <= 1'b0;
+        end else begin
+          if (allocate && target_slot == 5'(s)) begin
+            line_valid_q[s] <= 1'b1;
+          end
+          if ((merge_valid_q && line_full && merge_slot_q == 5'(s)) || (evict && victim == 5'(s))
+              || (meta_flush_req && line_valid_q[s])) begin
+            line_closing_q[s] <= 1'b1;
+          end
+        end
+      end
+      open_count_q <= open_count_q + {5'd0, allocate} - {5'd0, line_free};
+    end
+  end
+
+  // Update tags and entry masks
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (allocate && target_slot == 5'(s)) begin
+        line_tag_q[s] <= entry_line;
+        line_mask_q[s] <= 16'd0;
+      end else if (merge_valid_q && merge_slot_q == 5'(s)) begin
+        line_mask_q[s] <= merged_mask;
+      end
+    end
+  end
+
+  // Choose the next line to close
+  logic [4:0]       closing_first;
+
+  always_comb begin
+    closing_first = 5'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (line_closing_q[s]) begin
+        closing_first = 5'(s);
+      end
+    end
+  end
+
+  // Copy the closing line into the staging register, then request its writeback
+  // The claim cycle blocks entry reads, so the first copy read never meets a merge write.
+  logic             copy_read_q;
+  logic [2:0]       copy_row_q;
+  logic [33:0]      req_block_q;
+  logic             req_merge_q;
+  logic [15:0]      stage_mask_q;
+
+  assign copy_claim = (close_state_q == CLOSE_WAIT) & stage_free & ~halted;
+  assign line_free = (close_state_q == CLOSE_REQUEST) & req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      close_state_q <= CLOSE_IDLE;
+      copy_read_q <= 1'b0;
+    end else begin
+      copy_read_q <= close_state_q == CLOSE_COPY;
+      case (close_state_q)
+        CLOSE_IDLE: begin
+          if (closing_any && !halted) begin
+            close_state_q <= CLOSE_WAIT;
+          end
+        end
+        CLOSE_WAIT: begin
+          if (copy_claim) begin
+            close_state_q <= CLOSE_COPY;
+          end
+        end
+        CLOSE_COPY: begin
+          if (close_row_q == 3'd7) begin
+            close_state_q <= CLOSE_FINISH;
+          end
+        end
+        CLOSE_FINISH: begin
+          close_state_q <= CLOSE_REQUEST;
+        end
+        CLOSE_REQUEST: begin
+          if (req_ready) begin
+            close_state_q <= CLOSE_IDLE;
+          end
+        end
+        default: begin
+          close_state_q <= CLOSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Register the tag while waiting, so the block address adder starts from a flop during the copy
+  logic [19:0]      close_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (close_state_q == CLOSE_IDLE) begin
+      close_slot_q <= closing_first;
+    end
+    if (close_state_q == CLOSE_WAIT) begin
+      close_tag_q <= line_tag_q[close_slot_q];
+    end
+    if (copy_claim) begin
+      close_row_q <= 3'd0;
+      req_merge_q <= ~&line_mask_q[close_slot_q];
+      stage_mask_q <= line_mask_q[close_slot_q];
+    end else if (close_state_q == CLOSE_COPY) begin
+      close_row_q <= close_row_q + 3'd1;
+      req_block_q <= meta_base[39:6] + {14'd0, close_tag_q};
+    end
+    copy_row_q <= close_row_q;
+  end
+
+  assign stage_write = copy_read_q;
+  assign stage_index = copy_row_q;
+  assign stage_word = sram_rdata;
+  assign stage_mask = stage_mask_q;
+
+  assign req_valid = close_state_q == CLOSE_REQUEST;
+  assign req_block = req_block_q;
+  assign req_merge = req_merge_q;
+
+  // Share the macro between merges, copies and entry reads
+  logic             sram_enable;
+  logic             sram_write;
+  logic [7:0]       sram_address;
+
+  always_comb begin
+    sram_enable = 1'b0;
+    sram_write = 1'b0;
+    sram_address = {target_slot, entry_index[3:1]};
+    if (merge_valid_q) begin
+      sram_enable = 1'b1;
+      sram_write = 1'b1;
+      sram_address = {merge_slot_q, merge_index_q[3:1]};
+    end else if (close_state_q == CLOSE_COPY) begin
+      sram_enable = 1'b1;
+      sram_address = {close_slot_q, close_row_q};
+    end else if (entry_proceed) begin
+      sram_enable = 1'b1;
+    end
+  end
+
+  pwe_sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (sram_enable),
+    .we    (sram_write),
+    .addr  (sram_address),
+    .wdata (merged_row),
+    .rdata (sram_rdata)
+  );
+
+  // Finish a flush once every line is written and no entry remains
+  logic             flush_clear;
+
+  assign flush_clear = (open_count_q == 6'd0) & ~input_valid_q & ~entry_valid_q & ~merge_valid_q
+                     & (close_state_q == CLOSE_IDLE) & (halted | ~in_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_done_q <= 1'b0;
+    end else begin
+      flush_done_q <= meta_flush_req & (flush_done_q | flush_clear);
+    end
+  end
+
+  assign meta_flush_done = flush_done_q;
+
+  // Report idle
+  // While halted, lines waiting to close and entries waiting for a slot are frozen until the drop, so only moving work counts.
+  logic             busy_running;
+  logic             busy_halted;
+
+  assign busy_running = input_valid_q | entry_valid_q | merge_valid_q | closing_any | (meta_flush_req & (open_count_q != 6'd0));
+  assign busy_halted = merge_valid_q | copy_read_q | (close_state_q == CLOSE_COPY) | (close_state_q == CLOSE_FINISH);
+  assign meta_idle = halted ? ~busy_halted : ~busy_running;
+
+endmodule
