@@ -25,12 +25,12 @@ Idle fields are undefined, and reading one is an error, so a stale SRAM read reg
    * - ``counter_messages``
      - 1 set, 1 way, 2 lines, 3 keys, 3 writebacks per key, 1 error, 1 fence
      - 3,643,171
-     - 20 s
+     - about 20 s
      - no error, every cover reached
    * - ``counter_pipeline``
      - 1 set, 2 ways, 3 lines of 2 counters, 2 keys, 4 requests, 1 error, 1 fence
      - 1,401,125
-     - 102 s
+     - about 110 s
      - no error, every cover reached
    * - each model without one of its rules
      - as above
@@ -80,6 +80,22 @@ The model settles these details of the pipeline:
 * A flush starts when stages 2 and 3 and the replay buffer are empty, and no new request is taken while ``flush_req`` is high.
 * A fill word whose key ID differs from ``key_id`` is stored as ``{key_id, 0}``, so a hit never compares key IDs.
 
+Counter cache ports
+-------------------
+
+The RTL follows the pipeline model. At its ports it relies on the following behaviour, which the unit testbench checks.
+
+* ``rq_free`` counts the free resolved-queue entries at the start of a cycle, so a result on ``res_valid`` in that cycle is not yet
+  counted. The cache adds the result on ``res_valid`` to its own count.
+* ``cwb_free`` means that a whole counter line fits. The cache samples it two cycles before its first beat and then sends four beats
+  in consecutive cycles. It samples it again at the earliest two cycles after the cycle of a line's last beat.
+* ``fill_valid`` falls without ``fill_ready`` only while ``halted`` is high. Once ``fill_ready`` has been seen, the cache takes all
+  four beats and installs the line only if none of them carries an error.
+* ``flush_req`` may fall before ``flush_done``, as control does on an error. The flush then stops after the line in progress. While
+  ``halted`` is high the flush writes no line.
+* ``wbq_ready`` and ``meta_ready`` stay low while ``rst_n`` is low. A request presented in the first cycle after the reset is taken at
+  the next edge.
+
 What the models leave out
 -------------------------
 
@@ -104,8 +120,10 @@ Counterexamples
 ---------------
 
 Each case below is the counterexample that the model found with the named rule taken out. Blocks ``A`` and ``A'`` sit in line ``L0``
-and block ``B`` in line ``L1`` of the same set. ``A`` and ``B`` share ``c[0]``, and ``A'`` has the other ``c[0]``. Every case is run
-by a testbench.
+and block ``B`` in line ``L1`` of the same set. ``A`` and ``B`` share ``c[0]``, and ``A'`` has the other ``c[0]``. The top-level
+testbench runs all eight cases in its ``model`` run. The counter cache unit testbench (``make unit-cc``) runs the first three in its
+``waits`` test, ``OPEN_AHEAD_CHECK`` in ``continue``, ``FILL_HOLD`` in ``dirty_miss`` (its write-out model holds the fill) and
+``HALT_ABANDONS_FILL`` in ``fill_error``.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,1125 @@
+// Counter cache unit testbench
+
+module pwe_counter_cache_tb;
+
+  localparam logic [39:0] COUNTER_BASE = 40'h00_3000_0025;
+  localparam int WATCHDOG_EDGES = 400000;
+  localparam int WRITEBACK_LIMIT = 8;
+  localparam int HALT_DELAY = 3;
+
+  // Clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   edge_count = 0;
+  int   errors = 0;
+
+  always #5 clk = ~clk;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  // Unit ports
+  logic [7:0]   key_id;
+  logic [39:0]  counter_base;
+  logic         halted;
+  logic         drop;
+  logic         close_open;
+  logic         flush_req;
+  logic         flush_invalidate;
+  logic         flush_done;
+  logic         cc_idle;
+  logic         wbq_valid;
+  logic         wbq_ready;
+  logic [33:0]  wbq_block;
+  logic [1:0]   wbq_first;
+  logic [2:0]   wbq_count;
+  logic         meta_valid;
+  logic         meta_ready;
+  logic [33:0]  meta_block;
+  logic         meta_merge;
+  logic [3:0]   rq_free;
+  logic         res_valid;
+  logic [33:0]  res_block;
+  logic [1:0]   res_first;
+  logic [2:0]   res_count;
+  logic         res_source;
+  logic         res_merge;
+  logic [55:0]  res_counter;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [39:0]  fill_addr;
+  logic         fill_beat_valid;
+  logic [127:0] fill_beat_data;
+  logic         fill_beat_error;
+  logic         cwb_free;
+  logic         cwb_beat_valid;
+  logic [39:0]  cwb_addr;
+  logic [127:0] cwb_beat_data;
+
+  pwe_counter_cache dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .key_id           (key_id),
+    .counter_base     (counter_base),
+    .halted           (halted),
+    .drop             (drop),
+    .close_open       (close_open),
+    .flush_req        (flush_req),
+    .flush_invalidate (flush_invalidate),
+    .flush_done       (flush_done),
+    .cc_idle          (cc_idle),
+    .wbq_valid        (wbq_valid),
+    .wbq_ready        (wbq_ready),
+    .wbq_block        (wbq_block),
+    .wbq_first        (wbq_first),
+    .wbq_count        (wbq_count),
+    .meta_valid       (meta_valid),
+    .meta_ready       (meta_ready),
+    .meta_block       (meta_block),
+    .meta_merge       (meta_merge),
+    .rq_free          (rq_free),
+    .res_valid        (res_valid),
+    .res_block        (res_block),
+    .res_first        (res_first),
+    .res_count        (res_count),
+    .res_source       (res_source),
+    .res_merge        (res_merge),
+    .res_counter      (res_counter),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_addr        (fill_addr),
+    .fill_beat_valid  (fill_beat_valid),
+    .fill_beat_data   (fill_beat_data),
+    .fill_beat_error  (fill_beat_error),
+    .cwb_free         (cwb_free),
+    .cwb_beat_valid   (cwb_beat_valid),
+    .cwb_addr         (cwb_addr),
+    .cwb_beat_data    (cwb_beat_data)
+  );
+
+  // Requests and expected results
+  typedef struct {
+    bit        source;
+    bit [33:0] block;
+    bit [1:0]  first;
+    bit [2:0]  count;
+    bit        merge;
+    int        gap;
+  } item_t;
+
+  typedef struct {
+    item_t     item;
+    bit [55:0] counter;
+    bit        merge;
+    bit        continues;
+    int        taken_edge;
+  } expect_t;
+
+  item_t   data_items[$];
+  int      taken_edges[$];
+  item_t   meta_items[$];
+  expect_t expected[$];
+
+  // Reference counters by block, in acceptance order and in result order
+  bit [55:0] accept_counter [bit [33:0]];
+  bit [55:0] resolved_counter [bit [33:0]];
+  bit        open_valid;
+  bit [33:0] open_block;
+  int        open_next;
+  bit [55:0] open_counter;
+
+  // Counter lines in memory, by line address relative to the base
+  bit [7:0][63:0] counter_mem [bit [30:0]];
+
+  // Knobs
+  int data_gap_pct = 0;
+  int pop_pct = 100;
+  int cwb_gate_pct = 100;
+  int fill_gate_pct = 100;
+  int beat_gap_pct = 0;
+  int fill_latency_max = 4;
+  int write_latency_min = 0;
+  int write_latency_max = 4;
+  int rq_depth = 8;
+  int error_beat = -1;
+  bit stop_holds_fill = 1'b0;
+  bit auto_halt = 1'b1;
+
+  // Statistics
+  int fills = 0;
+  int lines_written = 0;
+  int results = 0;
+  int last_latency = 0;
+  int last_taken_edge = 0;
+  int max_pending = 0;
+
+  function automatic bit chance(int pct);
+    return $urandom_range(99) < pct;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR [edge %0d] %s", edge_count, message);
+  endtask
+
+  function automatic bit [33:0] make_block(int tag, int set, int index);
+    return {25'(tag), 6'(set), 3'(index)};
+  endfunction
+
+  function automatic bit [30:0] line_of_address(bit [39:0] address);
+    bit [33:0] line;
+    line = address[39:6] - COUNTER_BASE[39:6];
+    return line[30:0];
+  endfunction
+
+  // Read a counter from memory as the current key sees it
+  function automatic bit [55:0] memory_counter(bit [33:0] block);
+    bit [63:0] word;
+    word = 64'd0;
+    if (counter_mem.exists(block[33:3])) begin
+      word = counter_mem[block[33:3]][block[2:0]];
+    end
+    return (word[63:56] == key_id) ? word[55:0] : 56'd0;
+  endfunction
+
+  function automatic bit [55:0] accepted(bit [33:0] block);
+    return accept_counter.exists(block) ? accept_counter[block] : memory_counter(block);
+  endfunction
+
+  function automatic bit [55:0] resolved(bit [33:0] block);
+    return resolved_counter.exists(block) ? resolved_counter[block] : memory_counter(block);
+  endfunction
+
+  // Compute the expected result of an accepted request
+  task automatic accept(item_t item);
+    expect_t entry;
+    entry.item = item;
+    entry.taken_edge = edge_count;
+    entry.continues = 1'b0;
+    entry.merge = 1'b0;
+    if (!item.source && open_valid && open_block == item.block && open_next == int'(item.first)) begin
+      entry.continues = 1'b1;
+      entry.counter = open_counter;
+      open_next = open_next + int'(item.count);
+    end else begin
+      entry.counter = accepted(item.block) + 56'd1;
+      accept_counter[item.block] = entry.counter;
+      entry.merge = item.merge && entry.counter != 56'd1;
+      if (!item.source) begin
+        open_valid = 1'b1;
+        open_block = item.block;
+        open_next = int'(item.first) + int'(item.count);
+        open_counter = entry.counter;
+      end
+    end
+    expected.push_back(entry);
+    last_taken_edge = edge_count;
+    taken_edges.push_back(edge_count);
+  endtask
+
+  // Present requests, and take note of each one taken
+  int data_wait = 0;
+  int meta_wait = 0;
+
+  always @(posedge clk) begin
+    automatic bit data_taken = wbq_valid && wbq_ready;
+    automatic bit meta_taken = meta_valid && meta_ready;
+    if (!rst_n) begin
+      wbq_valid <= 1'b0;
+      meta_valid <= 1'b0;
+      expected.delete();
+    end else if (drop) begin
+      wbq_valid <= 1'b0;
+      meta_valid <= 1'b0;
+      data_items.delete();
+      meta_items.delete();
+      expected.delete();
+    end else begin
+      if (data_taken && meta_taken) begin
+        fail("both ports taken at one edge");
+      end
+      if (meta_taken) begin
+        accept('{source: 1'b1, block: meta_block, first: 2'd0, count: 3'd4, merge: meta_merge, gap: 0});
+      end
+      if (data_taken) begin
+        accept('{source: 1'b0, block: wbq_block, first: wbq_first, count: wbq_count, merge: 1'b0, gap: 0});
+      end
+      if (data_taken || !wbq_valid) begin
+        wbq_valid <= 1'b0;
+        if (data_items.size() != 0) begin
+          if (data_wait < data_items[0].gap || chance(data_gap_pct)) begin
+            data_wait <= data_wait + 1;
+          end else begin
+            automatic item_t item = data_items.pop_front();
+            data_wait <= 0;
+            wbq_valid <= 1'b1;
+            wbq_block <= item.block;
+            wbq_first <= item.first;
+            wbq_count <= item.count;
+          end
+        end
+      end
+      if (meta_taken || !meta_valid) begin
+        meta_valid <= 1'b0;
+        if (meta_items.size() != 0) begin
+          if (meta_wait < meta_items[0].gap) begin
+            meta_wait <= meta_wait + 1;
+          end else begin
+            automatic item_t item = meta_items.pop_front();
+            meta_wait <= 0;
+            meta_valid <= 1'b1;
+            meta_block <= item.block;
+            meta_merge <= item.merge;
+          end
+        end
+      end
+    end
+  end
+
+  // Check every result against the reference
+  always @(posedge clk) begin
+    if (rst_n && res_valid) begin
+      if (expected.size() == 0) begin
+        fail("result without a request");
+      end else begin
+        automatic expect_t entry = expected.pop_front();
+        results++;
+        last_latency = edge_count - entry.taken_edge;
+        if (res_block != entry.item.block || res_first != entry.item.first || res_count != entry.item.count
+            || res_source != entry.item.source) begin
+          fail($sformatf("result for block %h sector %0d, expected block %h sector %0d", res_block, res_first,
+                         entry.item.block, entry.item.first));
+        end else if (!halted) begin
+          if (res_counter != entry.counter) begin
+            fail($sformatf("block %h sector %0d got counter %0d, expected %0d", res_block, res_first, res_counter,
+                           entry.counter));
+          end
+          if (res_merge != entry.merge) begin
+            fail($sformatf("block %h got merge %0d, expected %0d", res_block, res_merge, entry.merge));
+          end
+          if (!entry.continues) begin
+            resolved_counter[res_block] = res_counter;
+          end
+        end
+      end
+    end
+  end
+
+  // Resolved queue: count entries, take them out at random, and catch an overflow
+  int rq_used = 0;
+
+  assign rq_free = 4'(rq_depth - rq_used);
+
+  always @(posedge clk) begin
+    automatic int pops = (rq_used > 0 && chance(pop_pct)) ? 1 : 0;
+    if (!rst_n) begin
+      rq_used <= 0;
+    end else begin
+      if (res_valid && rq_used >= rq_depth) begin
+        fail("result with the resolved queue full");
+      end
+      rq_used <= rq_used + (res_valid ? 1 : 0) - pops;
+      if (expected.size() > max_pending) begin
+        max_pending = expected.size();
+      end
+    end
+  end
+
+  // Counter line writes: a buffer of one line, then up to eight writes waiting for their response
+  int             cwb_beats = 0;
+  bit [39:0]      cwb_line_addr;
+  bit [7:0][63:0] cwb_line_data;
+  bit [30:0]      write_line [WRITEBACK_LIMIT];
+  bit [7:0][63:0] write_data [WRITEBACK_LIMIT];
+  int             write_due [WRITEBACK_LIMIT];
+  int             write_head = 0;
+  int             write_used = 0;
+  bit             cwb_gate = 1'b1;
+  bit             wo_stop = 1'b0;
+
+  assign cwb_free = cwb_beats == 0 && write_used < WRITEBACK_LIMIT && cwb_gate && rst_n;
+
+  // Check a counter line written back against the reference
+  task automatic check_line(bit [39:0] address, bit [7:0][63:0] words);
+    bit [30:0] line;
+    bit [33:0] block;
+    line = line_of_address(address);
+    if (address[5:0] != 6'd0) begin
+      fail($sformatf("counter line address %h not line aligned", address));
+    end
+    for (int w = 0; w < 8; w++) begin
+      block = {line, 3'(w)};
+      if (words[w] != {key_id, resolved(block)}) begin
+        fail($sformatf("line %h word %0d written as %h, expected counter %0d", line, w, words[w], resolved(block)));
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    automatic int pushes = 0;
+    automatic int retires = 0;
+    if (!rst_n) begin
+      cwb_beats <= 0;
+      write_head <= 0;
+      write_used <= 0;
+      cwb_gate <= 1'b1;
+    end else begin
+      cwb_gate <= chance(cwb_gate_pct);
+
+      // Take the beats of one line, four in a row
+      if (cwb_beat_valid) begin
+        automatic bit [7:0][63:0] words = cwb_line_data;
+        words[2 * cwb_beats] = cwb_beat_data[63:0];
+        words[2 * cwb_beats + 1] = cwb_beat_data[127:64];
+        cwb_line_data <= words;
+        if (cwb_beats == 0) begin
+          cwb_line_addr <= cwb_addr;
+        end else if (cwb_addr != cwb_line_addr) begin
+          fail("counter line address changed between beats");
+        end
+        if (cwb_beats == 3) begin
+          cwb_beats <= 0;
+          lines_written++;
+          check_line(cwb_addr, words);
+          if (!wo_stop) begin
+            write_line[(write_head + write_used) % WRITEBACK_LIMIT] <= line_of_address(cwb_addr);
+            write_data[(write_head + write_used) % WRITEBACK_LIMIT] <= words;
+            write_due[(write_head + write_used) % WRITEBACK_LIMIT] <=
+              edge_count + write_latency_min + $urandom_range(write_latency_max - write_latency_min);
+            pushes = 1;
+          end
+        end else begin
+          cwb_beats <= cwb_beats + 1;
+        end
+      end else if (cwb_beats != 0) begin
+        fail("gap between counter line beats");
+      end
+
+      // Answer the oldest write and store it
+      if (write_used != 0 && edge_count >= write_due[write_head]) begin
+        counter_mem[write_line[write_head]] = write_data[write_head];
+        retires = 1;
+      end
+      write_head <= (write_head + retires) % WRITEBACK_LIMIT;
+      write_used <= write_used + pushes - retires;
+    end
+  end
+
+  // Fill reads: held while a write of the same line waits for its response
+  bit             fill_active = 1'b0;
+  bit [30:0]      fill_line;
+  int             fill_wait = 0;
+  int             fill_beat = 0;
+  bit             fill_error_sent = 1'b0;
+  bit [7:0][63:0] fill_words;
+  bit             fill_gate = 1'b1;
+  bit             fill_conflict;
+  int             fill_hold_cycles = 0;
+
+  always_comb begin
+    fill_conflict = cwb_beats != 0 && line_of_address(cwb_line_addr) == line_of_address(fill_addr);
+    if (cwb_beat_valid && line_of_address(cwb_addr) == line_of_address(fill_addr)) begin
+      fill_conflict = 1'b1;
+    end
+    for (int i = 0; i < WRITEBACK_LIMIT; i++) begin
+      if (i < write_used && write_line[(write_head + i) % WRITEBACK_LIMIT] == line_of_address(fill_addr)) begin
+        fill_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign fill_ready = fill_valid && fill_gate && !fill_active && !fill_conflict && !(wo_stop && stop_holds_fill);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_active <= 1'b0;
+      fill_beat_valid <= 1'b0;
+      fill_gate <= 1'b1;
+    end else begin
+      fill_gate <= chance(fill_gate_pct);
+      fill_beat_valid <= 1'b0;
+      if (fill_valid && fill_conflict) begin
+        fill_hold_cycles++;
+      end
+
+      // Accept a fill
+      if (fill_valid && fill_ready) begin
+        if (fill_addr[5:0] != 6'd0) begin
+          fail($sformatf("fill address %h not line aligned", fill_addr));
+        end
+        fill_active <= 1'b1;
+        fill_line <= line_of_address(fill_addr);
+        fill_wait <= $urandom_range(fill_latency_max);
+        fill_beat <= 0;
+        fills++;
+      end
+
+      // Return four beats, with gaps, read from memory at the first beat
+      if (fill_active) begin
+        if (fill_wait > 0) begin
+          fill_wait <= fill_wait - 1;
+        end else if (!chance(beat_gap_pct)) begin
+          automatic bit [7:0][63:0] words = fill_words;
+          automatic bit failed = wo_stop || fill_beat == error_beat;
+          if (fill_beat == 0) begin
+            words = counter_mem.exists(fill_line) ? counter_mem[fill_line] : '0;
+            fill_words <= words;
+          end
+          fill_beat_valid <= 1'b1;
+          fill_beat_data <= {words[2 * fill_beat + 1], words[2 * fill_beat]};
+          fill_beat_error <= failed;
+          if (failed && !wo_stop) begin
+            fill_error_sent <= 1'b1;
+            error_beat = -1;
+          end
+          if (fill_beat == 3) begin
+            fill_active <= 1'b0;
+          end
+          fill_beat <= fill_beat + 1;
+        end
+      end
+    end
+  end
+
+  // Act as control on an error: stop the write-out at once and raise halted a few cycles later
+  int halt_count = 0;
+
+  always @(posedge clk) begin
+    if (fill_error_sent) begin
+      wo_stop <= 1'b1;
+      fill_error_sent <= 1'b0;
+      halt_count <= HALT_DELAY;
+    end else if (halt_count > 1) begin
+      halt_count <= halt_count - 1;
+    end else if (halt_count == 1) begin
+      halt_count <= 0;
+      if (auto_halt) begin
+        halted <= 1'b1;
+      end
+    end
+  end
+
+  // Check that no request is taken in reset
+  always @(posedge clk) begin
+    if (!rst_n && (wbq_ready || meta_ready)) begin
+      fail("ready raised in reset");
+    end
+  end
+
+  // Watch the replay buffer and the SRAM ports, which the interface does not show
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.replay_count_q > 2'd2) begin
+        fail("replay buffer holds more than two requests");
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (dut.take && dut.candidate.block[0] == b[0] && dut.s3_write
+            && {dut.s3_way_q, dut.s3_request_q.block[0]} == b[1:0]) begin
+          fail($sformatf("bank %0d read and written in one cycle", b));
+        end
+      end
+    end
+  end
+
+  // Watchdog
+  initial begin
+    repeat (WATCHDOG_EDGES) @(posedge clk);
+    $display("ERROR watchdog: %0d edges without finishing", WATCHDOG_EDGES);
+    $fatal(1, "counter cache bench timed out");
+  end
+
+  // Sequencing helpers
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic push_data(bit [33:0] block, int first, int count, int gap = 0);
+    data_items.push_back('{source: 1'b0, block: block, first: 2'(first), count: 3'(count), merge: 1'b0, gap: gap});
+  endtask
+
+  task automatic push_meta(bit [33:0] block, bit merge, int gap = 0);
+    meta_items.push_back('{source: 1'b1, block: block, first: 2'd0, count: 3'd4, merge: merge, gap: gap});
+  endtask
+
+  task automatic set_line(bit [33:0] block, bit [7:0] id, int first_counter);
+    bit [7:0][63:0] words;
+    for (int w = 0; w < 8; w++) begin
+      words[w] = {id, 56'(first_counter + w)};
+    end
+    counter_mem[block[33:3]] = words;
+  endtask
+
+  function automatic bit busy();
+    if (halted) begin
+      return !cc_idle || fill_active || fill_valid;
+    end
+    return data_items.size() != 0 || meta_items.size() != 0 || wbq_valid || meta_valid || expected.size() != 0
+           || !cc_idle || fill_active || fill_valid || write_used != 0;
+  endfunction
+
+  task automatic wait_idle(string what, int limit = 20000);
+    int waited = 0;
+    while (busy()) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%s: not idle after %0d cycles", what, limit));
+        return;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic pulse_close_open();
+    @(negedge clk);
+    close_open = 1'b1;
+    @(negedge clk);
+    close_open = 1'b0;
+    open_valid = 1'b0;
+  endtask
+
+  // Check memory against every counter the reference knows
+  task automatic check_memory(string what);
+    int wrong = 0;
+    foreach (resolved_counter[block]) begin
+      if (memory_counter(block) != resolved_counter[block]) begin
+        wrong++;
+        if (wrong < 4) begin
+          fail($sformatf("%s: block %h holds %0d in memory, expected %0d", what, block, memory_counter(block),
+                         resolved_counter[block]));
+        end
+      end
+    end
+    $display("  %s: %0d counters compared with memory, %0d wrong", what, resolved_counter.num(), wrong);
+    if (wrong != 0) begin
+      fail($sformatf("%s: %0d counters wrong in memory", what, wrong));
+    end
+  endtask
+
+  // Flush the cache, as control does at a fence or commit
+  task automatic flush(bit invalidate);
+    int waited = 0;
+    @(negedge clk);
+    flush_req = 1'b1;
+    flush_invalidate = invalidate;
+    while (!flush_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 10000) begin
+        fail("flush_done never rose");
+        break;
+      end
+    end
+    while (write_used != 0) begin
+      @(posedge clk);
+    end
+    cycles(3);
+    if (!flush_done) begin
+      fail("flush_done fell while flush_req was high");
+    end
+    if (dut.dirty_q[0] != 64'd0 || dut.dirty_q[1] != 64'd0) begin
+      fail("dirty line left after the flush");
+    end
+    if (invalidate && (dut.valid_q[0] != 64'd0 || dut.valid_q[1] != 64'd0)) begin
+      fail("valid line left after an invalidating flush");
+    end
+    check_memory(invalidate ? "flush with invalidate" : "flush");
+    @(negedge clk);
+    flush_req = 1'b0;
+    flush_invalidate = 1'b0;
+    @(posedge clk);
+    #1;
+    if (flush_done) begin
+      fail("flush_done still high the cycle after flush_req fell");
+    end
+    if (invalidate) begin
+      $display("  flush with invalidate done after %0d cycles", waited);
+    end else begin
+      $display("  flush done after %0d cycles", waited);
+    end
+  endtask
+
+  // Load a new key as a commit does: flush with invalidate unless halted, drop if halted
+  task automatic new_key(bit [7:0] id);
+    if (halted) begin
+      wait_idle("before the drop");
+      @(negedge clk);
+      drop = 1'b1;
+      @(negedge clk);
+      drop = 1'b0;
+    end else begin
+      flush(1'b1);
+    end
+    @(negedge clk);
+    key_id = id;
+    halted = 1'b0;
+    wo_stop = 1'b0;
+    accept_counter.delete();
+    resolved_counter.delete();
+    pulse_close_open();
+  endtask
+
+  task automatic reset_unit();
+    @(negedge clk);
+    rst_n = 1'b0;
+    key_id = 8'h11;
+    counter_base = COUNTER_BASE;
+    halted = 1'b0;
+    drop = 1'b0;
+    close_open = 1'b0;
+    flush_req = 1'b0;
+    flush_invalidate = 1'b0;
+    data_items.delete();
+    meta_items.delete();
+    expected.delete();
+    accept_counter.delete();
+    resolved_counter.delete();
+    counter_mem.delete();
+    open_valid = 1'b0;
+    wo_stop = 1'b0;
+    error_beat = -1;
+    cycles(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic set_knobs(int data_gap, int pop, int cwb_gate_rate, int fill_gate_rate, int beat_gap, int fill_latency,
+                           int write_latency);
+    data_gap_pct = data_gap;
+    pop_pct = pop;
+    cwb_gate_pct = cwb_gate_rate;
+    fill_gate_pct = fill_gate_rate;
+    beat_gap_pct = beat_gap;
+    fill_latency_max = fill_latency;
+    write_latency_min = 0;
+    write_latency_max = write_latency;
+  endtask
+
+  // Test: hit schedule, taken at edge 1 and presented after edge 3
+  task automatic test_hit();
+    bit [33:0] block = make_block(5, 7, 2);
+    int        fills_before;
+    $display("test hit: isolated hit after a miss");
+    set_line(block, key_id, 40);
+    if (memory_counter(block) != 56'd42) begin
+      fail("memory image not set up");
+    end
+    push_data(block, 0, 1);
+    wait_idle("hit warm-up");
+    $display("  miss: result %0d edges after the request was taken", last_latency);
+    fills_before = fills;
+    push_data(block, 0, 1);
+    wait_idle("hit");
+    $display("  hit: taken at edge %0d, result seen at edge %0d (%0d edges)", last_taken_edge,
+             last_taken_edge + last_latency, last_latency);
+    if (last_latency != 3) begin
+      fail($sformatf("hit result %0d edges after the take, expected 3", last_latency));
+    end
+    if (fills != fills_before) begin
+      fail("hit caused a fill");
+    end
+    if (resolved(block) != 56'd44) begin
+      fail($sformatf("counter %0d after two writebacks from 42", resolved(block)));
+    end
+  endtask
+
+  // Test: misses with clean victims, into an empty way and over a valid line
+  task automatic test_clean_miss();
+    bit [33:0] a = make_block(1, 9, 0);
+    bit [33:0] b = make_block(2, 9, 1);
+    bit [33:0] c = make_block(3, 9, 2);
+    int        lines_before;
+    int        fills_before;
+    $display("test clean_miss: two ways filled, cleaned, then a third line");
+    set_line(a, key_id, 100);
+    set_line(b, 8'h5a, 200);
+    push_data(a, 0, 4);
+    push_data(b, 0, 4);
+    wait_idle("clean miss warm-up");
+    flush(1'b0);
+    lines_before = lines_written;
+    fills_before = fills;
+    push_data(c, 0, 1);
+    wait_idle("clean miss");
+    if (lines_written != lines_before) begin
+      fail("clean victim written back");
+    end
+    if (fills != fills_before + 1) begin
+      fail("third line not filled once");
+    end
+    push_data(b, 0, 1);
+    push_data(a, 0, 1);
+    wait_idle("clean miss check");
+    $display("  %0d fills, %0d lines written, block b counter %0d (other key in memory)", fills - fills_before,
+             lines_written - lines_before, resolved(b));
+    if (fills != fills_before + 2) begin
+      fail("LRU line not the one evicted");
+    end
+  endtask
+
+  // Test: a dirty victim is written back and its line is then filled again behind that write
+  task automatic test_dirty_miss();
+    bit [33:0] a = make_block(1, 20, 3);
+    bit [33:0] b = make_block(2, 20, 4);
+    bit [33:0] c = make_block(3, 20, 5);
+    int        lines_before;
+    int        hold_before;
+    $display("test dirty_miss: dirty victim, then a fill of that line while its write waits");
+    write_latency_min = 50;
+    write_latency_max = 60;
+    push_data(a, 0, 1);
+    push_data(b, 0, 1);
+    wait_idle("dirty miss warm-up");
+    lines_before = lines_written;
+    hold_before = fill_hold_cycles;
+    push_data(c, 0, 1);
+    push_data(a, 0, 1);
+    push_data(a, 0, 1);
+    wait_idle("dirty miss");
+    $display("  %0d lines written back, fill held %0d cycles behind its own write", lines_written - lines_before,
+             fill_hold_cycles - hold_before);
+    if (lines_written - lines_before != 2) begin
+      fail("expected two dirty victims written back");
+    end
+    if (resolved(a) != 56'd3) begin
+      fail($sformatf("block a counter %0d after three writebacks, expected 3", resolved(a)));
+    end
+    write_latency_min = 0;
+    write_latency_max = 4;
+  endtask
+
+  // Test: writebacks that continue and writebacks that start again
+  task automatic test_continue();
+    bit [33:0] a = make_block(7, 30, 0);
+    bit [33:0] a2 = make_block(7, 30, 1);
+    bit [33:0] b = make_block(8, 31, 0);
+    $display("test continue: sectors that continue the open writeback and ones that do not");
+    set_line(a, key_id, 7);
+    push_data(a, 0, 1);
+    push_data(a, 1, 1);
+    push_data(a, 2, 2);
+    wait_idle("continue");
+    if (resolved(a) != 56'd8) begin
+      fail($sformatf("one writeback of four sectors gave counter %0d, expected 8", resolved(a)));
+    end
+    push_data(a, 0, 1);
+    push_data(a, 1, 2);
+    push_data(a, 3, 1);
+    wait_idle("continue by two");
+    if (resolved(a) != 56'd9) begin
+      fail($sformatf("three parts of one writeback gave counter %0d, expected 9", resolved(a)));
+    end
+    push_data(b, 0, 1);
+    push_data(a, 1, 1);
+    push_data(a, 0, 1);
+    wait_idle("interrupted");
+    if (resolved(a) != 56'd11) begin
+      fail($sformatf("interrupted writebacks gave counter %0d, expected 11", resolved(a)));
+    end
+
+    // Check the case where stage 3 replaces the open writeback as the request behind it decides
+    push_data(a, 0, 1);
+    push_data(a2, 0, 1);
+    push_data(a, 1, 1);
+    wait_idle("open ahead");
+    if (resolved(a) != 56'd13) begin
+      fail($sformatf("sector 1 behind another block gave counter %0d, expected 13", resolved(a)));
+    end
+
+    // Check that a close ends the writeback
+    push_data(a, 0, 1);
+    wait_idle("before close");
+    pulse_close_open();
+    push_data(a, 1, 1);
+    wait_idle("after close");
+    if (resolved(a) != 56'd15) begin
+      fail($sformatf("sector after a close gave counter %0d, expected 15", resolved(a)));
+    end
+
+    // Check metadata, which never touches the open writeback
+    push_data(b, 0, 1);
+    wait_idle("before metadata");
+    push_meta(make_block(9, 31, 2), 1'b1);
+    wait_idle("metadata");
+    push_meta(make_block(9, 31, 2), 1'b1);
+    push_data(b, 1, 1);
+    wait_idle("metadata between sectors");
+    $display("  block a at %0d, block b at %0d", resolved(a), resolved(b));
+  endtask
+
+  // Test: the waits that the pipeline model showed to be needed
+  task automatic test_waits();
+    bit [33:0] a = make_block(1, 40, 0);
+    bit [33:0] a2 = make_block(1, 40, 1);
+    bit [33:0] b = make_block(2, 40, 0);
+    int        first;
+    int        same_bank;
+    int        other_bank;
+    $display("test waits: same block, bank being written, resolved queue full");
+
+    // Same block back to back, cold
+    push_data(a, 0, 1);
+    push_data(a, 0, 1);
+    wait_idle("same block");
+    if (resolved(a) != 56'd2) begin
+      fail($sformatf("same block twice gave counter %0d, expected 2", resolved(a)));
+    end
+    push_data(b, 0, 1);
+    wait_idle("second line");
+
+    // Bank written in stage 3 while the next read needs it, and the other bank
+    first = taken_edges.size();
+    push_data(a, 0, 1);
+    push_data(b, 0, 1, 1);
+    wait_idle("bank wait");
+    push_data(a, 0, 1);
+    push_data(a2, 0, 1, 1);
+    wait_idle("other bank");
+    same_bank = taken_edges[first + 1] - taken_edges[first];
+    other_bank = taken_edges[first + 3] - taken_edges[first + 2];
+    $display("  read presented one cycle behind a write: taken %0d edges apart on the same bank, %0d on the other",
+             same_bank, other_bank);
+    if (same_bank != 3 || other_bank != 2) begin
+      fail("bank wait not exactly one cycle where needed");
+    end
+
+    // Resolved queue of two with nothing leaving
+    cycles(2);
+    rq_depth = 2;
+    pop_pct = 0;
+    push_data(a, 0, 1);
+    push_data(b, 0, 1);
+    push_data(a2, 0, 1);
+    push_data(b, 1, 1);
+    cycles(30);
+    $display("  with two free entries and no pops: %0d results in the queue, %0d requests held back", rq_used,
+             data_items.size() + (wbq_valid ? 1 : 0));
+    if (rq_used != 2 || data_items.size() + (wbq_valid ? 1 : 0) != 2) begin
+      fail("resolved queue of two not filled exactly");
+    end
+    pop_pct = 100;
+    wait_idle("queue full");
+    cycles(2);
+    rq_depth = 8;
+  endtask
+
+  // Test: a fill error, and a miss that starts between the error and the halt
+  task automatic test_fill_error();
+    bit [33:0] a = make_block(4, 50, 1);
+    bit [33:0] b = make_block(5, 51, 1);
+    bit [33:0] c = make_block(6, 52, 1);
+    int        fills_before;
+    int        waited;
+    $display("test fill_error: error on beat 2 over a clean victim, then a miss before the halt");
+    push_data(make_block(1, 50, 0), 0, 1);
+    push_data(make_block(2, 50, 0), 0, 1);
+    push_data(c, 0, 1);
+    wait_idle("fill error warm-up");
+    flush(1'b0);
+    error_beat = 2;
+    push_data(a, 0, 1);
+    while (!halted) begin
+      @(posedge clk);
+    end
+    wait_idle("halt after a fill error");
+    if (int'(dut.valid_q[0][50]) + int'(dut.valid_q[1][50]) != 1) begin
+      fail("victim of a failed fill still valid, or the failed line installed");
+    end
+    new_key(8'h22);
+    fills_before = fills;
+    push_data(a, 0, 1);
+    wait_idle("after the error");
+    if (fills != fills_before + 1 || resolved(a) != 56'd1) begin
+      fail("line after the error not filled afresh under the new key");
+    end
+
+    // The write-out gives no fill_ready after the error, and halted comes late
+    stop_holds_fill = 1'b1;
+    auto_halt = 1'b0;
+    error_beat = 0;
+    push_data(b, 0, 1);
+    push_data(make_block(7, 53, 0), 0, 1);
+    waited = 0;
+    while (!(wo_stop && fill_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!fill_valid) begin
+      fail("second miss did not ask for its fill before the halt");
+    end
+    cycles(10);
+    @(negedge clk);
+    halted = 1'b1;
+    waited = 0;
+    while (!cc_idle && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1;
+    if (fill_valid || !cc_idle) begin
+      fail("fill request not withdrawn on the halt");
+    end
+    $display("  fill request withdrawn, cc_idle %0d cycles after halted", waited);
+    stop_holds_fill = 1'b0;
+    auto_halt = 1'b1;
+    new_key(8'h33);
+  endtask
+
+  // Test: flushes with and without invalidate, and a key change
+  task automatic test_flush();
+    $display("test flush: dirty lines in many sets written back");
+    for (int i = 0; i < 60; i++) begin
+      push_data(make_block($urandom_range(3), $urandom_range(7), $urandom_range(7)), 0, 1 + $urandom_range(3));
+    end
+    wait_idle("flush fill-up");
+    flush(1'b0);
+    flush(1'b0);
+    for (int i = 0; i < 20; i++) begin
+      push_data(make_block($urandom_range(3), $urandom_range(7), $urandom_range(7)), 0, 1);
+    end
+    wait_idle("flush second fill-up");
+    new_key(8'h44);
+    for (int i = 0; i < 20; i++) begin
+      push_data(make_block($urandom_range(3), $urandom_range(7), $urandom_range(7)), 0, 1);
+    end
+    wait_idle("after the key change");
+    flush(1'b0);
+  endtask
+
+  // Test: reset in mid-traffic, then a request in the first cycle after it
+  task automatic test_reset();
+    bit [33:0] block = make_block(3, 33, 6);
+    int        stop_at;
+    int        release_edge;
+    $display("test reset: reset during misses and writebacks, then a request at once");
+    write_latency_min = 20;
+    write_latency_max = 40;
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        push_data(make_block($urandom_range(5), 32 + $urandom_range(1), $urandom_range(7)), 0, 1);
+      end
+      stop_at = edge_count + 5 + $urandom_range(60);
+      while (edge_count < stop_at) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      rst_n = 1'b0;
+      data_items.delete();
+      cycles(4);
+      accept_counter.delete();
+      resolved_counter.delete();
+      open_valid = 1'b0;
+      halt_count = 0;
+      push_data(block, 0, 1);
+      @(negedge clk);
+      rst_n = 1'b1;
+      release_edge = edge_count;
+      wait_idle("after the reset");
+      if (last_taken_edge != release_edge + 1) begin
+        fail($sformatf("request after the reset taken at edge %0d, reset ended before edge %0d", last_taken_edge,
+                       release_edge));
+      end
+    end
+    $display("  8 resets in traffic, each followed by a request taken at the second edge after the reset ends");
+    write_latency_min = 0;
+    write_latency_max = 4;
+  endtask
+
+  // Test: random traffic against the reference
+  task automatic test_random(int count);
+    bit [33:0] block;
+    int        sector;
+    int        length;
+    $display("test random: %0d requests over 3 sets, random latencies and gaps", count);
+    set_knobs(30, 60, 70, 60, 30, 30, 40);
+    block = make_block(0, 60, 0);
+    sector = 0;
+    for (int i = 0; i < count; i++) begin
+      if (chance(8)) begin
+        push_meta(make_block(9 + $urandom_range(2), 60 + $urandom_range(2), $urandom_range(7)), chance(50),
+                  $urandom_range(20));
+      end
+      if (sector < 4 && chance(50)) begin
+        length = 1 + $urandom_range(3 - sector);
+        push_data(block, sector, length);
+        sector = sector + length;
+      end else begin
+        block = make_block($urandom_range(4), 60 + $urandom_range(2), $urandom_range(7));
+        sector = chance(80) ? 0 : $urandom_range(3);
+        length = 1 + $urandom_range(3 - sector);
+        push_data(block, sector, length);
+        sector = sector + length;
+      end
+      if (i % 500 == 499) begin
+        wait_idle("random batch");
+        if (chance(50)) begin
+          flush(1'b0);
+        end
+      end
+    end
+    wait_idle("random");
+    flush(1'b0);
+    $display("  %0d results, %0d fills, %0d lines written, up to %0d requests in flight", results, fills,
+             lines_written, max_pending);
+    set_knobs(0, 100, 100, 100, 0, 4, 4);
+  endtask
+
+  // Run every test, or the one named by +test=NAME
+  string only;
+  int    seed = 1;
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", only)) begin
+      only = "all";
+    end
+    $display("counter cache bench: unit pwe_counter_cache, seed %0d", seed);
+    wbq_block = '0;
+    wbq_first = '0;
+    wbq_count = '0;
+    meta_block = '0;
+    meta_merge = 1'b0;
+    fill_beat_data = '0;
+    fill_beat_error = 1'b0;
+    reset_unit();
+    if (only == "all" || only == "hit") begin
+      test_hit();
+    end
+    if (only == "all" || only == "clean_miss") begin
+      test_clean_miss();
+    end
+    if (only == "all" || only == "dirty_miss") begin
+      test_dirty_miss();
+    end
+    if (only == "all" || only == "continue") begin
+      test_continue();
+    end
+    if (only == "all" || only == "waits") begin
+      test_waits();
+    end
+    if (only == "all" || only == "fill_error") begin
+      test_fill_error();
+    end
+    if (only == "all" || only == "flush") begin
+      test_flush();
+    end
+    if (only == "all" || only == "reset") begin
+      test_reset();
+    end
+    if (only == "all" || only == "random") begin
+      test_random(3000);
+    end
+    cycles(5);
+    if (errors == 0) begin
+      $display("counter cache bench: PASS");
+      $finish;
+    end else begin
+      $display("counter cache bench: FAIL, %0d errors", errors);
+      $fatal(1, "counter cache bench failed");
+    end
+  end
+
+endmodule
