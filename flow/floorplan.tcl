@@ -1,0 +1,197 @@
+# Floorplan
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# Find the macros by master and path
+# Names sort to the index order of each unit's array, so way 0 and the low half come first.
+proc macros_of {master prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $prefix.* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set tags [macros_of fakeram7_64x28 u_counter_cache]
+set banks [macros_of fakeram_256x64 u_counter_cache]
+set sector_rams [macros_of fakeram_256x64 u_sector_buffer]
+set meta_rams [macros_of fakeram_256x64 u_meta_assembly]
+
+# Refuse any other macro
+set expected [concat $tags $banks $sector_rams $meta_rams]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+    if {[$inst getName] ni $expected} {
+      error "unexpected macro [$inst getName] of [[$inst getMaster] getName]"
+    }
+  }
+}
+if {[llength $tags] != 2 || [llength $banks] != 4 || [llength $sector_rams] != 2 || [llength $meta_rams] != 1} {
+  error "expected 2 tag, 4 bank, 2 sector and 1 metadata macros, found [llength $tags], [llength $banks], [llength $sector_rams] and [llength $meta_rams]"
+}
+puts "Found $macro_count macros: tags $tags, banks $banks, sector buffer $sector_rams, metadata $meta_rams"
+
+# Measure the synthesized cells
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+
+# Measure the macros with their halos
+# A tag stands in the bank channel, where its halo overlaps the banks' halos, so it blocks only the channel's free width.
+set halo 2.0
+set channel 19.0
+set macro_area 0.0
+foreach name $expected {
+  set master [[$block findInst $name] getMaster]
+  set width [expr {double([$master getWidth]) / $dbu + 2 * $halo}]
+  set height [expr {double([$master getHeight]) / $dbu + 2 * $halo}]
+  if {$name in $tags} {
+    set width [expr {min($width, $channel - 2 * $halo)}]
+  }
+  set macro_area [expr {$macro_area + $width * $height}]
+}
+
+# Size the L for the starting utilization
+# Widen the box until the core of the L, less the haloed macros, holds the cells at 46%. The notch takes a third of the box.
+set utilization 0.46
+set aspect 1.2
+set margin 1.08
+set width 100.0
+while {1} {
+  set height [expr {$aspect * $width}]
+  set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (2 * $width / 3 - $margin) * ($height / 2 - $margin)}]
+  if {$core_area - $macro_area >= $cell_area / $utilization} break
+  set width [expr {$width + 0.1}]
+}
+
+# Keep the short arm wide and tall enough for the bank block
+# The bank block is two banks and a 19 um channel across and two banks high, each with its halo, plus 4 um of logic at each side.
+set bank_width 16.72
+set bank_height 42.0
+set bank_block_width [expr {2 * $bank_width + $channel + 2 * $halo}]
+set bank_block_height [expr {2 * $bank_height + 4 * $halo}]
+set width [expr {max($width, 3 * ($bank_block_width + 8))}]
+set width [expr {max($width, 2 * ($bank_block_height + 12) / $aspect)}]
+
+# Snap the outline to the row and site grid
+set grid 1.08
+set die_width [expr {round($width / $grid) * $grid}]
+set die_height [expr {round($aspect * $width / $grid) * $grid}]
+set notch_x [expr {round($die_width / 3 / $grid) * $grid}]
+set notch_y [expr {round($die_height / 2 / $grid) * $grid}]
+puts [format "Outline %.2f x %.2f um, notch from x %.2f and y %.2f, synthesized cells %.0f um2" \
+  $die_width $die_height $notch_x $notch_y $cell_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Cut the rows out of the notch
+# The row under the notch edge is cut too, so that no rail lies on the edge where the notch blockage would trim it.
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $notch_y_dbu - [$box dy]} {
+    set site [$row getSite]
+    set sites [expr {($notch_x_dbu - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+# Block the notch for placement and on every layer
+# The L2 slice owns the notch, so nothing of this block, grid straps included, may enter it.
+set die_width_dbu [expr {round($die_width * $dbu)}]
+set die_height_dbu [expr {round($die_height * $dbu)}]
+odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu $die_width_dbu $die_height_dbu
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $notch_x_dbu $notch_y_dbu $die_width_dbu $die_height_dbu
+  }
+}
+
+# Place the counter banks and tags in the short arm
+# Way 0's column is mirrored so its pins face east, way 1's stands as drawn with pins west, and the tags stand at the
+# channel's ends, each with its pins toward its own way's column.
+set arm_width [expr {$notch_x - $margin}]
+set bank_left [expr {$margin + ($arm_width - $bank_block_width) / 2 + $halo}]
+set bank_right [expr {$bank_left + $bank_width + $channel}]
+set bank_bottom [expr {$notch_y + $halo}]
+set bank_top [expr {$bank_bottom + $bank_height + 2 * $halo}]
+set tag_width 14.63
+set tag_height 6.0
+set tag_x [expr {$bank_left + $bank_width + ($channel - $tag_width) / 2}]
+place_macro -macro_name [lindex $banks 0] -location [list $bank_left $bank_bottom] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list $bank_left $bank_top] -orientation MY
+place_macro -macro_name [lindex $banks 2] -location [list $bank_right $bank_bottom] -orientation R0
+place_macro -macro_name [lindex $banks 3] -location [list $bank_right $bank_top] -orientation R0
+place_macro -macro_name [lindex $tags 0] -location [list $tag_x $bank_bottom] -orientation R0
+place_macro -macro_name [lindex $tags 1] -location [list $tag_x [expr {$bank_top + $bank_height - $tag_height}]] -orientation MY
+
+# Place the sector buffer and metadata macros along the south edge
+# The sector pair faces a shared pin channel, and the metadata macro turns its pins east toward the write-out.
+set sector_channel 10.0
+set sector_left [expr {$margin + $halo}]
+set sector_bottom [expr {$margin + $halo}]
+set sector_right [expr {$sector_left + $bank_width + $sector_channel}]
+set meta_left [expr {$sector_right + $bank_width + 2 * $halo}]
+place_macro -macro_name [lindex $sector_rams 0] -location [list $sector_left $sector_bottom] -orientation MY
+place_macro -macro_name [lindex $sector_rams 1] -location [list $sector_right $sector_bottom] -orientation R0
+place_macro -macro_name [lindex $meta_rams 0] -location [list $meta_left $sector_bottom] -orientation MY
+set south_macro_top [expr {$sector_bottom + $bank_height + $halo}]
+set south_macro_east [expr {$meta_left + $bank_width + $halo}]
+
+# Fix the macros
+foreach name $expected {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Insert taps
+# Rows are cut around each macro and its halo, which keeps cells off the halos, and every cell then lies within 25 um of a tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+source flow/pins.tcl
+
+# Record the starting utilization
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    set master [$inst getMaster]
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set record [open $out/floorplan.rpt w]
+puts $record "die_width_um $die_width"
+puts $record "die_height_um $die_height"
+puts $record "notch_x_um $notch_x"
+puts $record "notch_y_um $notch_y"
+puts $record "halo_um $halo"
+puts $record "bank_channel_um $channel"
+puts $record "synthesized_cell_area_um2 [format %.1f $cell_area]"
+puts $record "free_area_um2 [format %.1f $row_area]"
+puts $record "tap_area_um2 [format %.1f $tap_area]"
+puts $record "start_utilization [format %.4f [expr {$cell_area / $row_area}]]"
+close $record
+puts [format "Free area %.0f um2, starting utilization %.1f%%" $row_area [expr {100 * $cell_area / $row_area}]]
+
+write_db $out/2_floorplan.odb

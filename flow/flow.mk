@@ -1,0 +1,116 @@
+# Physical flow
+
+FLOW_OUT := $(or $(BUILD),build)/flow
+FLOW_ENV := FLOW_OUT=$(FLOW_OUT) FLOW_HOME=$(FLOW_HOME)
+OPENROAD := openroad -exit -no_init -no_splash
+
+# Read the RTL list from design.json, or the package first and then every unit
+ifneq ($(wildcard design.json),)
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+FLOW_RTL := rtl/pwe_pkg.sv $(filter-out rtl/pwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+FLOW_EXTRA_RTL ?=
+
+FLOW_KIT := flow/kit.tcl flow/setup.tcl
+FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
+
+.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-kit
+.DELETE_ON_ERROR:
+
+flow-kit:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $(FLOW_OUT)
+
+# Stamp each stage with the hash of its inputs
+# A stage reruns only when the content of a committed input, or the stamp of the stage before it, changes.
+define stamp
+	@mkdir -p $(FLOW_OUT)
+	@sha256sum $(filter-out FORCE flow-kit,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE flow-kit,$^) > $@
+endef
+
+FORCE:
+
+$(FLOW_OUT)/synth.stamp: flow/synth.tcl flow/kit.tcl $(FLOW_RTL) $(FLOW_EXTRA_RTL) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/synth.stamp flow/floorplan.tcl flow/pins.tcl $(FLOW_KIT) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/floorplan.stamp flow/pdn.tcl $(FLOW_KIT) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp flow/global_place.tcl flow/scan.tcl flow/stitch.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp flow/place.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+	$(stamp)
+
+# Synthesize
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp | flow-kit
+	@echo "Synthesizing $(words $(FLOW_RTL) $(FLOW_EXTRA_RTL)) files"
+	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL) $(FLOW_EXTRA_RTL)" yosys -c flow/synth.tcl > $(FLOW_OUT)/1_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/1_synth.log; exit 1; }
+	@grep -E "cells$$|Chip area" $(FLOW_OUT)/synth_stat.txt | tail -2
+
+# Floorplan, grid and placement
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.stamp | $(FLOW_OUT)/1_synth.v
+	@echo "Floorplanning"
+	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl > $(FLOW_OUT)/2_floorplan.log 2>&1 || { tail -20 $(FLOW_OUT)/2_floorplan.log; exit 1; }
+	@grep -E "^(Outline|Free area)" $(FLOW_OUT)/2_floorplan.log
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/pdn.stamp | $(FLOW_OUT)/2_floorplan.odb
+	@echo "Building the power grid"
+	$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl > $(FLOW_OUT)/3_pdn.log 2>&1 || { tail -20 $(FLOW_OUT)/3_pdn.log; exit 1; }
+	@grep -E "PSM-0040" $(FLOW_OUT)/3_pdn.log
+
+$(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/global.stamp | $(FLOW_OUT)/3_pdn.odb
+	@echo "Placing globally and stitching the scan chains"
+	$(FLOW_ENV) $(OPENROAD) flow/global_place.tcl > $(FLOW_OUT)/4_global.log 2>&1 || { tail -20 $(FLOW_OUT)/4_global.log; exit 1; }
+	@grep -E "^(Swapped|Chain|Every)" $(FLOW_OUT)/4_global.log
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/4_global.odb
+	@echo "Repairing and legalizing the placement"
+	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(FLOW_OUT)/4_place.log 2>&1 || { tail -20 $(FLOW_OUT)/4_place.log; exit 1; }
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+global-place: $(FLOW_OUT)/4_global.odb
+place: $(FLOW_OUT)/4_place.odb flow-report
+
+# Report placed timing in each mode, utilization and SLVT share
+flow-report: $(FLOW_OUT)/4_place.odb
+	@for mode in func shift; do \
+	  $(FLOW_ENV) REPORT_DB=$(FLOW_OUT)/4_place.odb REPORT_MODE=$$mode $(OPENROAD) flow/report.tcl > $(FLOW_OUT)/4_report_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/4_report_$$mode.log; exit 1; }; \
+	  grep -E "^REPORT" $(FLOW_OUT)/4_report_$$mode.log; \
+	done
+
+# Hold a placed database to the floorplan and scan targets
+CHECK_DB ?= $(FLOW_OUT)/4_global.odb
+check-floorplan: $(CHECK_DB)
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show the check failing on a moved bank macro
+check-floorplan-negative: $(FLOW_OUT)/4_global.odb
+	$(FLOW_ENV) $(OPENROAD) tests/cases/moved_macro.tcl
+	@if $(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/moved_macro.odb CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a moved macro"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the moved macro, as it must"; \
+	fi
+
+slvt-share: $(CHECK_DB)
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/slvt_share.tcl
+
+signoff-early: $(FLOW_OUT)/4_global.odb
+	signoff run signoff/pwe.toml --early $(FLOW_OUT)/4_global.odb --out $(or $(BUILD),build)/signoff-early
+
+# Run the flow through global placement with its checks
+# Each stage fails on a name that matches nothing or an unconstrained endpoint, the grid stage on an unconnected supply, and
+# the floorplan check on an illegal macro.
+ci-flow:
+	$(MAKE) global-place
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_OUT)/4_global.odb
+	$(MAKE) slvt-share CHECK_DB=$(FLOW_OUT)/4_global.odb

@@ -1,0 +1,70 @@
+# Synthesis
+
+yosys -import
+source flow/kit.tcl
+set out $::env(FLOW_OUT)
+set period_ps 909
+
+# Read the slow corner
+# Mapping at SS sizes every cone for the corner that sets the clock.
+set slow_libs [kit_cell_libs SS]
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -lib -overwrite $lib
+}
+
+# Read the RTL
+read_slang --top pwe {*}$::env(RTL_FILES)
+hierarchy -check -top pwe
+
+# Refuse the withdrawn SRAM
+foreach name $withdrawn_macros {
+  select -assert-none t:$name
+}
+
+# Elaborate flat
+synth -top pwe -flatten -noabc
+opt_clean -purge
+
+# Name every flop after its register
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# Map the reset synchronizers' flops
+# Only pwe_reset_sync may clear asynchronously. Its flops stay out of the scan chains, so the one async flop of the kit,
+# which has no scan twin, is allowed there alone.
+set async_flops [list {t:$_DFF_P??_} {t:$_DFFE_P???_} %u]
+select -assert-none {*}$async_flops c:u_core_reset.* %d c:u_ring_reset.* %d
+set seq_lib [lindex $slow_libs 4]
+set no_latch {-dont_use DHLx* -dont_use DLLx* -dont_use ICG* -dont_use SDF*}
+dfflibmap -liberty $seq_lib {*}$no_latch -dont_use DFFHQx4_* -dont_use DFFLQx4_* {*}$async_flops
+
+# Map every other flop to one with a scan twin
+# DFFHQx4 has Q where every scan flop has QN, so it is barred with the async flop.
+dfflibmap -liberty $seq_lib {*}$no_latch -dont_use DFFHQx4_* -dont_use DFFLQx4_* -dont_use DFFASRHQNx1_*
+opt
+
+# Map logic for delay
+set abc_constraints $out/abc.constr
+set file [open $abc_constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.9"
+close $file
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+abc -D $period_ps -constr $abc_constraints {*}[concat {*}[lmap lib $slow_libs {list -liberty $lib}]] {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+
+# Tie constants
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Check the netlist
+check -assert -mapped
+foreach name $withdrawn_macros {
+  select -assert-none t:$name
+}
+select -assert-none t:DFFHQx4_* t:DFFLQx4_*
+tee -o $out/synth_stat.txt stat {*}[concat {*}[lmap lib [concat $slow_libs $macro_libs] {list -liberty $lib}]]
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

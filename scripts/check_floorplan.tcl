@@ -1,0 +1,480 @@
+# Floorplan and scan check
+
+set database $::env(CHECK_DB)
+set record_file $::env(CHECK_RECORD)
+read_db $database
+source flow/kit.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+puts "Checking $database against $record_file"
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Read the floorplan record
+set record [dict create]
+set file [open $record_file]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 2} {
+    dict set record {*}$line
+  }
+}
+close $file
+
+# Outline
+puts "Checking the outline"
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+set notch_x [dict get $record notch_x_um]
+set notch_y [dict get $record notch_y_um]
+if {abs($width - [dict get $record die_width_um]) > 0.01 || abs($height - [dict get $record die_height_um]) > 0.01} {
+  fail "die is $width x $height um, the record says [dict get $record die_width_um] x [dict get $record die_height_um]"
+}
+if {$height / $width < 1.15 || $height / $width > 1.25} {
+  fail [format "H/W is %.3f, outside 1.15 to 1.25" [expr {$height / $width}]]
+}
+if {abs($notch_x - $width / 3) > 1.08 || abs($notch_y - $height / 2) > 1.08} {
+  fail "notch starts at x $notch_x and y $notch_y um, not at W/3 and H/2"
+}
+puts [format "  die %.2f x %.2f um, notch x %.2f to %.2f, y %.2f to %.2f" $width $height $notch_x $width $notch_y $height]
+
+# Notch keep-out
+puts "Checking the notch keep-out"
+proc in_notch {box} {
+  global notch_x notch_y
+  return [expr {[um [$box xMax]] > $notch_x + 0.001 && [um [$box yMax]] > $notch_y + 0.001}]
+}
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([um [$box xMin]] - $notch_x) < 0.01 && abs([um [$box yMin]] - $notch_y) < 0.01 && ![$blockage isSoft]} {
+    set covered 1
+  }
+}
+if {!$covered} {
+  fail "no hard placement blockage covers the notch"
+}
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {abs([um [$box xMin]] - $notch_x) < 0.01 && abs([um [$box yMin]] - $notch_y) < 0.01} {
+    lappend blocked_layers [[$box getTechLayer] getName]
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked_layers} {
+    fail "the notch is open on [$layer getName]"
+  }
+}
+foreach row [$block getRows] {
+  if {[in_notch [$row getBBox]]} {
+    fail "row [$row getName] enters the notch"
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [in_notch [$inst getBBox]]} {
+    incr intruders
+    if {$intruders <= 5} {
+      fail "[$inst getName] lies in the notch"
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[in_notch $box]} {
+        fail "[$net getName] has a [[$box getTechLayer] getName] shape in the notch"
+        break
+      }
+    }
+  }
+}
+puts "  $intruders instances in the notch"
+
+# Utilization
+puts "Checking the utilization"
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set start [dict get $record start_utilization]
+if {abs([dict get $record free_area_um2] - $free_area) > 1.0} {
+  fail "free area is $free_area um2, the floorplan recorded [dict get $record free_area_um2]"
+}
+if {abs($start - 0.46) > 0.01} {
+  fail [format "starting utilization is %.1f%%, not 46%%" [expr {100 * $start}]]
+}
+puts [format "  free area %.0f um2, starting utilization %.1f%%, now %.1f%%" $free_area [expr {100 * $start}] [expr {100 * $cell_area / $free_area}]]
+
+# Macros
+puts "Checking the macros"
+set halo [dict get $record halo_um]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 9} {
+  fail "[llength $macros] macros, not 9"
+}
+set core [$block getCoreArea]
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master in $withdrawn_macros || $master ni {fakeram_256x64 fakeram7_64x28}} {
+    fail "$name is a $master"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    fail "$name stands [$inst getOrient], not R0 or MY"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name leaves the core"
+  }
+  if {[in_notch $box]} {
+    fail "$name lies in the notch"
+  }
+  set halo_dbu [expr {round($halo * $dbu) - 1}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo_dbu && [$row_box xMax] > [$box xMin] - $halo_dbu && [$row_box yMin] < [$box yMax] + $halo_dbu && [$row_box yMax] > [$box yMin] - $halo_dbu} {
+      fail "row [$row getName] enters the $halo um halo of $name"
+      break
+    }
+  }
+
+  # Keep the pin channel clear
+  # The pins are on the master's west edge, so they face west at R0 and east at MY.
+  if {[$inst getOrient] eq "R0"} {
+    set channel [list [expr {[$box xMin] - round($halo * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set channel [list [$box xMax] [$box yMin] [expr {[$box xMax] + round($halo * $dbu)}] [$box yMax]]
+  }
+  lassign $channel x0 y0 x1 y1
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < $y1 && [$other_box yMax] > $y0} {
+      fail "[$other getName] stands in the pin channel of $name"
+    }
+    if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      fail "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# Bank block in the short arm
+set banks {}
+set tags {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    lappend tags [$inst getName]
+  } elseif {[string match u_counter_cache.* [$inst getName]]} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+set tags [lsort -dictionary $tags]
+if {[llength $banks] == 4 && [llength $tags] == 2} {
+  set west_column [lmap name [lrange $banks 0 1] {$block findInst $name}]
+  set east_column [lmap name [lrange $banks 2 3] {$block findInst $name}]
+  foreach inst [concat $west_column $east_column [lmap name $tags {$block findInst $name}]] {
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > $notch_x || [um [$box yMin]] < $notch_y} {
+      fail "[$inst getName] is outside the short arm"
+    }
+  }
+  foreach inst $west_column {
+    if {[$inst getOrient] ne "MY"} {
+      fail "[$inst getName] in the way 0 column does not face the channel"
+    }
+  }
+  foreach inst $east_column {
+    if {[$inst getOrient] ne "R0"} {
+      fail "[$inst getName] in the way 1 column does not face the channel"
+    }
+  }
+  set channel_west [um [[[lindex $west_column 0] getBBox] xMax]]
+  set channel_east [um [[[lindex $east_column 0] getBBox] xMin]]
+  set channel [expr {$channel_east - $channel_west}]
+  if {abs($channel - [dict get $record bank_channel_um]) > 0.5} {
+    fail [format "the bank channel is %.2f um, not %s" $channel [dict get $record bank_channel_um]]
+  }
+  foreach name $tags {
+    set box [[$block findInst $name] getBBox]
+    if {[um [$box xMin]] < $channel_west || [um [$box xMax]] > $channel_east} {
+      fail "$name is outside the bank channel"
+    }
+  }
+  puts [format "  bank channel %.2f um, tags inside it" $channel]
+} else {
+  fail "found [llength $banks] counter banks and [llength $tags] tags"
+}
+
+# South macros along the south edge
+foreach inst $macros {
+  if {[string match u_sector_buffer.* [$inst getName]] || [string match u_meta_assembly.* [$inst getName]]} {
+    if {[um [[$inst getBBox] yMin]] - [um [$core yMin]] > $halo + 0.1} {
+      fail "[$inst getName] is not on the south edge"
+    }
+  }
+}
+
+# Pins
+puts "Checking the pins"
+set edges {}
+set buses {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    fail "$name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+    set along $y
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+    set along $x
+  } elseif {[$box yMax] == [$die yMax] && $x < $notch_x} {
+    set edge north
+    set along $x
+  } else {
+    set edge other
+    set along 0
+  }
+  if {[regexp {^(cmp_)} $name]} {
+    set wanted west
+  } elseif {[regexp {^(axi_|clk$|rst_n$)} $name]} {
+    set wanted south
+  } else {
+    set wanted north
+  }
+  if {$edge ne $wanted} {
+    fail "$name is on the $edge edge, not the $wanted"
+  }
+  if {[scan [string range $layer 1 end] %d] > 7} {
+    fail "$name is on $layer, above M7"
+  }
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    dict set buses $bus $bit $along
+  }
+  dict lappend edges $edge $along
+}
+dict for {bus bits} $buses {
+  set previous -1
+  foreach bit [lsort -integer [dict keys $bits]] {
+    if {[dict get $bits $bit] <= $previous} {
+      fail "$bus\[$bit\] breaks the ascending order along its edge"
+      break
+    }
+    set previous [dict get $bits $bit]
+  }
+}
+set axi_west 1e9
+set axi_east 0
+foreach bterm [$block getBTerms] {
+  if {[string match axi_* [$bterm getName]]} {
+    set x [um [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] xMin]]
+    set axi_west [expr {min($axi_west, $x)}]
+    set axi_east [expr {max($axi_east, $x)}]
+  }
+}
+foreach port {clk rst_n} {
+  set x [um [[lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0] xMin]]
+  if {abs($x - ($axi_west + $axi_east) / 2) > 0.05 * ($axi_east - $axi_west)} {
+    fail "$port is not in the middle of the south pins"
+  }
+}
+dict for {edge positions} $edges {
+  puts "  [llength $positions] pins on the $edge edge"
+}
+
+# Grid and routing layers
+puts "Checking the layers"
+if {$top_signal_layer ne "M7"} {
+  fail "the flow routes signals up to $top_signal_layer, not M7"
+}
+foreach net {VDD VSS} {
+  set layers {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 M2 M5 M8 M9}} {
+          dict set layers $layer 1
+        } elseif {[um [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]] > 2.0} {
+          fail "$net has a strap on $layer"
+        }
+      }
+    }
+  }
+  if {[lsort [dict keys $layers]] ne {M1 M2 M5 M8 M9}} {
+    fail "$net straps are on [lsort [dict keys $layers]], not M1 M2 M5 M8 M9"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [scan [string range [[$shape getTechLayer] getName] 1 end] %d] > 7} {
+        fail "[$net getName] is routed above M7"
+        break
+      }
+    }
+  }
+}
+
+# Scan chains
+puts "Checking the scan chains"
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input {CLK A} {
+        set source [[$iterm getInst] findITerm $input]
+        if {$source ne "NULL" && [$source getNet] ne "NULL"} {
+          return [clock_root [$source getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+proc drives_flop {net flop depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst eq $flop && [[$iterm getMTerm] getName] eq "D"} {
+      return 1
+    }
+    if {$depth > 0 && ![string match SDF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_flop [$output getNet] $flop [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+# Find the scan flop or port that a chain net reaches
+# Port buffers and hold buffers may stand between two links, so buffers and inverters are passed through.
+proc chain_step {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst]
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set step [chain_step [$output getNet]]
+        if {[llength $step]} {
+          return $step
+        }
+      }
+    }
+  }
+  return {}
+}
+set stitched 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set wanted_clock [expr {$chain == 15 ? "ring_clk" : "clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set previous ""
+  while {1} {
+    set step [expr {$net eq "NULL" ? {} : [chain_step $net]}]
+    if {![llength $step]} {
+      fail "chain $chain is open after $length flops"
+      break
+    }
+    lassign $step kind next
+    if {$kind eq "port"} {
+      if {$next ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends on $next"
+      }
+      if {$previous ne "" && [regexp {_sync\.first_stage} [$previous getName]]} {
+        fail "chain $chain ends on the synchronizer stage [$previous getName]"
+      }
+      break
+    }
+    if {$previous ne "" && [regexp {_sync\.first_stage} [$previous getName]] && ![drives_flop [[$previous findITerm QN] getNet] $next 2]} {
+      fail "chain $chain leaves the synchronizer stage [$previous getName] for [$next getName]"
+    }
+    set clock [clock_root [[$next findITerm CLK] getNet]]
+    if {$clock ne $wanted_clock} {
+      fail "chain $chain holds [$next getName] on '$clock', not $wanted_clock"
+    }
+    incr length
+    set previous $next
+    set net [[$next findITerm QN] getNet]
+    if {$length > 100000} {
+      fail "chain $chain loops"
+      break
+    }
+  }
+  incr stitched $length
+  puts "  chain $chain: $length flops on $wanted_clock"
+}
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {^u_(core|ring)_reset\.} [$inst getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+if {$stitched != $scan_flops} {
+  fail "$stitched of $scan_flops scan flops are in a chain"
+}
+if {[llength $plain_flops]} {
+  fail "[llength $plain_flops] flops outside the reset synchronizers have no scan twin, for example [lindex $plain_flops 0]"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: passed"
