@@ -24,7 +24,7 @@ lint:
 -include $(wildcard tb/unit/*.mk)
 -include model/model.mk
 -include flow/flow.mk
--include scripts/scripts.mk
+-include $(wildcard scripts/*.mk)
 
 # Run what CI runs
 ci:
