@@ -29,7 +29,7 @@ Idle fields are undefined, and reading one is an error, so a stale SRAM read reg
      - no error, every cover reached
    * - ``counter_pipeline``
      - 1 set, 2 ways, 3 lines of 2 counters, 2 keys, 4 requests, 1 error, 1 fence
-     - 1,401,125
+     - 1,435,308
      - about 110 s
      - no error, every cover reached
    * - each model without one of its rules
@@ -78,6 +78,8 @@ The model settles these details of the pipeline:
 * The victim is an invalid way if there is one, else the LRU way. It is invalidated before the fill overwrites its banks, so a failed
   fill leaves the way invalid.
 * A flush starts when stages 2 and 3 and the replay buffer are empty, and no new request is taken while ``flush_req`` is high.
+* Once ``halted`` is high and the pipeline is empty, the requests left in the replay buffer are passed to ``res_valid`` with counter 0.
+  They reach the resolved queue, so the drop counts them in ``DROPPED``, and the halted dispatcher never uses them.
 * A fill word whose key ID differs from ``key_id`` is stored as ``{key_id, 0}``, so a hit never compares key IDs.
 
 Counter cache ports

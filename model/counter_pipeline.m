@@ -155,7 +155,7 @@ end;
 function cc_idle(): boolean;
 begin
   return !s2.valid & !s3.valid & !cwb_valid & (fsm = F_IDLE | fsm = F_FLUSH_DONE)
-         & (replay_count = 0 | halted);
+         & replay_count = 0;
 end;
 
 function quiet(): boolean;
@@ -467,6 +467,17 @@ begin
   n_replay := replay;
   n_replay_count := replay_count;
   if take & cand_replay then
+    n_replay[0] := replay[1];
+    undefine n_replay[1];
+    n_replay_count := replay_count - 1;
+  end;
+
+  -- Once halted, pass replayed requests on without a counter, so the drop counts them
+  if halted & replay_count > 0 & !s2.valid & !s3.valid & fsm = F_IDLE then
+    n_res.valid := true;
+    n_res.req := replay[0];
+    n_res.ctr := 0;
+    n_res.merge := false;
     n_replay[0] := replay[1];
     undefine n_replay[1];
     n_replay_count := replay_count - 1;

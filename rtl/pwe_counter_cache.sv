@@ -258,17 +258,30 @@ module pwe_counter_cache (
   assign new_counter = s3_counter_q ^ carry;
   assign s3_set = s3_request_q.block[8:3];
 
+  // Pass replayed requests on without a counter once halted. They land in the resolved queue, which the drop counts, and
+  // the halted dispatcher never uses them.
+  logic replay_drain;
+
+  assign replay_drain = halted && replay_pick && !s2_valid_q && !s3_valid_q && state_q == IDLE;
+
   // Stage 3 register, the result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= s3_valid_q & s3_hit_q;
+      res_valid <= (s3_valid_q & s3_hit_q) | replay_drain;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid_q && s3_hit_q) begin
+    if (replay_drain) begin
+      res_block <= replay_q[0].block;
+      res_first <= replay_q[0].first;
+      res_count <= replay_q[0].count;
+      res_source <= replay_q[0].source;
+      res_merge <= 1'b0;
+      res_counter <= 56'd0;
+    end else if (s3_valid_q && s3_hit_q) begin
       res_block <= s3_request_q.block;
       res_first <= s3_request_q.first;
       res_count <= s3_request_q.count;
@@ -305,7 +318,7 @@ module pwe_counter_cache (
       replay_count_q <= 2'd0;
     end else if (s3_miss) begin
       replay_count_q <= (s2_valid_q || replay_count_q != 2'd0) ? 2'd2 : 2'd1;
-    end else if (take && replay_pick) begin
+    end else if ((take && replay_pick) || replay_drain) begin
       replay_count_q <= replay_count_q - 2'd1;
     end
   end
@@ -314,7 +327,7 @@ module pwe_counter_cache (
     if (s3_miss) begin
       replay_q[0] <= s3_request_q;
       replay_q[1] <= s2_valid_q ? s2_request_q : replay_q[0];
-    end else if (take && replay_pick) begin
+    end else if ((take && replay_pick) || replay_drain) begin
       replay_q[0] <= replay_q[1];
     end
   end
@@ -696,8 +709,8 @@ module pwe_counter_cache (
     .rdata (bank_rdata[3])
   );
 
-  // Report idle once nothing is in flight; while halted the replay buffer waits for the drop
+  // Report idle once nothing is in flight
   assign cc_idle = ~s2_valid_q & ~s3_valid_q & ~res_valid & ~cwb_beat_valid
-                 & (state_q == IDLE || state_q == DONE) & (replay_count_q == 2'd0 || halted);
+                 & (state_q == IDLE || state_q == DONE) & (replay_count_q == 2'd0);
 
 endmodule

@@ -926,6 +926,9 @@ module pwe_counter_cache_tb;
     if (int'(dut.valid_q[0][50]) + int'(dut.valid_q[1][50]) != 1) begin
       fail("victim of a failed fill still valid, or the failed line installed");
     end
+    if (expected.size() != 0) begin
+      fail("request kept in the counter cache after the halt");
+    end
     new_key(8'h22);
     fills_before = fills;
     push_data(a, 0, 1);
@@ -959,6 +962,10 @@ module pwe_counter_cache_tb;
     #1;
     if (fill_valid || !cc_idle) begin
       fail("fill request not withdrawn on the halt");
+    end
+    cycles(2);
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d requests kept in the counter cache after the halt", expected.size()));
     end
     $display("  fill request withdrawn, cc_idle %0d cycles after halted", waited);
     stop_holds_fill = 1'b0;
