@@ -3,7 +3,7 @@
 package pwe_pkg;
 
   // Sizing
-  localparam int ENGINES = 3;
+  localparam int ENGINES = 2;
 
   // Widths
   localparam int ADDR_WIDTH = 40;
