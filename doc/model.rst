@@ -50,8 +50,9 @@ The model settles these rules:
 
 * The write-out holds ``fill_ready`` while a counter line write to the same line sits in its buffer or waits for its response.
 * A merge read of a metadata line waits until every earlier write has its response.
-* After an error response the write-out issues nothing new. It raises no ``fill_ready``, drops the counter lines and writebacks that it
-  has not issued, and still collects every response. ``halted`` follows a few cycles later.
+* After an error response the write-out issues nothing new. It drops the counter lines and writebacks that it has not issued, reads
+  no counter line for a fill (it holds ``fill_ready`` low or answers with four error beats, and the model takes the first), and
+  still collects every response. ``halted`` follows a few cycles later.
 * While ``halted`` is high the cache abandons a miss that waits for ``cwb_free`` or for ``fill_ready`` (``fill_valid`` falls without a
   transfer), and it still takes every fill beat of a fill already accepted.
 * A fence during a halt writes no counter line, since every counter line is dropped.
