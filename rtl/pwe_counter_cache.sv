@@ -333,15 +333,15 @@ module pwe_counter_cache (
   end
 
   // Sequencer view of the line it works on
-  request_t missing;
-  logic     victim_way;
-  logic     chosen_way;
-  logic     chosen_dirty;
-  logic     push_last;
-  logic     fill_last;
-  logic     fill_failed;
+  logic [30:0] missing_line;
+  logic        victim_way;
+  logic        chosen_way;
+  logic        chosen_dirty;
+  logic        push_last;
+  logic        fill_last;
+  logic        fill_failed;
 
-  assign missing = replay_q[0];
+  assign missing_line = replay_q[0].block[33:3];
   assign victim_way = (valid_q[0][work_set_q] && valid_q[1][work_set_q]) ? lru_q[work_set_q] : valid_q[0][work_set_q];
   assign chosen_way = (state_q == VICTIM) ? victim_way : work_way_q;
   assign chosen_dirty = valid_q[chosen_way][work_set_q] && dirty_q[chosen_way][work_set_q];
@@ -505,7 +505,7 @@ module pwe_counter_cache (
   logic [33:0] line_address;
 
   assign fill_start = (state_q == VICTIM && !halted && !chosen_dirty) || (state_q == PUSH && push_last && !flushing_q);
-  assign line = (state_q == WAIT_BUFFER) ? victim_line_q : missing.block[33:3];
+  assign line = (state_q == WAIT_BUFFER) ? victim_line_q : missing_line;
   assign line_address = counter_base[39:6] + {3'd0, line};
 
   always_ff @(posedge clk) begin
@@ -609,7 +609,7 @@ module pwe_counter_cache (
   logic tag_read;
 
   assign tag_read = (state_q == VICTIM && !halted && chosen_dirty) || scan_write;
-  assign tag_wdata = {3'd0, missing.block[33:9]};
+  assign tag_wdata = {3'd0, missing_line[30:6]};
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
