@@ -43,7 +43,8 @@ Message model
 
 Both counter lines map to the one cache slot, so every change of line is a miss with an eviction. Line 0 holds a metadata block and
 line 1 a data block. Each rule is one step of one agent, and each message is taken by one rule that raises an error when its receiver
-does not expect it. Memory completes writes in order and performs a read at any time relative to the writes still queued, as AXI
+does not expect it, which is how the model checks that each line has one owner at a time. It also checks that no line stays valid
+across a key change and that no dirty line is left after a drain. Memory completes writes in order and performs a read at any time relative to the writes still queued, as AXI
 allows between its read and write channels. An error can strike any write or read.
 
 The model settles these rules:
@@ -124,9 +125,9 @@ Counterexamples
 
 Each case below is the counterexample that the model found with the named rule taken out. Blocks ``A`` and ``A'`` sit in line ``L0``
 and block ``B`` in line ``L1`` of the same set. ``A`` and ``B`` share ``c[0]``, and ``A'`` has the other ``c[0]``. The top-level
-testbench runs all eight cases in its ``model`` run. The counter cache unit testbench (``make unit-cc``) runs the first three in its
-``waits`` test, ``OPEN_AHEAD_CHECK`` in ``continue``, ``FILL_HOLD`` in ``dirty_miss`` (its write-out model holds the fill) and
-``HALT_ABANDONS_FILL`` in ``fill_error``.
+testbench runs the eight cases other than ``HALT_KEEPS_FILL_BEATS`` in its ``model`` run. The counter cache unit testbench (``make unit-cc``) runs the first three in its
+``waits`` test, ``OPEN_AHEAD_CHECK`` in ``continue``, ``FILL_HOLD`` in ``dirty_miss`` (its write-out model holds the fill), and
+``HALT_ABANDONS_FILL`` and ``HALT_KEEPS_FILL_BEATS`` in ``fill_error``.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +164,10 @@ testbench runs all eight cases in its ``model`` run. The counter cache unit test
      - A fill returns an error. Before ``halted`` rises, another request misses and raises ``fill_valid``. The write-out gives no
        ``fill_ready`` after the error. ``halted`` rises, and a fence is requested.
      - ``fill_valid`` falls, ``cc_idle`` rises and the fence completes. Without the rule the cache waits for ``fill_ready`` forever.
+   * - ``HALT_KEEPS_FILL_BEATS``
+     - A fill is accepted and returns with an error. ``halted`` rises before the beats have all arrived.
+     - The cache takes every beat and then goes idle. Without the rule it goes idle at the halt and a later beat finds no one
+       expecting it.
    * - ``ZERO_ON_ID_REUSE``
      - Under key ID 1, metadata line ``M`` is written with counter 1 and its counter line reaches memory. A commit to ID 2 follows,
        then a commit of a new key under ID 1 again, and a partial rewrite of ``M``.

@@ -22,6 +22,7 @@ const
   FILL_HOLD: 1;
   MERGE_WAIT: 1;
   HALT_ABANDONS_FILL: 1;
+  HALT_KEEPS_FILL_BEATS: 1;
   ZERO_ON_ID_REUSE: 1;
 
 type
@@ -331,6 +332,14 @@ rule "cache withdraws the fill request on a halt"
 begin
   fill_req := false;
   undefine fill_line;
+  cc := CC_IDLE;
+  undefine miss_line;
+end;
+
+rule "cache drops an accepted fill on a halt"
+  cc = CC_FILL_WAIT & halted & HALT_KEEPS_FILL_BEATS = 0
+==>
+begin
   cc := CC_IDLE;
   undefine miss_line;
 end;

@@ -911,17 +911,31 @@ module pwe_counter_cache_tb;
     bit [33:0] c = make_block(6, 52, 1);
     int        fills_before;
     int        waited;
-    $display("test fill_error: error on beat 2 over a clean victim, then a miss before the halt");
+    $display("test fill_error: error on the first beat, halt before the last, then a miss before the halt");
     push_data(make_block(1, 50, 0), 0, 1);
     push_data(make_block(2, 50, 0), 0, 1);
     push_data(c, 0, 1);
     wait_idle("fill error warm-up");
     flush(1'b0);
-    error_beat = 2;
+    error_beat = 0;
+    beat_gap_pct = 90;
     push_data(a, 0, 1);
     while (!halted) begin
       @(posedge clk);
     end
+
+    // Check that the beats still to come are taken before the cache reports idle
+    if (!fill_active) begin
+      fail("fill beats all returned before the halt, the case is not exercised");
+    end
+    while (fill_active) begin
+      @(posedge clk);
+      if (cc_idle && fill_active) begin
+        fail("idle reported while fill beats are still to come");
+        break;
+      end
+    end
+    beat_gap_pct = 0;
     wait_idle("halt after a fill error");
     if (int'(dut.valid_q[0][50]) + int'(dut.valid_q[1][50]) != 1) begin
       fail("victim of a failed fill still valid, or the failed line installed");
