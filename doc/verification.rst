@@ -16,7 +16,13 @@ Testbench structure
    * - File
      - Contents
    * - ``tb/pwe_tb.sv``
-     - Top level: clocks, resets, ``dut``, port monitors, scoreboard and the runs
+     - Top level: clocks, ``dut``, the models below, the port monitor and the verdict
+   * - ``tb/pwe_tb_if.sv``
+     - Interface through which the runs drive the resets and ``fence_req`` and watch a few outputs
+   * - ``tb/pwe_test_pkg.sv``
+     - The runs, as tasks of one class
+   * - ``tb/pwe_scoreboard_pkg.sv``
+     - Scoreboard, memory store and the queues shared between the runs and the models
    * - ``tb/pwe_ref_pkg.sv``
      - Reference model: AES-128, writeback and counter rules, key-ID rule, metadata merge and commit rules
    * - ``tb/pwe_axi_memory.sv``
@@ -79,8 +85,10 @@ that does not match the old key is tried against the new one, and the commit is 
 the ring shows it finished. The metadata stream is paused around each commit, so no entry straddles one.
 
 An error response halts the model's key. The bench then requires that no new write request starts more than 6 cycles after the error
-and that no sector or entry is accepted more than 8 cycles after it. Accepted sectors that were never written count as dropped, and
-``DROPPED`` must equal the writebacks among them, or one more when the first of them continues a writeback that was partly written.
+and that no sector or entry is accepted more than 8 cycles after it. Accepted sectors that were never written count as dropped.
+``DROPPED`` must lie between the writebacks among them, less the jobs that the engines and the dispatch register can hold
+(2 x ``ENGINES`` + 1), and the number of those sectors, because work already in the engines is not counted and a writeback whose
+sectors sit in two queue entries can count twice.
 
 Memory model
 ------------
@@ -119,6 +127,7 @@ Port checks
   every edge while ``rst_n`` is low and at the first three edges after it rises. ``axi_bready`` and ``axi_rready`` are high from the sixth
   edge on.
 * No sector or entry is accepted without a key, during a fence acknowledge or while halted.
+* A fence raised in the first cycle after a core reset is acknowledged within 256 cycles and writes nothing.
 * ``fence_ack`` falls within 3 edges of ``fence_req`` being sampled low.
 * The ring master expects every word two ``ring_clk`` edges after it entered: frames for other nodes and writes unchanged, the data word
   of a read to node 3 replaced by the register's value (the written value for ``KEY0`` to ``META_BASE2``, 0 for unused registers).
@@ -189,7 +198,8 @@ Runs that fail on the design as it stands are listed in ``tb/pending`` with thei
 What the bench does not check
 -----------------------------
 
-* Whether a writeback partly dispatched at a halt counts in ``DROPPED`` is left open, and either count is accepted.
+* ``DROPPED`` is checked only within the range above.
+* How soon a fence after a core reset completes is bounded at 256 cycles, where the interface says at once.
 * The spacing of a metadata line's four write beats is printed, not checked.
 * A ring reset during a commit transfer and a commit with a new ID during a core reset are not run, since the interface leaves their
   outcome to ``STATUS``.
