@@ -25,12 +25,12 @@ Idle fields are undefined, and reading one is an error, so a stale SRAM read reg
    * - ``counter_messages``
      - 1 set, 1 way, 2 lines, 3 keys, 3 writebacks per key, 1 error, 1 fence
      - 3,643,171
-     - about 20 s
+     - 20 to 25 s
      - no error, every cover reached
    * - ``counter_pipeline``
      - 1 set, 2 ways, 3 lines of 2 counters, 2 keys, 4 requests, 1 error, 1 fence
      - 1,435,308
-     - about 110 s
+     - 105 to 125 s
      - no error, every cover reached
    * - each model without one of its rules
      - as above
