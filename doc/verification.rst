@@ -148,8 +148,8 @@ Runs
        check. Prints ``cycles_per_sector`` and ``engines`` and fails over 12 cycles x engines. Gives the activity for power.
      - review findings 1 and 10, sustained throughput
    * - ``test=hit``
-     - Isolated hit (prints ``hit_latency_cycles``, fails over 5, and no read may occur), misses with two clean victims and one dirty
-       victim in one set, same-block rewrites, a writeback from sector 1
+     - Isolated hit (prints ``hit_latency_cycles``, fails over 5, and no read may occur), four lines of one set giving two misses with
+       clean victims and one with a dirty victim, same-block rewrites, a writeback from sector 1
      - counter-hit latency, writeback rules
    * - ``test=fence``
      - Four fences in mixed traffic, B.0 then a fence then B.1 with the same counter, B.0 then a metadata line then B.1 at light load
@@ -161,8 +161,9 @@ Runs
      - findings 4, 11, 12 and 14
    * - ``test=errors``
      - SLVERR on a sector write with a fence during the halt and ``DROPPED`` read, SLVERR on a counter-line writeback followed by a miss
-       on its line, DECERR on a fill, refusal of the same ID and resumption with a new one
-     - finding 5
+       on its line, DECERR on a fill, refusal of the same ID and resumption with a new one, and an error in the drain of a fence, of a
+       commit to a new ID (applied) and of a commit to the same ID (refused)
+     - finding 5, error during a fence or commit drain
    * - ``test=metadata``
      - Full line then a single-entry rewrite, entries 0 to 7 and 8 to 15 across a fence, 120 entries in column order over 40 lines with
        eviction, a full line at idle, a merge read against a late write response, mixed traffic
@@ -194,6 +195,41 @@ sign-off does. Each log is ``build/tb/bench/NAME.log``. To repeat one run, give 
 place from ``$FLOW_HOME``.
 
 Runs that fail on the design as it stands are listed in ``tb/pending`` with their figure.
+
+Results
+-------
+
+The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. The build takes about 30 s and all runs together about
+1.5 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Run
+     - Result
+     - Figures
+   * - ``test=workload``
+     - pass
+     - ``cycles_per_sector`` 5.512, ``engines`` 2 (11.0 against 12)
+   * - ``test=hit``
+     - pass
+     - ``hit_latency_cycles`` 5
+   * - ``test=fence``, ``commit``, ``errors``, ``metadata``, ``resets``, ``model``
+     - pass
+     -
+   * - ``test=compressed``
+     - fail, pending
+     - ``cycles_per_sector`` 7.064 at 2 engines (14.1 against 12), review finding 15
+   * - ``test=random``, seeds 11, 12, 13
+     - pass
+     -
+
+A fence raised right after a core reset is acknowledged after 143 cycles and writes nothing. Six checks were each seen to fail on a
+copy of the bench with one fault put in: a counter off by one, a metadata entry dropped from the expected line, a wrong known answer,
+error injection turned off, a frame for another node taken as one for node 3, and the reset window made one edge longer (the AXI
+readies rise at the fourth edge after release). The read-after-write check of the memory model has not been seen to fail, since it
+needs a design that reads too early.
 
 What the bench does not check
 -----------------------------
