@@ -35,8 +35,9 @@ Testbench structure
      - ``make bench``: builds the bench with Verilator and runs every run
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns at sign-off). ``ring_clk`` runs at 4.0 ns with a phase offset of 1.37 ns, so
-its edges drift against ``clk``. The bench drives its inputs at one edge and samples outputs at the next, and its run sequences act at
-the falling edge of ``clk``.
+its edges drift against ``clk``. The bench samples outputs at the rising edge and drives its inputs 100 ps after it, so that flops
+behind a clock gate, which see the edge a moment later, still take the old values. The run sequences act at the falling edge of
+``clk``.
 
 Reference model
 ---------------
@@ -200,7 +201,7 @@ Results
 -------
 
 The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. The build takes about 30 s and all runs together about
-1.5 s of wall time.
+3 s of wall time.
 
 .. list-table::
    :header-rows: 1
