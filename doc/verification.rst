@@ -221,7 +221,7 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
      -
    * - ``test=compressed``
      - fail, pending
-     - ``cycles_per_sector`` 7.064 at 2 engines (14.1 against 12), review finding 15
+     - ``cycles_per_sector`` 7.073 at 2 engines (14.1 against 12), review finding 15
    * - ``test=random``, seeds 11, 12, 13
      - pass
      -
