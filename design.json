@@ -53,6 +53,9 @@
       "tb/models/fakeram7_64x28.sv",
       "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
       "tb/pwe_ref_pkg.sv",
+      "tb/pwe_scoreboard_pkg.sv",
+      "tb/pwe_tb_if.sv",
+      "tb/pwe_test_pkg.sv",
       "tb/pwe_axi_memory.sv",
       "tb/pwe_stream_source.sv",
       "tb/pwe_ring_master.sv",
