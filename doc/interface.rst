@@ -303,7 +303,8 @@ Resets
 Both resets are asserted asynchronously and released synchronously by two-stage synchronizers. A transfer on a port completes only if its
 handshake was sampled before the reset fell. The logic behind a port leaves reset at the second rising edge of its clock after the reset
 pin rises, so ready and valid outputs can rise from the third edge on. Ring words that arrive before that edge are discarded. After a core
-reset no sector or entry is accepted until a commit, and a fence raised then completes at once because nothing is held.
+reset no sector or entry is accepted until a commit. A fence raised then writes nothing and is acknowledged within 150 cycles, the
+time the counter cache takes to step through its 128 lines.
 
 Where requests meet
 -------------------
