@@ -80,6 +80,27 @@ module pwe
     .rst_sync_n  (ring_rst_sync_n)
   );
 
+  // Port reset synchronizers
+  // Each gates only the handshake outputs near it, so the core reset tree stays off the paths to the pins. A port reset may
+  // release one edge apart from core_rst_n, which is harmless because every gated register is still clear for one cycle after the
+  // core reset releases.
+  logic port_rst_n;
+  logic fence_rst_n;
+
+  pwe_reset_sync u_port_reset (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (port_rst_n)
+  );
+
+  pwe_reset_sync u_fence_reset (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (fence_rst_n)
+  );
+
   // Ring registers
   logic         reg_commit_write;
   logic [127:0] reg_key;
@@ -143,6 +164,7 @@ module pwe
   );
 
   // Control
+  logic         unit_fence_ack;
   logic         hold_streams;
   logic         halted;
   logic         drop;
@@ -172,7 +194,7 @@ module pwe
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .fence_req           (fence_req),
-    .fence_ack           (fence_ack),
+    .fence_ack           (unit_fence_ack),
     .commit_req          (commit_req),
     .commit_take         (commit_take),
     .commit_refuse       (commit_refuse),
@@ -209,6 +231,8 @@ module pwe
   );
 
   // Ingress, writeback queue and resolved queue
+  logic         unit_sec_ready;
+  logic         unit_meta_ready;
   logic         sb_push_valid;
   logic         sb_push_ready;
   logic [127:0] sb_push_data;
@@ -242,11 +266,11 @@ module pwe
     .clk             (clk),
     .rst_n           (core_rst_n),
     .cmp_sec_valid   (cmp_sec_valid),
-    .cmp_sec_ready   (cmp_sec_ready),
+    .cmp_sec_ready   (unit_sec_ready),
     .cmp_sec_addr    (cmp_sec_addr),
     .cmp_sec_data    (cmp_sec_data),
     .cmp_meta_valid  (cmp_meta_valid),
-    .cmp_meta_ready  (cmp_meta_ready),
+    .cmp_meta_ready  (unit_meta_ready),
     .cmp_meta_data   (cmp_meta_data),
     .hold_streams    (hold_streams),
     .drop            (drop),
@@ -428,6 +452,12 @@ module pwe
   );
 
   // Write-out and AXI
+  logic         unit_awvalid;
+  logic         unit_wvalid;
+  logic         unit_bready;
+  logic         unit_arvalid;
+  logic         unit_rready;
+
   pwe_writeout u_writeout (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -462,27 +492,37 @@ module pwe
     .cwb_beat_valid  (cwb_beat_valid),
     .cwb_addr        (cwb_addr),
     .cwb_beat_data   (cwb_beat_data),
-    .axi_awvalid     (axi_awvalid),
+    .axi_awvalid     (unit_awvalid),
     .axi_awready     (axi_awready),
     .axi_awaddr      (axi_awaddr),
     .axi_awlen       (axi_awlen),
-    .axi_wvalid      (axi_wvalid),
+    .axi_wvalid      (unit_wvalid),
     .axi_wready      (axi_wready),
     .axi_wdata       (axi_wdata),
     .axi_wlast       (axi_wlast),
     .axi_bvalid      (axi_bvalid),
-    .axi_bready      (axi_bready),
+    .axi_bready      (unit_bready),
     .axi_bresp       (axi_bresp),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (unit_arvalid),
     .axi_arready     (axi_arready),
     .axi_araddr      (axi_araddr),
     .axi_arlen       (axi_arlen),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
+    .axi_rready      (unit_rready),
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .axi_rlast       (axi_rlast)
   );
+
+  // Gate the handshake outputs with the port resets
+  assign cmp_sec_ready = unit_sec_ready & port_rst_n;
+  assign cmp_meta_ready = unit_meta_ready & port_rst_n;
+  assign axi_awvalid = unit_awvalid & port_rst_n;
+  assign axi_wvalid = unit_wvalid & port_rst_n;
+  assign axi_bready = unit_bready & port_rst_n;
+  assign axi_arvalid = unit_arvalid & port_rst_n;
+  assign axi_rready = unit_rready & port_rst_n;
+  assign fence_ack = unit_fence_ack & fence_rst_n;
 
   // Scan outputs are stitched after synthesis
   assign scan_out = 16'h0000;

@@ -11,6 +11,8 @@ module pwe_reset_sync (
   logic second_stage;
 
   // Assert at once, release after two edges
+  // The flops are kept, because synthesis would otherwise merge the synchronizers that share one reset pin.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       first_stage <= 1'b0;
