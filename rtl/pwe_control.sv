@@ -53,26 +53,27 @@ module pwe_control
   input  logic [5:0]   meta_dropped
 );
 
-  typedef enum logic [3:0] {
-    IDLE,
-    DRAIN,
-    META_FLUSH,
-    SETTLE,
-    COUNTER_FLUSH,
-    QUIET,
-    HALT_WAIT,
-    DROP,
-    KEY_LOAD,
-    KEY_WAIT,
-    FENCE_DONE
-  } state_t;
+  // One-hot state
+  // Each state is a flop of its own, so the state outputs leave the unit straight from a register and the idle inputs from the
+  // other units reach each next-state bit through few gates.
+  localparam int IDLE = 0;
+  localparam int DRAIN = 1;
+  localparam int META_FLUSH = 2;
+  localparam int SETTLE = 3;
+  localparam int COUNTER_FLUSH = 4;
+  localparam int QUIET = 5;
+  localparam int HALT_WAIT = 6;
+  localparam int DROP = 7;
+  localparam int KEY_LOAD = 8;
+  localparam int KEY_WAIT = 9;
+  localparam int FENCE_DONE = 10;
+  localparam int STATES = 11;
 
-  state_t state;
-  state_t state_next;
+  logic [STATES-1:0] state;
+  logic [STATES-1:0] state_next;
 
   // Fence port register
   logic fence_request;
-  logic fence_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,22 +84,25 @@ module pwe_control
   end
 
   // Engine state
-  logic         key_valid;
-  logic         halt;
-  logic         drop_pending;
-  logic         error_seen;
-  logic         refused;
-  logic         fence_active;
-  logic         commit_active;
-  logic         idle_seen;
-  logic [15:0]  dropped_count;
-  logic [127:0] pending_key;
-  logic [7:0]   pending_key_id;
-  logic [39:6]  pending_counter_base;
-  logic [39:6]  pending_meta_base;
-  logic [7:0]   current_key_id;
-  logic [39:6]  current_counter_base;
-  logic [39:6]  current_meta_base;
+  logic              key_valid;
+  logic              halt;
+  logic              drop_pending;
+  logic              error_seen;
+  logic              refused;
+  logic              fence_active;
+  logic              commit_active;
+  logic              settled_previous;
+  logic [STATES-1:0] state_previous;
+  logic [15:0]       dropped_count;
+  logic [127:0]      pending_key;
+  logic [7:0]        pending_key_id;
+  logic [39:6]       pending_counter_base;
+  logic [39:6]       pending_meta_base;
+  logic [7:0]        current_key_id;
+  logic [39:6]       current_counter_base;
+  logic [39:6]       current_meta_base;
+  logic              compare_halt_n;
+  logic [7:0]        compare_key_id_n;
 
   // Check idleness. While halted, the ingress and metadata units keep their work until the drop, so they are left out.
   logic all_idle;
@@ -107,150 +111,83 @@ module pwe_control
 
   assign all_idle = ingress_idle && cc_idle && ks_idle && wo_idle && meta_idle;
   assign settled = halt ? ks_idle && wo_idle && cc_idle : all_idle;
-  assign settled_twice = settled && idle_seen;
+  assign settled_twice = settled && settled_previous && state == state_previous;
 
   // Treat an error in this cycle like a halt already raised, so no flush or key load starts with it
   logic drop_due;
+  logic draining;
+  logic proceed;
 
   assign drop_due = drop_pending || wo_error;
+  assign draining = state[IDLE] || state[DRAIN] || state[META_FLUSH] || state[SETTLE] || state[COUNTER_FLUSH] || state[QUIET];
+  assign proceed = !drop_due;
 
-  // Sequence fences, commits and halts
+  // Compare key IDs for a refusal
+  logic same_id_halted;
+  logic pending_id_halted;
+
+  assign same_id_halted = !compare_halt_n && commit_key_id == ~compare_key_id_n;
+  assign pending_id_halted = !compare_halt_n && pending_key_id == ~compare_key_id_n;
+
+  // Decide the steps of fences, commits and halts
   logic start_fence;
   logic take;
   logic refuse;
+  logic quiet_done;
   logic late_refuse;
+  logic load_key;
+  logic start_drop;
   logic apply;
   logic end_fence;
 
+  assign start_fence = state[IDLE] && proceed && fence_request;
+  assign take = state[IDLE] && proceed && !fence_request && commit_req && !same_id_halted;
+  assign refuse = state[IDLE] && proceed && !fence_request && commit_req && same_id_halted;
+  assign quiet_done = state[QUIET] && proceed && settled_twice && wo_quiet;
+  assign late_refuse = quiet_done && !fence_active && pending_id_halted;
+  assign load_key = quiet_done && !fence_active && !pending_id_halted;
+  assign start_drop = state[HALT_WAIT] && settled_twice;
+  assign apply = state[KEY_WAIT] && key_ready;
+  assign end_fence = state[FENCE_DONE] && !fence_request;
+
+  // Find the next state
+  // A drain entered during a halt skips the flushes, since the drop discarded that work. key_ready falls in the cycle after
+  // key_load.
   always_comb begin
-    state_next = state;
-    start_fence = 1'b0;
-    take = 1'b0;
-    refuse = 1'b0;
-    late_refuse = 1'b0;
-    apply = 1'b0;
-    end_fence = 1'b0;
-
-    case (state)
-      IDLE: begin
-        if (drop_due) begin
-          state_next = HALT_WAIT;
-        end else if (fence_request) begin
-          start_fence = 1'b1;
-          state_next = DRAIN;
-        end else if (commit_req) begin
-          if (halt && commit_key_id == current_key_id) begin
-            refuse = 1'b1;
-          end else begin
-            take = 1'b1;
-            state_next = DRAIN;
-          end
-        end
-      end
-
-      // A drain entered during a halt skips the flushes, since the drop discarded that work
-      DRAIN: begin
-        if (drop_due) begin
-          state_next = HALT_WAIT;
-        end else if (halt) begin
-          state_next = QUIET;
-        end else if (settled_twice) begin
-          state_next = META_FLUSH;
-        end
-      end
-
-      META_FLUSH: begin
-        if (drop_due) begin
-          state_next = HALT_WAIT;
-        end else if (meta_flush_done) begin
-          state_next = SETTLE;
-        end
-      end
-
-      SETTLE: begin
-        if (drop_due) begin
-          state_next = HALT_WAIT;
-        end else if (settled_twice) begin
-          state_next = COUNTER_FLUSH;
-        end
-      end
-
-      COUNTER_FLUSH: begin
-        if (drop_due) begin
-          state_next = HALT_WAIT;
-        end else if (cc_flush_done) begin
-          state_next = QUIET;
-        end
-      end
-
-      QUIET: begin
-        if (drop_due) begin
-          state_next = HALT_WAIT;
-        end else if (settled_twice && wo_quiet) begin
-          if (fence_active) begin
-            state_next = FENCE_DONE;
-          end else if (halt && pending_key_id == current_key_id) begin
-            late_refuse = 1'b1;
-            state_next = IDLE;
-          end else begin
-            state_next = KEY_LOAD;
-          end
-        end
-      end
-
-      HALT_WAIT: begin
-        if (settled_twice) begin
-          state_next = DROP;
-        end
-      end
-
-      DROP: begin
-        if (fence_active || commit_active) begin
-          state_next = QUIET;
-        end else begin
-          state_next = IDLE;
-        end
-      end
-
-      // key_ready falls in the cycle after key_load
-      KEY_LOAD: begin
-        state_next = KEY_WAIT;
-      end
-
-      KEY_WAIT: begin
-        if (key_ready) begin
-          apply = 1'b1;
-          state_next = IDLE;
-        end
-      end
-
-      FENCE_DONE: begin
-        if (!fence_request) begin
-          end_fence = 1'b1;
-          state_next = IDLE;
-        end
-      end
-
-      default: begin
-        state_next = IDLE;
-      end
-    endcase
+    state_next = '0;
+    state_next[IDLE] = state[IDLE] && proceed && !fence_request && !take || late_refuse || apply || end_fence ||
+                       state[DROP] && !fence_active && !commit_active;
+    state_next[DRAIN] = start_fence || take || state[DRAIN] && proceed && !halt && !settled_twice;
+    state_next[META_FLUSH] = state[DRAIN] && proceed && !halt && settled_twice ||
+                             state[META_FLUSH] && proceed && !meta_flush_done;
+    state_next[SETTLE] = state[META_FLUSH] && proceed && meta_flush_done || state[SETTLE] && proceed && !settled_twice;
+    state_next[COUNTER_FLUSH] = state[SETTLE] && proceed && settled_twice || state[COUNTER_FLUSH] && proceed && !cc_flush_done;
+    state_next[QUIET] = state[DRAIN] && proceed && halt || state[COUNTER_FLUSH] && proceed && cc_flush_done ||
+                        state[QUIET] && proceed && !(settled_twice && wo_quiet) || state[DROP] && (fence_active || commit_active);
+    state_next[HALT_WAIT] = draining && drop_due || state[HALT_WAIT] && !settled_twice;
+    state_next[DROP] = start_drop;
+    state_next[KEY_LOAD] = load_key;
+    state_next[KEY_WAIT] = state[KEY_LOAD] || state[KEY_WAIT] && !key_ready;
+    state_next[FENCE_DONE] = quiet_done && fence_active || state[FENCE_DONE] && fence_request;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= STATES'(1) << IDLE;
     end else begin
       state <= state_next;
     end
   end
 
-  // Count idle cycles within one state
+  // Remember the last cycle's state and idleness
+  // Comparing the registered state, not state_next, keeps the idle inputs off a second pass through the next-state logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_seen <= 1'b0;
+      settled_previous <= 1'b0;
+      state_previous <= STATES'(1) << IDLE;
     end else begin
-      idle_seen <= settled && state_next == state;
+      settled_previous <= settled;
+      state_previous <= state;
     end
   end
 
@@ -259,7 +196,6 @@ module pwe_control
     if (!rst_n) begin
       fence_active <= 1'b0;
       commit_active <= 1'b0;
-      fence_acknowledge <= 1'b0;
       refused <= 1'b0;
     end else begin
       if (start_fence) begin
@@ -267,7 +203,6 @@ module pwe_control
       end else if (end_fence) begin
         fence_active <= 1'b0;
       end
-      fence_acknowledge <= state_next == FENCE_DONE;
       if (take) begin
         commit_active <= 1'b1;
       end else if (apply || late_refuse) begin
@@ -306,6 +241,25 @@ module pwe_control
     end
   end
 
+  // Keep inverted copies of the key ID and the halt for the refusal checks.
+  // Synthesis merges plain copies with current_key_id and halt, whose long nets to the other units would then sit on the path
+  // into the snapshot registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_halt_n <= 1'b1;
+      compare_key_id_n <= ~KEY_ID_INVALID;
+    end else begin
+      if (wo_error) begin
+        compare_halt_n <= 1'b0;
+      end else if (apply && !drop_pending) begin
+        compare_halt_n <= 1'b1;
+      end
+      if (apply) begin
+        compare_key_id_n <= ~pending_key_id;
+      end
+    end
+  end
+
   // Halt on an error response and leave it with an applied commit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,7 +268,7 @@ module pwe_control
       drop_pending <= 1'b0;
       close_open <= 1'b0;
     end else begin
-      close_open <= wo_error || state_next == KEY_LOAD;
+      close_open <= wo_error || load_key;
       // An error after the drain keeps the halt, because its drop is still to come
       if (wo_error) begin
         halt <= 1'b1;
@@ -325,7 +279,7 @@ module pwe_control
       end
       if (wo_error) begin
         drop_pending <= 1'b1;
-      end else if (state == DROP) begin
+      end else if (state[DROP]) begin
         drop_pending <= 1'b0;
       end
     end
@@ -341,28 +295,30 @@ module pwe_control
       dropped_count <= '0;
     end else if (apply) begin
       dropped_count <= '0;
-    end else if (state == DROP) begin
+    end else if (state[DROP]) begin
       dropped_count <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
     end
   end
 
   // Hold the streams as soon as a fence or commit is seen, so that none slips in between the key change and a waiting fence
-  assign hold_streams = state != IDLE || !key_valid || halt || fence_request || commit_req;
+  assign hold_streams = !state[IDLE] || !key_valid || halt || fence_request || commit_req;
 
   // Drive the units
   assign halted = halt;
-  assign drop = state == DROP;
-  assign meta_flush_req = state == META_FLUSH;
-  assign cc_flush_req = state == COUNTER_FLUSH;
+  assign drop = state[DROP];
+  assign meta_flush_req = state[META_FLUSH];
+  assign cc_flush_req = state[COUNTER_FLUSH];
   assign cc_flush_invalidate = commit_active;
-  assign key_load = state == KEY_LOAD;
+  assign key_load = state[KEY_LOAD];
   assign key_value = pending_key;
   assign key_id = current_key_id;
   assign counter_base = {current_counter_base, 6'b000000};
   assign meta_base = {current_meta_base, 6'b000000};
   assign commit_take = take;
   assign commit_refuse = refuse;
-  assign fence_ack = fence_acknowledge && rst_n;
+
+  // Leave fence_ack ungated, because the top level gates it with a port reset of its own
+  assign fence_ack = state[FENCE_DONE];
 
   // Report status
   always_comb begin
