@@ -84,8 +84,10 @@ module pwe_ring_node
     end else begin
       commit_write <= write_hit && header_register == REG_CONTROL && in_data[0];
       if (write_hit) begin
-        if (header_register[10:3] == REG_KEY0[10:3]) begin
-          key[16 * header_register[2:0] +: 16] <= in_data;
+        for (int word = 0; word < 8; word++) begin
+          if (header_register == REG_KEY0 + 11'(word)) begin
+            key[16 * word +: 16] <= in_data;
+          end
         end
         case (header_register)
           REG_KEY_ID: key_id <= in_data[7:0];
@@ -106,8 +108,10 @@ module pwe_ring_node
 
   always_comb begin
     read_value = '0;
-    if (header_register[10:3] == REG_KEY0[10:3]) begin
-      read_value = key[16 * header_register[2:0] +: 16];
+    for (int word = 0; word < 8; word++) begin
+      if (header_register == REG_KEY0 + 11'(word)) begin
+        read_value = key[16 * word +: 16];
+      end
     end
     case (header_register)
       REG_KEY_ID: read_value = {8'h00, key_id};
