@@ -91,6 +91,16 @@ The RTL follows the pipeline model. At its ports it relies on the following beha
 
 * ``rq_free`` counts the free resolved-queue entries at the start of a cycle, so a result on ``res_valid`` in that cycle is not yet
   counted. The cache adds the result on ``res_valid`` to its own count.
+* ``wbq_ready`` comes from a register, so it never waits for the block compare. The port takes a data request whenever the holding
+  register behind it will be empty, a resolved-queue place is sure for it, and neither ``halted`` nor ``flush_req`` was high in the
+  cycle before. A request that stage 2 cannot take at once waits in the holding register. The pipeline picks it as the model picks a
+  request waiting at the data port, behind replayed requests and metadata, so the RTL takes only requests that the model would take
+  if the request had arrived later.
+* A data request holds its resolved-queue place from the edge the port takes it. The port opens for the next cycle only if the
+  requests that hold a place, those entering at this edge and one more fit in this cycle's ``rq_free``, which can only grow by the
+  next cycle once this cycle's result is counted. A metadata request is taken only if it fits together with a data request the port
+  takes at the same edge. Every take therefore also passes the model's check.
+* Once ``halted`` is high and the pipeline is empty, a held request follows the replayed ones to ``res_valid`` with counter 0.
 * ``cwb_free`` means that a whole counter line fits. The cache samples it two cycles before its first beat and then sends four beats
   in consecutive cycles. It samples it again at the earliest two cycles after the cycle of a line's last beat.
 * ``fill_valid`` falls without ``fill_ready`` only while ``halted`` is high. Once ``fill_ready`` has been seen, the cache takes all
@@ -99,6 +109,10 @@ The RTL follows the pipeline model. At its ports it relies on the following beha
   ``halted`` is high the flush writes no line.
 * ``wbq_ready`` and ``meta_ready`` stay low while ``rst_n`` is low. A request presented in the first cycle after the reset is taken at
   the next edge.
+
+Inside, the RTL reads the tag macros and the candidate banks in every idle cycle in which a request waits, whether or not stage 2
+takes it, and reads a line being pushed one row ahead while it waits for ``cwb_free``. Stage 3's write still takes its bank from such a
+read, so each macro sees one access per cycle.
 
 What the models leave out
 -------------------------
@@ -117,6 +131,8 @@ What the models leave out
      - top-level testbench
    * - Resets (the models start from reset and never reset again)
      - top-level testbench
+   * - The holding register behind ``wbq_ready``, its resolved-queue place and its passing on after a halt
+     - unit testbench, ``held`` test
    * - Message model: the pipeline; pipeline model: the order of memory operations, which it takes as atomic
      - the other model
 

@@ -77,6 +77,7 @@ module pwe_counter_cache (
   logic        s3_way_q;
   logic        s3_continue_q;
   logic [55:0] s3_counter_q;
+  logic [6:1]  s3_carry_q [2];
 
   // Open writeback
   logic        open_valid_q;
@@ -88,6 +89,11 @@ module pwe_counter_cache (
   request_t    replay_q [2];
   logic [1:0]  replay_count_q;
 
+  // Data request held at the port
+  logic        wbq_open_q;
+  logic        held_valid_q;
+  request_t    held_q;
+
   // Miss and flush sequencer
   state_t      state_q;
   logic        flushing_q;
@@ -97,6 +103,10 @@ module pwe_counter_cache (
   logic [2:0]  read_row_q;
   logic [1:0]  fill_beat_q;
   logic        fill_error_q;
+  logic [1:0]  victim_valid_q;
+  logic [1:0]  victim_dirty_q;
+  logic        victim_lru_q;
+  logic        line_dirty_q;
 
   // SRAM ports
   logic        tag_ce [2];
@@ -136,13 +146,28 @@ module pwe_counter_cache (
   assign s3_write = s3_valid_q & s3_hit_q & ~s3_continue_q;
   assign s3_data_hit = s3_valid_q & s3_hit_q & ~s3_request_q.source;
 
+  // Accept data requests into a holding register. wbq_ready comes from a register, so it does not wait for the block
+  // compare below. A request that cannot enter stage 2 at once waits in the register as it would have waited at the port.
+  logic     port_accept;
+  logic     data_valid;
+  request_t data_request;
+
+  assign wbq_ready = wbq_open_q & rst_n;
+  assign port_accept = wbq_valid & wbq_ready;
+  assign data_valid = held_valid_q | port_accept;
+  assign data_request = held_valid_q ? held_q : wbq_request;
+
   // Pick the next request: replay first, then metadata, then data
   logic     replay_pick;
+  logic     meta_pick;
+  logic     data_pick;
   logic     candidate_valid;
   request_t candidate;
 
   assign replay_pick = replay_count_q != 2'd0;
-  assign candidate_valid = replay_pick | meta_valid | wbq_valid;
+  assign meta_pick = ~replay_pick & meta_valid;
+  assign data_pick = ~replay_pick & ~meta_valid & data_valid;
+  assign candidate_valid = replay_pick | meta_valid | data_valid;
 
   always_comb begin
     if (replay_pick) begin
@@ -150,35 +175,103 @@ module pwe_counter_cache (
     end else if (meta_valid) begin
       candidate = meta_request;
     end else begin
-      candidate = wbq_request;
+      candidate = data_request;
     end
   end
 
-  // Hold a read while its block is in stage 2 or 3, or while stage 3 writes the bank it needs
+  // Hold a read while its block is in stage 2 or 3, or while stage 3 writes the bank it needs. Each source is compared
+  // on its own and the pick selects one bit, which keeps the wide request select off the path to the take.
+  function automatic logic in_flight(logic [33:0] block, logic s2_valid, logic [33:0] s2_block, logic s3_valid,
+                                     logic [33:0] s3_block);
+    return (s2_valid && s2_block == block) || (s3_valid && s3_block == block);
+  endfunction
+
+  logic replay_busy;
+  logic meta_busy;
+  logic held_busy;
+  logic port_busy;
   logic same_block;
   logic bank_busy;
 
-  assign same_block = (s2_valid_q && s2_request_q.block == candidate.block)
-                    || (s3_valid_q && s3_request_q.block == candidate.block);
+  assign replay_busy = in_flight(replay_q[0].block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
+  assign meta_busy = in_flight(meta_block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
+  assign held_busy = in_flight(held_q.block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
+  assign port_busy = in_flight(wbq_block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
+
+  always_comb begin
+    if (replay_pick) begin
+      same_block = replay_busy;
+    end else if (meta_valid) begin
+      same_block = meta_busy;
+    end else if (held_valid_q) begin
+      same_block = held_busy;
+    end else begin
+      same_block = port_busy;
+    end
+  end
+
   assign bank_busy = s3_write && s3_request_q.block[0] == candidate.block[0];
 
-  // Count every request that will still need a resolved-queue entry
-  logic [2:0] pending;
-  logic       credit;
+  // Check the resolved-queue place of a metadata request. A data request holds its place from the edge the port accepts
+  // it, so only metadata is checked at the take, counting a data request the port accepts at the same edge.
+  logic [2:0] holding_q;
+  logic       meta_credit;
 
-  assign pending = {2'd0, s2_valid_q} + {2'd0, s3_valid_q} + {1'b0, replay_count_q} + {2'd0, res_valid};
-  assign credit = {1'b0, pending} < rq_free;
+  assign meta_credit = {1'b0, holding_q} + {3'd0, port_accept} < rq_free;
 
   // Take a request at this edge, and none while in reset
   logic running;
   logic take;
+  logic data_take;
 
   assign running = rst_n & ~halted & (state_q == IDLE) & ~s3_miss;
-  assign take = running & candidate_valid & ~same_block & ~bank_busy & (replay_pick | (~flush_req & credit));
-  assign meta_ready = take & ~replay_pick & meta_valid;
-  assign wbq_ready = take & ~replay_pick & ~meta_valid;
+  assign take = running & candidate_valid & ~same_block & ~bank_busy
+              & (replay_pick | (~flush_req & (data_pick | meta_credit)));
+  assign meta_ready = take & meta_pick;
+  assign data_take = take & data_pick;
 
-  // Stage 1 register
+  // Pass replayed requests, then a held one, on without a counter once halted. They land in the resolved queue, which the
+  // drop counts, and the halted dispatcher never uses them.
+  logic drain;
+
+  assign drain = halted && (replay_pick || held_valid_q) && !s2_valid_q && !s3_valid_q && state_q == IDLE;
+
+  // Hold a data request that the port accepted but stage 2 did not take
+  logic held_next;
+
+  assign held_next = ~drop & (held_valid_q ? ~(data_take | (drain & ~replay_pick)) : (port_accept & ~data_take));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held_valid_q) begin
+      held_q <= wbq_request;
+    end
+  end
+
+  // Open the port for the next cycle only if the holding register will be empty and a resolved-queue place is sure. The
+  // place is counted against this cycle's rq_free, which can only grow by the next cycle once this cycle's result is in.
+  logic [3:0] entering;
+  logic       port_credit;
+
+  assign entering = {1'b0, holding_q} + {3'd0, meta_ready} + {3'd0, port_accept};
+  assign port_credit = entering < rq_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbq_open_q <= 1'b1;
+    end else begin
+      wbq_open_q <= ~held_next & ~halted & ~flush_req & port_credit;
+    end
+  end
+
+  // Stage 1 register. Stage 2 ignores it unless s2_valid_q is set.
   logic [5:0] candidate_set;
 
   assign candidate_set = candidate.block[8:3];
@@ -192,10 +285,8 @@ module pwe_counter_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      s2_request_q <= candidate;
-      s2_way_valid_q <= {valid_q[1][candidate_set], valid_q[0][candidate_set]};
-    end
+    s2_request_q <= candidate;
+    s2_way_valid_q <= {valid_q[1][candidate_set], valid_q[0][candidate_set]};
   end
 
   // Compare tags and select the way. This cycle starts at the SRAM outputs, so it holds nothing else.
@@ -215,6 +306,18 @@ module pwe_counter_cache (
   assign continues = ~s2_request_q.source && open_valid_q && open_block_q == s2_request_q.block
                   && open_next_q == {1'b0, s2_request_q.first} && ~s3_data_hit && ~close_open;
 
+  // Find the group carries of each way's increment. A group of eight counter bits takes a carry when every bit below it
+  // is one. Both ways' flags are registered and stage 3 picks one, so neither the tag compare nor a 56-bit chain lies on
+  // the increment.
+  function automatic logic [6:1] group_carry(logic [55:0] word);
+    logic [6:1] result;
+    result[1] = &word[7:0];
+    for (int g = 2; g < 7; g++) begin
+      result[g] = result[g - 1] & (&word[8 * (g - 1) +: 8]);
+    end
+    return result;
+  endfunction
+
   // Stage 2 register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,54 +334,53 @@ module pwe_counter_cache (
       s3_way_q <= tag_hit[1];
       s3_continue_q <= continues;
       s3_counter_q <= tag_hit[1] ? way1_counter : way0_counter;
+      s3_carry_q[0] <= group_carry(way0_counter);
+      s3_carry_q[1] <= group_carry(way1_counter);
     end
   end
 
-  // Increment with a parallel-prefix carry. The sum goes straight into the bank's write data at edge 3, so a ripple
-  // carry would not fit the cycle.
-  logic [55:0] ones [7];
-  logic [55:0] carry;
+  // Increment each group of eight bits with its registered carry
+  function automatic logic [55:0] increment(logic [55:0] word, logic [6:1] group_in);
+    logic [55:0] carry;
+    carry[0] = 1'b1;
+    for (int i = 1; i < 56; i++) begin
+      if (i % 8 == 0) begin
+        carry[i] = group_in[i / 8];
+      end else begin
+        carry[i] = carry[i - 1] & word[i - 1];
+      end
+    end
+    return word ^ carry;
+  endfunction
+
   logic [55:0] new_counter;
   logic [5:0]  s3_set;
 
-  always_comb begin
-    ones[0] = s3_counter_q;
-    for (int k = 1; k < 7; k++) begin
-      for (int i = 0; i < 56; i++) begin
-        if (i >= (1 << (k - 1))) begin
-          ones[k][i] = ones[k - 1][i] & ones[k - 1][i - (1 << (k - 1))];
-        end else begin
-          ones[k][i] = ones[k - 1][i];
-        end
-      end
-    end
-    carry = {ones[6][54:0], 1'b1};
-  end
-
-  assign new_counter = s3_counter_q ^ carry;
+  assign new_counter = increment(s3_counter_q, s3_carry_q[s3_way_q]);
   assign s3_set = s3_request_q.block[8:3];
-
-  // Pass replayed requests on without a counter once halted. They land in the resolved queue, which the drop counts, and
-  // the halted dispatcher never uses them.
-  logic replay_drain;
-
-  assign replay_drain = halted && replay_pick && !s2_valid_q && !s3_valid_q && state_q == IDLE;
 
   // Stage 3 register, the result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= (s3_valid_q & s3_hit_q) | replay_drain;
+      res_valid <= (s3_valid_q & s3_hit_q) | drain;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (replay_drain) begin
+    if (drain && replay_pick) begin
       res_block <= replay_q[0].block;
       res_first <= replay_q[0].first;
       res_count <= replay_q[0].count;
       res_source <= replay_q[0].source;
+      res_merge <= 1'b0;
+      res_counter <= 56'd0;
+    end else if (drain) begin
+      res_block <= held_q.block;
+      res_first <= held_q.first;
+      res_count <= held_q.count;
+      res_source <= 1'b0;
       res_merge <= 1'b0;
       res_counter <= 56'd0;
     end else if (s3_valid_q && s3_hit_q) begin
@@ -313,13 +415,25 @@ module pwe_counter_cache (
   end
 
   // Replay buffer: a miss puts the missing request and the one behind it ahead of what is left
-  always_ff @(posedge clk) begin
-    if (!rst_n || drop) begin
-      replay_count_q <= 2'd0;
+  logic [1:0] replay_count_next;
+
+  always_comb begin
+    if (drop) begin
+      replay_count_next = 2'd0;
     end else if (s3_miss) begin
-      replay_count_q <= (s2_valid_q || replay_count_q != 2'd0) ? 2'd2 : 2'd1;
-    end else if ((take && replay_pick) || replay_drain) begin
-      replay_count_q <= replay_count_q - 2'd1;
+      replay_count_next = (s2_valid_q || replay_count_q != 2'd0) ? 2'd2 : 2'd1;
+    end else if ((take || drain) && replay_pick) begin
+      replay_count_next = replay_count_q - 2'd1;
+    end else begin
+      replay_count_next = replay_count_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_count_q <= 2'd0;
+    end else begin
+      replay_count_q <= replay_count_next;
     end
   end
 
@@ -327,24 +441,36 @@ module pwe_counter_cache (
     if (s3_miss) begin
       replay_q[0] <= s3_request_q;
       replay_q[1] <= s2_valid_q ? s2_request_q : replay_q[0];
-    end else if ((take && replay_pick) || replay_drain) begin
+    end else if ((take || drain) && replay_pick) begin
       replay_q[0] <= replay_q[1];
     end
   end
 
-  // Sequencer view of the line it works on
-  logic [30:0] missing_line;
+  // Count the requests that will hold a resolved-queue place: stages 2 and 3, the replay buffer, the result and the held
+  // request. The count is registered from their next values, so the take does not wait for the sum.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding_q <= 3'd0;
+    end else begin
+      holding_q <= {2'd0, take} + {2'd0, s2_valid_q & ~s3_miss} + {1'b0, replay_count_next}
+                 + {2'd0, (s3_valid_q & s3_hit_q) | drain} + {2'd0, held_next};
+    end
+  end
+
+  // Sequencer view of the line it works on. The missing set's flags are registered at the miss, so the victim is picked
+  // from flops rather than through a 64-way select.
+  logic [24:0] missing_tag;
   logic        victim_way;
+  logic        victim_dirty;
   logic        chosen_way;
-  logic        chosen_dirty;
   logic        push_last;
   logic        fill_last;
   logic        fill_failed;
 
-  assign missing_line = replay_q[0].block[33:3];
-  assign victim_way = (valid_q[0][work_set_q] && valid_q[1][work_set_q]) ? lru_q[work_set_q] : valid_q[0][work_set_q];
+  assign missing_tag = replay_q[0].block[33:9];
+  assign victim_way = (victim_valid_q[0] && victim_valid_q[1]) ? victim_lru_q : victim_valid_q[0];
+  assign victim_dirty = victim_valid_q[victim_way] && victim_dirty_q[victim_way];
   assign chosen_way = (state_q == VICTIM) ? victim_way : work_way_q;
-  assign chosen_dirty = valid_q[chosen_way][work_set_q] && dirty_q[chosen_way][work_set_q];
   assign push_last = read_row_q == 3'd4;
   assign fill_last = fill_beat_valid && fill_beat_q == 2'd3;
   assign fill_failed = fill_error_q | fill_beat_error;
@@ -356,8 +482,8 @@ module pwe_counter_cache (
 
   assign flush_start = state_q == IDLE && !s3_miss && flush_req && !s2_valid_q && !s3_valid_q
                     && (replay_count_q == 2'd0 || halted);
-  assign scan_write = state_q == SCAN && flush_req && !scan_end_q && chosen_dirty && !halted;
-  assign scan_skip = state_q == SCAN && flush_req && !scan_end_q && !(chosen_dirty && !halted);
+  assign scan_write = state_q == SCAN && flush_req && !scan_end_q && line_dirty_q && !halted;
+  assign scan_skip = state_q == SCAN && flush_req && !scan_end_q && !(line_dirty_q && !halted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,7 +500,7 @@ module pwe_counter_cache (
         VICTIM: begin
           if (halted) begin
             state_q <= IDLE;
-          end else if (chosen_dirty) begin
+          end else if (victim_dirty) begin
             state_q <= TAG;
           end else begin
             state_q <= FILL;
@@ -460,6 +586,22 @@ module pwe_counter_cache (
     end
   end
 
+  // Look up the missing set's ways at the miss, and the next line of a flush as the flush steps to it
+  logic [6:0] next_line;
+
+  assign next_line = {work_set_q, work_way_q} + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE) begin
+      victim_valid_q <= {valid_q[1][s3_set], valid_q[0][s3_set]};
+      victim_dirty_q <= {dirty_q[1][s3_set], dirty_q[0][s3_set]};
+      victim_lru_q <= lru_q[s3_set];
+      line_dirty_q <= valid_q[0][0] && dirty_q[0][0];
+    end else if (flush_step) begin
+      line_dirty_q <= valid_q[next_line[0]][next_line[6:1]] && dirty_q[next_line[0]][next_line[6:1]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_done <= 1'b0;
@@ -498,15 +640,40 @@ module pwe_counter_cache (
     end
   end
 
-  // Form line addresses: the victim's from its registered tag, then the missing line's
+  // Add a line to the counter base over two cycles: first each byte group alone with its carry out, then the carries
+  // into the groups above. A one-cycle adder of this width is mapped as a ripple that does not fit.
+  function automatic logic [35:0] add_groups(logic [31:0] base, logic [30:0] line);
+    logic [31:0] addend;
+    logic [3:0]  carries;
+    logic [31:0] sums;
+    addend = {1'b0, line};
+    for (int g = 0; g < 4; g++) begin
+      {carries[g], sums[8 * g +: 8]} = {1'b0, base[8 * g +: 8]} + {1'b0, addend[8 * g +: 8]};
+    end
+    return {carries, sums};
+  endfunction
+
+  function automatic logic [33:0] add_carries(logic [31:0] sums, logic [3:0] carries, logic [1:0] base_top);
+    logic [4:0]  group_in;
+    logic [33:0] result;
+    group_in[0] = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      result[8 * g +: 8] = sums[8 * g +: 8] + {7'd0, group_in[g]};
+      group_in[g + 1] = carries[g] | (group_in[g] & (&sums[8 * g +: 8]));
+    end
+    result[33:32] = base_top + {1'b0, group_in[4]};
+    return result;
+  endfunction
+
+  // Form line addresses. The missing line's groups are added at the miss from stage 3 and completed in VICTIM, before
+  // fill_valid rises. The victim's are added in WAIT_BUFFER from its registered tag and completed in the first cycle of
+  // PUSH, before the first beat.
   logic        fill_start;
   logic [30:0] victim_line_q;
-  logic [30:0] line;
-  logic [33:0] line_address;
+  logic [3:0]  fill_carry_q;
+  logic [3:0]  victim_carry_q;
 
-  assign fill_start = (state_q == VICTIM && !halted && !chosen_dirty) || (state_q == PUSH && push_last && !flushing_q);
-  assign line = (state_q == WAIT_BUFFER) ? victim_line_q : missing_line;
-  assign line_address = counter_base[39:6] + {3'd0, line};
+  assign fill_start = (state_q == VICTIM && !halted && !victim_dirty) || (state_q == PUSH && push_last && !flushing_q);
 
   always_ff @(posedge clk) begin
     if (state_q == TAG) begin
@@ -516,13 +683,19 @@ module pwe_counter_cache (
 
   always_ff @(posedge clk) begin
     if (state_q == WAIT_BUFFER) begin
-      cwb_addr <= {line_address, 6'd0};
+      {victim_carry_q, cwb_addr[37:6]} <= add_groups(counter_base[37:6], victim_line_q);
+      cwb_addr[5:0] <= 6'd0;
+    end else if (state_q == PUSH && read_row_q == 3'd1) begin
+      cwb_addr[39:6] <= add_carries(cwb_addr[37:6], victim_carry_q, counter_base[39:38]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_start) begin
-      fill_addr <= {line_address, 6'd0};
+    if (s3_miss) begin
+      {fill_carry_q, fill_addr[37:6]} <= add_groups(counter_base[37:6], s3_request_q.block[33:3]);
+      fill_addr[5:0] <= 6'd0;
+    end else if (state_q == VICTIM) begin
+      fill_addr[39:6] <= add_carries(fill_addr[37:6], fill_carry_q, counter_base[39:38]);
     end
   end
 
@@ -605,50 +778,49 @@ module pwe_counter_cache (
     end
   end
 
-  // Drive the tag macros
-  logic tag_read;
+  // Drive the tag macros. An idle sequencer leaves them to the pipeline, which reads the candidate's set whenever there
+  // is one, taken or not, so the enable need not wait for the take. Otherwise both ways read the sequencer's set, and
+  // the fill writes the tag last.
+  logic idle;
+  logic tag_fill;
 
-  assign tag_read = (state_q == VICTIM && !halted && chosen_dirty) || scan_write;
-  assign tag_wdata = {3'd0, missing_line[30:6]};
+  assign idle = state_q == IDLE;
+  assign tag_fill = state_q == BEAT && fill_last;
+  assign tag_wdata = {3'd0, missing_tag};
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      tag_ce[w] = take;
-      tag_we[w] = 1'b0;
-      tag_addr[w] = candidate_set;
-      if (tag_read) begin
-        tag_ce[w] = chosen_way == w[0];
-        tag_addr[w] = work_set_q;
-      end
-      if (state_q == BEAT && fill_last && work_way_q == w[0]) begin
-        tag_ce[w] = 1'b1;
-        tag_we[w] = 1'b1;
+      tag_we[w] = tag_fill && work_way_q == w[0];
+      if (idle) begin
+        tag_ce[w] = candidate_valid;
+        tag_addr[w] = candidate_set;
+      end else begin
+        tag_ce[w] = state_q == VICTIM || state_q == SCAN || tag_we[w];
         tag_addr[w] = work_set_q;
       end
     end
   end
 
-  // Drive the counter banks: bank {way, c[0]} holds row {set, c[2:1]}
+  // Drive the counter banks: bank {way, c[0]} holds row {set, c[2:1]}. Stage 3's write takes the bank from a read,
+  // which the bank wait has then held back. A line being pushed is read a row ahead whether or not the buffer is free.
+  logic [3:0] bank_write;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_ce[b] = take && candidate.block[0] == b[0];
-      bank_we[b] = 1'b0;
-      bank_addr[b] = candidate.block[8:1];
-      bank_wdata[b] = {key_id, new_counter};
-      if (s3_write && {s3_way_q, s3_request_q.block[0]} == b[1:0]) begin
-        bank_ce[b] = 1'b1;
-        bank_we[b] = 1'b1;
-        bank_addr[b] = s3_request_q.block[8:1];
-      end
-      if (push_read && work_way_q == b[1]) begin
-        bank_ce[b] = 1'b1;
-        bank_addr[b] = {work_set_q, read_row_q[1:0]};
-      end
-      if (state_q == BEAT && fill_beat_valid && work_way_q == b[1]) begin
-        bank_ce[b] = 1'b1;
-        bank_we[b] = 1'b1;
+      bank_write[b] = s3_write && {s3_way_q, s3_request_q.block[0]} == b[1:0];
+      bank_wdata[b] = (state_q == BEAT) ? fill_word[b[0]] : {key_id, new_counter};
+      if (idle) begin
+        bank_ce[b] = bank_write[b] || (candidate_valid && candidate.block[0] == b[0]);
+        bank_we[b] = bank_write[b];
+        bank_addr[b] = bank_write[b] ? s3_request_q.block[8:1] : candidate.block[8:1];
+      end else if (state_q == BEAT) begin
+        bank_ce[b] = fill_beat_valid && work_way_q == b[1];
+        bank_we[b] = bank_ce[b];
         bank_addr[b] = {work_set_q, fill_beat_q};
-        bank_wdata[b] = fill_word[b[0]];
+      end else begin
+        bank_ce[b] = (state_q == WAIT_BUFFER || state_q == PUSH) && work_way_q == b[1];
+        bank_we[b] = 1'b0;
+        bank_addr[b] = {work_set_q, read_row_q[1:0]};
       end
     end
   end
@@ -710,7 +882,7 @@ module pwe_counter_cache (
   );
 
   // Report idle once nothing is in flight
-  assign cc_idle = ~s2_valid_q & ~s3_valid_q & ~res_valid & ~cwb_beat_valid
+  assign cc_idle = ~s2_valid_q & ~s3_valid_q & ~res_valid & ~cwb_beat_valid & ~held_valid_q
                  & (state_q == IDLE || state_q == DONE) & (replay_count_q == 2'd0);
 
 endmodule

@@ -2,7 +2,7 @@
 
 module pwe_counter_cache_tb;
 
-  localparam logic [39:0] COUNTER_BASE = 40'h00_3000_0025;
+  localparam logic [39:0] COUNTER_BASE = 40'h7f_ffff_fc25;
   localparam int WATCHDOG_EDGES = 400000;
   localparam int WRITEBACK_LIMIT = 8;
   localparam int HALT_DELAY = 3;
@@ -117,9 +117,10 @@ module pwe_counter_cache_tb;
   } expect_t;
 
   item_t   data_items[$];
-  int      taken_edges[$];
   item_t   meta_items[$];
-  expect_t expected[$];
+  int      port_edges[$];
+  expect_t expected_data[$];
+  expect_t expected_meta[$];
 
   // Reference counters by block, in acceptance order and in result order
   bit [55:0] accept_counter [bit [33:0]];
@@ -152,7 +153,9 @@ module pwe_counter_cache_tb;
   int results = 0;
   int last_latency = 0;
   int last_taken_edge = 0;
+  int last_result_edge = 0;
   int max_pending = 0;
+  int both_ports = 0;
 
   function automatic bit chance(int pct);
     return $urandom_range(99) < pct;
@@ -213,10 +216,34 @@ module pwe_counter_cache_tb;
         open_counter = entry.counter;
       end
     end
-    expected.push_back(entry);
+    if (item.source) begin
+      expected_meta.push_back(entry);
+    end else begin
+      expected_data.push_back(entry);
+      port_edges.push_back(edge_count);
+    end
     last_taken_edge = edge_count;
-    taken_edges.push_back(edge_count);
   endtask
+
+  function automatic int results_due();
+    return expected_data.size() + expected_meta.size();
+  endfunction
+
+  function automatic void forget_results();
+    expected_data.delete();
+    expected_meta.delete();
+  endfunction
+
+  // Note the edge at which stage 2 takes each data request, which can follow the port's acceptance
+  int stage_edges[$];
+  int last_stage_edge = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.data_take) begin
+      stage_edges.push_back(edge_count);
+      last_stage_edge = edge_count;
+    end
+  end
 
   // Present requests, and take note of each one taken
   int data_wait = 0;
@@ -228,16 +255,16 @@ module pwe_counter_cache_tb;
     if (!rst_n) begin
       wbq_valid <= 1'b0;
       meta_valid <= 1'b0;
-      expected.delete();
+      forget_results();
     end else if (drop) begin
       wbq_valid <= 1'b0;
       meta_valid <= 1'b0;
       data_items.delete();
       meta_items.delete();
-      expected.delete();
+      forget_results();
     end else begin
       if (data_taken && meta_taken) begin
-        fail("both ports taken at one edge");
+        both_ports++;
       end
       if (meta_taken) begin
         accept('{source: 1'b1, block: meta_block, first: 2'd0, count: 3'd4, merge: meta_merge, gap: 0});
@@ -277,15 +304,17 @@ module pwe_counter_cache_tb;
     end
   end
 
-  // Check every result against the reference
+  // Check every result against the reference. Each port keeps its order, but a held data request can let metadata
+  // accepted after it go first.
   always @(posedge clk) begin
     if (rst_n && res_valid) begin
-      if (expected.size() == 0) begin
+      if ((res_source ? expected_meta.size() : expected_data.size()) == 0) begin
         fail("result without a request");
       end else begin
-        automatic expect_t entry = expected.pop_front();
+        automatic expect_t entry = res_source ? expected_meta.pop_front() : expected_data.pop_front();
         results++;
         last_latency = edge_count - entry.taken_edge;
+        last_result_edge = edge_count;
         if (res_block != entry.item.block || res_first != entry.item.first || res_count != entry.item.count
             || res_source != entry.item.source) begin
           fail($sformatf("result for block %h sector %0d, expected block %h sector %0d", res_block, res_first,
@@ -320,8 +349,8 @@ module pwe_counter_cache_tb;
         fail("result with the resolved queue full");
       end
       rq_used <= rq_used + (res_valid ? 1 : 0) - pops;
-      if (expected.size() > max_pending) begin
-        max_pending = expected.size();
+      if (results_due() > max_pending) begin
+        max_pending = results_due();
       end
     end
   end
@@ -507,11 +536,15 @@ module pwe_counter_cache_tb;
     end
   end
 
-  // Watch the replay buffer and the SRAM ports, which the interface does not show
+  // Watch the replay buffer, the count of resolved-queue places and the SRAM ports, which the interface does not show
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.replay_count_q > 2'd2) begin
         fail("replay buffer holds more than two requests");
+      end
+      if (int'(dut.holding_q) != int'(dut.s2_valid_q) + int'(dut.s3_valid_q) + int'(dut.replay_count_q) + int'(res_valid)
+                                 + int'(dut.held_valid_q)) begin
+        fail($sformatf("resolved-queue places counted as %0d", dut.holding_q));
       end
       for (int b = 0; b < 4; b++) begin
         if (dut.take && dut.candidate.block[0] == b[0] && dut.s3_write
@@ -554,7 +587,7 @@ module pwe_counter_cache_tb;
     if (halted) begin
       return !cc_idle || fill_active || fill_valid;
     end
-    return data_items.size() != 0 || meta_items.size() != 0 || wbq_valid || meta_valid || expected.size() != 0
+    return data_items.size() != 0 || meta_items.size() != 0 || wbq_valid || meta_valid || results_due() != 0
            || !cc_idle || fill_active || fill_valid || write_used != 0;
   endfunction
 
@@ -672,7 +705,7 @@ module pwe_counter_cache_tb;
     flush_invalidate = 1'b0;
     data_items.delete();
     meta_items.delete();
-    expected.delete();
+    forget_results();
     accept_counter.delete();
     resolved_counter.delete();
     counter_mem.delete();
@@ -711,10 +744,13 @@ module pwe_counter_cache_tb;
     fills_before = fills;
     push_data(block, 0, 1);
     wait_idle("hit");
-    $display("  hit: taken at edge %0d, result seen at edge %0d (%0d edges)", last_taken_edge,
-             last_taken_edge + last_latency, last_latency);
-    if (last_latency != 3) begin
-      fail($sformatf("hit result %0d edges after the take, expected 3", last_latency));
+    $display("  hit: taken at edge %0d, read at edge %0d, result seen at edge %0d (%0d edges)", last_taken_edge,
+             last_stage_edge, last_result_edge, last_result_edge - last_stage_edge);
+    if (last_stage_edge != last_taken_edge) begin
+      fail("hit not read at the edge the port took it");
+    end
+    if (last_result_edge - last_stage_edge != 3) begin
+      fail($sformatf("hit result %0d edges after the take, expected 3", last_result_edge - last_stage_edge));
     end
     if (fills != fills_before) begin
       fail("hit caused a fill");
@@ -722,6 +758,34 @@ module pwe_counter_cache_tb;
     if (resolved(block) != 56'd44) begin
       fail($sformatf("counter %0d after two writebacks from 42", resolved(block)));
     end
+  endtask
+
+  // Test: increments that carry across the counter's groups of eight bits
+  task automatic test_carry();
+    bit [55:0] starts [10] = '{56'hff, 56'h1ff, 56'hffff, 56'hff_ffff, 56'hffff_ffff, 56'hff_ffff_ffff,
+                               56'hffff_ffff_ffff, 56'hfe_ffff_ffff_ffff, 56'hff_ffff_ffff_fffe, 56'h12_34ff_ffff_00ff};
+    bit [33:0] block;
+    int        wrong = 0;
+    $display("test carry: counters one below each group boundary, read by a miss and a hit, lines above a base carry");
+    for (int i = 0; i < 10; i++) begin
+      block = make_block(6 + i / 8, 12, i % 8);
+      if (!counter_mem.exists(block[33:3])) begin
+        counter_mem[block[33:3]] = '0;
+      end
+      counter_mem[block[33:3]][block[2:0]] = {key_id, starts[i]};
+      push_data(block, 0, 1);
+      push_data(block, 0, 1);
+    end
+    wait_idle("carry");
+    for (int i = 0; i < 10; i++) begin
+      block = make_block(6 + i / 8, 12, i % 8);
+      if (resolved(block) != starts[i] + 56'd2) begin
+        wrong++;
+        fail($sformatf("counter %h after two writebacks, expected %h", resolved(block), starts[i] + 56'd2));
+      end
+    end
+    $display("  10 counters incremented twice, %0d wrong", wrong);
+    flush(1'b0);
   endtask
 
   // Test: misses with clean victims, into an empty way and over a valid line
@@ -869,15 +933,15 @@ module pwe_counter_cache_tb;
     wait_idle("second line");
 
     // Bank written in stage 3 while the next read needs it, and the other bank
-    first = taken_edges.size();
+    first = stage_edges.size();
     push_data(a, 0, 1);
     push_data(b, 0, 1, 1);
     wait_idle("bank wait");
     push_data(a, 0, 1);
     push_data(a2, 0, 1, 1);
     wait_idle("other bank");
-    same_bank = taken_edges[first + 1] - taken_edges[first];
-    other_bank = taken_edges[first + 3] - taken_edges[first + 2];
+    same_bank = stage_edges[first + 1] - stage_edges[first];
+    other_bank = stage_edges[first + 3] - stage_edges[first + 2];
     $display("  read presented one cycle behind a write: taken %0d edges apart on the same bank, %0d on the other",
              same_bank, other_bank);
     if (same_bank != 3 || other_bank != 2) begin
@@ -940,7 +1004,7 @@ module pwe_counter_cache_tb;
     if (int'(dut.valid_q[0][50]) + int'(dut.valid_q[1][50]) != 1) begin
       fail("victim of a failed fill still valid, or the failed line installed");
     end
-    if (expected.size() != 0) begin
+    if (results_due() != 0) begin
       fail("request kept in the counter cache after the halt");
     end
     new_key(8'h22);
@@ -978,13 +1042,128 @@ module pwe_counter_cache_tb;
       fail("fill request not withdrawn on the halt");
     end
     cycles(2);
-    if (expected.size() != 0) begin
-      fail($sformatf("%0d requests kept in the counter cache after the halt", expected.size()));
+    if (results_due() != 0) begin
+      fail($sformatf("%0d requests kept in the counter cache after the halt", results_due()));
     end
     $display("  fill request withdrawn, cc_idle %0d cycles after halted", waited);
     stop_holds_fill = 1'b0;
     auto_halt = 1'b1;
     new_key(8'h33);
+  endtask
+
+  // Test: data requests that the port accepts before stage 2 can take them
+  task automatic test_held();
+    bit [33:0] a = make_block(2, 44, 4);
+    bit [33:0] b = make_block(3, 44, 6);
+    bit [33:0] c = make_block(4, 45, 2);
+    bit [33:0] m = make_block(9, 44, 1);
+    int        port_first;
+    int        stage_first;
+    int        both_before;
+    int        waited;
+    $display("test held: same block behind itself, a halt with a request held, both ports into a short queue");
+
+    // Same block twice and another block behind them: the port takes the second at once, stage 2 two cycles later
+    push_data(a, 0, 1);
+    push_data(b, 0, 1);
+    wait_idle("held warm-up");
+    port_first = port_edges.size();
+    stage_first = stage_edges.size();
+    push_data(a, 0, 1);
+    push_data(a, 0, 1);
+    push_data(b, 0, 1);
+    wait_idle("same block held");
+    $display("  port took them at edges +0 +%0d +%0d, stage 2 at +%0d +%0d +%0d",
+             port_edges[port_first + 1] - port_edges[port_first], port_edges[port_first + 2] - port_edges[port_first],
+             stage_edges[stage_first] - port_edges[port_first], stage_edges[stage_first + 1] - port_edges[port_first],
+             stage_edges[stage_first + 2] - port_edges[port_first]);
+    if (port_edges[port_first + 1] - port_edges[port_first] != 1) begin
+      fail("port did not take the second request at the next edge");
+    end
+    if (stage_edges[stage_first] != port_edges[port_first]
+        || stage_edges[stage_first + 1] - stage_edges[stage_first] != 3) begin
+      fail("held request not read exactly when its block left stage 3");
+    end
+    if (port_edges[port_first + 2] != stage_edges[stage_first + 2]
+        || stage_edges[stage_first + 2] - stage_edges[stage_first + 1] != 1) begin
+      fail("request behind the held one not taken at the next edge");
+    end
+    if (resolved(a) != 56'd3) begin
+      fail($sformatf("block a counter %0d after three writebacks, expected 3", resolved(a)));
+    end
+
+    // A request held while a miss waits for its fill, then a halt: both leave through the result port
+    auto_halt = 1'b0;
+    fill_gate_pct = 0;
+    push_data(c, 0, 1);
+    push_data(make_block(5, 46, 0), 0, 1, 8);
+    waited = 0;
+    while (!(dut.held_valid_q && fill_valid) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(dut.held_valid_q && fill_valid)) begin
+      fail("no request held while the fill waits");
+    end
+    cycles(3);
+    if (wbq_ready) begin
+      fail("port ready while a request is held");
+    end
+    @(negedge clk);
+    halted = 1'b1;
+    waited = 0;
+    while (!cc_idle && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(2);
+    if (fill_valid || !cc_idle || dut.held_valid_q) begin
+      fail("held request or fill request left after the halt");
+    end
+    if (results_due() != 0) begin
+      fail($sformatf("%0d requests kept in the counter cache after the halt", results_due()));
+    end
+    $display("  missing and held requests passed on, cc_idle %0d cycles after halted", waited);
+    fill_gate_pct = 100;
+    auto_halt = 1'b1;
+    new_key(8'h55);
+
+    // Metadata and data accepted at one edge into a resolved queue of two with nothing leaving
+    both_before = both_ports;
+    rq_depth = 2;
+    pop_pct = 0;
+    push_meta(m, 1'b0);
+    push_data(a, 0, 1);
+    push_data(b, 0, 1);
+    cycles(40);
+    $display("  %0d edges took both ports, %0d results in the queue, %0d requests held back", both_ports - both_before,
+             rq_used, data_items.size() + (wbq_valid ? 1 : 0));
+    if (both_ports == both_before) begin
+      fail("ports never accepted metadata and data at one edge");
+    end
+    if (rq_used != 2 || data_items.size() + (wbq_valid ? 1 : 0) != 1) begin
+      fail("resolved queue of two not filled exactly by both ports");
+    end
+    pop_pct = 100;
+    wait_idle("both ports");
+
+    // The same with one place left: the port had it reserved, so the metadata waits
+    pop_pct = 0;
+    push_data(c, 0, 1);
+    cycles(40);
+    both_before = both_ports;
+    push_meta(m, 1'b0);
+    push_data(b, 0, 1);
+    cycles(40);
+    $display("  one place left: %0d edges took both ports, %0d results in the queue, data held %0d, metadata waiting %0d",
+             both_ports - both_before, rq_used, dut.held_valid_q, meta_valid);
+    if (rq_used != 1 || both_ports != both_before || !dut.held_valid_q || !meta_valid) begin
+      fail("one resolved-queue place not kept for the data request the port took");
+    end
+    pop_pct = 100;
+    wait_idle("one place left");
+    cycles(2);
+    rq_depth = 8;
   endtask
 
   // Test: flushes with and without invalidate, and a key change
@@ -1109,6 +1288,9 @@ module pwe_counter_cache_tb;
     if (only == "all" || only == "hit") begin
       test_hit();
     end
+    if (only == "all" || only == "carry") begin
+      test_carry();
+    end
     if (only == "all" || only == "clean_miss") begin
       test_clean_miss();
     end
@@ -1123,6 +1305,9 @@ module pwe_counter_cache_tb;
     end
     if (only == "all" || only == "fill_error") begin
       test_fill_error();
+    end
+    if (only == "all" || only == "held") begin
+      test_held();
     end
     if (only == "all" || only == "flush") begin
       test_flush();
