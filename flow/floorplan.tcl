@@ -66,27 +66,38 @@ foreach name $expected {
 set utilization 0.46
 set aspect 1.2
 set margin 1.08
+proc free_area {width height} {
+  global margin macro_area
+  set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (2 * $width / 3 - $margin) * ($height / 2 - $margin)}]
+  return [expr {$core - $macro_area}]
+}
 set width 100.0
-while {1} {
-  set height [expr {$aspect * $width}]
-  set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (2 * $width / 3 - $margin) * ($height / 2 - $margin)}]
-  if {$core_area - $macro_area >= $cell_area / $utilization} break
+while {[free_area $width [expr {$aspect * $width}]] < $cell_area / $utilization} {
   set width [expr {$width + 0.1}]
 }
+set height [expr {$aspect * $width}]
 
 # Keep the short arm wide and tall enough for the bank block
-# The bank block is two banks and a 19 um channel across and two banks high, each with its halo, plus 4 um of logic at each side.
+# The bank block is two banks and a 19 um channel across and two banks high, each with its halo, plus 4 um of logic at each
+# side and 12 um above for the ring node. Where the block sets the width, the height alone is fitted to the utilization,
+# down to H/W = 1.15.
 set bank_width 16.72
 set bank_height 42.0
 set bank_block_width [expr {2 * $bank_width + $channel + 2 * $halo}]
 set bank_block_height [expr {2 * $bank_height + 4 * $halo}]
-set width [expr {max($width, 3 * ($bank_block_width + 8))}]
-set width [expr {max($width, 2 * ($bank_block_height + 12) / $aspect)}]
+if {3 * ($bank_block_width + 8) > $width} {
+  set width [expr {3 * ($bank_block_width + 8)}]
+  set height [expr {$aspect * $width}]
+  while {$height > 1.15 * $width && [free_area $width [expr {$height - 0.1}]] >= $cell_area / $utilization} {
+    set height [expr {$height - 0.1}]
+  }
+}
+set height [expr {max($height, 2 * ($bank_block_height + 12))}]
 
 # Snap the outline to the row and site grid
 set grid 1.08
 set die_width [expr {round($width / $grid) * $grid}]
-set die_height [expr {round($aspect * $width / $grid) * $grid}]
+set die_height [expr {round($height / $grid) * $grid}]
 set notch_x [expr {round($die_width / 3 / $grid) * $grid}]
 set notch_y [expr {round($die_height / 2 / $grid) * $grid}]
 puts [format "Outline %.2f x %.2f um, notch from x %.2f and y %.2f, synthesized cells %.0f um2" \

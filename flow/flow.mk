@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-kit
+.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -86,6 +86,11 @@ flow-report: $(FLOW_OUT)/4_place.odb
 	    || { tail -20 $(FLOW_OUT)/4_report_$$mode.log; exit 1; }; \
 	  grep -E "^REPORT" $(FLOW_OUT)/4_report_$$mode.log; \
 	done
+
+# Draw the placed layout for runs/
+flow-picture: $(FLOW_OUT)/4_place.odb
+	$(FLOW_ENV) PICTURE_DB=$(FLOW_OUT)/4_place.odb PICTURE_DATA=$(FLOW_OUT)/picture.txt $(OPENROAD) flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd data=$(FLOW_OUT)/picture.txt -rd png=runs/pwe_place.png -rd width=500 -rd height=600
 
 # Hold a placed database to the floorplan and scan targets
 CHECK_DB ?= $(FLOW_OUT)/4_global.odb

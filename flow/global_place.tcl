@@ -3,6 +3,7 @@
 set start_db $::env(FLOW_OUT)/3_pdn.odb
 source flow/setup.tcl
 read_constraints constraints/pwe_flow.sdc
+
 source flow/scan.tcl
 
 # Spread the cells

@@ -10,9 +10,20 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Legalize, then repair setup at the slow corner
+# One repair_timing call stops while the worst path can still move, so it is called again while setup fails and the last
+# call gained 10 ps or more.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -repair_tns 100
+  set repaired [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "Repair round %d: worst setup slack %.1f ps" $round $repaired]
+  if {$repaired >= 0 || $repaired - $worst < 10} {
+    break
+  }
+  set worst $repaired
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

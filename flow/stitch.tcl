@@ -108,7 +108,8 @@ foreach members $core_units {
 lset chains 15 [concat {*}[serpentine [dict get $units ring_clk] $band]]
 
 # Connect each chain from its scan_in port to its scan_out port
-# SDFH has only QN, so the chain inverts at every flop. scan_out leaves its tie cell for the last flop's QN.
+# SDFH has only QN, so the chain inverts at every flop. scan_out leaves its tie net for the last flop's QN, and a tie or
+# buffer that is left without a load goes.
 set list_file [open $out/scan_chains.json w]
 puts $list_file "\["
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -130,14 +131,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set tied [$output getNet]
   $output disconnect
   $output connect $previous
-  foreach iterm [$tied getITerms] {
-    set driver [$iterm getInst]
-    if {[llength [$tied getITerms]] > 1 || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
-      error "scan_out\[$chain\] is not tied through a buffer of its own"
-    }
-    odb::dbInst_destroy $driver
+  if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+    odb::dbNet_destroy $tied
   }
-  odb::dbNet_destroy $tied
   set clock [expr {$chain == 15 ? "ring_clk" : "clk"}]
   set names [lmap flop $flops {string cat "\"" [$flop getName] "\""}]
   puts $list_file "  {\"chain\": $chain, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$chain\]\", \"scan_out\": \"scan_out\[$chain\]\","

@@ -13,8 +13,13 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 
 # Read the RTL
-read_slang --top pwe {*}$::env(RTL_FILES)
+read_slang --top pwe --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top pwe
+
+# Refuse an async flop outside the reset synchronizer
+# Only pwe_reset_sync may clear asynchronously, because the kit has no scan flop with an async reset.
+yosys proc
+select -assert-none {t:$adff*} {t:$dffsr*} {t:$aldff*} %u %u {pwe_reset_sync*/*} %d
 
 # Refuse the withdrawn SRAM
 foreach name $withdrawn_macros {
@@ -30,10 +35,8 @@ splitnets
 yosys rename -wire {t:$_*DFF*}
 
 # Map the reset synchronizers' flops
-# Only pwe_reset_sync may clear asynchronously. Its flops stay out of the scan chains, so the one async flop of the kit,
-# which has no scan twin, is allowed there alone.
+# Their flops stay out of the scan chains, so the one async flop of the kit, which has no scan twin, serves them.
 set async_flops [list {t:$_DFF_P??_} {t:$_DFFE_P???_} %u]
-select -assert-none {*}$async_flops c:u_core_reset.* %d c:u_ring_reset.* %d
 set seq_lib [lindex $slow_libs 4]
 set no_latch {-dont_use DHLx* -dont_use DLLx* -dont_use ICG* -dont_use SDF*}
 dfflibmap -liberty $seq_lib {*}$no_latch -dont_use DFFHQx4_* -dont_use DFFLQx4_* {*}$async_flops
@@ -44,13 +47,16 @@ dfflibmap -liberty $seq_lib {*}$no_latch -dont_use DFFHQx4_* -dont_use DFFLQx4_*
 opt
 
 # Map logic for delay
+# ABC gets what the logic between two flops may take: the period less clock to output (76 ps), setup (25 ps) and the
+# 27 ps uncertainty, under the 5% derate.
+set logic_budget_ps [expr {round(($period_ps - 76 - 25 - 27) / 1.05)}]
 set abc_constraints $out/abc.constr
 set file [open $abc_constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.9"
 close $file
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
-abc -D $period_ps -constr $abc_constraints {*}[concat {*}[lmap lib $slow_libs {list -liberty $lib}]] {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+abc -D $logic_budget_ps -constr $abc_constraints {*}[concat {*}[lmap lib $slow_libs {list -liberty $lib}]] {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 
 # Tie constants
 setundef -zero

@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+grid_rails_under_m8,pdn,,,,,,,pdn_grid.rst
+test_controls_stand_in_units,place,-1186.7,-4557230.0,,,,,test_controls.rst
+full_rtl_1_abc_909,place,-157.2,-524668.3,-14.9,,,12322.4,place_full_rtl.rst
+full_rtl_2_buffers_removed,place,-342.0,-1849931.1,6.7,,,11930.9,place_full_rtl.rst
+full_rtl_3_abc_744,place,-380.4,-1468640.1,6.9,,,12302.5,place_full_rtl.rst
+full_rtl_4_repeated_repair,place,-177.8,-112019.0,2.8,,,11273.2,place_full_rtl.rst
+full_rtl_5_deep_paths_cut,place,0.0,0.0,-2.2,,,11536.1,place_full_rtl.rst
