@@ -9,6 +9,8 @@ module pwe_aes_engine #(
   input  logic [10:0][127:0] round_keys,
   input  logic               key_ready,
   output logic               load_ready,
+  output logic               load_ready_next,
+  output logic               idle_next,
   input  logic               load,
   input  logic [127:0]       block,
   output logic               out_valid,
@@ -44,12 +46,12 @@ module pwe_aes_engine #(
   logic       last;
   logic       finish;
   logic       step;
+  logic       out_valid_next;
 
   assign running = round != 4'd0;
   assign last = round == 4'd10;
   assign finish = last & ~out_valid;
   assign step = running & ~(last & out_valid);
-  assign load_ready = ~running;
 
   // Choose the next round
   always_comb begin
@@ -71,14 +73,26 @@ module pwe_aes_engine #(
     end
   end
 
+  // Register the load select, which is also the ready flag
+  assign load_ready_next = round_next == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_ready <= 1'b1;
+    end else begin
+      load_ready <= load_ready_next;
+    end
+  end
+
   // Track the output register
+  assign out_valid_next = finish | (out_valid & ~out_take);
+  assign idle_next = load_ready_next & ~out_valid_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (finish) begin
-      out_valid <= 1'b1;
-    end else if (out_take) begin
-      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
     end
   end
 
@@ -117,16 +131,16 @@ module pwe_aes_engine #(
     .gclk    (output_clock)
   );
 
-  // Register the round key select one-hot, one cycle ahead of its use. An idle engine takes round key 1 at its load
-  // edge and round key 0 while a new key is expanded, so the select never waits for the dispatcher.
+  // Register the round key select one-hot, one cycle ahead of its use. Round r adds key r - 1 at the S-box input, so
+  // an idle engine holds key 0 and round 10 leaves key 0 behind for the next block.
   logic [3:0]  select_next;
   logic [10:0] key_select;
 
   always_comb begin
-    if (round_next != 4'd0) begin
-      select_next = round_next == 4'd10 ? 4'd0 : round_next + 4'd1;
+    if (round_next == 4'd0 || round_next == 4'd10) begin
+      select_next = 4'd0;
     end else begin
-      select_next = key_ready ? 4'd1 : 4'd0;
+      select_next = round_next;
     end
   end
 
@@ -151,17 +165,21 @@ module pwe_aes_engine #(
   // Round datapath
   logic [127:0] state;
   logic [127:0] round_key;
+  logic [127:0] keyed;
   logic [127:0] substituted;
   logic [127:0] shifted;
   logic [127:0] mixed;
-  logic [127:0] result;
+
+  // Add the round key ahead of the S-boxes. The S-box input is then no bare register, so synthesis keeps the state
+  // register in front of the table and the load select at the end of the round.
+  assign keyed = state ^ round_key;
 
   // Substitute bytes
   for (genvar i = 0; i < 16; i++) begin : g_sbox
     pwe_aes_sbox #(
       .TABLE (SBOX_TABLE)
     ) u_sbox (
-      .value      (state[127 - 8 * i -: 8]),
+      .value      (keyed[127 - 8 * i -: 8]),
       .substitute (substituted[127 - 8 * i -: 8])
     );
   end
@@ -182,18 +200,16 @@ module pwe_aes_engine #(
     end
   end
 
-  // Add the round key, skipping the mix in round 10
-  assign result = (last ? shifted : mixed) ^ round_key;
-
-  // Register the state and the next round key
+  // Register the state and the next round key. Round 10 writes only the output register, so the state takes the
+  // mixed columns in every round and needs no select for the last one.
   always_ff @(posedge round_clock) begin
-    state <= running ? result : block ^ round_key;
+    state <= load_ready ? block : mixed;
     round_key <= next_key;
   end
 
-  // Register the keystream
+  // Register the keystream, adding round key 10 straight from the store, which holds still while any engine runs
   always_ff @(posedge output_clock) begin
-    out_data <= result;
+    out_data <= shifted ^ round_keys[10];
   end
 
 endmodule

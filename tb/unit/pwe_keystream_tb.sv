@@ -115,7 +115,9 @@ module pwe_keystream_tb #(
     .scan_en     (scan_en),
     .round_keys  (vector_round_keys),
     .key_ready   (vector_key_ready),
-    .load_ready  (vector_load_ready),
+    .load_ready      (vector_load_ready),
+    .load_ready_next (),
+    .idle_next       (),
     .load        (vector_load),
     .block       (vector_block),
     .out_valid   (vector_out_valid),
@@ -253,6 +255,7 @@ module pwe_keystream_tb #(
   int           first_ks_cycle = -1;
   int           ks_cycles [$];
   int           loads = 0;
+  int           descs_taken = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -319,12 +322,12 @@ module pwe_keystream_tb #(
         if (first_rq_cycle < 0) begin
           first_rq_cycle = cycle;
         end
-        if (!(desc_valid && desc_ready)) begin
-          fail("writeback taken without its descriptor");
-        end
       end
-      if (desc_valid && !rq_valid) begin
-        fail("descriptor without a writeback");
+      if (desc_valid && desc_ready) begin
+        descs_taken++;
+        if (descs_taken > rq_taken) begin
+          fail("descriptor ahead of its writeback");
+        end
       end
       if (halted && (desc_valid || rq_ready)) begin
         fail("dispatch while halted");
@@ -366,6 +369,19 @@ module pwe_keystream_tb #(
     end
   end
 
+  // Check the registered rq_ready and ks_idle against the state they are predicted from
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (rq_ready !== (dut.dispatch_free && !dut.current_valid && !dut.skid_valid && key_ready && !halted)) begin
+        fail($sformatf("rq_ready %b disagrees with the dispatcher state", rq_ready));
+      end
+      if (ks_idle !== (!dut.dispatch_valid && !dut.current_valid && !dut.head_valid && (&dut.engine_load_ready)
+                       && !(|dut.engine_out_valid))) begin
+        fail($sformatf("ks_idle %b disagrees with the unit state", ks_idle));
+      end
+    end
+  end
+
   // Check that jobs go to the engines strictly in turn
   always @(posedge clk) begin
     if (rst_n && dut.engine_load != '0) begin
@@ -402,15 +418,15 @@ module pwe_keystream_tb #(
     @(negedge clk);
     key_load = 1'b0;
     key_value = {$urandom, $urandom, $urandom, $urandom};
-    for (int i = 1; i < 10; i++) begin
+    for (int i = 1; i < 11; i++) begin
       if (key_ready) begin
-        fail($sformatf("key ready %0d cycles after the load edge, expected 10", i));
+        fail($sformatf("key ready %0d cycles after the load edge, expected 11", i));
       end
       @(negedge clk);
     end
     @(negedge clk);
     if (!key_ready) begin
-      fail("key not ready 10 cycles after the load edge");
+      fail("key not ready 11 cycles after the load edge");
     end
   endtask
 
@@ -653,7 +669,7 @@ module pwe_keystream_tb #(
     run_vector("FIPS-197 B", 128'h2b7e151628aed2a6abf7158809cf4f3c, 128'h3243f6a8885a308d313198a2e0370734,
                128'h3925841d02dc09fbdc118597196a0b32);
 
-    $display("test key load: ten expansion cycles");
+    $display("test key load: the held key and ten expansion cycles");
     load_key({$urandom, $urandom, $urandom, $urandom});
 
     test_isolated();
