@@ -94,7 +94,6 @@ module pwe_writeout
   // Register the responses
   logic         response_ready_q;
   logic         b_valid_q;
-  logic         b_error_q;
   logic         r_valid_q;
   logic         r_error_q;
   logic         r_last_q;
@@ -114,13 +113,9 @@ module pwe_writeout
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_error_q <= 1'b0;
       r_error_q <= 1'b0;
       r_last_q <= 1'b0;
     end else begin
-      if (axi_bvalid) begin
-        b_error_q <= axi_bresp[1];
-      end
       if (axi_rvalid) begin
         r_error_q <= axi_rresp[1];
         r_last_q <= axi_rlast;
@@ -134,14 +129,24 @@ module pwe_writeout
     end
   end
 
-  assign axi_bready = response_ready_q & rst_n;
-  assign axi_rready = response_ready_q & rst_n;
+  // The top level gates the AXI valid and ready outputs with the port reset, so they leave as bare registers
+  assign axi_bready = response_ready_q;
+  assign axi_rready = response_ready_q;
 
-  // Flag error responses
+  // Flag error responses from a register of their own, so the stop below is one gate from flops
+  logic error_q;
   logic error_seen_q;
   logic stop;
 
-  assign wo_error = (b_valid_q & b_error_q) | (r_valid_q & r_error_q);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_q <= 1'b0;
+    end else begin
+      error_q <= response_ready_q & ((axi_bvalid & axi_bresp[1]) | (axi_rvalid & axi_rresp[1]));
+    end
+  end
+
+  assign wo_error = error_q;
 
   // Hold the local stop until control raises halted, so nothing is issued in the cycles between the error and the halt
   always_ff @(posedge clk) begin
@@ -154,7 +159,22 @@ module pwe_writeout
 
   assign stop = halted | error_seen_q | wo_error;
 
-  // Descriptor queue
+  // Head descriptor
+  logic        head_valid;
+  logic        head_source;
+  logic        head_data;
+  logic        head_meta;
+  logic        head_merge;
+  logic [33:0] head_block;
+  logic [1:0]  head_first;
+  logic [1:0]  head_last;
+
+  assign head_data = head_valid & ~head_source;
+  assign head_meta = head_valid & head_source;
+
+  // Descriptor queue behind a head register
+  // The head descriptor sits in flops of its own, so every decision on it starts from a register and not from an
+  // eight-way select by the read pointer.
   logic [DESC_DEPTH-1:0] queue_source_q;
   logic [DESC_DEPTH-1:0] queue_merge_q;
   logic [33:0]           queue_block_q [DESC_DEPTH];
@@ -163,14 +183,23 @@ module pwe_writeout
   logic [2:0]            queue_in_q;
   logic [2:0]            queue_out_q;
   logic [3:0]            queue_used_q;
+  logic                  queue_full_q;
+  logic                  queue_empty;
   logic                  queue_push;
   logic                  queue_pop;
+  logic                  queue_write;
+  logic                  queue_read;
+  logic                  head_free;
 
-  assign desc_ready = queue_used_q != 4'(DESC_DEPTH);
+  assign desc_ready = ~queue_full_q;
   assign queue_push = desc_valid & desc_ready;
+  assign queue_empty = queue_used_q == 4'd0;
+  assign head_free = ~head_valid | queue_pop;
+  assign queue_read = head_free & ~queue_empty;
+  assign queue_write = queue_push & ~(head_free & queue_empty);
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (queue_write) begin
       queue_source_q[queue_in_q] <= desc_source;
       queue_merge_q[queue_in_q] <= desc_merge;
       queue_block_q[queue_in_q] <= desc_block;
@@ -184,29 +213,49 @@ module pwe_writeout
       queue_in_q <= 3'd0;
       queue_out_q <= 3'd0;
       queue_used_q <= 4'd0;
+      queue_full_q <= 1'b0;
     end else begin
-      queue_in_q <= queue_in_q + {2'd0, queue_push};
-      queue_out_q <= queue_out_q + {2'd0, queue_pop};
-      queue_used_q <= queue_used_q + {3'd0, queue_push} - {3'd0, queue_pop};
+      queue_in_q <= queue_in_q + {2'd0, queue_write};
+      queue_out_q <= queue_out_q + {2'd0, queue_read};
+      if (queue_write && !queue_read) begin
+        queue_used_q <= queue_used_q + 4'd1;
+      end else if (queue_read && !queue_write) begin
+        queue_used_q <= queue_used_q - 4'd1;
+      end
+      if (queue_write && !queue_read) begin
+        queue_full_q <= queue_used_q == 4'(DESC_DEPTH - 1);
+      end else if (queue_read && !queue_write) begin
+        queue_full_q <= 1'b0;
+      end
     end
   end
 
-  // Head descriptor
-  logic        head_valid;
-  logic        head_data;
-  logic        head_meta;
-  logic        head_merge;
-  logic [33:0] head_block;
-  logic [1:0]  head_first;
-  logic [1:0]  head_last;
+  // Refill the head descriptor
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= ~head_free | ~queue_empty | queue_push;
+    end
+  end
 
-  assign head_valid = queue_used_q != 4'd0;
-  assign head_data = head_valid & ~queue_source_q[queue_out_q];
-  assign head_meta = head_valid & queue_source_q[queue_out_q];
-  assign head_merge = queue_merge_q[queue_out_q];
-  assign head_block = queue_block_q[queue_out_q];
-  assign head_first = queue_first_q[queue_out_q];
-  assign head_last = 2'(queue_count_q[queue_out_q] - 3'd1);
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (queue_empty) begin
+        head_source <= desc_source;
+        head_merge <= desc_merge;
+        head_block <= desc_block;
+        head_first <= desc_first;
+        head_last <= 2'(desc_count - 3'd1);
+      end else begin
+        head_source <= queue_source_q[queue_out_q];
+        head_merge <= queue_merge_q[queue_out_q];
+        head_block <= queue_block_q[queue_out_q];
+        head_first <= queue_first_q[queue_out_q];
+        head_last <= 2'(queue_count_q[queue_out_q] - 3'd1);
+      end
+    end
+  end
 
   // Outstanding writes
   logic [5:0]                    write_used_q;
@@ -260,13 +309,13 @@ module pwe_writeout
   logic [127:0] w_push_data;
   logic         w_push_last;
 
-  assign axi_awvalid = aw_valid_q & rst_n;
+  assign axi_awvalid = aw_valid_q;
   assign axi_awaddr = aw_addr_q;
   assign axi_awlen = aw_len_q;
   assign aw_take = axi_awvalid & axi_awready;
   assign aw_space = ~aw_skid_valid_q;
 
-  assign axi_wvalid = w_valid_q & rst_n;
+  assign axi_wvalid = w_valid_q;
   assign axi_wdata = w_data_q;
   assign axi_wlast = w_last_q;
   assign w_take = axi_wvalid & axi_wready;
@@ -287,20 +336,19 @@ module pwe_writeout
     end
   end
 
+  // Load the address registers whenever they are free, so the issue decision reaches only the valid flags
   always_ff @(posedge clk) begin
     if (aw_skid_valid_q) begin
       if (aw_take) begin
         aw_addr_q <= aw_skid_addr_q;
         aw_len_q <= aw_skid_len_q;
       end
-    end else if (aw_push) begin
-      if (!aw_valid_q || aw_take) begin
-        aw_addr_q <= aw_push_addr;
-        aw_len_q <= aw_push_len;
-      end else begin
-        aw_skid_addr_q <= aw_push_addr;
-        aw_skid_len_q <= aw_push_len;
-      end
+    end else if (!aw_valid_q || aw_take) begin
+      aw_addr_q <= aw_push_addr;
+      aw_len_q <= aw_push_len;
+    end else begin
+      aw_skid_addr_q <= aw_push_addr;
+      aw_skid_len_q <= aw_push_len;
     end
   end
 
@@ -324,14 +372,12 @@ module pwe_writeout
         w_data_q <= w_skid_data_q;
         w_last_q <= w_skid_last_q;
       end
-    end else if (w_push) begin
-      if (!w_valid_q || w_take) begin
-        w_data_q <= w_push_data;
-        w_last_q <= w_push_last;
-      end else begin
-        w_skid_data_q <= w_push_data;
-        w_skid_last_q <= w_push_last;
-      end
+    end else if (!w_valid_q || w_take) begin
+      w_data_q <= w_push_data;
+      w_last_q <= w_push_last;
+    end else begin
+      w_skid_data_q <= w_push_data;
+      w_skid_last_q <= w_push_last;
     end
   end
 
@@ -459,7 +505,11 @@ module pwe_writeout
       end
       pending_in_q <= pending_in_q + {2'd0, cwb_go};
       pending_out_q <= pending_out_q + {2'd0, b_counter};
-      pending_used_q <= pending_used_q + {3'd0, cwb_go} - {3'd0, b_counter};
+      if (cwb_go && !b_counter) begin
+        pending_used_q <= pending_used_q + 4'd1;
+      end else if (b_counter && !cwb_go) begin
+        pending_used_q <= pending_used_q - 4'd1;
+      end
     end
   end
 
@@ -628,30 +678,33 @@ module pwe_writeout
     end
   end
 
-  // Select the next write
+  // Select the next write from registers only. Outside a burst a counter line goes first whenever one is buffered,
+  // then the head descriptor, so these selects match whichever issue fires.
+  logic         push_sector;
   logic         line_source_meta;
   logic [1:0]   line_beat_index;
   logic [127:0] line_beat;
 
-  assign line_source_meta = burst_active_q ? burst_meta_q : meta_go;
+  assign push_sector = ~burst_active_q & ~cwb_full & head_data;
+  assign line_source_meta = burst_active_q ? burst_meta_q : ~cwb_full;
   assign line_beat_index = burst_active_q ? burst_beat_q : 2'd0;
   assign line_beat = line_source_meta ? stage_q[line_beat_index] : cwb_beat_q[0];
   assign cwb_shift = cwb_go | (burst_step & ~burst_meta_q);
 
   assign aw_push = data_go | cwb_go | meta_go;
   assign w_push = aw_push | burst_step;
-  assign w_push_data = data_go ? (plain_q ^ ks_data) : line_beat;
-  assign w_push_last = data_go | burst_last;
+  assign w_push_data = push_sector ? (plain_q ^ ks_data) : line_beat;
+  assign w_push_last = push_sector | (burst_active_q & (burst_beat_q == 2'd3));
 
   always_comb begin
-    if (data_go) begin
+    if (cwb_full) begin
+      aw_push_addr = cwb_line_q;
+      aw_push_len = 8'd3;
+    end else if (head_data) begin
       aw_push_addr = {head_block, head_first + sector_index_q, 4'd0};
       aw_push_len = 8'd0;
-    end else if (meta_go) begin
-      aw_push_addr = {head_block, 6'd0};
-      aw_push_len = 8'd3;
     end else begin
-      aw_push_addr = cwb_line_q;
+      aw_push_addr = {head_block, 6'd0};
       aw_push_len = 8'd3;
     end
   end
@@ -669,7 +722,11 @@ module pwe_writeout
       write_in_q <= 5'd0;
       write_out_q <= 5'd0;
     end else begin
-      write_used_q <= write_used_q + {5'd0, aw_push} - {5'd0, b_retire};
+      if (aw_push && !b_retire) begin
+        write_used_q <= write_used_q + 6'd1;
+      end else if (b_retire && !aw_push) begin
+        write_used_q <= write_used_q - 6'd1;
+      end
       write_in_q <= write_in_q + {4'd0, aw_push};
       write_out_q <= write_out_q + {4'd0, b_retire};
     end
@@ -720,7 +777,7 @@ module pwe_writeout
   end
 
   // Read address channel
-  assign axi_arvalid = ar_valid_q & rst_n;
+  assign axi_arvalid = ar_valid_q;
   assign axi_araddr = ar_addr_q;
   assign axi_arlen = 8'd3;
 
@@ -734,11 +791,14 @@ module pwe_writeout
     end
   end
 
+  // Load the address whenever the register is free, so the fill checks reach only the valid flag
   always_ff @(posedge clk) begin
-    if (merge_read_go) begin
-      ar_addr_q <= {head_block, 6'd0};
-    end else if (fill_go) begin
-      ar_addr_q <= fill_addr;
+    if (!ar_valid_q) begin
+      if (merge_read_want) begin
+        ar_addr_q <= {head_block, 6'd0};
+      end else begin
+        ar_addr_q <= fill_addr;
+      end
     end
   end
 
@@ -761,7 +821,11 @@ module pwe_writeout
     end else begin
       read_in_q <= read_in_q + {1'b0, ar_push};
       read_out_q <= read_out_q + {1'b0, r_done};
-      read_used_q <= read_used_q + {2'd0, ar_push} - {2'd0, r_done};
+      if (ar_push && !r_done) begin
+        read_used_q <= read_used_q + 3'd1;
+      end else if (r_done && !ar_push) begin
+        read_used_q <= read_used_q - 3'd1;
+      end
     end
   end
 

@@ -827,10 +827,13 @@ module pwe_writeout_tb;
     fill_gap_pct = gap_pct;
   endtask
 
+  // The top level gates these outputs with its port reset in the cycle the reset falls. The unit clears their
+  // registers at the first edge in reset.
   task automatic check_reset_outputs();
+    @(posedge clk);
     #1;
     if (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready) begin
-      fail("an AXI valid or ready output is high in the cycle the reset falls");
+      fail("an AXI valid or ready register is still high after the first edge in reset");
     end
   endtask
 
