@@ -1,5 +1,9 @@
 include = "signoff/pwe.limits.toml"
-design = "design.json"
+design = "$design_file"
+
+# The mutant run in CI names a copy of design.json without the pending runs, since the check needs every run to pass
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
