@@ -120,68 +120,105 @@ module pwe_meta_assembly
     end
   end
 
+  // Find the lowest set bit as one bit per slot and as a slot number
+  // The bits below a slot are ORed within its group of eight, and the groups below it through a kept net per group,
+  // since synthesis otherwise shares the whole prefix into one chain of 32 gates.
+  function automatic logic [3:0] line_groups(input logic [SLOTS-1:0] lines);
+    for (int g = 0; g < 4; g++) begin
+      line_groups[g] = |lines[8 * g +: 8];
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lowest_line(input logic [SLOTS-1:0] lines, input logic [3:0] group_any);
+    for (int s = 0; s < SLOTS; s++) begin
+      logic below;
+      below = 1'b0;
+      for (int g = 0; g < s / 8; g++) begin
+        below = below | group_any[g];
+      end
+      for (int t = 8 * (s / 8); t < s; t++) begin
+        below = below | lines[t];
+      end
+      lowest_line[s] = lines[s] & ~below;
+    end
+  endfunction
+
+  function automatic logic [4:0] line_number(input logic [SLOTS-1:0] lines);
+    line_number = 5'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (lines[s]) begin
+        line_number = line_number | 5'(s);
+      end
+    end
+  endfunction
+
   // Match the line tag and find a free slot
   logic [SLOTS-1:0] tag_hit;
   logic [4:0]       hit_slot;
-  logic [4:0]       free_slot;
+  (* keep *) logic [3:0] free_groups;
+  logic [SLOTS-1:0] free_lines;
 
   always_comb begin
-    hit_slot = 5'd0;
-    free_slot = 5'd0;
     for (int s = 0; s < SLOTS; s++) begin
       tag_hit[s] = line_valid_q[s] && (line_tag_q[s] == entry_line);
-      if (tag_hit[s]) begin
-        hit_slot = hit_slot | 5'(s);
-      end
-    end
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!line_valid_q[s]) begin
-        free_slot = 5'(s);
-      end
     end
   end
 
-  // Register the match
-  // A slot can only lose its line while it is closing, which the allocate step checks, so the registered match stays usable.
+  assign hit_slot = line_number(tag_hit);
+  assign free_groups = line_groups(~line_valid_q);
+  assign free_lines = lowest_line(~line_valid_q, free_groups);
+
+  // Pick the least recently used slot from the tree, one term of five tree bits per slot
+  logic [SLOTS-1:0] victim_lines;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      victim_lines[s] = (lru_q[0] == s[4]) && (lru_q[1 + s / 16] == s[3]) && (lru_q[3 + s / 8] == s[2])
+                     && (lru_q[7 + s / 4] == s[1]) && (lru_q[15 + s / 2] == s[0]);
+    end
+  end
+
+  // Register the match, the free slot and the victim, each also as one bit per slot
+  // A slot can only lose its line while it is closing, which the allocate step checks, so the registered match stays
+  // usable. The tree only turns when an entry issues its read, so the victim found here is still the victim.
   logic             match_hit_q;
   logic [4:0]       match_slot_q;
+  logic [SLOTS-1:0] match_lines_q;
   logic             free_any_q;
-  logic [4:0]       free_slot_q;
+  logic             lines_full_q;
+  logic [SLOTS-1:0] free_lines_q;
+  logic [SLOTS-1:0] victim_lines_q;
 
   always_ff @(posedge clk) begin
     if (entry_valid_q && !entry_allocating_q) begin
       match_hit_q <= |tag_hit;
       match_slot_q <= hit_slot;
+      match_lines_q <= tag_hit;
       free_any_q <= ~&line_valid_q;
-      free_slot_q <= free_slot;
+      lines_full_q <= &line_valid_q & ~line_free;
+      free_lines_q <= free_lines;
+      victim_lines_q <= victim_lines;
     end
   end
 
-  // Pick the least recently used slot from the tree
-  logic [4:0]       victim;
-
-  always_comb begin
-    victim[4] = lru_q[0];
-    victim[3] = lru_q[5'd1 + {4'd0, victim[4]}];
-    victim[2] = lru_q[5'd3 + {3'd0, victim[4:3]}];
-    victim[1] = lru_q[5'd7 + {2'd0, victim[4:2]}];
-    victim[0] = lru_q[5'd15 + {1'b0, victim[4:1]}];
-  end
-
   // Issue the read, allocate a slot, or ask for an eviction
-  // Eviction looks at the live valid bits, because a slot freed since the match would otherwise be closed a second time.
+  // Eviction needs every slot valid now, because a slot freed since the match would otherwise be closed a second time.
+  // Only line_free clears a slot between the match and this step, so the full flag registered with the match leaves
+  // that slot out and matches the live valid bits.
   logic             slot_open;
   logic             port_free;
   logic [4:0]       target_slot;
+  logic [SLOTS-1:0] target_lines;
   logic             allocate;
   logic             evict;
 
-  assign slot_open = match_hit_q ? (line_valid_q[match_slot_q] & ~line_closing_q[match_slot_q]) : free_any_q;
+  assign slot_open = match_hit_q ? |(match_lines_q & line_valid_q & ~line_closing_q) : free_any_q;
   assign port_free = ~merge_valid_q & (close_state_q != CLOSE_COPY) & ~copy_claim;
   assign entry_proceed = entry_valid_q & entry_allocating_q & slot_open & port_free & ~halted;
-  assign target_slot = match_hit_q ? match_slot_q : free_slot_q;
+  assign target_slot = match_hit_q ? match_slot_q : line_number(free_lines_q);
+  assign target_lines = match_hit_q ? match_lines_q : free_lines_q;
   assign allocate = entry_proceed & ~match_hit_q;
-  assign evict = entry_valid_q & entry_allocating_q & ~match_hit_q & (&line_valid_q) & ~closing_any & ~halted;
+  assign evict = entry_valid_q & entry_allocating_q & ~match_hit_q & lines_full_q & ~closing_any & ~halted;
 
   // Touch the slot in the tree
   always_ff @(posedge clk) begin
@@ -197,13 +234,26 @@ module pwe_meta_assembly
   end
 
   // Merge stage, one cycle after the read
+  // The mask is merged while the read is issued. No merge writes a mask at that edge, as the read waits for a free
+  // port, so the registered mask matches the line.
   logic [4:0]       merge_slot_q;
+  logic [SLOTS-1:0] merge_lines_q;
   logic [3:0]       merge_index_q;
   logic [31:0]      merge_word_q;
+  logic [15:0]      merge_mask_q;
+  logic [15:0]      target_mask;
   logic [63:0]      sram_rdata;
   logic [63:0]      merged_row;
-  logic [15:0]      merged_mask;
   logic             line_full;
+
+  always_comb begin
+    target_mask = 16'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (match_lines_q[s]) begin
+        target_mask = target_mask | line_mask_q[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
@@ -216,63 +266,91 @@ module pwe_meta_assembly
   always_ff @(posedge clk) begin
     if (entry_proceed) begin
       merge_slot_q <= target_slot;
+      merge_lines_q <= target_lines;
       merge_index_q <= entry_index;
       merge_word_q <= entry_word_q;
+      merge_mask_q <= (match_hit_q ? target_mask : 16'd0) | (16'd1 << entry_index);
     end
   end
 
   assign merged_row = merge_index_q[0] ? {merge_word_q, sram_rdata[31:0]} : {sram_rdata[63:32], merge_word_q};
-  assign merged_mask = line_mask_q[merge_slot_q] | (16'd1 << merge_index_q);
-  assign line_full = &merged_mask;
+  assign line_full = &merge_mask_q;
 
   // Update valid and closing flags
+  logic [SLOTS-1:0] close_lines_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       line_valid_q <= '0;
       line_closing_q <= '0;
-      open_count_q <= 6'd0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (line_free && close_slot_q == 5'(s)) begin
+        if (line_free && close_lines_q[s]) begin
           line_valid_q[s] <= 1'b0;
           line_closing_q[s] <= 1'b0;
         end else begin
-          if (allocate && target_slot == 5'(s)) begin
+          if (allocate && target_lines[s]) begin
             line_valid_q[s] <= 1'b1;
           end
-          if ((merge_valid_q && line_full && merge_slot_q == 5'(s)) || (evict && victim == 5'(s))
+          if ((merge_valid_q && line_full && merge_lines_q[s]) || (evict && victim_lines_q[s])
               || (meta_flush_req && line_valid_q[s])) begin
             line_closing_q[s] <= 1'b1;
           end
         end
       end
-      open_count_q <= open_count_q + {5'd0, allocate} - {5'd0, line_free};
+    end
+  end
+
+  // Count open lines
+  // Each step is spelled out, since synthesis would share one adder between them and put line_free, which arrives late
+  // from the counter cache, in front of its carry chain.
+  logic [5:0]       open_count_up;
+  logic [5:0]       open_count_down;
+
+  always_comb begin
+    logic carry;
+    logic borrow;
+    carry = 1'b1;
+    borrow = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      open_count_up[i] = open_count_q[i] ^ carry;
+      open_count_down[i] = open_count_q[i] ^ borrow;
+      carry = carry & open_count_q[i];
+      borrow = borrow & ~open_count_q[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      open_count_q <= 6'd0;
+    end else begin
+      case ({allocate, line_free})
+        2'b10: open_count_q <= open_count_up;
+        2'b01: open_count_q <= open_count_down;
+        default: begin
+        end
+      endcase
     end
   end
 
   // Update tags and entry masks
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (allocate && target_slot == 5'(s)) begin
+      if (allocate && target_lines[s]) begin
         line_tag_q[s] <= entry_line;
         line_mask_q[s] <= 16'd0;
-      end else if (merge_valid_q && merge_slot_q == 5'(s)) begin
-        line_mask_q[s] <= merged_mask;
+      end else if (merge_valid_q && merge_lines_q[s]) begin
+        line_mask_q[s] <= merge_mask_q;
       end
     end
   end
 
   // Choose the next line to close
-  logic [4:0]       closing_first;
+  (* keep *) logic [3:0] closing_groups;
+  logic [SLOTS-1:0] closing_lines;
 
-  always_comb begin
-    closing_first = 5'd0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (line_closing_q[s]) begin
-        closing_first = 5'(s);
-      end
-    end
-  end
+  assign closing_groups = line_groups(line_closing_q);
+  assign closing_lines = lowest_line(line_closing_q, closing_groups);
 
   // Copy the closing line into the staging register, then request its writeback
   // The claim cycle blocks entry reads, so the first copy read never meets a merge write.
@@ -323,22 +401,53 @@ module pwe_meta_assembly
   end
 
   // Register the tag while waiting, so the block address adder starts from a flop during the copy
+  // The adder takes one slice of nine bits in each of the first four copy cycles, with the carry held between them,
+  // since synthesis maps it to a ripple carry that would not fit one cycle. meta_base holds still during a copy,
+  // because a commit applies only after the flush or the drop has closed every line.
   logic [19:0]      close_tag_q;
+  logic [2:0]       block_carry_q;
+
+  // Read the closing line's tag and mask through its slot bit, and number the slot while waiting
+  logic [19:0]      close_tag;
+  logic [15:0]      close_mask;
+
+  always_comb begin
+    close_tag = 20'd0;
+    close_mask = 16'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (close_lines_q[s]) begin
+        close_tag = close_tag | line_tag_q[s];
+        close_mask = close_mask | line_mask_q[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (close_state_q == CLOSE_IDLE) begin
-      close_slot_q <= closing_first;
+      close_lines_q <= closing_lines;
     end
     if (close_state_q == CLOSE_WAIT) begin
-      close_tag_q <= line_tag_q[close_slot_q];
+      close_slot_q <= line_number(close_lines_q);
+      close_tag_q <= close_tag;
     end
     if (copy_claim) begin
       close_row_q <= 3'd0;
-      req_merge_q <= ~&line_mask_q[close_slot_q];
-      stage_mask_q <= line_mask_q[close_slot_q];
+      req_merge_q <= ~&close_mask;
+      stage_mask_q <= close_mask;
     end else if (close_state_q == CLOSE_COPY) begin
       close_row_q <= close_row_q + 3'd1;
-      req_block_q <= meta_base[39:6] + {14'd0, close_tag_q};
+    end
+    if (close_state_q == CLOSE_COPY) begin
+      case (close_row_q)
+        3'd0: {block_carry_q[0], req_block_q[8:0]} <= {1'b0, meta_base[14:6]} + {1'b0, close_tag_q[8:0]};
+        3'd1: {block_carry_q[1], req_block_q[17:9]} <= {1'b0, meta_base[23:15]} + {1'b0, close_tag_q[17:9]}
+                                                        + {9'd0, block_carry_q[0]};
+        3'd2: {block_carry_q[2], req_block_q[26:18]} <= {1'b0, meta_base[32:24]} + {8'd0, close_tag_q[19:18]}
+                                                         + {9'd0, block_carry_q[1]};
+        3'd3: req_block_q[33:27] <= meta_base[39:33] + {6'd0, block_carry_q[2]};
+        default: begin
+        end
+      endcase
     end
     copy_row_q <= close_row_q;
   end
