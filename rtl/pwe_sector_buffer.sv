@@ -30,6 +30,26 @@ module pwe_sector_buffer
   assign push_ready = ~pop & (free_q != 9'd0);
   assign push = push_valid & push_ready;
 
+  // Step the free count without an adder
+  // Synthesis would share one adder between the two steps and put pop, which arrives late from the write-out, in front
+  // of its carry chain.
+  logic [8:0]   free_up;
+  logic [8:0]   free_down;
+
+  always_comb begin
+    logic carry;
+    logic borrow;
+    carry = 1'b1;
+    borrow = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      free_up[i] = free_q[i] ^ carry;
+      free_down[i] = free_q[i] ^ borrow;
+      carry = carry & free_q[i];
+      borrow = borrow & ~free_q[i];
+    end
+  end
+
+  // Step the pointers and the count, with pop and push as late selects
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= 8'd0;
@@ -38,10 +58,12 @@ module pwe_sector_buffer
     end else if (drop) begin
       read_q <= write_q;
       free_q <= 9'(SECTOR_DEPTH);
-    end else begin
-      write_q <= write_q + {7'd0, push};
-      read_q <= read_q + {7'd0, pop};
-      free_q <= free_q - {8'd0, push} + {8'd0, pop};
+    end else if (pop) begin
+      read_q <= read_q + 8'd1;
+      free_q <= free_up;
+    end else if (push) begin
+      write_q <= write_q + 8'd1;
+      free_q <= free_down;
     end
   end
 
