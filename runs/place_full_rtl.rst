@@ -51,6 +51,13 @@ units were still landing.
      - 0 ps (+0.2 ps)
      - 0
      - 11.9%
+   * - 6, every unit's timing rework committed
+     - 79,791
+     - 82,402
+     - 51.6%
+     - 0 ps (+0.3 ps)
+     - 0
+     - 12.1%
 
 The outline of runs 1 to 3 came out at 198.72 x 238.68 um with the notch from x = 65.88 um and y = 119.88 um, and the
 starting utilization at 46.1% of 23,935 um2 of free area. Run 5 came out at 193.32 x 232.20 um, notch from x = 64.80 um and
@@ -106,3 +113,21 @@ placement guide has been tried.
 
 Routing overflow and DRC were not measured at this stage, and the figures are from ideal clocks with placement
 parasitics.
+
+Run 6 is the first placement of committed RTL with every unit's rework in it (commit 8846b2b, ``make place`` from the
+synthesis stage, 10 minutes at 8 threads). Repair took setup from -455 ps at 1,325 endpoints to a worst slack of +0.16 ps in
+one call:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1325 endpoints with setup violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -455.478 |   -23383.8 |  -115179.6 |   1325 | u_counter_cache.wbq_block\[30\]
+    final |      14 |    1804 |       96 |      0 |    44 |    +0.1% |    0.160 |    -2366.0 |        0.0 |      0 | u_keystream.g_engine\[1\].u_engine.state\[105\]
+   REPORT func setup_worst_slack_ps 0.3
+   REPORT func hold_worst_slack_ps -3.7
+   REPORT func cells 82402
+
+The die is 194.40 x 233.28 um with the notch from x = 64.80 um and y = 116.64 um, at 45.9% starting utilization of
+22,535 um2 of free area. ``make check-floorplan`` passes on the placed database, and the picture ``pwe_place.png`` is now
+this run. The bank channel still holds part of the ingress queue, as in run 5.
+

@@ -6,3 +6,4 @@ full_rtl_2_buffers_removed,place,-342.0,-1849931.1,6.7,,,11930.9,place_full_rtl.
 full_rtl_3_abc_744,place,-380.4,-1468640.1,6.9,,,12302.5,place_full_rtl.rst
 full_rtl_4_repeated_repair,place,-177.8,-112019.0,2.8,,,11273.2,place_full_rtl.rst
 full_rtl_5_deep_paths_cut,place,0.0,0.0,-2.2,,,11536.1,place_full_rtl.rst
+full_rtl_6_units_reworked,place,0.0,0.0,-3.7,,,11630.8,place_full_rtl.rst
