@@ -36,7 +36,9 @@ status word are held stable while their request is high, so they cross as qualif
 
 Each clock has its own reset pin. ``pwe_reset_sync`` asserts its output asynchronously and releases it after two edges of its clock. Its
 two flops are the only ones with an asynchronous clear. Every other flop has a synchronous reset or none, because ASAP7 has no scan flop
-with an asynchronous reset. In ``scan_mode`` the synchronizers pass the reset pin straight through, so a tester controls reset directly.
+with an asynchronous reset. In ``scan_mode`` the synchronizers pass the reset pin straight through, so a tester controls reset directly. Two more
+synchronizers on ``rst_n`` serve only the port gating, one for the AXI and compressor handshakes and one for ``fence_ack``. The core
+reset reaches about 12,000 flops, and its buffer tree would otherwise sit between the reset pin and every gated port.
 
 The minimum reset lengths follow from the synchronizers. The core reset must reach the ring domain through ``pwe_sync`` (two
 ``ring_clk`` edges) and set the core-reset flag (one more), and the core's own synchronizer needs two ``clk`` edges before the
@@ -271,5 +273,8 @@ about 6,800 buffers for SRAM input hold, scan hold, ports and the tree.
    * - Ring, configuration and control
      - 1,500
 
-The measured counts, the S-box form and the chosen ``ENGINES`` are recorded in the Sizing section of the README with the runs that gave
-them.
+The first synthesis at three engines measured 88,605 cells. An engine with the table S-box is about 12,000 cells and the key schedule
+with its store about 5,700, and the flop queues came out two to three times their estimates. ``ENGINES`` is therefore 2, the count
+nearest the plan, and the placed design is about 82,000 cells. The planned size of this level is corrected to about 80,000 cells. The
+table S-box is kept, because the composite-field form missed the round at unit synthesis. The runs behind these figures are named in
+the README.
