@@ -150,16 +150,20 @@ Runs
      - review findings 1 and 10, sustained throughput
    * - ``test=hit``
      - Isolated hit (prints ``hit_latency_cycles``, fails over 5, and no read may occur), four lines of one set giving two misses with
-       clean victims and one with a dirty victim, same-block rewrites, a writeback from sector 1
-     - counter-hit latency, writeback rules
+       clean victims and one with a dirty victim, same-block rewrites, a writeback from sector 1, and whole blocks with gaps against a
+       write address channel held stalled, where at least 256 sectors must be accepted before the stream stops
+     - counter-hit latency, writeback rules, writeback queue capacity
    * - ``test=fence``
      - Four fences in mixed traffic, B.0 then a fence then B.1 with the same counter, B.0 then a metadata line then B.1 at light load
      - finding 4
    * - ``test=commit``
      - Commit in traffic, with old counters read as 0 under the new ID, B.0 then a commit then B.1 as a new writeback, refusals (ID 0,
        last key with a new ID or counter base, same ID after a core reset and after a halt, a commit during a transfer), a commit during
-       a fence and a fence during a commit
-     - findings 4, 11, 12 and 14
+       a fence and a fence during a commit. A commit held behind a fence that stays high, with other key registers loaded and
+       ``CONTROL`` written again (refused), must apply the first key and ID. After a halt, a commit to a new ID drains behind a late
+       write response while a second commit, back to the halted ID with a new key, is written as soon as the ring accepts it. Both
+       must apply in order.
+     - findings 4, 11, 12 and 14, snapshot and commit handshake
    * - ``test=errors``
      - SLVERR on a sector write with a fence during the halt and ``DROPPED`` read, SLVERR on a counter-line writeback followed by a miss
        on its line, DECERR on a fill, refusal of the same ID and resumption with a new one, and an error in the drain of a fence, of a
@@ -229,7 +233,10 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
 A fence raised right after a core reset is acknowledged after 143 cycles and writes nothing. Six checks were each seen to fail on a
 copy of the bench with one fault put in: a counter off by one, a metadata entry dropped from the expected line, a wrong known answer,
 error injection turned off, a frame for another node taken as one for node 3, and the reset window made one edge longer (the AXI
-readies rise at the fourth edge after release). The read-after-write check of the memory model has not been seen to fail, since it
+readies rise at the fourth edge after release). Three more were seen to fail on a copy of the RTL with one fault put in: the capacity
+check when the ingress stops merging continuing sectors into the queue tail, the held-fence commit when a refused request overwrites the
+snapshot, and the back-to-back commits when the core's copy of the key ID follows the snapshot after the commit was taken. The
+read-after-write check of the memory model has not been seen to fail, since it
 needs a design that reads too early.
 
 What the bench does not check
