@@ -243,8 +243,36 @@ What the bench does not check
 -----------------------------
 
 * ``DROPPED`` is checked only within the range above.
-* How soon a fence after a core reset completes is bounded at 256 cycles, where the interface says at once.
+* How soon a fence after a core reset completes is bounded at 256 cycles. The interface gives 150 cycles.
 * The spacing of a metadata line's four write beats is printed, not checked.
 * A ring reset during a commit transfer and a commit with a new ID during a core reset are not run, since the interface leaves their
   outcome to ``STATUS``.
 * Scan ports are tied off. Scan shift is covered by its own simulation.
+
+Mutants
+-------
+
+CI runs the coverage and mutant checks on the eleven runs that pass, because both need every run to pass with no mutant on. The run on
+commit 91e032e caught 29 of 30 mutants drawn over all modules and 16 of 20 in control logic, against bars of 26 and 14. These survivors
+have no test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 1
+     - Metadata victim select inverted for one slot
+     - Another open line is written instead; memory still ends right
+   * - 92, 96
+     - Status handshake acknowledge stuck or inverted
+     - No run resets the ring in the middle of status traffic
+   * - 103
+     - Ingress queue total behind the dropped count
+     - ``DROPPED`` is checked only within a range
+   * - 109
+     - Write-out read limit stuck open
+     - At most one fill and one merge read are in flight, so the limit may be unreachable (not proved)
+
