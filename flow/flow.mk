@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture flow-kit
+.PHONY: synth floorplan pdn global-place place cts global-route route final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -46,6 +46,21 @@ $(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp flow/global_place.tcl flow/scan.
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp flow/place.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/place.stamp flow/cts.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/route.stamp flow/final.tcl $(FLOW_KIT) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/final.stamp flow/gds.py FORCE
+	$(stamp)
+
 # Synthesize
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp | flow-kit
 	@echo "Synthesizing $(words $(FLOW_RTL) $(FLOW_EXTRA_RTL)) files"
@@ -73,11 +88,47 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/4_global.odb
 	@echo "Repairing and legalizing the placement"
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(FLOW_OUT)/4_place.log 2>&1 || { tail -20 $(FLOW_OUT)/4_place.log; exit 1; }
 
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/4_place.odb
+	@echo "Building the clock trees and repairing setup and hold"
+	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/5_cts.log 2>&1 || { tail -20 $(FLOW_OUT)/5_cts.log; exit 1; }
+	@grep -E "^(Setup|After repair)" $(FLOW_OUT)/5_cts.log
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp | $(FLOW_OUT)/5_cts.odb
+	@echo "Routing globally and repairing against the routed estimate"
+	$(FLOW_ENV) $(OPENROAD) flow/groute.tcl > $(FLOW_OUT)/5_1_grt.log 2>&1 || { tail -20 $(FLOW_OUT)/5_1_grt.log; exit 1; }
+	@grep -E "^(Global route|After repair)|GRT-0096|Total" $(FLOW_OUT)/5_1_grt.log | tail -6
+
+$(FLOW_OUT)/5_3_fill.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/5_1_grt.odb
+	@echo "Routing in detail and filling the rows"
+	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_OUT)/5_2_route.log 2>&1 || { tail -20 $(FLOW_OUT)/5_2_route.log; exit 1; }
+	@grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/5_2_route.log | tail -2
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp | $(FLOW_OUT)/5_3_fill.odb
+	@echo "Writing the final database, netlist and parasitics"
+	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(FLOW_OUT)/6_final.log 2>&1 || { tail -20 $(FLOW_OUT)/6_final.log; exit 1; }
+
+# Stream with the platform's technology file, every LEF named by its full path
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(filter-out %/fakeram_256x128.lef,$(wildcard $(FLOW_PLATFORM)/lef/fakeram*.lef))
+GDS_CELLS = $(wildcard $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp | $(FLOW_OUT)/6_final.odb
+	@echo "Streaming the GDS"
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_OUT)/6_final.def -rd lyt=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(GDS_LEFS))" -rd gds="$(GDS_CELLS)" -rd top=pwe -rd out=$@ > $(FLOW_OUT)/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/6_gds.log; exit 1; }
+	@tail -1 $(FLOW_OUT)/6_gds.log
+
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn: $(FLOW_OUT)/3_pdn.odb
 global-place: $(FLOW_OUT)/4_global.odb
 place: $(FLOW_OUT)/4_place.odb flow-report
+cts: $(FLOW_OUT)/5_cts.odb
+global-route: $(FLOW_OUT)/5_1_grt.odb
+route: $(FLOW_OUT)/5_3_fill.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
 
 # Report placed timing in each mode, utilization and SLVT share
 flow-report: $(FLOW_OUT)/4_place.odb
@@ -119,3 +170,20 @@ ci-flow:
 	$(MAKE) global-place
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_OUT)/4_global.odb
 	$(MAKE) slvt-share CHECK_DB=$(FLOW_OUT)/4_global.odb
+
+# Rebuild every stage to GDS, then run the sign-off and the project's own checks on the final layout
+# Each step runs even when one before it failed, and the target fails at the end if any did. SIGNOFF_ARGS may add
+# --record.
+SIGNOFF_OUT := $(or $(BUILD),build)/signoff/pwe
+FINAL_DB := $(FLOW_OUT)/6_final.odb
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	@failed=""; \
+	signoff run signoff/pwe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB) || failed="$$failed check-floorplan"; \
+	$(MAKE) slvt-share CHECK_DB=$(FINAL_DB) || failed="$$failed slvt-share"; \
+	$(MAKE) scan-sim SCAN_DB=$(FINAL_DB) || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim RESET_NETLIST=$(FLOW_OUT)/6_final.v || failed="$$failed reset-sim"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

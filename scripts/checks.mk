@@ -15,7 +15,7 @@ SCAN_NETLIST := $(CHECKS_OUT)/$(basename $(notdir $(SCAN_DB))).v
 RESET_NETLIST ?= $(or $(BUILD),build)/flow/1_synth.v
 RESET_OUT := $(CHECKS_OUT)/reset
 
-.PHONY: checks-cells scan-netlist scan-sim scan-sim-negative reset-sim reset-sim-negative
+.PHONY: checks-cells scan-netlist scan-sim scan-sim-negative reset-sim reset-sim-negative power-sources
 
 # Copy the RVT cell models under the LVT and SLVT names
 # The kit has models for RVT only, and the three flavours are functionally identical. The primitives are guarded by
@@ -52,3 +52,7 @@ reset-sim: checks-cells
 reset-sim-negative: checks-cells
 	bash scripts/reset_x.sh $(RESET_NETLIST) $(RESET_OUT)_negative tests/cases/reset_no_core_reset.sed \
 	  $(CHECKS_MACROS) $(CHECKS_CELLS)
+
+# Write the grid's feed points for sign-off from the grid stage
+power-sources: $(FLOW_OUT)/3_pdn.odb
+	$(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/3_pdn.odb SOURCES_OUT=signoff/pwe.power.toml $(OPENROAD) scripts/power_sources.tcl

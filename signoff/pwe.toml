@@ -1,13 +1,15 @@
-include = "signoff/pwe.limits.toml"
+include = ["signoff/pwe.limits.toml", "signoff/pwe.power.toml"]
 design = "$design_file"
 
 # The mutant run in CI names a copy of design.json without the pending runs, since the check needs every run to pass
 [vars]
 design_file = "design.json"
+# A working run may name an earlier stage's database
+final_db = "build/flow/6_final.odb"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "$final_db"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
