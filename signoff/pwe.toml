@@ -46,6 +46,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# Outputs fixed by the bus format
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arlen", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "every read is a four-beat line at a 64-byte address, and every write a sector at a 16-byte address or a line of at most four beats"
+
+# Inputs that the format leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]", "cmp_sec_addr[0]", "cmp_sec_addr[1]", "cmp_sec_addr[2]", "cmp_sec_addr[3]"]
+reason = "an error response is SLVERR or DECERR, both with bit 1 set, and a sector address is 16-byte aligned, so its bits 3:0 are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -80,7 +92,8 @@ from = ["u_config_sync.transfer_request", "u_config_sync.transfer_ack", "u_confi
 reason = "four-phase commit and status handshakes, each flag through a two-flop pwe_sync"
 
 # Held words between the clocks
+# The snapshot registers go by their output nets, the commit_* words into the core.
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.snapshot_key", "u_config_sync.snapshot_key_id", "u_config_sync.snapshot_counter_base", "u_config_sync.snapshot_meta_base", "u_config_sync.transfer_refused", "u_config_sync.status_hold", "u_config_sync.dropped_hold"]
+from = ["commit_key", "commit_key_id", "commit_counter_base", "commit_meta_base", "u_config_sync.transfer_refused", "u_config_sync.status_hold", "u_config_sync.dropped_hold"]
 reason = "the snapshot, the refusal flag and the status words are held stable while the request that qualifies them is synchronized"
