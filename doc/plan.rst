@@ -204,7 +204,8 @@ with the notch blocked for placement and on every routing layer, and the LEF vie
       west: compressor        south: AXI
 
 The four counter banks form a 2 x 2 block in the short arm. The two columns are mirrored, so their pin edges face a shared channel of
-about 19 um that holds the tag compare, bank mux and increment, and the two tag macros sit inside the channel at its ends. A 256x64 macro
+about 19 um that holds the tag compare, bank mux and increment. The two tag macros sit inside the channel, one above the other at its
+north end, so the channel's south mouth stays open on every layer for the wires to the south arm. A 256x64 macro
 is 16.72 x 42.0 um with every pin on one 42 um edge on M4, so every macro stands upright (R0 or MY) with a pin channel in front of it. The
 bank block is then about 2 x 16.7 + 19 plus halos, about 56 um wide, and two macros plus halos, about 92 um tall, which sets ``W/3`` and
 ``H/2`` from below. The sector-buffer pair and the metadata macro sit along the south edge from the south-west corner eastward, between

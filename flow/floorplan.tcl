@@ -136,8 +136,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Place the counter banks and tags in the short arm
-# Way 0's column is mirrored so its pins face east, way 1's stands as drawn with pins west, and the tags stand at the
-# channel's ends, each with its pins toward its own way's column.
+# Way 0's column is mirrored so its pins face east, way 1's stands as drawn with pins west, and both tags stand at the
+# channel's north end, each with its pins toward its own way's column. A tag at the south end blocked M1 to M4 at the
+# channel's mouth, where every wire between the channel and the south arm passes, and global routing overflowed there.
 set arm_width [expr {$notch_x - $margin}]
 set bank_left [expr {$margin + ($arm_width - $bank_block_width) / 2 + $halo}]
 set bank_right [expr {$bank_left + $bank_width + $channel}]
@@ -150,8 +151,9 @@ place_macro -macro_name [lindex $banks 0] -location [list $bank_left $bank_botto
 place_macro -macro_name [lindex $banks 1] -location [list $bank_left $bank_top] -orientation MY
 place_macro -macro_name [lindex $banks 2] -location [list $bank_right $bank_bottom] -orientation R0
 place_macro -macro_name [lindex $banks 3] -location [list $bank_right $bank_top] -orientation R0
-place_macro -macro_name [lindex $tags 0] -location [list $tag_x $bank_bottom] -orientation R0
-place_macro -macro_name [lindex $tags 1] -location [list $tag_x [expr {$bank_top + $bank_height - $tag_height}]] -orientation MY
+set tag_top [expr {$bank_top + $bank_height - $tag_height}]
+place_macro -macro_name [lindex $tags 0] -location [list $tag_x [expr {$tag_top - $tag_height - 2 * $halo}]] -orientation R0
+place_macro -macro_name [lindex $tags 1] -location [list $tag_x $tag_top] -orientation MY
 
 # Place the sector buffer and metadata macros along the south edge
 # The sector pair faces a shared pin channel, and the metadata macro turns its pins east toward the write-out.
