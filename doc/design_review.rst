@@ -99,3 +99,10 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
      - serious
      - Not fixed in this plan: counter prefetch for queued writebacks is needed
      - ``compressed``, listed as open
+   * - 16
+     - A ring reset that falls after the core has taken a commit, but before the ring node has seen the acknowledge, leaves
+       ``CORE_RESET`` set beside ``KEY_VALID``, and the ring node then refuses a repeat of that key ID
+     - minor
+     - Not fixed: the ring-side flag is cleared only by an acknowledge that the ring node sees. Software that reads both bits commits
+       again under a new ID, which the rules allow
+     - ``resets``, printed as a known miss
