@@ -1,0 +1,43 @@
+# Global routing, with repair against the routed estimate
+
+set start_db $::env(FLOW_OUT)/5_cts.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_constraints constraints/pwe_flow.sdc
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7 and the trees on M5 to M7
+# M8 and M9 carry only the grid. The plan builds the clock trees on M5 and above, where a wire has about a third of the
+# resistance of M2 or M3; the tree's leaf pins are reached by via stacks.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+set_macro_extension 2
+
+# Route, then report the overflow
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair slew and capacitance on the routed wires, then setup and hold
+# The repairs route their own nets as they go. The cells they moved are then legalized and rerouted in one incremental pass,
+# which gets few congestion iterations, because each one walks the whole die and the few cells left over after the first
+# routing never clear.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $out/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+puts [format "After repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+global_connect
+write_db $out/5_1_grt.odb

@@ -78,9 +78,11 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan pdn global-place place` | the flow by stage; each stage restarts only when its inputs' content changes |
-| `make check-floorplan`, `make slvt-share` | the floorplan, scan and SLVT targets on a placed database |
-| `make scan-sim`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation |
+| `make synth floorplan pdn global-place place cts global-route route final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
+| `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml` and the project's own checks on the final layout (hours) |
+| `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
+| `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
+| `make power-sources` | writes the grid's feed points for sign-off (signoff/pwe.power.toml) from the grid stage |
 | `bash .ci/run` | what CI runs |
 
 `build/` holds every generated file. The repository rebuilds every result from its own files and the installed tools.
