@@ -1,4 +1,4 @@
-# Detailed routing and filler cells
+# Detailed routing
 
 set start_db $::env(FLOW_OUT)/5_1_grt.odb
 source flow/setup.tcl
@@ -20,11 +20,3 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 write_db $out/5_2_route.odb
-
-# Fill every empty site
-# The drc deck wants every row filled. Fill cells carry only the rails, so they go in after routing without touching a wire;
-# decap cells, whose M1 could meet the routed wires, are left out.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-write_db $out/5_3_fill.odb

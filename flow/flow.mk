@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: synth floorplan pdn global-place place cts global-route route final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture flow-kit
+.PHONY: synth floorplan pdn global-place place cts global-route route fill final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -55,7 +55,10 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/route.stamp flow/final.tcl $(FLOW_KIT) FORCE
+$(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/route.stamp flow/fill.tcl $(FLOW_KIT) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/fill.stamp flow/final.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/final.stamp flow/gds.py FORCE
@@ -98,10 +101,14 @@ $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp | $(FLOW_OUT)/5_cts.odb
 	$(FLOW_ENV) $(OPENROAD) flow/groute.tcl > $(FLOW_OUT)/5_1_grt.log 2>&1 || { tail -20 $(FLOW_OUT)/5_1_grt.log; exit 1; }
 	@grep -E "^(Global route|After repair)|GRT-0096|Total" $(FLOW_OUT)/5_1_grt.log | tail -6
 
-$(FLOW_OUT)/5_3_fill.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/5_1_grt.odb
-	@echo "Routing in detail and filling the rows"
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/5_1_grt.odb
+	@echo "Routing in detail"
 	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_OUT)/5_2_route.log 2>&1 || { tail -20 $(FLOW_OUT)/5_2_route.log; exit 1; }
-	@grep -E "DRT-0199|Number of violations" $(FLOW_OUT)/5_2_route.log | tail -2
+	@grep -E "Number of violations" $(FLOW_OUT)/5_2_route.log | tail -1
+
+$(FLOW_OUT)/5_3_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_2_route.odb
+	@echo "Filling the rows"
+	$(FLOW_ENV) $(OPENROAD) flow/fill.tcl > $(FLOW_OUT)/5_3_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_fill.log; exit 1; }
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp | $(FLOW_OUT)/5_3_fill.odb
 	@echo "Writing the final database, netlist and parasitics"
@@ -126,7 +133,8 @@ global-place: $(FLOW_OUT)/4_global.odb
 place: $(FLOW_OUT)/4_place.odb flow-report
 cts: $(FLOW_OUT)/5_cts.odb
 global-route: $(FLOW_OUT)/5_1_grt.odb
-route: $(FLOW_OUT)/5_3_fill.odb
+route: $(FLOW_OUT)/5_2_route.odb
+fill: $(FLOW_OUT)/5_3_fill.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
