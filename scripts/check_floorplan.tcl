@@ -112,7 +112,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+  if {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -318,7 +318,8 @@ dict for {edge positions} $edges {
   puts "  [llength $positions] pins on the $edge edge"
 }
 
-# Grid and routing layers
+# Grid layers
+# Sign-off's routing check holds the routed signal wires to M7, so only the grid's layers are checked here.
 puts "Checking the layers"
 if {$top_signal_layer ne "M7"} {
   fail "the flow routes signals up to $top_signal_layer, not M7"
@@ -339,18 +340,6 @@ foreach net {VDD VSS} {
   }
   if {[lsort [dict keys $layers]] ne {M1 M2 M5 M8 M9}} {
     fail "$net straps are on [lsort [dict keys $layers]], not M1 M2 M5 M8 M9"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [scan [string range [[$shape getTechLayer] getName] 1 end] %d] > 7} {
-        fail "[$net getName] is routed above M7"
-        break
-      }
-    }
   }
 }
 
