@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: synth floorplan pdn global-place place cts global-route route fill final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture flow-kit
+.PHONY: synth floorplan pdn global-place place cts global-route route fill final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -146,10 +146,14 @@ flow-report: $(FLOW_OUT)/4_place.odb
 	  grep -E "^REPORT" $(FLOW_OUT)/4_report_$$mode.log; \
 	done
 
-# Draw the placed layout for runs/
+# Draw the placed and the final layout for runs/
 flow-picture: $(FLOW_OUT)/4_place.odb
 	$(FLOW_ENV) PICTURE_DB=$(FLOW_OUT)/4_place.odb PICTURE_DATA=$(FLOW_OUT)/picture.txt $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd data=$(FLOW_OUT)/picture.txt -rd png=runs/pwe_place.png -rd width=500 -rd height=600
+
+final-picture: $(FLOW_OUT)/6_final.odb
+	$(FLOW_ENV) PICTURE_DB=$(FLOW_OUT)/6_final.odb PICTURE_DATA=$(FLOW_OUT)/picture_final.txt $(OPENROAD) flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd data=$(FLOW_OUT)/picture_final.txt -rd png=runs/pwe_final.png -rd width=500 -rd height=600
 
 # Hold a placed database to the floorplan and scan targets
 CHECK_DB ?= $(FLOW_OUT)/4_global.odb

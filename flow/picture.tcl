@@ -1,6 +1,6 @@
 # Picture data
 
-# Write the die, the notch, the macros and every cell with its unit
+# Write the die, the notch, the macros and every cell but the fillers with its unit
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set file [open $::env(PICTURE_DATA) w]
@@ -11,7 +11,7 @@ foreach blockage [$block getBlockages] {
   puts $file "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
+  if {![$inst isPlaced] || [string match FILLER* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     set kind macro

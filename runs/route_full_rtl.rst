@@ -73,3 +73,74 @@ The worst paths run between the counter cache's logic and the bank column's pins
 the crowded short arm: 60 fF behind a 16x repeater (375 ps for one stage) on the way to the banks' write data, and 65 fF behind a 4x
 buffer on the miss handler's request. Each repair round that reroutes moves these nets again. The first incremental pass, with the full
 50 iterations, had not ended after 25 minutes, so the repair pass now gets 5.
+
+Detailed routing and fill
+-------------------------
+
+Detailed routing on 12 threads took 57 minutes and peaked at about 30 GB. The first pass left 35,224 markers, the next two 6,329 and
+4,844, and the stubborn-tile passes 5 and then 3. One M4 spacing marker was left at the notch edge:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: obstruction: ... net:net1723
+       bbox = (64.7390, 157.3920) - (64.8000, 157.4160) on Layer M4
+
+Fill first stopped with DPL-0050, since gaps between RVT cells want RVT fillers, and now offers every flavour's fillers (362,694 placed).
+
+Sign-off
+--------
+
+``make signoff`` ran the command on the final database (signoff 1.6d, ``-j 12``, 23 minutes) and the project's checks after it.
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.17888 ns, _143380_/QN to u_counter_cache.u_bank3.u_macro/wd_in[39]; 546 of 26219 endpoints miss
+                      hold/func/FF: -0.011411 ns, ring_in_data[4] to u_ring_node.in_data[4]$_SDFF_PN0_/D; 7 of 26214 endpoints miss
+   FAIL  electrical   slew/func/SS: 358 pins over; worst _122366_/A1 1.038 ns (at most 0.32)
+   FAIL  drc          rule/M6.W.2: 547 of 'Max. vertical width of M6 : 640nm'
+   FAIL  ir           drop/VDD: 5.7294 % (at most 3), 40.1 mV at clkbuf_6_62__f_clk_regs (39.636, 208.71)
+                      drop/VSS: 3.225 % (at most 3), 22.6 mV at u_counter_cache.u_tag0.u_macro (32.94, 193.392)
+   FAIL  routing      rules/Metal_Spacing/M4: 1
+   SIGNOFF FAIL pwe (not signed off): 19 passed; failed: coverage, mutants, gatesim, routing, ir, drc, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - -178.9 ps
+     - +66.6 ps
+     - +209.6 ps
+     - +9.1 ps
+     - +8.7 ps
+     - -11.4 ps
+   * - ``shift``
+     - +7.65 ns
+     - +7.85 ns
+     - +7.96 ns
+     - +9.1 ps
+     - +8.7 ps
+     - -11.4 ps
+
+The three largest classes of violation, and their causes:
+
+* M6.W.2 (547 markers). Each M5-to-M8 via stack of the grid leaves an M6 pad 1.146 um tall, against a maximum of 0.64 um. The stock
+  grid never stacks M5 to M8, so stock blocks have none. The connection needs a limit on its cut rows, and the flow a rerun from the
+  grid stage.
+* Slew (358 pins at SS) and setup at SS (546 endpoints). The worst paths run between the counter cache's logic and the banks, on nets
+  that global routing took around the crowded short arm. Repair at global route saw only its own estimate.
+* Static drop (5.73% on VDD). The worst point is in the row just above the bank block, whose rail lost its M2-to-M5 vias under the SRAM
+  grid's halo (PDN-0195 in the grid stage's log), so it is fed along M1 and M2 alone.
+
+LVS, equivalence with the synthesized netlist, the RTL comparison, crossings, structure, the clock trees, the constraints and the grid's
+connectivity passed. Power on the workload is 90.6 mW at TT, of which 50.8 mW is the SRAMs and 13.9 mW the clock network.
+
+The project's checks on the same database: ``make check-floorplan`` passes (utilization 54.4% of the free area without fill and taps,
+16 chains, pins by edge), and ``make slvt-share`` gives 12.5%.

@@ -7,3 +7,7 @@ full_rtl_3_abc_744,place,-380.4,-1468640.1,6.9,,,12302.5,place_full_rtl.rst
 full_rtl_4_repeated_repair,place,-177.8,-112019.0,2.8,,,11273.2,place_full_rtl.rst
 full_rtl_5_deep_paths_cut,place,0.0,0.0,-2.2,,,11536.1,place_full_rtl.rst
 full_rtl_6_units_reworked,place,0.0,0.0,-3.7,,,11630.8,place_full_rtl.rst
+route_tags_at_channel_ends,global-route,,,,1599,,,route_full_rtl.rst
+route_tags_at_north_end,global-route,,,,357,,,route_full_rtl.rst
+route_grid_climbs_spaced,global-route,-267.4,-30400.1,-8.1,2,,,route_full_rtl.rst
+signoff_1,signoff,-178.9,-28320.0,-11.4,,547,12268.5,route_full_rtl.rst

@@ -6,53 +6,73 @@ cache, per-block compressed sizes are gathered into encrypted 64-byte metadata l
 own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros (four 256x64 counter banks, two 64x28 tag macros, two
 256x64 sector-buffer macros and one 256x64 metadata macro) in an L-shaped outline with full scan.
 
-![Placed layout, run 6](runs/pwe_place.png)
+![Final layout](runs/pwe_final.png)
 
-The picture is the placed database of run 6 (commit 8846b2b): macros in red, the notch for the L2 slice in blue, cells coloured by unit.
+The picture is the routed database that the first complete sign-off run judged (flow of commit 61d2f75): macros in red, the notch for
+the L2 slice in blue, cells coloured by unit, fill left out. runs/pwe_place.png shows the placed database of run 6.
 
 ## Targets and results
 
-Figures come from the runs named, on commit 8846b2b unless stated. Placed timing is at the slow corner (SS, 0.63 V, 100 C) in `func`,
-with scan flops, clock gates, 5% derates, 10% on the SRAMs, 27 ps setup uncertainty, ideal clocks and placement parasitics.
+Figures come from `make signoff` on the flow of commit 61d2f75 (signoff 1.6d, runs/signoff.csv, runs/route_full_rtl.rst), unless
+stated. Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
+propagated clocks.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps | setup worst slack +0.3 ps, TNS 0 | `make place`, run 6 (runs/place_full_rtl.rst) | met at placement |
-| Hold | 8 ps uncertainty, also at FF | -3.7 ps before the clock tree and hold repair | run 6 | open (no tree yet) |
-| Scan shift | 100 MHz | setup slack 7.7 ns in `shift` | run 6 | met at placement |
+| Core clock, setup | 909 ps | `func` worst slack -178.9 ps at SS (546 endpoints, TNS -28.3 ns), +66.6 ps at TT, +209.6 ps at FF | sign-off | missed at SS, in signoff/pending |
+| Hold | 8 ps uncertainty | `func` and `shift` +9.1 ps at SS, +8.7 ps at TT, -11.4 ps at FF (7 endpoints, all on `ring_in_data`) | sign-off | missed at FF, in signoff/pending |
+| Scan shift | 100 MHz | `shift` setup slack 7.65 ns at SS | sign-off | met |
+| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 44.8 ps, skew 97 ps, port registers at most 83 ps from the mean (within each clock's bar) | sign-off `clocks` | met |
+| Slew and capacitance | Liberty's limits | 358 pins over 320 ps at SS (worst 1.04 ns), 1 pin over its capacitance | sign-off `electrical` | missed, in signoff/pending |
 | Counter-hit latency | at most 5 cycles | 5 | bench `test=hit` | met |
 | Sustained throughput | cycles per sector x engines at most 12 | 5.512 x 2 = 11.0 | bench `test=workload` | met |
-| Throughput, one sector per block | same limit | 7.073 x 2 = 14.1 | bench `test=compressed` | missed, in tb/pending |
-| SLVT share | at most 25% | 12.1% | `make slvt-share`, run 6 | met |
-| Starting utilization | 46% of the free area of the L | 45.9% (51.6% after placement) | `make check-floorplan`, run 6 | met |
-| Placed instances | about 50,000 planned | 82,402 cells (79,791 synthesized) at 2 engines | run 6 | over plan, see Sizing |
-| Scan | full scan, 16 chains | 16 chains, 808 to 809 `clk` flops each, 678 `ring_clk` flops in chain 15; every chain flushed | `make scan-sim`, run 6 | met |
-| Reset | no control output unknown | none unknown after each reset alone and both | `make reset-sim`, run 6 netlist | met |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Routing, DRC, LVS, GDS | signed-off GDS | not run | | open |
-| Coverage | 90% of lines and branches | passes | CI, `--only coverage,mutants` on the passing runs | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | CI, same run | met |
-| Sign-off | SIGNOFF PASS | `--only lock,design,bench`: OPEN (the pending compressed run) | CI | open |
+| Throughput, one sector per block | same limit | 7.069 x 2 = 14.1 | bench `test=compressed` | missed, in tb/pending |
+| SLVT share | at most 25% | 12.5% of 87,544 instances | `make slvt-share` on the final database | met |
+| Utilization | 46% of the free area of the L at the start | 45.9% at the start, 54.4% at the end (fill and taps left out) | `make check-floorplan` on the final database | met |
+| Placed instances | about 50,000 planned | 87,544 (79,782 synthesized) at 2 engines | sign-off `placement`, `size` | over plan, see Sizing |
+| Scan | full scan, 16 chains | 16 chains, 808 to 809 `clk` flops each, 678 `ring_clk` flops in chain 15 | `make check-floorplan`, `make scan-sim` on the final database | met |
+| Reset | no control output unknown | see below | `make reset-sim` on the final netlist | see below |
+| Power | | 90.6 mW at TT on the workload (clock 13.9 mW, SRAMs 50.8 mW, leakage 1.3 mW) | sign-off `power` | reported |
+| Static IR drop | at most 3% per rail | VDD 5.73% (40.1 mV), VSS 3.23% | sign-off `ir` | missed, in signoff/pending |
+| Routing | no router marker | 1 M4 spacing marker at the notch edge; 807,929 um of signal wire | sign-off `routing` | missed, in signoff/pending |
+| DRC | no class beyond a stock block's | 547 M6.W.2 markers on the grid's via stacks (53,873 stock markers) | sign-off `drc` | missed, in signoff/pending |
+| LVS | every pin on its net | passes | sign-off `lvs` | met |
+| Equivalence, RTL, crossings, structure | proved | pass | sign-off | met |
+| Gate simulation | every run on both netlists | 22 of 24 items; `test=compressed` fails on both, as on the RTL | sign-off `gatesim` | open with the throughput miss |
+| Coverage | 90% of lines and branches | passes on the eleven passing runs | CI | met in CI, open in the full run |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 on the eleven passing runs | CI | met in CI, open in the full run |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; coverage, mutants, gatesim, routing, ir, drc, slack and electrical fail | `make signoff` | not signed off |
 
-The outline is a 194.40 x 233.28 um bounding box with the notch from x = 64.80 um to the east edge and from y = 116.64 um to the north
-edge (run 6). It follows from the synthesized area and is not frozen yet.
+The design is not signed off. Every failing item stands in signoff/pending or tb/pending with its figure and cause. The SDC sets no
+slew limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps
+at TT.
+
+## RTL freeze
+
+The RTL is frozen at commit 8846b2b: rtl/ and design.json have not changed since. The outline that the 46% starting utilization gave,
+to be fixed as a limit, is a 194.40 x 233.28 um bounding box with the notch from x = 64.80 um to the east edge and from y = 116.64 um to
+the north edge. Later changes to the design go in as ECOs on the routed database.
 
 ## What is closed and what is open
 
-Closed at this stage: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the two Murphi
-models (doc/model.rst), the full RTL, the self-checking testbench with its reference model (doc/verification.rst), constraints for
-`func` and `shift`, and the flow through placement with scan insertion and stitching, which meets setup at the slow corner.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the two Murphi models
+(doc/model.rst), the RTL, the self-checking testbench with its reference model (doc/verification.rst), constraints for `func` and
+`shift`, and the flow from RTL to GDS with scan, clock trees, routing and fill. LVS, equivalence, crossings, the clock trees and the
+constraints pass sign-off.
 
-Open:
+Open, in the order in which they should be taken:
 
+* Setup at SS (-178.9 ps) and slew (358 pins) come from counter-cache nets that global routing detoured around the crowded short arm.
+  flow/eco.tcl repairs them against the extracted wires on the routed database; it has not yet been through sign-off.
+* The grid breaks M6.W.2 (547 markers) and drops 5.73% on VDD. The M5-to-M8 connection needs a limit on its cut rows, and the row
+  above the bank block needs its M2-to-M5 vias back (PDN-0195). Both need a rerun from the grid stage.
+* Hold at FF misses by 11.4 ps on the ring inputs, and one M4 spacing marker is left at the notch edge.
 * A surface compressed to one sector per block misses the throughput limit (14.1 against 12), because the blocking counter miss cannot
-  be hidden when every eighth writeback misses. Counter prefetch is needed. The run stays in the bench and is listed in tb/pending.
-* Coverage and mutants run in CI on the eleven passing runs, since both checks need every run to pass with no mutant on. The last
-  mutant run caught 29 of 30 mutants over all modules and 16 of 20 in control logic. Five survivors have no test yet: the metadata
-  victim select (1), the status handshake's acknowledge (92, 96), the ingress total behind the dropped count (103) and the write-out's
-  read limit (109), which may be unreachable.
-* Clock trees, routing, GDS, power, IR drop and the full `signoff run` have not been run. Hold is therefore unrepaired.
-* The bank channel of the short arm also holds part of the ingress queue, so the hit path does not have the channel to itself.
+  be hidden when every eighth writeback misses. Counter prefetch is needed (review finding 15).
+* After a ring reset that cuts a commit short, `STATUS` can show `KEY_VALID` and `CORE_RESET` together (review finding 16). The bench
+  prints it as a known miss.
+* Three mutants survive: the status handshake's acknowledge (92, 96), which a zero-delay simulation cannot show, and the write-out's
+  read limit (109), which is reasoned to be unreachable.
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
   its western 70 um.
 
