@@ -30,8 +30,8 @@ propagated clocks.
 | SLVT share | at most 25% | 12.5% of 87,544 instances | `make slvt-share` on the final database | met |
 | Utilization | 46% of the free area of the L at the start | 45.9% at the start, 54.4% at the end (fill and taps left out) | `make check-floorplan` on the final database | met |
 | Placed instances | about 50,000 planned | 87,544 (79,782 synthesized) at 2 engines | sign-off `placement`, `size` | over plan, see Sizing |
-| Scan | full scan, 16 chains | 16 chains, 808 to 809 `clk` flops each, 678 `ring_clk` flops in chain 15 | `make check-floorplan`, `make scan-sim` on the final database | met |
-| Reset | no control output unknown | see below | `make reset-sim` on the final netlist | see below |
+| Scan | full scan, 16 chains | 16 chains, 808 to 809 `clk` flops each, 678 `ring_clk` flops in chain 15, every chain flushed | `make check-floorplan`, `make scan-sim` on the final database | met |
+| Reset | no control output unknown | none unknown after each reset alone and both | `make reset-sim` on the final netlist | met |
 | Power | | 90.6 mW at TT on the workload (clock 13.9 mW, SRAMs 50.8 mW, leakage 1.3 mW) | sign-off `power` | reported |
 | Static IR drop | at most 3% per rail | VDD 5.73% (40.1 mV), VSS 3.23% | sign-off `ir` | missed, in signoff/pending |
 | Routing | no router marker | 1 M4 spacing marker at the notch edge; 807,929 um of signal wire | sign-off `routing` | missed, in signoff/pending |
