@@ -5,6 +5,10 @@ Two simulations of the project's own cover what the sign-off command does not. T
 scan chain of the placed netlist, and the four-state reset simulation checks that no control output of the synthesized netlist is
 unknown after a reset. Both run in Icarus on the gate-level netlist with the kit's cell models and the SRAM models in ``tb/models``.
 
+By default both read the placed stage's files. ``make signoff`` runs them on the final database and netlist instead
+(``SCAN_DB=build/flow/6_final.odb``, ``RESET_NETLIST=build/flow/6_final.v``), where the chains run through the clock trees and the hold
+buffers, and fill and tap cells take the kit's empty models.
+
 The kit has Verilog models for its RVT cells only. The LVT and SLVT cells are functionally identical, so ``make`` writes renamed copies of
 the RVT models into ``build/checks/cells.v`` before each run. No kit file or copy of one is kept in the repository.
 
