@@ -216,7 +216,7 @@ sign-off does. Each log is ``build/tb/bench/NAME.log``. To repeat one run, give 
 ``build/tb/bench/Vpwe_tb +test=commit +seed=4 +period_ns=0.909``. The clock gate cell comes from the kit's sequential cell file, read in
 place from ``$FLOW_HOME``.
 
-Runs that fail on the design as it stands are listed in ``tb/pending`` with their figure.
+Runs that fail on the design as it stands are listed in ``signoff/pending`` with their figure.
 
 Results
 -------
@@ -317,8 +317,9 @@ What the bench does not check
 Mutants
 -------
 
-CI runs the coverage and mutant checks on the eleven runs that pass, because both need every run to pass with no mutant on. The
-numbers here come from the bench as described above, with the runs listed by
+CI runs the coverage and mutant checks on the eleven runs that pass, because both need every run to pass with no mutant on. It runs
+them under ``signoff/pwe_passing.toml``, which includes the level's configuration, so that the open items of the full run stay out of
+it. The numbers here come from the bench as described above, with the runs listed by
 ``python3 scripts/passing_runs.py build/ci/design_passing.json`` and the check run as
 ``signoff run signoff/pwe.toml -j 4 -D design_file=build/ci/design_passing.json --only mutants`` with a log folder of its own. It
 caught 30 of 30 mutants drawn over all modules (mutant 16 was set aside by rule and redrawn) and 17 of 20 in control logic, against

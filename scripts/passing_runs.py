@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy design.json without the bench runs that tb/pending lists as failing."""
+"""Copy design.json without the bench runs that signoff/pending lists as failing."""
 
 import json
 import re
@@ -7,7 +7,7 @@ import sys
 
 # Read the pending runs
 pending = set()
-with open("tb/pending") as rows:
+with open("signoff/pending") as rows:
     for row in rows:
         match = re.match(r"\S+:bench:run/(\S+)", row)
         if match:
@@ -20,7 +20,7 @@ runs = design["bench"]["plusargs"]
 kept = [run for run in runs if run.lstrip("+").replace(" +", ",") not in pending]
 for run in runs:
     if run not in kept:
-        print(f"passing_runs: left out {run}, which tb/pending lists")
+        print(f"passing_runs: left out {run}, which signoff/pending lists")
 if len(runs) - len(kept) != len(pending):
     sys.exit("passing_runs: a pending run names no run of the bench")
 design["bench"]["plusargs"] = kept

@@ -26,7 +26,7 @@ propagated clocks.
 | Slew and capacitance | Liberty's limits | 358 pins over 320 ps at SS (worst 1.04 ns), 1 pin over its capacitance | sign-off `electrical` | missed, in signoff/pending |
 | Counter-hit latency | at most 5 cycles | 5 | bench `test=hit` | met |
 | Sustained throughput | cycles per sector x engines at most 12 | 5.512 x 2 = 11.0 | bench `test=workload` | met |
-| Throughput, one sector per block | same limit | 7.069 x 2 = 14.1 | bench `test=compressed` | missed, in tb/pending |
+| Throughput, one sector per block | same limit | 7.069 x 2 = 14.1 | bench `test=compressed` | missed, in signoff/pending |
 | SLVT share | at most 25% | 12.5% of 87,544 instances | `make slvt-share` on the final database | met |
 | Utilization | 46% of the free area of the L at the start | 45.9% at the start, 54.4% at the end (fill and taps left out) | `make check-floorplan` on the final database | met |
 | Placed instances | about 50,000 planned | 87,544 (79,782 synthesized) at 2 engines | sign-off `placement`, `size` | over plan, see Sizing |
@@ -43,7 +43,7 @@ propagated clocks.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 on the eleven passing runs | CI | met in CI, open in the full run |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; coverage, mutants, gatesim, routing, ir, drc, slack and electrical fail | `make signoff` | not signed off |
 
-The design is not signed off. Every failing item stands in signoff/pending or tb/pending with its figure and cause. The SDC sets no
+The design is not signed off. Every failing item stands in signoff/pending with its figure and cause. The SDC sets no
 slew limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps
 at TT.
 
@@ -112,11 +112,11 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/ | the testbench, reference model, SRAM models, unit benches and tb/pending |
+| tb/ | the testbench, reference model, SRAM models and unit benches |
 | model/ | Murphi models of the counter messages and the counter pipeline |
 | constraints/ | SDC by mode, in ps and fF |
 | flow/ | the Tcl flow by stage and its make fragment |
-| signoff/ | the level's configuration and the specification's limits |
+| signoff/ | the level's configuration, the specification's limits, the feed points and the list of open items (pending) |
 | scripts/ | the project's own checks |
 | doc/ | specification, interface, review table, verification plan, model notes |
 | runs/ | the table of runs, run records and the layout picture |
