@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: synth floorplan pdn global-place place cts global-route route fill final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
+.PHONY: synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -59,6 +59,9 @@ $(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/route.stamp flow/fill.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/fill.stamp flow/final.tcl $(FLOW_KIT) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/fill.stamp flow/eco.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/final.stamp flow/gds.py FORCE
@@ -110,6 +113,13 @@ $(FLOW_OUT)/5_3_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_2_route.odb
 	@echo "Filling the rows"
 	$(FLOW_ENV) $(OPENROAD) flow/fill.tcl > $(FLOW_OUT)/5_3_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_fill.log; exit 1; }
 
+# Repair timing and slew on the routed database
+# Not yet in the chain to the final database: its detailed route has not run to the end.
+$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_3_fill.odb
+	@echo "Repairing the routed design"
+	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_4_eco.log; exit 1; }
+	@grep -E "^(Routed|Rerouting)" $(FLOW_OUT)/5_4_eco.log
+
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp | $(FLOW_OUT)/5_3_fill.odb
 	@echo "Writing the final database, netlist and parasitics"
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(FLOW_OUT)/6_final.log 2>&1 || { tail -20 $(FLOW_OUT)/6_final.log; exit 1; }
@@ -135,6 +145,7 @@ cts: $(FLOW_OUT)/5_cts.odb
 global-route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 fill: $(FLOW_OUT)/5_3_fill.odb
+eco: $(FLOW_OUT)/5_4_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 

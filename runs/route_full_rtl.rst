@@ -144,3 +144,16 @@ connectivity passed. Power on the workload is 90.6 mW at TT, of which 50.8 mW is
 
 The project's checks on the same database: ``make check-floorplan`` passes (utilization 54.4% of the free area without fill and taps,
 16 chains, pins by edge), and ``make slvt-share`` gives 12.5%.
+
+Repair on the routed design
+---------------------------
+
+flow/eco.tcl (``make eco``) reads the filled database, extracts it as sign-off does and repairs against the extracted wires. Its
+extracted timing matched sign-off's: setup -178.9 ps and hold -17.6 ps at the flow's fast corner. In the run on the same database it then
+fixed 88 slew and 1 capacitance violations with 86 buffers, took setup to +0.3 ps (422 cells resized, 9 cloned) and hold to +5.0 ps
+with 18 buffers, at an estimate that mixes the extracted wires with placement estimates for the changed nets, and destroyed the wires of
+the 897 nets whose pins changed or moved.
+
+Its detailed route has not run to the end. The first run was stopped by the memory limit while the sign-off run used 11 GB beside it,
+and the second was still in its first pass at 38.6 GB on 8 threads when this record was written. The stage is therefore not yet in the
+chain to the final database, and none of its results has been through sign-off.
