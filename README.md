@@ -100,6 +100,8 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make synth floorplan pdn global-place place cts global-route route final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml` and the project's own checks on the final layout (hours) |
+| `make eco` | repairs slew, setup and hold on the routed database (not yet in the chain to the final database) |
+| `make flow-picture`, `make final-picture` | draw the placed and the final layout into runs/ |
 | `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
 | `make power-sources` | writes the grid's feed points for sign-off (signoff/pwe.power.toml) from the grid stage |
