@@ -142,8 +142,17 @@ The three largest classes of violation, and their causes:
 LVS, equivalence with the synthesized netlist, the RTL comparison, crossings, structure, the clock trees, the constraints and the grid's
 connectivity passed. Power on the workload is 90.6 mW at TT, of which 50.8 mW is the SRAMs and 13.9 mW the clock network.
 
+A second run on the same database, with every failing item listed in signoff/pending, ended with the same failures, each now open:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN pwe (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, routing, ir, drc, slack, electrical
+
 The project's checks on the same database: ``make check-floorplan`` passes (utilization 54.4% of the free area without fill and taps,
-16 chains, pins by edge), and ``make slvt-share`` gives 12.5%.
+16 chains, pins by edge) once it leaves fillers out of the utilization and signal wires to the routing check (in the ``make signoff``
+run it first crashed reading the wires), ``make slvt-share`` gives 12.5%, ``make scan-sim`` flushes all 16 chains of the final netlist,
+and ``make reset-sim`` finds no control output unknown after each reset alone and both.
 
 Repair on the routed design
 ---------------------------

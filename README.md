@@ -41,9 +41,11 @@ propagated clocks.
 | Gate simulation | every run on both netlists | 22 of 24 items; `test=compressed` fails on both, as on the RTL | sign-off `gatesim` | open with the throughput miss |
 | Coverage | 90% of lines and branches | passes on the eleven passing runs | CI | met in CI, open in the full run |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 on the eleven passing runs | CI | met in CI, open in the full run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; coverage, mutants, gatesim, routing, ir, drc, slack and electrical fail | `make signoff` | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; bench, coverage, mutants, gatesim, routing, ir, drc, slack and electrical are open, each item in signoff/pending | `signoff run signoff/pwe.toml` on the same database, with the open items listed | not signed off |
 
-The design is not signed off. Every failing item stands in signoff/pending with its figure and cause. The SDC sets no
+The design is not signed off. Every failing item stands in signoff/pending with its figure and cause. The first `make signoff` ran
+before that list existed and ended SIGNOFF FAIL with the same failures; the second run, on the same database, ended SIGNOFF OPEN and its
+record check matched runs/signoff.csv. The SDC sets no
 slew limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps
 at TT.
 
