@@ -45,8 +45,9 @@ propagated clocks.
 
 The design is not signed off. Every failing item stands in signoff/pending with its figure and cause. The first `make signoff` ran
 before that list existed and ended SIGNOFF FAIL with the same failures; the second run, on the same database, ended SIGNOFF OPEN and its
-record check matched runs/signoff.csv. The SDC sets no
-slew limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps
+record check matched runs/signoff.csv. The database was built stage by stage with the committed scripts, not by one `make signoff`
+from a clean checkout: the global-route stage's result came from a run of the same script in a scratch folder, and the fill stage was
+split out of the routing stage after routing had finished, without routing again. The SDC sets no slew limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps
 at TT.
 
 ## RTL freeze
