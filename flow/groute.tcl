@@ -21,20 +21,25 @@ estimate_parasitics -global_routing
 puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Repair slew and capacitance on the routed wires, then setup and hold
-# The repairs route their own nets as they go. The cells they moved are then legalized and rerouted in one incremental pass,
-# which gets few congestion iterations, because each one walks the whole die and the few cells left over after the first
-# routing never clear.
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $out/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
+# Repair slew and capacitance on the routed wires, then setup and hold, in two rounds
+# The repairs see their new and moved nets at a placement estimate. The cells they moved are legalized and rerouted in one
+# incremental pass, which gets few congestion iterations, because each one walks the whole die and the few cells left over
+# after the first routing never clear. In the first full run that pass undid the repair: setup went from +0.1 ps at the
+# repair's estimate to -267 ps once the changed nets were routed round the crowded short arm, and hold from +5 to -8 ps on
+# the ring inputs. A second round therefore repairs against the rerouted nets.
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $out/5_1_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  puts [format "After repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 check_placement -verbose
-puts [format "After repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
