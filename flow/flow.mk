@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
+.PHONY: grid-trial synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -165,6 +165,18 @@ flow-picture: $(FLOW_OUT)/4_place.odb
 final-picture: $(FLOW_OUT)/6_final.odb
 	$(FLOW_ENV) PICTURE_DB=$(FLOW_OUT)/6_final.odb PICTURE_DATA=$(FLOW_OUT)/picture_final.txt $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd data=$(FLOW_OUT)/picture_final.txt -rd png=runs/pwe_final.png -rd width=500 -rd height=600
+
+# Judge the grid of flow/pdn.tcl by signoff's drop check on an existing routed database
+# The grid is laid anew on GRID_DB (default: the final database, used as it stands and not rebuilt) and only the ir group
+# runs, with its own output folder.
+GRID_DB ?= $(FLOW_OUT)/6_final.odb
+GRID_TRIAL := $(or $(BUILD),build)/grid_trial
+grid-trial:
+	@test -f $(GRID_DB) || { echo "grid-trial: $(GRID_DB) does not exist"; exit 1; }
+	@mkdir -p $(GRID_TRIAL)
+	$(FLOW_ENV) GRID_DB=$(GRID_DB) GRID_OUT=$(GRID_TRIAL)/grid_trial.odb $(OPENROAD) flow/grid_trial.tcl > $(GRID_TRIAL)/grid_trial.log 2>&1 \
+	  || { tail -20 $(GRID_TRIAL)/grid_trial.log; exit 1; }
+	signoff run signoff/pwe.toml -D final_db=$(GRID_TRIAL)/grid_trial.odb --only ir --out $(GRID_TRIAL)/signoff
 
 # Hold a placed database to the floorplan and scan targets
 CHECK_DB ?= $(FLOW_OUT)/4_global.odb

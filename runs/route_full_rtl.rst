@@ -166,3 +166,43 @@ the 897 nets whose pins changed or moved.
 Its detailed route has not run to the end. The first run was stopped by the memory limit while the sign-off run used 11 GB beside it,
 and the second was still in its first pass at 38.6 GB on 8 threads when this record was written. The stage is therefore not yet in the
 chain to the final database, and none of its results has been through sign-off.
+
+Grid for the second full run
+----------------------------
+
+Three grid faults from the first sign-off were taken back to the grid stage (flow/pdn.tcl):
+
+* M6.W.2. Each M5-to-M8 climb had 15 cut rows across a 1.2 um M8 strap and left an M6 pad 1.146 um tall; the deck allows 0.64 um.
+  ``add_pdn_connect -max_rows 8`` gives 0.60 um, which is no even multiple of the minimum width either (M6.W.3).
+* PDN-0195. Each SRAM grid reached 2.0 um beyond its macro, which put the grid's edge 0.09 um under the rail of the first row above
+  the bank block (the rows are cut at 2.0 um, then snap to the 0.27 um row pitch). pdngen then removed that rail's M2-to-M5 vias over
+  the whole block, 11 warnings at y = 208.715 um. At 1.5 um the grid stage removes no via.
+* Drop at the tags. The two 64x28 tag SRAMs drew 4.1 mW each and showed the worst drop once the row above was mended. They now have a
+  grid of their own with 0.312 um M5 straps at 2.4 um.
+
+Each candidate was judged by signoff's own ir check on the first sign-off's routed database with the grid laid anew on it
+(flow/grid_trial.tcl, ``make grid-trial``; the same stage commands, the signal wires left in place, only the ir group run). Laid the
+same way, the old grid read what the full sign-off had read, so the trial stands in for a rerun of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - PDN-0195
+   * - first sign-off's grid, laid anew
+     - 5.73% (40.1 mV, row above the bank block)
+     - 3.28% (22.9 mV, tag 1)
+     - 11
+   * - 8 cut rows, 1.5 um reach, tag straps 0.12 um at 2.4 um
+     - 2.77% (19.4 mV, tag 1)
+     - 2.82% (19.7 mV, tag 0)
+     - 0
+   * - 8 cut rows, 1.5 um reach, tag straps 0.312 um at 2.4 um (committed)
+     - 2.08% (14.6 mV, tag 1)
+     - 2.13% (14.9 mV, tag 0)
+     - 0
+
+A reach of 2.2 um instead of 1.5 stopped the grid stage with PDN-0179 (an M2 channel between the tags that pdngen could not repair).
+The drop is still worst at the tags; elsewhere it stays under 10 mV.

@@ -11,3 +11,6 @@ route_tags_at_channel_ends,global-route,,,,1599,,,route_full_rtl.rst
 route_tags_at_north_end,global-route,,,,357,,,route_full_rtl.rst
 route_grid_climbs_spaced,global-route,-267.4,-30400.1,-8.1,2,,,route_full_rtl.rst
 signoff_1,signoff,-178.9,-28320.0,-11.4,,547,12268.5,route_full_rtl.rst
+grid_trial_first_grid,grid-trial,,,,,,,route_full_rtl.rst
+grid_trial_8_rows_tags_0p12,grid-trial,,,,,,,route_full_rtl.rst
+grid_trial_8_rows_tags_0p312,grid-trial,,,,,,,route_full_rtl.rst

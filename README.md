@@ -107,6 +107,7 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | `make flow-picture`, `make final-picture` | draw the placed and the final layout into runs/ |
 | `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
+| `make grid-trial` | lays the grid of flow/pdn.tcl anew on a routed database (`GRID_DB=`, default the final one) and runs signoff's `ir` group on it |
 | `make power-sources` | writes the grid's feed points for sign-off (signoff/pwe.power.toml) from the grid stage |
 | `bash .ci/run` | what CI runs |
 
