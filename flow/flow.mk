@@ -183,14 +183,16 @@ CHECK_DB ?= $(FLOW_OUT)/4_global.odb
 check-floorplan: $(CHECK_DB)
 	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl
 
-# Show the check failing on a moved bank macro
+# Show the check failing on a moved bank macro and on a forked scan chain
 check-floorplan-negative: $(FLOW_OUT)/4_global.odb
-	$(FLOW_ENV) $(OPENROAD) tests/cases/moved_macro.tcl
-	@if $(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/moved_macro.odb CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a moved macro"; exit 1; \
-	else \
-	  echo "check_floorplan failed on the moved macro, as it must"; \
-	fi
+	@for case in moved_macro forked_chain; do \
+	  $(FLOW_ENV) $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
+	  if $(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/$$case.odb CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed $$case"; exit 1; \
+	  else \
+	    echo "check_floorplan failed on $$case, as it must"; \
+	  fi; \
+	done
 
 slvt-share: $(CHECK_DB)
 	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/slvt_share.tcl

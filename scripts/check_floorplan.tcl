@@ -379,29 +379,51 @@ proc drives_flop {net flop depth} {
   return 0
 }
 # Find the scan flop or port that a chain net reaches
-# Port buffers and hold buffers may stand between two links, so buffers and inverters are passed through.
+# Port buffers, hold buffers and repair buffers may stand between two links, so buffers and inverters are passed through, and
+# every branch is searched. A link's output may also feed functional logic and, through buffers, functional ports: the
+# chain goes on at the one scan input found, or else ends at a scan output. Two scan inputs on one link are a fork.
 proc chain_step {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      return [list port [$bterm getName]]
+  set flops {}
+  set ports {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop $inst]
-    }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        set step [chain_step [$output getNet]]
-        if {[llength $step]} {
-          return $step
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
         }
       }
     }
+  }
+  if {[llength $flops] > 1} {
+    return [list fork [llength $flops]]
+  }
+  if {[llength $flops] == 1} {
+    return [list flop [lindex $flops 0]]
+  }
+  foreach port $ports {
+    if {[string match {scan_out*} $port]} {
+      return [list port $port]
+    }
+  }
+  if {[llength $ports]} {
+    return [list port [lindex $ports 0]]
   }
   return {}
 }
@@ -418,6 +440,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     lassign $step kind next
+    if {$kind eq "fork"} {
+      fail "chain $chain forks to $next scan inputs after $length flops"
+      break
+    }
     if {$kind eq "port"} {
       if {$next ne "scan_out\[$chain\]"} {
         fail "chain $chain ends on $next"
