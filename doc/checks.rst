@@ -115,6 +115,11 @@ fails in the expected way.
    * - ``make reset-sim-negative``
      - ``reset_no_core_reset.sed`` ties the asynchronous reset of the core reset synchronizer inactive
      - The first failure is an unknown core output in the first check
+   * - ``make check-floorplan-negative`` (CI)
+     - ``moved_macro.tcl`` moves a counter bank 12 um east; ``forked_chain.tcl`` hangs the scan input of chain 4's first flop on
+       the output of chain 3's first flop (both on the globally placed database)
+     - The moved bank lies in the notch, off the short arm and off its channel (5 failures); chain 3 forks to two scan inputs, chain 4
+       is open, and 11,195 of 12,812 scan flops are in a chain (3 failures)
 
 A scan case names chain positions rather than nets, so it applies to any run of the flow. Each line is ``swap CHAIN POSITION CHAIN
 POSITION`` or ``expect CHAIN POSITION``.

@@ -206,3 +206,65 @@ same way, the old grid read what the full sign-off had read, so the trial stands
 
 A reach of 2.2 um instead of 1.5 stopped the grid stage with PDN-0179 (an M2 channel between the tags that pdngen could not repair).
 The drop is still worst at the tags; elsewhere it stays under 10 mV.
+
+Second full run: ``make signoff`` from a clean checkout
+-------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` ran in a fresh clone of commit 117cef4 (the grid above and the two repair rounds at
+global route) with an empty build folder, and ran to the end in 169 minutes: synthesis to placement 9, clock trees 5, global route
+with repair 64, detailed route 64 (peak 33.2 GB on 12 threads), fill, final database and GDS 1, sign-off 22, the project's checks 8.
+
+Global route finished without a congestion warning in every pass, where the first run had left an overflow of 2: the 8-row climbs
+block less of M6 and M7. The repair at global route went as follows (flow estimate, slow corner for setup, fast for hold):
+
+.. code-block:: text
+
+   Global route: worst setup slack -268.1 ps, worst hold slack -99.3 ps
+   round 1: 516 buffers on 249 slew nets; setup repair to -9.9 ps (677 resized, 54 buffers); 5 hold buffers
+   After repair round 1: worst setup slack -165.4 ps, worst hold slack 2.6 ps
+   round 2: 68 buffers on 40 slew nets; setup repair to +0.1 ps (130 resized, 19 buffers); 102 hold buffers
+   After repair round 2: worst setup slack -212.8 ps, worst hold slack 10.1 ps    (TNS -9.76 ns)
+
+Each round's reroute again undid most of its setup repair on the counter cache's write data to the banks, so the second round fixed
+hold and cut TNS to a third (-30.4 ns in the first run) but not the worst slack. Detailed routing ended with 3 markers, all where
+signal wires end within spacing of the notch obstruction at x = 64.80 um.
+
+Sign-off on that database (signoff 1.6d):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed          VDD 2.09% (14.6 mV, tag 1), VSS 2.14% (14.9 mV, tag 0)
+   FAIL  electrical   7 of 14 items passed         slew: 91 pins at SS, 25 at TT, 23 at FF (worst 0.50 ns); capacitance row stale
+   FAIL  slack        40 of 42 items passed        setup/func/SS -197.4 ps (334 endpoints, TNS -11.83 ns);
+                                                   output_setup/func/SS -45.3 ps on scan_out[0]
+   FAIL  routing      5 of 7 items passed          Metal_Spacing: 2 on M2, 1 on M4, at the notch edge
+   SIGNOFF FAIL pwe (not signed off): 21 passed; failed: routing, slack, electrical; open: bench, coverage, mutants, gatesim
+
+It failed rather than stood open because the open-items list had been written for the first database: the capacitance row no longer
+had a failure under it, and the M2 markers and the scan_out[0] budget were new. Hold passed at every corner (+6.7 ps at SS and TT,
++1.9 ps at FF), M6.W.2 and the drop are gone, and 46,644 markers of the rules that stock blocks break too were not judged.
+
+The project's checks in the same run: ``make slvt-share`` 12.3% of 88,388 instances, ``make scan-sim`` all 16 chains flushed (809
+flops on ``clk``, 808 in chain 14, 678 on ``ring_clk``), ``make reset-sim`` no control output unknown. ``make check-floorplan`` failed:
+its chain step followed the first branch through buffers, and on chain 0 a repair buffer on the link's functional fanout led to the
+port axi_wdata[70]. The step now searches every branch and goes on at the one scan input (commit 442b76e); on the same database it
+passes, with utilization 54.9% of the free area at the end (45.9% at the start), and a forked chain is a new negative case.
+
+With the open-items list brought up to date and the check mended, ``signoff run signoff/pwe.toml -j 12 --record`` and
+``make check-floorplan`` ran again in the same clone on the same database (below).
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        40 of 42 items passed
+   OPEN  routing      5 of 7 items passed
+   SIGNOFF OPEN pwe (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, routing, slack, electrical
+
+   make check-floorplan CHECK_DB=build/flow/6_final.odb
+   free area 22539 um2, starting utilization 45.9%, now 54.9%
+   chain 0 .. 13: 809 flops on clk; chain 14: 808 flops on clk; chain 15: 678 flops on ring_clk
+   check_floorplan: passed
+
+The figures of this run are recorded in runs/signoff.csv (``--record``), and runs/pwe_final.png is drawn from this database
+(``make final-picture``).

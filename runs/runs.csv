@@ -14,3 +14,5 @@ signoff_1,signoff,-178.9,-28320.0,-11.4,,547,12268.5,route_full_rtl.rst
 grid_trial_first_grid,grid-trial,,,,,,,route_full_rtl.rst
 grid_trial_8_rows_tags_0p12,grid-trial,,,,,,,route_full_rtl.rst
 grid_trial_8_rows_tags_0p312,grid-trial,,,,,,,route_full_rtl.rst
+route_two_repair_rounds,global-route,-212.8,-9756.6,10.1,0,,,route_full_rtl.rst
+signoff_2_clean_checkout,signoff,-197.4,-11830.0,1.9,,0,12371.8,route_full_rtl.rst

@@ -8,47 +8,48 @@ own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros
 
 ![Final layout](runs/pwe_final.png)
 
-The picture is the routed database that the first complete sign-off run judged (flow of commit 61d2f75): macros in red, the notch for
+The picture is the routed database that `make signoff` built from a clean checkout of commit 117cef4: macros in red, the notch for
 the L2 slice in blue, cells coloured by unit, fill left out. runs/pwe_place.png shows the placed database of run 6.
 
 ## Targets and results
 
-Figures come from `make signoff` on the flow of commit 61d2f75 (signoff 1.6d, runs/signoff.csv, runs/route_full_rtl.rst), unless
-stated. Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
+Figures come from `make signoff` run from a clean checkout of commit 117cef4 (signoff 1.6d; runs/signoff.csv,
+runs/route_full_rtl.rst "Second full run"), unless stated. Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps | `func` worst slack -178.9 ps at SS (546 endpoints, TNS -28.3 ns), +66.6 ps at TT, +209.6 ps at FF | sign-off | missed at SS, in signoff/pending |
-| Hold | 8 ps uncertainty | `func` and `shift` +9.1 ps at SS, +8.7 ps at TT, -11.4 ps at FF (7 endpoints, all on `ring_in_data`) | sign-off | missed at FF, in signoff/pending |
-| Scan shift | 100 MHz | `shift` setup slack 7.65 ns at SS | sign-off | met |
-| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 44.8 ps, skew 97 ps, port registers at most 83 ps from the mean (within each clock's bar) | sign-off `clocks` | met |
-| Slew and capacitance | Liberty's limits | 358 pins over 320 ps at SS (worst 1.04 ns), 1 pin over its capacitance | sign-off `electrical` | missed, in signoff/pending |
+| Core clock, setup | 909 ps | `func` worst slack -197.4 ps at SS (334 endpoints, TNS -11.83 ns), +59.2 ps at TT, +163.0 ps at FF; scan_out[0] misses its output budget by 45.3 ps at SS | sign-off | missed at SS, in signoff/pending |
+| Hold | 8 ps uncertainty | `func` and `shift` +6.7 ps at SS and TT, +1.9 ps at FF | sign-off | met |
+| Scan shift | 100 MHz | `shift` setup slack 7.63 ns at SS | sign-off | met |
+| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 41.9 ps, skew 89 ps, port registers at most 75 ps from the mean (within each clock's bar) | sign-off `clocks` | met |
+| Slew and capacitance | Liberty's limits | 91 pins over 320 ps at SS (worst 0.50 ns), 25 at TT, 23 at FF; no capacitance violation | sign-off `electrical` | slew missed, in signoff/pending |
 | Counter-hit latency | at most 5 cycles | 5 | bench `test=hit` | met |
 | Sustained throughput | cycles per sector x engines at most 12 | 5.512 x 2 = 11.0 | bench `test=workload` | met |
 | Throughput, one sector per block | same limit | 7.069 x 2 = 14.1 | bench `test=compressed` | missed, in signoff/pending |
-| SLVT share | at most 25% | 12.5% of 87,544 instances | `make slvt-share` on the final database | met |
-| Utilization | 46% of the free area of the L at the start | 45.9% at the start, 54.4% at the end (fill and taps left out) | `make check-floorplan` on the final database | met |
-| Placed instances | about 50,000 planned | 87,544 (79,782 synthesized) at 2 engines | sign-off `placement`, `size` | over plan, see Sizing |
+| SLVT share | at most 25% | 12.3% of 88,388 instances | `make slvt-share` on the final database | met |
+| Utilization | 46% of the free area of the L at the start | 45.9% at the start, 54.9% at the end (fill and taps left out) | `make check-floorplan` on the final database | met |
+| Placed instances | about 50,000 planned | 88,388 (79,782 synthesized) at 2 engines | sign-off `placement`, `size` | over plan, see Sizing |
 | Scan | full scan, 16 chains | 16 chains, 808 to 809 `clk` flops each, 678 `ring_clk` flops in chain 15, every chain flushed | `make check-floorplan`, `make scan-sim` on the final database | met |
 | Reset | no control output unknown | none unknown after each reset alone and both | `make reset-sim` on the final netlist | met |
-| Power | | 90.6 mW at TT on the workload (clock 13.9 mW, SRAMs 50.8 mW, leakage 1.3 mW) | sign-off `power` | reported |
-| Static IR drop | at most 3% per rail | VDD 5.73% (40.1 mV), VSS 3.23% | sign-off `ir` | missed, in signoff/pending |
-| Routing | no router marker | 1 M4 spacing marker at the notch edge; 807,929 um of signal wire | sign-off `routing` | missed, in signoff/pending |
-| DRC | no class beyond a stock block's | 547 M6.W.2 markers on the grid's via stacks (53,873 stock markers) | sign-off `drc` | missed, in signoff/pending |
+| Power | | 90.5 mW at TT on the workload (clock 13.8 mW, SRAMs 50.8 mW, leakage 1.3 mW) | sign-off `power` | reported |
+| Static IR drop | at most 3% per rail | VDD 2.09% (14.6 mV), VSS 2.14% (14.9 mV), both at the tag SRAMs | sign-off `ir` | met |
+| Routing | no router marker | 3 spacing markers at the notch edge (2 on M2, 1 on M4); 804,606 um of signal wire | sign-off `routing` | missed, in signoff/pending |
+| DRC | no class beyond a stock block's | none (46,644 markers in rules that stock blocks break too, not judged) | sign-off `drc` | met |
 | LVS | every pin on its net | passes | sign-off `lvs` | met |
 | Equivalence, RTL, crossings, structure | proved | pass | sign-off | met |
 | Gate simulation | every run on both netlists | 22 of 24 items; `test=compressed` fails on both, as on the RTL | sign-off `gatesim` | open with the throughput miss |
 | Coverage | 90% of lines and branches | passes on the eleven passing runs | CI | met in CI, open in the full run |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 on the eleven passing runs | CI | met in CI, open in the full run |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; bench, coverage, mutants, gatesim, routing, ir, drc, slack and electrical are open, each item in signoff/pending | `signoff run signoff/pwe.toml` on the same database, with the open items listed | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; bench, coverage, mutants, gatesim, routing, slack and electrical are open, each item in signoff/pending | `signoff run signoff/pwe.toml` on the clean run's database, with the open items brought up to date | not signed off |
 
-The design is not signed off. Every failing item stands in signoff/pending with its figure and cause. The first `make signoff` ran
-before that list existed and ended SIGNOFF FAIL with the same failures; the second run, on the same database, ended SIGNOFF OPEN and its
-record check matched runs/signoff.csv. The database was built stage by stage with the committed scripts, not by one `make signoff`
-from a clean checkout: the global-route stage's result came from a run of the same script in a scratch folder, and the fill stage was
-split out of the routing stage after routing had finished, without routing again. The SDC sets no slew limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps
-at TT.
+The design is not signed off. One `make signoff` from a clean checkout of commit 117cef4, with an empty build folder, rebuilt every
+stage from synthesis to GDS, ran the sign-off and the project's checks, and ran to the end in 169 minutes. Its sign-off verdict was
+SIGNOFF FAIL, because the open-items list still described the first database (a capacitance row with nothing under it, and no row for
+the M2 markers or the scan_out[0] budget), and its floorplan check failed on a fault of the check's own chain tracing (mended in commit
+442b76e). With both brought up to date, `signoff run signoff/pwe.toml --record` and `make check-floorplan` ran again in the same clone
+on the same database: SIGNOFF OPEN, and the floorplan check passes. runs/route_full_rtl.rst has both runs. The SDC sets no slew
+limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps at TT.
 
 ## RTL freeze
 
@@ -60,16 +61,19 @@ the north edge. Later changes to the design go in as ECOs on the routed database
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the two Murphi models
 (doc/model.rst), the RTL, the self-checking testbench with its reference model (doc/verification.rst), constraints for `func` and
-`shift`, and the flow from RTL to GDS with scan, clock trees, routing and fill. LVS, equivalence, crossings, the clock trees and the
-constraints pass sign-off.
+`shift`, and the flow from RTL to GDS with scan, clock trees, routing and fill. LVS, DRC, the static drop, hold, equivalence,
+crossings, the clock trees and the constraints pass sign-off.
 
 Open, in the order in which they should be taken:
 
-* Setup at SS (-178.9 ps) and slew (358 pins) come from counter-cache nets that global routing detoured around the crowded short arm.
-  flow/eco.tcl repairs them against the extracted wires on the routed database; it has not yet been through sign-off.
-* The grid breaks M6.W.2 (547 markers) and drops 5.73% on VDD. The M5-to-M8 connection needs a limit on its cut rows, and the row
-  above the bank block needs its M2-to-M5 vias back (PDN-0195). Both need a rerun from the grid stage.
-* Hold at FF misses by 11.4 ps on the ring inputs, and one M4 spacing marker is left at the notch edge.
+* Setup at SS (-197.4 ps, 334 endpoints) and slew (91 pins) are on the counter cache's write data to the banks. Global routing
+  detours those nets round the crowded short arm after each repair: two repair rounds at global route each reached +0.1 ps or better
+  at their own estimate, and the reroute took it back to -165 and -213 ps. flow/eco.tcl repairs against the extracted wires on the
+  routed database, but its detailed route needs about 40 GB and has not run to the end. A lasting fix is room in the short arm, or
+  a register stage on the banks' write data.
+* scan_out[0] misses its 364 ps output budget at SS by 45.3 ps from chain 0's last register.
+* Three router markers are left where signal wires end within spacing of the notch obstruction (x = 64.80 um); the cells along the
+  notch edge need a keep-away.
 * A surface compressed to one sector per block misses the throughput limit (14.1 against 12), because the blocking counter miss cannot
   be hidden when every eighth writeback misses. Counter prefetch is needed (review finding 15).
 * After a ring reset that cuts a commit short, `STATUS` can show `KEY_VALID` and `CORE_RESET` together (review finding 16). The bench
