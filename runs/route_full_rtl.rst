@@ -268,3 +268,18 @@ With the open-items list brought up to date and the check mended, ``signoff run 
 
 The figures of this run are recorded in runs/signoff.csv (``--record``), and runs/pwe_final.png is drawn from this database
 (``make final-picture``).
+
+Last, ``make signoff SIGNOFF_ARGS="-j 12 --record"`` ran once more in the same clone at commit 67e775a. No flow input had changed since
+117cef4, so every stage was up to date by its content stamps and none was rebuilt; the target ran the sign-off and the project's checks
+on the same database in 24 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pwe (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, routing, slack, electrical
+   check_floorplan: passed
+   SLVT 10839 of 88388 instances, 12.3% against a limit of 25%
+   scan_shift: every chain of build/checks/6_final.v passed
+   reset_x: no control output of build/flow/6_final.v was unknown after reset
+   make signoff: every step passed
+
+runs/signoff.csv was written again with the same 17 figures.

@@ -48,7 +48,10 @@ stage from synthesis to GDS, ran the sign-off and the project's checks, and ran 
 SIGNOFF FAIL, because the open-items list still described the first database (a capacitance row with nothing under it, and no row for
 the M2 markers or the scan_out[0] budget), and its floorplan check failed on a fault of the check's own chain tracing (mended in commit
 442b76e). With both brought up to date, `signoff run signoff/pwe.toml --record` and `make check-floorplan` ran again in the same clone
-on the same database: SIGNOFF OPEN, and the floorplan check passes. runs/route_full_rtl.rst has both runs. The SDC sets no slew
+on the same database: SIGNOFF OPEN, and the floorplan check passes. Then `make signoff SIGNOFF_ARGS="-j 12 --record"` ran once more in
+that clone at commit 67e775a: every stage was up to date by its content stamps (no stage was rebuilt, since no flow input had changed
+since 117cef4), the sign-off ended SIGNOFF OPEN with 21 checks passed, the floorplan, SLVT, scan-flush and reset checks passed, and the
+target ended "every step passed" (24 minutes). runs/route_full_rtl.rst has the three runs. The SDC sets no slew
 limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps at TT.
 
 ## RTL freeze
