@@ -70,8 +70,8 @@ crossings, the clock trees and the constraints pass sign-off.
 Open, in the order in which they should be taken:
 
 * Setup at SS (-197.4 ps, 334 endpoints) and slew (91 pins) are on the counter cache's write data to the banks. Global routing
-  detours those nets round the crowded short arm after each repair: two repair rounds at global route each reached +0.1 ps or better
-  at their own estimate, and the reroute took it back to -165 and -213 ps. flow/eco.tcl repairs against the extracted wires on the
+  detours those nets round the crowded short arm after each repair: the two repair rounds at global route reached -9.9 and +0.1 ps at
+  their own estimates, and each reroute took it back, to -165 and -213 ps. flow/eco.tcl repairs against the extracted wires on the
   routed database, but its detailed route needs about 40 GB and has not run to the end. A lasting fix is room in the short arm, or
   a register stage on the banks' write data.
 * scan_out[0] misses its 364 ps output budget at SS by 45.3 ps from chain 0's last register.
