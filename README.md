@@ -74,7 +74,8 @@ Open, in the order in which they should be taken:
   their own estimates, and each reroute took it back, to -165 and -213 ps. flow/eco.tcl repairs against the extracted wires on the
   routed database, but its detailed route needs about 40 GB and has not run to the end. A lasting fix is room in the short arm, or
   a register stage on the banks' write data.
-* scan_out[0] misses its 364 ps output budget at SS by 45.3 ps from chain 0's last register.
+* scan_out[0] misses its 364 ps output budget at SS by 45.3 ps: chain 0's last register, a keystream round-key register, lies far
+  from the pin and reaches it through nine repeaters. The stitcher should end each chain near its scan output.
 * Three router markers are left where signal wires end within spacing of the notch obstruction (x = 64.80 um); the cells along the
   notch edge need a keep-away.
 * A surface compressed to one sector per block misses the throughput limit (14.1 against 12), because the blocking counter miss cannot
