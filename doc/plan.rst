@@ -126,16 +126,84 @@ Both ways' candidate counters sit in different banks, so they are read in the sa
    * - 2
      - tag compare, way select and bank mux registered
    * - 3
-     - 56-bit increment registered and written back to its bank
+     - 56-bit increment registered, into the bank's write register and toward dispatch
    * - 4
-     - counter in the engine dispatch register (resolved queue bypassed when empty)
+     - bank written from its write register, and the counter in the engine dispatch register (resolved queue bypassed when empty)
 
-The pipeline has no forwarding. A request whose block is in edge 2 or 3 waits at the read until the write has landed, and a read that
-needs the bank being written waits one cycle. A miss blocks. The missing request and the younger ones behind it are flushed into a replay
-buffer and replayed after the fill. The miss handler takes the LRU way. A dirty victim is read out in four cycles into the write-out's
-counter-line buffer and written as a 4-beat burst. The fill is a 4-beat read written into both banks of the way in four cycles, then the
-tag and valid bit. A fill is not issued while a counter writeback to the same line is waiting for its response, and up to eight counter
-writebacks can be outstanding, each with its address. A fill that returns an error is not installed.
+Each bank has a write register beside it, so that every write-data pin is driven straight from a flop. The increment and the key-ID
+check sit between edge 2 and edge 3, and the wire to the bank column gets a cycle of its own. Fill installs and sweeps write the banks
+through the same registers.
+
+The pipeline has no forwarding. A request whose block is at edge 2, 3 or 4 waits at the read until the write has landed, and a read that
+needs a bank being written in that cycle waits one cycle. A victim read-out and an install also wait for a write still at edge 4. A
+dirty victim is read out in four cycles into the write-out's counter-line buffer and written as a 4-beat burst. Up to eight counter
+writebacks can be outstanding, each with its line address.
+
+Counter prefetch
+~~~~~~~~~~~~~~~~
+
+A surface compressed to one sector per block opens a new counter line on every eighth writeback. A blocking miss of about 52 cycles at
+40-cycle memory then stalls the in-order pipeline, which resolves 8 writebacks in about 60 cycles while two engines consume them every
+55 cycles (8 data and 2 metadata sectors at 5.5 cycles each). No queue depth hides this, so the cache fetches lines ahead of the
+pipeline. The pipeline itself is unchanged, in order and with its hit schedule.
+
+The prefetcher reads ahead in the writeback queue through a look-ahead port of the ingress, which returns the block of the entry at a
+given distance behind the queue's front. The prefetcher keeps that distance, lowers it by one when the front is taken, and steps it
+forward past every entry whose line equals the last line it examined. It uses only addresses already in the queue, so it never reads a
+line that the stream does not ask for. For each new line it reads the tag macros at the line's set in a cycle when the pipeline does
+not read them, compares both ways in the next cycle, and starts a fill when the line is neither valid in a way nor held by a fill
+register and a fill register is free. A tag write (an install) between the prefetcher's read and its compare discards the result, and
+the read is made again.
+
+There are two fill registers. Each holds the line address, a state and a 64-byte buffer.
+
+.. list-table:: Fill register states
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - Free
+     - holds nothing and matches nothing
+   * - Waiting
+     - line allocated, its read not yet issued, because the line is in the outstanding counter-writeback table or the read channel
+       is busy
+   * - Reading
+     - read issued, beats landing in the register's own buffer in order (the beats never go to the banks)
+   * - Full
+     - all four beats received without error
+   * - Dropped
+     - cancelled while its read is on the bus. The read completes and its beats are discarded, and the register is then free
+
+Reads are returned in the order in which they were issued, so the write-out keeps the order of its outstanding reads and hands each
+fill beat to its register. A fill read is issued only while its line is not in the outstanding counter-writeback table.
+
+The pipeline installs a line when it reaches the line's first request, never earlier. At edge 2 a request that misses in both ways is
+matched against the fill registers:
+
+* A Full register installs. The request and every younger one are flushed into the replay buffer, as after a blocking miss. Only now is
+  the LRU way chosen as victim. A dirty victim is read out to the write-out's counter-line buffer, and then the register's buffer is
+  written into the way's two banks in four cycles, followed by the tag and valid bit. The requests replay from edge 1.
+* A Waiting or Reading register makes the pipeline wait. The requests are flushed into the replay buffer as above and replay from
+  edge 1 after the install.
+* With no matching register, the pipeline starts the fill itself in a free register and then waits as above. This is the blocking
+  miss, which the prefetch only shortens. When neither register is free, both hold lines further down the queue, which the pipeline
+  cannot reach first. The pipeline then cancels the register that was allocated last (a Full or Waiting one is freed at once, a Reading
+  one becomes Dropped), takes it when it is free, and the prefetcher starts again from the front of the queue. Without this the
+  pipeline would wait for ever on a line that was present when the prefetcher passed it and was evicted before the pipeline came.
+
+A fill register keeps matching its line after the install until no tag read older than the install is left in the pipeline, so a
+request that read the tags before the install never fetches the line a second time into the other way. Because nothing is evicted
+before the pipeline reaches the line, a line that a request ahead of it still needs is never displaced early.
+
+A victim's line enters the outstanding counter-writeback table as soon as it leaves the banks, before its AW is accepted, and stays until
+its write response. The table is the one that already holds eight counter writebacks. No fill read is issued for a line in the table,
+so a fill never reads counters older than those that the cache last held.
+
+A fill beat that returns an error halts the engine at once, as every error response does, and the halt cancels the register, so the
+line is never installed. A commit, an error halt and a core reset cancel every fill register. A Waiting register becomes free at once, and a Reading register
+becomes Dropped. A fence's counter sweep starts only after every fill register is free, so that each outstanding fill has been installed or
+dropped, and the prefetcher starts no fill while the drain holds the streams.
 
 Keystream
 ~~~~~~~~~
@@ -169,7 +237,7 @@ Fence, key change and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The control unit runs one drain for a fence and for a commit. It holds both streams, waits for every unit to go idle, closes every open
-metadata line, waits again, writes back every dirty counter line, and waits for every response. The counter writebacks start only after
+metadata line, waits again, waits for every fill register to be free, writes back every dirty counter line, and waits for every response. The counter writebacks start only after
 the last metadata write has taken its counter. A fence then raises ``fence_ack``. A commit invalidates the counter cache, expands the new
 key and resumes. An error response raises ``halted`` at once. The dispatcher stops, the write-out issues nothing more, and once the
 engines have emptied, every undispatched writeback, every open metadata line and every counter line is dropped.
