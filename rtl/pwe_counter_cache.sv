@@ -58,6 +58,7 @@ module pwe_counter_cache (
     PUSH,
     FILL,
     BEAT,
+    INSTALL,
     SCAN,
     DONE
   } state_t;
@@ -78,6 +79,13 @@ module pwe_counter_cache (
   logic        s3_continue_q;
   logic [55:0] s3_counter_q;
   logic [6:1]  s3_carry_q [2];
+  logic        s4_valid_q;
+  logic [33:0] s4_block_q;
+
+  // Bank write registers, one beside each bank
+  logic [3:0]  bank_write_q;
+  logic [7:0]  bank_write_row_q [4];
+  logic [63:0] bank_write_data_q [4];
 
   // Open writeback
   logic        open_valid_q;
@@ -179,11 +187,11 @@ module pwe_counter_cache (
     end
   end
 
-  // Hold a read while its block is in stage 2 or 3, or while stage 3 writes the bank it needs. Each source is compared
-  // on its own and the pick selects one bit, which keeps the wide request select off the path to the take.
+  // Hold a read while its block is in stage 2, 3 or 4, or while a write register writes a bank it needs. Each source is
+  // compared on its own and the pick selects one bit, which keeps the wide request select off the path to the take.
   function automatic logic in_flight(logic [33:0] block, logic s2_valid, logic [33:0] s2_block, logic s3_valid,
-                                     logic [33:0] s3_block);
-    return (s2_valid && s2_block == block) || (s3_valid && s3_block == block);
+                                     logic [33:0] s3_block, logic s4_valid, logic [33:0] s4_block);
+    return (s2_valid && s2_block == block) || (s3_valid && s3_block == block) || (s4_valid && s4_block == block);
   endfunction
 
   logic replay_busy;
@@ -193,10 +201,14 @@ module pwe_counter_cache (
   logic same_block;
   logic bank_busy;
 
-  assign replay_busy = in_flight(replay_q[0].block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
-  assign meta_busy = in_flight(meta_block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
-  assign held_busy = in_flight(held_q.block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
-  assign port_busy = in_flight(wbq_block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block);
+  assign replay_busy = in_flight(replay_q[0].block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block,
+                                 s4_valid_q, s4_block_q);
+  assign meta_busy = in_flight(meta_block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block,
+                               s4_valid_q, s4_block_q);
+  assign held_busy = in_flight(held_q.block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block,
+                               s4_valid_q, s4_block_q);
+  assign port_busy = in_flight(wbq_block, s2_valid_q, s2_request_q.block, s3_valid_q, s3_request_q.block,
+                               s4_valid_q, s4_block_q);
 
   always_comb begin
     if (replay_pick) begin
@@ -210,7 +222,7 @@ module pwe_counter_cache (
     end
   end
 
-  assign bank_busy = s3_write && s3_request_q.block[0] == candidate.block[0];
+  assign bank_busy = candidate.block[0] ? (bank_write_q[1] | bank_write_q[3]) : (bank_write_q[0] | bank_write_q[2]);
 
   // Check the resolved-queue place of a metadata request. A data request holds its place from the edge the port accepts
   // it, so only metadata is checked at the take, counting a data request the port accepts at the same edge.
@@ -393,6 +405,21 @@ module pwe_counter_cache (
     end
   end
 
+  // Stage 4 register. Its write is still in a bank write register, so a read of its block waits one more edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid_q <= 1'b0;
+    end else begin
+      s4_valid_q <= s3_valid_q & s3_hit_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid_q) begin
+      s4_block_q <= s3_request_q.block;
+    end
+  end
+
   // Open writeback register
   always_ff @(posedge clk) begin
     if (!rst_n || close_open || drop) begin
@@ -475,6 +502,11 @@ module pwe_counter_cache (
   assign fill_last = fill_beat_valid && fill_beat_q == 2'd3;
   assign fill_failed = fill_error_q | fill_beat_error;
 
+  // Find a write still on its way into the line's banks, which a read-out must let land first
+  logic line_writing;
+
+  assign line_writing = work_way_q ? (bank_write_q[2] | bank_write_q[3]) : (bank_write_q[0] | bank_write_q[1]);
+
   // Sequence misses and flushes
   logic flush_start;
   logic scan_write;
@@ -514,7 +546,7 @@ module pwe_counter_cache (
             state_q <= SCAN;
           end else if (halted) begin
             state_q <= IDLE;
-          end else if (cwb_free) begin
+          end else if (cwb_free && !line_writing) begin
             state_q <= PUSH;
           end
         end
@@ -533,9 +565,14 @@ module pwe_counter_cache (
           end
         end
         BEAT: begin
-          if (fill_last) begin
+          if (fill_last && fill_failed) begin
             state_q <= IDLE;
+          end else if (fill_last) begin
+            state_q <= INSTALL;
           end
+        end
+        INSTALL: begin
+          state_q <= IDLE;
         end
         SCAN: begin
           if (!flush_req) begin
@@ -615,7 +652,7 @@ module pwe_counter_cache (
   // Read a line out, one row of both its banks per cycle
   logic push_read;
 
-  assign push_read = (state_q == WAIT_BUFFER && cwb_free && !halted && !(flushing_q && !flush_req))
+  assign push_read = (state_q == WAIT_BUFFER && cwb_free && !line_writing && !halted && !(flushing_q && !flush_req))
                   || (state_q == PUSH && !push_last);
 
   always_ff @(posedge clk) begin
@@ -735,10 +772,10 @@ module pwe_counter_cache (
   end
 
   // Update valid, dirty and LRU. The victim is invalidated before the fill overwrites its banks, so a failed
-  // fill leaves the way empty.
+  // fill leaves the way empty. The tag and valid bit follow the last row, at the edge where it lands.
   logic install;
 
-  assign install = state_q == BEAT && fill_last && !fill_failed;
+  assign install = state_q == INSTALL;
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
@@ -782,15 +819,13 @@ module pwe_counter_cache (
   // is one, taken or not, so the enable need not wait for the take. Otherwise both ways read the sequencer's set, and
   // the fill writes the tag last.
   logic idle;
-  logic tag_fill;
 
   assign idle = state_q == IDLE;
-  assign tag_fill = state_q == BEAT && fill_last;
   assign tag_wdata = {3'd0, missing_tag};
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      tag_we[w] = tag_fill && work_way_q == w[0];
+      tag_we[w] = install && work_way_q == w[0];
       if (idle) begin
         tag_ce[w] = candidate_valid;
         tag_addr[w] = candidate_set;
@@ -801,25 +836,53 @@ module pwe_counter_cache (
     end
   end
 
-  // Drive the counter banks: bank {way, c[0]} holds row {set, c[2:1]}. Stage 3's write takes the bank from a read,
-  // which the bank wait has then held back. A line being pushed is read a row ahead whether or not the buffer is free.
-  logic [3:0] bank_write;
+  // Load the bank write registers from stage 3 and from fill beats. Every bank write goes through them, so the long
+  // wire from the increment into the bank column has a cycle of its own and each write-data pin is driven from a flop.
+  logic [3:0] bank_load;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_write[b] = s3_write && {s3_way_q, s3_request_q.block[0]} == b[1:0];
-      bank_wdata[b] = (state_q == BEAT) ? fill_word[b[0]] : {key_id, new_counter};
-      if (idle) begin
-        bank_ce[b] = bank_write[b] || (candidate_valid && candidate.block[0] == b[0]);
-        bank_we[b] = bank_write[b];
-        bank_addr[b] = bank_write[b] ? s3_request_q.block[8:1] : candidate.block[8:1];
-      end else if (state_q == BEAT) begin
-        bank_ce[b] = fill_beat_valid && work_way_q == b[1];
-        bank_we[b] = bank_ce[b];
-        bank_addr[b] = {work_set_q, fill_beat_q};
+      bank_load[b] = (s3_write && {s3_way_q, s3_request_q.block[0]} == b[1:0])
+                  || (state_q == BEAT && fill_beat_valid && work_way_q == b[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_write_q <= 4'd0;
+    end else begin
+      bank_write_q <= bank_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (bank_load[b]) begin
+        if (state_q == BEAT) begin
+          bank_write_row_q[b] <= {work_set_q, fill_beat_q};
+          bank_write_data_q[b] <= fill_word[b[0]];
+        end else begin
+          bank_write_row_q[b] <= s3_request_q.block[8:1];
+          bank_write_data_q[b] <= {key_id, new_counter};
+        end
+      end
+    end
+  end
+
+  // Drive the counter banks: bank {way, c[0]} holds row {set, c[2:1]}. A write takes the bank from a read, which the
+  // bank wait has then held back. A line being pushed is read a row ahead whether or not the buffer is free.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_we[b] = bank_write_q[b];
+      bank_wdata[b] = bank_write_data_q[b];
+      if (bank_write_q[b]) begin
+        bank_ce[b] = 1'b1;
+        bank_addr[b] = bank_write_row_q[b];
+      end else if (idle) begin
+        bank_ce[b] = candidate_valid && candidate.block[0] == b[0];
+        bank_addr[b] = candidate.block[8:1];
       end else begin
         bank_ce[b] = (state_q == WAIT_BUFFER || state_q == PUSH) && work_way_q == b[1];
-        bank_we[b] = 1'b0;
         bank_addr[b] = {work_set_q, read_row_q[1:0]};
       end
     end

@@ -547,9 +547,11 @@ module pwe_counter_cache_tb;
         fail($sformatf("resolved-queue places counted as %0d", dut.holding_q));
       end
       for (int b = 0; b < 4; b++) begin
-        if (dut.take && dut.candidate.block[0] == b[0] && dut.s3_write
-            && {dut.s3_way_q, dut.s3_request_q.block[0]} == b[1:0]) begin
+        if (dut.take && dut.candidate.block[0] == b[0] && dut.bank_write_q[b]) begin
           fail($sformatf("bank %0d read and written in one cycle", b));
+        end
+        if (dut.push_read && dut.work_way_q == b[1] && dut.bank_write_q[b]) begin
+          fail($sformatf("bank %0d read out while its write register is full", b));
         end
       end
     end
@@ -932,19 +934,19 @@ module pwe_counter_cache_tb;
     push_data(b, 0, 1);
     wait_idle("second line");
 
-    // Bank written in stage 3 while the next read needs it, and the other bank
+    // Bank written from its write register while the next read needs it, and the other bank
     first = stage_edges.size();
     push_data(a, 0, 1);
-    push_data(b, 0, 1, 1);
+    push_data(b, 0, 1, 2);
     wait_idle("bank wait");
     push_data(a, 0, 1);
-    push_data(a2, 0, 1, 1);
+    push_data(a2, 0, 1, 2);
     wait_idle("other bank");
     same_bank = stage_edges[first + 1] - stage_edges[first];
     other_bank = stage_edges[first + 3] - stage_edges[first + 2];
     $display("  read presented one cycle behind a write: taken %0d edges apart on the same bank, %0d on the other",
              same_bank, other_bank);
-    if (same_bank != 3 || other_bank != 2) begin
+    if (same_bank != 4 || other_bank != 3) begin
       fail("bank wait not exactly one cycle where needed");
     end
 
@@ -1063,7 +1065,7 @@ module pwe_counter_cache_tb;
     int        waited;
     $display("test held: same block behind itself, a halt with a request held, both ports into a short queue");
 
-    // Same block twice and another block behind them: the port takes the second at once, stage 2 two cycles later
+    // Same block twice and another block behind them: the port takes the second at once, stage 2 three cycles later
     push_data(a, 0, 1);
     push_data(b, 0, 1);
     wait_idle("held warm-up");
@@ -1081,8 +1083,8 @@ module pwe_counter_cache_tb;
       fail("port did not take the second request at the next edge");
     end
     if (stage_edges[stage_first] != port_edges[port_first]
-        || stage_edges[stage_first + 1] - stage_edges[stage_first] != 3) begin
-      fail("held request not read exactly when its block left stage 3");
+        || stage_edges[stage_first + 1] - stage_edges[stage_first] != 4) begin
+      fail("held request not read exactly when its block's write had landed");
     end
     if (port_edges[port_first + 2] != stage_edges[stage_first + 2]
         || stage_edges[stage_first + 2] - stage_edges[stage_first + 1] != 1) begin

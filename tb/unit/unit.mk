@@ -9,7 +9,7 @@ CC_UNIT_SOURCES := rtl/pwe_counter_cache.sv rtl/pwe_sram_256x64.sv rtl/pwe_sram_
 
 $(CC_UNIT_BUILD)/obj/pwe_counter_cache_tb: $(CC_UNIT_SOURCES)
 	mkdir -p $(CC_UNIT_BUILD)/obj
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module pwe_counter_cache_tb --Mdir $(CC_UNIT_BUILD)/obj -o pwe_counter_cache_tb $(CC_UNIT_SOURCES)
 
 # Run the bench with several seeds
