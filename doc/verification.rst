@@ -99,8 +99,10 @@ tree pseudo-LRU over 32 lines can never choose any of the last five lines that i
 the tree turns away from the most recent of them below it.
 
 After a ring reset in a commit transfer, the commit may be lost or may complete. Once ``COMMIT_BUSY`` has cleared, ``STATUS`` must
-show which: ``KEY_VALID`` without ``CORE_RESET`` if the commit was applied, or ``CORE_RESET`` without ``KEY_VALID`` if it was lost. The
-bench then follows whichever outcome ``STATUS`` shows and checks that ``FENCE_ACTIVE`` still rises and falls with a held fence.
+show which: ``KEY_VALID`` without ``CORE_RESET`` if the commit was applied, or ``CORE_RESET`` without ``KEY_VALID`` if it was lost.
+Both bits together fail the run, because ``CORE_RESET`` means a core reset since the last applied commit. The sweep still runs to its
+end first and the failure names every ring cycle where it happened. The bench follows whichever outcome ``STATUS`` shows and checks
+that ``FENCE_ACTIVE`` still rises and falls with a held fence.
 Whenever the bench waits for a commit to finish, ``COMMIT_BUSY`` must read clear twice more once it has cleared, since no new request
 was made.
 
@@ -247,7 +249,7 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
      - pass
      - 112 evictions, each writing one line
    * - ``test=resets``
-     - pass, with a known miss
+     - fail, listed miss
      - 9 of 12 commits complete across the ring reset, 2 of them with ``CORE_RESET`` still set (see Known misses)
    * - ``test=compressed``
      - fail, pending
@@ -291,14 +293,20 @@ before it reads ``STATUS``.
 Known misses
 ------------
 
-The design can show ``KEY_VALID`` and ``CORE_RESET`` together. This happens when a ring reset falls after the core has taken a commit
-that follows a core reset, but before the ring node has seen the core's acknowledge. The core applies the commit, while the ring-side
-flag behind ``CORE_RESET`` is cleared only by an acknowledge that the ring node sees, so it stays set until a later commit is
-acknowledged. The interface defines ``CORE_RESET`` as a core reset since the last applied commit, so the bit should read 0 there. In
-``test=resets`` with seed 7 the sweep finds it when the ring reset starts 3 or 4 ring cycles after the request. A copy of the bench that
-failed on this outcome failed on the RTL as it stands, at 3 ring cycles with ``STATUS`` 0011. The run prints each case as a known miss
-and goes on, because a failing ``test=resets`` would take the whole run out of the coverage and mutant checks. The outcome should fail
-the run once the design is changed.
+``test=resets`` fails on the design as it stands (review finding 16). The design can show ``KEY_VALID`` and ``CORE_RESET`` together
+when a ring reset falls after the core has taken a commit that follows a core reset, but before the ring node has seen the core's
+acknowledge. The core applies the commit, while the ring-side flag behind ``CORE_RESET`` is cleared only by an acknowledge that the
+ring node sees, so it stays set until a later commit is acknowledged. The interface defines ``CORE_RESET`` as a core reset since the
+last applied commit, so the bit must read 0 there. With seed 7 the sweep finds it when the ring reset starts 3 or 4 ring cycles after
+the request:
+
+.. code-block:: text
+
+    resets: ring reset 3 ring cycles into a commit, STATUS 0011 after 1 reads
+    resets: ring reset 4 ring cycles into a commit, STATUS 0011 after 1 reads
+    ERROR: STATUS showed KEY_VALID and CORE_RESET together after a ring reset cut a commit short, at ring cycles 3 4
+
+While the run fails, the coverage and mutant checks leave it out with the other runs that ``signoff/pending`` lists.
 
 What the bench does not check
 -----------------------------
@@ -310,8 +318,6 @@ What the bench does not check
 * How soon a fence after a core reset completes is bounded at 256 cycles. The interface gives 150 cycles.
 * The spacing of a metadata line's four write beats is printed, not checked.
 * A commit with a new ID during a core reset is not run, since the interface leaves its outcome to ``STATUS``.
-* ``STATUS`` showing ``KEY_VALID`` and ``CORE_RESET`` together after a ring reset in a commit transfer is reported as a known miss
-  and does not fail the run (see Known misses).
 * Scan ports are tied off. Scan shift is covered by its own simulation.
 
 Mutants
@@ -344,8 +350,8 @@ bars of 26 and 14. Mutant 1 is caught by the eviction check in ``test=metadata``
        cycle that it stays high
      - From the RTL, its only lasting effect at the ports is ``CORE_RESET`` left set when a ring reset falls in the first ring cycle
        of the acknowledge.
-       With the mutant the sweep shows ``STATUS`` 0011 at 3, 4 and 5 ring cycles, against 3 and 4 on the design, and that outcome
-       is a known miss that does not fail the run.
+       With the mutant the sweep shows ``STATUS`` 0011 at 3, 4 and 5 ring cycles, against 3 and 4 on the design. That outcome now
+       fails ``test=resets``, but it fails on the design too, so the run stays out of the mutant check until the design is fixed.
    * - 109
      - The write-out read limit stuck open
      - Reads in flight never exceed two against a limit of four. The miss handler is blocking and issues its next fill only after
