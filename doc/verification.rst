@@ -73,6 +73,8 @@ Each write is checked when its last beat has been seen, in AW order.
    * - Counter line
      - Each word lies between the counter already used by written sectors and that counter plus the accepted sectors of its block
        still unwritten
+   * - Every write
+     - One beat for a sector and four for a metadata or counter line, with ``WLAST`` on the last beat only
    * - Every sector
      - The triple (key, sector address, counter) was never used before
 
@@ -143,7 +145,8 @@ Port checks
   every edge while ``rst_n`` is low and at the first three edges after it rises. ``axi_bready`` and ``axi_rready`` are high from the sixth
   edge on.
 * No sector or entry is accepted without a key, during a fence acknowledge or while halted.
-* A fence raised in the first cycle after a core reset is acknowledged within 256 cycles and writes nothing.
+* A fence raised in the first cycle after a core reset is acknowledged within 150 cycles, as the interface gives, and writes
+  nothing.
 * ``fence_ack`` falls within 3 edges of ``fence_req`` being sampled low.
 * The ring master expects every word two ``ring_clk`` edges after it entered: frames for other nodes and writes unchanged, the data word
   of a read to node 3 replaced by the register's value (the written value for ``KEY0`` to ``META_BASE2``, 0 for unused registers).
@@ -258,7 +261,8 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
      - pass
      -
 
-A fence raised right after a core reset is acknowledged after 143 cycles and writes nothing. Six checks were each seen to fail on a
+A fence raised right after a core reset is acknowledged after 144 cycles, against the 150 that the interface gives, and writes
+nothing. Six checks were each seen to fail on a
 copy of the bench with one fault put in: a counter off by one, a metadata entry dropped from the expected line, a wrong known answer,
 error injection turned off, a frame for another node taken as one for node 3, and the reset window made one edge longer (the AXI
 readies rise at the fourth edge after release). Three more were seen to fail on a copy of the RTL with one fault put in: the capacity
@@ -315,8 +319,9 @@ What the bench does not check
   other errors it is checked within the range above, because work already in the engines is not counted.
 * Which open line is evicted is checked only against the five lines touched most recently, because the interface fixes neither the
   slot of a line nor the layout of the tree.
-* How soon a fence after a core reset completes is bounded at 256 cycles. The interface gives 150 cycles.
-* The spacing of a metadata line's four write beats is printed, not checked.
+* The spacing of a metadata line's four write beats is printed, not checked, because the interface leaves it free. What the
+  interface fixes is checked on every write: the line is one burst of exactly four beats, ``WLAST`` is on the fourth beat only, the
+  beats come in AW order with no other burst between them, and beat ``b`` carries entries ``4b`` to ``4b+3``.
 * A commit with a new ID during a core reset is not run, since the interface leaves its outcome to ``STATUS``.
 * Scan ports are tied off. Scan shift is covered by its own simulation.
 
