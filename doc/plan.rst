@@ -130,9 +130,9 @@ Both ways' candidate counters sit in different banks, so they are read in the sa
    * - 4
      - bank written from its write register, and the counter in the engine dispatch register (resolved queue bypassed when empty)
 
-Each bank has a write register beside it, so that every write-data pin is driven straight from a flop. The increment and the key-ID
-check sit between edge 2 and edge 3, and the wire to the bank column gets a cycle of its own. Fill installs and sweeps write the banks
-through the same registers.
+Each bank has a write register, so that the bank's write-data pins, with the SRAM's setup time and its derate, are driven straight
+from a flop. The increment and the key-ID check sit between edge 2 and edge 3 and end at the write register, which is placed beside its
+bank column. Installs write the banks through the same registers. A line's dirty bit is set at edge 3, when the write register loads.
 
 The pipeline has no forwarding. A request whose block is at edge 2, 3 or 4 waits at the read until the write has landed, and a read that
 needs a bank being written in that cycle waits one cycle. A victim read-out and an install also wait for a write still at edge 4. A
@@ -145,15 +145,21 @@ Counter prefetch
 A surface compressed to one sector per block opens a new counter line on every eighth writeback. A blocking miss of about 52 cycles at
 40-cycle memory then stalls the in-order pipeline, which resolves 8 writebacks in about 60 cycles while two engines consume them every
 55 cycles (8 data and 2 metadata sectors at 5.5 cycles each). No queue depth hides this, so the cache fetches lines ahead of the
-pipeline. The pipeline itself is unchanged, in order and with its hit schedule.
+pipeline. The pipeline itself is unchanged, in order and with its hit schedule. This build has two engines, which need one sector per
+6 cycles.
 
 The prefetcher reads ahead in the writeback queue through a look-ahead port of the ingress, which returns the block of the entry at a
-given distance behind the queue's front. The prefetcher keeps that distance, lowers it by one when the front is taken, and steps it
-forward past every entry whose line equals the last line it examined. It uses only addresses already in the queue, so it never reads a
+given distance behind the queue's front. The prefetcher keeps that distance, lowers it by one when the front is taken (never below 0),
+and steps it forward past every entry whose line equals the last line it examined. A commit, an error halt, the drop of the queue and a
+core reset set it back to 0. It uses only addresses already in the queue, so it never reads a
 line that the stream does not ask for. For each new line it reads the tag macros at the line's set in a cycle when the pipeline does
 not read them, compares both ways in the next cycle, and starts a fill when the line is neither valid in a way nor held by a fill
-register and a fill register is free. A tag write (an install) between the prefetcher's read and its compare discards the result, and
-the read is made again.
+register and a fill register is free. The tag macros serve the pipeline's reads first, then install writes and the fence's sweep, and
+the prefetcher last. A prefetcher that does not get them waits at its line. A tag write (an install) between the prefetcher's read and
+its compare discards the result, and the read is made again.
+
+One allocator serves the pipeline and the prefetcher. When both ask in one cycle the pipeline wins, and each request is compared
+against the registers including the one allocated in that cycle, so that two registers never hold one line.
 
 There are two fill registers. Each holds the line address, a state and a 64-byte buffer.
 
@@ -172,28 +178,33 @@ There are two fill registers. Each holds the line address, a state and a 64-byte
      - read issued, beats landing in the register's own buffer in order (the beats never go to the banks)
    * - Full
      - all four beats received without error
-   * - Dropped
-     - cancelled while its read is on the bus. The read completes and its beats are discarded, and the register is then free
+   * - Installed
+     - the line has been written into a way. A request that matches it replays, and the register is free once no tag read older
+       than the install is left in the pipeline
 
-Reads are returned in the order in which they were issued, so the write-out keeps the order of its outstanding reads and hands each
-fill beat to its register. A fill read is issued only while its line is not in the outstanding counter-writeback table.
+Reads are returned in the order in which they were issued, so the write-out keeps a list of its outstanding reads in order and hands
+each fill beat to its register. A fill read is issued only while its line is not in the outstanding counter-writeback table. A
+register that is cancelled while its read is on the bus is free at once: the write-out marks that read in its list, collects its
+beats and discards them.
 
 The pipeline installs a line when it reaches the line's first request, never earlier. At edge 2 a request that misses in both ways is
 matched against the fill registers:
 
 * A Full register installs. The request and every younger one are flushed into the replay buffer, as after a blocking miss. Only now is
-  the LRU way chosen as victim. A dirty victim is read out to the write-out's counter-line buffer, and then the register's buffer is
-  written into the way's two banks in four cycles, followed by the tag and valid bit. The requests replay from edge 1.
+  the LRU way chosen as victim, after any write still at edge 4 has landed, so the victim's dirty bit is current. A dirty victim is
+  read out to the write-out's counter-line buffer, and then the register's buffer is written into the way's two banks in four cycles,
+  followed by the tag and valid bit. The register becomes Installed, and the requests replay from edge 1.
+* An Installed register makes the request replay, because it read the tags before the install.
 * A Waiting or Reading register makes the pipeline wait. The requests are flushed into the replay buffer as above and replay from
   edge 1 after the install.
 * With no matching register, the pipeline starts the fill itself in a free register and then waits as above. This is the blocking
   miss, which the prefetch only shortens. When neither register is free, both hold lines further down the queue, which the pipeline
-  cannot reach first. The pipeline then cancels the register that was allocated last (a Full or Waiting one is freed at once, a Reading
-  one becomes Dropped), takes it when it is free, and the prefetcher starts again from the front of the queue. Without this the
+  cannot reach first. The pipeline then cancels the register that was allocated last, which is free at once, takes it, and the
+  prefetcher starts again from the front of the queue. Without this the
   pipeline would wait for ever on a line that was present when the prefetcher passed it and was evicted before the pipeline came.
 
-A fill register keeps matching its line after the install until no tag read older than the install is left in the pipeline, so a
-request that read the tags before the install never fetches the line a second time into the other way. Because nothing is evicted
+An Installed register keeps matching its line until no tag read older than the install is left in the pipeline, so a request that read
+the tags before the install never fetches the line a second time into the other way. Because nothing is evicted
 before the pipeline reaches the line, a line that a request ahead of it still needs is never displaced early.
 
 A victim's line enters the outstanding counter-writeback table as soon as it leaves the banks, before its AW is accepted, and stays until
@@ -201,9 +212,18 @@ its write response. The table is the one that already holds eight counter writeb
 so a fill never reads counters older than those that the cache last held.
 
 A fill beat that returns an error halts the engine at once, as every error response does, and the halt cancels the register, so the
-line is never installed. A commit, an error halt and a core reset cancel every fill register. A Waiting register becomes free at once, and a Reading register
-becomes Dropped. A fence's counter sweep starts only after every fill register is free, so that each outstanding fill has been installed or
-dropped, and the prefetcher starts no fill while the drain holds the streams.
+line is never installed. From the halt on, neither the prefetcher nor the pipeline starts a fill, and the drop of the queue cancels every
+register again. A core reset frees every register and clears the write-out's list of outstanding reads, because the interconnect is
+reset with the core and those reads never return.
+
+A register can stay Full without a request ever installing it, for example when a continuing writeback takes the open-writeback
+register's counter and makes no lookup. So the drain of a fence or a commit, once the queue and the pipeline are idle, cancels every
+register before the counter sweep, and the prefetcher starts no fill while the drain holds the streams. The commit's own cancel then
+finds every register free.
+
+At three engines a metadata line that opens a new counter line still misses, because the prefetcher sees only the writeback queue.
+Its cost at three engines is estimated at about 4.0 to 4.1 cycles per sector on the one-sector-per-block surface, against 4; this build
+has two engines, where the bench measures the throughput.
 
 Keystream
 ~~~~~~~~~
