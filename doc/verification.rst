@@ -77,6 +77,9 @@ Each write is checked when its last beat has been seen, in AW order.
      - One beat for a sector and four for a metadata or counter line, with ``WLAST`` on the last beat only
    * - Every sector
      - The triple (key, sector address, counter) was never used before
+   * - Every writeback
+     - Its counter was never taken by an earlier writeback of its block under the same key, and a continuing sector uses the counter
+       of its block's open writeback
 
 After every fence acknowledge, every sector the engine has written holds its plaintext under the key and counter it was written with.
 Under the current key each sector then decrypts with its block's stored counter unless a later writeback of its block left it out,
@@ -122,6 +125,9 @@ Memory model
    * - Stalls
      - Each cycle each of ``awready``, ``wready``, ``arready`` and the start of ``bvalid`` and ``rvalid`` is withheld with a set
        probability, drawn from ``$urandom`` seeded by ``+seed``
+   * - Long holds
+     - ``awready`` and ``wready`` can each be held low for a stretch of 20 to 120 cycles (a run can change the range), started with a
+       set probability per cycle, or held low until the run lets them go. A long hold on R is made with the latency.
    * - Outstanding
      - At most 16 writes and 4 reads; W beats are buffered up to 8 ahead of their AW
    * - Writes
@@ -201,14 +207,54 @@ Runs
      - finding 6, reset requirements, ``STATUS`` after a ring reset
    * - ``test=model``
      - The counterexamples of the counter cache models (SAME_BLOCK_STALL, BANK_STALL, CREDIT_CHECK, OPEN_AHEAD_CHECK, FILL_HOLD,
-       MERGE_WAIT, HALT_ABANDONS_FILL, ZERO_ON_ID_REUSE), each in a clean set, and a fence against a miss
-     - the counter cache models
+       MERGE_WAIT, HALT_ABANDONS_FILL, ZERO_ON_ID_REUSE), each in a clean set, a fence against a miss, and the four cases of
+       counter fills ahead of the pipeline below
+     - the counter cache models, counter prefetch
    * - ``test=compressed``
-     - 2048 blocks of one sector in sequence with their metadata, same limit as the workload
-     - finding 15
+     - 2048 blocks of one sector in sequence with their metadata, same limit as the workload, measured from a cold start. After the
+       fence the cache's 128 lines are rewritten and 512 new blocks follow with ``awready`` and ``wready`` held low for long stretches,
+       so that every victim is dirty. The figure is printed after the measured surface and judged at the end of the run.
+     - finding 15, counter prefetch
    * - ``test=random`` with seeds 11, 12 and 13
      - Eight phases of random writebacks and entries with random stalls, latency and gaps, each ending in a fence, a commit or a drain
      - interactions
+
+Counter fills ahead of the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter prefetch lets a fill start while older requests for the same set are still on their way through the counter pipeline,
+and it lets several fills and their victims' writebacks be in flight at once. Each case below lets a memory hold a counter lower than
+one already used if the design gets it wrong, so a later writeback would reuse a (key, address, counter) triple. The scoreboard's
+exact counter prediction, its checks against reuse by sector and by block, and the memory check at each fence catch that. Every case
+also passes on a cache with a blocking miss, since it asks only for the interface's behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - What goes wrong if the design errs
+     - How the bench makes it
+   * - Three lines of one set
+     - A fill takes a way that an older request still hits, and that request's increment is lost
+     - ``test=model``: lines A and B resident and dirty with A least recently used, then three rounds of 40 writebacks to A, B and
+       C of set 20 sent at once, all inside the writeback queue's 64 entries
+   * - The pipeline catching up with a fill
+     - A request that read the tags before its line was installed misses on the old tags and fetches the line a second time, into
+       the other way
+     - ``test=model``: surfaces of 64 one-sector blocks from a cold start at memory latencies of 12, 40 and 150 cycles;
+       ``test=compressed``: the start of its surface
+   * - Dirty victims under write back-pressure
+     - A fill's data arrives while its dirty victim cannot leave the banks, and either overwrites it or waits for good
+     - ``test=model``: sets 0 to 15 with both ways dirty again after a fence, then 256 one-sector blocks into them with ``awready``
+       and ``wready`` each held for 30 to 150 cycles at a 4% chance per cycle; ``test=compressed``: as in the table above, with holds
+       of 20 to 120 cycles at 3%
+   * - Eviction behind a held write channel
+     - A victim that has left the banks, but whose write has not been accepted, is not yet an outstanding write, and a fill of its
+       line reads its old counters
+     - ``test=model``: ``awready`` held low while a miss evicts a dirty line, whose counter-line write must be presented within 200
+       cycles. Two requests to the victim's line follow, and the channel is let go 400 cycles later. The same again with ``wready``
+       held instead.
 
 The minimum reset lengths are those of the interface document: 16 ns for ``rst_n`` (4 ``ring_clk`` cycles, longer than 4 ``clk``
 cycles) and 4 ``ring_clk`` cycles for ``ring_rst_n``.
@@ -256,7 +302,7 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
      - 9 of 12 commits complete across the ring reset, 2 of them with ``CORE_RESET`` still set (see Known misses)
    * - ``test=compressed``
      - fail, pending
-     - ``cycles_per_sector`` 7.069 at 2 engines (14.1 against 12), review finding 15
+     - ``cycles_per_sector`` 7.008 at 2 engines (14.0 against 12), review finding 15. The back-pressure part passes.
    * - ``test=random``, seeds 11, 12, 13
      - pass
      -
@@ -292,7 +338,9 @@ copy of the RTL with one fault put in, and to pass on the RTL as it stands:
      - ``test=commit``: ``COMMIT_BUSY`` set again after it had cleared
 
 The check that ``FENCE_ACTIVE`` follows a held fence after a ring reset was seen to fail on a copy of the bench that releases the fence
-before it reads ``STATUS``.
+before it reads ``STATUS``. The check against counter reuse by block was seen to fail on a copy of the bench that records one
+writeback twice (``test=random`` with seed 11), and its rule for continuing sectors on a copy that lets a metadata line take the
+place of the open data writeback (``test=fence``, B.0 then a metadata line then B.1).
 
 Known misses
 ------------
