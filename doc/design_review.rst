@@ -100,9 +100,9 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
      - Not fixed in this plan: counter prefetch for queued writebacks is needed
      - ``compressed``, listed as open
    * - 16
-     - A ring reset that falls after the core has taken a commit, but before the ring node has seen the acknowledge, leaves
-       ``CORE_RESET`` set beside ``KEY_VALID``, and the ring node then refuses a repeat of that key ID
+     - A ring reset that falls after the core has taken a commit that follows a core reset, but before the ring node has seen the
+       acknowledge, leaves ``CORE_RESET`` set beside ``KEY_VALID``, and the ring node then refuses a repeat of that key ID
      - minor
-     - Not fixed: the ring-side flag is cleared only by an acknowledge that the ring node sees. Software that reads both bits commits
-       again under a new ID, which the rules allow
-     - ``resets``, printed as a known miss
+     - The ring-side flag is also cleared by a key in the core status, which a ring reset cannot hide, and ``CORE_RESET`` reads 0
+       while that status shows a key. Status taken before a core reset ends is discarded, so the key comes from a later commit
+     - ``resets``, ring unit testbench

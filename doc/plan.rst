@@ -267,8 +267,12 @@ Ring and configuration
 
 The ring node registers each word in and out. Writing ``CONTROL`` checks the commit rules, copies the registers into a snapshot that has no
 reset, and starts a four-phase transfer into the core. The core copies the snapshot at once and acknowledges, so the transfer is short and
-a ring reset in the middle of it leaves the snapshot intact. The ring node keeps the last committed key, ID and counter base, and a flag set
-directly from the core reset pin, through a ring reset. Core status returns over a second handshake that runs continuously.
+a ring reset in the middle of it leaves the snapshot intact. The ring node keeps the last committed key, ID and counter base, and a
+core-reset flag set from the core reset pin, through a ring reset. Core status returns over a second handshake that runs continuously, and
+the ring node discards status taken before a core reset has ended. The flag is cleared when the ring node sees the core acknowledge a
+commit, or when the returned status shows a key. The second case is needed because a ring reset can hide the acknowledge of a commit that
+the core still applies, and because the core loses its key in a core reset, a key in the status always comes from a later commit.
+``CORE_RESET`` reads 0 whenever that status shows a key, so it is never set beside ``KEY_VALID``.
 
 Floorplan
 ---------

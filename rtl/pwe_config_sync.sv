@@ -104,8 +104,18 @@ module pwe_config_sync
   logic         status_valid;
   logic [1:0]   status_wait;
 
-  // Check the commit rules
+  // Read the core status taken since the last core reset
   logic core_halted;
+  logic core_key_valid;
+  logic core_reset_since_commit;
+
+  assign core_halted = status_valid && status_captured[STATUS_HALTED];
+  assign core_key_valid = status_valid && status_captured[STATUS_KEY_VALID];
+
+  // Hide the flag in the cycle before the core's key clears it
+  assign core_reset_since_commit = core_reset_flag && !core_key_valid;
+
+  // Check the commit rules
   logic transfer_busy;
   logic same_id;
   logic same_key;
@@ -113,7 +123,6 @@ module pwe_config_sync
   logic refuse;
   logic accept;
 
-  assign core_halted = status_valid && status_captured[STATUS_HALTED];
   assign transfer_busy = transfer_start || transfer_request || ack_seen;
   assign same_id = reg_key_id == last_key_id;
   assign same_key = reg_key == last_key;
@@ -127,7 +136,7 @@ module pwe_config_sync
     if (transfer_busy) begin
       refuse = 1'b1;
     end
-    if (last_valid && same_id && (core_reset_flag || core_reset_seen || core_halted)) begin
+    if (last_valid && same_id && (core_reset_since_commit || core_reset_seen || core_halted)) begin
       refuse = 1'b1;
     end
     if (last_valid && same_key && (!same_id || !same_counter_base)) begin
@@ -211,11 +220,13 @@ module pwe_config_sync
     end
   end
 
-  // Flag a core reset since the last committed configuration
+  // Flag a core reset since the last committed configuration.
+  // A ring reset can hide the acknowledge of a commit that the core still applies, so a key in the core status also clears
+  // the flag. That key is never older than the reset, because the core drops its key and status_valid falls with core_reset_seen.
   always_ff @(posedge ring_clk) begin
     if (core_reset_seen) begin
       core_reset_flag <= 1'b1;
-    end else if (acknowledged) begin
+    end else if (acknowledged || core_key_valid) begin
       core_reset_flag <= 1'b0;
     end
   end
@@ -288,7 +299,7 @@ module pwe_config_sync
     ring_status[STATUS_COMMIT_BUSY] = transfer_busy || status_wait != 2'd0 || core_view[STATUS_COMMIT_BUSY];
     ring_status[STATUS_COMMIT_REFUSED] = refused || core_view[STATUS_COMMIT_REFUSED];
     ring_status[STATUS_HALTED] = core_view[STATUS_HALTED];
-    ring_status[STATUS_CORE_RESET] = core_reset_flag;
+    ring_status[STATUS_CORE_RESET] = core_reset_since_commit;
     ring_status[STATUS_FENCE_ACTIVE] = core_view[STATUS_FENCE_ACTIVE];
     ring_status[STATUS_ERROR] = core_view[STATUS_ERROR];
   end

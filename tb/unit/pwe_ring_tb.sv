@@ -310,6 +310,18 @@ module pwe_ring_tb;
     history_newer = current;
   end
 
+  // Check in every ring cycle that STATUS never shows a key beside a core reset
+  bit status_both_previous = 1'b0;
+
+  always @(posedge ring_clk) begin
+    bit both;
+    both = checking && ring_status[STATUS_KEY_VALID] && ring_status[STATUS_CORE_RESET];
+    if (both && !status_both_previous) begin
+      fail($sformatf("STATUS %h shows KEY_VALID and CORE_RESET together", ring_status));
+    end
+    status_both_previous = both;
+  end
+
   // Check that the ring output drops together with the ring reset
   always @(negedge ring_rst_n) begin
     #1;
@@ -797,6 +809,56 @@ module pwe_ring_tb;
     take_delay = 2;
     $display("  %0d accepted, %0d lost before the ring reset", outcome_count[1], outcome_count[0]);
     if (outcome_count[0] == 0 || outcome_count[1] == 0) fail("ring reset sweep missed an outcome");
+
+    // Ring reset after the core takes a commit that follows a core reset. Up to 4 ns after the take the acknowledge has not
+    // passed the ring's synchronizer, so the ring reset hides it, while the core still applies the commit.
+    $display("pwe_ring_tb: ring reset after the core takes a commit that follows a core reset");
+    outcome_count[0] = 0;
+    outcome_count[1] = 0;
+    for (int step = 0; step < 16; step++) begin
+      logic [127:0] key;
+      logic [7:0]   id;
+      int           delay;
+      int           takes_before;
+      key = {32'(step), 96'h4};
+      id = 8'h90 + 8'(step);
+      delay = 1 + step * (4 * RING_HALF - 2) / 15;
+      take_delay = step % 3;
+
+      // Reset the core and check that the last ID is refused
+      core_reset_pulse();
+      settle();
+      read_status(status);
+      if ((status & 16'h0013) !== 16'h0010) fail($sformatf("step %0d: status %h after a core reset", step, status));
+      if (step > 0) expect_commit("previous ID after a core reset", REFUSED);
+
+      // Commit a new ID and reset the ring that long after the take
+      write_config(key, id, 40'h00_0000_0000, 40'h00_9000_0000);
+      takes_before = take_count;
+      push_word(1'b1, header(RING_NODE, 1'b1, REG_CONTROL), header(RING_NODE, 1'b1, REG_CONTROL), 1'b1, 0);
+      push_word(1'b0, 16'h0001, 16'h0001, 1'b1, 0);
+      @(posedge clk iff commit_take);
+      #(delay);
+      ring_rst_pin_n = 1'b0;
+      #(RESET_RING_CYCLES * 2 * RING_HALF);
+      ring_rst_pin_n = 1'b1;
+      model_clear();
+      drain();
+      wait_idle(status);
+      settle();
+      read_status(status);
+      outcome_count[delay < 2 * RING_HALF]++;
+
+      // Expect the applied key without the core reset, and the same ID accepted again
+      if (take_count == takes_before || core_key !== key) fail($sformatf("step %0d: the core did not take the commit", step));
+      if (!status[STATUS_KEY_VALID] || status[STATUS_CORE_RESET] || status[STATUS_COMMIT_BUSY]) begin
+        fail($sformatf("step %0d: status %h after a ring reset %0d ps after the take, expected 0001", step, status, delay));
+      end
+      write_config(key, id, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("same ID, applied since the core reset", APPLIED);
+    end
+    take_delay = 2;
+    $display("  %0d ring resets within one ring cycle of the take, %0d later", outcome_count[1], outcome_count[0]);
 
     drain();
     if (errors == 0) begin
