@@ -97,8 +97,8 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
      - A surface compressed to one sector per block misses on every eighth writeback, and the resolved queue then holds only 8 sectors of
        engine work, about 6 cycles per sector at three engines
      - serious
-     - Not fixed in this plan: counter prefetch for queued writebacks is needed
-     - ``compressed``, listed as open
+     - Counter prefetch into two fill registers that install at the pipeline's first request (see the table below)
+     - ``compressed`` (``FIGURE cycles_per_sector``)
    * - 16
      - A ring reset that falls after the core has taken a commit that follows a core reset, but before the ring node has seen the
        acknowledge, leaves ``CORE_RESET`` set beside ``KEY_VALID``, and the ring node then refuses a repeat of that key ID
@@ -106,3 +106,108 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
      - The ring-side flag is also cleared by a key in the core status, which a ring reset cannot hide, and ``CORE_RESET`` reads 0
        while that status shows a key. Status taken before a core reset ends is discarded, so the key comes from a later commit
      - ``resets``, ring unit testbench
+
+Counter prefetch
+----------------
+
+The prefetch for finding 15 was worked through twice. In its first form a fill reserved its victim way when it started and wrote its
+beats into the banks. Cases P1 to P4 showed four ways in which that form lets memory hold a counter lower than one already used, so that
+a later writeback reuses a (key, address, counter) triple. The specification then had fills land in a 64-byte buffer of their own and
+install at the pipeline's first request. Cases R1 to R5 and M1 to M6 came from a reading of that specification and the requirements
+alone, made apart from its writing, and the specification was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Lines A, B and C share a set and A is LRU. A fill of C reserves A's way, a request for A ahead of it in the queue then hits A and
+       writes n+1, and C's fill overwrites the way, so the next writeback of that block takes n+1 again
+     - serious
+     - No victim is chosen before the pipeline reaches the line; the fill waits in its own buffer
+     - ``model`` (three lines of one set in the queue's window), counter-reuse check on every run
+   * - P2
+     - A request waits on a fill while a younger one has read the tags. The install frees the register, the younger one compares stale
+       tags, misses, and fetches the line into the other way, so the line is valid in both ways
+     - serious
+     - After an install or a wait the waiting request and every younger one replay from edge 1; a register keeps matching until no
+       older tag read is left; an overtaken prefetcher tag read is discarded
+     - pipeline model, ``model`` (cold one-sector surfaces), ``compressed``
+   * - P3
+     - After a fence every victim is dirty. Two fills are issued and W is held off for 60 cycles, so a victim cannot leave the banks, and
+       a fill's beats either overwrite its dirty counters or hang
+     - serious
+     - Beats land in the register's buffer, and the install waits for the victim to leave
+     - ``compressed`` (AW and W held off after its fence), ``model`` (dirty victims under write back-pressure)
+   * - P4
+     - A victim evicted into the counter-line buffer while AWREADY is low is in no outstanding-write table, so a request for it fetches
+       the old counters from memory
+     - serious
+     - A victim's line enters the outstanding counter-writeback table when it leaves the banks, and no fill reads a line in the table
+     - message model, ``model`` (AWREADY held low across an eviction, then a request to the victim)
+   * - R1
+     - The prefetcher and the pipeline allocate a register for one line in the same cycle. One installs, the line is written and evicted,
+       and the other, still Full with the old counters, installs them later
+     - serious
+     - One allocator serves both, the pipeline first, and compares each request against the register allocated in the same cycle
+     - pipeline model, ``prefetch``, counter-reuse check on every run
+   * - R2
+     - A continuing writeback takes the open-writeback register's counter without a lookup, so the line prefetched for it is never
+       installed and the next fence waits for ever on a Full register
+     - serious
+     - The drain cancels every register once the queue and the pipeline are idle, before the counter sweep
+     - ``prefetch`` (continuation whose line was evicted, then a fence)
+   * - R3
+     - After an error halt the prefetcher starts a fill that the halted write-out never issues, and a fence during the halt never ends
+     - serious
+     - No fill starts from the halt on, and the drop of the queue cancels every register again
+     - ``prefetch`` (error with new lines queued, then a fence)
+   * - R4
+     - A core reset turns a register whose read is on the bus into one waiting for beats that never come, because the interconnect is
+       reset with the core
+     - serious
+     - A core reset frees every register and clears the write-out's list of outstanding reads
+     - ``prefetch`` (core reset with a fill's beats held off, then a fence within 150 cycles, a commit and a miss)
+   * - R5
+     - At three engines a metadata line that opens a new counter line still misses, about 4.0 to 4.1 cycles per sector on the
+       one-sector-per-block surface against 4
+     - serious at three engines
+     - A cancelled read frees its register at once. The metadata counter line is not prefetched; this build has two engines, where the
+       limit is 6 cycles per sector
+     - not run at three engines; ``compressed`` at two
+   * - M1
+     - A commit that cancels the registers while the pipeline waits on a fill leaves the pipeline waiting
+     - minor
+     - The drain cancels leftovers only once the pipeline is idle, so the commit's own cancel finds every register free
+     - ``prefetch`` (commit while a miss waits)
+   * - M2
+     - A victim's dirty bit read before a write at edge 4 lands drops that write's increment
+     - minor
+     - The dirty bit is set at edge 3, and the victim is chosen after any write at edge 4 has landed
+     - ``prefetch`` (three requests in one set), pipeline model
+   * - M3
+     - A request that matches a register still marked Full after its install installs the line a second time
+     - minor
+     - An Installed state, whose match replays the request
+     - pipeline model
+   * - M4
+     - The prefetcher's distance after a commit, a halt, a drop or a core reset is not defined
+     - minor
+     - Each sets it to 0, and it never goes below 0
+     - ``commit``, ``errors``, ``resets``
+   * - M5
+     - The tag macros' single port is shared by the pipeline, installs, the sweep and the prefetcher with no order
+     - minor
+     - Pipeline reads first, then installs and the sweep, then the prefetcher, which waits at its line
+     - pipeline model
+   * - M6
+     - The write register is said to give the wire a cycle of its own, but the increment and the wire to the register share a cycle
+     - minor
+     - The register is placed beside its bank column, so the bank's write pins are driven straight from a flop
+     - sign-off ``slack``
+
