@@ -81,3 +81,10 @@ views-check-negative:
 	    echo "views-check failed on a broken $$case, as it must: $$(grep -m1 -E 'Error|ERROR' $$bad/log/check.log)"; \
 	  fi; \
 	done
+
+# Write the pin order of a database into the documents
+PIN_ORDER_DB ?= $(or $(BUILD),build)/flow/6_final.odb
+.PHONY: pin-order
+pin-order:
+	@test -f $(PIN_ORDER_DB) || { echo "pin-order: $(PIN_ORDER_DB) is missing; run make final first"; exit 1; }
+	PIN_ORDER_DB=$(PIN_ORDER_DB) PIN_ORDER_OUT=doc/pin_order.rst openroad -exit -no_init -no_splash -threads 2 scripts/pin_order.tcl
