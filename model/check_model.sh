@@ -6,8 +6,9 @@ model=$1
 deadlock=$2
 rule=${3:-}
 out=${MODEL_OUT:-build/model}
-threads=${MODEL_THREADS:-4}
+threads=${MODEL_THREADS:-3}
 limit=${MODEL_TIMEOUT:-300}
+memory=${MODEL_MEMORY:-6000}
 
 name=$(basename "$model" .m)
 source=$model
@@ -33,9 +34,9 @@ rumur --quiet --threads "$threads" --deadlock-detection "$deadlock" --colour off
 gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || { echo "FAIL $name: verifier does not compile"; exit 1; }
 
 # Run the verifier
-echo "model $name: exploring (limit ${limit} s, $threads threads)"
+echo "model $name: exploring (limit ${limit} s, ${memory} MB, $threads threads)"
 start=$(date +%s)
-timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
+( ulimit -v $(( memory * 1024 )); exec timeout "$limit" "$out/$name" ) > "$out/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$out/$name.log" | tail -1)

@@ -1,18 +1,14 @@
 -- Counter line messages
 
--- One cache set with one way and two counter lines that both map to it, so
--- every switch between the lines is a miss with an eviction. Line 0 holds
--- the counter of a metadata block and line 1 the counter of a data block.
--- Each rule is one step of one agent: the counter cache, the write-out,
--- memory or control. A message is consumed by one rule that checks that
--- its receiver expects it.
-
 const
-  USES_PER_KEY: 3;
+  USES_FIRST_KEY: 3;
+  USES_LATER_KEY: 2;
   KEY_EPOCHS: 3;
   CTR_MAX: 7;
+  LINE_COUNT: 3;
+  QUEUE_DEPTH: 2;
+  FILL_COUNT: 2;
   RES_DEPTH: 2;
-  CWB_DEPTH: 2;
   WRITE_DEPTH: 3;
   ERROR_LIMIT: 1;
   FENCE_LIMIT: 1;
@@ -20,17 +16,20 @@ const
 
   -- Ordering rules; a run with one set to 0 must fail
   FILL_HOLD: 1;
+  TRACK_FROM_BANKS: 1;
+  VICTIM_BEFORE_INSTALL: 1;
   MERGE_WAIT: 1;
   HALT_ABANDONS_FILL: 1;
   HALT_KEEPS_FILL_BEATS: 1;
   ZERO_ON_ID_REUSE: 1;
 
 type
-  line_t: 0..1;
+  line_t: 0..LINE_COUNT-1;
+  fill_t: 0..FILL_COUNT-1;
   ctr_t: 0..CTR_MAX;
   id_t: 0..2;
   epoch_t: 0..KEY_EPOCHS-1;
-  use_count_t: 0..USES_PER_KEY;
+  use_count_t: 0..USES_FIRST_KEY;
   kind_t: enum { K_DATA, K_META, K_COUNTER };
 
   slot_t: record
@@ -51,7 +50,6 @@ type
     line: line_t;
     id: id_t;
     ctr: ctr_t;
-    epoch: epoch_t;
   end;
 
   write_t: record
@@ -60,6 +58,7 @@ type
     id: id_t;
     ctr: ctr_t;
     epoch: epoch_t;
+    sent: boolean;
   end;
 
   word_t: record
@@ -72,14 +71,16 @@ type
     ctr: ctr_t;
   end;
 
-  fill_beat_t: record
-    valid: boolean;
-    id: id_t;
-    ctr: ctr_t;
+  fill_state_t: enum { FR_FREE, FR_WAITING, FR_READING, FR_FULL, FR_DROPPED };
+
+  fill_reg_t: record
+    state: fill_state_t;
+    line: line_t;
+    word: word_t;
     failed: boolean;
   end;
 
-  cc_state_t: enum { CC_IDLE, CC_EVICT, CC_FILL_REQ, CC_FILL_WAIT, CC_FLUSH, CC_FLUSH_DONE };
+  cc_state_t: enum { CC_IDLE, CC_WAIT_FILL, CC_FLUSH, CC_FLUSH_DONE };
   merge_state_t: enum { MG_IDLE, MG_READ, MG_DONE, MG_FAILED };
   control_t: enum { C_RUN, C_FENCE_DRAIN, C_FENCE_FLUSH, C_FENCE_QUIET,
                     C_COMMIT_DRAIN, C_COMMIT_FLUSH, C_COMMIT_QUIET };
@@ -95,32 +96,30 @@ var
   flush_req: boolean;
   flush_invalidate: boolean;
 
+  -- Requests in the order the pipeline takes them, metadata included
+  queue: array [0..QUEUE_DEPTH-1] of line_t;
+  queue_count: 0..QUEUE_DEPTH;
+
   -- Counter cache
   cc: cc_state_t;
   slot: slot_t;
-  miss_line: line_t;
-
-  -- Counter cache to write-out
-  fill_req: boolean;
-  fill_line: line_t;
+  miss_fill: fill_t;
+  fills: array [fill_t] of fill_reg_t;
 
   -- Write-out
   wo_error: boolean;
   res: array [0..RES_DEPTH-1] of use_t;
   res_count: 0..RES_DEPTH;
-  cwb: array [0..CWB_DEPTH-1] of cwb_t;
-  cwb_count: 0..CWB_DEPTH;
+  cwb_valid: boolean;
+  cwb: cwb_t;
   merge_state: merge_state_t;
   merge_word: data_t;
+  reads: array [0..FILL_COUNT-1] of fill_t;
+  read_count: 0..FILL_COUNT;
 
-  -- Write-out to memory, in AW order, each until its response
+  -- Writes in AW order, each until its response
   writes: array [0..WRITE_DEPTH-1] of write_t;
   write_count: 0..WRITE_DEPTH;
-  fill_read: boolean;
-  fill_read_line: line_t;
-
-  -- Memory to counter cache
-  fill_beat: fill_beat_t;
 
   -- Memory
   counter_mem: array [line_t] of word_t;
@@ -134,12 +133,19 @@ begin
   return (e % 2) + 1;
 end;
 
-function counter_write_pending(l: line_t): boolean;
+function under_key(w: word_t): ctr_t;
 begin
-  for i := 0 to CWB_DEPTH-1 do
-    if i < cwb_count & cwb[i].line = l then
-      return true;
-    end;
+  if w.id = key_id(epoch) then
+    return w.ctr;
+  end;
+  return 0;
+end;
+
+-- Outstanding counter-writeback table
+function in_table(l: line_t): boolean;
+begin
+  if TRACK_FROM_BANKS = 1 & cwb_valid & cwb.line = l then
+    return true;
   end;
   for i := 0 to WRITE_DEPTH-1 do
     if i < write_count & writes[i].kind = K_COUNTER & writes[i].line = l then
@@ -149,10 +155,77 @@ begin
   return false;
 end;
 
+-- The counter-line buffer is full until its W beats are taken
+function buffer_busy(): boolean;
+begin
+  if cwb_valid then
+    return true;
+  end;
+  for i := 0 to WRITE_DEPTH-1 do
+    if i < write_count & writes[i].kind = K_COUNTER & !writes[i].sent then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function present(l: line_t): boolean;
+begin
+  return slot.valid & slot.line = l;
+end;
+
+function holder(l: line_t): 0..FILL_COUNT;
+begin
+  for f: fill_t do
+    if (fills[f].state = FR_WAITING | fills[f].state = FR_READING | fills[f].state = FR_FULL)
+       & fills[f].line = l then
+      return f;
+    end;
+  end;
+  return FILL_COUNT;
+end;
+
+function free_fill(): 0..FILL_COUNT;
+begin
+  for f: fill_t do
+    if fills[f].state = FR_FREE then
+      return f;
+    end;
+  end;
+  return FILL_COUNT;
+end;
+
+function fills_free(): boolean;
+begin
+  return forall f: fill_t do fills[f].state = FR_FREE endforall;
+end;
+
 function write_out_quiet(): boolean;
 begin
-  return res_count = 0 & cwb_count = 0 & write_count = 0 & !fill_read
-         & !fill_req & !fill_beat.valid & merge_state = MG_IDLE;
+  return res_count = 0 & !cwb_valid & write_count = 0 & read_count = 0
+         & merge_state = MG_IDLE & fills_free();
+end;
+
+function all_quiet(): boolean;
+begin
+  return control = C_RUN & cc = CC_IDLE & queue_count = 0 & write_out_quiet();
+end;
+
+-- Newest copy of a counter line: the slot, then the table, then memory
+function newest(l: line_t): ctr_t;
+begin
+  if present(l) then
+    return slot.ctr;
+  end;
+  if cwb_valid & cwb.line = l then
+    return cwb.ctr;
+  end;
+  for i := WRITE_DEPTH-1 to 0 by -1 do
+    if i < write_count & writes[i].kind = K_COUNTER & writes[i].line = l then
+      return writes[i].ctr;
+    end;
+  end;
+  return under_key(counter_mem[l]);
 end;
 
 -- Take a counter for a writeback and hand it to the write-out
@@ -182,22 +255,31 @@ begin
   res_count := res_count - 1;
 end;
 
-procedure pop_cwb();
+procedure pop_queue();
 begin
-  for i := 0 to CWB_DEPTH-2 do
-    cwb[i] := cwb[i+1];
+  for i := 0 to QUEUE_DEPTH-2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i+1];
+    else
+      undefine queue[i];
+    end;
   end;
-  undefine cwb[CWB_DEPTH-1];
-  cwb_count := cwb_count - 1;
+  undefine queue[QUEUE_DEPTH-1];
+  queue_count := queue_count - 1;
 end;
 
-procedure push_cwb();
+procedure push_victim();
 begin
-  cwb[cwb_count].line := slot.line;
-  cwb[cwb_count].id := key_id(epoch);
-  cwb[cwb_count].ctr := slot.ctr;
-  cwb[cwb_count].epoch := epoch;
-  cwb_count := cwb_count + 1;
+  cwb_valid := true;
+  cwb.line := slot.line;
+  cwb.id := key_id(epoch);
+  cwb.ctr := slot.ctr;
+end;
+
+procedure clear_fill(f: fill_t);
+begin
+  undefine fills[f];
+  fills[f].state := FR_FREE;
 end;
 
 procedure push_write(kind: kind_t; l: line_t; id: id_t; c: ctr_t; e: epoch_t);
@@ -206,11 +288,13 @@ begin
   writes[write_count].line := l;
   if kind = K_COUNTER then
     writes[write_count].id := id;
+    undefine writes[write_count].epoch;
   else
     undefine writes[write_count].id;
+    writes[write_count].epoch := e;
   end;
   writes[write_count].ctr := c;
-  writes[write_count].epoch := e;
+  writes[write_count].sent := false;
   write_count := write_count + 1;
 end;
 
@@ -221,6 +305,28 @@ begin
   end;
   undefine writes[WRITE_DEPTH-1];
   write_count := write_count - 1;
+end;
+
+-- Cancel every fill register: a read on the bus completes and is dropped
+procedure cancel_fills();
+begin
+  for f: fill_t do
+    switch fills[f].state
+    case FR_WAITING:
+      if HALT_ABANDONS_FILL = 1 then
+        clear_fill(f);
+      end;
+    case FR_READING:
+      if HALT_KEEPS_FILL_BEATS = 1 then
+        undefine fills[f];
+        fills[f].state := FR_DROPPED;
+      else
+        clear_fill(f);
+      end;
+    case FR_FULL:
+      clear_fill(f);
+    end;
+  end;
 end;
 
 -- Check that every counter and sector of this key has reached memory
@@ -248,29 +354,30 @@ begin
   control := C_RUN;
   epoch := 0;
   halted := false;
-  uses_left := USES_PER_KEY;
+  uses_left := USES_FIRST_KEY;
   fences_left := FENCE_LIMIT;
   errors_left := ERROR_LIMIT;
   flush_req := false;
   flush_invalidate := false;
+  undefine queue;
+  queue_count := 0;
   cc := CC_IDLE;
   clear_cc();
-  undefine miss_line;
-  fill_req := false;
-  undefine fill_line;
+  undefine miss_fill;
+  for f: fill_t do
+    clear_fill(f);
+  end;
   wo_error := false;
   undefine res;
   res_count := 0;
+  cwb_valid := false;
   undefine cwb;
-  cwb_count := 0;
   merge_state := MG_IDLE;
   undefine merge_word;
+  undefine reads;
+  read_count := 0;
   undefine writes;
   write_count := 0;
-  fill_read := false;
-  undefine fill_read_line;
-  undefine fill_beat;
-  fill_beat.valid := false;
   for l: line_t do
     counter_mem[l].id := 0;
     counter_mem[l].ctr := 0;
@@ -283,100 +390,89 @@ begin
   end;
 end;
 
--- Counter cache
+-- Streams
 
 ruleset l: line_t do
-  rule "cache takes a writeback"
-    control = C_RUN & !halted & !flush_req & cc = CC_IDLE & uses_left > 0 & res_count < RES_DEPTH
+  rule "stream queues a writeback"
+    control = C_RUN & !halted & uses_left > 0 & queue_count < QUEUE_DEPTH
   ==>
   begin
+    queue[queue_count] := l;
+    queue_count := queue_count + 1;
     uses_left := uses_left - 1;
-    if slot.valid & slot.line = l then
-      use_counter(l);
-    else
-      miss_line := l;
-      if slot.valid & slot.dirty then
-        cc := CC_EVICT;
-      else
-        clear_cc();
-        cc := CC_FILL_REQ;
-        fill_req := true;
-        fill_line := l;
-      end;
-    end;
   end;
 end;
 
-rule "cache pushes the dirty victim"
-  cc = CC_EVICT & !halted & cwb_count < CWB_DEPTH
-==>
-begin
-  push_cwb();
-  clear_cc();
-  cc := CC_FILL_REQ;
-  fill_req := true;
-  fill_line := miss_line;
+-- Prefetcher, which may start a fill for any queued data line in any order
+
+ruleset i: 0..QUEUE_DEPTH-1 do
+  rule "prefetcher starts a fill"
+    i < queue_count & control = C_RUN & !halted & queue[i] != META_LINE
+    & !present(queue[i]) & holder(queue[i]) = FILL_COUNT & free_fill() < FILL_COUNT
+  ==>
+  var f: fill_t;
+  begin
+    f := free_fill();
+    fills[f].state := FR_WAITING;
+    fills[f].line := queue[i];
+  end;
 end;
 
-rule "cache abandons the eviction on a halt"
-  cc = CC_EVICT & halted
-==>
-begin
-  cc := CC_IDLE;
-  undefine miss_line;
-end;
+-- Counter cache
 
-rule "cache withdraws the fill request on a halt"
-  cc = CC_FILL_REQ & halted & HALT_ABANDONS_FILL = 1
+rule "cache takes a writeback"
+  cc = CC_IDLE & queue_count > 0 & !halted & !flush_req & res_count < RES_DEPTH
 ==>
+var l: line_t; f: 0..FILL_COUNT;
 begin
-  fill_req := false;
-  undefine fill_line;
-  cc := CC_IDLE;
-  undefine miss_line;
-end;
-
-rule "cache drops an accepted fill on a halt"
-  cc = CC_FILL_WAIT & halted & HALT_KEEPS_FILL_BEATS = 0
-==>
-begin
-  cc := CC_IDLE;
-  undefine miss_line;
-end;
-
-rule "cache receives the fill"
-  fill_beat.valid
-==>
-var c: ctr_t;
-begin
-  switch cc
-  case CC_FILL_WAIT:
-    if fill_beat.failed then
-      clear_cc();
-    else
-      if fill_beat.id = key_id(epoch) then
-        c := fill_beat.ctr;
-      else
-        c := 0;
-      end;
-      if used[epoch][miss_line] != 0 then
-        assert c = used[epoch][miss_line] "stale counter line filled";
-      end;
-      slot.valid := true;
-      slot.line := miss_line;
-      slot.ctr := c;
-      slot.dirty := false;
-      if !halted then
-        use_counter(miss_line);
-      end;
-    end;
-    cc := CC_IDLE;
-    undefine miss_line;
+  l := queue[0];
+  pop_queue();
+  if present(l) then
+    use_counter(l);
   else
-    error "fill beat that the cache does not expect";
+    f := holder(l);
+    if f = FILL_COUNT then
+      f := free_fill();
+      assert f < FILL_COUNT "miss with no fill register free";
+      fills[f].state := FR_WAITING;
+      fills[f].line := l;
+    end;
+    miss_fill := f;
+    cc := CC_WAIT_FILL;
   end;
-  undefine fill_beat;
-  fill_beat.valid := false;
+end;
+
+-- The victim leaves for the counter-line buffer at the install
+rule "cache installs the fill"
+  cc = CC_WAIT_FILL & !halted & fills[miss_fill].state = FR_FULL & !fills[miss_fill].failed
+  & (VICTIM_BEFORE_INSTALL = 0 | !(slot.valid & slot.dirty) | !buffer_busy())
+==>
+var l: line_t; c: ctr_t;
+begin
+  if slot.valid & slot.dirty & !buffer_busy() then
+    push_victim();
+  end;
+  l := fills[miss_fill].line;
+  c := under_key(fills[miss_fill].word);
+  if used[epoch][l] != 0 then
+    assert c = used[epoch][l] "stale counter line installed";
+  end;
+  slot.valid := true;
+  slot.line := l;
+  slot.ctr := c;
+  slot.dirty := false;
+  clear_fill(miss_fill);
+  undefine miss_fill;
+  cc := CC_IDLE;
+  use_counter(l);
+end;
+
+rule "cache abandons the fill on a halt"
+  cc = CC_WAIT_FILL & halted
+==>
+begin
+  undefine miss_fill;
+  cc := CC_IDLE;
 end;
 
 rule "cache starts the flush"
@@ -387,10 +483,10 @@ begin
 end;
 
 rule "cache writes back a dirty line"
-  cc = CC_FLUSH & !halted & slot.valid & slot.dirty & cwb_count < CWB_DEPTH
+  cc = CC_FLUSH & !halted & slot.valid & slot.dirty & !buffer_busy()
 ==>
 begin
-  push_cwb();
+  push_victim();
   slot.dirty := false;
 end;
 
@@ -413,28 +509,24 @@ end;
 
 -- Write-out
 
-rule "write-out accepts the fill"
-  fill_req & !wo_error & !fill_read & (FILL_HOLD = 0 | !counter_write_pending(fill_line))
-==>
-begin
-  switch cc
-  case CC_FILL_REQ:
-    fill_read := true;
-    fill_read_line := fill_line;
-    fill_req := false;
-    undefine fill_line;
-    cc := CC_FILL_WAIT;
-  else
-    error "fill request that the write-out does not expect";
+ruleset f: fill_t do
+  rule "write-out issues a fill read"
+    fills[f].state = FR_WAITING & !wo_error & (FILL_HOLD = 0 | !in_table(fills[f].line))
+  ==>
+  begin
+    fills[f].state := FR_READING;
+    reads[read_count] := f;
+    read_count := read_count + 1;
   end;
 end;
 
 rule "write-out issues a counter line"
-  cwb_count > 0 & !wo_error & write_count < WRITE_DEPTH
+  cwb_valid & !wo_error & write_count < WRITE_DEPTH
 ==>
 begin
-  push_write(K_COUNTER, cwb[0].line, cwb[0].id, cwb[0].ctr, cwb[0].epoch);
-  pop_cwb();
+  push_write(K_COUNTER, cwb.line, cwb.id, cwb.ctr, 0);
+  cwb_valid := false;
+  undefine cwb;
 end;
 
 rule "write-out issues a sector write"
@@ -461,24 +553,37 @@ begin
 end;
 
 rule "write-out drops work after an error"
-  wo_error & (res_count > 0 | cwb_count > 0) & merge_state != MG_READ
+  wo_error & (res_count > 0 | cwb_valid) & merge_state != MG_READ
 ==>
 begin
   if res_count > 0 then
     pop_res();
   end;
-  if cwb_count > 0 then
-    pop_cwb();
-  end;
+  cwb_valid := false;
+  undefine cwb;
   merge_state := MG_IDLE;
   undefine merge_word;
 end;
 
--- Memory
+-- Interconnect and memory
+
+rule "interconnect takes the next write data"
+  write_count > 0 & !writes[write_count-1].sent
+==>
+var done: boolean;
+begin
+  done := false;
+  for i := 0 to WRITE_DEPTH-1 do
+    if !done & i < write_count & !writes[i].sent then
+      writes[i].sent := true;
+      done := true;
+    end;
+  end;
+end;
 
 ruleset failed: boolean do
   rule "memory completes the oldest write"
-    write_count > 0 & (!failed | errors_left > 0)
+    write_count > 0 & writes[0].sent & (!failed | errors_left > 0)
   ==>
   begin
     if failed then
@@ -502,20 +607,35 @@ ruleset failed: boolean do
     pop_write();
   end;
 
-  rule "memory returns the fill"
-    fill_read & !fill_beat.valid & (!failed | errors_left > 0)
+  rule "memory returns the oldest fill read"
+    read_count > 0 & (!failed | errors_left > 0)
   ==>
+  var f: fill_t;
   begin
-    fill_beat.valid := true;
-    fill_beat.id := counter_mem[fill_read_line].id;
-    fill_beat.ctr := counter_mem[fill_read_line].ctr;
-    fill_beat.failed := failed;
+    f := reads[0];
+    for i := 0 to FILL_COUNT-2 do
+      if i + 1 < read_count then
+        reads[i] := reads[i+1];
+      else
+        undefine reads[i];
+      end;
+    end;
+    undefine reads[FILL_COUNT-1];
+    read_count := read_count - 1;
+    switch fills[f].state
+    case FR_READING:
+      fills[f].state := FR_FULL;
+      fills[f].word := counter_mem[fills[f].line];
+      fills[f].failed := failed;
+    case FR_DROPPED:
+      clear_fill(f);
+    else
+      error "fill beat that the cache does not expect";
+    end;
     if failed then
       errors_left := errors_left - 1;
       wo_error := true;
     end;
-    fill_read := false;
-    undefine fill_read_line;
   end;
 
   rule "memory returns the metadata line"
@@ -542,6 +662,9 @@ rule "control raises the halt"
 ==>
 begin
   halted := true;
+  cancel_fills();
+  undefine queue;
+  queue_count := 0;
 end;
 
 rule "control starts a fence"
@@ -560,7 +683,7 @@ begin
 end;
 
 rule "fence drained"
-  control = C_FENCE_DRAIN & cc = CC_IDLE & res_count = 0
+  control = C_FENCE_DRAIN & cc = CC_IDLE & queue_count = 0 & res_count = 0 & fills_free()
 ==>
 begin
   if halted then
@@ -591,7 +714,7 @@ begin
 end;
 
 rule "commit drained"
-  control = C_COMMIT_DRAIN & cc = CC_IDLE & res_count = 0
+  control = C_COMMIT_DRAIN & cc = CC_IDLE & queue_count = 0 & res_count = 0 & fills_free()
 ==>
 begin
   if halted then
@@ -634,24 +757,42 @@ begin
   end;
   halted := false;
   wo_error := false;
-  uses_left := USES_PER_KEY;
+  uses_left := USES_LATER_KEY;
   control := C_RUN;
 end;
 
 rule "nothing left to do"
-  control = C_RUN & cc = CC_IDLE & write_out_quiet() & (halted | uses_left = 0)
-  & fences_left = 0 & epoch = KEY_EPOCHS-1
+  all_quiet() & (halted | uses_left = 0) & fences_left = 0 & epoch = KEY_EPOCHS-1
 ==>
 begin
 end;
 
+-- Safety: no counter line is ever held below a counter already used
+invariant "newest copy of a counter line below a counter already used"
+  wo_error | halted
+  | forall l: line_t do newest(l) >= used[epoch][l] endforall;
+
+invariant "fill buffer below a counter already used"
+  wo_error | halted
+  | forall f: fill_t do
+      fills[f].state != FR_FULL | under_key(fills[f].word) >= used[epoch][fills[f].line]
+    endforall;
+
 -- Progress
-liveness "every agent can reach quiet" control = C_RUN & cc = CC_IDLE & write_out_quiet();
+liveness "every agent can reach quiet" all_quiet();
 
 -- Reachability of the cases that the checks above rely on
-cover "fill held behind a counter line write" fill_req & counter_write_pending(fill_line);
+cover "fill read held behind a counter line write"
+  exists f: fill_t do fills[f].state = FR_WAITING & in_table(fills[f].line) endexists;
+cover "fill read held by a victim before its AW"
+  exists f: fill_t do fills[f].state = FR_WAITING & cwb_valid & cwb.line = fills[f].line endexists;
+cover "two fill reads on the bus" read_count = FILL_COUNT;
+cover "install waiting for the counter-line buffer"
+  cc = CC_WAIT_FILL & fills[miss_fill].state = FR_FULL & slot.valid & slot.dirty & buffer_busy();
+cover "counter line with its AW taken and its W held"
+  exists i: 0..WRITE_DEPTH-1 do i < write_count & writes[i].kind = K_COUNTER & !writes[i].sent endexists;
 cover "merge read waiting for a write response" res_count > 0 & res[0].merge & merge_state = MG_IDLE & write_count > 0;
-cover "two counter lines queued" cwb_count = CWB_DEPTH;
-cover "halt with a fill requested" halted & cc = CC_FILL_REQ;
+cover "halt with a fill waiting for its read" halted & cc = CC_WAIT_FILL;
+cover "fill dropped on the bus after a halt" exists f: fill_t do fills[f].state = FR_DROPPED endexists;
 cover "error during a fence" control = C_FENCE_QUIET & wo_error;
 cover "key ID reused by the third key" epoch = 2 & uses_left = 0;
