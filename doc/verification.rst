@@ -35,7 +35,8 @@ Testbench structure
      - ``make bench``: builds the bench with Verilator and runs every run
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns at sign-off). ``ring_clk`` runs at 4.0 ns with a phase offset of 1.37 ns, so
-its edges drift against ``clk``. The bench samples outputs at the rising edge and drives its inputs 100 ps after it, so that flops
+its edges drift against ``clk``. A run can change either period between edges and stretch one ``ring_clk`` cycle to move its phase.
+Only ``test=commit`` does, for the part described under Runs, and every other run keeps both clocks at their own periods. The bench samples outputs at the rising edge and drives its inputs 100 ps after it, so that flops
 behind a clock gate, which see the edge a moment later, still take the old values. The run sequences act at the falling edge of
 ``clk``.
 
@@ -109,7 +110,8 @@ Both bits together fail the run, because ``CORE_RESET`` means a core reset since
 end first and the failure names every ring cycle where it happened. The bench follows whichever outcome ``STATUS`` shows and checks
 that ``FENCE_ACTIVE`` still rises and falls with a held fence.
 Whenever the bench waits for a commit to finish, ``COMMIT_BUSY`` must read clear twice more once it has cleared, since no new request
-was made.
+was made. In the part of ``test=commit`` with other clock periods, ``STATUS`` is read back to back, one frame every two ring cycles,
+from the request until eight reads are clear, and ``COMMIT_BUSY`` must never read set again once it has read clear.
 
 Memory model
 ------------
@@ -186,8 +188,10 @@ Runs
        a fence and a fence during a commit. A commit held behind a fence that stays high, with other key registers loaded and
        ``CONTROL`` written again (refused), must apply the first key and ID. After a halt, a commit to a new ID drains behind a late
        write response while a second commit, back to the halted ID with a new key, is written as soon as the ring accepts it. Both
-       must apply in order.
-     - findings 4, 11, 12 and 14, snapshot and commit handshake
+       must apply in order. Last, four commits in traffic at each ``clk`` period of 1.5, 2.6, 5, 7 and 8 ns against the ring's 4 ns,
+       with the ring clock's phase moved before each, ``STATUS`` read back to back through each commit and a held fence shown in
+       ``STATUS`` after it.
+     - findings 4, 11, 12 and 14, snapshot and commit handshake, status handshake at other clock ratios
    * - ``test=errors``
      - SLVERR on a sector write with a fence during the halt and ``DROPPED`` read, SLVERR on a counter-line writeback followed by a miss
        on its line, DECERR on a fill, refusal of the same ID and resumption with a new one, and an error in the drain of a fence, of a
@@ -394,10 +398,13 @@ bars of 26 and 14. Mutant 1 is caught by the eviction check in ``test=metadata``
      - Why it survives
    * - 92
      - The ring node's status acknowledge drops after one ring cycle while the request is still high
-     - The ring node then captures the core's held status every other ring cycle, and the core still sees each acknowledge and
-       reloads its hold. In a zero-delay simulation every capture is a whole and recent status word, so ``STATUS`` only follows the
-       core sooner. The fault lets the ring node capture the held word while the core reloads it, which a zero-delay simulation
-       cannot show. The ring reset sweep and the ``COMMIT_BUSY`` check pass with it.
+     - Caught now by ``test=commit``. The ring node captures the core's held status every other ring cycle while the request is
+       high. At ``clk`` periods from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an
+       acknowledge pulse altogether, so one old word is counted twice after a commit's acknowledge and ``COMMIT_BUSY`` clears
+       before the ring holds status from after the commit. With seed 4 the back-to-back reads see it at 7 ns (``STATUS`` 0003,
+       ``COMMIT_BUSY`` set again after 3 reads clear). With seeds 1, 2, 3, 5, 6, 7 and 8 the run also fails, at 5 ns or through
+       the commit drain's memory check at 8 ns, where the bench applies the commit too early. At 0.909 ns the core always
+       reloads first, so every capture was whole and recent and the mutant survived.
    * - 96
      - The previous value of the transfer acknowledge is inverted, so an acknowledge is taken one ring cycle late and then on every
        cycle that it stays high
