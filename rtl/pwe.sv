@@ -245,6 +245,9 @@ module pwe
   logic [33:0]  wbq_block;
   logic [1:0]   wbq_first;
   logic [2:0]   wbq_count;
+  logic [6:0]   look_distance;
+  logic         look_valid;
+  logic [33:0]  look_block;
   logic         res_valid;
   logic [33:0]  res_block;
   logic [1:0]   res_first;
@@ -288,6 +291,9 @@ module pwe
     .wbq_block       (wbq_block),
     .wbq_first       (wbq_first),
     .wbq_count       (wbq_count),
+    .look_distance   (look_distance),
+    .look_valid      (look_valid),
+    .look_block      (look_block),
     .res_valid       (res_valid),
     .res_block       (res_block),
     .res_first       (res_first),
@@ -305,6 +311,9 @@ module pwe
     .rq_merge        (rq_merge),
     .rq_counter      (rq_counter)
   );
+
+  // Look at the front until the counter cache reads ahead
+  assign look_distance = 7'd0;
 
   // Sector buffer
   logic         sb_pop;

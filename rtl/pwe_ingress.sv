@@ -41,6 +41,11 @@ module pwe_ingress
   output logic [1:0]   wbq_first,
   output logic [2:0]   wbq_count,
 
+  // Look-ahead into the writeback queue
+  input  logic [6:0]   look_distance,
+  output logic         look_valid,
+  output logic [33:0]  look_block,
+
   // Resolved counters from the counter cache
   input  logic         res_valid,
   input  logic [33:0]  res_block,
@@ -343,6 +348,34 @@ module pwe_ingress
       end else if (merge_possible && !queue_q.store_empty && queue_q.store_tail == 6'(i)) begin
         store_count_q[i] <= merged_count;
       end
+    end
+  end
+
+  // Read the entry at a distance behind the front, for the counter prefetch. Distance 0 is the front and distance d the
+  // store's entry d - 1. The result is registered, because the counter cache sits at the far end of the wire.
+  logic [6:0]   look_sum;
+  logic [5:0]   look_index;
+  logic         look_in_store;
+
+  assign look_sum = {1'b0, queue_q.store_read} + look_distance - 7'd1;
+  assign look_index = (look_sum >= 7'(STORE_DEPTH)) ? 6'(look_sum - 7'(STORE_DEPTH)) : look_sum[5:0];
+  assign look_in_store = (look_distance - 7'd1) < {1'b0, queue_q.store_used};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || drop) begin
+      look_valid <= 1'b0;
+    end else if (look_distance == 7'd0) begin
+      look_valid <= queue_q.front_valid;
+    end else begin
+      look_valid <= look_in_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_distance == 7'd0) begin
+      look_block <= queue_q.front_block;
+    end else begin
+      look_block <= store_block_q[look_index];
     end
   end
 

@@ -13,6 +13,7 @@ unit: unit-ingress unit-meta
 
 # Ingress and sector buffer, each seed also randomizing the state before reset
 unit-ingress:
+	mkdir -p $(INGRESS_UNIT)/ingress
 	@test -f $(firstword $(INGRESS_SRAM)) || { echo "unit-ingress: no pwe_sram_256x64 source"; exit 1; }
 	$(INGRESS_VERILATOR) --top-module pwe_ingress_tb -Mdir $(INGRESS_UNIT)/ingress \
 	  rtl/pwe_pkg.sv $(INGRESS_SRAM) rtl/pwe_ingress.sv rtl/pwe_sector_buffer.sv tb/unit/pwe_ingress_tb.sv
@@ -23,6 +24,7 @@ unit-ingress:
 
 # Metadata assembly
 unit-meta:
+	mkdir -p $(INGRESS_UNIT)/meta
 	@test -f $(firstword $(INGRESS_SRAM)) || { echo "unit-meta: no pwe_sram_256x64 source"; exit 1; }
 	$(INGRESS_VERILATOR) --top-module pwe_meta_assembly_tb -Mdir $(INGRESS_UNIT)/meta \
 	  rtl/pwe_pkg.sv $(INGRESS_SRAM) rtl/pwe_meta_assembly.sv tb/unit/pwe_meta_assembly_tb.sv

@@ -36,6 +36,9 @@ module pwe_ingress_tb;
   logic [33:0]  wbq_block;
   logic [1:0]   wbq_first;
   logic [2:0]   wbq_count;
+  logic [6:0]   look_distance = '0;
+  logic         look_valid;
+  logic [33:0]  look_block;
   logic         res_valid = 1'b0;
   logic [33:0]  res_block = '0;
   logic [1:0]   res_first = '0;
@@ -79,6 +82,9 @@ module pwe_ingress_tb;
     .wbq_block       (wbq_block),
     .wbq_first       (wbq_first),
     .wbq_count       (wbq_count),
+    .look_distance   (look_distance),
+    .look_valid      (look_valid),
+    .look_block      (look_block),
     .res_valid       (res_valid),
     .res_block       (res_block),
     .res_first       (res_first),
@@ -167,9 +173,26 @@ module pwe_ingress_tb;
   int           resolved_full_cycles = 0;
   int           push_stall_cycles = 0;
 
+  // Looks ahead, each waiting for its entry to reach the front
+  typedef struct {
+    logic [33:0] block;
+    int          remaining;
+  } look_t;
+
+  look_t        looks [$];
+  logic [6:0]   asked_distance = '0;
+  logic         asked_taken = 1'b0;
+  int           looks_checked = 0;
+  int           looks_far = 0;
+
   // Check every handshake at the clock edge
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n || drop) begin
+      looks.delete();
+      asked_distance = '0;
+      asked_taken = 1'b0;
+    end
     if (!rst_n) begin
       popped_last = 1'b0;
       buffered_sectors = 0;
@@ -221,6 +244,31 @@ module pwe_ingress_tb;
         void'(expected_meta.pop_front());
       end
     end
+
+    // A look answers for the entry at the distance asked one cycle earlier, which a take in that cycle moved one closer.
+    // Each is checked against the front when that entry is taken.
+    if (look_valid && !drop && !(asked_distance == 7'd0 && asked_taken)) begin
+      looks.push_back('{block: look_block, remaining: int'(asked_distance) - int'(asked_taken)});
+      if (asked_distance > 7'd40) begin
+        looks_far++;
+      end
+    end
+    if (wbq_valid && wbq_ready) begin
+      for (int i = looks.size() - 1; i >= 0; i--) begin
+        if (looks[i].remaining == 0) begin
+          if (looks[i].block != wbq_block) begin
+            fail($sformatf("look-ahead gave block %h, the entry taken at its place is %h", looks[i].block, wbq_block));
+          end
+          looks_checked++;
+          looks.delete(i);
+        end else begin
+          looks[i].remaining--;
+        end
+      end
+    end
+    asked_distance = look_distance;
+    asked_taken = wbq_valid && wbq_ready;
+    look_distance <= 7'($urandom_range(0, 64));
 
     // Writebacks taken by the counter cache
     if (wbq_valid && wbq_ready) begin
@@ -780,6 +828,11 @@ module pwe_ingress_tb;
     end
     $display("pwe_ingress_tb: merged writebacks %0d, cycles with queue full %0d, buffer full %0d, resolved full %0d, push stalled %0d",
              merged_writebacks, queue_full_cycles, buffer_full_cycles, resolved_full_cycles, push_stall_cycles);
+    $display("pwe_ingress_tb: %0d looks ahead checked at the front, %0d of them more than 40 entries back, %0d left",
+             looks_checked, looks_far, looks.size());
+    if (looks_checked == 0 || looks_far == 0 || looks.size() != 0) begin
+      fail("look-ahead port not exercised deep into the queue, or a look never reached the front");
+    end
 
     // Ready falls at the first edge in reset
     // The top level gates both ready outputs with its port reset, so the registers alone may stay high until the edge.
