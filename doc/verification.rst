@@ -375,6 +375,10 @@ What the bench does not check
   interface fixes is checked on every write: the line is one burst of exactly four beats, ``WLAST`` is on the fourth beat only, the
   beats come in AW order with no other burst between them, and beat ``b`` carries entries ``4b`` to ``4b+3``.
 * A commit with a new ID during a core reset is not run, since the interface leaves its outcome to ``STATUS``.
+* ``STATUS`` in the first ring cycles after a ring reset is not checked, because the interface does not say when the ring's copy of
+  the core status is whole again. The sweep over a commit reads it 32 ring cycles after the release. Read at once, the design
+  shows ``COMMIT_BUSY`` clear with ``CORE_RESET`` set and no key, the look of a lost commit, for about three status frames before
+  ``COMMIT_BUSY`` rises and the commit shows as applied (seed 7, ring reset 3 and 4 ring cycles into the transfer).
 * Scan ports are tied off. Scan shift is covered by its own simulation.
 
 Mutants
@@ -408,10 +412,14 @@ bars of 26 and 14. Mutant 1 is caught by the eviction check in ``test=metadata``
    * - 96
      - The previous value of the transfer acknowledge is inverted, so an acknowledge is taken one ring cycle late and then on every
        cycle that it stays high
-     - From the RTL, its only lasting effect at the ports is ``CORE_RESET`` left set when a ring reset falls in the first ring cycle
-       of the acknowledge.
-       With the mutant the sweep shows ``STATUS`` 0011 at 3, 4 and 5 ring cycles, against 3 and 4 on the design. That outcome now
-       fails ``test=resets``, but it fails on the design too, so the run stays out of the mutant check until the design is fixed.
+     - Survives on the design with the fix of review finding 16. At the ports it shows in three ways, and the interface fixes none
+       of them. ``COMMIT_BUSY`` stays set for about two more status captures after the acknowledge, which the core's own busy time
+       of about 30 ring cycles hides. A ring reset in one more ring cycle leaves ``CORE_RESET`` set until the ring next captures the
+       core's key: with seed 7 at 5 ring cycles the first reads after the ring reset give 0010 then 0012, where the design gives
+       0000 then 0002, and both end at 0001. An acknowledge of a single ring cycle, which only a core reset within a core cycle
+       of the take can make, is missed, so the ring node does not remember that key ID. The interface bounds neither how soon
+       ``STATUS`` follows the core (a few ring cycles) nor says whether a commit that a core reset cuts short counts as committed,
+       so a test needs one of them to be fixed first. The commits at other clock ratios in ``test=commit`` pass with it.
    * - 109
      - The write-out read limit stuck open
      - Reads in flight never exceed two against a limit of four. The miss handler is blocking and issues its next fill only after
