@@ -370,7 +370,10 @@ module pwe
   logic         fill_valid;
   logic         fill_ready;
   logic [39:0]  fill_addr;
+  logic         fill_index;
+  logic [1:0]   fill_cancel;
   logic         fill_beat_valid;
+  logic         fill_beat_index;
   logic [127:0] fill_beat_data;
   logic         fill_beat_error;
   logic         cwb_free;
@@ -418,6 +421,10 @@ module pwe
     .cwb_addr         (cwb_addr),
     .cwb_beat_data    (cwb_beat_data)
   );
+
+  // Use one fill register until the counter cache has two
+  assign fill_index = 1'b0;
+  assign fill_cancel = 2'b00;
 
   // Keystream
   logic         desc_valid;
@@ -494,7 +501,10 @@ module pwe
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
     .fill_addr       (fill_addr),
+    .fill_index      (fill_index),
+    .fill_cancel     (fill_cancel),
     .fill_beat_valid (fill_beat_valid),
+    .fill_beat_index (fill_beat_index),
     .fill_beat_data  (fill_beat_data),
     .fill_beat_error (fill_beat_error),
     .cwb_free        (cwb_free),

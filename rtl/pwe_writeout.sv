@@ -41,7 +41,10 @@ module pwe_writeout
   input  logic         fill_valid,
   output logic         fill_ready,
   input  logic [39:0]  fill_addr,
+  input  logic         fill_index,
+  input  logic [1:0]   fill_cancel,
   output logic         fill_beat_valid,
+  output logic         fill_beat_index,
   output logic [127:0] fill_beat_data,
   output logic         fill_beat_error,
 
@@ -272,6 +275,8 @@ module pwe_writeout
 
   // Outstanding reads
   logic [READ_DEPTH-1:0] read_merge_q;
+  logic [READ_DEPTH-1:0] read_index_q;
+  logic [READ_DEPTH-1:0] read_discard_q;
   logic [1:0]            read_in_q;
   logic [1:0]            read_out_q;
   logic [2:0]            read_used_q;
@@ -282,7 +287,7 @@ module pwe_writeout
 
   assign read_room = read_used_q != 3'(READ_DEPTH);
   assign r_beat = r_valid_q & (read_used_q != 3'd0);
-  assign r_fill = r_beat & ~read_merge_q[read_out_q];
+  assign r_fill = r_beat & ~read_merge_q[read_out_q] & ~read_discard_q[read_out_q];
   assign r_merge = r_beat & read_merge_q[read_out_q];
 
   // Write address and data channels
@@ -474,19 +479,29 @@ module pwe_writeout
     end
   end
 
-  // Counter writebacks awaiting their response
+  // Counter writebacks from the first beat to their response
+  // A line enters the table with its first beat, so a fill of that line waits from the moment the line has left the
+  // cache's banks, before its AW is accepted. A line discarded from the buffer on a stop is the newest entry and leaves
+  // again at once.
   logic [33:0]                   pending_line_q [COUNTER_WRITEBACKS];
   logic [COUNTER_WRITEBACKS-1:0] pending_valid_q;
   logic [2:0]                    pending_in_q;
   logic [2:0]                    pending_out_q;
   logic [3:0]                    pending_used_q;
   logic                          cwb_go;
+  logic                          cwb_discard;
+  logic                          pending_enter;
+  logic                          pending_retract;
+  logic [2:0]                    pending_newest;
 
   assign cwb_free = (cwb_received_q == 3'd0) & (pending_used_q != 4'(COUNTER_WRITEBACKS));
+  assign pending_enter = cwb_capture & (cwb_received_q == 3'd0);
+  assign pending_retract = cwb_discard;
+  assign pending_newest = pending_in_q - 3'd1;
 
   always_ff @(posedge clk) begin
-    if (cwb_go) begin
-      pending_line_q[pending_in_q] <= cwb_line_q[39:6];
+    if (pending_enter) begin
+      pending_line_q[pending_in_q] <= cwb_addr[39:6];
     end
   end
 
@@ -497,19 +512,22 @@ module pwe_writeout
       pending_out_q <= 3'd0;
       pending_used_q <= 4'd0;
     end else begin
-      if (cwb_go) begin
+      if (pending_enter) begin
         pending_valid_q[pending_in_q] <= 1'b1;
+      end
+      if (pending_retract) begin
+        pending_valid_q[pending_newest] <= 1'b0;
       end
       if (b_counter) begin
         pending_valid_q[pending_out_q] <= 1'b0;
       end
-      pending_in_q <= pending_in_q + {2'd0, cwb_go};
-      pending_out_q <= pending_out_q + {2'd0, b_counter};
-      if (cwb_go && !b_counter) begin
-        pending_used_q <= pending_used_q + 4'd1;
-      end else if (b_counter && !cwb_go) begin
-        pending_used_q <= pending_used_q - 4'd1;
+      if (pending_enter) begin
+        pending_in_q <= pending_in_q + 3'd1;
+      end else if (pending_retract) begin
+        pending_in_q <= pending_newest;
       end
+      pending_out_q <= pending_out_q + {2'd0, b_counter};
+      pending_used_q <= pending_used_q + {3'd0, pending_enter} - {3'd0, pending_retract} - {3'd0, b_counter};
     end
   end
 
@@ -636,7 +654,6 @@ module pwe_writeout
   logic       meta_go;
   logic       burst_step;
   logic       burst_last;
-  logic       cwb_discard;
 
   assign issue_open = ~stop & ~burst_active_q & aw_space & w_space & write_room;
   assign data_open = issue_open & ~cwb_full;
@@ -746,7 +763,7 @@ module pwe_writeout
   assign fill_line = fill_addr[39:6];
 
   always_comb begin
-    fill_conflict = (cwb_received_q != 3'd0) && (cwb_line_q[39:6] == fill_line);
+    fill_conflict = 1'b0;
     if (cwb_beat_valid && cwb_addr[39:6] == fill_line) begin
       fill_conflict = 1'b1;
     end
@@ -757,7 +774,8 @@ module pwe_writeout
     end
   end
 
-  // Answer a fill while stopped with four error beats, after every earlier read has returned
+  // Answer a fill while stopped with four error beats, after every earlier read has returned. A cancel of the fill's
+  // register discards them like the beats of a read on the bus.
   assign ar_open = ~ar_valid_q & read_room;
   assign merge_read_go = merge_read_want & ar_open;
   assign fill_ready = stop ? (~ar_valid_q & (read_used_q == 3'd0) & (reply_left_q == 3'd0))
@@ -766,6 +784,9 @@ module pwe_writeout
   assign fill_go = fill_take & ~stop;
   assign ar_push = merge_read_go | fill_go;
 
+  logic reply_index_q;
+  logic reply_discard_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_left_q <= 3'd0;
@@ -773,6 +794,15 @@ module pwe_writeout
       reply_left_q <= 3'd4;
     end else if (reply_left_q != 3'd0) begin
       reply_left_q <= reply_left_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_take && stop) begin
+      reply_index_q <= fill_index;
+      reply_discard_q <= fill_cancel[fill_index];
+    end else if (fill_cancel[reply_index_q]) begin
+      reply_discard_q <= 1'b1;
     end
   end
 
@@ -807,9 +837,16 @@ module pwe_writeout
 
   assign r_done = r_beat & r_last_q;
 
+  // Mark the reads of a cancelled fill register, so that their beats are collected and dropped
   always_ff @(posedge clk) begin
-    if (ar_push) begin
-      read_merge_q[read_in_q] <= merge_read_go;
+    for (int i = 0; i < READ_DEPTH; i++) begin
+      if (ar_push && read_in_q == 2'(i)) begin
+        read_merge_q[i] <= merge_read_go;
+        read_index_q[i] <= fill_index;
+        read_discard_q[i] <= fill_go && fill_cancel[fill_index];
+      end else if (fill_cancel[read_index_q[i]]) begin
+        read_discard_q[i] <= 1'b1;
+      end
     end
   end
 
@@ -829,10 +866,14 @@ module pwe_writeout
     end
   end
 
-  // Route fill beats
-  assign fill_beat_valid = r_fill | (reply_left_q != 3'd0);
+  // Route fill beats to their registers
+  logic replying;
+
+  assign replying = (reply_left_q != 3'd0) & ~reply_discard_q;
+  assign fill_beat_valid = r_fill | replying;
+  assign fill_beat_index = replying ? reply_index_q : read_index_q[read_out_q];
   assign fill_beat_data = r_data_q;
-  assign fill_beat_error = r_error_q | (reply_left_q != 3'd0);
+  assign fill_beat_error = r_error_q | replying;
 
   // Report idleness
   assign wo_idle = ~head_valid & ~burst_active_q & (cwb_received_q == 3'd0) & ~aw_valid_q & ~w_valid_q;

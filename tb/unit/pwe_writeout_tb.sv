@@ -46,7 +46,10 @@ module pwe_writeout_tb;
   logic         fill_valid;
   logic         fill_ready;
   logic [39:0]  fill_addr;
+  logic         fill_index;
+  logic [1:0]   fill_cancel;
   logic         fill_beat_valid;
+  logic         fill_beat_index;
   logic [127:0] fill_beat_data;
   logic         fill_beat_error;
   logic         cwb_free;
@@ -153,6 +156,7 @@ module pwe_writeout_tb;
   int desc_gap_pct;
   int cwb_gap_pct;
   int fill_gap_pct;
+  int fill_cancel_pct;
   bit ks_hold;
   bit halt_phase;
 
@@ -165,6 +169,7 @@ module pwe_writeout_tb;
   int lines_written;
   int merges_read;
   int fills_done;
+  int fills_cancelled;
   int ks_present_edge;
   int ks_take_edge;
   int aw_first_edge;
@@ -188,6 +193,7 @@ module pwe_writeout_tb;
   fill_t           fill_current;
   int              fill_state;
   int              fill_beat_count;
+  bit              fill_current_index;
   bit              fill_expect_error;
   bit [3:0][127:0] fill_expect;
   aw_t             aw_fifo [$];
@@ -504,10 +510,12 @@ module pwe_writeout_tb;
     end
   endtask
 
-  // Counter cache fills, one at a time
+  // Counter cache fills, one at a time, each for a random register. A fill can be cancelled while its read is on the bus,
+  // after which none of its beats may arrive.
   task automatic drive_fills();
     bit [33:0] line;
 
+    fill_cancel <= 2'b00;
     if (fill_valid && fill_ready) begin
       line = fill_addr[39:6];
       if (cwb_latest.exists(line)) begin
@@ -523,8 +531,12 @@ module pwe_writeout_tb;
       fill_valid <= 1'b0;
     end
     if (fill_beat_valid) begin
-      if (fill_state != 2) begin
+      if (fill_state == 3) begin
+        // A beat in the cycle of the cancel is still delivered, and the cache ignores it
+      end else if (fill_state != 2) begin
         fail("fill beat without a fill");
+      end else if (fill_beat_index != fill_current_index) begin
+        fail($sformatf("fill beat for register %0d, expected %0d", fill_beat_index, fill_current_index));
       end else begin
         if (fill_beat_error != fill_expect_error) begin
           fail($sformatf("fill beat error %0b, expected %0b", fill_beat_error, fill_expect_error));
@@ -540,10 +552,20 @@ module pwe_writeout_tb;
         end
       end
     end
+    if (fill_state == 3) begin
+      fill_state = 0;
+      fills_cancelled++;
+    end
+    if (fill_state == 2 && fill_beat_count < 4 && !halted && chance(fill_cancel_pct)) begin
+      fill_cancel[fill_current_index] <= 1'b1;
+      fill_state = 3;
+    end
     if (fill_state == 0 && fill_list.size() != 0 && !chance(fill_gap_pct)) begin
       fill_current = fill_list.pop_front();
+      fill_current_index = 1'($urandom);
       fill_valid <= 1'b1;
       fill_addr <= fill_current.addr;
+      fill_index <= fill_current_index;
       fill_state = 1;
     end
   endtask
@@ -735,6 +757,8 @@ module pwe_writeout_tb;
     stage_write <= 1'b0;
     cwb_beat_valid <= 1'b0;
     fill_valid <= 1'b0;
+    fill_index <= 1'b0;
+    fill_cancel <= 2'b00;
     axi_bvalid <= 1'b0;
     axi_rvalid <= 1'b0;
     axi_awready <= 1'b0;
@@ -803,6 +827,8 @@ module pwe_writeout_tb;
     lines_written = 0;
     merges_read = 0;
     fills_done = 0;
+    fills_cancelled = 0;
+    fill_cancel_pct = 0;
     aw_first_edge = -1;
     w_first_edge = -1;
     error_responses = 0;
@@ -1057,6 +1083,23 @@ module pwe_writeout_tb;
     check_memory("fill", 1'b0);
   endtask
 
+  // Phase: fills cancelled while their reads are on the bus, then fills to both registers behind them
+  task automatic phase_cancel();
+    $display("phase cancel: 40 fills, some cancelled in flight, 40-cycle reads");
+    reset_unit();
+    set_knobs(80, 20, 40, 10);
+    fill_cancel_pct = 1;
+    for (int i = 0; i < 40; i++) begin
+      add_fill(COUNTER_BASE + 34'h2000 + 34'(i), 1'b0);
+    end
+    wait_drained("cancel", 20000);
+    $display("  %0d fills completed, %0d cancelled in flight", fills_done, fills_cancelled);
+    if (fills_cancelled == 0 || fills_done == 0 || fills_done + fills_cancelled != 40) begin
+      fail("cancelled and completed fills do not add up to the 40 issued");
+    end
+    fill_cancel_pct = 0;
+  endtask
+
   // Phase: an error response stops every new request, and everything upstream keeps draining
   task automatic phase_halt(bit read_error);
     int    error_sector;
@@ -1195,6 +1238,9 @@ module pwe_writeout_tb;
     end
     if (only == "all" || only == "fill") begin
       phase_fill();
+    end
+    if (only == "all" || only == "cancel") begin
+      phase_cancel();
     end
     if (only == "all" || only == "halt") begin
       phase_halt(1'b0);
