@@ -312,9 +312,6 @@ module pwe
     .rq_counter      (rq_counter)
   );
 
-  // Look at the front until the counter cache reads ahead
-  assign look_distance = 7'd0;
-
   // Sector buffer
   logic         sb_pop;
   logic [127:0] sb_pop_data;
@@ -387,6 +384,7 @@ module pwe
     .key_id           (key_id),
     .counter_base     (counter_base),
     .halted           (halted),
+    .hold_streams     (hold_streams),
     .drop             (drop),
     .close_open       (close_open),
     .flush_req        (cc_flush_req),
@@ -398,6 +396,9 @@ module pwe
     .wbq_block        (wbq_block),
     .wbq_first        (wbq_first),
     .wbq_count        (wbq_count),
+    .look_distance    (look_distance),
+    .look_valid       (look_valid),
+    .look_block       (look_block),
     .meta_valid       (meta_req_valid),
     .meta_ready       (meta_req_ready),
     .meta_block       (meta_req_block),
@@ -413,7 +414,10 @@ module pwe
     .fill_valid       (fill_valid),
     .fill_ready       (fill_ready),
     .fill_addr        (fill_addr),
+    .fill_index       (fill_index),
+    .fill_cancel      (fill_cancel),
     .fill_beat_valid  (fill_beat_valid),
+    .fill_beat_index  (fill_beat_index),
     .fill_beat_data   (fill_beat_data),
     .fill_beat_error  (fill_beat_error),
     .cwb_free         (cwb_free),
@@ -421,10 +425,6 @@ module pwe
     .cwb_addr         (cwb_addr),
     .cwb_beat_data    (cwb_beat_data)
   );
-
-  // Use one fill register until the counter cache has two
-  assign fill_index = 1'b0;
-  assign fill_cancel = 2'b00;
 
   // Keystream
   logic         desc_valid;

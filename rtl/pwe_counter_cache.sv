@@ -6,6 +6,7 @@ module pwe_counter_cache (
   input  logic [7:0]   key_id,
   input  logic [39:0]  counter_base,
   input  logic         halted,
+  input  logic         hold_streams,
   input  logic         drop,
   input  logic         close_open,
   input  logic         flush_req,
@@ -17,6 +18,9 @@ module pwe_counter_cache (
   input  logic [33:0]  wbq_block,
   input  logic [1:0]   wbq_first,
   input  logic [2:0]   wbq_count,
+  output logic [6:0]   look_distance,
+  input  logic         look_valid,
+  input  logic [33:0]  look_block,
   input  logic         meta_valid,
   output logic         meta_ready,
   input  logic [33:0]  meta_block,
@@ -32,7 +36,10 @@ module pwe_counter_cache (
   output logic         fill_valid,
   input  logic         fill_ready,
   output logic [39:0]  fill_addr,
+  output logic         fill_index,
+  output logic [1:0]   fill_cancel,
   input  logic         fill_beat_valid,
+  input  logic         fill_beat_index,
   input  logic [127:0] fill_beat_data,
   input  logic         fill_beat_error,
   input  logic         cwb_free,
@@ -52,16 +59,33 @@ module pwe_counter_cache (
 
   typedef enum logic [3:0] {
     IDLE,
+    MISS,
+    WAIT_FILL,
     VICTIM,
     TAG,
     WAIT_BUFFER,
     PUSH,
-    FILL,
-    BEAT,
+    WRITE,
     INSTALL,
     SCAN,
     DONE
   } state_t;
+
+  typedef enum logic [2:0] {
+    FREE,
+    WAITING,
+    READING,
+    FULL,
+    INSTALLED
+  } fill_state_t;
+
+  typedef enum logic [2:0] {
+    LOOK,
+    READ_TAGS,
+    COMPARE,
+    DECIDE,
+    WAIT_FREE
+  } prefetch_state_t;
 
   // Tables in flops
   logic [63:0] valid_q [2];
@@ -109,8 +133,8 @@ module pwe_counter_cache (
   logic [5:0]  work_set_q;
   logic        work_way_q;
   logic [2:0]  read_row_q;
-  logic [1:0]  fill_beat_q;
-  logic        fill_error_q;
+  logic [1:0]  write_row_q;
+  logic        work_fill_q;
   logic [1:0]  victim_valid_q;
   logic [1:0]  victim_dirty_q;
   logic        victim_lru_q;
@@ -484,38 +508,90 @@ module pwe_counter_cache (
     end
   end
 
-  // Sequencer view of the line it works on. The missing set's flags are registered at the miss, so the victim is picked
-  // from flops rather than through a 64-way select.
+  // Sequencer view of the line it works on. The missing set's flags are registered while the miss waits, so the victim
+  // is picked from flops rather than through a 64-way select.
   logic [24:0] missing_tag;
+  logic [30:0] missing_line;
   logic        victim_way;
   logic        victim_dirty;
-  logic        chosen_way;
   logic        push_last;
-  logic        fill_last;
-  logic        fill_failed;
+  logic        install;
 
   assign missing_tag = replay_q[0].block[33:9];
+  assign missing_line = replay_q[0].block[33:3];
   assign victim_way = (victim_valid_q[0] && victim_valid_q[1]) ? victim_lru_q : victim_valid_q[0];
   assign victim_dirty = victim_valid_q[victim_way] && victim_dirty_q[victim_way];
-  assign chosen_way = (state_q == VICTIM) ? victim_way : work_way_q;
   assign push_last = read_row_q == 3'd4;
-  assign fill_last = fill_beat_valid && fill_beat_q == 2'd3;
-  assign fill_failed = fill_error_q | fill_beat_error;
+  assign install = state_q == INSTALL;
 
-  // Find a write still on its way into the line's banks, which a read-out must let land first
+  // Find writes still on their way into the banks, which a read-out, a victim choice and an install let land first
   logic line_writing;
+  logic writes_pending;
 
   assign line_writing = work_way_q ? (bank_write_q[2] | bank_write_q[3]) : (bank_write_q[0] | bank_write_q[1]);
+  assign writes_pending = |bank_write_q;
 
-  // Sequence misses and flushes
+  // Fill registers
+  fill_state_t  fill_state_q [2];
+  logic [30:0]  fill_line_q [2];
+  logic [33:0]  fill_address_q [2];
+  logic [3:0]   fill_carry_q [2];
+  logic [1:0]   fill_step_q [2];
+  logic [127:0] fill_data_q [2][4];
+  logic [1:0]   fill_count_q [2];
+  logic         fill_failed_q [2];
+  logic [1:0]   fill_older_q [2];
+  logic         newest_q;
+
+  // Match the missing line against the fill registers. Two registers never hold one line, so one match at most.
+  logic [1:0]  missing_match;
+  logic [1:0]  fill_free;
+  logic [1:0]  fill_installed;
+  logic        missing_index;
+  fill_state_t missing_state;
+  logic        free_index;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      missing_match[i] = fill_state_q[i] != FREE && fill_line_q[i] == missing_line;
+      fill_free[i] = fill_state_q[i] == FREE;
+      fill_installed[i] = fill_state_q[i] == INSTALLED;
+    end
+  end
+
+  assign missing_index = missing_match[1];
+  assign missing_state = fill_state_q[missing_index];
+  assign free_index = ~fill_free[0];
+
+  // Allocate a register for the missing line, or take back the newest when neither is free. Both then hold lines further
+  // down the queue, which the pipeline cannot reach first.
+  logic miss_allocate;
+  logic reclaim;
+  logic miss_index;
+
+  assign miss_allocate = state_q == MISS && !halted && missing_match == 2'b00 && (fill_free != 2'b00
+                                                                                  || fill_installed == 2'b00);
+  assign reclaim = miss_allocate && fill_free == 2'b00;
+  assign miss_index = (fill_free != 2'b00) ? free_index : newest_q;
+
+  // Sequence misses, installs and flushes
   logic flush_start;
   logic scan_write;
   logic scan_skip;
+  logic write_go;
+  logic write_last;
+  logic work_full;
+  logic work_pending;
 
   assign flush_start = state_q == IDLE && !s3_miss && flush_req && !s2_valid_q && !s3_valid_q
-                    && (replay_count_q == 2'd0 || halted);
+                    && (replay_count_q == 2'd0 || halted) && fill_free == 2'b11;
   assign scan_write = state_q == SCAN && flush_req && !scan_end_q && line_dirty_q && !halted;
   assign scan_skip = state_q == SCAN && flush_req && !scan_end_q && !(line_dirty_q && !halted);
+  assign write_go = state_q == WRITE && !halted && (write_row_q != 2'd0 || !line_writing);
+  assign write_last = write_go && write_row_q == 2'd3;
+  assign work_full = fill_state_q[work_fill_q] == FULL && fill_line_q[work_fill_q] == missing_line;
+  assign work_pending = (fill_state_q[work_fill_q] == WAITING || fill_state_q[work_fill_q] == READING)
+                     && fill_line_q[work_fill_q] == missing_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -524,9 +600,29 @@ module pwe_counter_cache (
       case (state_q)
         IDLE: begin
           if (s3_miss) begin
-            state_q <= VICTIM;
+            state_q <= MISS;
           end else if (flush_start) begin
             state_q <= SCAN;
+          end
+        end
+        MISS: begin
+          if (halted) begin
+            state_q <= IDLE;
+          end else if (missing_match != 2'b00 && missing_state == FULL) begin
+            if (!writes_pending) begin
+              state_q <= VICTIM;
+            end
+          end else if (missing_match != 2'b00 && missing_state == INSTALLED) begin
+            state_q <= IDLE;
+          end else if (missing_match != 2'b00 || miss_allocate) begin
+            state_q <= WAIT_FILL;
+          end
+        end
+        WAIT_FILL: begin
+          if (halted || !(work_full || work_pending)) begin
+            state_q <= IDLE;
+          end else if (work_full && !writes_pending) begin
+            state_q <= VICTIM;
           end
         end
         VICTIM: begin
@@ -535,7 +631,7 @@ module pwe_counter_cache (
           end else if (victim_dirty) begin
             state_q <= TAG;
           end else begin
-            state_q <= FILL;
+            state_q <= WRITE;
           end
         end
         TAG: begin
@@ -553,21 +649,16 @@ module pwe_counter_cache (
         PUSH: begin
           if (push_last && flushing_q) begin
             state_q <= SCAN;
+          end else if (push_last && halted) begin
+            state_q <= IDLE;
           end else if (push_last) begin
-            state_q <= FILL;
+            state_q <= WRITE;
           end
         end
-        FILL: begin
-          if (fill_ready) begin
-            state_q <= BEAT;
-          end else if (halted) begin
+        WRITE: begin
+          if (halted) begin
             state_q <= IDLE;
-          end
-        end
-        BEAT: begin
-          if (fill_last && fill_failed) begin
-            state_q <= IDLE;
-          end else if (fill_last) begin
+          end else if (write_last) begin
             state_q <= INSTALL;
           end
         end
@@ -603,6 +694,13 @@ module pwe_counter_cache (
     end
   end
 
+  // Note the fill register that the miss waits on
+  always_ff @(posedge clk) begin
+    if (state_q == MISS) begin
+      work_fill_q <= (missing_match != 2'b00) ? missing_index : miss_index;
+    end
+  end
+
   // Hold the set and way being worked on; a flush steps them through every line
   logic flush_step;
 
@@ -623,19 +721,24 @@ module pwe_counter_cache (
     end
   end
 
-  // Look up the missing set's ways at the miss, and the next line of a flush as the flush steps to it
+  // Look up the missing set's ways while the miss waits, and the next line of a flush as the flush steps to it
   logic [6:0] next_line;
 
   assign next_line = {work_set_q, work_way_q} + 7'd1;
 
   always_ff @(posedge clk) begin
     if (state_q == IDLE) begin
-      victim_valid_q <= {valid_q[1][s3_set], valid_q[0][s3_set]};
-      victim_dirty_q <= {dirty_q[1][s3_set], dirty_q[0][s3_set]};
-      victim_lru_q <= lru_q[s3_set];
       line_dirty_q <= valid_q[0][0] && dirty_q[0][0];
     end else if (flush_step) begin
       line_dirty_q <= valid_q[next_line[0]][next_line[6:1]] && dirty_q[next_line[0]][next_line[6:1]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == MISS || state_q == WAIT_FILL) begin
+      victim_valid_q <= {valid_q[1][work_set_q], valid_q[0][work_set_q]};
+      victim_dirty_q <= {dirty_q[1][work_set_q], dirty_q[0][work_set_q]};
+      victim_lru_q <= lru_q[work_set_q];
     end
   end
 
@@ -677,6 +780,15 @@ module pwe_counter_cache (
     end
   end
 
+  // Step through the rows of an install
+  always_ff @(posedge clk) begin
+    if (state_q != WRITE) begin
+      write_row_q <= 2'd0;
+    end else if (write_go) begin
+      write_row_q <= write_row_q + 2'd1;
+    end
+  end
+
   // Add a line to the counter base over two cycles: first each byte group alone with its carry out, then the carries
   // into the groups above. A one-cycle adder of this width is mapped as a ripple that does not fit.
   function automatic logic [35:0] add_groups(logic [31:0] base, logic [30:0] line);
@@ -702,15 +814,10 @@ module pwe_counter_cache (
     return result;
   endfunction
 
-  // Form line addresses. The missing line's groups are added at the miss from stage 3 and completed in VICTIM, before
-  // fill_valid rises. The victim's are added in WAIT_BUFFER from its registered tag and completed in the first cycle of
-  // PUSH, before the first beat.
-  logic        fill_start;
+  // Form the victim's line address in WAIT_BUFFER from its registered tag, and complete it in the first cycle of PUSH,
+  // before the first beat
   logic [30:0] victim_line_q;
-  logic [3:0]  fill_carry_q;
   logic [3:0]  victim_carry_q;
-
-  assign fill_start = (state_q == VICTIM && !halted && !victim_dirty) || (state_q == PUSH && push_last && !flushing_q);
 
   always_ff @(posedge clk) begin
     if (state_q == TAG) begin
@@ -727,36 +834,191 @@ module pwe_counter_cache (
     end
   end
 
+  // Prefetcher
+  // It walks the writeback queue through the ingress's look-ahead port, whose answer comes a cycle after the distance,
+  // so an answer is used only if the distance has not moved past its entry since.
+  prefetch_state_t prefetch_state_q;
+  logic            look_fresh_q;
+  logic            last_valid_q;
+  logic [30:0]     last_line_q;
+  logic [30:0]     prefetch_line_q;
+  logic [6:0]      prefetch_entry_q;
+  logic            prefetch_present_q;
+
+  logic        front_taken;
+  logic        prefetch_restart;
+  logic [30:0] look_line;
+  logic        look_usable;
+  logic        look_skip;
+  logic        look_capture;
+  logic        entry_left;
+
+  assign front_taken = port_accept;
+  assign prefetch_restart = halted | hold_streams | drop | flush_req | reclaim;
+  assign look_line = look_block[33:3];
+  assign look_usable = prefetch_state_q == LOOK && look_fresh_q && look_valid
+                    && !(look_distance == 7'd0 && front_taken);
+  assign look_skip = look_usable && last_valid_q && look_line == last_line_q;
+  assign look_capture = look_usable && !look_skip;
+  assign entry_left = prefetch_state_q != LOOK && front_taken && prefetch_entry_q == 7'd0;
+
+  // Step the distance: down when the front is taken, up past each entry looked at
   always_ff @(posedge clk) begin
-    if (s3_miss) begin
-      {fill_carry_q, fill_addr[37:6]} <= add_groups(counter_base[37:6], s3_request_q.block[33:3]);
-      fill_addr[5:0] <= 6'd0;
-    end else if (state_q == VICTIM) begin
-      fill_addr[39:6] <= add_carries(fill_addr[37:6], fill_carry_q, counter_base[39:38]);
+    if (!rst_n || prefetch_restart) begin
+      look_distance <= 7'd0;
+      look_fresh_q <= 1'b0;
+      last_valid_q <= 1'b0;
+    end else begin
+      look_distance <= look_distance - {6'd0, front_taken && look_distance != 7'd0} + {6'd0, look_skip || look_capture};
+      look_fresh_q <= !(look_skip || look_capture) && !(look_distance == 7'd0 && front_taken);
+      if (look_capture) begin
+        last_valid_q <= 1'b1;
+      end
     end
   end
 
-  // Request the fill; a halt withdraws a request not yet taken
+  always_ff @(posedge clk) begin
+    if (look_capture) begin
+      last_line_q <= look_line;
+      prefetch_line_q <= look_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_capture) begin
+      prefetch_entry_q <= look_distance - {6'd0, front_taken};
+    end else if (front_taken && prefetch_entry_q != 7'd0) begin
+      prefetch_entry_q <= prefetch_entry_q - 7'd1;
+    end
+  end
+
+  // Read the tags in a cycle that the pipeline, the installs and the sweep leave free
+  logic pipeline_tag_read;
+  logic prefetch_slot;
+  logic prefetch_read;
+
+  assign pipeline_tag_read = candidate_valid & (replay_pick | (~flush_req & (data_pick | meta_credit)));
+  assign prefetch_slot = (state_q == IDLE) ? !pipeline_tag_read
+                       : (state_q == MISS || state_q == WAIT_FILL || state_q == TAG || state_q == WAIT_BUFFER
+                          || state_q == PUSH || state_q == WRITE);
+  assign prefetch_read = prefetch_state_q == READ_TAGS && prefetch_slot;
+
+  // Compare both ways, then decide against the fill registers, counting a register that the pipeline allocates now
+  logic [5:0] prefetch_set;
+  logic       prefetch_held;
+  logic       prefetch_allocate;
+
+  assign prefetch_set = prefetch_line_q[5:0];
+
+  always_comb begin
+    prefetch_held = miss_allocate && missing_line == prefetch_line_q;
+    for (int i = 0; i < 2; i++) begin
+      if (fill_state_q[i] != FREE && fill_line_q[i] == prefetch_line_q) begin
+        prefetch_held = 1'b1;
+      end
+    end
+  end
+
+  assign prefetch_allocate = prefetch_state_q == DECIDE && !install && !entry_left && !prefetch_present_q
+                          && !prefetch_held && !miss_allocate && fill_free != 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (prefetch_state_q == COMPARE) begin
+      prefetch_present_q <= (valid_q[0][prefetch_set] && tag_rdata[0][24:0] == prefetch_line_q[30:6])
+                         || (valid_q[1][prefetch_set] && tag_rdata[1][24:0] == prefetch_line_q[30:6]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || prefetch_restart) begin
+      prefetch_state_q <= LOOK;
+    end else if (entry_left) begin
+      prefetch_state_q <= LOOK;
+    end else begin
+      case (prefetch_state_q)
+        LOOK: begin
+          if (look_capture) begin
+            prefetch_state_q <= READ_TAGS;
+          end
+        end
+        READ_TAGS: begin
+          if (prefetch_read) begin
+            prefetch_state_q <= COMPARE;
+          end
+        end
+        COMPARE: begin
+          if (install) begin
+            prefetch_state_q <= READ_TAGS;
+          end else begin
+            prefetch_state_q <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          if (install) begin
+            prefetch_state_q <= READ_TAGS;
+          end else if (prefetch_present_q || prefetch_held || prefetch_allocate) begin
+            prefetch_state_q <= LOOK;
+          end else if (fill_free == 2'b00) begin
+            prefetch_state_q <= WAIT_FREE;
+          end
+        end
+        WAIT_FREE: begin
+          if (fill_free != 2'b00 && !miss_allocate) begin
+            prefetch_state_q <= READ_TAGS;
+          end
+        end
+        default: begin
+          prefetch_state_q <= LOOK;
+        end
+      endcase
+    end
+  end
+
+  // Allocate one register per cycle, the pipeline first
+  logic        allocate;
+  logic        allocate_index;
+  logic [30:0] allocate_line;
+  logic        cancel_all;
+
+  assign allocate = miss_allocate | prefetch_allocate;
+  assign allocate_index = miss_allocate ? miss_index : free_index;
+  assign allocate_line = miss_allocate ? missing_line : prefetch_line_q;
+  assign cancel_all = halted | drop | flush_req;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      fill_cancel[i] = cancel_all || (reclaim && miss_index == i[0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_valid <= 1'b0;
-    end else if (fill_start) begin
-      fill_valid <= 1'b1;
-    end else if (fill_ready || halted) begin
-      fill_valid <= 1'b0;
+      newest_q <= 1'b0;
+    end else if (allocate) begin
+      newest_q <= allocate_index;
     end
   end
 
-  // Count fill beats and remember an error among them
-  always_ff @(posedge clk) begin
-    if (state_q == FILL) begin
-      fill_beat_q <= 2'd0;
-      fill_error_q <= 1'b0;
-    end else if (state_q == BEAT && fill_beat_valid) begin
-      fill_beat_q <= fill_beat_q + 2'd1;
-      fill_error_q <= fill_failed;
+  // Request reads, the register that the pipeline waits on first, else the older one
+  logic [1:0] fill_asking;
+  logic       fill_pick;
+  logic       fill_take;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      fill_asking[i] = fill_state_q[i] == WAITING && fill_step_q[i] == 2'd2 && !cancel_all;
+    end
+    if (fill_asking == 2'b11) begin
+      fill_pick = (state_q == WAIT_FILL) ? work_fill_q : ~newest_q;
+    end else begin
+      fill_pick = fill_asking[1];
     end
   end
+
+  assign fill_valid = fill_asking != 2'b00;
+  assign fill_index = fill_pick;
+  assign fill_addr = {fill_address_q[fill_pick], 6'd0};
+  assign fill_take = fill_valid & fill_ready;
 
   // Store a fill word under the current key; a word of another key starts again at 0
   logic [63:0] fill_word [2];
@@ -764,19 +1026,121 @@ module pwe_counter_cache (
   always_comb begin
     fill_word[0] = fill_beat_data[63:0];
     fill_word[1] = fill_beat_data[127:64];
-    for (int i = 0; i < 2; i++) begin
-      if (fill_word[i][63:56] != key_id) begin
-        fill_word[i] = {key_id, 56'd0};
+    for (int w = 0; w < 2; w++) begin
+      if (fill_word[w][63:56] != key_id) begin
+        fill_word[w] = {key_id, 56'd0};
       end
     end
   end
 
-  // Update valid, dirty and LRU. The victim is invalidated before the fill overwrites its banks, so a failed
-  // fill leaves the way empty. The tag and valid bit follow the last row, at the edge where it lands.
-  logic install;
+  // Step each fill register through its states. A register that is cancelled is free at once, because the write-out
+  // drops the beats of its read. A failed read never becomes Full, and the halt that follows it cancels the register.
+  logic [1:0] fill_beat;
+  logic [1:0] fill_last;
 
-  assign install = state_q == INSTALL;
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      fill_beat[i] = fill_beat_valid && fill_beat_index == i[0] && fill_state_q[i] == READING;
+      fill_last[i] = fill_beat[i] && fill_count_q[i] == 2'd3;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!rst_n) begin
+        fill_state_q[i] <= FREE;
+      end else if (allocate && allocate_index == i[0]) begin
+        fill_state_q[i] <= WAITING;
+      end else if (fill_cancel[i]) begin
+        fill_state_q[i] <= FREE;
+      end else begin
+        case (fill_state_q[i])
+          WAITING: begin
+            if (fill_take && fill_pick == i[0]) begin
+              fill_state_q[i] <= READING;
+            end
+          end
+          READING: begin
+            if (fill_last[i] && !fill_failed_q[i] && !fill_beat_error) begin
+              fill_state_q[i] <= FULL;
+            end
+          end
+          FULL: begin
+            if (install && work_fill_q == i[0]) begin
+              fill_state_q[i] <= INSTALLED;
+            end
+          end
+          INSTALLED: begin
+            if (fill_older_q[i] == 2'd0) begin
+              fill_state_q[i] <= FREE;
+            end
+          end
+          default: begin
+            fill_state_q[i] <= FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Keep an Installed register matching while a request that read the tags before the install is still in stage 2 or 3
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (install && work_fill_q == i[0]) begin
+        fill_older_q[i] <= {s3_valid_q | s2_valid_q, s2_valid_q};
+      end else begin
+        fill_older_q[i] <= {fill_older_q[i][0], 1'b0};
+      end
+    end
+  end
+
+  // Form each register's read address in the cycle of its allocation and the one after
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!rst_n) begin
+        fill_step_q[i] <= 2'd2;
+      end else if (allocate && allocate_index == i[0]) begin
+        fill_step_q[i] <= 2'd1;
+      end else if (fill_step_q[i] != 2'd2) begin
+        fill_step_q[i] <= fill_step_q[i] + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (allocate && allocate_index == i[0]) begin
+        fill_line_q[i] <= allocate_line;
+        {fill_carry_q[i], fill_address_q[i][31:0]} <= add_groups(counter_base[37:6], allocate_line);
+      end else if (fill_step_q[i] == 2'd1) begin
+        fill_address_q[i] <= add_carries(fill_address_q[i][31:0], fill_carry_q[i], counter_base[39:38]);
+      end
+    end
+  end
+
+  // Land the beats in the register's own buffer
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (allocate && allocate_index == i[0]) begin
+        fill_count_q[i] <= 2'd0;
+        fill_failed_q[i] <= 1'b0;
+      end else if (fill_beat[i]) begin
+        fill_count_q[i] <= fill_count_q[i] + 2'd1;
+        fill_failed_q[i] <= fill_failed_q[i] | fill_beat_error;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (fill_beat[i]) begin
+        fill_data_q[i][fill_count_q[i]] <= {fill_word[1], fill_word[0]};
+      end
+    end
+  end
+
+  // Update valid, dirty and LRU. The victim is invalidated at the install's first row, so a halted install leaves the
+  // way empty. The tag and valid bit follow the last row, at the edge where it lands.
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       valid_q[0] <= '0;
@@ -792,9 +1156,9 @@ module pwe_counter_cache (
       if (s3_write) begin
         dirty_q[s3_way_q][s3_set] <= 1'b1;
       end
-      if (fill_start) begin
-        valid_q[chosen_way][work_set_q] <= 1'b0;
-        dirty_q[chosen_way][work_set_q] <= 1'b0;
+      if (write_go && write_row_q == 2'd0) begin
+        valid_q[work_way_q][work_set_q] <= 1'b0;
+        dirty_q[work_way_q][work_set_q] <= 1'b0;
       end
       if (install) begin
         valid_q[work_way_q][work_set_q] <= 1'b1;
@@ -815,9 +1179,9 @@ module pwe_counter_cache (
     end
   end
 
-  // Drive the tag macros. An idle sequencer leaves them to the pipeline, which reads the candidate's set whenever there
-  // is one, taken or not, so the enable need not wait for the take. Otherwise both ways read the sequencer's set, and
-  // the fill writes the tag last.
+  // Drive the tag macros. An idle sequencer leaves them to the pipeline, which reads the candidate's set whenever it
+  // could take it, taken or not, so the enable need not wait for the take. Otherwise both ways read the sequencer's
+  // set, the install writes the tag last, and the prefetcher reads in any cycle left over.
   logic idle;
 
   assign idle = state_q == IDLE;
@@ -827,23 +1191,26 @@ module pwe_counter_cache (
     for (int w = 0; w < 2; w++) begin
       tag_we[w] = install && work_way_q == w[0];
       if (idle) begin
-        tag_ce[w] = candidate_valid;
-        tag_addr[w] = candidate_set;
+        tag_ce[w] = pipeline_tag_read || prefetch_read;
+        tag_addr[w] = pipeline_tag_read ? candidate_set : prefetch_set;
       end else begin
-        tag_ce[w] = state_q == VICTIM || state_q == SCAN || tag_we[w];
-        tag_addr[w] = work_set_q;
+        tag_ce[w] = state_q == VICTIM || state_q == SCAN || tag_we[w] || prefetch_read;
+        tag_addr[w] = prefetch_read ? prefetch_set : work_set_q;
       end
     end
   end
 
-  // Load the bank write registers from stage 3 and from fill beats. Every bank write goes through them, so the long
-  // wire from the increment into the bank column has a cycle of its own and each write-data pin is driven from a flop.
-  logic [3:0] bank_load;
+  // Load the bank write registers from stage 3 and from installs. Every bank write goes through them, so the long wire
+  // from the increment into the bank column has a cycle of its own and each write-data pin is driven from a flop.
+  logic [3:0]   bank_load;
+  logic [127:0] install_beat;
+
+  assign install_beat = fill_data_q[work_fill_q][write_row_q];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_load[b] = (s3_write && {s3_way_q, s3_request_q.block[0]} == b[1:0])
-                  || (state_q == BEAT && fill_beat_valid && work_way_q == b[1]);
+                  || (write_go && work_way_q == b[1]);
     end
   end
 
@@ -858,9 +1225,9 @@ module pwe_counter_cache (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (bank_load[b]) begin
-        if (state_q == BEAT) begin
-          bank_write_row_q[b] <= {work_set_q, fill_beat_q};
-          bank_write_data_q[b] <= fill_word[b[0]];
+        if (state_q == WRITE) begin
+          bank_write_row_q[b] <= {work_set_q, write_row_q};
+          bank_write_data_q[b] <= install_beat[64 * b[0] +: 64];
         end else begin
           bank_write_row_q[b] <= s3_request_q.block[8:1];
           bank_write_data_q[b] <= {key_id, new_counter};

@@ -23,6 +23,7 @@ module pwe_counter_cache_tb;
   logic [7:0]   key_id;
   logic [39:0]  counter_base;
   logic         halted;
+  logic         hold_streams;
   logic         drop;
   logic         close_open;
   logic         flush_req;
@@ -34,6 +35,9 @@ module pwe_counter_cache_tb;
   logic [33:0]  wbq_block;
   logic [1:0]   wbq_first;
   logic [2:0]   wbq_count;
+  logic [6:0]   look_distance;
+  logic         look_valid;
+  logic [33:0]  look_block;
   logic         meta_valid;
   logic         meta_ready;
   logic [33:0]  meta_block;
@@ -49,7 +53,10 @@ module pwe_counter_cache_tb;
   logic         fill_valid;
   logic         fill_ready;
   logic [39:0]  fill_addr;
+  logic         fill_index;
+  logic [1:0]   fill_cancel;
   logic         fill_beat_valid;
+  logic         fill_beat_index;
   logic [127:0] fill_beat_data;
   logic         fill_beat_error;
   logic         cwb_free;
@@ -63,6 +70,7 @@ module pwe_counter_cache_tb;
     .key_id           (key_id),
     .counter_base     (counter_base),
     .halted           (halted),
+    .hold_streams     (hold_streams),
     .drop             (drop),
     .close_open       (close_open),
     .flush_req        (flush_req),
@@ -74,6 +82,9 @@ module pwe_counter_cache_tb;
     .wbq_block        (wbq_block),
     .wbq_first        (wbq_first),
     .wbq_count        (wbq_count),
+    .look_distance    (look_distance),
+    .look_valid       (look_valid),
+    .look_block       (look_block),
     .meta_valid       (meta_valid),
     .meta_ready       (meta_ready),
     .meta_block       (meta_block),
@@ -89,7 +100,10 @@ module pwe_counter_cache_tb;
     .fill_valid       (fill_valid),
     .fill_ready       (fill_ready),
     .fill_addr        (fill_addr),
+    .fill_index       (fill_index),
+    .fill_cancel      (fill_cancel),
     .fill_beat_valid  (fill_beat_valid),
+    .fill_beat_index  (fill_beat_index),
     .fill_beat_data   (fill_beat_data),
     .fill_beat_error  (fill_beat_error),
     .cwb_free         (cwb_free),
@@ -435,16 +449,28 @@ module pwe_counter_cache_tb;
     end
   end
 
-  // Fill reads: held while a write of the same line waits for its response
+  // Fill reads: up to four on the bus, returned in order, each held while a write of the same line waits for its
+  // response. A read whose register is cancelled completes and its beats are dropped, as the write-out does.
+  localparam int READ_LIMIT = 4;
+
+  typedef struct {
+    bit [30:0] line;
+    bit        index;
+    bit        discard;
+    int        due;
+  } read_t;
+
+  read_t          reads [$];
+  int             reads_used = 0;
   bit             fill_active = 1'b0;
-  bit [30:0]      fill_line;
-  int             fill_wait = 0;
   int             fill_beat = 0;
   bit             fill_error_sent = 1'b0;
   bit [7:0][63:0] fill_words;
   bit             fill_gate = 1'b1;
   bit             fill_conflict;
   int             fill_hold_cycles = 0;
+  int             reads_dropped = 0;
+  int             two_reads = 0;
 
   always_comb begin
     fill_conflict = cwb_beats != 0 && line_of_address(cwb_line_addr) == line_of_address(fill_addr);
@@ -458,11 +484,15 @@ module pwe_counter_cache_tb;
     end
   end
 
-  assign fill_ready = fill_valid && fill_gate && !fill_active && !fill_conflict && !(wo_stop && stop_holds_fill);
+  assign fill_ready = fill_valid && fill_gate && reads_used < READ_LIMIT && !fill_conflict
+                   && !(wo_stop && stop_holds_fill);
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      reads.delete();
+      reads_used <= 0;
       fill_active <= 1'b0;
+      fill_beat = 0;
       fill_beat_valid <= 1'b0;
       fill_gate <= 1'b1;
     end else begin
@@ -472,44 +502,86 @@ module pwe_counter_cache_tb;
         fill_hold_cycles++;
       end
 
+      // Mark the reads of a cancelled register
+      foreach (reads[i]) begin
+        if (fill_cancel[reads[i].index]) begin
+          reads[i].discard = 1'b1;
+        end
+      end
+
       // Accept a fill
       if (fill_valid && fill_ready) begin
         if (fill_addr[5:0] != 6'd0) begin
           fail($sformatf("fill address %h not line aligned", fill_addr));
         end
-        fill_active <= 1'b1;
-        fill_line <= line_of_address(fill_addr);
-        fill_wait <= $urandom_range(fill_latency_max);
-        fill_beat <= 0;
+        reads.push_back('{line: line_of_address(fill_addr), index: fill_index, discard: fill_cancel[fill_index],
+                          due: edge_count + $urandom_range(fill_latency_max)});
         fills++;
+        if (reads.size() > 1) begin
+          two_reads++;
+        end
       end
 
-      // Return four beats, with gaps, read from memory at the first beat
-      if (fill_active) begin
-        if (fill_wait > 0) begin
-          fill_wait <= fill_wait - 1;
-        end else if (!chance(beat_gap_pct)) begin
-          automatic bit [7:0][63:0] words = fill_words;
-          automatic bit failed = wo_stop || fill_beat == error_beat;
-          if (fill_beat == 0) begin
-            words = counter_mem.exists(fill_line) ? counter_mem[fill_line] : '0;
-            fill_words <= words;
-          end
+      // Return four beats of the oldest read, with gaps, read from memory at the first beat
+      if (reads.size() != 0 && edge_count >= reads[0].due && !chance(beat_gap_pct)) begin
+        automatic bit [7:0][63:0] words = fill_words;
+        automatic bit failed = wo_stop || fill_beat == error_beat;
+        if (fill_beat == 0) begin
+          words = counter_mem.exists(reads[0].line) ? counter_mem[reads[0].line] : '0;
+          fill_words <= words;
+        end
+        if (!reads[0].discard) begin
           fill_beat_valid <= 1'b1;
+          fill_beat_index <= reads[0].index;
           fill_beat_data <= {words[2 * fill_beat + 1], words[2 * fill_beat]};
           fill_beat_error <= failed;
           if (failed && !wo_stop) begin
             fill_error_sent <= 1'b1;
             error_beat = -1;
           end
-          if (fill_beat == 3) begin
-            fill_active <= 1'b0;
+        end
+        if (fill_beat == 3) begin
+          if (reads[0].discard) begin
+            reads_dropped++;
           end
-          fill_beat <= fill_beat + 1;
+          void'(reads.pop_front());
+          fill_beat = 0;
+        end else begin
+          fill_beat = fill_beat + 1;
         end
       end
+      reads_used <= reads.size();
+      fill_active <= reads.size() != 0;
     end
   end
+
+  // Answer the look-ahead port from the data requests still to be taken: the one on the port, then those waiting
+  // behind it. The answer is formed from the queue as it stood in the cycle of the request.
+  bit [33:0] queue_snapshot [$];
+  bit [6:0]  distance_snapshot;
+
+  always @(negedge clk) begin
+    queue_snapshot.delete();
+    if (wbq_valid) begin
+      queue_snapshot.push_back(wbq_block);
+    end
+    foreach (data_items[i]) begin
+      queue_snapshot.push_back(data_items[i].block);
+    end
+    distance_snapshot = look_distance;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || drop || int'(distance_snapshot) >= queue_snapshot.size()) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= 1'b1;
+      look_block <= queue_snapshot[distance_snapshot];
+    end
+  end
+
+  // Hold the streams as control does during a flush and a halt, which keeps the prefetcher from starting fills
+  assign hold_streams = flush_req || halted;
 
   // Act as control on an error: stop the write-out at once and raise halted a few cycles later
   int halt_count = 0;
@@ -554,6 +626,65 @@ module pwe_counter_cache_tb;
           fail($sformatf("bank %0d read out while its write register is full", b));
         end
       end
+      check_fill_registers();
+    end
+  end
+
+  // Check the fill registers: two never hold one line, a line held for a fill is in neither way, and beats reach only a
+  // register whose read is on the bus. State codes: 0 free, 1 waiting, 2 reading, 3 full, 4 installed.
+  int prefetch_fills = 0;
+  int installs_from_prefetch = 0;
+  int installs = 0;
+  int reclaims = 0;
+  bit prefetched [2];
+
+  function automatic bit line_present(bit [30:0] line);
+    bit [24:0] tags [2];
+    tags[0] = dut.u_tag0.u_macro.mem[line[5:0]][24:0];
+    tags[1] = dut.u_tag1.u_macro.mem[line[5:0]][24:0];
+    return (dut.valid_q[0][line[5:0]] && tags[0] == line[30:6]) || (dut.valid_q[1][line[5:0]] && tags[1] == line[30:6]);
+  endfunction
+
+  task automatic check_fill_registers();
+    int states [2];
+    for (int i = 0; i < 2; i++) begin
+      states[i] = int'(dut.fill_state_q[i]);
+      if (states[i] >= 1 && states[i] <= 3 && line_present(dut.fill_line_q[i])) begin
+        fail($sformatf("fill register %0d holds line %h, which is also valid in a way", i, dut.fill_line_q[i]));
+      end
+    end
+    if (states[0] != 0 && states[1] != 0 && dut.fill_line_q[0] == dut.fill_line_q[1]) begin
+      fail($sformatf("both fill registers hold line %h", dut.fill_line_q[0]));
+    end
+    if (fill_beat_valid && states[fill_beat_index] != 2) begin
+      fail($sformatf("fill beat for register %0d in state %0d", fill_beat_index, states[fill_beat_index]));
+    end
+    if (dut.allocate) begin
+      prefetched[dut.allocate_index] = dut.prefetch_allocate && !dut.miss_allocate;
+      prefetch_fills += int'(prefetched[dut.allocate_index]);
+    end
+    if (dut.reclaim) begin
+      reclaims++;
+    end
+    if (dut.install) begin
+      installs++;
+      installs_from_prefetch += int'(prefetched[dut.work_fill_q]);
+    end
+  endtask
+
+  // Trace the sequencer and the fill registers with +trace
+  bit trace = 1'b0;
+
+  initial begin
+    trace = $test$plusargs("trace");
+  end
+
+  always @(posedge clk) begin
+    if (trace && rst_n) begin
+      $display("[%0d] state %s look %b s3miss %0d fill %s/%h %s/%h pf %s dist %0d fv %0d fr %0d beat %0d/%0d res %0d rq %0d q %0d wv %0d held %0d",
+               edge_count, dut.state_q.name(), {look_valid, dut.look_fresh_q, dut.last_valid_q},  dut.s3_miss, dut.fill_state_q[0].name(), dut.fill_line_q[0],
+               dut.fill_state_q[1].name(), dut.fill_line_q[1], dut.prefetch_state_q.name(), look_distance, fill_valid,
+               fill_ready, fill_beat_valid, fill_beat_index, res_valid, rq_used, queue_snapshot.size(), wbq_valid, dut.held_valid_q);
     end
   end
 
@@ -990,21 +1121,25 @@ module pwe_counter_cache_tb;
       @(posedge clk);
     end
 
-    // Check that the beats still to come are taken before the cache reports idle
+    // Check that the halt cancels the register at once and the beats still to come are dropped
     if (!fill_active) begin
       fail("fill beats all returned before the halt, the case is not exercised");
     end
+    cycles(1);
+    if (dut.fill_state_q[0] != 3'd0 || dut.fill_state_q[1] != 3'd0) begin
+      fail("fill register not freed by the halt");
+    end
     while (fill_active) begin
       @(posedge clk);
-      if (cc_idle && fill_active) begin
-        fail("idle reported while fill beats are still to come");
+      if (fill_beat_valid) begin
+        fail("beat of a cancelled fill delivered");
         break;
       end
     end
     beat_gap_pct = 0;
     wait_idle("halt after a fill error");
-    if (int'(dut.valid_q[0][50]) + int'(dut.valid_q[1][50]) != 1) begin
-      fail("victim of a failed fill still valid, or the failed line installed");
+    if (int'(dut.valid_q[0][50]) + int'(dut.valid_q[1][50]) != 2 || line_present(a[33:3])) begin
+      fail("a victim evicted for a failed fill, or the failed line installed");
     end
     if (results_due() != 0) begin
       fail("request kept in the counter cache after the halt");
@@ -1017,19 +1152,22 @@ module pwe_counter_cache_tb;
       fail("line after the error not filled afresh under the new key");
     end
 
-    // The write-out gives no fill_ready after the error, and halted comes late
+    // The write-out gives no fill_ready after the error, and halted comes late. The request behind the one in stage 2 is
+    // held at the port, and the last stays in the queue, where the prefetcher finds it and asks for its fill.
     stop_holds_fill = 1'b1;
     auto_halt = 1'b0;
     error_beat = 0;
     push_data(b, 0, 1);
     push_data(make_block(7, 53, 0), 0, 1);
+    push_data(make_block(8, 54, 0), 0, 1);
+    push_data(make_block(9, 55, 0), 0, 1);
     waited = 0;
     while (!(wo_stop && fill_valid) && waited < 2000) begin
       @(posedge clk);
       waited++;
     end
     if (!fill_valid) begin
-      fail("second miss did not ask for its fill before the halt");
+      fail("no fill asked for between the error and the halt");
     end
     cycles(10);
     @(negedge clk);
@@ -1137,7 +1275,7 @@ module pwe_counter_cache_tb;
     push_meta(m, 1'b0);
     push_data(a, 0, 1);
     push_data(b, 0, 1);
-    cycles(40);
+    cycles(80);
     $display("  %0d edges took both ports, %0d results in the queue, %0d requests held back", both_ports - both_before,
              rq_used, data_items.size() + (wbq_valid ? 1 : 0));
     if (both_ports == both_before) begin
@@ -1228,6 +1366,68 @@ module pwe_counter_cache_tb;
     write_latency_max = 4;
   endtask
 
+  // Test: the prefetcher ahead of a slow resolved queue, three lines of one set inside its window, and a line that was
+  // present when the prefetcher passed it and is evicted before the pipeline reaches it
+  task automatic test_prefetch();
+    bit [33:0] p = make_block(1, 17, 0);
+    bit [33:0] q = make_block(2, 17, 0);
+    bit [33:0] r = make_block(3, 17, 0);
+    int        installs_before;
+    int        prefetched_before;
+    int        reclaims_before;
+    $display("test prefetch: one sector per block over new lines, one set's three lines, a line evicted behind the prefetcher");
+
+    // One-sector writebacks over 24 new lines, with results taken slowly so the queue fills
+    set_knobs(0, 20, 100, 100, 0, 40, 40);
+    installs_before = installs;
+    prefetched_before = installs_from_prefetch;
+    for (int line = 0; line < 24; line++) begin
+      for (int i = 0; i < 8; i++) begin
+        push_data(make_block(20 + line / 8, 24 + line % 8, i), 0, 1);
+      end
+    end
+    wait_idle("prefetch stream");
+    $display("  %0d installs, %0d from prefetched registers, two reads on the bus at %0d acceptances",
+             installs - installs_before, installs_from_prefetch - prefetched_before, two_reads);
+    if (installs_from_prefetch - prefetched_before < (installs - installs_before) / 2 || two_reads == 0) begin
+      fail("the prefetcher did not run ahead of the pipeline");
+    end
+    flush(1'b0);
+
+    // Three lines of one set, dirty, in turn inside the queue's window
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        push_data((i == 0 ? p : (i == 1 ? q : r)) + 34'(round % 8), 0, 1);
+      end
+    end
+    wait_idle("three lines of one set");
+    flush(1'b0);
+
+    // p and q present with p least recent. With a resolved queue of one the requests wait in the queue, so the
+    // prefetcher passes p + 1 while p is present. r's install then evicts p, while both registers hold lines further on.
+    set_knobs(0, 100, 100, 100, 0, 30, 4);
+    push_data(p, 0, 1);
+    push_data(q, 0, 1);
+    wait_idle("p and q present");
+    reclaims_before = reclaims;
+    rq_depth = 1;
+    pop_pct = 10;
+    push_data(r, 0, 1);
+    push_data(p + 34'd1, 0, 1);
+    push_data(make_block(4, 18, 0), 0, 1);
+    push_data(make_block(4, 19, 0), 0, 1);
+    push_data(make_block(4, 20, 0), 0, 1);
+    wait_idle("line evicted behind the prefetcher");
+    cycles(2);
+    rq_depth = 8;
+    $display("  %0d registers taken back by the pipeline", reclaims - reclaims_before);
+    if (reclaims == reclaims_before) begin
+      fail("no register taken back, the case is not exercised");
+    end
+    flush(1'b0);
+    set_knobs(0, 100, 100, 100, 0, 4, 4);
+  endtask
+
   // Test: random traffic against the reference
   task automatic test_random(int count);
     bit [33:0] block;
@@ -1264,6 +1464,8 @@ module pwe_counter_cache_tb;
     flush(1'b0);
     $display("  %0d results, %0d fills, %0d lines written, up to %0d requests in flight", results, fills,
              lines_written, max_pending);
+    $display("  %0d installs, %0d from prefetched registers, %0d taken back, %0d reads dropped", installs,
+             installs_from_prefetch, reclaims, reads_dropped);
     set_knobs(0, 100, 100, 100, 0, 4, 4);
   endtask
 
@@ -1316,6 +1518,9 @@ module pwe_counter_cache_tb;
     end
     if (only == "all" || only == "reset") begin
       test_reset();
+    end
+    if (only == "all" || only == "prefetch") begin
+      test_prefetch();
     end
     if (only == "all" || only == "random") begin
       test_random(3000);
