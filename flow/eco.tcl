@@ -1,6 +1,6 @@
-# Timing and slew repair on the routed design
+# Repair on the routed design
 
-set start_db $::env(FLOW_OUT)/5_3_fill.odb
+set start_db $::env(FLOW_OUT)/5_2_route.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints constraints/pwe_flow.sdc
@@ -10,15 +10,22 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 # The routed nets are extracted as sign-off extracts them, so the repairs see the detours that global routing's estimate
-# and the placed estimate miss. Nets that the repairs create or change are estimated from placement.
+# missed. Nets that the repairs create or change are estimated from placement until they are routed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_4_eco_start.spef
-read_spef -corner slow $out/5_4_eco_start.spef
-read_spef -corner fast $out/5_4_eco_start.spef
-puts [format "Routed: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-report_check_types -max_slew -max_capacitance -violators > $out/5_4_eco_electrical_start.rpt
+write_spef $out/5_3_eco_start.spef
+read_spef -corner slow $out/5_3_eco_start.spef
+read_spef -corner fast $out/5_3_eco_start.spef
+proc report_state {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "%s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance violations" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $cap]
+  return [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $slew > 0 || $cap > 0}]
+}
+set needed [report_state Routed]
+report_check_types -max_slew -max_capacitance -violators > $out/5_3_eco_electrical_start.rpt
 
 # Record each net's pins and places
 proc net_pins {} {
@@ -30,7 +37,7 @@ proc net_pins {} {
     set items {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $items]
   }
@@ -38,33 +45,56 @@ proc net_pins {} {
 }
 
 # Repair slew and capacitance, then setup and hold
-# Cells keep their places unless a repair resizes or adds them.
-remove_fillers
-set before [net_pins]
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
+# Only new and resized cells may move: the others are locked while the placement is legalized, so that the few nets that
+# change are the only ones to reroute. The hold margin keeps FF hold met after the reroute.
+if {$needed} {
+  set before [net_pins]
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  set locked {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# Reroute every net whose pins changed or moved
-set changed 0
-dict for {name pins} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  # Reroute every net whose pins changed or moved
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
+  puts "Rerouting $changed changed nets"
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+} else {
+  set changed 0
+  puts "Nothing to repair"
 }
-puts "Rerouting $changed changed nets"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
-detailed_route -output_drc $out/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill the rows again
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
+# Hand the changed nets to the router
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data and parasitics loaded here.
+set record [open $out/5_3_eco_changed.txt w]
+puts $record $changed
+close $record
 check_placement -verbose
-write_db $out/5_4_eco.odb
+write_db $out/5_3_eco_repair.odb

@@ -1,6 +1,6 @@
 # Filler cells
 
-set start_db $::env(FLOW_OUT)/5_2_route.odb
+set start_db $::env(FLOW_OUT)/5_3_eco.odb
 source flow/setup.tcl
 
 # Fill every empty site
@@ -10,4 +10,4 @@ source flow/setup.tcl
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-write_db $out/5_3_fill.odb
+write_db $out/5_4_fill.odb

@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and parasitics
 
-set start_db $::env(FLOW_OUT)/5_3_fill.odb
+set start_db $::env(FLOW_OUT)/5_4_fill.odb
 source flow/setup.tcl
 global_connect
 write_db $out/6_final.odb

@@ -46,58 +46,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Measure the macros with their halos
-# A tag stands in the bank channel, where its halo overlaps the banks' halos, so it blocks only the channel's free width.
+# Fix the outline
+# The outline was sized at RTL freeze for 46% of the area left free by the macros, their halos and the notch, and is fixed
+# since: a 194.40 x 233.28 um box less the notch from W/3 and H/2. Later RTL changes raise the starting utilization instead.
 set halo 2.0
 set channel 19.0
-set macro_area 0.0
-foreach name $expected {
-  set master [[$block findInst $name] getMaster]
-  set width [expr {double([$master getWidth]) / $dbu + 2 * $halo}]
-  set height [expr {double([$master getHeight]) / $dbu + 2 * $halo}]
-  if {$name in $tags} {
-    set width [expr {min($width, $channel - 2 * $halo)}]
-  }
-  set macro_area [expr {$macro_area + $width * $height}]
-}
-
-# Size the L for the starting utilization
-# Widen the box until the core of the L, less the haloed macros, holds the cells at 46%. The notch takes a third of the box.
-set utilization 0.46
-set aspect 1.2
 set margin 1.08
-proc free_area {width height} {
-  global margin macro_area
-  set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (2 * $width / 3 - $margin) * ($height / 2 - $margin)}]
-  return [expr {$core - $macro_area}]
-}
-set width 100.0
-while {[free_area $width [expr {$aspect * $width}]] < $cell_area / $utilization} {
-  set width [expr {$width + 0.1}]
-}
-set height [expr {$aspect * $width}]
-
-# Keep the short arm wide and tall enough for the bank block
-# The bank block is two banks and a 19 um channel across and two banks high, each with its halo, plus 4 um of logic at each
-# side and 12 um above for the ring node. Where the block sets the width, the height alone is fitted to the utilization,
-# down to H/W = 1.15.
+set grid 1.08
 set bank_width 16.72
 set bank_height 42.0
 set bank_block_width [expr {2 * $bank_width + $channel + 2 * $halo}]
-set bank_block_height [expr {2 * $bank_height + 4 * $halo}]
-if {3 * ($bank_block_width + 8) > $width} {
-  set width [expr {3 * ($bank_block_width + 8)}]
-  set height [expr {$aspect * $width}]
-  while {$height > 1.15 * $width && [free_area $width [expr {$height - 0.1}]] >= $cell_area / $utilization} {
-    set height [expr {$height - 0.1}]
-  }
-}
-set height [expr {max($height, 2 * ($bank_block_height + 12))}]
-
-# Snap the outline to the row and site grid
-set grid 1.08
-set die_width [expr {round($width / $grid) * $grid}]
-set die_height [expr {round($height / $grid) * $grid}]
+set die_width 194.40
+set die_height 233.28
 set notch_x [expr {round($die_width / 3 / $grid) * $grid}]
 set notch_y [expr {round($die_height / 2 / $grid) * $grid}]
 puts [format "Outline %.2f x %.2f um, notch from x %.2f and y %.2f, synthesized cells %.0f um2" \
@@ -109,14 +69,16 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Cut the rows out of the notch
-# The row under the notch edge is cut too, so that no rail lies on the edge where the notch blockage would trim it.
+# The row under the notch edge is cut too, so that no rail lies on the edge where the notch blockage would trim it. Rows end
+# 0.54 um short of the notch's west edge, because the router left wire ends within spacing of the notch where cells abutted it.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set notch_clearance 0.54
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $notch_y_dbu - [$box dy]} {
     set site [$row getSite]
-    set sites [expr {($notch_x_dbu - [$box xMin]) / [$site getWidth]}]
+    set sites [expr {($notch_x_dbu - round($notch_clearance * $dbu) - [$box xMin]) / [$site getWidth]}]
     set name [$row getName]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
@@ -132,6 +94,17 @@ odb::dbBlockage_create $block $notch_x_dbu $notch_y_dbu $die_width_dbu $die_heig
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer $notch_x_dbu $notch_y_dbu $die_width_dbu $die_height_dbu
+  }
+}
+
+# Keep wires off the notch edges
+# The router left wire ends within spacing of the notch on M2 and M4, so each routing layer is also obstructed for one of its
+# own pitches outside the notch.
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    set pitch [$layer getPitch]
+    odb::dbObstruction_create $block $layer [expr {$notch_x_dbu - $pitch}] [expr {$notch_y_dbu - $pitch}] \
+      $die_width_dbu $die_height_dbu
   }
 }
 

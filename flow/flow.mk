@@ -55,13 +55,13 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/route.stamp flow/fill.tcl $(FLOW_KIT) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco.tcl flow/eco_route.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/eco.stamp flow/fill.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/fill.stamp flow/final.tcl $(FLOW_KIT) FORCE
-	$(stamp)
-
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/fill.stamp flow/eco.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/final.stamp flow/gds.py FORCE
@@ -109,18 +109,18 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/5_1_grt.odb
 	$(FLOW_ENV) $(OPENROAD) flow/droute.tcl > $(FLOW_OUT)/5_2_route.log 2>&1 || { tail -20 $(FLOW_OUT)/5_2_route.log; exit 1; }
 	@grep -E "Number of violations" $(FLOW_OUT)/5_2_route.log | tail -1
 
-$(FLOW_OUT)/5_3_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_2_route.odb
-	@echo "Filling the rows"
-	$(FLOW_ENV) $(OPENROAD) flow/fill.tcl > $(FLOW_OUT)/5_3_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_fill.log; exit 1; }
-
-# Repair timing and slew on the routed database
-# Not yet in the chain to the final database: its detailed route has not run to the end.
-$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_3_fill.odb
+# Repair setup, hold, slew and capacitance on the routed and extracted database
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_2_route.odb
 	@echo "Repairing the routed design"
-	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_4_eco.log; exit 1; }
-	@grep -E "^(Routed|Rerouting)" $(FLOW_OUT)/5_4_eco.log
+	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco.log; exit 1; }
+	$(FLOW_ENV) $(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/5_3_eco_route.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_route.log; exit 1; }
+	@grep -hE "^(Routed|Rerouting|Repaired|Nothing|No net)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp | $(FLOW_OUT)/5_3_fill.odb
+$(FLOW_OUT)/5_4_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_3_eco.odb
+	@echo "Filling the rows"
+	$(FLOW_ENV) $(OPENROAD) flow/fill.tcl > $(FLOW_OUT)/5_4_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/5_4_fill.log; exit 1; }
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp | $(FLOW_OUT)/5_4_fill.odb
 	@echo "Writing the final database, netlist and parasitics"
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(FLOW_OUT)/6_final.log 2>&1 || { tail -20 $(FLOW_OUT)/6_final.log; exit 1; }
 
@@ -144,8 +144,8 @@ place: $(FLOW_OUT)/4_place.odb flow-report
 cts: $(FLOW_OUT)/5_cts.odb
 global-route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
-fill: $(FLOW_OUT)/5_3_fill.odb
-eco: $(FLOW_OUT)/5_4_eco.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
+fill: $(FLOW_OUT)/5_4_fill.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 

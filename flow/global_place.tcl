@@ -6,13 +6,67 @@ read_constraints constraints/pwe_flow.sdc
 
 source flow/scan.tcl
 
+# Reserve the bank channel for the counter cache
+# In the first full runs the channel between the bank columns held 648 writeback-queue registers and ran at 62% density, and
+# the banks' write data was detoured round it. Every register outside the counter cache is held to the rest of the core,
+# and the channel's density is capped. The channel runs from the notch edge up to the lower tag macro.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set banks {}
+set tags {}
+foreach inst [$block getInsts] {
+  if {![string match u_counter_cache.* [$inst getName]]} continue
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { lappend banks [$inst getBBox] }
+    fakeram7_64x28 { lappend tags [$inst getBBox] }
+  }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
+set channel_west [tcl::mathfunc::max {*}[lmap box $banks {expr {[$box xMin] == $west_edge ? [$box xMax] : 0}}]]
+set channel_east [tcl::mathfunc::max {*}[lmap box $banks {$box xMin}]]
+set channel_south [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+set channel_north [tcl::mathfunc::min {*}[lmap box $tags {$box yMin}]]
+set die [$block getDieArea]
+puts [format "Bank channel x %.2f to %.2f, y %.2f to %.2f um" [expr {$channel_west / double($dbu)}] \
+  [expr {$channel_east / double($dbu)}] [expr {$channel_south / double($dbu)}] [expr {$channel_north / double($dbu)}]]
+
+set channel_density 45
+set channel_blockage [odb::dbBlockage_create $block $channel_west $channel_south $channel_east $channel_north]
+$channel_blockage setMaxDensity $channel_density
+puts "Capped the bank channel at $channel_density% density"
+
 # Spread the cells
-# The density leaves room around the 46% start for scan hold, port and repair buffers.
+# The density leaves room around the 46% start for scan hold, port and repair buffers. The channel's cap is the global
+# placer's alone: the legalizer would take the partial blockage as a hard one, so it goes once the cells are spread.
 global_placement -density 0.60
+odb::dbBlockage_destroy $channel_blockage
+
+# Move other units' registers out of the channel
+# The global placer still filled the channel with writeback-queue registers. Each goes straight south, past the channel's
+# mouth, into a band of rows, and the legalizer spreads them. Where it puts some back into the channel, they go again.
+proc evict_channel {} {
+  global block dbu channel_west channel_east channel_south channel_north
+  set row_pitch [expr {round(0.27 * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_counter_cache.* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $channel_west && $x < $channel_east && $y >= $channel_south && $y < $channel_north} {
+      $inst setLocation $x [expr {$channel_south - (3 + $moved % 30) * $row_pitch}]
+      incr moved
+    }
+  }
+  return $moved
+}
 
 # Legalize before stitching
 # The global placer lets cells spill over the notch blockage, and the chains are ordered by the legal places.
-detailed_placement
+for {set round 1} {$round <= 4} {incr round} {
+  set moved [evict_channel]
+  puts "Moved $moved registers of other units out of the bank channel"
+  detailed_placement
+  if {$moved == 0} break
+}
 source flow/stitch.tcl
 check_constrained {rst_n ring_rst_n}
 

@@ -71,6 +71,50 @@ foreach inst [$block getInsts] {
   dict lappend units $root [list $x $y $members]
 }
 
+# Take each chain's end registers from those nearest its ports
+# The scan ports are on the north stub, and a chain that ends far from its scan_out reaches the port through a string of
+# repeaters, which missed the port's output budget in func. Each chain therefore starts at the free register nearest its
+# scan_in and ends at the one nearest its scan_out. Synchronizer pairs stay in the body.
+proc port_place {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc take_nearest {clock_units place} {
+  upvar $clock_units units
+  lassign $place px py
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach unit $units {
+    lassign $unit x y members
+    if {[llength $members] == 1} {
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  set unit [lindex $units $best]
+  set units [lreplace $units $best $best]
+  return [list [lindex $unit 2] $best_distance]
+}
+set dbu [$block getDbUnitsPerMicron]
+set heads {}
+set tails {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set clock [expr {$chain == 15 ? "ring_clk" : "clk"}]
+  set clock_units [dict get $units $clock]
+  lassign [take_nearest clock_units [port_place "scan_in\[$chain\]"]] head head_distance
+  lassign [take_nearest clock_units [port_place "scan_out\[$chain\]"]] tail tail_distance
+  dict set units $clock $clock_units
+  lappend heads $head
+  lappend tails $tail
+  puts [format "Chain %d ends: %s %.1f um from scan_in, %s %.1f um from scan_out" $chain [[lindex $head 0] getName] \
+    [expr {$head_distance / double($dbu)}] [[lindex $tail 0] getName] [expr {$tail_distance / double($dbu)}]]
+}
+
 # Order each clock's flops along a serpentine of 6 um bands
 # Alternate bands run east and west, so neighbours in a chain are neighbours on the die.
 set band [expr {6 * [$block getDbUnitsPerMicron]}]
@@ -106,6 +150,9 @@ foreach members $core_units {
   incr filled [llength $members]
 }
 lset chains 15 [concat {*}[serpentine [dict get $units ring_clk] $band]]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lset chains $chain [concat [lindex $heads $chain] [lindex $chains $chain] [lindex $tails $chain]]
+}
 
 # Connect each chain from its scan_in port to its scan_out port
 # SDFH has only QN, so the chain inverts at every flop. scan_out leaves its tie net for the last flop's QN, and a tie or

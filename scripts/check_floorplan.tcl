@@ -46,6 +46,9 @@ if {$height / $width < 1.15 || $height / $width > 1.25} {
 if {abs($notch_x - $width / 3) > 1.08 || abs($notch_y - $height / 2) > 1.08} {
   fail "notch starts at x $notch_x and y $notch_y um, not at W/3 and H/2"
 }
+if {abs($width - 194.40) > 0.01 || abs($height - 233.28) > 0.01 || abs($notch_x - 64.80) > 0.01 || abs($notch_y - 116.64) > 0.01} {
+  fail "the outline is not the one fixed at RTL freeze (194.40 x 233.28 um, notch from x 64.80 and y 116.64 um)"
+}
 puts [format "  die %.2f x %.2f um, notch x %.2f to %.2f, y %.2f to %.2f" $width $height $notch_x $width $notch_y $height]
 
 # Notch keep-out
@@ -102,6 +105,53 @@ foreach net [$block getNets] {
 }
 puts "  $intruders instances in the notch"
 
+# Notch edge clearance
+# Each routing layer is obstructed for one of its pitches outside the notch, no cell but fill comes within 0.54 um of its
+# west edge, and no north-stub pin within the widest of those pitches.
+puts "Checking the clearance at the notch edges"
+set widest_pitch 0.0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set pitch [um [$layer getPitch]]
+  set widest_pitch [expr {max($widest_pitch, $pitch)}]
+  set kept 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq [$layer getName] && [um [$box xMin]] <= $notch_x - $pitch + 0.001 && [um [$box yMin]] <= $notch_y - $pitch + 0.001
+        && [um [$box xMax]] >= $width - 0.001 && [um [$box yMax]] >= $height - 0.001} {
+      set kept 1
+    }
+  }
+  if {!$kept} {
+    fail "[$layer getName] is not kept [format %.3f $pitch] um off the notch"
+  }
+}
+set crowding 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [regexp {^FILLER} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[um [$box xMax]] > $notch_x - 0.54 + 0.001 && [um [$box yMax]] > $notch_y - 0.27 + 0.001 && ![in_notch $box]} {
+    incr crowding
+    if {$crowding <= 5} {
+      fail "[$inst getName] stands within 0.54 um of the notch's west edge"
+    }
+  }
+}
+set nearest_pin 1e9
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMax] == [$die yMax] && [um [$box xMax]] <= $notch_x} {
+      set nearest_pin [expr {min($nearest_pin, $notch_x - [um [$box xMax]])}]
+    }
+  }
+}
+if {$nearest_pin < $widest_pitch} {
+  fail [format "a north-stub pin stands %.3f um from the notch, under the %.3f um pitch" $nearest_pin $widest_pitch]
+}
+puts [format "  every routing layer kept its pitch off the notch, %d cells in the 0.54 um strip, nearest stub pin %.2f um away" \
+  $crowding $nearest_pin]
+
 # Utilization
 puts "Checking the utilization"
 set free_area 0.0
@@ -120,8 +170,10 @@ set start [dict get $record start_utilization]
 if {abs([dict get $record free_area_um2] - $free_area) > 1.0} {
   fail "free area is $free_area um2, the floorplan recorded [dict get $record free_area_um2]"
 }
-if {abs($start - 0.46) > 0.01} {
-  fail [format "starting utilization is %.1f%%, not 46%%" [expr {100 * $start}]]
+# The outline was sized for 46% at RTL freeze and is fixed since, so RTL added later raises the start. Above 50% the
+# outline no longer leaves the planned room for the tree, hold and repair buffers.
+if {$start < 0.45 || $start > 0.50} {
+  fail [format "starting utilization is %.1f%%, outside 45%% to 50%% (46%% at RTL freeze)" [expr {100 * $start}]]
 }
 puts [format "  free area %.0f um2, starting utilization %.1f%%, now %.1f%%" $free_area [expr {100 * $start}] [expr {100 * $cell_area / $free_area}]]
 
@@ -229,6 +281,24 @@ if {[llength $banks] == 4 && [llength $tags] == 2} {
     }
   }
   puts [format "  bank channel %.2f um, tags inside it" $channel]
+
+  # Keep the channel to the counter cache
+  # Only the counter cache's registers may stand between the bank columns, below the lower tag.
+  set channel_north [tcl::mathfunc::min {*}[lmap name $tags {um [[[$block findInst $name] getBBox] yMin]}]]
+  set channel_south [um [[[lindex $west_column 0] getBBox] yMin]]
+  set strangers 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_counter_cache.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[um [$box xMin]] >= $channel_west && [um [$box xMax]] <= $channel_east && [um [$box yMin]] >= $channel_south
+        && [um [$box yMax]] <= $channel_north} {
+      incr strangers
+      if {$strangers <= 5} {
+        fail "[$inst getName] stands in the bank channel"
+      }
+    }
+  }
+  puts "  $strangers registers of other units in the bank channel"
 } else {
   fail "found [llength $banks] counter banks and [llength $tags] tags"
 }
@@ -427,6 +497,14 @@ proc chain_step {net} {
   }
   return {}
 }
+proc port_distance {inst port} {
+  set box [$inst getBBox]
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [um [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2) +
+    abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+}
+set end_reach 30.0
+set farthest_end 0.0
 set stitched 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set wanted_clock [expr {$chain == 15 ? "ring_clk" : "clk"}]
@@ -448,6 +526,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
       if {$next ne "scan_out\[$chain\]"} {
         fail "chain $chain ends on $next"
       }
+      if {$previous ne ""} {
+        set reach [port_distance $previous "scan_out\[$chain\]"]
+        set farthest_end [expr {max($farthest_end, $reach)}]
+        if {$reach > $end_reach} {
+          fail [format "chain %d ends on %s, %.1f um from scan_out\[%d\]" $chain [$previous getName] $reach $chain]
+        }
+      }
       if {$previous ne "" && [regexp {_sync\.first_stage} [$previous getName]]} {
         fail "chain $chain ends on the synchronizer stage [$previous getName]"
       }
@@ -455,6 +540,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     if {$previous ne "" && [regexp {_sync\.first_stage} [$previous getName]] && ![drives_flop [[$previous findITerm QN] getNet] $next 2]} {
       fail "chain $chain leaves the synchronizer stage [$previous getName] for [$next getName]"
+    }
+    if {$length == 0} {
+      set reach [port_distance $next "scan_in\[$chain\]"]
+      set farthest_end [expr {max($farthest_end, $reach)}]
+      if {$reach > $end_reach} {
+        fail [format "chain %d starts on %s, %.1f um from scan_in\[%d\]" $chain [$next getName] $reach $chain]
+      }
     }
     set clock [clock_root [[$next findITerm CLK] getNet]]
     if {$clock ne $wanted_clock} {
@@ -481,6 +573,7 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
+puts [format "  every chain starts and ends within %.1f um of its scan ports (limit %.0f um)" $farthest_end $end_reach]
 if {$stitched != $scan_flops} {
   fail "$stitched of $scan_flops scan flops are in a chain"
 }

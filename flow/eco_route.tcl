@@ -1,0 +1,31 @@
+# Detailed routing of the repaired nets
+
+set start_db $::env(FLOW_OUT)/5_3_eco_repair.odb
+source flow/setup.tcl
+set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
+
+# Route the changed nets in detail on eight threads
+# The router keeps every unchanged wire, but it loads the whole design, which took about 40 GB beside the timing data. Its
+# result depends on the thread count, which is fixed.
+set changed [string trim [read [open $out/5_3_eco_changed.txt]]]
+if {$changed > 0} {
+  set_thread_count 8
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "No net changed"
+}
+write_db $out/5_3_eco.odb
+
+# Time the result on its own extraction
+set ::clock_tree_built 1
+read_constraints constraints/pwe_flow.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_3_eco_end.spef
+read_spef -corner slow $out/5_3_eco_end.spef
+read_spef -corner fast $out/5_3_eco_end.spef
+puts [format "Repaired: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance violations" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators > $out/5_3_eco_electrical_end.rpt
