@@ -208,7 +208,7 @@ ci-flow:
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_OUT)/4_global.odb
 	$(MAKE) slvt-share CHECK_DB=$(FLOW_OUT)/4_global.odb
 
-# Rebuild every stage to GDS, then run the sign-off and the project's own checks on the final layout
+# Rebuild every stage to GDS, then run the sign-off and the project's own checks on the final layout, and write the views
 # Each step runs even when one before it failed, and the target fails at the end if any did. SIGNOFF_ARGS may add
 # --record.
 SIGNOFF_OUT := $(or $(BUILD),build)/signoff/pwe
@@ -222,5 +222,6 @@ signoff:
 	$(MAKE) slvt-share CHECK_DB=$(FINAL_DB) || failed="$$failed slvt-share"; \
 	$(MAKE) scan-sim SCAN_DB=$(FINAL_DB) || failed="$$failed scan-sim"; \
 	$(MAKE) reset-sim RESET_NETLIST=$(FLOW_OUT)/6_final.v || failed="$$failed reset-sim"; \
+	$(MAKE) views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
