@@ -42,14 +42,18 @@ global_placement -density 0.60
 odb::dbBlockage_destroy $channel_blockage
 
 # Move other units' registers out of the channel
-# The global placer still filled the channel with writeback-queue registers. Each goes straight south, past the channel's
-# mouth, into a band of rows, and the legalizer spreads them. Where it puts some back into the channel, they go again.
+# The global placer still filled the channel with writeback-queue registers. Those and the counter cache's fill, prefetch and
+# victim registers, which are not hit logic, go straight south, past the channel's mouth, into a band of rows, and the
+# legalizer spreads them. Where it puts some back into the channel, they go again.
+proc in_channel_unit {name} {
+  return [expr {[string match u_counter_cache.* $name] && ![regexp {^u_counter_cache\.(fill|prefetch|victim|look)_} $name]}]
+}
 proc evict_channel {} {
   global block dbu channel_west channel_east channel_south channel_north
   set row_pitch [expr {round(0.27 * $dbu)}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_counter_cache.* [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [in_channel_unit [$inst getName]]} continue
     lassign [$inst getLocation] x y
     if {$x >= $channel_west && $x < $channel_east && $y >= $channel_south && $y < $channel_north} {
       $inst setLocation $x [expr {$channel_south - (3 + $moved % 30) * $row_pitch}]

@@ -283,12 +283,15 @@ if {[llength $banks] == 4 && [llength $tags] == 2} {
   puts [format "  bank channel %.2f um, tags inside it" $channel]
 
   # Keep the channel to the counter cache
-  # Only the counter cache's registers may stand between the bank columns, below the lower tag.
+  # Only the counter cache's hit-path registers may stand between the bank columns, below the lower tag: not its fill,
+  # prefetch and victim registers, nor any other unit's.
   set channel_north [tcl::mathfunc::min {*}[lmap name $tags {um [[[$block findInst $name] getBBox] yMin]}]]
   set channel_south [um [[[lindex $west_column 0] getBBox] yMin]]
   set strangers 0
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [string match u_counter_cache.* [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match u_counter_cache.* $name] && ![regexp {^u_counter_cache\.(fill|prefetch|victim|look)_} $name]} continue
     set box [$inst getBBox]
     if {[um [$box xMin]] >= $channel_west && [um [$box xMax]] <= $channel_east && [um [$box yMin]] >= $channel_south
         && [um [$box yMax]] <= $channel_north} {
