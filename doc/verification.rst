@@ -36,9 +36,9 @@ Testbench structure
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns at sign-off). ``ring_clk`` runs at 4.0 ns with a phase offset of 1.37 ns, so
 its edges drift against ``clk``. A run can change either period between edges and stretch one ``ring_clk`` cycle to move its phase.
-Only ``test=commit`` does, for the part described under Runs, and every other run keeps both clocks at their own periods. The bench samples outputs at the rising edge and drives its inputs 100 ps after it, so that flops
-behind a clock gate, which see the edge a moment later, still take the old values. The run sequences act at the falling edge of
-``clk``.
+Only ``test=commit`` does, for the part described under Runs, and every other run keeps both clocks at their own periods. The bench
+samples outputs at the rising edge and drives its inputs 100 ps after it, so that flops behind a clock gate, which see the edge a
+moment later, still take the old values. The run sequences act at the falling edge of ``clk``.
 
 Reference model
 ---------------
@@ -131,7 +131,8 @@ Memory model
      - ``awready`` and ``wready`` can each be held low for a stretch of 20 to 120 cycles (a run can change the range), started with a
        set probability per cycle, or held low until the run lets them go. A long hold on R is made with the latency.
    * - Outstanding
-     - At most 16 writes and 4 reads; W beats are buffered up to 8 ahead of their AW
+     - At most 16 writes and 8 reads, so that the design's own limit of four reads is the one that holds; W beats are buffered up to
+       8 ahead of their AW. The most reads in flight are counted, and ``test=model`` prints them.
    * - Writes
      - Applied to memory when the response is sent, and not at all with an error response
    * - Reads
@@ -242,7 +243,7 @@ also passes on a cache with a blocking miss, since it asks only for the interfac
    * - Three lines of one set
      - A fill takes a way that an older request still hits, and that request's increment is lost
      - ``test=model``: lines A and B resident and dirty with A least recently used, then three rounds of 40 writebacks to A, B and
-       C of set 20 sent at once, all inside the writeback queue's 64 entries
+       C of set 20 sent at once, all inside the writeback queue's 64 entries, at memory latencies of 40, 100 and 250 cycles
    * - The pipeline catching up with a fill
      - A request that read the tags before its line was installed misses on the old tags and fetches the line a second time, into
        the other way
