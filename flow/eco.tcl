@@ -91,7 +91,7 @@ if {$needed} {
   puts "Nothing to repair"
 }
 
-# Hand the changed nets to the router
+# Hand the design to the router
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data and parasitics loaded here.
 set record [open $out/5_3_eco_changed.txt w]
 puts $record $changed

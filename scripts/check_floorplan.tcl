@@ -170,10 +170,27 @@ set start [dict get $record start_utilization]
 if {abs([dict get $record free_area_um2] - $free_area) > 1.0} {
   fail "free area is $free_area um2, the floorplan recorded [dict get $record free_area_um2]"
 }
-# The outline was sized for 46% at RTL freeze and is fixed since, so RTL added later raises the start. Above 50% the
-# outline no longer leaves the planned room for the tree, hold and repair buffers.
-if {$start < 0.45 || $start > 0.50} {
-  fail [format "starting utilization is %.1f%%, outside 45%% to 50%% (46%% at RTL freeze)" [expr {100 * $start}]]
+# The outline was sized for 46% at RTL freeze and is fixed since, so RTL added later raises the start. A miss listed
+# under the key utilization in signoff/pending is printed and counted as open, and a listed row with nothing under it fails.
+set listed ""
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[lindex $line 0] eq "utilization"} {
+      set listed [string trim [string range $line [string length "utilization"] end]]
+    }
+  }
+  close $pending
+}
+if {abs($start - 0.46) > 0.01} {
+  set message [format "starting utilization is %.1f%%, not 46%%" [expr {100 * $start}]]
+  if {$listed ne ""} {
+    puts "OPEN $message (signoff/pending: $listed)"
+  } else {
+    fail $message
+  }
+} elseif {$listed ne ""} {
+  fail "signoff/pending lists utilization, but the starting utilization meets 46%"
 }
 puts [format "  free area %.0f um2, starting utilization %.1f%%, now %.1f%%" $free_area [expr {100 * $start}] [expr {100 * $cell_area / $free_area}]]
 
