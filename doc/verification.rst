@@ -32,7 +32,11 @@ Testbench structure
    * - ``tb/pwe_ring_master.sv``
      - Register ring master on ``ring_clk`` that also checks the pass-through of every word
    * - ``tb/bench.mk``
-     - ``make bench``: builds the bench with Verilator and runs every run
+     - ``make bench``: builds the bench with Verilator and runs every run; ``make read-limit-proof``: the proof below
+   * - ``tb/formal/``
+     - Harness, free macro models and SymbiYosys job of the write-out read limit proof
+   * - ``tests/cases/read_room_open.sed``
+     - Edit that removes the write-out's read limit in the copy that the proof reads
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns at sign-off). ``ring_clk`` runs at 4.0 ns with a phase offset of 1.37 ns, so
 its edges drift against ``clk``. A run can change either period between edges and stretch one ``ring_clk`` cycle to move its phase.
@@ -109,6 +113,7 @@ show which: ``KEY_VALID`` without ``CORE_RESET`` if the commit was applied, or `
 Both bits together fail the run, because ``CORE_RESET`` means a core reset since the last applied commit. The sweep still runs to its
 end first and the failure names every ring cycle where it happened. The bench follows whichever outcome ``STATUS`` shows and checks
 that ``FENCE_ACTIVE`` still rises and falls with a held fence.
+
 Whenever the bench waits for a commit to finish, ``COMMIT_BUSY`` must read clear twice more once it has cleared, since no new request
 was made. In the part of ``test=commit`` with other clock periods, ``STATUS`` is read back to back, one frame every two ring cycles,
 from the request until eight reads are clear, and ``COMMIT_BUSY`` must never read set again once it has read clear.
@@ -131,8 +136,8 @@ Memory model
      - ``awready`` and ``wready`` can each be held low for a stretch of 20 to 120 cycles (a run can change the range), started with a
        set probability per cycle, or held low until the run lets them go. A long hold on R is made with the latency.
    * - Outstanding
-     - At most 16 writes and 8 reads, so that the design's own limit of four reads is the one that holds; W beats are buffered up to
-       8 ahead of their AW. The most reads in flight are counted, and ``test=model`` prints them.
+     - At most 16 writes and 8 reads, twice the reads that the write-out tracks, so that the model never hides a fifth; W beats are
+       buffered up to 8 ahead of their AW. The most reads in flight are counted, and ``test=model`` prints them.
    * - Writes
      - Applied to memory when the response is sent, and not at all with an error response
    * - Reads
@@ -213,7 +218,11 @@ Runs
    * - ``test=model``
      - The counterexamples of the counter cache models (SAME_BLOCK_STALL, BANK_STALL, CREDIT_CHECK, OPEN_AHEAD_CHECK, FILL_HOLD,
        MERGE_WAIT, HALT_ABANDONS_FILL, ZERO_ON_ID_REUSE), each in a clean set, a fence against a miss, and the four cases of
-       counter fills ahead of the pipeline below
+       counter fills ahead of the pipeline below. Last, under a new key ID, the prefetch cases that ``+test=prefetch`` also runs
+       alone: the release of a full resolved queue swept against a cold surface over 155 rounds, a writeback continued after its
+       line was evicted and fetched ahead of the pipeline with the fence after it bounded, a victim chosen right after a write to
+       it in 8 variants, a commit while a miss waits on held read data, a fill error with three cold lines queued, and a core
+       reset with one fill's read data held and a second fill behind its line's write.
      - the counter cache models, counter prefetch
    * - ``test=compressed``
      - 2048 blocks of one sector in sequence with their metadata, same limit as the workload, measured from a cold start. After the
@@ -231,7 +240,7 @@ The counter prefetch lets a fill start while older requests for the same set are
 and it lets several fills and their victims' writebacks be in flight at once. Each case below lets a memory hold a counter lower than
 one already used if the design gets it wrong, so a later writeback would reuse a (key, address, counter) triple. The scoreboard's
 exact counter prediction, its checks against reuse by sector and by block, and the memory check at each fence catch that. Every case
-also passes on a cache with a blocking miss, since it asks only for the interface's behaviour.
+passed on the blocking miss at f91e220 and passes with the prefetch at c014df8, since it asks only for the interface's behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +286,8 @@ Runs that fail on the design as it stands are listed in ``signoff/pending`` with
 Results
 -------
 
-The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. The build takes about 30 s and all runs together about
-3 s of wall time.
+The table gives the results of the bench at RTL commit c014df8 (counter prefetch with two fill registers, bank write registers and the
+fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and all runs together about 4 s of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +298,16 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
      - Figures
    * - ``test=workload``
      - pass
-     - ``cycles_per_sector`` 5.512, ``engines`` 2 (11.0 against 12)
+     - ``cycles_per_sector`` 5.513, ``engines`` 2 (11.0 against 12), 8704 encrypted sectors in 47983 cycles
    * - ``test=hit``
      - pass
      - ``hit_latency_cycles`` 5
-   * - ``test=fence``, ``commit``, ``model``
+   * - ``test=fence``
      - pass
      -
+   * - ``test=commit``
+     - pass
+     - commits at ``clk`` periods of 1.5 to 8 ns, ``COMMIT_BUSY`` never set again once clear
    * - ``test=errors``
      - pass
      - ``DROPPED`` 40 for 40 writebacks waiting behind the failed fill
@@ -303,14 +315,21 @@ The table gives the results of ``make bench`` on the RTL with ``ENGINES`` = 2. T
      - pass
      - 112 evictions, each writing one line
    * - ``test=resets``
-     - fail, listed miss
-     - 9 of 12 commits complete across the ring reset, 2 of them with ``CORE_RESET`` still set (see Known misses)
+     - pass
+     - 9 of 12 commits complete across the ring reset, none with ``CORE_RESET`` still set
+   * - ``test=model``
+     - pass
+     - ``awready`` held 80 times for 7193 cycles and ``wready`` 78 times for 6901 cycles; at most 2 reads in flight
    * - ``test=compressed``
-     - fail, pending
-     - ``cycles_per_sector`` 7.008 at 2 engines (14.0 against 12), review finding 15. The back-pressure part passes.
+     - pass
+     - ``cycles_per_sector`` 5.696, ``engines`` 2 (11.4 against 12), 2560 encrypted sectors in 14582 cycles; ``awready`` held 126
+       times for 8412 cycles and ``wready`` 118 times for 8326 cycles
    * - ``test=random``, seeds 11, 12, 13
      - pass
      -
+
+Sign-off takes the workload's figure as ``bench_cycles_per_sector`` and the larger of the two as ``bench_max_cycles_per_sector``, which
+the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form.
 
 A fence raised right after a core reset is acknowledged after 144 cycles, against the 150 that the interface gives, and writes
 nothing. Six checks were each seen to fail on a
@@ -350,20 +369,15 @@ place of the open data writeback (``test=fence``, B.0 then a metadata line then 
 Known misses
 ------------
 
-``test=resets`` fails on the design as it stands (review finding 16). The design can show ``KEY_VALID`` and ``CORE_RESET`` together
-when a ring reset falls after the core has taken a commit that follows a core reset, but before the ring node has seen the core's
-acknowledge. The core applies the commit, while the ring-side flag behind ``CORE_RESET`` is cleared only by an acknowledge that the
-ring node sees, so it stays set until a later commit is acknowledged. The interface defines ``CORE_RESET`` as a core reset since the
-last applied commit, so the bit must read 0 there. With seed 7 the sweep finds it when the ring reset starts 3 or 4 ring cycles after
-the request:
+No run fails at c014df8. Two runs failed on earlier RTL and passed once the design changed. ``test=compressed`` gave 7.008 cycles per
+sector at 2 engines (14.0 against 12) with the blocking counter miss, and its back-pressure part passed then too. ``test=resets``
+failed at f91e220 on review finding 16:
 
 .. code-block:: text
 
     resets: ring reset 3 ring cycles into a commit, STATUS 0011 after 1 reads
     resets: ring reset 4 ring cycles into a commit, STATUS 0011 after 1 reads
     ERROR: STATUS showed KEY_VALID and CORE_RESET together after a ring reset cut a commit short, at ring cycles 3 4
-
-While the run fails, the coverage and mutant checks leave it out with the other runs that ``signoff/pending`` lists.
 
 What the bench does not check
 -----------------------------
@@ -385,14 +399,16 @@ What the bench does not check
 Mutants
 -------
 
-CI runs the coverage and mutant checks on the eleven runs that pass, because both need every run to pass with no mutant on. It runs
-them under ``signoff/pwe_passing.toml``, which includes the level's configuration, so that the open items of the full run stay out of
-it. The numbers here come from the bench as described above, with the runs listed by
-``python3 scripts/passing_runs.py build/ci/design_passing.json`` and the check run as
-``signoff run signoff/pwe.toml -j 4 -D design_file=build/ci/design_passing.json --only mutants`` with a log folder of its own. It
-caught 30 of 30 mutants drawn over all modules (mutant 16 was set aside by rule and redrawn) and 17 of 20 in control logic, against
-bars of 26 and 14. Mutant 1 is caught by the eviction check in ``test=metadata`` and mutant 103 by the exact ``DROPPED`` in
-``test=errors``. These survivors remain:
+CI runs the coverage and mutant checks under ``signoff/pwe_passing.toml`` on the runs that ``scripts/passing_runs.py`` keeps, because
+both need every run to pass with no mutant on. At c014df8 every run passes, so the numbers here come from all twelve runs of the
+bench at 669dfd2, with the check run from a clean copy of the repository as
+``signoff run signoff/pwe_passing.toml -j 1 --only mutants`` and a log folder of its own (1110 s). It caught 29 of 30 mutants drawn
+over all modules (mutant 16 was set aside by rule and redrawn) and 19 of 20 in control logic, against bars of 26 and 14.
+
+The draw follows each expression's text, so the RTL changes for closure drew some numbers afresh. Mutant 92 is still the status
+acknowledge and is now caught by ``test=commit`` with seed 4. Mutant 109 is now a select bit of the counter cache's victim set and is
+caught by ``test=model``. The write-out read limit, which was mutant 109 before, is no longer drawn. Mutant 1 is caught by the eviction
+check in ``test=metadata``. These survivors remain:
 
 .. list-table::
    :header-rows: 1
@@ -401,30 +417,44 @@ bars of 26 and 14. Mutant 1 is caught by the eviction check in ``test=metadata``
    * - Mutant
      - Change
      - Why it survives
-   * - 92
-     - The ring node's status acknowledge drops after one ring cycle while the request is still high
-     - Caught now by ``test=commit``. The ring node captures the core's held status every other ring cycle while the request is
-       high. At ``clk`` periods from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an
-       acknowledge pulse altogether, so one old word is counted twice after a commit's acknowledge and ``COMMIT_BUSY`` clears
-       before the ring holds status from after the commit. With seed 4 the back-to-back reads see it at 7 ns (``STATUS`` 0003,
-       ``COMMIT_BUSY`` set again after 3 reads clear). With seeds 1, 2, 3, 5, 6, 7 and 8 the run also fails, at 5 ns or through
-       the commit drain's memory check at 8 ns, where the bench applies the commit too early. At 0.909 ns the core always
-       reloads first, so every capture was whole and recent and the mutant survived.
+   * - 20
+     - Stage 4 of the counter pipeline no longer holds a read of its block (``s4_valid_q`` stuck at 0)
+     - A hit that increments its counter also loads the bank write register for stage 4, and a read of the same block needs the
+       same pair of banks, so the bank check holds it anyway. Only a hit that continues a writeback writes nothing, and then the
+       read is not held at all, which moves the edge at which it is taken but never the counter that it reads. This was reasoned
+       from the RTL, not proved.
    * - 96
      - The previous value of the transfer acknowledge is inverted, so an acknowledge is taken one ring cycle late and then on every
        cycle that it stays high
-     - Survives on the design with the fix of review finding 16. At the ports it shows in three ways, and the interface fixes none
-       of them. ``COMMIT_BUSY`` stays set for about two more status captures after the acknowledge, which the core's own busy time
-       of about 30 ring cycles hides. A ring reset in one more ring cycle leaves ``CORE_RESET`` set until the ring next captures the
-       core's key: with seed 7 at 5 ring cycles the first reads after the ring reset give 0010 then 0012, where the design gives
-       0000 then 0002, and both end at 0001. An acknowledge of a single ring cycle, which only a core reset within a core cycle
-       of the take can make, is missed, so the ring node does not remember that key ID. The interface bounds neither how soon
-       ``STATUS`` follows the core (a few ring cycles) nor says whether a commit that a core reset cuts short counts as committed,
-       so a test needs one of them to be fixed first. The commits at other clock ratios in ``test=commit`` pass with it.
-   * - 109
-     - The write-out read limit stuck open
-     - Reads in flight never exceed two against a limit of four. The miss handler is blocking and issues its next fill only after
-       the last beat of the previous one, which retires that read. A merge read is issued once for the metadata line at the head
-       of the write-out queue, and the line leaves only after the last beat of its read-back. While the engine is halted no read is
-       issued, a fill is answered inside the block once every read has returned, and a commit leaves the halt only once no read is
-       outstanding. This was reasoned from the RTL, not proved.
+     - At the ports it shows in three ways, and the interface fixes none of them. ``COMMIT_BUSY`` stays set for about two more
+       status captures after the acknowledge, which the core's own busy time of about 30 ring cycles hides. A ring reset in one
+       more ring cycle leaves ``CORE_RESET`` set until the ring next captures the core's key: with seed 7 at 5 ring cycles the
+       first reads after the ring reset give 0010 then 0012, where the design gives 0000 then 0002, and both end at 0001. An
+       acknowledge of a single ring cycle, which only a core reset within a core cycle of the take can make, is missed, so the
+       ring node does not remember that key ID. The interface bounds neither how soon ``STATUS`` follows the core (a few ring
+       cycles) nor says whether a commit that a core reset cuts short counts as committed, so a test needs one of them to be
+       fixed first.
+
+Mutant 92 makes the ring node capture the core's held status every other ring cycle while the request is high. At ``clk`` periods
+from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an acknowledge pulse altogether, so one
+old word is counted twice after a commit's acknowledge and ``COMMIT_BUSY`` clears before the ring holds status from after the commit.
+With seed 4 the back-to-back reads see it at 7 ns (``STATUS`` 0003, ``COMMIT_BUSY`` set again after 3 reads clear). With seeds 1, 2,
+3, 5, 6, 7 and 8 the run also fails, at 5 ns or through the commit drain's memory check at 8 ns, where the bench applies the commit
+too early. At 0.909 ns the core always reloads first, which is why it survived before.
+
+Write-out read limit
+~~~~~~~~~~~~~~~~~~~~
+
+The write-out tracks at most four reads and holds a fifth. No run reaches the limit: ``test=model`` sees at most two reads in flight
+and a trial copy of the bench with random writebacks over three lines of each of four sets at 100 cycles of latency saw three. Reading the RTL at c014df8, the reads in flight are one
+merge read at most, one live read for each of the two fill registers, and one read of a fill register that the pipeline took back
+for its own miss. A second such read cannot be outstanding, because the pipeline then waits on its own fill, which was issued later
+and returns later. A commit, a fence, a halt and a drop cancel both registers at once, but ask for no fill until every read has
+returned. So a fifth read is never asked for, and the limit stuck open (the former mutant 109) would change nothing at the ports.
+
+``make read-limit-proof`` is to prove this. It applies ``tests/cases/read_room_open.sed`` to a copy of the write-out, joins it with the
+control unit and the counter cache in ``tb/formal/pwe_read_limit.sv``, with every other input free, the macros' read data free
+(``tb/formal/fakeram_free.sv``) and the read and write responses limited to transfers that were asked for, and asks
+SymbiYosys (abc pdr) whether more than four reads are ever in flight. The proof did not finish: after 60 minutes it was still
+undecided, so the target fails and the limit is not shown unreachable. A copy of the job with the bound lowered to two reads, which
+random runs exceed, was not decided either in that time, so the harness has not yet been seen to fail on a bad input.
