@@ -82,7 +82,12 @@ type
     merge: boolean;
   end;
 
-  fsm_t: enum { F_IDLE, F_VICTIM, F_TAG, F_WAIT_CWB, F_PUSH, F_FILL, F_BEAT,
+  write_reg_t: record
+    valid: boolean;
+    word: word_t;
+  end;
+
+  fsm_t: enum { F_IDLE, F_VICTIM, F_TAG, F_WAIT_CWB, F_PUSH, F_FILL, F_BEAT, F_INSTALL,
                 F_FLUSH_SCAN, F_FLUSH_DONE };
   control_t: enum { C_RUN, C_FENCE_DRAIN, C_FENCE_FLUSH, C_COMMIT_DRAIN, C_COMMIT_FLUSH,
                     C_HALT_DRAIN, C_HALT_DROPPED };
@@ -94,6 +99,7 @@ var
   dirty: array [way_t] of boolean;
   lru: way_t;
   bank: array [way_t] of array [index_t] of word_t;
+  bank_write: array [way_t] of array [index_t] of write_reg_t;
 
   -- SRAM read registers
   tag_out: array [way_t] of line_t;
@@ -152,6 +158,16 @@ begin
   return a.line = b.line & a.index = b.index;
 end;
 
+function writes_pending(): boolean;
+begin
+  return exists w: way_t do exists i: index_t do bank_write[w][i].valid endexists endexists;
+end;
+
+function way_writing(w: way_t): boolean;
+begin
+  return exists i: index_t do bank_write[w][i].valid endexists;
+end;
+
 function cc_idle(): boolean;
 begin
   return !s2.valid & !s3.valid & !cwb_valid & (fsm = F_IDLE | fsm = F_FLUSH_DONE)
@@ -161,7 +177,7 @@ end;
 function quiet(): boolean;
 begin
   return cc_idle() & !wbq_valid & !meta_valid & replay_count = 0 & !res.valid
-         & !fill_pending & fsm = F_IDLE & control = C_RUN;
+         & !fill_pending & !writes_pending() & fsm = F_IDLE & control = C_RUN;
 end;
 
 -- Close the open writeback; its counter register keeps its value
@@ -247,6 +263,10 @@ begin
   for w: way_t do
     valid[w] := false;
     dirty[w] := false;
+    for i: index_t do
+      undefine bank_write[w][i];
+      bank_write[w][i].valid := false;
+    end;
   end;
   lru := 0;
   undefine s2;
@@ -348,6 +368,7 @@ var
   n_res: result_t;
   n_replay: array [count_t] of req_t;
   n_replay_count: count_t;
+  n_bank_write: array [way_t] of array [index_t] of write_reg_t;
   taken_data: boolean;
   taken_meta: boolean;
   w: way_t;
@@ -366,10 +387,12 @@ begin
     tag_use[v] := 0;
     for i: index_t do
       bank_use[v][i] := 0;
+      undefine n_bank_write[v][i];
+      n_bank_write[v][i].valid := false;
     end;
   end;
 
-  -- Stage 3: increment, write back, present the result
+  -- Stage 3: increment into the bank write register, present the result
   s3_miss := s3.valid & !s3.hit;
   s3_write := s3.valid & s3.hit & !s3.continues;
   undefine n_res;
@@ -385,6 +408,9 @@ begin
       new_ctr := s3.ctr + 1;
       n_res.ctr := new_ctr;
       n_res.merge := s3.req.meta & new_ctr != 1;
+      n_bank_write[s3.way][s3.req.index].valid := true;
+      n_bank_write[s3.way][s3.req.index].word.id := key_id;
+      n_bank_write[s3.way][s3.req.index].word.ctr := new_ctr;
     end;
   end;
 
@@ -437,8 +463,9 @@ begin
   end;
   take := false;
   if run & cand_valid & (cand_replay | !flush_req) then
-    block_busy := (s2.valid & same_block(s2.req, cand)) | (s3.valid & same_block(s3.req, cand));
-    bank_busy := s3_write & s3.req.index = cand.index;
+    block_busy := (s2.valid & same_block(s2.req, cand)) | (s3.valid & same_block(s3.req, cand))
+                  | (res.valid & same_block(res.req, cand));
+    bank_busy := bank_write[0][cand.index].valid | bank_write[1][cand.index].valid;
     pending := replay_count;
     if s2.valid then pending := pending + 1; end;
     if s3.valid then pending := pending + 1; end;
@@ -500,9 +527,13 @@ begin
     n_s3.valid := false;
   end;
 
-  -- Stage 3 writes: counter bank, dirty, LRU, open writeback
-  if s3_write then
-    bank_use[s3.way][s3.req.index] := bank_use[s3.way][s3.req.index] + 1;
+  -- Bank write registers write their banks at this edge
+  for v: way_t do
+    for i: index_t do
+      if bank_write[v][i].valid then
+        bank_use[v][i] := bank_use[v][i] + 1;
+      end;
+    end;
   end;
 
   -- Reference model at acceptance
@@ -577,7 +608,7 @@ begin
         fsm := F_IDLE;
         undefine victim;
       end;
-    elsif cwb_free then
+    elsif cwb_free & !way_writing(victim) then
       for i: index_t do
         bank_use[victim][i] := bank_use[victim][i] + 1;
         bank_out[victim][i] := bank[victim][i];
@@ -615,7 +646,11 @@ begin
     end;
 
   case F_BEAT:
-    if beat then
+    if beat & failed then
+      fill_pending := false;
+      undefine victim;
+      fsm := F_IDLE;
+    elsif beat & !way_writing(victim) then
       r := replay[0];
       for i: index_t do
         beat_word := memory[r.line][i];
@@ -623,20 +658,22 @@ begin
           beat_word.id := key_id;
           beat_word.ctr := 0;
         end;
-        bank[victim][i] := beat_word;
-        bank_use[victim][i] := bank_use[victim][i] + 1;
-      end;
-      tag[victim] := r.line;
-      tag_use[victim] := tag_use[victim] + 1;
-      if !failed then
-        valid[victim] := true;
-        dirty[victim] := false;
-        lru := 1 - victim;
+        n_bank_write[victim][i].valid := true;
+        n_bank_write[victim][i].word := beat_word;
       end;
       fill_pending := false;
-      undefine victim;
-      fsm := F_IDLE;
+      fsm := F_INSTALL;
     end;
+
+  case F_INSTALL:
+    -- The tag and valid bit follow the rows, at the edge where they land
+    tag[victim] := replay[0].line;
+    tag_use[victim] := tag_use[victim] + 1;
+    valid[victim] := true;
+    dirty[victim] := false;
+    lru := 1 - victim;
+    undefine victim;
+    fsm := F_IDLE;
 
   case F_FLUSH_SCAN:
     if flush_index = 2 then
@@ -692,9 +729,15 @@ begin
       end;
     end;
   end;
+  for v: way_t do
+    for i: index_t do
+      if bank_write[v][i].valid then
+        bank[v][i] := bank_write[v][i].word;
+      end;
+    end;
+  end;
+  bank_write := n_bank_write;
   if s3_write then
-    bank[s3.way][s3.req.index].id := key_id;
-    bank[s3.way][s3.req.index].ctr := new_ctr;
     dirty[s3.way] := true;
   end;
   if s3.valid & s3.hit then
@@ -847,7 +890,9 @@ cover "flush writing back a line" cwb_valid & flushing;
 cover "fill waiting for fill_ready" fill_valid;
 cover "halt with a miss in flight" halted & fsm != F_IDLE;
 cover "metadata result with merge" res.valid & res.merge;
-cover "request held back by the block in stage 3" s3.valid & wbq_valid & same_block(s3.req, wbq);
-cover "request held back by the bank written in stage 3"
-  s3.valid & s3.hit & !s3.continues & wbq_valid & s3.req.index = wbq.index & !same_block(s3.req, wbq);
+cover "request held back by its block at edge 4"
+  res.valid & wbq_valid & same_block(res.req, wbq)
+  & !(s2.valid & same_block(s2.req, wbq)) & !(s3.valid & same_block(s3.req, wbq));
+cover "request held back by a bank being written"
+  wbq_valid & bank_write[0][wbq.index].valid & res.valid & !same_block(res.req, wbq);
 cover "resolved queue full" rq_count = RQ_DEPTH;
