@@ -1,27 +1,29 @@
 -- Counter pipeline
 
--- One rule is one clock cycle of the whole counter cache and its neighbours.
--- The cache is cut to one set of two ways and three lines of two counters,
--- so one line beat carries a whole line. Lines 0 and 1 hold data blocks and
--- line 2 the metadata block. Tables, SRAM read registers and pipeline
--- registers follow the RTL one to one, and every SRAM read register is
--- undefined once consumed, so a stale read is an error.
-
 const
   LINE_COUNT: 3;
   META_LINE: 2;
   REQUESTS: 4;
+  QUEUE_DEPTH: 2;
   CTR_MAX: 7;
   RQ_DEPTH: 2;
   KEY_EPOCHS: 2;
   ERROR_LIMIT: 1;
   FENCE_LIMIT: 1;
 
-  -- Stalls and checks; a run with one set to 0 must fail
+  -- Check progress instead of the sector and index choices, which cannot hold anything up
+  PROGRESS_CHECK: 0;
+
+  -- Stalls, checks and the prefetch's safeguards; a run with one set to 0 must fail,
+  -- and with the last two together
   SAME_BLOCK_STALL: 1;
   BANK_STALL: 1;
   CREDIT_CHECK: 1;
   OPEN_AHEAD_CHECK: 1;
+  FILL_IN_BUFFER: 1;
+  REPLAY_AFTER_INSTALL: 1;
+  PREFETCH_REREAD: 1;
+  KEEP_MATCHING: 1;
 
 type
   way_t: 0..1;
@@ -33,6 +35,8 @@ type
   id_t: 0..2;
   count_t: 0..2;
   flush_index_t: 0..2;
+  fill_t: 0..1;
+  queue_count_t: 0..QUEUE_DEPTH;
 
   req_t: record
     meta: boolean;
@@ -87,8 +91,18 @@ type
     word: word_t;
   end;
 
-  fsm_t: enum { F_IDLE, F_VICTIM, F_TAG, F_WAIT_CWB, F_PUSH, F_FILL, F_BEAT, F_INSTALL,
+  fill_state_t: enum { FR_FREE, FR_WAITING, FR_READING, FR_FULL, FR_INSTALLED, FR_FAILED, FR_DROPPED };
+
+  fill_reg_t: record
+    state: fill_state_t;
+    line: line_t;
+    words: array [index_t] of word_t;
+    way: way_t;
+  end;
+
+  fsm_t: enum { F_IDLE, F_MISS, F_WAIT_FILL, F_VICTIM, F_TAG, F_WAIT_CWB, F_PUSH, F_WRITE, F_INSTALL,
                 F_FLUSH_SCAN, F_FLUSH_DONE };
+  prefetch_t: enum { PF_LOOK, PF_READ, PF_COMPARE, PF_DECIDE, PF_WAIT_FREE };
   control_t: enum { C_RUN, C_FENCE_DRAIN, C_FENCE_FLUSH, C_COMMIT_DRAIN, C_COMMIT_FLUSH,
                     C_HALT_DRAIN, C_HALT_DROPPED };
 
@@ -113,8 +127,10 @@ var
   replay: array [count_t] of req_t;
   replay_count: count_t;
 
-  -- Miss and flush sequencer
+  -- Miss, install and flush sequencer
   fsm: fsm_t;
+  miss_line: line_t;
+  work_fill: fill_t;
   victim: way_t;
   flushing: boolean;
   flush_index: flush_index_t;
@@ -122,18 +138,33 @@ var
   cwb_line: line_t;
   cwb_valid: boolean;
   cwb_words: array [index_t] of word_t;
-  fill_valid: boolean;
 
-  -- Ingress
-  wbq_valid: boolean;
-  wbq: req_t;
+  -- Fill registers and their reads, oldest first
+  fills: array [fill_t] of fill_reg_t;
+  newest: fill_t;
+  reads: array [fill_t] of fill_t;
+  read_count: count_t;
+
+  -- Prefetcher
+  look: prefetch_t;
+  distance: queue_count_t;
+  last_line: line_t;
+  look_present: boolean;
+
+  -- Stage 2 held in place by a miss, first form only
+  stalled: boolean;
+  stalled_tag_out: array [way_t] of line_t;
+  stalled_bank_out: array [way_t] of array [index_t] of word_t;
+
+  -- Ingress: the writeback queue, front first, and the metadata port
+  wbq: array [0..QUEUE_DEPTH-1] of req_t;
+  wbq_count: queue_count_t;
   meta_valid: boolean;
   meta: req_t;
   requests_left: 0..REQUESTS;
   rq_count: 0..RQ_DEPTH;
 
-  -- Write-out and memory
-  fill_pending: boolean;
+  -- Memory
   memory: array [line_t] of array [index_t] of word_t;
 
   -- Control
@@ -147,15 +178,35 @@ var
   fences_left: 0..FENCE_LIMIT;
   commits_left: 0..KEY_EPOCHS-1;
 
-  -- Reference: counters and open writeback in acceptance order
+  -- Reference: counters and open writeback in acceptance order, and counters used
   ref_ctr: array [line_t] of array [index_t] of ctr_t;
   ref_open: open_t;
   expect: array [count_t] of expect_t;
   expect_count: count_t;
+  issued: array [line_t] of array [index_t] of ctr_t;
 
 function same_block(a: req_t; b: req_t): boolean;
 begin
   return a.line = b.line & a.index = b.index;
+end;
+
+function under_key(w: word_t): ctr_t;
+begin
+  if w.id = key_id then
+    return w.ctr;
+  end;
+  return 0;
+end;
+
+function fills_free(): boolean;
+begin
+  return forall f: fill_t do fills[f].state = FR_FREE endforall;
+end;
+
+-- A register that still answers for its line
+function matching(f: fill_t; l: line_t): boolean;
+begin
+  return fills[f].state != FR_FREE & fills[f].state != FR_DROPPED & fills[f].line = l;
 end;
 
 function writes_pending(): boolean;
@@ -176,8 +227,30 @@ end;
 
 function quiet(): boolean;
 begin
-  return cc_idle() & !wbq_valid & !meta_valid & replay_count = 0 & !res.valid
-         & !fill_pending & !writes_pending() & fsm = F_IDLE & control = C_RUN;
+  return cc_idle() & wbq_count = 0 & !meta_valid & !res.valid & fills_free() & read_count = 0
+         & !writes_pending() & fsm = F_IDLE & control = C_RUN;
+end;
+
+-- Newest copy of a counter: a way, the counter-line buffer, a full fill register, then memory
+function newest_counter(l: line_t; i: index_t): ctr_t;
+begin
+  for w: way_t do
+    if valid[w] & tag[w] = l then
+      if bank_write[w][i].valid then
+        return under_key(bank_write[w][i].word);
+      end;
+      return under_key(bank[w][i]);
+    end;
+  end;
+  if cwb_valid & cwb_line = l then
+    return under_key(cwb_words[i]);
+  end;
+  for f: fill_t do
+    if fills[f].state = FR_FULL & fills[f].line = l then
+      return under_key(fills[f].words[i]);
+    end;
+  end;
+  return under_key(memory[l][i]);
 end;
 
 -- Close the open writeback; its counter register keeps its value
@@ -187,6 +260,30 @@ begin
   undefine o.line;
   undefine o.index;
   undefine o.next;
+end;
+
+procedure clear_fill(f: fill_t);
+begin
+  undefine fills[f];
+  fills[f].state := FR_FREE;
+end;
+
+procedure clear_issued();
+begin
+  for l: line_t do
+    for i: index_t do
+      ref_ctr[l][i] := 0;
+      issued[l][i] := 0;
+    end;
+  end;
+end;
+
+procedure restart_prefetch();
+begin
+  look := PF_LOOK;
+  distance := 0;
+  undefine last_line;
+  undefine look_present;
 end;
 
 -- Record the expected result of a request in acceptance order
@@ -234,7 +331,6 @@ end;
 
 -- Check that memory holds every counter once a flush is done
 procedure check_flushed();
-var c: ctr_t;
 begin
   for w: way_t do
     assert !(valid[w] & dirty[w]) "dirty line left after the flush";
@@ -244,13 +340,45 @@ begin
   end;
   for l: line_t do
     for i: index_t do
-      if memory[l][i].id = key_id then
-        c := memory[l][i].ctr;
-      else
-        c := 0;
-      end;
-      assert c = ref_ctr[l][i] "memory does not hold the last counter after the flush";
+      assert under_key(memory[l][i]) = ref_ctr[l][i] "memory does not hold the last counter after the flush";
     end;
+  end;
+end;
+
+-- First form: reserve a way when the fill starts, writing a dirty one back at once
+procedure reserve_way(f: fill_t);
+var w: way_t;
+begin
+  if !valid[0] then
+    w := 0;
+  elsif !valid[1] then
+    w := 1;
+  else
+    w := lru;
+  end;
+  for g: fill_t do
+    if g != f & fills[g].state != FR_FREE & !isundefined(fills[g].way) then
+      if fills[g].way = w then
+        w := 1 - w;
+      end;
+    end;
+  end;
+  if valid[w] & dirty[w] then
+    for i: index_t do
+      memory[tag[w]][i] := bank[w][i];
+    end;
+    dirty[w] := false;
+  end;
+  fills[f].way := w;
+end;
+
+procedure allocate_fill(f: fill_t; l: line_t);
+begin
+  fills[f].state := FR_WAITING;
+  fills[f].line := l;
+  newest := f;
+  if FILL_IN_BUFFER = 0 then
+    reserve_way(f);
   end;
 end;
 
@@ -280,6 +408,8 @@ begin
   undefine replay;
   replay_count := 0;
   fsm := F_IDLE;
+  undefine miss_line;
+  undefine work_fill;
   undefine victim;
   flushing := false;
   undefine flush_index;
@@ -287,19 +417,26 @@ begin
   undefine cwb_line;
   cwb_valid := false;
   undefine cwb_words;
-  fill_valid := false;
-  wbq_valid := false;
+  for f: fill_t do
+    clear_fill(f);
+  end;
+  undefine newest;
+  undefine reads;
+  read_count := 0;
+  restart_prefetch();
+  stalled := false;
+  undefine stalled_tag_out;
+  undefine stalled_bank_out;
   undefine wbq;
+  wbq_count := 0;
   meta_valid := false;
   undefine meta;
   requests_left := REQUESTS;
   rq_count := 0;
-  fill_pending := false;
   for l: line_t do
     for i: index_t do
       memory[l][i].id := 0;
       memory[l][i].ctr := 0;
-      ref_ctr[l][i] := 0;
     end;
   end;
   control := C_RUN;
@@ -311,6 +448,7 @@ begin
   errors_left := ERROR_LIMIT;
   fences_left := FENCE_LIMIT;
   commits_left := KEY_EPOCHS-1;
+  clear_issued();
   undefine ref_open;
   ref_open.valid := false;
   undefine expect;
@@ -323,19 +461,22 @@ end;
 ruleset
   arrival: 0..7;         -- 1 to 6 data block (arrival-1)/2 at sector (arrival-1)%2, 7 metadata
   pop: boolean;
-  respond: boolean;      -- write-out: cwb_free, fill_ready or a fill beat, whichever is awaited
+  cwb_free: boolean;
+  beat: boolean;         -- the oldest fill read returns its line
   failed: boolean;
   event: 0..2            -- 1 fence, 2 key commit
 do
 rule "clock"
   (arrival = 0 | (requests_left > 0 & control = C_RUN & !halted))
-  & (arrival = 0 | arrival = 7 | !wbq_valid | (wbq_valid & !meta_valid))
+  & (PROGRESS_CHECK = 0 | arrival = 0 | arrival = 1 | arrival = 5 | arrival = 7)
+  & (arrival = 0 | arrival = 7 | wbq_count < QUEUE_DEPTH)
   & (arrival != 7 | !meta_valid)
   & (!pop | rq_count > 0)
-  & (!respond | fsm = F_WAIT_CWB | (fill_valid & !error_seen) | fill_pending)
-  & (!failed | (respond & fill_pending & errors_left > 0 & commits_left > 0
+  & (!cwb_free | fsm = F_WAIT_CWB)
+  & (!beat | read_count > 0)
+  & (!failed | (beat & errors_left > 0 & commits_left > 0
                 & (control = C_RUN | control = C_FENCE_DRAIN)))
-  & (event = 0 | (control = C_RUN & !halted & !error_seen & !failed & !wbq_valid & !meta_valid
+  & (event = 0 | (control = C_RUN & !halted & !error_seen & !failed & wbq_count = 0 & !meta_valid
                   & arrival = 0))
   & (event != 1 | fences_left > 0)
   & (event != 2 | commits_left > 0)
@@ -353,15 +494,28 @@ var
   bank_busy: boolean;
   -- Stage 2
   hit: array [way_t] of boolean;
-  s2_ctr: ctr_t;
   s2_continues: boolean;
   -- Stage 3
   s3_miss: boolean;
+  s3_hold: boolean;
   s3_write: boolean;
   new_ctr: ctr_t;
   -- SRAM port use
   tag_use: array [way_t] of 0..3;
   bank_use: array [way_t] of array [index_t] of 0..3;
+  -- Sequencer and fill registers
+  start_fills: array [fill_t] of fill_reg_t;
+  start_fsm: fsm_t;
+  start_work_fill: fill_t;
+  install: boolean;
+  complete_s3: boolean;
+  miss_allocate: boolean;
+  reclaim: boolean;
+  asking: 0..2;
+  m: 0..2;
+  look_read: boolean;
+  look_line: line_t;
+  held: boolean;
   -- Next state
   n_s2: stage2_t;
   n_s3: stage3_t;
@@ -372,16 +526,21 @@ var
   taken_data: boolean;
   taken_meta: boolean;
   w: way_t;
-  r: req_t;
-  beat_word: word_t;
-  cwb_free: boolean;
-  fill_ready: boolean;
-  beat: boolean;
+  f: fill_t;
+  l: line_t;
   b: 0..2;
 begin
-  cwb_free := respond;
-  fill_ready := respond & fill_valid;
-  beat := respond & fill_pending;
+  start_fills := fills;
+  start_fsm := fsm;
+  if !isundefined(work_fill) then
+    start_work_fill := work_fill;
+  end;
+  install := fsm = F_INSTALL
+             | (FILL_IN_BUFFER = 0 & beat & !failed & fills[reads[0]].state = FR_READING);
+  complete_s3 := false;
+  miss_allocate := false;
+  reclaim := false;
+  look_read := false;
 
   for v: way_t do
     tag_use[v] := 0;
@@ -394,6 +553,7 @@ begin
 
   -- Stage 3: increment into the bank write register, present the result
   s3_miss := s3.valid & !s3.hit;
+  s3_hold := REPLAY_AFTER_INSTALL = 0 & s3_miss & !halted;
   s3_write := s3.valid & s3.hit & !s3.continues;
   undefine n_res;
   n_res.valid := false;
@@ -411,6 +571,9 @@ begin
       n_bank_write[s3.way][s3.req.index].valid := true;
       n_bank_write[s3.way][s3.req.index].word.id := key_id;
       n_bank_write[s3.way][s3.req.index].word.ctr := new_ctr;
+      if new_ctr > issued[s3.req.line][s3.req.index] then
+        issued[s3.req.line][s3.req.index] := new_ctr;
+      end;
     end;
   end;
 
@@ -443,23 +606,34 @@ begin
     end;
     n_s3.continues := s2_continues;
   end;
-  if s2.valid then
+  if s2.valid & !s3_hold then
     undefine tag_out;
     undefine bank_out;
+  end;
+
+  -- Prefetcher compare, from the tags it read in the last cycle
+  if look != PF_LOOK then
+    look_line := wbq[distance-1].line;
+  end;
+  if look = PF_COMPARE then
+    if !(install & PREFETCH_REREAD = 1) then
+      look_present := (valid[0] & tag_out[0] = look_line) | (valid[1] & tag_out[1] = look_line);
+    end;
+    undefine tag_out;
   end;
 
   -- Stage 1: pick a request and read the tags and both candidate banks
   run := !halted & fsm = F_IDLE & !s3_miss;
   cand_replay := replay_count > 0;
   cand_meta := !cand_replay & meta_valid;
-  cand_valid := cand_replay | meta_valid | wbq_valid;
+  cand_valid := cand_replay | meta_valid | wbq_count > 0;
   undefine cand;
   if cand_replay then
     cand := replay[0];
   elsif meta_valid then
     cand := meta;
-  elsif wbq_valid then
-    cand := wbq;
+  elsif wbq_count > 0 then
+    cand := wbq[0];
   end;
   take := false;
   if run & cand_valid & (cand_replay | !flush_req) then
@@ -509,7 +683,7 @@ begin
     undefine n_replay[1];
     n_replay_count := replay_count - 1;
   end;
-  if s3_miss then
+  if s3_miss & !s3_hold then
     assert !take "request taken while a miss is flushing";
     undefine n_replay;
     n_replay[0] := s3.req;
@@ -525,6 +699,18 @@ begin
     end;
     undefine n_s3;
     n_s3.valid := false;
+  end;
+
+  -- First form: the miss and the request behind it wait in place
+  if s3_hold then
+    assert !take "request taken while a miss waits";
+    n_s3 := s3;
+    n_s2 := s2;
+    if !stalled & s2.valid then
+      stalled := true;
+      stalled_tag_out := tag_out;
+      stalled_bank_out := bank_out;
+    end;
   end;
 
   -- Bank write registers write their banks at this edge
@@ -547,7 +733,7 @@ begin
     reference_check();
   end;
 
-  -- Counter line beat to the write-out, which writes it to memory
+  -- Counter line to the write-out, which writes it to memory
   if cwb_valid then
     for i: index_t do
       memory[cwb_line][i] := cwb_words[i];
@@ -557,20 +743,93 @@ begin
     undefine cwb_line;
   end;
 
-  -- Miss and flush sequencer
+  -- Registers that installed a cycle ago stop matching, since no older tag read is left
+  for g: fill_t do
+    if fills[g].state = FR_INSTALLED then
+      clear_fill(g);
+    end;
+  end;
+
+  -- Miss, install and flush sequencer
   switch fsm
   case F_IDLE:
     if s3_miss then
-      fsm := F_VICTIM;
+      miss_line := s3.req.line;
+      fsm := F_MISS;
       flushing := false;
-    elsif flush_req & !flush_done & !s2.valid & !s3.valid & (replay_count = 0 | halted) then
+    elsif flush_req & !flush_done & !s2.valid & !s3.valid & (replay_count = 0 | halted) & fills_free() then
       fsm := F_FLUSH_SCAN;
       flushing := true;
       flush_index := 0;
     end;
 
+  case F_MISS:
+    if halted then
+      undefine miss_line;
+      fsm := F_IDLE;
+    else
+      m := 2;
+      for g: fill_t do
+        if matching(g, miss_line) then
+          m := g;
+        end;
+      end;
+      if m < 2 then
+        switch fills[m].state
+        case FR_FULL:
+          work_fill := m;
+          if !writes_pending() then
+            fsm := F_VICTIM;
+          end;
+        case FR_INSTALLED:
+          undefine miss_line;
+          fsm := F_IDLE;
+        else
+          work_fill := m;
+          fsm := F_WAIT_FILL;
+        end;
+      else
+        -- Take a free register, else take back the newest
+        m := 2;
+        for g: fill_t do
+          if fills[g].state = FR_FREE then
+            m := g;
+          end;
+        end;
+        if m < 2 then
+          allocate_fill(m, miss_line);
+          miss_allocate := true;
+          work_fill := m;
+          fsm := F_WAIT_FILL;
+        elsif fills[newest].state = FR_WAITING | fills[newest].state = FR_FULL then
+          reclaim := true;
+          f := newest;
+          clear_fill(f);
+          allocate_fill(f, miss_line);
+          miss_allocate := true;
+          work_fill := f;
+          fsm := F_WAIT_FILL;
+        elsif fills[newest].state = FR_READING then
+          reclaim := true;
+          undefine fills[newest];
+          fills[newest].state := FR_DROPPED;
+        end;
+      end;
+    end;
+
+  case F_WAIT_FILL:
+    if halted | !matching(work_fill, miss_line) | fills[work_fill].state = FR_INSTALLED then
+      undefine miss_line;
+      undefine work_fill;
+      fsm := F_IDLE;
+    elsif fills[work_fill].state = FR_FULL & !writes_pending() then
+      fsm := F_VICTIM;
+    end;
+
   case F_VICTIM:
     if halted then
+      undefine miss_line;
+      undefine work_fill;
       fsm := F_IDLE;
     else
       if !valid[0] then
@@ -585,10 +844,7 @@ begin
         tag_out[victim] := tag[victim];
         fsm := F_TAG;
       else
-        fsm := F_FILL;
-        fill_valid := true;
-        valid[victim] := false;
-        dirty[victim] := false;
+        fsm := F_WRITE;
       end;
     end;
 
@@ -600,13 +856,14 @@ begin
   case F_WAIT_CWB:
     if halted then
       undefine cwb_line;
+      undefine victim;
       if flushing then
         fsm := F_FLUSH_SCAN;
         flush_index := flush_index + 1;
-        undefine victim;
       else
+        undefine miss_line;
+        undefine work_fill;
         fsm := F_IDLE;
-        undefine victim;
       end;
     elsif cwb_free & !way_writing(victim) then
       for i: index_t do
@@ -628,50 +885,51 @@ begin
       flush_index := flush_index + 1;
       undefine victim;
     else
-      fsm := F_FILL;
-      fill_valid := true;
+      fsm := F_WRITE;
+    end;
+
+  case F_WRITE:
+    if halted then
+      undefine miss_line;
+      undefine work_fill;
+      undefine victim;
+      fsm := F_IDLE;
+    elsif !way_writing(victim) then
+      for i: index_t do
+        n_bank_write[victim][i].valid := true;
+        n_bank_write[victim][i].word := fills[work_fill].words[i];
+      end;
       valid[victim] := false;
       dirty[victim] := false;
-    end;
-
-  case F_FILL:
-    if fill_ready then
-      fill_valid := false;
-      fill_pending := true;
-      fsm := F_BEAT;
-    elsif halted then
-      fill_valid := false;
-      undefine victim;
-      fsm := F_IDLE;
-    end;
-
-  case F_BEAT:
-    if beat & failed then
-      fill_pending := false;
-      undefine victim;
-      fsm := F_IDLE;
-    elsif beat & !way_writing(victim) then
-      r := replay[0];
-      for i: index_t do
-        beat_word := memory[r.line][i];
-        if beat_word.id != key_id then
-          beat_word.id := key_id;
-          beat_word.ctr := 0;
-        end;
-        n_bank_write[victim][i].valid := true;
-        n_bank_write[victim][i].word := beat_word;
-      end;
-      fill_pending := false;
       fsm := F_INSTALL;
     end;
 
   case F_INSTALL:
     -- The tag and valid bit follow the rows, at the edge where they land
-    tag[victim] := replay[0].line;
     tag_use[victim] := tag_use[victim] + 1;
+    tag[victim] := miss_line;
     valid[victim] := true;
-    dirty[victim] := false;
     lru := 1 - victim;
+    if REPLAY_AFTER_INSTALL = 1 then
+      assert !s2.valid & !s3.valid "tag read older than the install left in the pipeline";
+      if KEEP_MATCHING = 1 then
+        undefine fills[work_fill];
+        fills[work_fill].state := FR_INSTALLED;
+        fills[work_fill].line := miss_line;
+      else
+        clear_fill(work_fill);
+      end;
+    else
+      if s3_hold then
+        complete_s3 := true;
+        n_s3.hit := true;
+        n_s3.way := victim;
+        n_s3.ctr := under_key(fills[work_fill].words[s3.req.index]);
+      end;
+      clear_fill(work_fill);
+    end;
+    undefine miss_line;
+    undefine work_fill;
     undefine victim;
     fsm := F_IDLE;
 
@@ -706,6 +964,164 @@ begin
     end;
   end;
 
+  -- Fill reads: the write-out takes one a cycle, the register that the pipeline waits on first, else the older one
+  asking := 2;
+  for g: fill_t do
+    if start_fills[g].state = FR_WAITING & fills[g].state = FR_WAITING & fills[g].line = start_fills[g].line then
+      if asking = 2 then
+        asking := g;
+      elsif start_fsm = F_WAIT_FILL then
+        asking := start_work_fill;
+      elsif g != newest then
+        asking := g;
+      end;
+    end;
+  end;
+  if asking < 2 & !error_seen & !(cwb_valid & cwb_line = fills[asking].line) then
+    fills[asking].state := FR_READING;
+    reads[read_count] := asking;
+    read_count := read_count + 1;
+  end;
+
+  -- Fill beats land in the oldest read's register
+  if beat then
+    f := reads[0];
+    if read_count = 2 then
+      reads[0] := reads[1];
+    else
+      undefine reads[0];
+    end;
+    undefine reads[1];
+    read_count := read_count - 1;
+    switch fills[f].state
+    case FR_READING:
+      if failed then
+        fills[f].state := FR_FAILED;
+      elsif FILL_IN_BUFFER = 1 then
+        fills[f].state := FR_FULL;
+        for i: index_t do
+          fills[f].words[i].id := key_id;
+          fills[f].words[i].ctr := under_key(memory[fills[f].line][i]);
+        end;
+      else
+        -- First form: the line goes straight into its reserved way
+        w := fills[f].way;
+        for i: index_t do
+          bank[w][i].id := key_id;
+          bank[w][i].ctr := under_key(memory[fills[f].line][i]);
+        end;
+        tag[w] := fills[f].line;
+        valid[w] := true;
+        dirty[w] := false;
+        l := fills[f].line;
+        undefine fills[f];
+        fills[f].state := FR_INSTALLED;
+        fills[f].line := l;
+      end;
+    case FR_DROPPED:
+      clear_fill(f);
+    else
+      error "fill beat that no register expects";
+    end;
+  end;
+
+  -- Prefetcher: look at the next queue entry, read the tags, compare, decide
+  switch look
+  case PF_LOOK:
+    while distance < wbq_count & !isundefined(last_line) & wbq[distance].line = last_line do
+      distance := distance + 1;
+    end;
+    if distance < wbq_count & !(distance = 0 & taken_data) then
+      last_line := wbq[distance].line;
+      distance := distance + 1;
+      look := PF_READ;
+    end;
+  case PF_READ:
+    if tag_use[0] = 0 & tag_use[1] = 0 & !stalled & !s3_hold then
+      look_read := true;
+      tag_use[0] := 1;
+      tag_use[1] := 1;
+      look := PF_COMPARE;
+    end;
+  case PF_COMPARE:
+    if install & PREFETCH_REREAD = 1 then
+      look := PF_READ;
+    else
+      look := PF_DECIDE;
+    end;
+  case PF_DECIDE:
+    held := miss_allocate & miss_line = look_line;
+    for g: fill_t do
+      if start_fills[g].state != FR_FREE & start_fills[g].state != FR_DROPPED & start_fills[g].line = look_line then
+        held := true;
+      end;
+    end;
+    if install & PREFETCH_REREAD = 1 then
+      look := PF_READ;
+    elsif look_present | held then
+      look := PF_LOOK;
+    elsif !miss_allocate & exists g: fill_t do start_fills[g].state = FR_FREE & fills[g].state = FR_FREE endexists then
+      m := 2;
+      for g: fill_t do
+        if start_fills[g].state = FR_FREE & fills[g].state = FR_FREE then
+          m := g;
+        end;
+      end;
+      allocate_fill(m, look_line);
+      look := PF_LOOK;
+    else
+      look := PF_WAIT_FREE;
+    end;
+    if look != PF_DECIDE then
+      undefine look_present;
+    end;
+  case PF_WAIT_FREE:
+    if !miss_allocate & exists g: fill_t do fills[g].state = FR_FREE endexists then
+      look := PF_READ;
+    end;
+  end;
+
+  -- Step the distance down as the front leaves; a looked-at front that leaves ends the look
+  if taken_data then
+    if look != PF_LOOK & distance = 1 then
+      look := PF_LOOK;
+      undefine look_present;
+      if look_read then
+        look_read := false;
+        tag_use[0] := tag_use[0] - 1;
+        tag_use[1] := tag_use[1] - 1;
+      end;
+    end;
+    if distance > 0 then
+      distance := distance - 1;
+    end;
+  end;
+  if halted | control != C_RUN | flush_req | reclaim then
+    restart_prefetch();
+    if look_read then
+      look_read := false;
+      tag_use[0] := tag_use[0] - 1;
+      tag_use[1] := tag_use[1] - 1;
+    end;
+  end;
+
+  -- Cancel every fill register on a halt; a read on the bus completes and is dropped
+  if halted then
+    for g: fill_t do
+      switch fills[g].state
+      case FR_WAITING, FR_FULL, FR_INSTALLED, FR_FAILED:
+        clear_fill(g);
+      case FR_READING:
+        undefine fills[g];
+        fills[g].state := FR_DROPPED;
+      end;
+    end;
+  end;
+
+  if !isundefined(newest) & fills[newest].state = FR_FREE then
+    undefine newest;
+  end;
+
   -- SRAM ports: one access per macro per cycle
   for v: way_t do
     assert tag_use[v] <= 1 "two accesses to one tag macro in a cycle";
@@ -729,6 +1145,22 @@ begin
       end;
     end;
   end;
+  if look_read then
+    for v: way_t do
+      if isundefined(tag[v]) then
+        undefine tag_out[v];
+      else
+        tag_out[v] := tag[v];
+      end;
+    end;
+  end;
+  if complete_s3 & stalled then
+    tag_out := stalled_tag_out;
+    bank_out := stalled_bank_out;
+    stalled := false;
+    undefine stalled_tag_out;
+    undefine stalled_bank_out;
+  end;
   for v: way_t do
     for i: index_t do
       if bank_write[v][i].valid then
@@ -740,9 +1172,10 @@ begin
   if s3_write then
     dirty[s3.way] := true;
   end;
+  -- The open writeback stays closed while halted
   if s3.valid & s3.hit then
     lru := 1 - s3.way;
-    if !s3.req.meta then
+    if !s3.req.meta & !halted then
       if s3.continues then
         open.next := open.next + 1;
       else
@@ -756,6 +1189,11 @@ begin
   end;
   s2 := n_s2;
   s3 := n_s3;
+  if !s3_hold & stalled then
+    stalled := false;
+    undefine stalled_tag_out;
+    undefine stalled_bank_out;
+  end;
   replay := n_replay;
   replay_count := n_replay_count;
 
@@ -768,22 +1206,29 @@ begin
   end;
   res := n_res;
 
-  -- Ingress: hold a presented request until it is taken
+  -- Ingress: queue a presented request until it is taken
   if taken_data then
-    wbq_valid := false;
-    undefine wbq;
+    for i := 0 to QUEUE_DEPTH-2 do
+      if i + 1 < wbq_count then
+        wbq[i] := wbq[i+1];
+      else
+        undefine wbq[i];
+      end;
+    end;
+    undefine wbq[QUEUE_DEPTH-1];
+    wbq_count := wbq_count - 1;
   end;
   if taken_meta then
     meta_valid := false;
     undefine meta;
   end;
-  if arrival >= 1 & arrival <= 6 & !wbq_valid then
+  if arrival >= 1 & arrival <= 6 & wbq_count < QUEUE_DEPTH then
     b := (arrival - 1) / 2;
-    wbq_valid := true;
-    wbq.meta := false;
-    wbq.line := b / 2;
-    wbq.index := b % 2;
-    wbq.first := (arrival - 1) % 2;
+    wbq[wbq_count].meta := false;
+    wbq[wbq_count].line := b / 2;
+    wbq[wbq_count].index := b % 2;
+    wbq[wbq_count].first := (arrival - 1) % 2;
+    wbq_count := wbq_count + 1;
     requests_left := requests_left - 1;
   end;
   if arrival = 7 & !meta_valid then
@@ -816,7 +1261,7 @@ begin
       clear_open(open);
       clear_open(ref_open);
       control := C_HALT_DRAIN;
-    elsif !wbq_valid & !meta_valid & cc_idle() & !res.valid then
+    elsif wbq_count = 0 & !meta_valid & cc_idle() & !res.valid then
       flush_req := true;
       flush_invalidate := control = C_COMMIT_DRAIN;
       if control = C_FENCE_DRAIN then
@@ -833,11 +1278,7 @@ begin
         key_id := 3 - key_id;
         clear_open(open);
         clear_open(ref_open);
-        for l: line_t do
-          for i: index_t do
-            ref_ctr[l][i] := 0;
-          end;
-        end;
+        clear_issued();
       end;
       control := C_RUN;
     end;
@@ -848,8 +1289,8 @@ begin
         valid[v] := false;
         dirty[v] := false;
       end;
-      wbq_valid := false;
       undefine wbq;
+      wbq_count := 0;
       meta_valid := false;
       undefine meta;
       undefine replay;
@@ -865,11 +1306,7 @@ begin
     halted := false;
     error_seen := false;
     clear_open(ref_open);
-    for l: line_t do
-      for i: index_t do
-        ref_ctr[l][i] := 0;
-      end;
-    end;
+    clear_issued();
     control := C_RUN;
   end;
   if beat & failed then
@@ -879,20 +1316,42 @@ begin
 end;
 end;
 
+-- Safety: no line in both ways, and no counter held below one already used
+invariant "line valid in both ways"
+  !(valid[0] & valid[1] & tag[0] = tag[1]);
+
+invariant "newest copy of a counter below a counter already used"
+  halted | error_seen
+  | forall l: line_t do forall i: index_t do newest_counter(l, i) >= issued[l][i] endforall endforall;
+
+invariant "full fill register below a counter already used"
+  halted | error_seen
+  | forall f: fill_t do
+      fills[f].state != FR_FULL
+      | forall i: index_t do under_key(fills[f].words[i]) >= issued[fills[f].line][i] endforall
+    endforall;
+
 -- Progress
-liveness "the pipeline can always empty" quiet();
+liveness "the pipeline can always empty" PROGRESS_CHECK = 0 | quiet();
 
 -- Reachability of the cases that the checks above rely on
-cover "continuing writeback in stage 3" s3.valid & s3.continues;
+cover "continuing writeback in stage 3" PROGRESS_CHECK = 1 | (s3.valid & s3.continues);
 cover "two requests in the replay buffer" replay_count = 2;
 cover "dirty victim on its way to the write-out" cwb_valid & !flushing;
 cover "flush writing back a line" cwb_valid & flushing;
-cover "fill waiting for fill_ready" fill_valid;
 cover "halt with a miss in flight" halted & fsm != F_IDLE;
 cover "metadata result with merge" res.valid & res.merge;
 cover "request held back by its block at edge 4"
-  res.valid & wbq_valid & same_block(res.req, wbq)
-  & !(s2.valid & same_block(s2.req, wbq)) & !(s3.valid & same_block(s3.req, wbq));
+  res.valid & wbq_count > 0 & same_block(res.req, wbq[0])
+  & !(s2.valid & same_block(s2.req, wbq[0])) & !(s3.valid & same_block(s3.req, wbq[0]));
 cover "request held back by a bank being written"
-  wbq_valid & bank_write[0][wbq.index].valid & res.valid & !same_block(res.req, wbq);
+  wbq_count > 0 & bank_write[0][wbq[0].index].valid & res.valid & !same_block(res.req, wbq[0]);
 cover "resolved queue full" rq_count = RQ_DEPTH;
+cover "line full in its register before the pipeline reaches it"
+  fsm = F_MISS & exists f: fill_t do fills[f].state = FR_FULL & fills[f].line = miss_line endexists;
+cover "pipeline waiting on a fill being read"
+  fsm = F_WAIT_FILL & fills[work_fill].state = FR_READING;
+cover "two fill reads on the bus" read_count = 2;
+cover "prefetcher compare with an install in the same cycle"
+  look = PF_COMPARE & fsm = F_INSTALL;
+cover "fill dropped on the bus after a halt" exists f: fill_t do fills[f].state = FR_DROPPED endexists;
