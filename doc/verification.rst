@@ -399,10 +399,10 @@ What the bench does not check
 Mutants
 -------
 
-CI runs the coverage and mutant checks under ``signoff/pwe_passing.toml`` on the runs that ``scripts/passing_runs.py`` keeps, because
-both need every run to pass with no mutant on. At c014df8 every run passes, so the numbers here come from all twelve runs of the
-bench at 669dfd2, with the check run from a clean copy of the repository as
-``signoff run signoff/pwe_passing.toml -j 1 --only mutants`` and a log folder of its own (1110 s). It caught 29 of 30 mutants drawn
+CI runs the coverage and mutant checks on the whole bench, which needs every run to pass with no mutant on. The numbers here come
+from all twelve runs of the bench at 669dfd2 on RTL c014df8, with the check run from a clean copy of the repository as
+``signoff run signoff/pwe_passing.toml -j 1 --only mutants`` and a log folder of its own (1110 s), before that configuration was
+folded into ``signoff/pwe.toml``. It caught 29 of 30 mutants drawn
 over all modules (mutant 16 was set aside by rule and redrawn) and 19 of 20 in control logic, against bars of 26 and 14.
 
 The draw follows each expression's text, so the RTL changes for closure drew some numbers afresh. Mutant 92 is still the status
@@ -455,6 +455,6 @@ returned. So a fifth read is never asked for, and the limit stuck open (the form
 ``make read-limit-proof`` is to prove this. It applies ``tests/cases/read_room_open.sed`` to a copy of the write-out, joins it with the
 control unit and the counter cache in ``tb/formal/pwe_read_limit.sv``, with every other input free, the macros' read data free
 (``tb/formal/fakeram_free.sv``) and the read and write responses limited to transfers that were asked for, and asks
-SymbiYosys (abc pdr) whether more than four reads are ever in flight. The proof did not finish: after 60 minutes it was still
-undecided, so the target fails and the limit is not shown unreachable. A copy of the job with the bound lowered to two reads, which
-random runs exceed, was not decided either in that time, so the harness has not yet been seen to fail on a bad input.
+SymbiYosys (abc pdr) whether more than four reads are ever in flight. The proof did not finish: at c014df8 it was still undecided
+after 60 minutes, at frame 10, so the target stops there and fails, and the limit is not shown unreachable. The same job with the
+bound lowered to two reads fails as it should, with a trace of 29 cycles that puts three reads in flight (17 minutes).
