@@ -26,7 +26,7 @@ Testbench structure
    * - ``tb/pwe_ref_pkg.sv``
      - Reference model: AES-128, writeback and counter rules, key-ID rule, metadata merge and commit rules
    * - ``tb/pwe_axi_memory.sv``
-     - AXI memory with latency, random stalls, error injection and late responses
+     - AXI memory with latency, random stalls, error injection, late responses and held read data
    * - ``tb/pwe_stream_source.sv``
      - Valid/ready source, used for the sector stream and the metadata stream
    * - ``tb/pwe_ring_master.sv``
@@ -134,7 +134,8 @@ Memory model
        probability, drawn from ``$urandom`` seeded by ``+seed``
    * - Long holds
      - ``awready`` and ``wready`` can each be held low for a stretch of 20 to 120 cycles (a run can change the range), started with a
-       set probability per cycle, or held low until the run lets them go. A long hold on R is made with the latency.
+       set probability per cycle, or held low until the run lets them go. Read data can be held off until the run lets it
+       go, which a core reset does not change, or delayed with the latency.
    * - Outstanding
      - At most 16 writes and 8 reads, twice the reads that the write-out tracks, so that the model never hides a fifth; W beats are
        buffered up to 8 ahead of their AW. The most reads in flight are counted, and ``test=model`` prints them.
@@ -273,13 +274,126 @@ passed on the blocking miss at f91e220 and passes with the prefetch at c014df8, 
 The minimum reset lengths are those of the interface document: 16 ns for ``rst_n`` (4 ``ring_clk`` cycles, longer than 4 ``clk``
 cycles) and 4 ``ring_clk`` cycles for ``ring_rst_n``.
 
+Counter prefetch review cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases R1 to R4, M1 and M2 of the design review's counter prefetch table are driven at the ports, and what the interface fixes of
+each outcome is checked. They run at the end of ``test=model`` under a key ID of their own, and alone with ``+test=prefetch +seed=21``.
+The scoreboard checks every write and the memory image at every fence as in the other runs. Each case prints what it did and a line
+that it passed, and the run stops at the first failed check. The cases were written from the interface and the specification. The
+sweeps of R1 and the variants of M2 were then set with a probe of the counter cache on a copy of the bench outside the repository,
+because where the pipeline and the prefetcher meet cannot be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 48 45
+
+   * - Case
+     - What the run does
+     - What it checks
+   * - R1
+     - ``awready`` is held low until the resolved queue is full behind 8 to 12 four-sector writebacks of a warm line. The channel is
+       let go, and 0 to 30 cycles later a cold surface of three lines (eight one-sector blocks each) follows, 155 rounds in all. Each
+       round takes the next of four tags in sets 1 to 3, so every line is evicted dirty and filled again at least 38 times.
+     - The counter prediction and the check against counter reuse by block on every write. After the last fence, each block's
+       stored counter must equal the number of writebacks sent to it, so its counter rose by one for each writeback across every
+       eviction and refill.
+   * - R2
+     - Sector 0 of a block of line L is written. Two full metadata lines whose counter lines share L's set then evict L. The read
+       data of a third metadata line's counter miss is held, and sectors 1 to 3 of the block are sent while the pipeline waits, so
+       that L is read ahead of the pipeline. The data is let go and a fence is raised.
+     - L is read while the pipeline waits. Sectors 1 to 3 continue the writeback with the counter of sector 0. The fence is
+       acknowledged within 294 cycles (see below).
+   * - R3
+     - DECERR is armed on the fill of a cold line. Twelve four-sector writebacks of a warm line are sent, then eight one-sector
+       blocks in each of four cold lines, the first of them the failing one. A fence is raised 100 cycles into the halt, and a
+       commit to a new key ID follows.
+     - At the halt, sectors of the warm line and of at least two cold lines behind the failing one are still unwritten. The fence
+       is acknowledged within 230 cycles, ``STATUS`` shows ``HALTED`` and ``ERROR``, and ``DROPPED`` lies in its range. The cold
+       lines are written again under the new ID.
+   * - R4
+     - A dirty line is evicted with its write response held for 5000 cycles. With the read data held, a far line misses (its read
+       is issued) and the evicted line misses (its fill must wait for its own write). The core is reset for the minimum length
+       together with the memory model, and a fence is raised at the release. A commit to a new key ID and misses on both lines
+       follow.
+     - Only the far line is read before the reset. The fence is acknowledged within 150 cycles, and nothing is read or written
+       between the reset and the commit. ``STATUS`` shows ``CORE_RESET`` without ``KEY_VALID``. After the commit both lines are
+       read again and both sectors are written with counter 1.
+   * - M1
+     - The read data of a miss on a cold line is held with four one-sector blocks of the line waiting, and a commit to a new key
+       ID is requested. The data is let go 300 cycles later.
+     - While the data is held, ``COMMIT_BUSY`` is set and no sector is written. Every waiting sector is written under the old key
+       before the commit applies, and the same blocks then take counter 1 under the new ID.
+   * - M2
+     - In eight sets, lines A and B are made resident and clean, with A least recently used. A 200-cycle miss in another set holds
+       the pipeline while a write to A, a hit on B and a request for a third line C queue behind it, so that C's install takes A
+       as its victim right after A's write. The variants move the blocks between counter banks, write A with four sectors or
+       touch B twice. A's block is written again after each.
+     - A's increment is in memory after the eviction (the run fails if that never happens), and the rewrite of A's block takes
+       the next counter.
+
+The interface bounds only the fence that follows a core reset: it writes nothing and is acknowledged within 150 cycles, the time the
+counter cache takes to step through its 128 lines. The bench bounds the fences of R2 and R3 from that figure. Each counter line that
+a fence may write adds 16 cycles, for its read-out from the banks, its passage through the write-out's single counter-line buffer and
+its four beats. Two memory latencies are added, one for a write still in flight and one for the last response. R2 touches at most
+four counter lines after the fence before it, so its bound is 150 + 4 x 16 + 2 x 40 = 294 cycles. R3's fence in the halt writes
+nothing, so its bound is 230 cycles.
+
+Some of what the cases guard against has no window in this design, and the run cannot show it:
+
+* R1. The probe saw the pipeline take 164 entries that the prefetcher was working on, and 20 times the prefetcher's decision on a
+  line came within three cycles of the pipeline's miss on the same line. It never saw both ask for a register in the same cycle, so
+  the allocator's compare against a register allocated in the same cycle is covered by the pipeline model alone.
+* R2. This design looks up the tags for a continuing writeback as well and installs its line on a miss. The register that the
+  prefetcher fills for the second part is therefore installed, and the drain finds no register left over.
+* R3. The write-out answers a fill that is asked for during a halt with four error beats, so a fill started in the halt ends by
+  itself.
+* R4. Every path from a core reset to the next fill passes through the drain of a commit, which cancels every register.
+* M2. The probe saw the victim chosen 5 to 9 cycles after A's increment was loaded into the bank's write register, so that write
+  has always landed.
+
+Each row of the next table is a copy of the RTL with one fault put in, built outside the repository and run with
+``+test=prefetch +seed=21`` and with ``+test=model``. Both runs give the same verdict for every row, and the faults that pass are those
+of the list above. The last two faults that fail are caught in ``test=model`` before its prefetch cases, by a counter line written
+with a counter below its block's and by a fence that is never acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Result
+   * - The drain does not cancel the fill registers
+     - pass
+   * - A continuing writeback takes its counter without a lookup, as the specification allows
+     - pass, since the drain cancels the register left Full
+   * - Both of the above
+     - R2 fails: fence after the continuation not acknowledged in 294 cycles
+   * - The core reset does not free the fill registers
+     - pass
+   * - The core reset does not free the fill registers and the drain does not cancel them
+     - R4 fails: fence after a core reset not acknowledged within 150 cycles
+   * - The core reset does not clear the write-out's list of outstanding reads
+     - R4 fails: fence after a core reset not acknowledged within 150 cycles
+   * - The core reset does not clear the outstanding counter-writeback table
+     - R4 fails: the miss on the evicted line after the commit never completes
+   * - The prefetcher counts a register that is Waiting or Installed as not holding its line
+     - R1 fails in its first rounds: a sector written with counter 4 where 5 was due
+   * - Holding the streams (commit, fence or halt) cancels the fill registers
+     - M1 fails: the four sectors behind the miss are never written
+   * - The halt neither cancels the registers nor restarts the prefetcher
+     - pass
+   * - Victim choice, read-out and install do not wait for a write at edge 4
+     - pass
+
 Running the bench
 -----------------
 
 ``make bench`` builds ``build/tb/bench/Vpwe_tb`` and runs every entry from the repository root with ``+period_ns=0.909`` last, the way
 sign-off does. Each log is ``build/tb/bench/NAME.log``. To repeat one run, give its plusargs to the binary, for example
 ``build/tb/bench/Vpwe_tb +test=commit +seed=4 +period_ns=0.909``. The clock gate cell comes from the kit's sequential cell file, read in
-place from ``$FLOW_HOME``.
+place from ``$FLOW_HOME``. ``+test=prefetch +seed=21`` runs the counter prefetch review cases alone. They are not an entry of their own,
+because sign-off takes at most twelve runs and the bench has twelve, so they run at the end of ``test=model``.
 
 Runs that fail on the design as it stands are listed in ``signoff/pending`` with their figure.
 
@@ -327,6 +441,10 @@ fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and 
    * - ``test=random``, seeds 11, 12, 13
      - pass
      -
+   * - ``test=prefetch``, seed 21 (not an entry)
+     - pass
+     - R1 155 rounds, every cold line filled at least 38 times. Fences acknowledged after 153 cycles in R2 (bound 294), 5 in R3's
+       halt (bound 230) and 144 after R4's core reset (bound 150). M2's victim taken with its increment in 8 of 8 variants.
 
 Sign-off takes the workload's figure as ``bench_cycles_per_sector`` and the larger of the two as ``bench_max_cycles_per_sector``, which
 the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form.
