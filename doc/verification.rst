@@ -353,8 +353,9 @@ Some of what the cases guard against has no window in this design, and the run c
   has always landed.
 
 Each row of the next table is a copy of the RTL with one fault put in, built outside the repository and run with
-``+test=prefetch +seed=21`` and with ``+test=model``. Both runs give the same verdict for every row, and the faults that pass are those
-of the list above. The last two faults that fail are caught in ``test=model`` before its prefetch cases, by a counter line written
+``+test=prefetch +seed=21`` and with ``+test=model``. Both runs give the same verdict for every row. The second fault passes because
+the drain cancels the register that it leaves Full, and the other faults that pass are those of the list above. The last two faults
+that fail are caught in ``test=model`` before its prefetch cases, by a counter line written
 with a counter below its block's and by a fence that is never acknowledged.
 
 .. list-table::
