@@ -1020,12 +1020,36 @@ module pwe_counter_cache (
   assign fill_addr = {fill_address_q[fill_pick], 6'd0};
   assign fill_take = fill_valid & fill_ready;
 
+  // Register each fill beat as it arrives
+  // The beat's register is decoded from the write-out's read list, and its data crosses from the AXI pins, so the beat gets a
+  // cycle of its own before it fans out to the enables of both buffers.
+  logic         beat_valid_q;
+  logic         beat_index_q;
+  logic [127:0] beat_data_q;
+  logic         beat_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= fill_beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_beat_valid) begin
+      beat_index_q <= fill_beat_index;
+      beat_data_q <= fill_beat_data;
+      beat_error_q <= fill_beat_error;
+    end
+  end
+
   // Store a fill word under the current key; a word of another key starts again at 0
   logic [63:0] fill_word [2];
 
   always_comb begin
-    fill_word[0] = fill_beat_data[63:0];
-    fill_word[1] = fill_beat_data[127:64];
+    fill_word[0] = beat_data_q[63:0];
+    fill_word[1] = beat_data_q[127:64];
     for (int w = 0; w < 2; w++) begin
       if (fill_word[w][63:56] != key_id) begin
         fill_word[w] = {key_id, 56'd0};
@@ -1040,7 +1064,7 @@ module pwe_counter_cache (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      fill_beat[i] = fill_beat_valid && fill_beat_index == i[0] && fill_state_q[i] == READING;
+      fill_beat[i] = beat_valid_q && beat_index_q == i[0] && fill_state_q[i] == READING;
       fill_last[i] = fill_beat[i] && fill_count_q[i] == 2'd3;
     end
   end
@@ -1061,7 +1085,7 @@ module pwe_counter_cache (
             end
           end
           READING: begin
-            if (fill_last[i] && !fill_failed_q[i] && !fill_beat_error) begin
+            if (fill_last[i] && !fill_failed_q[i] && !beat_error_q) begin
               fill_state_q[i] <= FULL;
             end
           end
@@ -1126,7 +1150,7 @@ module pwe_counter_cache (
         fill_failed_q[i] <= 1'b0;
       end else if (fill_beat[i]) begin
         fill_count_q[i] <= fill_count_q[i] + 2'd1;
-        fill_failed_q[i] <= fill_failed_q[i] | fill_beat_error;
+        fill_failed_q[i] <= fill_failed_q[i] | beat_error_q;
       end
     end
   end
@@ -1205,7 +1229,12 @@ module pwe_counter_cache (
   logic [3:0]   bank_load;
   logic [127:0] install_beat;
 
-  assign install_beat = fill_data_q[work_fill_q][write_row_q];
+  // Read the install's next row a cycle ahead
+  // The fill buffers stand outside the bank channel, so a row crosses to the write registers through a register of its own.
+  // It holds the row that the next write takes: row 0 before the install starts, then the one after each row written.
+  always_ff @(posedge clk) begin
+    install_beat <= fill_data_q[work_fill_q][write_go ? write_row_q + 2'd1 : write_row_q];
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
