@@ -114,7 +114,8 @@ The prefetch for finding 15 was worked through twice. In its first form a fill r
 beats into the banks. Cases P1 to P4 showed four ways in which that form lets memory hold a counter lower than one already used, so that
 a later writeback reuses a (key, address, counter) triple. The specification then had fills land in a 64-byte buffer of their own and
 install at the pipeline's first request. Cases R1 to R5 and M1 to M6 came from a reading of that specification and the requirements
-alone, made apart from its writing, and the specification was changed for each.
+alone, made apart from its writing, and the specification was changed for each. The prefetch cases run at the end of ``test=model``
+and alone with ``+test=prefetch +seed=21``, because the sign-off takes at most twelve bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -155,24 +156,24 @@ alone, made apart from its writing, and the specification was changed for each.
        and the other, still Full with the old counters, installs them later
      - serious
      - One allocator serves both, the pipeline first, and compares each request against the register allocated in the same cycle
-     - pipeline model, ``prefetch``, counter-reuse check on every run
+     - pipeline model, ``model`` (prefetch case R1), counter-reuse check on every run
    * - R2
      - A continuing writeback takes the open-writeback register's counter without a lookup, so the line prefetched for it is never
        installed and the next fence waits for ever on a Full register
      - serious
      - The drain cancels every register once the queue and the pipeline are idle, before the counter sweep
-     - ``prefetch`` (continuation whose line was evicted, then a fence)
+     - ``model`` (prefetch case: continuation whose line was evicted, then a fence)
    * - R3
      - After an error halt the prefetcher starts a fill that the halted write-out never issues, and a fence during the halt never ends
      - serious
      - No fill starts from the halt on, and the drop of the queue cancels every register again
-     - ``prefetch`` (error with new lines queued, then a fence)
+     - ``model`` (prefetch case: error with new lines queued, then a fence)
    * - R4
      - A core reset turns a register whose read is on the bus into one waiting for beats that never come, because the interconnect is
        reset with the core
      - serious
      - A core reset frees every register and clears the write-out's list of outstanding reads
-     - ``prefetch`` (core reset with a fill's beats held off, then a fence within 150 cycles, a commit and a miss)
+     - ``model`` (prefetch case: core reset with a fill's beats held off, then a fence within 150 cycles, a commit and a miss)
    * - R5
      - At three engines a metadata line that opens a new counter line still misses, about 4.0 to 4.1 cycles per sector on the
        one-sector-per-block surface against 4
@@ -184,12 +185,12 @@ alone, made apart from its writing, and the specification was changed for each.
      - A commit that cancels the registers while the pipeline waits on a fill leaves the pipeline waiting
      - minor
      - The drain cancels leftovers only once the pipeline is idle, so the commit's own cancel finds every register free
-     - ``prefetch`` (commit while a miss waits)
+     - ``model`` (prefetch case: commit while a miss waits)
    * - M2
      - A victim's dirty bit read before a write at edge 4 lands drops that write's increment
      - minor
      - The dirty bit is set at edge 3, and the victim is chosen after any write at edge 4 has landed
-     - ``prefetch`` (three requests in one set), pipeline model
+     - ``model`` (prefetch case: three requests in one set), pipeline model
    * - M3
      - A request that matches a register still marked Full after its install installs the line a second time
      - minor
