@@ -133,6 +133,11 @@ Both ways' candidate counters sit in different banks, so they are read in the sa
 Each bank has a write register, so that the bank's write-data pins, with the SRAM's setup time and its derate, are driven straight
 from a flop. The increment and the key-ID check sit between edge 2 and edge 3 and end at the write register, which is placed beside its
 bank column. Installs write the banks through the same registers. A line's dirty bit is set at edge 3, when the write register loads.
+Two requests for one block are therefore read four edges apart, one more than before.
+
+The fill buffers stand outside the bank channel. A fill beat is registered as it arrives and lands in its buffer a cycle later, and an
+install reads each row into a register beside the write registers a cycle before it loads them. The tag and valid bit are written at
+the edge where the last row lands, and the replay reads at the next edge.
 
 The pipeline has no forwarding. A request whose block is at edge 2, 3 or 4 waits at the read until the write has landed, and a read that
 needs a bank being written in that cycle waits one cycle. A victim read-out and an install also wait for a write still at edge 4. A
