@@ -241,7 +241,8 @@ The counter prefetch lets a fill start while older requests for the same set are
 and it lets several fills and their victims' writebacks be in flight at once. Each case below lets a memory hold a counter lower than
 one already used if the design gets it wrong, so a later writeback would reuse a (key, address, counter) triple. The scoreboard's
 exact counter prediction, its checks against reuse by sector and by block, and the memory check at each fence catch that. Every case
-passed on the blocking miss at f91e220 and passes with the prefetch at c014df8, since it asks only for the interface's behaviour.
+passed on the blocking miss at f91e220 and passes with the prefetch at c014df8 and 4e6a503, since it asks only for the interface's
+behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +402,7 @@ Runs that fail on the design as it stands are listed in ``signoff/pending`` with
 Results
 -------
 
-The table gives the results of the bench at RTL commit c014df8 (counter prefetch with two fill registers, bank write registers and the
+The table gives the results of the bench at RTL commit 4e6a503 (counter prefetch with two fill registers, bank write registers and the
 fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and all runs together about 4 s of wall time.
 
 .. list-table::
@@ -413,7 +414,7 @@ fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and 
      - Figures
    * - ``test=workload``
      - pass
-     - ``cycles_per_sector`` 5.513, ``engines`` 2 (11.0 against 12), 8704 encrypted sectors in 47983 cycles
+     - ``cycles_per_sector`` 5.513, ``engines`` 2 (11.0 against 12), 8704 encrypted sectors in 47984 cycles
    * - ``test=hit``
      - pass
      - ``hit_latency_cycles`` 5
@@ -434,11 +435,12 @@ fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and 
      - 9 of 12 commits complete across the ring reset, none with ``CORE_RESET`` still set
    * - ``test=model``
      - pass
-     - ``awready`` held 80 times for 7193 cycles and ``wready`` 78 times for 6901 cycles; at most 2 reads in flight
+     - ``awready`` held 77 times for 7069 cycles and ``wready`` 81 times for 7008 cycles; at most 2 reads in flight; the prefetch
+       cases pass
    * - ``test=compressed``
      - pass
-     - ``cycles_per_sector`` 5.696, ``engines`` 2 (11.4 against 12), 2560 encrypted sectors in 14582 cycles; ``awready`` held 126
-       times for 8412 cycles and ``wready`` 118 times for 8326 cycles
+     - ``cycles_per_sector`` 5.702, ``engines`` 2 (11.4 against 12), 2560 encrypted sectors in 14598 cycles; ``awready`` held 117
+       times for 8595 cycles and ``wready`` 123 times for 8379 cycles
    * - ``test=random``, seeds 11, 12, 13
      - pass
      -
@@ -448,10 +450,13 @@ fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and 
        halt (bound 230) and 144 after R4's core reset (bound 150). M2's victim taken with its increment in 8 of 8 variants.
 
 Sign-off takes the workload's figure as ``bench_cycles_per_sector`` and the larger of the two as ``bench_max_cycles_per_sector``, which
-the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form.
+the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form. On a clean copy at
+669dfd2 (RTL c014df8), ``signoff run signoff/pwe.toml --only design,bench`` gave ``bench_cycles_per_sector`` 5.513 and
+``bench_max_cycles_per_sector`` 5.696, and failed only on the pending row of ``test=compressed``, which was removed afterwards because
+the run passes.
 
-A fence raised right after a core reset is acknowledged after 144 cycles, against the 150 that the interface gives, and writes
-nothing. Six checks were each seen to fail on a
+A fence raised right after a core reset is acknowledged after 143 or 144 cycles, against the 150 that the interface gives, and
+writes nothing. Six checks were each seen to fail on a
 copy of the bench with one fault put in: a counter off by one, a metadata entry dropped from the expected line, a wrong known answer,
 error injection turned off, a frame for another node taken as one for node 3, and the reset window made one edge longer (the AXI
 readies rise at the fourth edge after release). Three more were seen to fail on a copy of the RTL with one fault put in: the capacity
@@ -488,7 +493,7 @@ place of the open data writeback (``test=fence``, B.0 then a metadata line then 
 Known misses
 ------------
 
-No run fails at c014df8. Two runs failed on earlier RTL and passed once the design changed. ``test=compressed`` gave 7.008 cycles per
+No run fails at 4e6a503. Two runs failed on earlier RTL and passed once the design changed. ``test=compressed`` gave 7.008 cycles per
 sector at 2 engines (14.0 against 12) with the blocking counter miss, and its back-pressure part passed then too. ``test=resets``
 failed at f91e220 on review finding 16:
 
@@ -519,9 +524,9 @@ Mutants
 -------
 
 CI runs the coverage and mutant checks on the whole bench, which needs every run to pass with no mutant on. The numbers here come
-from all twelve runs of the bench at 669dfd2 on RTL c014df8, with the check run from a clean copy of the repository as
-``signoff run signoff/pwe_passing.toml -j 1 --only mutants`` and a log folder of its own (1110 s), before that configuration was
-folded into ``signoff/pwe.toml``. It caught 29 of 30 mutants drawn
+from all twelve runs of the bench at ea453d6 on RTL c014df8, with the check run from a clean copy of the repository as
+``signoff run signoff/pwe.toml -j 2 --only mutants`` and a log folder of its own (499 s). The bench at 669dfd2, before the prefetch
+cases joined ``test=model``, gave the same counts and survivors. It caught 29 of 30 mutants drawn
 over all modules (mutant 16 was set aside by rule and redrawn) and 19 of 20 in control logic, against bars of 26 and 14.
 
 The draw follows each expression's text, so the RTL changes for closure drew some numbers afresh. Mutant 92 is still the status
@@ -564,12 +569,13 @@ too early. At 0.909 ns the core always reloads first, which is why it survived b
 Write-out read limit
 ~~~~~~~~~~~~~~~~~~~~
 
-The write-out tracks at most four reads and holds a fifth. No run reaches the limit: ``test=model`` sees at most two reads in flight
-and a trial copy of the bench with random writebacks over three lines of each of four sets at 100 cycles of latency saw three. Reading the RTL at c014df8, the reads in flight are one
-merge read at most, one live read for each of the two fill registers, and one read of a fill register that the pipeline took back
-for its own miss. A second such read cannot be outstanding, because the pipeline then waits on its own fill, which was issued later
-and returns later. A commit, a fence, a halt and a drop cancel both registers at once, but ask for no fill until every read has
-returned. So a fifth read is never asked for, and the limit stuck open (the former mutant 109) would change nothing at the ports.
+The write-out tracks at most four reads and holds a fifth. No run reaches the limit. ``test=model`` sees at most two reads in
+flight, and a trial copy of the bench with random writebacks over three lines of each of four sets at 100 cycles of latency saw
+three. Reading the RTL at c014df8, the reads in flight are one merge read at most, one live read for each of the two fill registers,
+and one read of a fill register that the pipeline took back for its own miss. A second such read cannot be outstanding, because the
+pipeline then waits on its own fill, which was issued later and returns later. A commit, a fence, a halt and a drop cancel both
+registers at once, but ask for no fill until every read has returned. So a fifth read is never asked for, and the limit stuck open
+(the former mutant 109) would change nothing at the ports. This reasoning was not repeated for 4e6a503.
 
 ``make read-limit-proof`` is to prove this. It applies ``tests/cases/read_room_open.sed`` to a copy of the write-out, joins it with the
 control unit and the counter cache in ``tb/formal/pwe_read_limit.sv``, with every other input free, the macros' read data free
