@@ -518,6 +518,10 @@ What the bench does not check
   the core status is whole again. The sweep over a commit reads it 32 ring cycles after the release. Read at once, the design
   shows ``COMMIT_BUSY`` clear with ``CORE_RESET`` set and no key, the look of a lost commit, for about three status frames before
   ``COMMIT_BUSY`` rises and the commit shows as applied (seed 7, ring reset 3 and 4 ring cycles into the transfer).
+* How soon ``COMMIT_BUSY`` clears once the core has applied a commit is not bounded, because the interface gives no number for how
+  soon ``STATUS`` follows the core. Mutant 96 survives on this.
+* No run puts four reads in flight, so the write-out's read limit is never exercised, and the proof that it cannot be reached is
+  undecided (see Mutants).
 * Scan ports are tied off. Scan shift is covered by its own simulation.
 
 Mutants
