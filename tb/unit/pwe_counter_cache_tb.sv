@@ -349,6 +349,25 @@ module pwe_counter_cache_tb;
     end
   end
 
+  // Check the spacing of results for one block
+  // A request waits at the read while its block is at edge 2, 3 or 4, a continuing hit at edge 4 included, even though
+  // that hit writes nothing. Results for one block are therefore never closer than four edges, outside a halt.
+  int last_block_result [bit [33:0]];
+  int result_edges[$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_block_result.delete();
+    end else if (res_valid && !halted) begin
+      if (last_block_result.exists(res_block) && edge_count - last_block_result[res_block] < 4) begin
+        fail($sformatf("results for block %h %0d edges apart, expected at least 4", res_block,
+                       edge_count - last_block_result[res_block]));
+      end
+      last_block_result[res_block] = edge_count;
+      result_edges.push_back(edge_count);
+    end
+  end
+
   // Resolved queue: count entries, take them out at random, and catch an overflow
   int rq_used = 0;
 
@@ -1469,6 +1488,36 @@ module pwe_counter_cache_tb;
     set_knobs(0, 100, 100, 100, 0, 4, 4);
   endtask
 
+  // Test: three sectors of one writeback back to back, so the third waits on a continuing hit at edge 4
+  task automatic test_continuing_wait();
+    bit [33:0] a = make_block(3, 41, 5);
+    bit [55:0] start_counter;
+    int        first;
+    int        apart [2];
+    $display("test continuing_wait: a sector behind a continuing sector of its block");
+    push_data(a, 0, 1);
+    wait_idle("continuing wait warm-up");
+    first = result_edges.size();
+    start_counter = resolved(a);
+    push_data(a, 0, 1);
+    push_data(a, 1, 1);
+    push_data(a, 2, 1);
+    wait_idle("continuing sectors");
+    if (result_edges.size() != first + 3) begin
+      fail($sformatf("three sectors gave %0d results", result_edges.size() - first));
+      return;
+    end
+    apart[0] = result_edges[first + 1] - result_edges[first];
+    apart[1] = result_edges[first + 2] - result_edges[first + 1];
+    $display("  results %0d edges apart behind a writing hit, %0d behind a continuing hit", apart[0], apart[1]);
+    if (apart[0] != 4 || apart[1] != 4) begin
+      fail("same-block wait not exactly four edges");
+    end
+    if (resolved(a) != start_counter + 56'd1) begin
+      fail($sformatf("one writeback in three parts gave counter %0d, expected %0d", resolved(a), start_counter + 56'd1));
+    end
+  endtask
+
   // Run every test, or the one named by +test=NAME
   string only;
   int    seed = 1;
@@ -1524,6 +1573,9 @@ module pwe_counter_cache_tb;
     end
     if (only == "all" || only == "random") begin
       test_random(3000);
+    end
+    if (only == "all" || only == "continuing_wait") begin
+      test_continuing_wait();
     end
     cycles(5);
     if (errors == 0) begin
