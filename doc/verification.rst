@@ -547,10 +547,8 @@ check in ``test=metadata``. These survivors remain:
      - Why it survives
    * - 20
      - Stage 4 of the counter pipeline no longer holds a read of its block (``s4_valid_q`` stuck at 0)
-     - A hit that increments its counter also loads the bank write register for stage 4, and a read of the same block needs the
-       same pair of banks, so the bank check holds it anyway. Only a hit that continues a writeback writes nothing, and then the
-       read is not held at all, which moves the edge at which it is taken but never the counter that it reads. This was reasoned
-       from the RTL, not proved.
+     - The change is seen only as timing, which the top-level bench does not check. The counter cache unit testbench catches it
+       (see below), but that bench has its own top, so the sign-off does not run it.
    * - 96
      - The previous value of the transfer acknowledge is inverted, so an acknowledge is taken one ring cycle late and then on every
        cycle that it stays high
@@ -562,6 +560,38 @@ check in ``test=metadata``. These survivors remain:
        ring node does not remember that key ID. The interface bounds neither how soon ``STATUS`` follows the core (a few ring
        cycles) nor says whether a commit that a core reset cuts short counts as committed, so a test needs one of them to be
        fixed first.
+
+A hit that increments its counter also loads its bank's write register, and a read of the same block needs the same bank, so the
+bank wait holds that read for edge 4 even without ``s4_valid_q``. A hit that continues a writeback writes nothing, though, and
+with the mutant the next request for its block is then read three edges behind it instead of four. The unit is therefore not
+equivalent to the mutant, and no equivalence proof was attempted. In every run below the mutant gave the expected counters, and
+the top-level bench passes with it. The specification's same-block wait is stated for edges 2, 3 and 4 whatever the request at
+edge 4 wrote, so two results for one block are never closer than four edges.
+
+The counter cache unit testbench checks that spacing on every result outside a halt, and ``test=continuing_wait`` sends three
+sectors of one writeback back to back and expects them four edges apart. Both fail with the mutant. The unit testbench was run
+with seeds 1 to 3 on the design and on a copy with ``s4_valid_q`` held at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Seed
+     - Design
+     - Mutant 20
+   * - 1
+     - pass
+     - fail, 165 results for one block three edges apart, ``test=continuing_wait`` at 4 and 3 edges
+   * - 2
+     - pass
+     - fail, 171 results three edges apart, ``test=continuing_wait`` at 4 and 3 edges
+   * - 3
+     - pass
+     - fail, 133 results three edges apart, ``test=continuing_wait`` at 4 and 3 edges
+
+With the mutant, seeds 1 and 2 also fail ``test=fill_error`` because no fill is asked for between the error and the halt. That
+check is not counted as a catch, because of seeds 1 to 16 it also fails on the design with seeds 5, 6, 7, 9, 11 and 16. The catch
+rests on timing alone, since no run showed a wrong or repeated counter with the mutant.
 
 Mutant 92 makes the ring node capture the core's held status every other ring cycle while the request is high. At ``clk`` periods
 from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an acknowledge pulse altogether, so one
