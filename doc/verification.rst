@@ -565,8 +565,9 @@ A hit that increments its counter also loads its bank's write register, and a re
 bank wait holds that read for edge 4 even without ``s4_valid_q``. A hit that continues a writeback writes nothing, though, and
 with the mutant the next request for its block is then read three edges behind it instead of four. The unit is therefore not
 equivalent to the mutant, and no equivalence proof was attempted. In every run below the mutant gave the expected counters, and
-the top-level bench passes with it. The specification's same-block wait is stated for edges 2, 3 and 4 whatever the request at
-edge 4 wrote, so two results for one block are never closer than four edges.
+the top-level bench passes with it. The design plan's same-block wait (section "Counter cache") covers edges 2, 3 and 4 and
+makes no exception for a hit that writes nothing, and the pipeline model includes continuing requests in it ("Counter cache
+models", section "Pipeline model"). Two results for one block are therefore never closer than four edges.
 
 The counter cache unit testbench checks that spacing on every result outside a halt, and ``test=continuing_wait`` sends three
 sectors of one writeback back to back and expects them four edges apart. Both fail with the mutant. The unit testbench was run
