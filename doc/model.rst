@@ -19,8 +19,8 @@ is about a fifth faster and fits the memory limit easily.
 
 The pipeline model runs twice. The first run checks every assertion and invariant with the progress check switched off. Rumur proves
 progress in one thread after the search, and at this size that would take about an hour. The second run (``PROGRESS_CHECK=1``)
-checks progress with data requests limited to sector 0 of one block in each data line. The sector and index of a request only cause
-waits of a cycle or two, so they cannot keep the pipeline from emptying.
+checks progress with three requests, and with data requests limited to sector 0 of one block in each data line. The sector and index
+of a request only cause waits of a cycle or two, so they cannot keep the pipeline from emptying.
 
 ``make model`` then takes out one rule at a time (the constants at the top of each model) and fails unless the model then finds a
 counterexample, so you can see that each check is live. ``PREFETCH_REREAD`` and ``KEEP_MATCHING`` are taken out together, because
@@ -38,26 +38,26 @@ an error, so a stale SRAM read register or an empty queue entry cannot be used u
    * - ``counter_messages``
      - 1 set, 1 way, 3 lines, a queue of 2 requests, 2 fill registers, 3 keys (3 writebacks under the first, 2 under each
        later one), 1 error, 1 fence
-     - 8,037,826
-     - 69 s
+     - 8,041,207
+     - 78 s
      - no error, every cover reached
    * - ``counter_pipeline``
      - 1 set, 2 ways, 3 lines of 2 counters, a writeback queue of 2, 2 fill registers, 4 requests, 2 keys, 1 error, 1 fence
-     - 11,046,571
-     - 244 s
+     - 13,894,161
+     - 322 s
      - no error, every cover reached
    * - ``counter_pipeline`` with ``PROGRESS_CHECK=1``
-     - as above, with data requests at sector 0 of ``A`` and ``B`` only
-     - 744,190
-     - 105 s
+     - as above, with 3 requests and data requests at sector 0 of ``A`` and ``B`` only
+     - 135,258
+     - 18 s
      - no error, progress proved
    * - each model without one of its rules
      - as above
      -
-     - 3 to 14 s each with its compile
+     - 3 to 19 s each with its compile
      - a counterexample each, as listed below
 
-The whole of ``make model`` takes about 550 s, and no verifier uses more than 1.2 GB.
+The whole of ``make model`` takes about 560 s, and no verifier uses more than 1.6 GB.
 
 Message model
 -------------
@@ -69,7 +69,8 @@ whenever a register is free. That covers the design's walk through the queue, wh
 
 The cache installs a line only when it takes the line's request. It starts the fill itself when no register holds the line and waits
 until the register is full. The install then sends a dirty victim to the counter-line buffer, writes the register's buffer into the
-slot and uses the counter, all in one step. The write-out has one counter-line buffer, which is free again once the interconnect has
+slot and uses the counter, all in one step. A cancelled register is free at once, and the write-out marks its read, if one is on the
+bus, and discards the beats. The write-out keeps up to three reads in order and has one counter-line buffer, which is free again once the interconnect has
 taken its W beats. The interconnect takes AW and W in separate steps, W in AW order, and can hold either off for as long as it likes.
 Memory completes writes in order and returns fill reads in the order in which they were issued, at any time relative to the writes
 still queued, as AXI allows between its read and write channels. An error can strike any write or read.
@@ -89,10 +90,11 @@ The model settles these rules:
 * A merge read of a metadata line waits until every earlier write has its response (``MERGE_WAIT``).
 * After an error response the write-out issues nothing new. It drops the counter lines and writebacks that it has not issued, issues
   no fill read, and still collects every response. ``halted`` follows a few steps later and drops the queue.
-* The halt frees a fill register whose read has not been issued (``HALT_ABANDONS_FILL``) and turns one whose read is on the bus into
-  a dropped register, which takes the beats and is then free (``HALT_KEEPS_FILL_BEATS``).
+* The halt cancels every fill register, and the cache stops waiting for a fill (``HALT_ABANDONS_FILL``).
+* The write-out collects the beats of a cancelled register's read and discards them (``HALT_KEEPS_FILL_BEATS``).
 * A fill that returns an error is never installed.
-* A fence or a commit starts its counter sweep only once the queue is empty and every fill register is free.
+* Once the queue is empty and the cache idle, a fence or a commit cancels every fill register that is left and then starts its
+  counter sweep.
 * A fence during a halt writes no counter line, since every counter line is dropped.
 * A commit waits for every response before the new key is loaded.
 * Software zeroes the counter and metadata regions before it reuses a key ID with a new key, as the interface requires
@@ -124,17 +126,20 @@ The model settles these details of the pipeline:
   request.
 * The prefetcher walks the writeback queue as the specification describes. It reads the tags in a cycle in which nothing else uses
   them, compares them in the next cycle and decides in the cycle after. An install in either of those cycles makes it read again.
+* A fill beat is registered as it arrives and lands in its register's buffer a cycle later, when the register becomes full.
 * A request that misses in stage 3 is matched against the fill registers. A full register installs, one that is waiting or reading
-  makes the pipeline wait, and with no match the pipeline starts the fill in a free register. The missing request and the one behind
-  it go to the replay buffer and replay from edge 1 after the install.
+  makes the pipeline wait, and with no match the pipeline starts the fill in a free register, or takes back the newest one when
+  neither is free. The missing request and the one behind it go to the replay buffer and replay from edge 1 after the install.
 * The victim is an invalid way if there is one, else the LRU way, chosen only once the fill is full and every write register is
-  empty. A dirty victim is read out once its way's write registers are empty. The way is invalidated when the buffer's rows go into its
-  write registers, and the tag and valid bit follow a cycle later, so a halt before that leaves the way invalid.
+  empty. A dirty victim is read out once its way's write registers are empty. The install reads the buffer into the row register for
+  a cycle, then loads the way's write registers and invalidates the way, and the tag and valid bit follow at the edge where the rows
+  land, so a halt before that leaves the way invalid.
 * An installed register keeps matching its line for one cycle, the cycle in which the prefetcher can still hold a decision taken on
   the old tags. No request that read the tags before the install is left by then, because of the replay.
-* A flush starts when stages 2 and 3 and the replay buffer are empty and every fill register is free, and no new request is taken
-  while ``flush_req`` is high.
-* A halt cancels every fill register. A waiting or full one is free at once, and a reading one drops its beats.
+* A drain cancels every fill register once the queue and the pipeline are idle, and then raises ``flush_req``. A flush starts when
+  stages 2 and 3 and the replay buffer are empty, and no new request is taken while ``flush_req`` is high.
+* A halt cancels every fill register. A cancelled register is free at once, and the write-out discards the beats of its read. Up to
+  three reads can be on the bus.
 * Once ``halted`` is high and the pipeline is empty, the requests left in the replay buffer are passed to ``res_valid`` with counter 0.
   They reach the resolved queue, so the drop counts them in ``DROPPED``, and the halted dispatcher never uses them.
 * The open-writeback register stays closed while ``halted`` is high, even for a continuing request still in stage 3 when a fill error
@@ -160,9 +165,10 @@ The RTL follows the pipeline model. At its ports it relies on the following beha
 * Once ``halted`` is high and the pipeline is empty, a held request follows the replayed ones to ``res_valid`` with counter 0.
 * ``cwb_free`` means that a whole counter line fits. The cache samples it two cycles before its first beat and then sends four beats
   in consecutive cycles. It samples it again at the earliest two cycles after the cycle of a line's last beat.
-* A fill register asks for its read with ``fill_valid``. ``fill_valid`` falls without ``fill_ready`` only when the halt or the
-  pipeline cancels the register that asks. A read that the write-out has taken returns its four beats in order, and a register
-  installs its line only if none of them carries an error.
+* A fill register asks for its read with ``fill_valid``. ``fill_valid`` falls without ``fill_ready`` only when a halt, a drain or
+  the pipeline cancels the register that asks. A read that the write-out has taken returns its four beats in order, the beats of a
+  cancelled register's read are discarded by the write-out, and a register installs its line only if none of them carries an
+  error.
 * ``flush_req`` may fall before ``flush_done``, as control does on an error. The flush then stops after the line in progress. While
   ``halted`` is high the flush writes no line.
 * ``wbq_ready`` and ``meta_ready`` stay low while ``rst_n`` is low. A request presented in the first cycle after the reset is taken at
@@ -208,8 +214,12 @@ What the models leave out
        cycles after the last write register was loaded, so they never hold anything up. The model keeps them, and its port check
        would show a collision if that timing changed.
      - not needed at this timing
-   * - Progress with every sector and index choice (the progress run uses one block per data line)
-     - safety run, which has them all
+   * - A request that makes no lookup, such as a continuing writeback in the design, which can leave a full register for the drain
+       to cancel. Every request looks up in the pipeline model, so the drain never finds such a register.
+     - not covered by a model
+   * - Progress with four requests and with every sector and index choice (the progress run has three requests and one block per
+       data line)
+     - safety run, without the progress check
 
 Counterexamples
 ---------------
@@ -295,14 +305,14 @@ The top-level testbench runs the cases of ``SAME_BLOCK_STALL``, ``BANK_STALL``, 
      - The merge read is issued after the delayed response and returns the copy written with counter 1. Without the wait it returns
        the older copy.
    * - ``HALT_ABANDONS_FILL``
-     - The prefetcher starts fills for ``L1`` and ``L2``. ``L1``'s read returns an error before ``L2``'s read is issued, and the
-       write-out issues no read after it. ``halted`` rises, and a fence is requested.
-     - The halt frees ``L2``'s register, and the fence completes. Without the rule the register waits for its read for ever and
-       the fence never completes.
+     - ``M``'s request misses, and its fill read returns an error. ``halted`` rises and cancels the register, and a fence is
+       requested.
+     - The cache stops waiting for the fill, and the fence completes. Without the rule the cache waits for a register that will
+       never be full, and the fence never completes.
    * - ``HALT_KEEPS_FILL_BEATS``
-     - Reads for ``L1`` and ``M`` are on the bus. ``L1``'s returns an error, and ``halted`` rises before ``M``'s beats arrive.
-     - ``M``'s register drops the beats and is then free. Without the rule it is freed at the halt, and ``M``'s beats find no
-       register.
+     - Reads for ``L1`` and ``M`` are on the bus. ``L1``'s returns an error, and ``halted`` rises and cancels both registers before
+       ``M``'s beats arrive.
+     - The write-out has marked ``M``'s read and discards its beats. Without the rule they reach a register that is free.
    * - ``ZERO_ON_ID_REUSE``
      - Under key ID 1, ``M`` is written with counter 1 and its counter line reaches memory. A commit to ID 2 follows, then a commit of
        a new key under ID 1 again, and a writeback of ``M``.

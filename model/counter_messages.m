@@ -8,6 +8,7 @@ const
   LINE_COUNT: 3;
   QUEUE_DEPTH: 2;
   FILL_COUNT: 2;
+  READ_DEPTH: 3;
   RES_DEPTH: 2;
   WRITE_DEPTH: 3;
   ERROR_LIMIT: 1;
@@ -71,13 +72,18 @@ type
     ctr: ctr_t;
   end;
 
-  fill_state_t: enum { FR_FREE, FR_WAITING, FR_READING, FR_FULL, FR_DROPPED };
+  fill_state_t: enum { FR_FREE, FR_WAITING, FR_READING, FR_FULL };
 
   fill_reg_t: record
     state: fill_state_t;
     line: line_t;
     word: word_t;
     failed: boolean;
+  end;
+
+  read_t: record
+    fill: fill_t;
+    discard: boolean;
   end;
 
   cc_state_t: enum { CC_IDLE, CC_WAIT_FILL, CC_FLUSH, CC_FLUSH_DONE };
@@ -114,8 +120,8 @@ var
   cwb: cwb_t;
   merge_state: merge_state_t;
   merge_word: data_t;
-  reads: array [0..FILL_COUNT-1] of fill_t;
-  read_count: 0..FILL_COUNT;
+  reads: array [0..READ_DEPTH-1] of read_t;
+  read_count: 0..READ_DEPTH;
 
   -- Writes in AW order, each until its response
   writes: array [0..WRITE_DEPTH-1] of write_t;
@@ -307,25 +313,18 @@ begin
   write_count := write_count - 1;
 end;
 
--- Cancel every fill register: a read on the bus completes and is dropped
+-- Cancel every fill register at once; the write-out discards the beats of a read on the bus
 procedure cancel_fills();
 begin
   for f: fill_t do
-    switch fills[f].state
-    case FR_WAITING:
-      if HALT_ABANDONS_FILL = 1 then
-        clear_fill(f);
+    if fills[f].state = FR_READING & HALT_KEEPS_FILL_BEATS = 1 then
+      for i := 0 to READ_DEPTH-1 do
+        if i < read_count & !reads[i].discard & reads[i].fill = f then
+          reads[i].discard := true;
+        end;
       end;
-    case FR_READING:
-      if HALT_KEEPS_FILL_BEATS = 1 then
-        undefine fills[f];
-        fills[f].state := FR_DROPPED;
-      else
-        clear_fill(f);
-      end;
-    case FR_FULL:
-      clear_fill(f);
     end;
+    clear_fill(f);
   end;
 end;
 
@@ -468,7 +467,7 @@ begin
 end;
 
 rule "cache abandons the fill on a halt"
-  cc = CC_WAIT_FILL & halted
+  cc = CC_WAIT_FILL & halted & HALT_ABANDONS_FILL = 1
 ==>
 begin
   undefine miss_fill;
@@ -511,11 +510,13 @@ end;
 
 ruleset f: fill_t do
   rule "write-out issues a fill read"
-    fills[f].state = FR_WAITING & !wo_error & (FILL_HOLD = 0 | !in_table(fills[f].line))
+    fills[f].state = FR_WAITING & !wo_error & read_count < READ_DEPTH
+    & (FILL_HOLD = 0 | !in_table(fills[f].line))
   ==>
   begin
     fills[f].state := FR_READING;
-    reads[read_count] := f;
+    reads[read_count].fill := f;
+    reads[read_count].discard := false;
     read_count := read_count + 1;
   end;
 end;
@@ -610,27 +611,22 @@ ruleset failed: boolean do
   rule "memory returns the oldest fill read"
     read_count > 0 & (!failed | errors_left > 0)
   ==>
-  var f: fill_t;
+  var r: read_t;
   begin
-    f := reads[0];
-    for i := 0 to FILL_COUNT-2 do
-      if i + 1 < read_count then
-        reads[i] := reads[i+1];
-      else
-        undefine reads[i];
-      end;
+    r := reads[0];
+    for i := 0 to READ_DEPTH-2 do
+      reads[i] := reads[i+1];
     end;
-    undefine reads[FILL_COUNT-1];
+    undefine reads[READ_DEPTH-1];
     read_count := read_count - 1;
-    switch fills[f].state
-    case FR_READING:
-      fills[f].state := FR_FULL;
-      fills[f].word := counter_mem[fills[f].line];
-      fills[f].failed := failed;
-    case FR_DROPPED:
-      clear_fill(f);
-    else
-      error "fill beat that the cache does not expect";
+    if !r.discard then
+      if fills[r.fill].state = FR_READING then
+        fills[r.fill].state := FR_FULL;
+        fills[r.fill].word := counter_mem[fills[r.fill].line];
+        fills[r.fill].failed := failed;
+      else
+        error "fill beat that the cache does not expect";
+      end;
     end;
     if failed then
       errors_left := errors_left - 1;
@@ -682,10 +678,12 @@ begin
   control := C_COMMIT_DRAIN;
 end;
 
+-- A drain cancels any fill register left before its counter sweep
 rule "fence drained"
-  control = C_FENCE_DRAIN & cc = CC_IDLE & queue_count = 0 & res_count = 0 & fills_free()
+  control = C_FENCE_DRAIN & cc = CC_IDLE & queue_count = 0 & res_count = 0
 ==>
 begin
+  cancel_fills();
   if halted then
     control := C_FENCE_QUIET;
   else
@@ -714,9 +712,10 @@ begin
 end;
 
 rule "commit drained"
-  control = C_COMMIT_DRAIN & cc = CC_IDLE & queue_count = 0 & res_count = 0 & fills_free()
+  control = C_COMMIT_DRAIN & cc = CC_IDLE & queue_count = 0 & res_count = 0
 ==>
 begin
+  cancel_fills();
   if halted then
     clear_cc();
     control := C_COMMIT_QUIET;
@@ -793,6 +792,7 @@ cover "counter line with its AW taken and its W held"
   exists i: 0..WRITE_DEPTH-1 do i < write_count & writes[i].kind = K_COUNTER & !writes[i].sent endexists;
 cover "merge read waiting for a write response" res_count > 0 & res[0].merge & merge_state = MG_IDLE & write_count > 0;
 cover "halt with a fill waiting for its read" halted & cc = CC_WAIT_FILL;
-cover "fill dropped on the bus after a halt" exists f: fill_t do fills[f].state = FR_DROPPED endexists;
+cover "read of a cancelled fill on the bus"
+  exists i: 0..READ_DEPTH-1 do i < read_count & reads[i].discard endexists;
 cover "error during a fence" control = C_FENCE_QUIET & wo_error;
 cover "key ID reused by the third key" epoch = 2 & uses_left = 0;

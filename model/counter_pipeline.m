@@ -5,6 +5,7 @@ const
   META_LINE: 2;
   REQUESTS: 4;
   QUEUE_DEPTH: 2;
+  READ_DEPTH: 3;
   CTR_MAX: 7;
   RQ_DEPTH: 2;
   KEY_EPOCHS: 2;
@@ -91,7 +92,7 @@ type
     word: word_t;
   end;
 
-  fill_state_t: enum { FR_FREE, FR_WAITING, FR_READING, FR_FULL, FR_INSTALLED, FR_FAILED, FR_DROPPED };
+  fill_state_t: enum { FR_FREE, FR_WAITING, FR_READING, FR_LANDING, FR_FULL, FR_INSTALLED, FR_FAILED };
 
   fill_reg_t: record
     state: fill_state_t;
@@ -100,7 +101,12 @@ type
     way: way_t;
   end;
 
-  fsm_t: enum { F_IDLE, F_MISS, F_WAIT_FILL, F_VICTIM, F_TAG, F_WAIT_CWB, F_PUSH, F_WRITE, F_INSTALL,
+  read_t: record
+    fill: fill_t;
+    discard: boolean;
+  end;
+
+  fsm_t: enum { F_IDLE, F_MISS, F_WAIT_FILL, F_VICTIM, F_TAG, F_WAIT_CWB, F_PUSH, F_ROW, F_WRITE, F_INSTALL,
                 F_FLUSH_SCAN, F_FLUSH_DONE };
   prefetch_t: enum { PF_LOOK, PF_READ, PF_COMPARE, PF_DECIDE, PF_WAIT_FREE };
   control_t: enum { C_RUN, C_FENCE_DRAIN, C_FENCE_FLUSH, C_COMMIT_DRAIN, C_COMMIT_FLUSH,
@@ -142,8 +148,8 @@ var
   -- Fill registers and their reads, oldest first
   fills: array [fill_t] of fill_reg_t;
   newest: fill_t;
-  reads: array [fill_t] of fill_t;
-  read_count: count_t;
+  reads: array [0..READ_DEPTH-1] of read_t;
+  read_count: 0..READ_DEPTH;
 
   -- Prefetcher
   look: prefetch_t;
@@ -206,7 +212,7 @@ end;
 -- A register that still answers for its line
 function matching(f: fill_t; l: line_t): boolean;
 begin
-  return fills[f].state != FR_FREE & fills[f].state != FR_DROPPED & fills[f].line = l;
+  return fills[f].state != FR_FREE & fills[f].line = l;
 end;
 
 function writes_pending(): boolean;
@@ -231,7 +237,7 @@ begin
          & !writes_pending() & fsm = F_IDLE & control = C_RUN;
 end;
 
--- Newest copy of a counter: a way, the counter-line buffer, a full fill register, then memory
+-- Newest copy of a counter: a way, the counter-line buffer, a filled fill register, then memory
 function newest_counter(l: line_t; i: index_t): ctr_t;
 begin
   for w: way_t do
@@ -246,7 +252,7 @@ begin
     return under_key(cwb_words[i]);
   end;
   for f: fill_t do
-    if fills[f].state = FR_FULL & fills[f].line = l then
+    if (fills[f].state = FR_LANDING | fills[f].state = FR_FULL) & fills[f].line = l then
       return under_key(fills[f].words[i]);
     end;
   end;
@@ -266,6 +272,19 @@ procedure clear_fill(f: fill_t);
 begin
   undefine fills[f];
   fills[f].state := FR_FREE;
+end;
+
+-- Cancel a register at once; the write-out discards the beats of its read
+procedure cancel_fill(f: fill_t);
+begin
+  if fills[f].state = FR_READING then
+    for i := 0 to READ_DEPTH-1 do
+      if i < read_count & !reads[i].discard & reads[i].fill = f then
+        reads[i].discard := true;
+      end;
+    end;
+  end;
+  clear_fill(f);
 end;
 
 procedure clear_issued();
@@ -527,6 +546,7 @@ var
   taken_meta: boolean;
   w: way_t;
   f: fill_t;
+  r: read_t;
   l: line_t;
   b: 0..2;
 begin
@@ -536,7 +556,7 @@ begin
     start_work_fill := work_fill;
   end;
   install := fsm = F_INSTALL
-             | (FILL_IN_BUFFER = 0 & beat & !failed & fills[reads[0]].state = FR_READING);
+             | (FILL_IN_BUFFER = 0 & beat & !failed & !reads[0].discard & fills[reads[0].fill].state = FR_READING);
   complete_s3 := false;
   miss_allocate := false;
   reclaim := false;
@@ -801,18 +821,15 @@ begin
           miss_allocate := true;
           work_fill := m;
           fsm := F_WAIT_FILL;
-        elsif fills[newest].state = FR_WAITING | fills[newest].state = FR_FULL then
+        elsif fills[newest].state = FR_WAITING | fills[newest].state = FR_READING
+              | fills[newest].state = FR_FULL then
           reclaim := true;
           f := newest;
-          clear_fill(f);
+          cancel_fill(f);
           allocate_fill(f, miss_line);
           miss_allocate := true;
           work_fill := f;
           fsm := F_WAIT_FILL;
-        elsif fills[newest].state = FR_READING then
-          reclaim := true;
-          undefine fills[newest];
-          fills[newest].state := FR_DROPPED;
         end;
       end;
     end;
@@ -844,7 +861,7 @@ begin
         tag_out[victim] := tag[victim];
         fsm := F_TAG;
       else
-        fsm := F_WRITE;
+        fsm := F_ROW;
       end;
     end;
 
@@ -885,6 +902,17 @@ begin
       flush_index := flush_index + 1;
       undefine victim;
     else
+      fsm := F_ROW;
+    end;
+
+  -- Read the buffer's rows into the row register a cycle before the write registers
+  case F_ROW:
+    if halted then
+      undefine miss_line;
+      undefine work_fill;
+      undefine victim;
+      fsm := F_IDLE;
+    elsif !way_writing(victim) then
       fsm := F_WRITE;
     end;
 
@@ -894,7 +922,7 @@ begin
       undefine work_fill;
       undefine victim;
       fsm := F_IDLE;
-    elsif !way_writing(victim) then
+    else
       for i: index_t do
         n_bank_write[victim][i].valid := true;
         n_bank_write[victim][i].word := fills[work_fill].words[i];
@@ -977,28 +1005,37 @@ begin
       end;
     end;
   end;
-  if asking < 2 & !error_seen & !(cwb_valid & cwb_line = fills[asking].line) then
+  if asking < 2 & !error_seen & read_count < READ_DEPTH & !(cwb_valid & cwb_line = fills[asking].line) then
     fills[asking].state := FR_READING;
-    reads[read_count] := asking;
+    reads[read_count].fill := asking;
+    reads[read_count].discard := false;
     read_count := read_count + 1;
   end;
 
-  -- Fill beats land in the oldest read's register
-  if beat then
-    f := reads[0];
-    if read_count = 2 then
-      reads[0] := reads[1];
-    else
-      undefine reads[0];
+  -- The beat registered a cycle ago lands in its buffer
+  for g: fill_t do
+    if start_fills[g].state = FR_LANDING & fills[g].state = FR_LANDING then
+      fills[g].state := FR_FULL;
     end;
-    undefine reads[1];
+  end;
+
+  -- A fill beat goes to the oldest read's register, unless that read was cancelled
+  if beat then
+    r := reads[0];
+    for i := 0 to READ_DEPTH-2 do
+      reads[i] := reads[i+1];
+    end;
+    undefine reads[READ_DEPTH-1];
     read_count := read_count - 1;
-    switch fills[f].state
-    case FR_READING:
+    f := r.fill;
+    if r.discard then
+    elsif fills[f].state != FR_READING then
+      error "fill beat that no register expects";
+    else
       if failed then
         fills[f].state := FR_FAILED;
       elsif FILL_IN_BUFFER = 1 then
-        fills[f].state := FR_FULL;
+        fills[f].state := FR_LANDING;
         for i: index_t do
           fills[f].words[i].id := key_id;
           fills[f].words[i].ctr := under_key(memory[fills[f].line][i]);
@@ -1018,10 +1055,6 @@ begin
         fills[f].state := FR_INSTALLED;
         fills[f].line := l;
       end;
-    case FR_DROPPED:
-      clear_fill(f);
-    else
-      error "fill beat that no register expects";
     end;
   end;
 
@@ -1052,7 +1085,7 @@ begin
   case PF_DECIDE:
     held := miss_allocate & miss_line = look_line;
     for g: fill_t do
-      if start_fills[g].state != FR_FREE & start_fills[g].state != FR_DROPPED & start_fills[g].line = look_line then
+      if start_fills[g].state != FR_FREE & start_fills[g].line = look_line then
         held := true;
       end;
     end;
@@ -1105,16 +1138,10 @@ begin
     end;
   end;
 
-  -- Cancel every fill register on a halt; a read on the bus completes and is dropped
+  -- Cancel every fill register on a halt
   if halted then
     for g: fill_t do
-      switch fills[g].state
-      case FR_WAITING, FR_FULL, FR_INSTALLED, FR_FAILED:
-        clear_fill(g);
-      case FR_READING:
-        undefine fills[g];
-        fills[g].state := FR_DROPPED;
-      end;
+      cancel_fill(g);
     end;
   end;
 
@@ -1262,6 +1289,10 @@ begin
       clear_open(ref_open);
       control := C_HALT_DRAIN;
     elsif wbq_count = 0 & !meta_valid & cc_idle() & !res.valid then
+      -- Cancel any register left before the counter sweep
+      for g: fill_t do
+        cancel_fill(g);
+      end;
       flush_req := true;
       flush_invalidate := control = C_COMMIT_DRAIN;
       if control = C_FENCE_DRAIN then
@@ -1324,10 +1355,10 @@ invariant "newest copy of a counter below a counter already used"
   halted | error_seen
   | forall l: line_t do forall i: index_t do newest_counter(l, i) >= issued[l][i] endforall endforall;
 
-invariant "full fill register below a counter already used"
+invariant "filled fill register below a counter already used"
   halted | error_seen
   | forall f: fill_t do
-      fills[f].state != FR_FULL
+      (fills[f].state != FR_LANDING & fills[f].state != FR_FULL)
       | forall i: index_t do under_key(fills[f].words[i]) >= issued[fills[f].line][i] endforall
     endforall;
 
@@ -1351,7 +1382,8 @@ cover "line full in its register before the pipeline reaches it"
   fsm = F_MISS & exists f: fill_t do fills[f].state = FR_FULL & fills[f].line = miss_line endexists;
 cover "pipeline waiting on a fill being read"
   fsm = F_WAIT_FILL & fills[work_fill].state = FR_READING;
-cover "two fill reads on the bus" read_count = 2;
+cover "two fill reads on the bus" read_count >= 2;
 cover "prefetcher compare with an install in the same cycle"
   look = PF_COMPARE & fsm = F_INSTALL;
-cover "fill dropped on the bus after a halt" exists f: fill_t do fills[f].state = FR_DROPPED endexists;
+cover "read of a cancelled fill on the bus"
+  exists i: 0..READ_DEPTH-1 do i < read_count & reads[i].discard endexists;

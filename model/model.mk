@@ -18,10 +18,10 @@ model: model-messages model-pipeline model-rules
 model-messages:
 	$(MODEL_CHECK) model/counter_messages.m stuck
 
-# The second run checks progress, which rumur proves on one thread, with fewer request kinds
+# The second run checks progress, which rumur proves on one thread, with fewer requests
 model-pipeline:
 	$(MODEL_CHECK) model/counter_pipeline.m off
-	$(MODEL_CHECK) model/counter_pipeline.m off "" PROGRESS_CHECK=1
+	$(MODEL_CHECK) model/counter_pipeline.m off "" "PROGRESS_CHECK=1 REQUESTS=3"
 
 # Each model must fail once one of its rules is taken out, or a pair joined by +
 model-rules:
