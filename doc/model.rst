@@ -18,7 +18,7 @@ that is never reached, on a model that does not finish and on a verifier that ru
 is about a fifth faster and fits the memory limit easily.
 
 The pipeline model runs twice. The first run checks every assertion and invariant with the progress check switched off. Rumur proves
-progress in one thread after the search, and at this size that would take about an hour. The second run (``PROGRESS_CHECK=1``)
+progress in one thread after the search, and at this size that would take an hour or more. The second run (``PROGRESS_CHECK=1``)
 checks progress with three requests, and with data requests limited to sector 0 of one block in each data line. The sector and index
 of a request only cause waits of a cycle or two, so they cannot keep the pipeline from emptying.
 
