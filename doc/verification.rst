@@ -592,7 +592,9 @@ with seeds 1 to 3 on the design and on a copy with ``s4_valid_q`` held at 0.
 
 With the mutant, seeds 1 and 2 also fail ``test=fill_error`` because no fill is asked for between the error and the halt. That
 check is not counted as a catch, because of seeds 1 to 16 it also fails on the design with seeds 5, 6, 7, 9, 11 and 16. The catch
-rests on timing alone, since no run showed a wrong or repeated counter with the mutant.
+rests on timing alone, since no run showed a wrong or repeated counter with the mutant. The sign-off's mutant check runs only the
+top-level bench, so at 8ac0ff0 on RTL 4e6a503 it still lists mutant 20 as a survivor, beside 96, and catches 29 of 30 and 19 of 20
+(517 s with ``-j 2``).
 
 Mutant 92 makes the ring node capture the core's held status every other ring cycle while the request is high. At ``clk`` periods
 from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an acknowledge pulse altogether, so one
