@@ -523,6 +523,10 @@ What the bench does not check
 * No run puts four reads in flight, so the write-out's read limit is never exercised, and the proof that it cannot be reached is
   undecided (see Mutants).
 * Scan ports are tied off. Scan shift is covered by its own simulation.
+* The counter cache unit bench's ``test=fill_error`` needs a fill to be asked for between a fill error and a late halt. With seeds 5,
+  6, 7, 9, 11 and 16 the prefetcher has already fetched the queued lines by then, and the check fails on the design as it stands (at
+  RTL 4e6a503; seeds 5, 9 and 11 failed before the fill beat register too). ``make unit-cc`` runs seeds 1 to 3, where it passes. The
+  case needs a stimulus that holds the prefetcher off, and is a listed miss until then.
 
 Mutants
 -------
