@@ -5,7 +5,7 @@ source flow/setup.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 
 # Route again from the updated guides on twelve threads
-# The first detailed route stops after two passes, which settle where the wires run, and this route finishes the job.
+# The first detailed route stops after one pass, which settles where the wires run, and this route finishes the job.
 # Global routing updated the guides of the changed nets only. Routing those nets alone beside the kept wires was tried on
 # the clean run's database: in its first pass the router counted 1.6 million markers against the kept wires and grew
 # past 38 GB, so every signal wire is removed and the whole design is routed from its guides. The result depends on the

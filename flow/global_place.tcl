@@ -43,20 +43,21 @@ odb::dbBlockage_destroy $channel_blockage
 
 # Move other units' registers out of the channel
 # The global placer still filled the channel with writeback-queue registers. Those and the counter cache's fill, prefetch and
-# victim registers, which are not hit logic, go straight south, past the channel's mouth, into a band of rows, and the
-# legalizer spreads them. Where it puts some back into the channel, they go again.
+# victim registers, which are not hit logic, go straight south past the channel's mouth, each as far below it as it stood
+# above, where the ingress they mostly belong to lies. Moved into a band of 30 rows under the mouth instead, they left global
+# routing 6,709 gcells over capacity around the mouth. Where the legalizer puts some back into the channel, they go again.
 proc in_channel_unit {name} {
   return [expr {[string match u_counter_cache.* $name] && ![regexp {^u_counter_cache\.(fill|prefetch|victim|look)_} $name]}]
 }
 proc evict_channel {} {
-  global block dbu channel_west channel_east channel_south channel_north
+  global block dbu die channel_west channel_east channel_south channel_north
   set row_pitch [expr {round(0.27 * $dbu)}]
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || [in_channel_unit [$inst getName]]} continue
     lassign [$inst getLocation] x y
     if {$x >= $channel_west && $x < $channel_east && $y >= $channel_south && $y < $channel_north} {
-      $inst setLocation $x [expr {$channel_south - (3 + $moved % 30) * $row_pitch}]
+      $inst setLocation $x [expr {max($channel_south - ($y - $channel_south) - 3 * $row_pitch, [$die yMin])}]
       incr moved
     }
   }

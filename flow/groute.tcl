@@ -26,8 +26,9 @@ puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps"
 # incremental pass, which gets few congestion iterations, because each one walks the whole die and the few cells left over
 # after the first routing never clear. In the first full run that pass undid the repair: setup went from +0.1 ps at the
 # repair's estimate to -267 ps once the changed nets were routed round the crowded short arm, and hold from +5 to -8 ps on
-# the ring inputs. A second round therefore repairs against the rerouted nets.
-for {set round 1} {$round <= 2} {incr round} {
+# the ring inputs. A second round here won back little in the clean run (-213 ps after it), and the repair on the routed
+# and extracted design (flow/eco.tcl) now takes its place, so one round is run.
+for {set round 1} {$round <= 1} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
