@@ -1,0 +1,119 @@
+Closure runs
+============
+
+These runs took the design from the clean run's sign-off (SIGNOFF OPEN at commit 117cef4, runs/route_full_rtl.rst "Second full
+run") toward the release. Each section gives what was run, what the tool said, the cause and what followed.
+
+Bank channel at placement (frozen RTL)
+--------------------------------------
+
+The clean run's final database had 4,640 cells between the bank columns, below the lower tag macro. They covered 659 um2 of the
+channel's 1,070 um2 of rows (62%), and 648 of them were writeback-queue registers of the ingress. In its picture the channel is
+filled with ingress cells, and the counter banks' write data ran round it. The bank write data missed setup by 197.4 ps at SS.
+
+The flow now caps the channel's density at 45% for the global placer, with a partial placement blockage that it removes before
+legalization, and moves every register of another unit that the placer left there to the rows south of the channel's mouth. A first
+try kept other units' registers out with a placement region, which the global placer took as a fence for everything else:
+
+.. code-block:: text
+
+   [INFO GPL-0017] Fixed instances area:        43970.072 um^2
+   [ERROR GPL-0301] Utilization 1875.030 % exceeds 100%.
+
+A second try kept the partial blockage through legalization, and the legalizer took it as a hard one (``[ERROR DPL-0036] Detailed
+placement failed``, 199 instances, most of them ``u_ingress.store_block_q``). The blockage now goes once the cells are spread.
+
+Placed on the frozen RTL (commit 8846b2b's synthesis), the channel held 1,728 cells on 189 um2 (18%) and 48 ingress registers, which
+one round of moving had not cleared, because the legalizer put some back. The move is therefore repeated until none is left (twice on
+the closure RTL: 127 registers, then 1). Setup after placement repair was +0.1 ps, as before.
+
+.. list-table:: Bank channel, rows below the lower tag
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Area used
+     - Other units' registers
+   * - Clean run, final
+     - 4,640
+     - 62%
+     - 648
+   * - Frozen RTL, placed, one move
+     - 1,728
+     - 18%
+     - 48
+
+Notch edge
+----------
+
+The clean run's router left three spacing markers where signal wires ended against the notch obstruction at x = 64.80 um. Every
+routing layer is now obstructed for one of its own pitches outside the notch. A placement blockage 0.54 um wide along the notch's
+west edge made the placement check fail on the row-end tap cells that stood in it (``[WARNING DPL-0004] Placed in rows check
+failed (429)``), so the rows of the short arm now stop 0.54 um short of the edge instead. The north-stub pin nearest the notch is
+1.6 um from it.
+
+Scan chain ends
+---------------
+
+scan_out[0] missed its output budget by 45.3 ps at SS, because chain 0 ended on a round-key register in the south arm. The stitcher
+now takes, for each chain, the free register nearest its scan_in and the one nearest its scan_out as the chain's ends. On the frozen
+RTL every chain started and ended within 13.5 um of its ports, against about 30 um asked for.
+
+Repair on the routed database
+-----------------------------
+
+flow/eco.tcl was run on the clean run's routed database (its detailed route, before fill). On the extracted wires it read:
+
+.. code-block:: text
+
+   Routed: worst setup slack -197.4 ps, TNS -11851.0 ps, worst hold slack 1.9 ps, 91 slew and 0 capacitance violations
+
+repair_design inserted 49 buffers on 45 nets, and repair_timing resized 401 cells (229 of them to a faster threshold), cloned 7 and
+swapped pins on 35, which took setup to -4.3 ps at its own estimate. With every cell locked during legalization, the resized cells
+could not move off their neighbours (``[WARNING DPL-0005] Overlap check failed (61)``), so only the cells that kept their master are
+locked now. 809 nets changed.
+
+Routing only those nets beside the kept wires failed. In a session of its own, the router counted 1,606,385 markers a third of the way
+through its first pass, grew to 38 GB, and was stopped, once with every net's guides and once with the changed nets' guides alone.
+The cause was not found. The stage now removes every signal wire and routes the design again from the guides, which incremental global
+routing updated for the changed nets only, so that the first detailed route needs only two passes. The incremental route of the
+changed nets alone, which the plan asks for, is therefore not met.
+
+Closure RTL at global route
+---------------------------
+
+The counter prefetch (commit c014df8) took synthesis from 79,791 to 91,109 cells and the starting utilization on the fixed outline
+to 52.2%. A first run of the flow on it (commit 8ffceeb) placed with +0.1 ps of setup, and at global route read -130.2 ps before
+repair. repair_design then buffered the long nets, and setup read -605 ps into the fill buffers, which the repair took only to
+-281 ps with 1,026 endpoints missing:
+
+.. code-block:: text
+
+   final |  5 |  386 |  48 |  3 |  18 |  +0.0% | -281.469 | -12928.4 | -103353.5 |  1026 | u_counter_cache.fill_data_q\[1\]\[342\]$_DFFE_PP_/D
+
+The path ran from the write-out's read list (``read_out_q``) through the decode of the beat's fill register into the enables of
+1,024 buffer flops spread south of the bank channel. A second run, with the fill buffers outside the channel, missed by 363 ps into
+the bank write registers, through the install's row select from those buffers. Both runs were stopped. The counter cache now
+registers each fill beat before the buffers and reads the install's next row into a register a cycle ahead (commit 4e6a503), which
+left every bench run passing and the one-sector-per-block surface at 5.702 cycles per sector.
+
+Routing demand of the closure RTL
+---------------------------------
+
+The flow on commit 4e6a503 stayed in global routing's congestion passes for more than half an hour, and was stopped. A global route of
+five passes on its placement (4 threads, ``-verbose``) ended 5,149 gcells over capacity, against 179 for the same route on the clean
+run's database after the clock trees:
+
+.. code-block:: text
+
+   Layer   Resource   Demand     Usage (%)   Max H / Max V / Total Overflow
+   M3      839132     540667     64.43%      1 / 6 / 2724        (closure RTL)
+   Total   3875195    1660747    42.86%      17 / 17 / 5656      (closure RTL, registers spread below the channel)
+   Total   3887967    1345938    34.62%      3 / 4 / 179         (clean run)
+
+The overflow lies at the junction of the short arm and the south arm, from x = 20 to 100 um and y = 100 to 160 um, where every wire
+between the counter cache and the ingress and write-out passes, and some of it cuts through the notch corner where the capacity is 0.
+Moving the registers that leave the channel into a band of rows under its mouth (5,149) or as far below it as they stood (5,656) made
+no real difference, so the demand comes from the new wires: the look-ahead select over the 63 entries of the writeback queue, the
+fill buffers and their install select, all of which cross that junction. Routing demand rose by 23% over the clean run for 14% more
+cells.
