@@ -121,7 +121,8 @@ landing one edge later changes these rules:
 * A victim read-out waits until its banks' write registers are empty.
 * The tag and valid bit of a fill are written at the edge where the last fill row lands.
 
-The pipeline model must land the write at edge 4 as well. Its run on that version is (figure from the release run).
+The pipeline model lands the write at edge 4 as well, with the same-block wait over edges 2 to 4, and passes: 13,894,161 states in
+322 s for safety (``make model``, doc/model.rst).
 
 Alternatives
 ------------
@@ -139,9 +140,10 @@ Alternatives
    * - Repair at global route
      - Two rounds in the clean run reached -9.9 ps and +0.1 ps at their own estimate, and each reroute took setup back to -165.4 ps and
        -212.8 ps (*Clock trees and routing*, "Second full run").
-   * - Repair on the routed database (flow/eco.tcl)
-     - Its extracted timing matched sign-off (-178.9 ps on the first database) and it repaired to +0.3 ps at its estimate, but its
-       detailed route needed about 40 GB and never ran to the end (*Clock trees and routing*, "Repair on the routed design").
+   * - Repair on the routed database alone (flow/eco.tcl)
+     - On the clean run's routed database it repaired setup from -197.4 to -4.3 ps at its own estimate, with 401 cells resized and
+       49 buffers (*Closure runs*, "Repair on the routed database"). It is now a stage of the flow, but as the only cure it would
+       leave the write data one repair away from missing whenever the routes change. The write registers keep it in reserve.
    * - More room in the short arm
      - The outline is fixed at RTL freeze.
 
