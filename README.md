@@ -54,47 +54,24 @@ since 117cef4), the sign-off ended SIGNOFF OPEN with 21 checks passed, the floor
 target ended "every step passed" (24 minutes). runs/route_full_rtl.rst has the three runs. The SDC sets no slew
 limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps at TT.
 
-## RTL freeze
+## RTL freeze and later changes
 
-The RTL is frozen at commit 8846b2b: rtl/ and design.json have not changed since. The outline that the 46% starting utilization gave,
-to be fixed as a limit, is a 194.40 x 233.28 um bounding box with the notch from x = 64.80 um to the east edge and from y = 116.64 um to
-the north edge. Later changes to the design go in as ECOs on the routed database.
-
-## What is closed and what is open
-
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the two Murphi models
-(doc/model.rst), the RTL, the self-checking testbench with its reference model (doc/verification.rst), constraints for `func` and
-`shift`, and the flow from RTL to GDS with scan, clock trees, routing and fill. LVS, DRC, the static drop, hold, equivalence,
-crossings, the clock trees and the constraints pass sign-off.
-
-Open, in the order in which they should be taken:
-
-* Setup at SS (-197.4 ps, 334 endpoints) and slew (91 pins) are on the counter cache's write data to the banks. Global routing
-  detours those nets round the crowded short arm after each repair: the two repair rounds at global route reached -9.9 and +0.1 ps at
-  their own estimates, and each reroute took it back, to -165 and -213 ps. flow/eco.tcl repairs against the extracted wires on the
-  routed database, but its detailed route needs about 40 GB and has not run to the end. A lasting fix is room in the short arm, or
-  a register stage on the banks' write data.
-* scan_out[0] misses its 364 ps output budget at SS by 45.3 ps: chain 0's last register, a keystream round-key register, lies far
-  from the pin and reaches it through nine repeaters. The stitcher should end each chain near its scan output.
-* Three router markers are left where signal wires end within spacing of the notch obstruction (x = 64.80 um); the cells along the
-  notch edge need a keep-away.
-* A surface compressed to one sector per block misses the throughput limit (14.1 against 12), because the blocking counter miss cannot
-  be hidden when every eighth writeback misses. Counter prefetch is needed (review finding 15).
-* After a ring reset that cuts a commit short, `STATUS` can show `KEY_VALID` and `CORE_RESET` together (review finding 16). The bench
-  prints it as a known miss.
-* Three mutants survive: the status handshake's acknowledge (92, 96), which a zero-delay simulation cannot show, and the write-out's
-  read limit (109), which is reasoned to be unreachable.
-* `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
-  its western 70 um.
+The RTL was frozen at commit 8846b2b, and the outline with it: a 194.40 x 233.28 um bounding box with the notch from x = 64.80 um to
+the east edge and from y = 116.64 um to the north edge, sized for 46% starting utilization. The outline is now one of the
+specification's limits. The RTL changes for closure went into rtl/ and the flow rebuilds from synthesis: the counter prefetch (review
+finding 15), the bank write registers (setup at SS on the banks' write data), the fill beat and install registers (setup at global
+route into the fill buffers and the write registers), and the fix for review finding 16. Each commit names its reason. A change asked
+for as an ECO would instead go in as a script on the frozen design's routed database, with its RTL as a patch in eco/.
 
 ## Sizing
 
 The first synthesis at three engines gave 88,605 cells, against the planned 50,000. An engine with the table S-box is about 12,000
-cells and the round-key store with its schedule about 5,700, so `ENGINES` is set to 2, the count nearest the plan. Two engines give one
-sector per 5.5 cycles, inside the limit of 12 cycles times engines. The table S-box is used because the composite-field form missed the
-round by 55 ps before wires at unit synthesis, while the table form had 289 ps to spare. At two engines the placed design is 82,402
-cells, so the specification's planned size is corrected to about 80,000 cells. The queues, the metadata line table and the write-out's
-staging registers are flops, and account for most of the difference.
+cells and the round-key store with its schedule about 5,700, so `ENGINES` is set to 2, the count nearest the plan. Two engines need one
+sector per 6 cycles, and the table S-box is used because the composite-field form missed the round by 55 ps before wires at unit
+synthesis, while the table form had 289 ps to spare. At the freeze the design synthesized to 79,791 cells. The counter prefetch, with
+its two 64-byte fill buffers and the look-ahead select into the writeback queue, and the new registers took it to 92,198 (runs/closure.rst),
+which raised the starting utilization on the fixed outline from 45.9% to 52.8%. The queues, the metadata line table and the
+write-out's staging registers are flops, and account for most of the difference from the plan.
 
 ## Tools
 
@@ -106,12 +83,15 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
-| `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth floorplan pdn global-place place cts global-route route final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
-| `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml` and the project's own checks on the final layout (hours) |
-| `make eco` | repairs slew, setup and hold on the routed database (not yet in the chain to the final database) |
+| `make model` | the two Murphi models, with the prefetch's fill registers (outside CI, about 10 minutes) |
+| `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
+| `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
+| `make eco` | repairs slew, capacitance, setup and hold on the extracted routed database and routes the design again (in the chain to the final database) |
+| `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
+| `make pin-order` | writes doc/pin_order.rst from the final database |
+| `make read-limit-proof` | SymbiYosys proof that the write-out never has more than four reads in flight (undecided so far, so it fails) |
 | `make flow-picture`, `make final-picture` | draw the placed and the final layout into runs/ |
 | `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
@@ -126,12 +106,12 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/ | the testbench, reference model, SRAM models and unit benches |
+| tb/ | the testbench, reference model, SRAM models, unit benches and the read-limit proof (tb/formal/) |
 | model/ | Murphi models of the counter messages and the counter pipeline |
 | constraints/ | SDC by mode, in ps and fF |
 | flow/ | the Tcl flow by stage and its make fragment |
 | signoff/ | the level's configuration, the specification's limits, the feed points and the list of open items (pending) |
 | scripts/ | the project's own checks |
-| doc/ | specification, interface, review table, verification plan, model notes |
+| doc/ | specification, interface, review table, verification plan, model notes, banking note, integration notes and pin order |
 | runs/ | the table of runs, run records and the layout picture |
 | tests/cases/ | inputs for the checks' negative cases |
