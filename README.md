@@ -63,6 +63,32 @@ finding 15), the bank write registers (setup at SS on the banks' write data), th
 route into the fill buffers and the write registers), and the fix for review finding 16. Each commit names its reason. A change asked
 for as an ECO would instead go in as a script on the frozen design's routed database, with its RTL as a patch in eco/.
 
+## What is closed and what is open
+
+Closed: the specification (doc/plan.rst, doc/interface.rst) with the counter prefetch and the bank write registers, the review table
+with the prefetch's cases (doc/design_review.rst), the two Murphi models with two fill registers (doc/model.rst), the RTL, the
+self-checking testbench (doc/verification.rst), constraints for `func` and `shift`, the flow from RTL to GDS with scan, clock trees,
+routing, the repair on the routed database and fill, the hand-off views (`make views`) and the integration notes (doc/integration.rst,
+doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-block surface included (5.702 x 2 = 11.4 against 12), and
+coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
+(`test=resets` fails on the outcome again, and passes).
+
+Open:
+
+* The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
+  limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
+  floorplan check prints it as open.
+* The closure RTL's wires raised global routing demand by 23% over the clean run, at the junction of the short arm and the south arm
+  (runs/closure.rst, "Routing demand of the closure RTL").
+* The repair on the routed database routes the whole design again from its guides, because routing the changed nets alone beside the
+  kept wires made the router count 1.6 million markers and grow past 38 GB. The incremental route that the plan asks for is not met.
+* Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
+  read wait) survives the top-level bench; the counter cache unit bench catches it on timing. The proof that the write-out's read limit
+  cannot be reached is undecided (`make read-limit-proof` fails).
+* The counter cache unit bench's fill-error case misses its stimulus on six of sixteen seeds (doc/verification.rst).
+* `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
+  its western 70 um.
+
 ## Sizing
 
 The first synthesis at three engines gave 88,605 cells, against the planned 50,000. An engine with the table S-box is about 12,000
