@@ -183,9 +183,9 @@ CHECK_DB ?= $(FLOW_OUT)/4_global.odb
 check-floorplan: $(CHECK_DB)
 	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl
 
-# Show the check failing on a moved bank macro and on a forked scan chain
+# Show the check failing on a moved bank macro, a forked scan chain and a chain that leaves a synchronizer stage
 check-floorplan-negative: $(FLOW_OUT)/4_global.odb
-	@for case in moved_macro forked_chain; do \
+	@for case in moved_macro forked_chain sync_left; do \
 	  $(FLOW_ENV) $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
 	  if $(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/$$case.odb CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed $$case"; exit 1; \

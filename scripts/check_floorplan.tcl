@@ -451,16 +451,21 @@ proc clock_root {net} {
   }
   return ""
 }
+# Hold buffers stand between a synchronizer's stages after the clock trees, so buffers and inverters are passed through
+# without counting against the two gates of the second stage's reset.
 proc drives_flop {net flop depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {$inst eq $flop && [[$iterm getMTerm] getName] eq "D"} {
       return 1
     }
-    if {$depth > 0 && ![string match SDF* [[$inst getMaster] getName]]} {
+    set passes [regexp {^(BUF|INV|HB)} $master]
+    if {($depth > 0 || $passes) && ![string match SDF* $master]} {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_flop [$output getNet] $flop [expr {$depth - 1}]]} {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+            [drives_flop [$output getNet] $flop [expr {$passes ? $depth : $depth - 1}]]} {
           return 1
         }
       }
