@@ -202,8 +202,9 @@ On the workload the block draws 90.5 mW at TT, of which 50.8 mW is the SRAMs and
 Scan and test modes
 -------------------
 
-The block has full scan in 16 chains. Chains 0 to 14 hold ``clk`` flops (809 each, 808 in chain 14), and chain 15 holds the 678
-``ring_clk`` flops, so no chain crosses domains. The reset synchronizers' flops are not scanned. Clock gates take ``scan_en`` as
+The block has full scan in 16 chains. Chains 0 to 14 hold ``clk`` flops (930 or 931 each with the closure RTL), and chain 15 holds
+the 678 ``ring_clk`` flops, so no chain crosses domains. Each chain starts and ends on a register within 30 um of its scan ports on
+the north stub, so the ports' budgets in ``func`` hold for the scan outputs too. The reset synchronizers' flops are not scanned. Clock gates take ``scan_en`` as
 their test enable, so every gated register shifts. The flow writes the chain list at stitching (``build/flow/scan_chains.json``),
 in scan order from ``scan_in`` to ``scan_out``. ASAP7's scan flop has only an inverting output, so read each chain's polarity from
 the netlist with the chain list.
