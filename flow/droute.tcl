@@ -12,13 +12,12 @@ set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 # fixed, because the router's result depends on it.
 set_thread_count 12
 
-# Route in detail for one pass
-# These wires are extracted for the repair on the routed design, and the design is routed again in full after it (flow/
-# eco_route.tcl). After its first pass the router has every net on its tracks along the path that the finished route takes,
-# with some ten thousand local markers left, and the passes that clear those take another 45 minutes.
+# Route in detail
+# The router's own checker reports what is left after its last pass. The repair on the routed design (flow/eco.tcl) works on
+# these wires, and the design is routed again after it only when the repair changed a net (flow/eco_route.tcl).
 detailed_route \
   -output_drc $out/5_2_route_drc.rpt \
   -output_maze $out/5_2_maze.log \
-  -droute_end_iter 0 \
+  -droute_end_iter 64 \
   -verbose 1
 write_db $out/5_2_route.odb

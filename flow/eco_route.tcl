@@ -5,21 +5,25 @@ source flow/setup.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 
 # Route again from the updated guides on twelve threads
-# The first detailed route stops after one pass, which settles where the wires run, and this route finishes the job.
 # Global routing updated the guides of the changed nets only. Routing those nets alone beside the kept wires was tried on
 # the clean run's database: in its first pass the router counted 1.6 million markers against the kept wires and grew
-# past 38 GB, so every signal wire is removed and the whole design is routed from its guides. The result depends on the
-# thread count, which is fixed.
-set removed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+# past 38 GB, so every signal wire is removed and the whole design is routed from its guides. When the repair changed
+# nothing, the first route stands. The result depends on the thread count, which is fixed.
+set changed [string trim [read [open $out/5_3_eco_changed.txt]]]
+if {$changed > 0} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
   }
+  puts "Rerouting $removed nets from their guides, $changed of them changed"
+  set_thread_count 12
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "No net changed"
 }
-puts "Rerouting $removed nets from their guides, [string trim [read [open $out/5_3_eco_changed.txt]]] of them changed"
-set_thread_count 12
-detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $out/5_3_eco.odb
 
 # Time the result on its own extraction

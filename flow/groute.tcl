@@ -14,9 +14,19 @@ set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 set_macro_extension 2
 
+# Take the non-default rules off the clock nets
+# With the closure RTL's wires, global routing met congestion it could not clear, and each time it then took the double
+# spacing off one clock net and started its passes again (GRT-0273): at 50 passes a time it had not finished after 55
+# minutes. The clock nets therefore route with the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route, then report the overflow
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
+global_route -congestion_iterations 30 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
