@@ -1,7 +1,7 @@
 include = ["signoff/pwe.limits.toml", "signoff/pwe.power.toml"]
 design = "$design_file"
 
-# The mutant run in CI names a copy of design.json without the pending runs, since the check needs every run to pass
+# A run may name another copy of design.json
 [vars]
 design_file = "design.json"
 # A working run may name an earlier stage's database
