@@ -8,51 +8,51 @@ own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros
 
 ![Final layout](runs/pwe_final.png)
 
-The picture is the routed database that `make signoff` built from a clean checkout of commit 117cef4: macros in red, the notch for
-the L2 slice in blue, cells coloured by unit, fill left out. runs/pwe_place.png shows the placed database of run 6.
+The picture is the routed database of the clean run (commit 117cef4, the RTL before closure): macros in red, the notch for the L2 slice
+in blue, cells coloured by unit, fill left out. The bank channel between the two bank columns is full of writeback-queue cells there,
+which the closure flow keeps out. runs/pwe_place.png shows the placed database of run 6.
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout of commit 117cef4 (signoff 1.6d; runs/signoff.csv,
-runs/route_full_rtl.rst "Second full run"), unless stated. Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
+The design is not signed off, and release 1.0 has not been made: no `make signoff` of the closure RTL has run to the end. Two runs
+give the figures below.
+
+* The closure run: `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of commit b9df8d0 with an empty build folder
+  built synthesis to the clock trees of the closure RTL (counter prefetch, bank write registers). Its global route stayed in its
+  congestion passes for 55 minutes and was stopped (runs/closure.rst). The same clone, pulled to commit be0ecca, which changes only the
+  global and detailed route stages, went on from global routing with the clock stages as built; see "Still running" below.
+* The clean run: `make signoff` from a clean checkout of commit 117cef4, the RTL before closure, which ran to the end with SIGNOFF OPEN
+  (runs/route_full_rtl.rst, "Second full run"; runs/signoff.csv). Its figures describe the frozen RTL, not the design as it stands.
+
+Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup | 909 ps | `func` worst slack -197.4 ps at SS (334 endpoints, TNS -11.83 ns), +59.2 ps at TT, +163.0 ps at FF; scan_out[0] misses its output budget by 45.3 ps at SS | sign-off | missed at SS, in signoff/pending |
-| Hold | 8 ps uncertainty | `func` and `shift` +6.7 ps at SS and TT, +1.9 ps at FF | sign-off | met |
-| Scan shift | 100 MHz | `shift` setup slack 7.63 ns at SS | sign-off | met |
-| Clock trees | clock-pin slew at most 60 ps at TT, port registers near the mean | slew 41.9 ps, skew 89 ps, port registers at most 75 ps from the mean (within each clock's bar) | sign-off `clocks` | met |
-| Slew and capacitance | Liberty's limits | 91 pins over 320 ps at SS (worst 0.50 ns), 25 at TT, 23 at FF; no capacitance violation | sign-off `electrical` | slew missed, in signoff/pending |
-| Counter-hit latency | at most 5 cycles | 5 | bench `test=hit` | met |
-| Sustained throughput | cycles per sector x engines at most 12 | 5.512 x 2 = 11.0 | bench `test=workload` | met |
-| Throughput, one sector per block | same limit | 7.069 x 2 = 14.1 | bench `test=compressed` | missed, in signoff/pending |
-| SLVT share | at most 25% | 12.3% of 88,388 instances | `make slvt-share` on the final database | met |
-| Utilization | 46% of the free area of the L at the start | 45.9% at the start, 54.9% at the end (fill and taps left out) | `make check-floorplan` on the final database | met |
-| Placed instances | about 50,000 planned | 88,388 (79,782 synthesized) at 2 engines | sign-off `placement`, `size` | over plan, see Sizing |
-| Scan | full scan, 16 chains | 16 chains, 808 to 809 `clk` flops each, 678 `ring_clk` flops in chain 15, every chain flushed | `make check-floorplan`, `make scan-sim` on the final database | met |
-| Reset | no control output unknown | none unknown after each reset alone and both | `make reset-sim` on the final netlist | met |
-| Power | | 90.5 mW at TT on the workload (clock 13.8 mW, SRAMs 50.8 mW, leakage 1.3 mW) | sign-off `power` | reported |
-| Static IR drop | at most 3% per rail | VDD 2.09% (14.6 mV), VSS 2.14% (14.9 mV), both at the tag SRAMs | sign-off `ir` | met |
-| Routing | no router marker | 3 spacing markers at the notch edge (2 on M2, 1 on M4); 804,606 um of signal wire | sign-off `routing` | missed, in signoff/pending |
-| DRC | no class beyond a stock block's | none (46,644 markers in rules that stock blocks break too, not judged) | sign-off `drc` | met |
-| LVS | every pin on its net | passes | sign-off `lvs` | met |
-| Equivalence, RTL, crossings, structure | proved | pass | sign-off | met |
-| Gate simulation | every run on both netlists | 22 of 24 items; `test=compressed` fails on both, as on the RTL | sign-off `gatesim` | open with the throughput miss |
-| Coverage | 90% of lines and branches | passes on the eleven passing runs | CI | met in CI, open in the full run |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 on the eleven passing runs | CI | met in CI, open in the full run |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; bench, coverage, mutants, gatesim, routing, slack and electrical are open, each item in signoff/pending | `signoff run signoff/pwe.toml` on the clean run's database, with the open items brought up to date | not signed off |
+| Counter-hit latency | at most 5 cycles | 5 | bench `test=hit`, RTL 4e6a503 | met |
+| Sustained throughput | cycles per sector x engines at most 12 | 5.513 x 2 = 11.0 | bench `test=workload`, RTL 4e6a503 | met |
+| Throughput, one sector per block | same limit | 5.702 x 2 = 11.4 (7.069 x 2 = 14.1 before the prefetch) | bench `test=compressed`, RTL 4e6a503 | met |
+| Bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` in CI | met |
+| Coverage | 90% of lines and branches | 98.7% of lines | CI (`.ci/run`, commit be0ecca's parent and earlier) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | CI | met; survivors listed |
+| Synthesized cells | about 50,000 planned | 92,198 (79,791 at the freeze) | closure run, synthesis | over plan, see Sizing |
+| Utilization | 46% of the free area of the L at the start | 52.8% at the start on the fixed outline, 62.2% after the clock trees | closure run, `make check-floorplan` on the clock-tree database | missed, in signoff/pending |
+| SLVT share | at most 25% | 11.8% of 100,573 instances | closure run, `make slvt-share` on the clock-tree database | met |
+| Scan chain ends | within about 30 um of the scan ports | at most 3.4 um | closure run, `make check-floorplan` on the clock-tree database | met |
+| Bank channel | counter cache only, density limited | no register of another unit, 199 of 1,070 um2 of rows used (19%), against 648 registers and 62% in the clean run | closure run, clock-tree database | met |
+| Notch edge | each layer's pitch clear | every layer obstructed one pitch outside the notch, no cell within 0.54 um, nearest stub pin 2.38 um away | closure run, `make check-floorplan` | met in the floorplan |
+| Setup and hold after the clock trees | | setup 0.0 ps, hold +6.6 ps at the flow's estimate | closure run, clock-tree stage | |
+| Core clock, setup | 909 ps | `func` -197.4 ps at SS (334 endpoints), +59.2 ps at TT, +163.0 ps at FF | clean run (frozen RTL) | missed, in signoff/pending |
+| Hold | 8 ps uncertainty | +6.7 ps at SS and TT, +1.9 ps at FF | clean run (frozen RTL) | met there |
+| Slew and capacitance | Liberty's limits | 91 pins over 320 ps at SS, no capacitance violation | clean run (frozen RTL) | missed, in signoff/pending |
+| Static IR drop | at most 3% per rail | VDD 2.09%, VSS 2.14% | clean run (frozen RTL) | met there |
+| Power | | 90.5 mW at TT on the workload | clean run (frozen RTL) | reported |
+| Routing, DRC, LVS | no router marker, no class beyond a stock block's, every pin on its net | 3 router markers at the notch edge; DRC and LVS pass | clean run (frozen RTL) | router markers in signoff/pending |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed | clean run (frozen RTL) | not signed off |
 
-The design is not signed off. One `make signoff` from a clean checkout of commit 117cef4, with an empty build folder, rebuilt every
-stage from synthesis to GDS, ran the sign-off and the project's checks, and ran to the end in 169 minutes. Its sign-off verdict was
-SIGNOFF FAIL, because the open-items list still described the first database (a capacitance row with nothing under it, and no row for
-the M2 markers or the scan_out[0] budget), and its floorplan check failed on a fault of the check's own chain tracing (mended in commit
-442b76e). With both brought up to date, `signoff run signoff/pwe.toml --record` and `make check-floorplan` ran again in the same clone
-on the same database: SIGNOFF OPEN, and the floorplan check passes. Then `make signoff SIGNOFF_ARGS="-j 12 --record"` ran once more in
-that clone at commit 67e775a: every stage was up to date by its content stamps (no stage was rebuilt, since no flow input had changed
-since 117cef4), the sign-off ended SIGNOFF OPEN with 21 checks passed, the floorplan, SLVT, scan-flush and reset checks passed, and the
-target ended "every step passed" (24 minutes). runs/route_full_rtl.rst has the three runs. The SDC sets no slew
-limit of its own on clock paths, so the project has no clock-slew script; sign-off's `clocks` check holds clock-pin slew to 60 ps at TT.
+Still running: the closure run's global route, detailed route, repair on the routed design, sign-off and views. Its results will be
+recorded in runs/closure.rst. signoff/pending still lists the clean run's setup, slew, scan_out[0] and router items, since no
+sign-off has judged the closure RTL's layout.
 
 ## RTL freeze and later changes
 
