@@ -33,7 +33,7 @@ propagated clocks.
 | Sustained throughput | cycles per sector x engines at most 12 | 5.513 x 2 = 11.0 | bench `test=workload`, RTL 4e6a503 | met |
 | Throughput, one sector per block | same limit | 5.702 x 2 = 11.4 (7.069 x 2 = 14.1 before the prefetch) | bench `test=compressed`, RTL 4e6a503 | met |
 | Bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` in CI | met |
-| Coverage | 90% of lines and branches | 98.7% of lines | CI (`.ci/run`, commit be0ecca's parent and earlier) | met |
+| Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | CI dry run (`.ci/run` in a fresh clone with no HOME, commit 3acf150: 6 steps passed) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | CI | met; survivors listed |
 | Synthesized cells | about 50,000 planned | 92,198 (79,791 at the freeze) | closure run, synthesis | over plan, see Sizing |
 | Utilization | 46% of the free area of the L at the start | 52.8% at the start on the fixed outline, 62.2% after the clock trees | closure run, `make check-floorplan` on the clock-tree database | missed, in signoff/pending |
