@@ -117,3 +117,51 @@ Moving the registers that leave the channel into a band of rows under its mouth 
 no real difference, so the demand comes from the new wires: the look-ahead select over the 63 entries of the writeback queue, the
 fill buffers and their install select, all of which cross that junction. Routing demand rose by 23% over the clean run for 14% more
 cells.
+
+The closure run
+---------------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` ran from a clean checkout of commit b9df8d0 with an empty build folder. It built the
+closure RTL to the clock trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 92,198 cells (79,791 at the freeze), 16,696 um2 with the macros
+   * - Floorplan
+     - 52.8% of the free area at the start, on the fixed outline
+   * - Global placement
+     - 390, 7 and 1 registers moved out of the bank channel in three rounds; chain ends at most 3.4 um from their ports
+   * - Placement repair
+     - setup 0.0 ps at the placement estimate
+   * - Clock trees
+     - setup -202.7 ps after the tree, 0.0 ps after repair; hold +6.6 ps
+   * - After the clock trees
+     - 100,573 instances, SLVT 11.8%; bank channel 1,732 cells on 199 of 1,070 um2 (19%), 76 counter-cache registers and none of
+       another unit; the floorplan check passes except the listed utilization
+
+Global routing then ran its congestion passes for 55 minutes without ending. It could not clear the congestion, and each time it took
+the double spacing off one clock net and ran its 50 passes again (``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net``,
+seen in a probe). The run was stopped. The same clone, pulled to commit be0ecca, which takes the rules off the clock nets before
+routing and allows 30 passes, went on from global routing with the earlier stages as built. It ended in 36 minutes:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Global route: worst setup slack -1770.6 ps, worst hold slack -58.1 ps
+
+7,222 gcells stayed over capacity. Most of the overflow lies in the notch's south-west corner, x = 60 to 120 um and y = 116 to
+180 um, where the capacity is 0, and at the junction of the arms below it. The nets that cross the notch join the east side of
+the short arm to the east part of the south arm. For example, the install row register ``install_beat[104]`` stands at
+(62.8, 161.7) um and one of its loads at (119.1, 115.0) um, and a ``ring_clk`` tree net runs from (63.2, 164.7) um to leaf buffers
+at x = 102 to 109 um. Global routing takes the short way through the notch when the corner below it is full. With that overflow, and
+setup 1.8 ns short at the estimate, detailed routing would not have converged in the time left, so the run was stopped here.
+
+The cause is the placement of the closure RTL's cross-arm logic, not a setting: the counter cache's fill and install paths and the
+write-out's counter paths were placed on both sides of the notch corner. A cure needs a floorplan for them, for example a region
+for the fill buffers and the install select next to the write-out at the junction, a placement blockage that keeps the east
+strip of the short arm for wires, or the look-ahead select moved into the ingress, and a run judged at global route before detailed
+routing. None of these was tried.

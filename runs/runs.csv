@@ -16,3 +16,9 @@ grid_trial_8_rows_tags_0p12,grid-trial,,,,,,,route_full_rtl.rst
 grid_trial_8_rows_tags_0p312,grid-trial,,,,,,,route_full_rtl.rst
 route_two_repair_rounds,global-route,-212.8,-9756.6,10.1,0,,,route_full_rtl.rst
 signoff_2_clean_checkout,signoff,-197.4,-11830.0,1.9,,0,12371.8,route_full_rtl.rst
+place_frozen_rtl_channel_cap,place,0.1,,,,,,closure.rst
+eco_trial_clean_routed_database,eco,-4.3,-4553.5,5.3,,,,closure.rst
+closure_rtl_8ffceeb_first_repair,global-route,-281.5,-12928.4,,,,,closure.rst
+closure_rtl_4e6a503_gpl_probe,global-place,,,,5149,,,closure.rst
+closure_rtl_b9df8d0_spread_probe,global-place,,,,5656,,,closure.rst
+closure_run_be0ecca_groute,global-route,-1770.6,,-58.1,7222,,,closure.rst
