@@ -115,7 +115,7 @@ The overflow lies at the junction of the short arm and the south arm, from x = 2
 between the counter cache and the ingress and write-out passes, and some of it cuts through the notch corner where the capacity is 0.
 Moving the registers that leave the channel into a band of rows under its mouth (5,149) or as far below it as they stood (5,656) made
 no real difference, so the demand comes from the new wires: the look-ahead select over the 63 entries of the writeback queue, the
-fill buffers and their install select, all of which cross that junction. Routing demand rose by 23% over the clean run for 14% more
+fill buffers and their install select, whose wires cross that junction. Routing demand rose by 23% over the clean run for 14% more
 cells.
 
 The closure run
@@ -162,6 +162,5 @@ setup 1.8 ns short at the estimate, detailed routing would not have converged in
 
 The cause is the placement of the closure RTL's cross-arm logic, not a setting: the counter cache's fill and install paths and the
 write-out's counter paths were placed on both sides of the notch corner. A cure needs a floorplan for them, for example a region
-for the fill buffers and the install select next to the write-out at the junction, a placement blockage that keeps the east
-strip of the short arm for wires, or the look-ahead select moved into the ingress, and a run judged at global route before detailed
-routing. None of these was tried.
+for the fill buffers and the install select next to the write-out at the junction, or a placement blockage that keeps the east
+strip of the short arm for wires, and a run judged at global route before detailed routing. Neither was tried.
