@@ -19,8 +19,9 @@ give the figures below.
 
 * The closure run: `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of commit b9df8d0 with an empty build folder
   built synthesis to the clock trees of the closure RTL (counter prefetch, bank write registers). Its global route stayed in its
-  congestion passes for 55 minutes and was stopped (runs/closure.rst). The same clone, pulled to commit be0ecca, which changes only the
-  global and detailed route stages, went on from global routing with the clock stages as built; see "Still running" below.
+  congestion passes for 55 minutes and was stopped. The same clone, pulled to commit be0ecca, which changes only the global and
+  detailed route stages, went on from global routing with the earlier stages as built, and ended 7,222 gcells over capacity with
+  setup -1770.6 ps at the estimate. It was stopped there (runs/closure.rst, "The closure run").
 * The clean run: `make signoff` from a clean checkout of commit 117cef4, the RTL before closure, which ran to the end with SIGNOFF OPEN
   (runs/route_full_rtl.rst, "Second full run"; runs/signoff.csv). Its figures describe the frozen RTL, not the design as it stands.
 
@@ -50,9 +51,9 @@ propagated clocks.
 | Routing, DRC, LVS | no router marker, no class beyond a stock block's, every pin on its net | 3 router markers at the notch edge; DRC and LVS pass | clean run (frozen RTL) | router markers in signoff/pending |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed | clean run (frozen RTL) | not signed off |
 
-Still running: the closure run's global route, detailed route, repair on the routed design, sign-off and views. Its results will be
-recorded in runs/closure.rst. signoff/pending still lists the clean run's setup, slew, scan_out[0] and router items, since no
-sign-off has judged the closure RTL's layout.
+No sign-off has judged a layout of the closure RTL, so signoff/pending still lists the clean run's setup, slew, scan_out[0] and router
+items, each with the clean run's figure. The hand-off views, the pin order and the integration notes were built and checked on the
+clean run's final database (`make views`, about six minutes); the pin order does not depend on the RTL.
 
 ## RTL freeze and later changes
 
@@ -73,8 +74,12 @@ doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-
 coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
 (`test=resets` fails on the outcome again, and passes).
 
-Open:
+Open, in the order in which they should be taken:
 
+* Routing of the closure RTL. Global routing ends 7,222 gcells over capacity, most of it through the notch's south-west corner,
+  where nets between the east side of the short arm and the east part of the south arm cut across (runs/closure.rst, "The closure
+  run"). The fill buffers, the install select and the counter paths of the write-out need a placement of their own at the junction of
+  the arms, judged at global route. Until then there is no routed database, sign-off or release of the closure RTL.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
