@@ -150,7 +150,8 @@ Alternatives
 Results
 -------
 
-The figures after the change come from the release run.
+The figures with the write registers come from the bench at RTL 4e6a503 and from the closure run, which stopped at global route with
+the closure RTL's congestion (*Closure runs*, "The closure run"), so no routed or signed-off timing exists for them yet.
 
 .. list-table::
    :header-rows: 1
@@ -160,22 +161,22 @@ The figures after the change come from the release run.
      - With the write registers
    * - Setup, ``func`` at SS, worst slack
      - -197.4 ps
-     - (figure from the release run)
+     - not measured (no routed database)
    * - Setup, ``func`` at SS, endpoints missing and TNS
      - 334, -11.83 ns
-     - (figure from the release run)
+     - not measured (no routed database)
    * - Banks' ``wd_in`` endpoints missing
      - 197
-     - (figure from the release run)
+     - not measured (no routed database)
    * - Worst slack into ``s3_carry_q`` and ``s3_counter_q``
      - -57.9 ps, -10.7 ps
-     - (figure from the release run)
+     - not measured (no routed database)
    * - Slew, pins over the limit at SS
      - 91
-     - (figure from the release run)
+     - not measured (no routed database)
    * - Hit latency (bench ``test=hit``)
      - 5 cycles
-     - (figure from the release run)
+     - 5 cycles
    * - Workload, cycles per sector at 2 engines
      - 5.512
-     - (figure from the release run)
+     - 5.513
