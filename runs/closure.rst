@@ -164,3 +164,9 @@ The cause is the placement of the closure RTL's cross-arm logic, not a setting: 
 write-out's counter paths were placed on both sides of the notch corner. A cure needs a floorplan for them, for example a region
 for the fill buffers and the install select next to the write-out at the junction, or a placement blockage that keeps the east
 strip of the short arm for wires, and a run judged at global route before detailed routing. Neither was tried.
+
+Two probes of the placement were run at global placement on the closure RTL, with five global-route passes each, against the
+5,656 gcells over capacity of the flow as it stands. Without the channel's density cap (moving other units' registers out as
+before), 85,160 gcells stayed over capacity, so the cap stays. A hard placement blockage on the strip between the east bank column
+and the notch left 11 cells that the legalizer could not place (``[ERROR DPL-0036] Detailed placement failed``), with and without the
+cap, and was not routed.

@@ -22,3 +22,4 @@ closure_rtl_8ffceeb_first_repair,global-route,-281.5,-12928.4,,,,,closure.rst
 closure_rtl_4e6a503_gpl_probe,global-place,,,,5149,,,closure.rst
 closure_rtl_b9df8d0_spread_probe,global-place,,,,5656,,,closure.rst
 closure_run_be0ecca_groute,global-route,-1770.6,,-58.1,7222,,,closure.rst
+closure_rtl_probe_no_channel_cap,global-place,,,,85160,,,closure.rst
