@@ -34,8 +34,8 @@ propagated clocks.
 | Sustained throughput | cycles per sector x engines at most 12 | 5.513 x 2 = 11.0 | bench `test=workload`, RTL 4e6a503 | met |
 | Throughput, one sector per block | same limit | 5.702 x 2 = 11.4 (7.069 x 2 = 14.1 before the prefetch) | bench `test=compressed`, RTL 4e6a503 | met |
 | Bench | every run passes | 12 of 12 | `signoff run --only lock,design,bench` in CI | met |
-| Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | CI dry run (`.ci/run` in a fresh clone with no HOME, commit 3acf150: 6 steps passed) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | CI | met; survivors listed |
+| Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | CI dry run (`.ci/run` in a fresh clone with no HOME, commit cf3de3f: 6 steps passed) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | same CI dry run | met; survivors listed |
 | Synthesized cells | about 50,000 planned | 92,198 (79,791 at the freeze) | closure run, synthesis | over plan, see Sizing |
 | Utilization | 46% of the free area of the L at the start | 52.8% at the start on the fixed outline, 62.2% after the clock trees | closure run, `make check-floorplan` on the clock-tree database | missed, in signoff/pending |
 | SLVT share | at most 25% | 11.8% of 100,573 instances | closure run, `make slvt-share` on the clock-tree database | met |
@@ -119,7 +119,7 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | `make model` | the two Murphi models, with the prefetch's fill registers (outside CI, about 10 minutes) |
 | `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
-| `make eco` | repairs slew, capacitance, setup and hold on the extracted routed database and routes the design again (in the chain to the final database) |
+| `make eco` | repairs slew, capacitance, setup and hold on the extracted routed database, and routes the design again when it changed a net (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
 | `make read-limit-proof` | SymbiYosys proof that the write-out never has more than four reads in flight (undecided so far, so it fails) |
