@@ -11,7 +11,11 @@ set_propagated_clock [all_clocks]
 # resistance of M2 or M3; the tree's leaf pins are reached by via stacks.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# Leave global routing 85% of each layer's tracks
+# With a quarter of the tracks held back, the closure RTL stayed 5,656 gcells over capacity after five passes, against 705 at
+# 15% and 10 at 5%. At 15% the demand is 31% of the raw tracks, against 26% on the clean run, which routed in detail.
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.15
 set_macro_extension 2
 
 # Take the non-default rules off the clock nets
