@@ -170,3 +170,19 @@ Two probes of the placement were run at global placement on the closure RTL, wit
 before), 85,160 gcells stayed over capacity, so the cap stays. A hard placement blockage on the strip between the east bank column
 and the notch left 11 cells that the legalizer could not place (``[ERROR DPL-0036] Detailed placement failed``), with and without the
 cap, and was not routed.
+
+Global route with more of the tracks
+------------------------------------
+
+Global routing holds back a share of each layer's tracks for the detailed router's losses. Five passes on the closure RTL's
+placement left 5,656 gcells over capacity with 25% held back, 705 with 15% and 10 with 5%. With 15% the demand is 31% of the raw
+tracks, against 26% on the clean run's database, which the detailed router cleared, so the flow now holds back 15% (commit 03b9064).
+The closure run's clone, pulled to that commit, routed globally again from its clock-tree database (``make global-route``):
+
+.. code-block:: text
+
+   Global route: worst setup slack -857.2 ps, worst hold slack -165.4 ps
+
+118 gcells stayed over capacity after 30 passes, none of them in the notch, most at the junction of the arms (x = 0 to 60 um,
+y = 100 to 140 um). The repair round that follows was still running when the session's time ran out, and its result is not
+recorded.

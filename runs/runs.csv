@@ -23,3 +23,4 @@ closure_rtl_4e6a503_gpl_probe,global-place,,,,5149,,,closure.rst
 closure_rtl_b9df8d0_spread_probe,global-place,,,,5656,,,closure.rst
 closure_run_be0ecca_groute,global-route,-1770.6,,-58.1,7222,,,closure.rst
 closure_rtl_probe_no_channel_cap,global-place,,,,85160,,,closure.rst
+closure_run_03b9064_groute_adjust_0p15,global-route,-857.2,,-165.4,118,,,closure.rst

@@ -21,7 +21,9 @@ give the figures below.
   built synthesis to the clock trees of the closure RTL (counter prefetch, bank write registers). Its global route stayed in its
   congestion passes for 55 minutes and was stopped. The same clone, pulled to commit be0ecca, which changes only the global and
   detailed route stages, went on from global routing with the earlier stages as built, and ended 7,222 gcells over capacity with
-  setup -1770.6 ps at the estimate. It was stopped there (runs/closure.rst, "The closure run").
+  setup -1770.6 ps at the estimate. It was stopped there (runs/closure.rst, "The closure run"). Pulled again to commit 03b9064,
+  which holds back 15% of the tracks instead of 25%, its global route ended 118 gcells over capacity, none in the notch, with setup
+  -857.2 ps and hold -165.4 ps before repair (runs/closure.rst, "Global route with more of the tracks").
 * The clean run: `make signoff` from a clean checkout of commit 117cef4, the RTL before closure, which ran to the end with SIGNOFF OPEN
   (runs/route_full_rtl.rst, "Second full run"; runs/signoff.csv). Its figures describe the frozen RTL, not the design as it stands.
 
@@ -76,10 +78,11 @@ coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 
 
 Open, in the order in which they should be taken:
 
-* Routing of the closure RTL. Global routing ends 7,222 gcells over capacity, most of it through the notch's south-west corner,
-  where nets between the east side of the short arm and the east part of the south arm cut across (runs/closure.rst, "The closure
-  run"). The fill buffers, the install select and the counter paths of the write-out need a placement of their own at the junction of
-  the arms, judged at global route. Until then there is no routed database, sign-off or release of the closure RTL.
+* Routing and timing of the closure RTL. With 25% of the tracks held back, global routing ended 7,222 gcells over capacity, most of
+  it through the notch's south-west corner, where nets between the east side of the short arm and the east part of the south arm cut
+  across; with 15%, 118 remain, and setup reads -857.2 ps before repair (runs/closure.rst). The next step is the repair round and a
+  detailed route from that global route; the fill buffers, the install select and the write-out's counter paths may still need a
+  placement of their own at the junction of the arms. Until then there is no routed database, sign-off or release of the closure RTL.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
