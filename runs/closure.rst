@@ -184,5 +184,13 @@ The closure run's clone, pulled to that commit, routed globally again from its c
    Global route: worst setup slack -857.2 ps, worst hold slack -165.4 ps
 
 118 gcells stayed over capacity after 30 passes, none of them in the notch, most at the junction of the arms (x = 0 to 60 um,
-y = 100 to 140 um). The repair round that follows was still running when the session's time ran out, and its result is not
-recorded.
+y = 100 to 140 um). In the repair round that follows, repair_design found 647 slew violations and inserted 1,566 buffers, after
+which setup read -421.2 ps on 1,973 endpoints, the worst into the counter cache's open-writeback register:
+
+.. code-block:: text
+
+   0* |  0 |  0 |  0 |  0 |  0 |  +0.0% | -421.162 | -31020.1 | -145659.5 |  1973 | u_counter_cache.open_counter_q\[47\]$_DFFE_PP_/D
+
+repair_timing was still running when the session's time ran out, and its result is not recorded. That register takes the new
+counter at edge 3 like the bank write registers, but it stands with the hit logic, so its path from the edge-2 registers through the
+increment is the next to read.

@@ -23,7 +23,8 @@ give the figures below.
   detailed route stages, went on from global routing with the earlier stages as built, and ended 7,222 gcells over capacity with
   setup -1770.6 ps at the estimate. It was stopped there (runs/closure.rst, "The closure run"). Pulled again to commit 03b9064,
   which holds back 15% of the tracks instead of 25%, its global route ended 118 gcells over capacity, none in the notch, with setup
-  -857.2 ps and hold -165.4 ps before repair (runs/closure.rst, "Global route with more of the tracks").
+  -857.2 ps and hold -165.4 ps before repair, and -421.2 ps on 1,973 endpoints after repair_design, when the session ended with
+  repair_timing still running (runs/closure.rst, "Global route with more of the tracks").
 * The clean run: `make signoff` from a clean checkout of commit 117cef4, the RTL before closure, which ran to the end with SIGNOFF OPEN
   (runs/route_full_rtl.rst, "Second full run"; runs/signoff.csv). Its figures describe the frozen RTL, not the design as it stands.
 
