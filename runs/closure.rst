@@ -191,6 +191,5 @@ which setup read -421.2 ps on 1,973 endpoints, the worst into the counter cache'
 
    0* |  0 |  0 |  0 |  0 |  0 |  +0.0% | -421.162 | -31020.1 | -145659.5 |  1973 | u_counter_cache.open_counter_q\[47\]$_DFFE_PP_/D
 
-repair_timing was still running when the session's time ran out, and its result is not recorded. That register takes the new
-counter at edge 3 like the bank write registers, but it stands with the hit logic, so its path from the edge-2 registers through the
-increment is the next to read.
+repair_timing was still running when the session's time ran out, and its result is not recorded. That register loads the
+incremented counter at the same edge as the bank write registers, and its path through the increment is the next to read.
