@@ -35,11 +35,49 @@ set channel_blockage [odb::dbBlockage_create $block $channel_west $channel_south
 $channel_blockage setMaxDensity $channel_density
 puts "Capped the bank channel at $channel_density% density"
 
-# Spread the cells
-# The density leaves room around the 46% start for scan hold, port and repair buffers. The channel's cap is the global
-# placer's alone: the legalizer would take the partial blockage as a hard one, so it goes once the cells are spread.
-global_placement -density 0.60
+# Cap the west part of the core
+# With the closure RTL the placer packed the counter cache's and the ingress's logic into the south arm's west part, between
+# the south macros and the short arm, and into the short arm round the banks. After global routing the wiring there asked
+# for 85 to 99% of the raw tracks in both directions, against 20 to 40% east of x = 72 um, and global routing cleared its
+# overflow by detours of up to 360 um through the west edge; setup read -857 ps at the estimate. The west part, from the
+# south macros' halo to the north edge and from the west edge to the notch, is capped at 45% like the channel, in four
+# boxes round the channel's own, so that the placer moves logic east instead of north into the short arm, as a cap on the
+# junction alone did.
+set notch_x [expr {round([$die xMax] / 3.0 / round(1.08 * $dbu)) * round(1.08 * $dbu)}]
+set south_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match u_counter_cache.* [$inst getName]]} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+  }
+}
+set south_top [expr {$south_top + round(2.0 * $dbu)}]
+set west_density 45
+set west_blockages {}
+foreach box [list \
+    [list [$die xMin] $south_top $notch_x $channel_south] \
+    [list [$die xMin] $channel_south $channel_west [$die yMax]] \
+    [list $channel_east $channel_south $notch_x [$die yMax]] \
+    [list $channel_west $channel_north $channel_east [$die yMax]]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity $west_density
+  lappend west_blockages $blockage
+}
+puts [format "Capped the core west of x %.2f um and north of y %.2f um at %d%% density" \
+  [expr {$notch_x / double($dbu)}] [expr {$south_top / double($dbu)}] $west_density]
+
+# Spread the cells, with the global router's view of the wiring
+# The density leaves room around the 46% start for scan hold, port and repair buffers. The placer is routability-driven:
+# it inflates cells where its own routing estimate overflows, with the layers and the share of tracks that global routing
+# uses (flow/groute.tcl). The caps are the global placer's alone: the legalizer would take a partial blockage as a hard one,
+# so they go once the cells are spread.
+set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.15
+set_macro_extension 2
+global_placement -density 0.60 -routability_driven
 odb::dbBlockage_destroy $channel_blockage
+foreach blockage $west_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Move other units' registers out of the channel
 # The global placer still filled the channel with writeback-queue registers. Those and the counter cache's fill, prefetch and
