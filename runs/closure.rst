@@ -193,3 +193,63 @@ which setup read -421.2 ps on 1,973 endpoints, the worst into the counter cache'
 
 repair_timing was still running when the session's time ran out, and its result is not recorded. That register loads the
 incremented counter at the same edge as the bank write registers, and its path through the increment is the next to read.
+
+Where the wiring crowds
+-----------------------
+
+To read the paths of that global route, the clone's clock-tree database was routed again with the same settings and its guides
+written (30 passes; setup -857.2 ps and hold -165.4 ps at the estimate, as before). The worst paths run through nets of 80 fF and
+more with wire delays of 400 to 500 ps, for example the open-writeback register's neighbour ``u_counter_cache.state_q[9]`` through
+a buffer whose net carries 80.9 fF to an AND4 at a slew of 1,489 ps, and ``u_counter_cache.install`` (84.9 fF on its output). Comparing
+each net's guides with its pins' half-perimeter: 292 nets were routed more than 100 um longer than their box, 966 more than 50 um,
+and the longest had 110 um of box and 474 um of guides. ``install``'s net, whose pins lie between x = 59 and 63 um and y = 103 and
+209 um, runs west along the north strip above the banks, down the west edge to y = 45 um, east under the junction and back north.
+
+``scripts/guide_map.py`` turns the guides into a map of demand: the guide length of M2 to M7 in each 8 um tile as a share of the raw
+tracks of the three layers of each direction. Rows y = 64 to 112 um, columns x = 0 to 72 um (the junction between the south macros
+and the short arm, and the short arm's foot), against the east part of the south arm:
+
+.. code-block:: text
+
+   horizontal   112   64 73 81 99 99 99 74 92 45     36 32 29 27 23 20 18 13 ...
+                104   69 96 98 99 99 99 91 87 70     59 50 41 41 34 31 26 23 ...
+                 96   67 93 98 99 99 93 82 82 65     49 40 37 38 32 30 27 32 ...
+                 80   55 87 92 95 91 75 50 58 34     35 42 43 37 35 32 33 35 ...
+   vertical     112   79 70 76 99 99 86 65 80 24     12 13 13 13 12 11  8  8 ...
+                104   87 91 90 99 97 92 79 75 46     33 30 29 29 25 23 17 22 ...
+                 96   88 92 92 94 91 86 79 76 56     39 28 27 27 25 27 19 27 ...
+
+The cut across the short arm's foot was not the limit: at y = 140 um the vertical layers over the bank columns carried about half of
+their tracks. The placer had packed the counter cache's and the ingress's logic at its 60% target into the west part of the core,
+between the south macros, the short arm and the ports of the compressor streams, while the east part of the south arm, at the same
+cell density, holds less connected logic. The wiring of the west part then needed more tracks than there are, and the congestion
+passes moved the overflow into detours.
+
+Five-pass probes from the same netlist and floorplan (the closure run's database after the grid), each through the global placement
+stage and a global route of five passes at 15% held back, judged by the congestion report's entries and the demand map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Congestion entries
+     - Peak demand, west part
+   * - as the flow stood (the closure run's placement)
+     - 454
+     - 99% both directions
+   * - routability-driven
+     - 100
+     - 93% horizontal, 86% vertical
+   * - junction alone capped at 45%, routability-driven
+     - 9,773
+     - 94% vertical in the channel and along the west edge: the logic went north into the short arm
+   * - west part capped at 50% (junction and short arm, round the channel's cap)
+     - 711
+     - 90% vertical at the channel's foot
+   * - west part capped at 45%, routability-driven
+     - 45
+     - 79%, at the channel's foot
+
+The flow now places with the last (commit a64866b): four partial blockages at 45% density cover the core west of the notch's edge
+and north of the south macros' halo, round the channel's own, and the global placer is routability-driven with global routing's
+layers and track share. The caps go before legalization, like the channel's.

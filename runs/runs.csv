@@ -24,3 +24,9 @@ closure_rtl_b9df8d0_spread_probe,global-place,,,,5656,,,closure.rst
 closure_run_be0ecca_groute,global-route,-1770.6,,-58.1,7222,,,closure.rst
 closure_rtl_probe_no_channel_cap,global-place,,,,85160,,,closure.rst
 closure_run_03b9064_groute_adjust_0p15,global-route,-857.2,,-165.4,118,,,closure.rst
+closure_run_03b9064_groute_guides,global-route,-857.2,,-165.4,118,,,closure.rst
+gpl_probe_as_flow_5pass,global-place,,,,454,,,closure.rst
+gpl_probe_routability_5pass,global-place,,,,100,,,closure.rst
+gpl_probe_junction_cap45_routability_5pass,global-place,,,,9773,,,closure.rst
+gpl_probe_west_cap50_5pass,global-place,,,,711,,,closure.rst
+gpl_probe_west_cap45_routability_5pass,global-place,,,,45,,,closure.rst
