@@ -1,6 +1,8 @@
 // Read limit proof harness
 
-module pwe_read_limit (
+module pwe_read_limit #(
+  parameter int READ_BOUND = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -271,10 +273,227 @@ module pwe_read_limit (
       assume (!axi_bvalid);
   end
 
-  // Never more than four reads in flight, counting one waiting on AR
+  // Invariants that make the bound inductive
+  // They are asserted beside the bound and proved with it in the same job, so none of them is assumed.
+
+  // Encode the states of the units
+  localparam logic [2:0] FILL_FREE = 3'd0;
+  localparam logic [2:0] FILL_WAITING = 3'd1;
+  localparam logic [2:0] FILL_READING = 3'd2;
+  localparam logic [2:0] FILL_FULL = 3'd3;
+  localparam logic [2:0] FILL_INSTALLED = 3'd4;
+  localparam logic [3:0] CC_IDLE = 4'd0;
+  localparam logic [3:0] CC_WAIT_FILL = 4'd2;
+  localparam logic [3:0] CC_VICTIM = 4'd3;
+  localparam logic [3:0] CC_TAG = 4'd4;
+  localparam logic [3:0] CC_WAIT_BUFFER = 4'd5;
+  localparam logic [3:0] CC_PUSH = 4'd6;
+  localparam logic [3:0] CC_WRITE = 4'd7;
+  localparam logic [3:0] CC_INSTALL = 4'd8;
+  localparam logic [3:0] CC_DONE = 4'd10;
+  localparam logic [2:0] PREFETCH_LOOK = 3'd0;
+  localparam int CONTROL_COUNTER_FLUSH = 4;
+  localparam int CONTROL_QUIET = 5;
+  localparam int CONTROL_HALT_WAIT = 6;
+  localparam int CONTROL_DROP = 7;
+  localparam int CONTROL_KEY_LOAD = 8;
+  localparam int CONTROL_KEY_WAIT = 9;
+
+  // Name the state that the invariants read
+  logic [2:0] fill_state [2];
+  logic [3:0] cc_state;
+  logic       work;
+  logic       stop;
+
+  assign fill_state[0] = u_counter_cache.fill_state_q[0];
+  assign fill_state[1] = u_counter_cache.fill_state_q[1];
+  assign cc_state = u_counter_cache.state_q;
+  assign work = u_counter_cache.work_fill_q;
+  assign stop = u_writeout.stop;
+
+  // Sort the write-out's read list into merge reads, dropped fill reads and live reads of each fill register
+  logic [1:0] slot_age [4];
+  logic [3:0] slot_used;
+  logic [3:0] slot_merge;
+  logic [3:0] slot_dropped;
+  logic [3:0] slot_live [2];
+  logic [3:0] slot_oldest;
+  logic [2:0] merge_count;
+  logic [2:0] dropped_count;
+  logic [2:0] live_count [2];
+  logic [3:0] claim_count;
+
+  always_comb begin
+    merge_count = 3'd0;
+    dropped_count = 3'd0;
+    live_count[0] = 3'd0;
+    live_count[1] = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      slot_age[k] = 2'(k) - u_writeout.read_out_q;
+      slot_used[k] = {1'b0, slot_age[k]} < u_writeout.read_used_q;
+      slot_oldest[k] = slot_used[k] && slot_age[k] == 2'd0;
+      slot_merge[k] = slot_used[k] && u_writeout.read_merge_q[k];
+      slot_dropped[k] = slot_used[k] && !u_writeout.read_merge_q[k] && u_writeout.read_discard_q[k];
+      for (int i = 0; i < 2; i++) begin
+        slot_live[i][k] = slot_used[k] && !u_writeout.read_merge_q[k] && !u_writeout.read_discard_q[k]
+                          && u_writeout.read_index_q[k] == 1'(i);
+      end
+      merge_count = merge_count + 3'(slot_merge[k]);
+      dropped_count = dropped_count + 3'(slot_dropped[k]);
+      live_count[0] = live_count[0] + 3'(slot_live[0][k]);
+      live_count[1] = live_count[1] + 3'(slot_live[1][k]);
+    end
+    claim_count = 4'(merge_count) + 4'(dropped_count) + 4'(live_count[0]) + 4'(live_count[1])
+                + 4'(fill_state[0] == FILL_WAITING) + 4'(fill_state[1] == FILL_WAITING);
+  end
+
+  // Check that the live read of the work register is newer than every dropped read
+  logic work_newest;
+
+  always_comb begin
+    work_newest = 1'b1;
+    for (int d = 0; d < 4; d++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (slot_dropped[d] && slot_live[work][e] && slot_age[d] > slot_age[e])
+          work_newest = 1'b0;
+      end
+    end
+  end
+
+  // Find the pipeline waiting on its own fill, and the fill register it holds
+  logic       pipeline_waits;
+  logic [1:0] pipeline_holds;
+  logic       flush_phase;
+
+  assign pipeline_waits = cc_state == CC_WAIT_FILL
+                        && u_counter_cache.fill_line_q[work] == u_counter_cache.missing_line
+                        && (fill_state[work] == FILL_WAITING
+                            || (fill_state[work] == FILL_READING && live_count[work] == 3'd1 && work_newest));
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      pipeline_holds[i] = work == 1'(i) && !u_counter_cache.flushing_q
+                        && cc_state inside {CC_WAIT_FILL, CC_VICTIM, CC_TAG, CC_WAIT_BUFFER, CC_PUSH, CC_WRITE,
+                                            CC_INSTALL};
+    end
+  end
+
+  assign flush_phase = u_control.state[CONTROL_COUNTER_FLUSH] || u_control.state[CONTROL_QUIET];
+
+  // Count the beats of the oldest read, on the bus and at the counter cache
+  logic [2:0] beats_in;
+  logic [2:0] beats_counted [2];
+
+  assign beats_in = (u_writeout.r_valid_q && u_writeout.r_last_q) ? 3'd4 : {1'b0, read_beat};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      beats_counted[i] = {1'b0, u_counter_cache.fill_count_q[i]}
+                       + 3'(u_counter_cache.beat_valid_q && u_counter_cache.beat_index_q == 1'(i))
+                       + 3'(u_writeout.r_valid_q);
+    end
+  end
+
+  // Match the read list to the bus
+  always_comb begin
+    if (!first_cycle) begin
+      list_pointers: assert (u_writeout.read_in_q == u_writeout.read_out_q + u_writeout.read_used_q[1:0]);
+      list_open: assert (u_writeout.read_used_q == 3'(reads_open) + 3'(u_writeout.ar_valid_q)
+                         + 3'(u_writeout.r_valid_q && u_writeout.r_last_q));
+      open_range: assert (reads_open <= 4'd4);
+      beat_idle: assert (reads_open != 4'd0 || read_beat == 2'd0);
+      reply_alone: assert (u_writeout.reply_left_q == 3'd0
+                           || (u_writeout.reply_left_q <= 3'd4 && stop && u_writeout.read_used_q == 3'd0));
+    end
+  end
+
+  // Keep a halt until every read has returned
+  always_comb begin
+    if (!first_cycle) begin
+      control_onehot: assert ($countones(u_control.state) == 1);
+      drop_halted: assert (!u_control.drop_pending || u_control.halt);
+      halt_states: assert (!(u_control.state[CONTROL_HALT_WAIT] || u_control.state[CONTROL_DROP]) || u_control.halt);
+      key_quiet: assert (!(u_control.halt && !u_control.drop_pending
+                           && (u_control.state[CONTROL_KEY_LOAD] || u_control.state[CONTROL_KEY_WAIT]))
+                         || (u_writeout.read_used_q == 3'd0 && u_writeout.reply_left_q == 3'd0
+                             && !u_writeout.burst_active_q && cc_state == CC_IDLE
+                             && fill_state[0] == FILL_FREE && fill_state[1] == FILL_FREE
+                             && u_counter_cache.prefetch_state_q == PREFETCH_LOOK));
+    end
+  end
+
+  // Tie the sequencer to its fill registers
+  always_comb begin
+    if (!first_cycle) begin
+      pipeline_empty: assert (cc_state == CC_IDLE || (!u_counter_cache.s2_valid_q && !u_counter_cache.s3_valid_q));
+      flush_held: assert (!u_counter_cache.flushing_q || cc_state == CC_IDLE || u_control.halt
+                          || u_control.state[CONTROL_COUNTER_FLUSH]
+                          || (cc_state == CC_DONE && u_control.state[CONTROL_QUIET]));
+      work_full: assert (stop || u_control.state[CONTROL_COUNTER_FLUSH] || u_counter_cache.flushing_q
+                         || !(cc_state inside {CC_VICTIM, CC_TAG, CC_WAIT_BUFFER, CC_PUSH, CC_WRITE, CC_INSTALL})
+                         || fill_state[work] == FILL_FULL);
+      quiet_registers: assert (stop || !u_control.state[CONTROL_QUIET]
+                               || ((fill_state[0] inside {FILL_FREE, FILL_INSTALLED} || pipeline_holds[0])
+                                   && (fill_state[1] inside {FILL_FREE, FILL_INSTALLED} || pipeline_holds[1])));
+    end
+  end
+
+  // Allow one merge read, while its line waits for it
+  always_comb begin
+    if (!first_cycle) begin
+      merge_one: assert (merge_count <= 3'd1);
+      merge_head: assert (stop || !u_writeout.merge_issued_q
+                          || (u_writeout.head_valid && u_writeout.head_source && u_writeout.head_merge));
+      merge_burst: assert (stop || !(u_writeout.burst_active_q && u_writeout.burst_meta_q)
+                           || (u_writeout.head_meta && u_writeout.meta_cleared_q
+                               && u_writeout.meta_blocks_q == u_writeout.meta_blocks_needed
+                               && (!u_writeout.head_merge || u_writeout.merge_done_q)));
+      merge_done: assert (!u_writeout.merge_done_q || u_writeout.merge_issued_q);
+      merge_issued: assert (merge_count == 3'd0 || stop || (u_writeout.merge_issued_q && !u_writeout.merge_done_q));
+    end
+  end
+
+  // Give each fill register one live read at most, and count its beats
+  for (genvar i = 0; i < 2; i++) begin : register_checks
+    logic live_oldest;
+
+    assign live_oldest = |(slot_live[i] & slot_oldest);
+
+    always_comb begin
+      if (!first_cycle) begin
+        live_one: assert (live_count[i] <= 3'd1);
+        live_reading: assert (live_count[i] == 3'd0 || fill_state[i] == FILL_READING);
+        waiting_empty: assert (fill_state[i] != FILL_WAITING
+                               || (u_counter_cache.fill_count_q[i] == 2'd0 && !u_counter_cache.fill_failed_q[i]));
+        beats_oldest: assert (!live_oldest || beats_counted[i] == beats_in);
+        beats_later: assert (live_count[i] == 3'd0 || live_oldest
+                             || (u_counter_cache.fill_count_q[i] == 2'd0
+                                 && !(u_counter_cache.beat_valid_q && u_counter_cache.beat_index_q == 1'(i))));
+      end
+    end
+  end
+
+  // Bound the dropped reads
+  // Outside a flush a read is dropped only when the pipeline takes back a register, and the pipeline then waits on its
+  // own read, which is newer. A flush drops the live reads of both registers, and only the pipeline asks for a fill
+  // until every read has returned.
+  always_comb begin
+    if (!first_cycle) begin
+      dropped_normal: assert (stop || dropped_count == 3'd0 || flush_phase
+                              || (dropped_count == 3'd1 && pipeline_waits
+                                  && fill_state[!work] inside {FILL_WAITING, FILL_READING, FILL_FULL}));
+      dropped_flush: assert (stop || dropped_count == 3'd0 || !flush_phase
+                             || (dropped_count <= 3'd2 && u_counter_cache.prefetch_state_q == PREFETCH_LOOK
+                                 && ((pipeline_waits && fill_state[!work] == FILL_FREE)
+                                     || (fill_state[0] == FILL_FREE && fill_state[1] == FILL_FREE))));
+      claims: assert (stop || claim_count <= 4'd4);
+    end
+  end
+
+  // Never more than READ_BOUND reads in flight, counting one waiting on AR
   always_comb begin
     if (rst_n && !first_cycle)
-      assert (reads_open + 4'(axi_arvalid) <= 4'd4);
+      assert (reads_open + 4'(axi_arvalid) <= 4'(READ_BOUND));
   end
 
 endmodule
