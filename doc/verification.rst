@@ -32,7 +32,8 @@ Testbench structure
    * - ``tb/pwe_ring_master.sv``
      - Register ring master on ``ring_clk`` that also checks the pass-through of every word
    * - ``tb/bench.mk``
-     - ``make bench``: builds the bench with Verilator and runs every run; ``make read-limit-proof``: the proof below
+     - ``make bench``: builds the bench with Verilator and runs every run; ``make read-limit-proof`` and
+       ``make read-limit-bound-two``: the proof below and its check with a lowered bound
    * - ``tb/formal/``
      - Harness, free macro models and SymbiYosys job of the write-out read limit proof
    * - ``tests/cases/read_room_open.sed``
@@ -520,8 +521,8 @@ What the bench does not check
   ``COMMIT_BUSY`` rises and the commit shows as applied (seed 7, ring reset 3 and 4 ring cycles into the transfer).
 * How soon ``COMMIT_BUSY`` clears once the core has applied a commit is not bounded, because the interface gives no number for how
   soon ``STATUS`` follows the core. Mutant 96 survives on this.
-* No run puts four reads in flight, so the write-out's read limit is never exercised, and the proof that it cannot be reached is
-  undecided (see Mutants).
+* No run puts four reads in flight, so the write-out's read limit is never exercised in simulation. A proof shows instead that it
+  cannot be reached (see Mutants).
 * Scan ports are tied off. Scan shift is covered by its own simulation.
 * The counter cache unit bench's ``test=fill_error`` needs a fill to be asked for between a fill error and a late halt. With seeds 5,
   6, 7, 9, 11 and 16 the prefetcher has already fetched the queued lines by then, and the check fails on the design as it stands (at
@@ -612,15 +613,56 @@ Write-out read limit
 
 The write-out tracks at most four reads and holds a fifth. No run reaches the limit. ``test=model`` sees at most two reads in
 flight, and a trial copy of the bench with random writebacks over three lines of each of four sets at 100 cycles of latency saw
-three. Reading the RTL at c014df8, the reads in flight are one merge read at most, one live read for each of the two fill registers,
-and one read of a fill register that the pipeline took back for its own miss. A second such read cannot be outstanding, because the
-pipeline then waits on its own fill, which was issued later and returns later. A commit, a fence, a halt and a drop cancel both
-registers at once, but ask for no fill until every read has returned. So a fifth read is never asked for, and the limit stuck open
-(the former mutant 109) would change nothing at the ports. This reasoning was not repeated for 4e6a503.
+three. The reads in flight are one merge read at most, one live read for each of the two fill registers, and one read of a fill
+register that the pipeline took back for its own miss. A second such read cannot be outstanding, because the pipeline then waits on
+its own fill, which was issued later and returns later. A halt and a drop cancel both registers and ask for no fill until every read
+has returned. A counter flush cancels both registers too and can leave their two reads in flight. Until those return, the control
+unit stays in QUIET, where the prefetcher is held with the streams, so only the pipeline asks for a fill, and it then waits on that
+fill. So a fifth read is never asked for, and the limit stuck open (the former mutant 109) changes nothing at the ports.
 
-``make read-limit-proof`` is to prove this. It applies ``tests/cases/read_room_open.sed`` to a copy of the write-out, joins it with the
-control unit and the counter cache in ``tb/formal/pwe_read_limit.sv``, with every other input free, the macros' read data free
-(``tb/formal/fakeram_free.sv``) and the read and write responses limited to transfers that were asked for, and asks
-SymbiYosys (abc pdr) whether more than four reads are ever in flight. The proof did not finish: at c014df8 it was still undecided
-after 60 minutes, at frame 10, so the target stops there and fails, and the limit is not shown unreachable. The same job with the
-bound lowered to two reads fails as it should, with a trace of 29 cycles that puts three reads in flight (17 minutes).
+``make read-limit-proof`` proves this for the RTL at 4e6a503. It applies ``tests/cases/read_room_open.sed`` to a copy of the
+write-out and joins it with the control unit and the counter cache in ``tb/formal/pwe_read_limit.sv``. Every other input is free, the
+macros' read data is free (``tb/formal/fakeram_free.sv``), and read and write responses come only for transfers that were asked for.
+The property is that the reads accepted on AR and not yet finished, counting one that waits on AR, never exceed four. Task ``prove``
+of ``tb/formal/pwe_read_limit.sby`` proves it by k-induction of depth 3 with yices, in 4 s on one core.
+
+The bound alone is not inductive, and abc pdr on it was still undecided after 60 minutes. The harness therefore asserts the
+invariants below beside the bound. They are assertions of the same job, not assumptions, so the base case and the induction step
+prove each of them together with the bound. The same job also passes with z3 (17 s) and with abc pdr in place of k-induction
+(13 minutes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Group
+     - Invariants
+   * - Read list
+     - The write-out's read pointers and count agree. The count equals the reads open on the bus, plus one waiting on AR, plus one
+       whose last beat is still in the response register. The harness's beat counter is 0 while no read is open, and the error
+       beats that answer a fill during a stop run only while the list is empty.
+   * - Halt
+     - The control state is one-hot, and a pending drop, ``HALT_WAIT`` and ``DROP`` come with the halt. In ``KEY_LOAD`` and
+       ``KEY_WAIT`` under a halt whose drop is done, the read list, the error beats and the write burst are empty, the sequencer is
+       idle, both fill registers are free and the prefetcher is in ``LOOK``.
+   * - Sequencer
+     - Stages 2 and 3 are empty outside ``IDLE``. A flush sequence runs only during a counter flush or a halt, or sits in ``DONE``
+       while control is in ``QUIET``. From ``VICTIM`` to ``INSTALL`` of a miss the work register is full, except during a stop or a
+       counter flush. In ``QUIET`` each fill register is free, installed or held by the pipeline for its miss.
+   * - Merge read
+     - At most one is in the list. Outside a stop it is there only while ``merge_issued_q`` is set and ``merge_done_q`` is clear,
+       ``merge_issued_q`` implies a merge line at the head, and a metadata burst runs only after that line's merge read is done.
+   * - Fill registers
+     - Each register has at most one live read, and only while it is reading. A waiting register has counted no beat. For the oldest
+       live read, the beats counted in the counter cache and on their way to it equal the beats it brought on the bus. A later live
+       read has none counted.
+   * - Dropped reads
+     - Outside a stop and outside ``COUNTER_FLUSH`` and ``QUIET``, at most one dropped read is in the list. The pipeline then waits
+       in ``WAIT_FILL`` on its work register, whose read is still to come or is newer than the dropped read, and the other register
+       is waiting, reading or full. In ``COUNTER_FLUSH`` and ``QUIET`` at most two dropped reads are in the list, the prefetcher is in
+       ``LOOK``, and either both registers are free or the pipeline waits on one and the other is free. Outside a stop, merge
+       reads, dropped reads, live reads and waiting registers add up to four at most.
+
+``make read-limit-bound-two`` runs the same job with the bound lowered to two reads (task ``bound_two``, a bounded run of 32 cycles)
+and passes only if that fails. It does, in 161 s, with a trace of 26 cycles that puts three reads in flight, and every invariant
+holds along that trace.
