@@ -617,19 +617,20 @@ three. The reads in flight are one merge read at most, one live read for each of
 register that the pipeline took back for its own miss. A second such read cannot be outstanding, because the pipeline then waits on
 its own fill, which was issued later and returns later. A halt and a drop cancel both registers and ask for no fill until every read
 has returned. A counter flush cancels both registers too and can leave their two reads in flight. Until those return, the control
-unit stays in QUIET, where the prefetcher is held with the streams, so only the pipeline asks for a fill, and it then waits on that
-fill. So a fifth read is never asked for, and the limit stuck open (the former mutant 109) changes nothing at the ports.
+unit stays in ``COUNTER_FLUSH`` or ``QUIET``, where the prefetcher is held with the streams, so only the pipeline asks for a fill,
+and it then waits on that fill. So a fifth read is never asked for, and the limit stuck open (the former mutant 109) changes nothing at the ports.
 
 ``make read-limit-proof`` proves this for the RTL at 4e6a503. It applies ``tests/cases/read_room_open.sed`` to a copy of the
 write-out and joins it with the control unit and the counter cache in ``tb/formal/pwe_read_limit.sv``. Every other input is free, the
 macros' read data is free (``tb/formal/fakeram_free.sv``), and read and write responses come only for transfers that were asked for.
 The property is that the reads accepted on AR and not yet finished, counting one that waits on AR, never exceed four. Task ``prove``
-of ``tb/formal/pwe_read_limit.sby`` proves it by k-induction of depth 3 with yices, in 4 s on one core.
+of ``tb/formal/pwe_read_limit.sby`` proves it by k-induction of depth 3 with yices, in 4 s.
 
 The bound alone is not inductive, and abc pdr on it was still undecided after 60 minutes. The harness therefore asserts the
 invariants below beside the bound. They are assertions of the same job, not assumptions, so the base case and the induction step
 prove each of them together with the bound. The same job also passes with z3 (17 s) and with abc pdr in place of k-induction
-(13 minutes).
+(13 minutes). The invariants read the units' registers by hierarchical name and their state encodings by value, so you must change
+the harness with any rename or reordered state in the control unit, the counter cache or the write-out.
 
 .. list-table::
    :header-rows: 1
