@@ -15,7 +15,7 @@ fi
 
 # Check the tools that come with the machine
 status=0
-for tool in signoff verilator yosys openroad iverilog klayout; do
+for tool in signoff verilator yosys openroad iverilog klayout sby yices-smt2; do
   if path=$(command -v "$tool"); then
     echo "found $tool"
   else

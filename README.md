@@ -92,8 +92,7 @@ Open, in the order in which they should be taken:
 * The repair on the routed database routes the whole design again from its guides, because routing the changed nets alone beside the
   kept wires made the router count 1.6 million markers and grow past 38 GB. The incremental route that the plan asks for is not met.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
-  read wait) survives the top-level bench; the counter cache unit bench catches it on timing. The proof that the write-out's read limit
-  cannot be reached is undecided (`make read-limit-proof` fails).
+  read wait) survives the top-level bench; the counter cache unit bench catches it on timing.
 * The counter cache unit bench's fill-error case misses its stimulus on six of sixteen seeds (doc/verification.rst).
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
   its western 70 um.
@@ -126,7 +125,8 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | `make eco` | repairs slew, capacitance, setup and hold on the extracted routed database, and routes the design again when it changed a net (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
-| `make read-limit-proof` | SymbiYosys proof that the write-out never has more than four reads in flight (undecided so far, so it fails) |
+| `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed (seconds; in CI) |
+| `make read-limit-bound-two` | the same job with the bound lowered to two reads, which must end in a counterexample (about three minutes; in CI) |
 | `make flow-picture`, `make final-picture` | draw the placed and the final layout into runs/ |
 | `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
