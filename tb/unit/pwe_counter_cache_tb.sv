@@ -481,6 +481,7 @@ module pwe_counter_cache_tb;
 
   read_t          reads [$];
   int             reads_used = 0;
+  int             read_limit = READ_LIMIT;
   bit             fill_active = 1'b0;
   int             fill_beat = 0;
   bit             fill_error_sent = 1'b0;
@@ -503,7 +504,7 @@ module pwe_counter_cache_tb;
     end
   end
 
-  assign fill_ready = fill_valid && fill_gate && reads_used < READ_LIMIT && !fill_conflict
+  assign fill_ready = fill_valid && fill_gate && reads_used < read_limit && !fill_conflict
                    && !(wo_stop && stop_holds_fill);
 
   always @(posedge clk) begin
@@ -1173,8 +1174,11 @@ module pwe_counter_cache_tb;
 
     // The write-out gives no fill_ready after the error, and halted comes late. The request behind the one in stage 2 is
     // held at the port, and the last stays in the queue, where the prefetcher finds it and asks for its fill.
+    // Take one read at a time, so the second fill still waits for the read channel when the first read fails. Otherwise
+    // the prefetcher's read can reach the bus before the error beat, and nothing is left asking in the window.
     stop_holds_fill = 1'b1;
     auto_halt = 1'b0;
+    read_limit = 1;
     error_beat = 0;
     push_data(b, 0, 1);
     push_data(make_block(7, 53, 0), 0, 1);
@@ -1187,6 +1191,8 @@ module pwe_counter_cache_tb;
     end
     if (!fill_valid) begin
       fail("no fill asked for between the error and the halt");
+    end else begin
+      $display("  fill of %h asked for with the write-out stopped, %0d cycles after the requests", fill_addr, waited);
     end
     cycles(10);
     @(negedge clk);
@@ -1207,6 +1213,7 @@ module pwe_counter_cache_tb;
     $display("  fill request withdrawn, cc_idle %0d cycles after halted", waited);
     stop_holds_fill = 1'b0;
     auto_halt = 1'b1;
+    read_limit = READ_LIMIT;
     new_key(8'h33);
   endtask
 
