@@ -38,6 +38,9 @@ Testbench structure
      - Harness, free macro models and SymbiYosys job of the write-out read limit proof
    * - ``tests/cases/read_room_open.sed``
      - Edit that removes the write-out's read limit in the copy that the proof reads
+   * - ``tests/cases/halt_keeps_waiting_fill.sed``
+     - Edit of a copy of the counter cache whose halt leaves a waiting fill request standing, which the counter cache unit
+       testbench's ``test=fill_error`` must catch
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns at sign-off). ``ring_clk`` runs at 4.0 ns with a phase offset of 1.37 ns, so
 its edges drift against ``clk``. A run can change either period between edges and stretch one ``ring_clk`` cycle to move its phase.
@@ -450,6 +453,10 @@ fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and 
      - R1 155 rounds, every cold line filled at least 38 times. Fences acknowledged after 153 cycles in R2 (bound 294), 5 in R3's
        halt (bound 230) and 144 after R4's core reset (bound 150). M2's victim taken with its increment in 8 of 8 variants.
 
+``make bench`` run again on the bench and RTL of b1d1c74, which the counter cache unit testbench change does not touch, passed all
+twelve runs in 4.3 s with the same figures: ``cycles_per_sector`` 5.513 for the workload (8704 sectors in 47984 cycles) and 5.702
+for the compressed surface (2560 sectors in 14598 cycles), and ``hit_latency_cycles`` 5.
+
 Sign-off takes the workload's figure as ``bench_cycles_per_sector`` and the larger of the two as ``bench_max_cycles_per_sector``, which
 the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form. On a clean copy at
 669dfd2 (RTL c014df8), ``signoff run signoff/pwe.toml --only design,bench`` gave ``bench_cycles_per_sector`` 5.513 and
@@ -491,12 +498,42 @@ before it reads ``STATUS``. The check against counter reuse by block was seen to
 writeback twice (``test=random`` with seed 11), and its rule for continuing sectors on a copy that lets a metadata line take the
 place of the open data writeback (``test=fence``, B.0 then a metadata line then B.1).
 
+Counter cache unit testbench
+----------------------------
+
+``tb/unit/pwe_counter_cache_tb.sv`` drives ``pwe_counter_cache`` alone, standing in for the ingress, the control unit and the
+write-out, and checks every result against a reference of its own. ``make unit-cc`` runs it with seeds 1 to 3. To run another seed
+or one case, give ``+seed=N`` or ``+test=NAME`` to ``build/cc/obj/pwe_counter_cache_tb``.
+
+Its ``test=fill_error`` has two parts. In the first, the first beat of a fill returns an error and the halt follows three cycles
+later, while beats are still to come. The halt must free the register at once, and no later beat of that read may reach the cache.
+In the second, the write-out stops taking reads at the error and the halt comes late. A fill must be asked for between the two,
+and the halt must withdraw it and leave nothing in the cache. For this part the bench's write-out takes one read at a time, so the
+prefetcher's fill of the last queued line is still waiting for the read channel when the read ahead of it fails. The write-out may
+do this, because a fill register waits whenever the read channel is busy.
+
+While four reads were allowed, the prefetcher's read often reached the bus before the error beat, and then nothing was left asking
+in the window. The check failed on the design with seeds 5, 6, 7, 9, 11 and 16, for example:
+
+.. code-block:: text
+
+    ERROR [edge 3339] no fill asked for between the error and the halt
+
+With one read at a time the whole bench passes on the design with seeds 1 to 16, and so does ``+test=fill_error`` alone. The fill
+is asked for 10 to 12 cycles after the requests, and the halt withdraws it. The case was seen to fail on a copy of the counter cache
+edited with ``tests/cases/halt_keeps_waiting_fill.sed``, whose halt still cancels a read on the bus but leaves a waiting register
+and its request standing. ``+test=fill_error`` then fails on every seed from 1 to 16 with ``fill request not withdrawn on the
+halt``, while its first part passes. Run alone with the earlier stimulus, the same copy reached that check with only 7 of the 16
+seeds.
+
 Known misses
 ------------
 
-No run fails at 4e6a503. Two runs failed on earlier RTL and passed once the design changed. ``test=compressed`` gave 7.008 cycles per
-sector at 2 engines (14.0 against 12) with the blocking counter miss, and its back-pressure part passed then too. ``test=resets``
-failed at f91e220 on review finding 16:
+No run fails at 4e6a503. The counter cache unit testbench's ``test=fill_error`` failed on the design with seeds 5, 6, 7, 9, 11 and 16
+because its stimulus did not always leave a fill waiting in the window that it checks, and it passes on seeds 1 to 16 since the case
+takes one read at a time (see Counter cache unit testbench). Two runs failed on earlier RTL and passed once the design changed.
+``test=compressed`` gave 7.008 cycles per sector at 2 engines (14.0 against 12) with the blocking counter miss, and its back-pressure
+part passed then too. ``test=resets`` failed at f91e220 on review finding 16:
 
 .. code-block:: text
 
@@ -524,10 +561,8 @@ What the bench does not check
 * No run puts four reads in flight, so the write-out's read limit is never exercised in simulation. A proof shows instead that it
   cannot be reached (see Mutants).
 * Scan ports are tied off. Scan shift is covered by its own simulation.
-* The counter cache unit bench's ``test=fill_error`` needs a fill to be asked for between a fill error and a late halt. With seeds 5,
-  6, 7, 9, 11 and 16 the prefetcher has already fetched the queued lines by then, and the check fails on the design as it stands (at
-  RTL 4e6a503; seeds 5, 9 and 11 failed before the fill beat register too). ``make unit-cc`` runs seeds 1 to 3, where it passes. The
-  case needs a stimulus that holds the prefetcher off, and is a listed miss until then.
+* The next request for a block after a sector that continues a writeback is not held to the plan's four-edge spacing at the ports,
+  because the interface fixes the latency of an isolated hit only. Mutant 20 survives on this (see Mutants).
 
 Mutants
 -------
@@ -537,6 +572,10 @@ from all twelve runs of the bench at ea453d6 on RTL c014df8, with the check run 
 ``signoff run signoff/pwe.toml -j 2 --only mutants`` and a log folder of its own (499 s). The bench at 669dfd2, before the prefetch
 cases joined ``test=model``, gave the same counts and survivors. It caught 29 of 30 mutants drawn
 over all modules (mutant 16 was set aside by rule and redrawn) and 19 of 20 in control logic, against bars of 26 and 14.
+Run again as ``signoff run signoff/pwe.toml -j 3 --only coverage,mutants`` with a folder of its own at b1d1c74 (RTL 4e6a503), the
+check passed coverage and gave the same counts, with survivors 20 and 96 (393 s for the mutants). The check has no option that
+runs one mutant alone. It leaves ``mutants/runs/NUMBER.log.cmd`` in its folder, which repeats that mutant's last run with
+``+signoff_mutant=NUMBER``.
 
 The draw follows each expression's text, so the RTL changes for closure drew some numbers afresh. Mutant 92 is still the status
 acknowledge and is now caught by ``test=commit`` with seed 4. Mutant 109 is now a select bit of the counter cache's victim set and is
@@ -552,8 +591,9 @@ check in ``test=metadata``. These survivors remain:
      - Why it survives
    * - 20
      - Stage 4 of the counter pipeline no longer holds a read of its block (``s4_valid_q`` stuck at 0)
-     - The change is seen only as timing, which the top-level bench does not check. The counter cache unit testbench catches it
-       (see below), but that bench has its own top, so the sign-off does not run it.
+     - It changes no value at the ports, only the cycle in which a request that follows a continuing sector of its block is read.
+       The interface leaves that timing free (see Mutant 20). The counter cache unit testbench catches it on timing, but that
+       bench has its own top, so the sign-off does not run it.
    * - 96
      - The previous value of the transfer acknowledge is inverted, so an acknowledge is taken one ring cycle late and then on every
        cycle that it stays high
@@ -566,17 +606,98 @@ check in ``test=metadata``. These survivors remain:
        cycles) nor says whether a commit that a core reset cuts short counts as committed, so a test needs one of them to be
        fixed first.
 
-A hit that increments its counter also loads its bank's write register, and a read of the same block needs the same bank, so the
-bank wait holds that read for edge 4 even without ``s4_valid_q``. A hit that continues a writeback writes nothing, though, and
-with the mutant the next request for its block is then read three edges behind it instead of four. The unit is therefore not
-equivalent to the mutant, and no equivalence proof was attempted. In every run below the mutant gave the expected counters, and
-the top-level bench passes with it. The design plan's same-block wait (section "Counter cache") covers edges 2, 3 and 4 and
-makes no exception for a hit that writes nothing, and the pipeline model includes continuing requests in it ("Counter cache
-models", section "Pipeline model"). Two results for one block are therefore never closer than four edges.
+Mutant 92 makes the ring node capture the core's held status every other ring cycle while the request is high. At ``clk`` periods
+from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an acknowledge pulse altogether, so one
+old word is counted twice after a commit's acknowledge and ``COMMIT_BUSY`` clears before the ring holds status from after the commit.
+With seed 4 the back-to-back reads see it at 7 ns (``STATUS`` 0003, ``COMMIT_BUSY`` set again after 3 reads clear). With seeds 1, 2,
+3, 5, 6, 7 and 8 the run also fails, at 5 ns or through the commit drain's memory check at 8 ns, where the bench applies the commit
+too early. At 0.909 ns the core always reloads first, which is why it survived before.
 
-The counter cache unit testbench checks that spacing on every result outside a halt, and ``test=continuing_wait`` sends three
-sectors of one writeback back to back and expects them four edges apart. Both fail with the mutant. The unit testbench was run
-with seeds 1 to 3 on the design and on a copy with ``s4_valid_q`` held at 0.
+Mutant 20
+~~~~~~~~~
+
+Stage 4 holds a read of its block for one more edge, because its increment is still in the bank's write register. A hit that
+increments its counter loads that register, and a read of the same block needs the same bank, so the bank wait holds that read at
+edge 4 even without ``s4_valid_q``. A hit that continues a writeback writes nothing, though, and with the mutant the next request
+for its block is then read three edges behind it instead of four. That is the only request the mutant moves. ``s4_valid_q`` drives
+nothing but the hold, so the dirty bits, the LRU bits, the victim choice and the bank wait are the design's. Because the moved read
+can move an output by a cycle or more, the mutant is not equivalent to the design at the ports, and the sign-off's proof cannot set
+it aside.
+
+The early read cannot give a wrong or repeated counter, and no write can land too late for it:
+
+* The continuing hit wrote nothing, so the early read finds the word that the bank held before that hit, the same word that the
+  design reads one edge later.
+* The open-writeback register took the continuing sector's count at edge 3, so it is current when the early request is compared at
+  edge 2.
+* A write of any other block, from an increment or an install, still goes through a write register, and the bank wait, which the
+  mutant leaves alone, holds every read that needs that bank in that cycle.
+
+Every counter, every continuation and every write is therefore the design's, and only the cycle in which a result leaves the
+pipeline can change. The design plan's same-block wait (section "Counter cache") covers edges 2, 3 and 4 with no exception for a hit
+that writes nothing, and the pipeline model includes continuing requests in it (Counter cache models, section "Pipeline model").
+The interface (section "Performance") fixes only the latency of an isolated hit and the throughput, though. It
+gives no lower bound on a latency and no spacing between writes, and the request that the mutant moves always follows another
+request of its block, so it is never an isolated hit. A check of the four-edge spacing at the ports would test a timing that the
+interface leaves free, so the top-level bench has none, and mutant 20 stays a survivor.
+
+To see what the ports show, the twelve runs were repeated on a copy of the bench outside the repository that prints every
+handshake at the ports and each request that the counter pipeline reads while its block is at stage 4. It was built once on the
+design and once on a copy of the RTL with ``s4_valid_q`` held at 0. Every run passes with the mutant, and every early read that it
+made followed a continuing hit. The workload's 5.513 and the compressed surface's 5.702 cycles per sector and the hit latency of 5
+do not change. ``test=hit`` and ``test=compressed`` show the same handshakes in every cycle. In the other runs the first difference
+is a request with the same address presented earlier. After it the runs part, because the memory model draws its stalls cycle by
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Run
+     - Early reads
+     - First difference at the ports
+   * - ``test=workload``
+     - 1
+     - fill read 1 cycle earlier
+   * - ``test=hit``
+     - 10
+     - none
+   * - ``test=fence``, seed 3
+     - 6
+     - fill read 1 cycle earlier
+   * - ``test=commit``, seed 4
+     - 23
+     - fill read 1 cycle earlier
+   * - ``test=errors``, seed 5
+     - 12
+     - fill read 1 cycle earlier
+   * - ``test=metadata``, seed 6
+     - 1
+     - fill read 1 cycle earlier
+   * - ``test=resets``, seed 7
+     - 24
+     - fill read 1 cycle earlier
+   * - ``test=model``
+     - 315
+     - fill read 1 cycle earlier
+   * - ``test=compressed``
+     - 0
+     - none
+   * - ``test=random``, seed 11
+     - 3
+     - counter-line write 1 cycle earlier
+   * - ``test=random``, seed 12
+     - 7
+     - fill read 6 cycles earlier
+   * - ``test=random``, seed 13
+     - 5
+     - sector write 2 cycles earlier
+
+The counter cache unit testbench does check the spacing, on every result outside a halt, and ``test=continuing_wait`` sends three
+sectors of one writeback back to back and expects them four edges apart. Both fail with the mutant, so its catch rests on timing
+alone. The unit testbench was run with seeds 1 to 16 on the design and on a copy with ``s4_valid_q`` held at 0. The design passes
+every seed. The mutant fails every seed on the spacing and on ``test=continuing_wait`` (results 4 and 3 edges apart) and on nothing
+else, with 133 to 172 results for one block three edges apart. The table gives seeds 1 to 3, which ``make unit-cc`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -587,26 +708,13 @@ with seeds 1 to 3 on the design and on a copy with ``s4_valid_q`` held at 0.
      - Mutant 20
    * - 1
      - pass
-     - fail, 165 results for one block three edges apart, ``test=continuing_wait`` at 4 and 3 edges
+     - fail, 172 results for one block three edges apart, ``test=continuing_wait`` at 4 and 3 edges
    * - 2
      - pass
-     - fail, 171 results three edges apart, ``test=continuing_wait`` at 4 and 3 edges
+     - fail, 163 results three edges apart, ``test=continuing_wait`` at 4 and 3 edges
    * - 3
      - pass
      - fail, 133 results three edges apart, ``test=continuing_wait`` at 4 and 3 edges
-
-With the mutant, seeds 1 and 2 also fail ``test=fill_error`` because no fill is asked for between the error and the halt. That
-check is not counted as a catch, because of seeds 1 to 16 it also fails on the design with seeds 5, 6, 7, 9, 11 and 16. The catch
-rests on timing alone, since no run showed a wrong or repeated counter with the mutant. The sign-off's mutant check runs only the
-top-level bench, so at 8ac0ff0 on RTL 4e6a503 it still lists mutant 20 as a survivor, beside 96, and catches 29 of 30 and 19 of 20
-(517 s with ``-j 2``).
-
-Mutant 92 makes the ring node capture the core's held status every other ring cycle while the request is high. At ``clk`` periods
-from about 4 ns up, the core no longer reloads its hold between two such captures, or misses an acknowledge pulse altogether, so one
-old word is counted twice after a commit's acknowledge and ``COMMIT_BUSY`` clears before the ring holds status from after the commit.
-With seed 4 the back-to-back reads see it at 7 ns (``STATUS`` 0003, ``COMMIT_BUSY`` set again after 3 reads clear). With seeds 1, 2,
-3, 5, 6, 7 and 8 the run also fails, at 5 ns or through the commit drain's memory check at 8 ns, where the bench applies the commit
-too early. At 0.909 ns the core always reloads first, which is why it survived before.
 
 Write-out read limit
 ~~~~~~~~~~~~~~~~~~~~
