@@ -502,7 +502,7 @@ Counter cache unit testbench
 ----------------------------
 
 ``tb/unit/pwe_counter_cache_tb.sv`` drives ``pwe_counter_cache`` alone, standing in for the ingress, the control unit and the
-write-out, and checks every result against a reference of its own. ``make unit-cc`` runs it with seeds 1 to 3. To run another seed
+write-out, and checks every result against a reference of its own. ``make unit-cc`` runs it with seeds 1 to 16, in CI too. To run another seed
 or one case, give ``+seed=N`` or ``+test=NAME`` to ``build/cc/obj/pwe_counter_cache_tb``.
 
 Its ``test=fill_error`` has two parts. In the first, the first beat of a fill returns an error and the halt follows three cycles
@@ -518,6 +518,10 @@ in the window. The check failed on the design with seeds 5, 6, 7, 9, 11 and 16, 
 .. code-block:: text
 
     ERROR [edge 3339] no fill asked for between the error and the halt
+
+``make unit-cc-halt-negative`` (CI) applies ``tests/cases/halt_keeps_waiting_fill.sed`` to a copy of the counter cache, so that a
+halt leaves a fill register that waits for the read channel, and its request, standing. It checks that both lines changed and
+expects ``test=fill_error`` to fail on every seed 1 to 16 (``fill request not withdrawn on the halt``).
 
 With one read at a time the whole bench passes on the design with seeds 1 to 16, and so does ``+test=fill_error`` alone. The fill
 is asked for 10 to 12 cycles after the requests, and the halt withdraws it. The case was seen to fail on a copy of the counter cache
@@ -697,7 +701,7 @@ The counter cache unit testbench does check the spacing, on every result outside
 sectors of one writeback back to back and expects them four edges apart. Both fail with the mutant, so its catch rests on timing
 alone. The unit testbench was run with seeds 1 to 16 on the design and on a copy with ``s4_valid_q`` held at 0. The design passes
 every seed. The mutant fails every seed on the spacing and on ``test=continuing_wait`` (results 4 and 3 edges apart) and on nothing
-else, with 133 to 172 results for one block three edges apart. The table gives seeds 1 to 3, which ``make unit-cc`` runs.
+else, with 133 to 172 results for one block three edges apart. The table gives seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,11 @@
 # Counter cache unit bench
 
 CC_UNIT_BUILD := $(or $(BUILD),build)/cc
-CC_UNIT_SEEDS := 1 2 3
+CC_UNIT_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 CC_UNIT_SOURCES := rtl/pwe_counter_cache.sv rtl/pwe_sram_256x64.sv rtl/pwe_sram_64x28.sv \
 	tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv tb/unit/pwe_counter_cache_tb.sv
 
-.PHONY: unit-cc lint-cc
+.PHONY: unit-cc unit-cc-halt-negative lint-cc
 
 $(CC_UNIT_BUILD)/obj/pwe_counter_cache_tb: $(CC_UNIT_SOURCES)
 	mkdir -p $(CC_UNIT_BUILD)/obj
@@ -17,6 +17,24 @@ unit-cc: $(CC_UNIT_BUILD)/obj/pwe_counter_cache_tb
 	@for seed in $(CC_UNIT_SEEDS); do \
 	  echo "unit-cc: seed $$seed"; \
 	  $< +seed=$$seed || exit 1; \
+	done
+
+# Show that test=fill_error fails when a halt leaves a waiting fill standing
+# The edit must change both lines, or the copy would be the design itself.
+CC_BAD_BUILD := $(CC_UNIT_BUILD)/halt_keeps_waiting_fill
+unit-cc-halt-negative:
+	rm -rf $(CC_BAD_BUILD)
+	mkdir -p $(CC_BAD_BUILD)/obj
+	sed -f tests/cases/halt_keeps_waiting_fill.sed rtl/pwe_counter_cache.sv > $(CC_BAD_BUILD)/pwe_counter_cache.sv
+	test $$(diff rtl/pwe_counter_cache.sv $(CC_BAD_BUILD)/pwe_counter_cache.sv | grep -c '^>') -eq 2
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module pwe_counter_cache_tb --Mdir $(CC_BAD_BUILD)/obj -o pwe_counter_cache_tb \
+	  $(CC_BAD_BUILD)/pwe_counter_cache.sv $(filter-out rtl/pwe_counter_cache.sv,$(CC_UNIT_SOURCES))
+	@for seed in $(CC_UNIT_SEEDS); do \
+	  if $(CC_BAD_BUILD)/obj/pwe_counter_cache_tb +test=fill_error +seed=$$seed > $(CC_BAD_BUILD)/seed$$seed.log 2>&1; then \
+	    echo "unit-cc-halt-negative: seed $$seed passed on the edited copy"; exit 1; \
+	  fi; \
+	  echo "unit-cc-halt-negative: seed $$seed fails as it should"; \
 	done
 
 # Lint the counter cache and its SRAM wrappers on their own

@@ -93,7 +93,6 @@ Open, in the order in which they should be taken:
   kept wires made the router count 1.6 million markers and grow past 38 GB. The incremental route that the plan asks for is not met.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
   read wait) survives the top-level bench; the counter cache unit bench catches it on timing.
-* The counter cache unit bench's fill-error case misses its stimulus on six of sixteen seeds (doc/verification.rst).
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
   its western 70 um.
 
@@ -118,6 +117,7 @@ under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_too
 | Command | What it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
+| `make unit-cc-halt-negative` | the counter cache unit bench's fill-error case on a copy whose halt leaves a waiting fill standing, which must fail on every seed (in CI) |
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
 | `make model` | the two Murphi models, with the prefetch's fill registers (outside CI, about 10 minutes) |
 | `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
