@@ -65,15 +65,17 @@ foreach box [list \
 puts [format "Capped the core west of x %.2f um and north of y %.2f um at %d%% density" \
   [expr {$notch_x / double($dbu)}] [expr {$south_top / double($dbu)}] $west_density]
 
-# Spread the cells, with the global router's view of the wiring
-# The density leaves room around the 46% start for scan hold, port and repair buffers. The placer is routability-driven:
-# it inflates cells where its own routing estimate overflows, with the layers and the share of tracks that global routing
-# uses (flow/groute.tcl). The caps are the global placer's alone: the legalizer would take a partial blockage as a hard one,
-# so they go once the cells are spread.
+# Spread the cells, timing- and routability-driven
+# The density leaves room around the 46% start for scan hold, port and repair buffers. The placer inflates cells where its
+# own routing estimate overflows, with the layers and the share of tracks that global routing uses (flow/groute.tcl), and
+# weights the nets of the worst paths. Without the timing weights the caps moved the counter cache's registers east of the
+# notch, away from its banks, and its paths zig-zagged between the two arms: setup read -427 ps after global routing in a
+# probe, against -44 ps with them. The caps are the global placer's alone: the legalizer would take a partial blockage as
+# a hard one, so they go once the cells are spread.
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.15
 set_macro_extension 2
-global_placement -density 0.60 -routability_driven
+global_placement -density 0.60 -routability_driven -timing_driven
 odb::dbBlockage_destroy $channel_blockage
 foreach blockage $west_blockages {
   odb::dbBlockage_destroy $blockage
@@ -112,6 +114,9 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 source flow/stitch.tcl
 check_constrained {rst_n ring_rst_n}
+
+# Connect the supplies of the placer's repair buffers
+global_connect
 
 # Require every supply pin on its net
 set unconnected 0
