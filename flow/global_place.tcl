@@ -68,10 +68,9 @@ puts [format "Capped the core west of x %.2f um and north of y %.2f um at %d%% d
 # Spread the cells, timing- and routability-driven
 # The density leaves room around the 46% start for scan hold, port and repair buffers. The placer inflates cells where its
 # own routing estimate overflows, with the layers and the share of tracks that global routing uses (flow/groute.tcl), and
-# weights the nets of the worst paths. Without the timing weights the caps moved the counter cache's registers east of the
-# notch, away from its banks, and its paths zig-zagged between the two arms: setup read -427 ps after global routing in a
-# probe, against -44 ps with them. The caps are the global placer's alone: the legalizer would take a partial blockage as
-# a hard one, so they go once the cells are spread.
+# weights the nets of the worst paths. Without the timing weights the counter cache's paths crossed between the two arms
+# several times, and setup read -426 ps after global routing in a probe, against -44 ps with them. The caps are the global
+# placer's alone: the legalizer would take a partial blockage as a hard one, so they go once the cells are spread.
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.15
 set_macro_extension 2
