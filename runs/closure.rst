@@ -253,3 +253,59 @@ stage and a global route of five passes at 15% held back, judged by the congesti
 The flow now places with the last (commit a64866b): four partial blockages at 45% density cover the core west of the notch's edge
 and north of the south macros' halo, round the channel's own, and the global placer is routability-driven with global routing's
 layers and track share. The caps go before legalization, like the channel's.
+
+The west cap at global route
+----------------------------
+
+``make signoff`` from a clean checkout of commit a64866b (west cap, routability-driven) gave the same global placement moves as the
+probe (333, 2 and 0 registers out of the channel), 0.0 ps at placement less one endpoint (-26.2 ps), and -57.6 ps and +6.9 ps after
+the clock trees. Global routing then finished with 3 congestion entries against 118, but timing did not follow:
+
+.. code-block:: text
+
+   Global route: worst setup slack -534.9 ps, worst hold slack -157.6 ps
+   final |  122 |  1000 |  96 |  5 |  70 |  +0.0% | -269.544 |  -7548.2 |  -20497.0 |  1045 | u_counter_cache.s3_hit_q$_DFFE_PP_/D
+
+After repair_design and repair_timing, 1,045 endpoints still missed, by up to 269.5 ps, and the hold repair of 775 endpoints from
+-157.6 ps (scan and ``ring_clk`` paths) had printed no progress after 47 minutes. The run was stopped there.
+
+A probe of the same placement at four threads (the global placement stage of the probe above, then the flow's placement and clock
+tree stages and 30 global-route passes without repair) read -426.3 ps and -149.5 ps. Its worst paths belong to the counter cache:
+the bank write row and write data registers, the victim line and the write-out's victim beats. One runs from ``state_q[10]`` at
+(96, 102) um east of the notch to the short arm's north strip at (47, 210), back to (84, 107) and up again to the west edge at
+(4, 197). The counter cache's registers stood mostly east of x = 72 um in this probe (2,139 of about 2,600, against 1,172 as the
+flow stood), with the ingress's in the junction.
+
+Three further probes, each from the same grid database through the flow's placement, clock tree and 30-pass global route stages at
+four threads, without repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - After the clock trees
+     - Global route (setup, hold)
+     - Overflow
+   * - routability-driven, no cap
+     - -9.2 ps, +6.4 ps
+     - -573.0 ps, -138.0 ps
+     - none
+   * - west cap, routability-driven
+     - -55.5 ps, +5.3 ps
+     - -426.3 ps, -149.5 ps
+     - 1 entry
+   * - west cap, routability- and timing-driven
+     - -9.4 ps, +2.4 ps
+     - -43.7 ps, -5.4 ps
+     - none
+   * - no cap, routability- and timing-driven
+     - -12.5 ps, +7.1 ps
+     - -58.2 ps, -1.7 ps
+     - none
+
+The timing-driven placer re-weights the nets of the worst paths and buffers long nets as it spreads (``[INFO GPL-0107]
+Timing-driven: repair_design delta area``). With it, the demand map's peak in the west part fell to 70% (the channel's foot), and
+the junction read 15 to 45%. The counter cache's registers stood where they had without it (2,163 east of x = 72 um), so what moved
+is the logic between them. The flow now places with the west cap and both modes (commits 45416bd and bb7cee5); the placer's
+buffers get their supply connections before the supply check. The first timing-driven probe failed that check (17,448 supply pins
+on no net) before ``global_connect`` was added.
