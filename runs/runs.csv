@@ -31,7 +31,7 @@ gpl_probe_junction_cap45_routability_5pass,global-place,,,,9773,,,closure.rst
 gpl_probe_west_cap50_5pass,global-place,,,,711,,,closure.rst
 gpl_probe_west_cap45_routability_5pass,global-place,,,,45,,,closure.rst
 closure_run_a64866b_groute,global-route,-534.9,,-157.6,3,,,closure.rst
-closure_run_a64866b_groute_repair,global-route,-269.5,-7548.2,,3,,,closure.rst
+closure_run_a64866b_groute_repair,global-route,-269.5,-20497.0,,3,,,closure.rst
 grt_probe_routability,global-route,-573.0,,-138.0,0,,,closure.rst
 grt_probe_west_cap_routability,global-route,-426.3,,-149.5,1,,,closure.rst
 grt_probe_west_cap_routability_timing,global-route,-43.7,,-5.4,0,,,closure.rst
