@@ -309,3 +309,38 @@ the junction read 15 to 45%. The counter cache's registers stood where they had 
 is the logic between them. The flow now places with the west cap and both modes (commits 45416bd and bb7cee5); the placer's
 buffers get their supply connections before the supply check. The first timing-driven probe failed that check (17,448 supply pins
 on no net) before ``global_connect`` was added.
+
+The closure run at bb7cee5
+--------------------------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` from a clean checkout of commit bb7cee5 with an empty build folder. The placement
+stages gave the same figures as the four-thread probe, and so did global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis and floorplan
+     - 92,198 cells, starting utilization 52.8%
+   * - Global placement
+     - 249 and then 0 registers moved out of the bank channel
+   * - Placement repair
+     - setup 0.0 ps at the placement estimate
+   * - Clock trees
+     - setup +0.2 ps, hold +3.5 ps after repair; 99,851 instances, 62.0% utilization, SLVT 5.4%, chain ends within 8.0 um,
+       no register of another unit in the channel (``make check-floorplan`` and ``make slvt-share`` on its database)
+   * - Global route
+     - no overflow; setup -43.7 ps, hold -5.4 ps before repair (842 and 404 endpoints)
+   * - Global-route repair
+     - 22 slew violations (44 buffers), setup +0.0 ps, 401 hold buffers; after the incremental reroute setup -23.0 ps and hold
+       -3.2 ps at the estimate
+
+.. code-block:: text
+
+   Global route: worst setup slack -43.7 ps, worst hold slack -5.4 ps
+   final |  4 |  418 |  48 |  4 |  9 |  +0.0% |  0.047 |  -4645.3 |  0.0 |  0 | u_keystream.g_engine\[0\].u_engine.state\[65\]$_DFF_P_/D
+   After repair round 1: worst setup slack -23.0 ps, worst hold slack -3.2 ps
+
+The global-route stage took 25 minutes, against more than an hour and a half for the run of a64866b, which was stopped in its hold
+repair. Detailed routing followed; its result and the later stages are not recorded here.

@@ -36,3 +36,6 @@ grt_probe_routability,global-route,-573.0,,-138.0,0,,,closure.rst
 grt_probe_west_cap_routability,global-route,-426.3,,-149.5,1,,,closure.rst
 grt_probe_west_cap_routability_timing,global-route,-43.7,,-5.4,0,,,closure.rst
 grt_probe_routability_timing,global-route,-58.2,,-1.7,0,,,closure.rst
+closure_run_bb7cee5_cts,cts,0.2,,3.5,,,,closure.rst
+closure_run_bb7cee5_groute,global-route,-43.7,-14801.8,-5.4,0,,,closure.rst
+closure_run_bb7cee5_groute_repair,global-route,-23.0,,-3.2,0,,,closure.rst

@@ -10,21 +10,20 @@ own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros
 
 The picture is the routed database of the clean run (commit 117cef4, the RTL before closure): macros in red, the notch for the L2 slice
 in blue, cells coloured by unit, fill left out. The bank channel between the two bank columns is full of writeback-queue cells there,
-which the closure flow keeps out. runs/pwe_place.png shows the placed database of run 6.
+which the closure flow keeps out. runs/pwe_place.png shows the placed database of the closure run below, with the ingress (purple) in
+the junction of the arms, the counter cache (gold) beside it and in the short arm's north strip, and the west part of the core held to
+45% density.
 
 ## Targets and results
 
 The design is not signed off, and release 1.0 has not been made: no `make signoff` of the closure RTL has run to the end. Two runs
 give the figures below.
 
-* The closure run: `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of commit b9df8d0 with an empty build folder
-  built synthesis to the clock trees of the closure RTL (counter prefetch, bank write registers). Its global route stayed in its
-  congestion passes for 55 minutes and was stopped. The same clone, pulled to commit be0ecca, which changes only the global and
-  detailed route stages, went on from global routing with the earlier stages as built, and ended 7,222 gcells over capacity with
-  setup -1770.6 ps at the estimate. It was stopped there (runs/closure.rst, "The closure run"). Pulled again to commit 03b9064,
-  which holds back 15% of the tracks instead of 25%, its global route ended 118 gcells over capacity, none in the notch, with setup
-  -857.2 ps and hold -165.4 ps before repair, and -421.2 ps on 1,973 endpoints after repair_design, when the session ended with
-  repair_timing still running (runs/closure.rst, "Global route with more of the tracks").
+* The closure run: `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of commit bb7cee5 with an empty build folder.
+  Its placement is timing- and routability-driven, with the core west of the notch capped at 45% density. Global routing ended
+  without overflow, with setup -43.7 ps and hold -5.4 ps at the estimate before repair, and -23.0 ps and -3.2 ps after the repair
+  round and its incremental reroute, against -857.2 ps on the closure RTL's first global route (runs/closure.rst, "Where the wiring crowds", "The west cap at global route"). Detailed
+  routing, the routed repair, fill, sign-off and the views had not run to the end when this record was written.
 * The clean run: `make signoff` from a clean checkout of commit 117cef4, the RTL before closure, which ran to the end with SIGNOFF OPEN
   (runs/route_full_rtl.rst, "Second full run"; runs/signoff.csv). Its figures describe the frozen RTL, not the design as it stands.
 
@@ -40,12 +39,13 @@ propagated clocks.
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | CI dry run (`.ci/run` in a fresh clone with no HOME, commit cf3de3f: 6 steps passed) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | same CI dry run | met; survivors listed |
 | Synthesized cells | about 50,000 planned | 92,198 (79,791 at the freeze) | closure run, synthesis | over plan, see Sizing |
-| Utilization | 46% of the free area of the L at the start | 52.8% at the start on the fixed outline, 62.2% after the clock trees | closure run, `make check-floorplan` on the clock-tree database | missed, in signoff/pending |
-| SLVT share | at most 25% | 11.8% of 100,573 instances | closure run, `make slvt-share` on the clock-tree database | met |
-| Scan chain ends | within about 30 um of the scan ports | at most 3.4 um | closure run, `make check-floorplan` on the clock-tree database | met |
-| Bank channel | counter cache only, density limited | no register of another unit, 199 of 1,070 um2 of rows used (19%), against 648 registers and 62% in the clean run | closure run, clock-tree database | met |
+| Utilization | 46% of the free area of the L at the start | 52.8% at the start on the fixed outline, 62.0% after the clock trees | closure run, `make check-floorplan` on the clock-tree database | missed, in signoff/pending |
+| SLVT share | at most 25% | 5.4% of 99,851 instances | closure run, `make slvt-share` on the clock-tree database | met |
+| Scan chain ends | within about 30 um of the scan ports | at most 8.0 um | closure run, `make check-floorplan` on the clock-tree database | met |
+| Bank channel | counter cache only, density limited | no register of another unit, against 648 registers and 62% of its rows in the clean run | closure run, `make check-floorplan` on the clock-tree database | met |
 | Notch edge | each layer's pitch clear | every layer obstructed one pitch outside the notch, no cell within 0.54 um, nearest stub pin 2.38 um away | closure run, `make check-floorplan` | met in the floorplan |
-| Setup and hold after the clock trees | | setup 0.0 ps, hold +6.6 ps at the flow's estimate | closure run, clock-tree stage | |
+| Setup and hold after the clock trees | | setup +0.2 ps, hold +3.5 ps at the flow's estimate | closure run, clock-tree stage | |
+| Setup and hold at global route | | setup -43.7 ps and hold -5.4 ps before repair, -23.0 ps and -3.2 ps after the repair round and its reroute, no overflow | closure run, global-route stage | |
 | Core clock, setup | 909 ps | `func` -197.4 ps at SS (334 endpoints), +59.2 ps at TT, +163.0 ps at FF | clean run (frozen RTL) | missed, in signoff/pending |
 | Hold | 8 ps uncertainty | +6.7 ps at SS and TT, +1.9 ps at FF | clean run (frozen RTL) | met there |
 | Slew and capacitance | Liberty's limits | 91 pins over 320 ps at SS, no capacitance violation | clean run (frozen RTL) | missed, in signoff/pending |
@@ -79,20 +79,17 @@ coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 
 
 Open, in the order in which they should be taken:
 
-* Routing and timing of the closure RTL. With 25% of the tracks held back, global routing ended 7,222 gcells over capacity, most of
-  it through the notch's south-west corner, where nets between the east side of the short arm and the east part of the south arm cut
-  across; with 15%, 118 remain, and setup reads -857.2 ps before repair (runs/closure.rst). The next step is the repair round and a
-  detailed route from that global route; the fill buffers, the install select and the write-out's counter paths may still need a
-  placement of their own at the junction of the arms. Until then there is no routed database, sign-off or release of the closure RTL.
+* Sign-off of the closure RTL. The closure run left 23.0 ps of setup and 3.2 ps of hold at its global-route estimate, for the routed
+  repair to take; its detailed route, the routed repair, fill, sign-off and the views are the next stages (about two and a half hours from global route at 12 threads). Until then there is no
+  sign-off or release of the closure RTL, and signoff/pending still lists the clean run's setup, slew, scan_out[0] and router items.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
-* The closure RTL's wires raised global routing demand by 23% over the clean run, at the junction of the short arm and the south arm
-  (runs/closure.rst, "Routing demand of the closure RTL").
 * The repair on the routed database routes the whole design again from its guides, because routing the changed nets alone beside the
   kept wires made the router count 1.6 million markers and grow past 38 GB. The incremental route that the plan asks for is not met.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
-  read wait) survives the top-level bench; the counter cache unit bench catches it on timing.
+  read wait) survives the top-level bench: it changes no value at the ports, only a request's timing that the interface leaves
+  free (doc/verification.rst); the counter cache unit bench catches it on timing.
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
   its western 70 um.
 
@@ -110,7 +107,8 @@ write-out's staging registers are flops, and account for most of the difference 
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. It also needs
 OpenROAD, Yosys (with its built-in slang frontend), Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`, and rumur from Debian for `make model`. `scripts/install_tools.sh` checks them.
+under `$FLOW_HOME`, SymbiYosys with yices for the read-limit proof, and rumur from Debian for `make model`. `scripts/install_tools.sh`
+checks them.
 
 ## Running
 
