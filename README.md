@@ -117,6 +117,7 @@ checks them.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
 | `make unit-cc-halt-negative` | the counter cache unit bench's fill-error case on a copy whose halt leaves a waiting fill standing, which must fail on every seed (in CI) |
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
+| `python3 scripts/guide_map.py GUIDES [TILE_UM]` | maps the routing demand of a guide file (OpenROAD's `write_guides` after `global_route`) in tiles, as runs/closure.rst quotes it |
 | `make model` | the two Murphi models, with the prefetch's fill registers (outside CI, about 10 minutes) |
 | `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
