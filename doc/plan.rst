@@ -308,6 +308,11 @@ bank block is then about 2 x 16.7 + 19 plus halos, about 56 um wide, and two mac
 ``H/2`` from below. The sector-buffer pair and the metadata macro sit along the south edge from the south-west corner eastward, between
 the ingress and the write-out. The engines sit in a row along the south arm with the round-key store between them and the notch edge.
 
+The bank channel holds the counter cache's cells alone and is placed at no more than 45% density, so that the banks' pins can be
+reached. The rest of the core west of the notch edge, from the south macros' halo to the north edge, is held to the same density:
+the counter cache's and the ingress's wiring there needs about twice the tracks per area of the south arm's east part, and at the
+placer's 60% target it overflowed (runs/closure.rst, "Where the wiring crowds").
+
 The outline is sized for 46% utilization of the area left by the macros, their halos and the notch. The measured outline is recorded in
 the README with the run that gave it.
 
