@@ -311,7 +311,7 @@ the ingress and the write-out. The engines sit in a row along the south arm with
 The bank channel holds the counter cache's cells alone and is placed at no more than 45% density, so that the banks' pins can be
 reached. The rest of the core west of the notch edge, from the south macros' halo to the north edge, is held to the same density:
 the counter cache's and the ingress's wiring there needs about twice the tracks per area of the south arm's east part, and at the
-placer's 60% target it overflowed (runs/closure.rst, "Where the wiring crowds").
+placer's 60% target it overflowed (run record "Closure runs", section "Where the wiring crowds").
 
 The outline is sized for 46% utilization of the area left by the macros, their halos and the notch. The measured outline is recorded in
 the README with the run that gave it.
