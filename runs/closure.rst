@@ -343,4 +343,26 @@ stages gave the same figures as the four-thread probe, and so did global routing
    After repair round 1: worst setup slack -23.0 ps, worst hold slack -3.2 ps
 
 The global-route stage took 25 minutes, against more than an hour and a half for the run of a64866b, which was stopped in its hold
-repair. Detailed routing followed; its result and the later stages are not recorded here.
+repair. Detailed routing took 70 minutes at 12 threads (peak 33.8 GB) and ended its 64 passes with 3 markers, the clean run's count:
+
+.. code-block:: text
+
+   violation type: Metal Spacing   srcs: obstruction ... net:net11746   bbox = (64.6910, 181.1040) - (64.7520, 181.1280) on Layer M4
+   violation type: Metal Spacing   srcs: obstruction ... net:net11344   bbox = (64.7510, 155.3940) - (64.7640, 155.4120) on Layer M2
+   violation type: Metal Spacing   srcs: obstruction ... net:net11344   bbox = (64.7510, 184.7160) - (64.7640, 184.7340) on Layer M2
+
+All three lie between a wire and the obstruction that starts one pitch west of the notch edge (x = 64.752 um on M4, 64.764 um on M2).
+The M4 wire's edge is 0.061 um from it, more than the layer's minimum spacing, so the router applies the spacing of a wide shape to
+the obstruction, which is as wide as the notch. The wire itself keeps one pitch from the notch edge, as the floorplan asks. Giving
+the obstruction boxes the layer's minimum width as their design-rule width, or keeping wires as far from the edge as the wide-shape
+spacing, is the next change; neither has been tried.
+
+The routed repair (flow/eco.tcl) extracted the routed database and read:
+
+.. code-block:: text
+
+   Routed: worst setup slack -52.6 ps, TNS -677.0 ps, worst hold slack -0.2 ps, 119 slew and 0 capacitance violations
+
+It inserted 85 buffers on 56 nets for 55 slew violations and one fanout violation, resized 58 cells for 68 setup endpoints (to
++0.051 ps) and inserted 11 hold buffers (to +5.0 ps), all at its own estimate on the extracted wires, and changed 333 nets, which
+the stage then routes again with the whole design. The later stages are not recorded here.

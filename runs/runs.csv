@@ -39,3 +39,5 @@ grt_probe_routability_timing,global-route,-58.2,,-1.7,0,,,closure.rst
 closure_run_bb7cee5_cts,cts,0.2,,3.5,,,,closure.rst
 closure_run_bb7cee5_groute,global-route,-43.7,-14801.8,-5.4,0,,,closure.rst
 closure_run_bb7cee5_groute_repair,global-route,-23.0,,-3.2,0,,,closure.rst
+closure_run_bb7cee5_droute,route,-52.6,-677.0,-0.2,,3,,closure.rst
+closure_run_bb7cee5_eco_repair,eco,0.1,,5.0,,,,closure.rst
