@@ -352,8 +352,9 @@ repair. Detailed routing took 70 minutes at 12 threads (peak 33.8 GB) and ended 
    violation type: Metal Spacing   srcs: obstruction ... net:net11344   bbox = (64.7510, 184.7160) - (64.7640, 184.7340) on Layer M2
 
 All three lie between a wire and the obstruction that starts one pitch west of the notch edge (x = 64.752 um on M4, 64.764 um on M2).
-The M4 wire's edge is 0.061 um from it, more than the layer's minimum spacing, so the router applies the spacing of a wide shape to
-the obstruction, which is as wide as the notch. The wire itself keeps one pitch from the notch edge, as the floorplan asks. Giving
+The M4 wire's edge is 0.061 um from it, more than the layer's minimum spacing of 0.024 um, but the technology's M4 spacing table
+asks 0.072 um next to any shape 0.025 um wide or wider, and the router takes the obstruction, as wide as the notch, for such a
+shape. The wire itself keeps one pitch from the notch edge, as the floorplan asks. Giving
 the obstruction boxes the layer's minimum width as their design-rule width, or keeping wires as far from the edge as the wide-shape
 spacing, is the next change; neither has been tried.
 
