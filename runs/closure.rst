@@ -366,4 +366,12 @@ The routed repair (flow/eco.tcl) extracted the routed database and read:
 
 It inserted 85 buffers on 56 nets for 55 slew violations and one fanout violation, resized 58 cells for 68 setup endpoints (to
 +0.051 ps) and inserted 11 hold buffers (to +5.0 ps), all at its own estimate on the extracted wires, and changed 333 nets, which
-the stage then routes again with the whole design. The later stages are not recorded here.
+the stage then routes again with the whole design. That reroute took 57 minutes at 12 threads and ended with no marker, the three
+at the notch included. Extracted again:
+
+.. code-block:: text
+
+   Repaired: worst setup slack -26.5 ps, TNS -173.5 ps, worst hold slack 5.7 ps, 17 slew and 0 capacitance violations
+
+Fill (301,805 filler instances), the final database, its netlist and SPEF, and the GDS followed. The sign-off run on that database
+had just started when this record was written, and its verdict is not recorded here.

@@ -25,8 +25,10 @@ give the figures below.
   round and its incremental reroute, against -857.2 ps on the closure RTL's first global route (runs/closure.rst, "Where the
   wiring crowds", "The west cap at global route"). Detailed routing ended with 3 spacing markers against the notch obstruction.
   Extracted, the routed design read setup -52.6 ps (TNS -677.0 ps), hold -0.2 ps and 119 slew violations at the flow's estimate,
-  which the routed repair took to +0.1 ps and +5.0 ps by changing 333 nets ("The closure run at bb7cee5"). Its reroute, fill,
-  sign-off and the views had not run to the end when this record was written.
+  which the routed repair took to +0.1 ps and +5.0 ps by changing 333 nets ("The closure run at bb7cee5"). The reroute of the
+  whole design ended with no router marker, and extracted read setup -26.5 ps (TNS -173.5 ps), hold +5.7 ps and 17 slew
+  violations at the flow's estimate. Fill, the final database and the GDS were built; sign-off and the views had not run to the
+  end when this record was written.
 * The clean run: `make signoff` from a clean checkout of commit 117cef4, the RTL before closure, which ran to the end with SIGNOFF OPEN
   (runs/route_full_rtl.rst, "Second full run"; runs/signoff.csv). Its figures describe the frozen RTL, not the design as it stands.
 
@@ -49,7 +51,8 @@ propagated clocks.
 | Notch edge | each layer's pitch clear | every layer obstructed one pitch outside the notch, no cell within 0.54 um, nearest stub pin 2.38 um away | closure run, `make check-floorplan` | met in the floorplan |
 | Setup and hold after the clock trees | | setup +0.2 ps, hold +3.5 ps at the flow's estimate | closure run, clock-tree stage | |
 | Setup and hold at global route | | setup -43.7 ps and hold -5.4 ps before repair, -23.0 ps and -3.2 ps after the repair round and its reroute, no overflow | closure run, global-route stage | |
-| Routed, extracted, before the routed repair | | setup -52.6 ps (TNS -677.0 ps), hold -0.2 ps, 119 slew violations at the flow's estimate; 3 router markers at the notch obstruction | closure run, detailed route and flow/eco.tcl | router markers open |
+| Routed, extracted, before the routed repair | | setup -52.6 ps (TNS -677.0 ps), hold -0.2 ps, 119 slew violations at the flow's estimate; 3 router markers at the notch obstruction | closure run, detailed route and flow/eco.tcl | |
+| Routed, extracted, after the routed repair and its reroute | | setup -26.5 ps (TNS -173.5 ps), hold +5.7 ps, 17 slew violations at the flow's estimate; no router marker | closure run, flow/eco_route.tcl | sign-off not yet run |
 | Core clock, setup | 909 ps | `func` -197.4 ps at SS (334 endpoints), +59.2 ps at TT, +163.0 ps at FF | clean run (frozen RTL) | missed, in signoff/pending |
 | Hold | 8 ps uncertainty | +6.7 ps at SS and TT, +1.9 ps at FF | clean run (frozen RTL) | met there |
 | Slew and capacitance | Liberty's limits | 91 pins over 320 ps at SS, no capacitance violation | clean run (frozen RTL) | missed, in signoff/pending |
@@ -83,12 +86,13 @@ coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 
 
 Open, in the order in which they should be taken:
 
-* Sign-off of the closure RTL. The closure run's routed repair changed 333 nets; their reroute with the whole design, fill, sign-off
-  and the views are the next stages (about two hours at 12 threads). Until then there is no
+* Sign-off of the closure RTL. The closure run's final database and GDS exist; `signoff run`, the project's own checks on the final
+  layout and the views are the next steps (about 40 minutes). Until then there is no
   sign-off or release of the closure RTL, and signoff/pending still lists the clean run's setup, slew, scan_out[0] and router items.
-* Router markers at the notch edge: the closure run's detailed route left 3 spacing markers between wires and the notch obstruction
-  (M2 and M4 at x = 64.75 um), which the router judges with a wide shape's spacing. Next: give the obstruction boxes the layer's
-  minimum width as their design-rule width, or keep wires that far from the edge (runs/closure.rst, "The closure run at bb7cee5").
+* Router markers at the notch edge: the closure run's first detailed route left 3 spacing markers between wires and the notch
+  obstruction (M2 and M4 at x = 64.75 um), which the router judges with a wide shape's spacing; its reroute after the routed repair
+  left none. Whether a run ends with them depends on the route, so the obstruction boxes should get the layer's minimum width as their
+  design-rule width, or wires should keep that far from the edge (runs/closure.rst, "The closure run at bb7cee5").
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
