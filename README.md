@@ -93,6 +93,9 @@ Open, in the order in which they should be taken:
   obstruction (M2 and M4 at x = 64.75 um), which the router judges with a wide shape's spacing; its reroute after the routed repair
   left none. Whether a run ends with them depends on the route, so the obstruction boxes should get the layer's minimum width as their
   design-rule width, or wires should keep that far from the edge (runs/closure.rst, "The closure run at bb7cee5").
+* Gate simulation: in the closure run's sign-off, `test=resets` with seed 7 failed on the synthesized and on the final netlist
+  ("sector written wrongly, expected counter 1 of a new writeback"); the RTL passes it. Its cause is not yet found. The same
+  sign-off read setup -26.5 ps at SS in `func` and 17 slew pins over 320 ps at SS; its other checks had not all ended.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
