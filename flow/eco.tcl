@@ -2,20 +2,20 @@
 
 set start_db $::env(FLOW_OUT)/5_2_route.odb
 source flow/setup.tcl
-set ::clock_tree_built 1
-read_constraints constraints/pwe_flow.sdc
-set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 set block [ord::get_db_block]
 
 # Time the routed wires
-# The routed nets are extracted as sign-off extracts them, so the repairs see the detours that global routing's estimate
-# missed. Nets that the repairs create or change are estimated from placement until they are routed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_3_eco_start.spef
+# The routed nets were extracted as sign-off extracts them (flow/eco_extract.tcl), so the repairs see the detours that
+# global routing's estimate missed. Nets that the repairs create or change are estimated until they are routed. The
+# constraints are read after the parasitics: their port budgets take as reference the register nearest the mean clock
+# arrival at that moment, and read before the SPEF, on unloaded clock wires, they chose a register that sign-off does not
+# choose, and the release run's FF hold read +2.8 ps here against -4.1 ps in sign-off.
 read_spef -corner slow $out/5_3_eco_start.spef
 read_spef -corner fast $out/5_3_eco_start.spef
+set ::clock_tree_built 1
+read_constraints constraints/pwe_flow.sdc
+set_propagated_clock [all_clocks]
 proc report_state {label} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
@@ -47,8 +47,9 @@ proc net_pins {} {
 # Repair slew and capacitance, then setup and hold
 # Only new and resized cells may move: the others are locked while the placement is legalized, so that the few nets that
 # change are the only ones to reroute. A 30 ps setup margin was tried and gained nothing: it changed 4,321 nets, and the
-# reroute still read -58.3 ps, which the threshold swap after it (flow/eco_route.tcl) then had to mend. Sign-off read FF hold
-# up to 8.3 ps below this estimate on port paths, so the hold margin is 12 ps.
+# reroute still read -58.3 ps, which the threshold swap after it (flow/eco_route.tcl) then had to mend. A hold margin of
+# 12 ps, set while this session still chose its port reference on unloaded clock wires, doubled the hold buffers; with
+# the reference chosen on the extracted wires, this estimate and sign-off's FF hold differ by under 1 ps, and 6 ps stays.
 if {$needed} {
   set before [net_pins]
   set masters {}
@@ -60,7 +61,7 @@ if {$needed} {
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 12 -allow_setup_violations
+  repair_timing -hold -hold_margin 6 -allow_setup_violations
   set locked {}
   dict for {name master} $masters {
     set inst [$block findInst $name]
@@ -74,10 +75,17 @@ if {$needed} {
     $inst setPlacementStatus PLACED
   }
 
-  # Reroute every net whose pins changed or moved
+  # Reroute every net whose pins changed or moved, and every net that the first route left a marker on
+  set marked {}
+  if {[file exists $out/5_2_route_drc.rpt]} {
+    set text [read [open $out/5_2_route_drc.rpt]]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set marked $name 1
+    }
+  }
   set changed 0
   dict for {name pins} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $marked $name]} {
       continue
     }
     set net [$block findNet $name]
@@ -95,6 +103,7 @@ if {$needed} {
 
 # Hand the design to the router
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), without the timing data and parasitics loaded here.
+# No extraction ran in this session, so the kept wires still have the router's patches.
 set record [open $out/5_3_eco_changed.txt w]
 puts $record $changed
 close $record

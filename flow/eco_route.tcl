@@ -1,26 +1,27 @@
 # Detailed routing after the repair
 
 # Start from the repair, or from the first route when the repair changed nothing
-# The repair's database was written after extraction and has lost the router's patches, which only a new route restores.
+# The repair's session read the extraction as a SPEF and never extracted, so its database keeps the router's patches.
 set changed [string trim [read [open $::env(FLOW_OUT)/5_3_eco_changed.txt]]]
 set start_db $::env(FLOW_OUT)/[expr {$changed > 0 ? "5_3_eco_repair.odb" : "5_2_route.odb"}]
 source flow/setup.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 
-# Route again from the updated guides on twelve threads
-# Global routing updated the guides of the changed nets only. Routing those nets alone beside the kept wires was tried on
-# the clean run's database: in its first pass the router counted 1.6 million markers against the kept wires and grew
-# past 38 GB, so every signal wire is removed and the whole design is routed from its guides. When the repair changed
-# nothing, the first route stands. The result depends on the thread count, which is fixed.
+# Route the changed nets beside the kept wires, on twelve threads
+# The repair removed the wires of every net whose pins changed or moved; the router routes those from their updated
+# guides and repairs around them, and the other wires stand. Earlier, the repair's database had been written after
+# extraction, which drops the router's patches: on it the router counted 1.6 million markers against the kept wires and
+# grew past 38 GB, and every signal wire was then removed and the whole design routed again, which cost about 60 ps of setup
+# each time. When the repair changed nothing, the first route stands. The result depends on the thread count, which is
+# fixed.
 if {$changed > 0} {
-  set removed 0
+  set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
+      incr unrouted
     }
   }
-  puts "Rerouting $removed nets from their guides, $changed of them changed"
+  puts "Routing $unrouted nets without wires beside the kept ones, $changed changed"
   set_thread_count 12
   detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
@@ -34,14 +35,15 @@ if {$changed > 0} {
 write_db $out/5_3_eco_routed.odb
 
 # Time the result on its own extraction
-set ::clock_tree_built 1
-read_constraints constraints/pwe_flow.sdc
-set_propagated_clock [all_clocks]
+# The constraints follow the parasitics, so that the port budgets' reference register is the one sign-off chooses.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_3_eco_end.spef
 read_spef -corner slow $out/5_3_eco_end.spef
 read_spef -corner fast $out/5_3_eco_end.spef
+set ::clock_tree_built 1
+read_constraints constraints/pwe_flow.sdc
+set_propagated_clock [all_clocks]
 puts [format "Repaired: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance violations" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -75,6 +77,39 @@ for {set pass 1} {$pass <= 20 && [sta::time_sta_ui [sta::worst_slack_cmd max]] <
   incr swapped [dict size $cells]
   puts [format "Swap pass %d: %d cells to SLVT, worst setup slack %.1f ps" $pass [dict size $cells] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# Swap the drivers of pins over the slew limit to SLVT
+# An SLVT cell drives harder from the same footprint. The release run's reroute left 8 pins over the limit at SS, the
+# slowest behind a scan flop's QN; each pass swaps the driver of every violating pin and times the design again.
+for {set pass 1} {$pass <= 5 && [sta::max_slew_violation_count] > 0} {incr pass} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set cells {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "slew report names $name, which is no pin"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster] && [$db findMaster $faster] ne "NULL"} {
+        dict set cells [$inst getName] $faster
+      }
+    }
+  }
+  if {[dict size $cells] == 0} break
+  dict for {name faster} $cells {
+    [[ord::get_db_block] findInst $name] swapMaster [$db findMaster $faster]
+    lappend swaps [list $name $faster]
+  }
+  incr swapped [dict size $cells]
+  puts [format "Slew pass %d: %d drivers to SLVT, %d slew violations" $pass [dict size $cells] [sta::max_slew_violation_count]]
 }
 puts [format "Swapped %d cells: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance violations" \
   $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \

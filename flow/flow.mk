@@ -55,7 +55,7 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/eco.stamp flow/fill.tcl $(FLOW_KIT) FORCE
@@ -112,10 +112,11 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/5_1_grt.odb
 # Repair setup, hold, slew and capacitance on the routed and extracted database
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_2_route.odb
 	@echo "Repairing the routed design"
+	$(FLOW_ENV) $(OPENROAD) flow/eco_extract.tcl > $(FLOW_OUT)/5_3_eco_extract.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_extract.log; exit 1; }
 	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco.log; exit 1; }
 	$(FLOW_ENV) $(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/5_3_eco_route.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_route.log; exit 1; }
 	$(FLOW_ENV) $(OPENROAD) flow/eco_swap.tcl > $(FLOW_OUT)/5_3_eco_swap.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_swap.log; exit 1; }
-	@grep -hE "^(Routed|Rerouting|Repaired|Swapped|Applied|Nothing|No net)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log $(FLOW_OUT)/5_3_eco_swap.log
+	@grep -hE "^(Routed|Rerouting|Routing|Repaired|Slew pass|Swapped|Applied|Nothing|No net)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log $(FLOW_OUT)/5_3_eco_swap.log
 
 $(FLOW_OUT)/5_4_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_3_eco.odb
 	@echo "Filling the rows"
@@ -186,7 +187,7 @@ check-floorplan: $(CHECK_DB)
 
 # Show the check failing on a moved bank macro, a forked scan chain and a chain that leaves a synchronizer stage
 check-floorplan-negative: $(FLOW_OUT)/4_global.odb
-	@for case in moved_macro forked_chain sync_left; do \
+	@for case in moved_macro forked_chain sync_left missing_strip; do \
 	  $(FLOW_ENV) $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
 	  if $(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/$$case.odb CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed $$case"; exit 1; \

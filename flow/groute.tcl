@@ -2,9 +2,6 @@
 
 set start_db $::env(FLOW_OUT)/5_cts.odb
 source flow/setup.tcl
-set ::clock_tree_built 1
-read_constraints constraints/pwe_flow.sdc
-set_propagated_clock [all_clocks]
 
 # Route signals on M2 to M7 and the trees on M5 to M7
 # M8 and M9 carry only the grid. The plan builds the clock trees on M5 and above, where a wire has about a third of the
@@ -31,6 +28,14 @@ foreach net [[ord::get_db_block] getNets] {
 # Route, then report the overflow
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# Read the constraints on the routed estimate
+# The port budgets take as reference the register nearest the mean clock arrival when they are read, so they are read on
+# loaded clock wires, as sign-off reads them.
+set ::clock_tree_built 1
+read_constraints constraints/pwe_flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -106,24 +106,33 @@ foreach net [$block getNets] {
 puts "  $intruders instances in the notch"
 
 # Notch edge clearance
-# Each routing layer is obstructed for one of its pitches outside the notch, no cell but fill comes within 0.54 um of its
-# west edge, and no north-stub pin within the widest of those pitches.
+# Each routing layer blocks the notch itself and, one of its pitches outside the notch, a strip at least its minimum width
+# wide along the west and south edges; no cell but fill comes within 0.54 um of the west edge, and no north-stub pin within
+# the widest of those pitches.
 puts "Checking the clearance at the notch edges"
+proc covers {box x0 y0 x1 y1} {
+  expr {[um [$box xMin]] <= $x0 + 0.001 && [um [$box yMin]] <= $y0 + 0.001 && [um [$box xMax]] >= $x1 - 0.001 && [um [$box yMax]] >= $y1 - 0.001}
+}
 set widest_pitch 0.0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   set pitch [um [$layer getPitch]]
+  set min_width [um [$layer getWidth]]
   set widest_pitch [expr {max($widest_pitch, $pitch)}]
-  set kept 0
+  set edge_x [expr {$notch_x - $pitch}]
+  set edge_y [expr {$notch_y - $pitch}]
+  set found {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq [$layer getName] && [um [$box xMin]] <= $notch_x - $pitch + 0.001 && [um [$box yMin]] <= $notch_y - $pitch + 0.001
-        && [um [$box xMax]] >= $width - 0.001 && [um [$box yMax]] >= $height - 0.001} {
-      set kept 1
-    }
+    if {[[$box getTechLayer] getName] ne [$layer getName]} continue
+    if {[covers $box $notch_x $notch_y $width $height]} { dict set found notch 1 }
+    if {[covers $box $edge_x $edge_y [expr {$edge_x + $min_width}] $height]} { dict set found west 1 }
+    if {[covers $box $edge_x $edge_y $width [expr {$edge_y + $min_width}]]} { dict set found south 1 }
   }
-  if {!$kept} {
-    fail "[$layer getName] is not kept [format %.3f $pitch] um off the notch"
+  foreach part {notch west south} {
+    if {![dict exists $found $part]} {
+      fail "[$layer getName] has no obstruction over the [expr {$part eq "notch" ? "notch" : "$part edge [format %.3f $pitch] um off the notch"}]"
+    }
   }
 }
 set crowding 0
