@@ -15,6 +15,24 @@ set_routing_layers -signal M2-$top_signal_layer -clock M5-$top_signal_layer
 # each time. When the repair changed nothing, the first route stands. The result depends on the thread count, which is
 # fixed.
 if {$changed > 0} {
+  # Pins that an earlier attempt found without an access point
+  # On kept nets the router can stop with DRT-1231 (a pin without an access point): the first test of this stage stopped
+  # so after ten minutes on a scan input beside no changed cell. The make rule then lists the pin and runs this script
+  # again, and the pin's net is routed anew with the changed ones. Pin access is also computed for every cell first.
+  set block [ord::get_db_block]
+  if {[file exists $out/5_3_eco_access.txt]} {
+    foreach name [split [string trim [read [open $out/5_3_eco_access.txt]]] "\n"] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        error "no pin $name"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "Routing [$net getName] anew: $name had no access point"
+      }
+    }
+  }
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
@@ -23,6 +41,7 @@ if {$changed > 0} {
   }
   puts "Routing $unrouted nets without wires beside the kept ones, $changed changed"
   set_thread_count 12
+  pin_access
   detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
   puts "No net changed"

@@ -55,7 +55,7 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/eco.stamp flow/fill.tcl $(FLOW_KIT) FORCE
@@ -114,7 +114,8 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_2_route.odb
 	@echo "Repairing the routed design"
 	$(FLOW_ENV) $(OPENROAD) flow/eco_extract.tcl > $(FLOW_OUT)/5_3_eco_extract.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_extract.log; exit 1; }
 	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco.log; exit 1; }
-	$(FLOW_ENV) $(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/5_3_eco_route.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_route.log; exit 1; }
+	@rm -f $(FLOW_OUT)/5_3_eco_access.txt
+	$(FLOW_ENV) bash flow/eco_route.sh
 	$(FLOW_ENV) $(OPENROAD) flow/eco_swap.tcl > $(FLOW_OUT)/5_3_eco_swap.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_swap.log; exit 1; }
 	@grep -hE "^(Routed|Rerouting|Routing|Repaired|Slew pass|Swapped|Applied|Nothing|No net)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log $(FLOW_OUT)/5_3_eco_swap.log
 
