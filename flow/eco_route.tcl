@@ -18,7 +18,8 @@ if {$changed > 0} {
   # Pins that an earlier attempt found without an access point
   # On kept nets the router can stop with DRT-1231 (a pin without an access point): the first test of this stage stopped
   # so after ten minutes on a scan input beside no changed cell. The make rule then lists the pin and runs this script
-  # again, and the pin's net is routed anew with the changed ones. Pin access is also computed for every cell first.
+  # again, and the pin's net is routed anew with the changed ones. A pin_access of its own before the route computed the
+  # same 3,659 pins as the router's and did not prevent the stop.
   set block [ord::get_db_block]
   if {[file exists $out/5_3_eco_access.txt]} {
     foreach name [split [string trim [read [open $out/5_3_eco_access.txt]]] "\n"] {
@@ -33,15 +34,25 @@ if {$changed > 0} {
       }
     }
   }
+  # The whole design from its guides, when the incremental route kept stopping
+  # flow/eco_route.sh sets ECO_ROUTE_ALL after four stopped attempts: every signal wire is then removed, as this stage did
+  # before it routed incrementally.
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Routing the whole design from its guides"
+  }
   set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
       incr unrouted
     }
   }
   puts "Routing $unrouted nets without wires beside the kept ones, $changed changed"
   set_thread_count 12
-  pin_access
   detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
   puts "No net changed"
