@@ -549,3 +549,89 @@ layout with that list. The reroute again lost the repair's setup (-61.1 ps) and 
 cells. The project's own checks on the final database passed: ``make check-floorplan`` (utilization open, 52.8% at the start and
 62.1% final; chains within 5.4 um of their ports; no register of another unit in the bank channel), ``make slvt-share`` (6.8% of
 100,106 instances), ``make scan-sim`` (every chain) and ``make reset-sim`` (no control output unknown after reset).
+
+Port reference, incremental reroute and the notch strips
+--------------------------------------------------------
+
+Three causes were found on the release run's layout and cured in the flow (commits 91c948f to eee4cd7).
+
+**Port hold at FF.** The port budgets name as reference the register nearest the mean clock arrival, chosen when the
+constraints are read (``at_mean_arrival``). The routed repair read them before its parasitics, so it chose on unloaded clock
+wires. Timed on the release run's final database with sign-off's SPEF, in one session each way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Constraints read
+     - reference register for ``clk``
+     - hold
+     - setup
+   * - before the SPEF (the flow until then)
+     - ``u_counter_cache.bank_wdata[102]``
+     - +2.8 ps
+     - +5.3 ps
+   * - after the SPEF
+     - ``u_writeout.cwb_beat_q[0][2]``
+     - -3.4 ps
+     - +5.9 ps
+   * - sign-off at FF (one corner loaded)
+     - ``fill_beat_data[73]``
+     - -4.1 ps
+     - 
+
+The routed repair and the global-route stage now read the constraints after the parasitics. The 12 ps hold margin, set while
+the reference was wrong, goes back to 6 ps.
+
+**The reroute.** The repair's database had been written after extraction, which drops the router's patches. Routing only the
+changed nets on such a database met 1.6 million markers against the kept wires, and the stage removed every wire and routed the
+whole design again. With the patches kept, the router's first pass below ended with 3,282 markers. Extraction now runs in a session of its own (flow/eco_extract.tcl); the repair reads
+its SPEF into a fresh copy of the routed database, removes only the wires of the nets it changed (and of any net that the first
+route left a marker on), and the router routes those beside the kept wires. Tested on the release run's routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Result
+   * - Routed repair
+     - routed and extracted: setup -43.1 ps (TNS -1,068 ps), hold -3.4 ps, 117 slew violations; 79 buffers on 57 nets, 110
+       cells resized (82 to another threshold), 2 cloned, 76 hold buffers; 604 nets changed
+   * - Incremental route
+     - the first attempt stopped after about ten minutes with DRT-1231 on ``u_meta_assembly.line_tag_q[1][275]/SI``, a kept
+       net; the second, with that net routed anew, on ``commit_key[49]/SE``; the third finished in 21 minutes at 12 threads
+       (33.5 GB peak), no marker left, the three notch markers included
+   * - Extracted
+     - setup -62.6 ps (TNS -1,588 ps), hold +2.4 ps, no slew or capacitance violation
+   * - Threshold swap
+     - 764 cells to SLVT in three passes (686, 74, 4): setup +5.4 ps, TNS 0, hold +2.4 ps
+
+The router stops where every access point of a pin on a kept net lies outside its worker's box (the check in
+``FlexDRWorker::initNet_term_helper``). A pin_access of its own before the route computed the same 3,659 pins and did not help.
+flow/eco_route.sh therefore lists the pin, routes its net anew and tries again; after four stopped attempts it routes the whole
+design from its guides. Setup fell by about 60 ps between the repair's estimate and the routed result here as well, so that
+loss was never the full reroute's: the changed nets route longer than their estimate, and the threshold swap recovers it.
+
+``signoff run signoff/pwe.toml --only slack,electrical,routing`` on that database, with fill, final database and GDS written
+by the flow's scripts:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 615 s
+           fail pending/slew/*: nothing fails under the pending row pwe:electrical:slew/*: remove the row
+   FAIL  slack        42 of 43 items passed, 617 s
+           fail pending/hold/*/FF: nothing fails under the pending row pwe:slack:hold/*/FF: remove the row
+   FAIL  routing      6 of 7 items passed, 867 s
+           fail pending/rules/Metal_Spacing/*: nothing fails under the pending row pwe:routing:rules/Metal_Spacing/*: remove the row
+   figures: wire_length_um=7.8633e+05 period_ns=0.909 setup_slack_ns=0.005357 hold_slack_ns=0.002442
+
+Nothing failed under the three rows, so they left signoff/pending (commit 4041720).
+
+**Notch markers.** The keep-out band one pitch wide joined the notch's obstruction and was itself wider than the minimum width,
+and M4 to M7 give a shape wider than their minimum width 0.072 um of spacing: the release run's wires ended 0.061 um (M4) and
+0.013 um (M2) from it. The floorplan now obstructs each routing layer with a strip of its minimum width one pitch outside the
+notch, along the west and south edges, apart from the notch's own obstruction; a wire that keeps the minimum spacing from the
+strip stands at least a pitch plus that spacing (0.072 um or more) from the notch, and the gap is too narrow for a wire.
+``make check-floorplan`` checks the notch and both strips on every routing layer, and fails on tests/cases/missing_strip.tcl,
+which removes M4's west strip. This needs a new floorplan, so only the release run below tests it.
