@@ -628,6 +628,23 @@ by the flow's scripts:
 
 Nothing failed under the three rows, so they left signoff/pending (commit 4041720).
 
+The whole sign-off then ran on the same layout (``signoff run signoff/pwe.toml -j 4`` with the pending list of 4041720, in a
+clean checkout of that commit whose build folder held only the release run's synthesized netlist and this repaired database):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 651 s
+   PASS  electrical   13 of 13 items passed, 641 s
+   PASS  routing      6 of 6 items passed, 1782 s
+   PASS  gatesim      24 of 24 items passed, 1983 s
+   PASS  drc          3 of 3 items passed, 2546 s
+   PASS  mutants      2 of 2 items passed, 2632 s
+   SIGNOFF PASS pwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup in ``func`` +5.4 ps at SS, +129.8 ps at TT, +197.0 ps at FF; hold +7.0, +8.8 and +2.4 ps; ``shift`` setup +7.71 ns at
+SS; IR drop 2.10% (14.7 mV); 95.4 mW; 99,464 placed cells; no router marker and no DRC violation. That layout is not the
+release: its floorplan predates the notch strips, and its stages up to detailed routing ran on the files of 5495a82.
+
 **Notch markers.** The keep-out band one pitch wide joined the notch's obstruction and was itself wider than the minimum width,
 and M4 to M7 give a shape wider than their minimum width 0.072 um of spacing: the release run's wires ended 0.061 um (M4) and
 0.013 um (M2) from it. The floorplan now obstructs each routing layer with a strip of its minimum width one pitch outside the

@@ -53,3 +53,4 @@ release_run_f1a4060_eco_route,eco,-61.1,-1883.2,2.8,,3,,closure.rst
 release_run_f1a4060_swap,eco,5.3,0.0,2.8,,3,,closure.rst
 release_run_f1a4060_signoff,signoff,5.9,,-4.1,,3,13962.8,closure.rst
 release_run_routed_incremental_repair,eco,5.4,0.0,2.4,,0,,closure.rst
+release_run_routed_incremental_repair_signoff,signoff,5.4,,2.4,,0,13915.7,closure.rst
