@@ -27,6 +27,49 @@ proc report_state {label} {
 set needed [report_state Routed]
 report_check_types -max_slew -max_capacitance -violators > $out/5_3_eco_electrical_start.rpt
 
+# Find the leaves of the free clk tree, as the clock-tree stage does (flow/cts.tcl)
+proc is_tree_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name]}]
+}
+proc free_leaves {root_net} {
+  set leaves {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $iterm $x $y]
+    }
+  }
+  error "leaf [$net getName] has no driver"
+}
+
 # Record each net's pins and places
 proc net_pins {} {
   set pins {}
@@ -45,8 +88,9 @@ proc net_pins {} {
 }
 
 # Repair slew and capacitance, then setup and hold
-# Only new and resized cells may move: the others are locked while the placement is legalized, so that the few nets that
-# change are the only ones to reroute. A 30 ps setup margin was tried and gained nothing: it changed 4,321 nets, and the
+# Slew and capacitance keep a 10% margin: with 5% the release run's incremental route left 2 pins 1.2% over the limit at
+# SS behind drivers that were SLVT already. Only new and resized cells may move: the others are locked while the placement
+# is legalized, so that the few nets that change are the only ones to reroute. A 30 ps setup margin was tried and gained nothing: it changed 4,321 nets, and the
 # reroute still read -58.3 ps, which the threshold swap after it (flow/eco_route.tcl) then had to mend. A hold margin of
 # 12 ps, set while this session still chose its port reference on unloaded clock wires, doubled the hold buffers; with
 # the reference chosen on the extracted wires, this estimate and sign-off's FF hold differ by under 1 ps, and 6 ps stays.
@@ -59,7 +103,57 @@ if {$needed} {
     }
   }
   global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
+
+  # Give each SRAM a leaf of its own
+  # The clock-tree stage hangs each SRAM on the leaf nearest its clock pin, and two may share one: in the release run
+  # u_tag1 and u_bank3 shared a leaf whose driver reached them at 423 ps at SS, against 372 to 398 ps for the leaves around
+  # it, and the 49 paths from the tag into the counter select missed by up to 31.5 ps with every cell already SLVT. Each
+  # SRAM on a shared leaf moves to the leaf of the free clk tree, clocking no SRAM, whose driver is reached first among
+  # those within 15 um of its clock pin; both leaves are rerouted below. On the release run's routed database this moved
+  # u_tag1 to a leaf reached at 368.7 ps and u_bank3 to one at 366.4 ps, and the tag's clock pin from 440.6 to 381.2 ps.
+  set leaves [free_leaves [[$block findBTerm clk] getNet]]
+  set by_leaf {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend by_leaf [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set moving {}
+  dict for {leaf_name iterms} $by_leaf {
+    if {[llength $iterms] > 1} {
+      lappend moving {*}$iterms
+    }
+  }
+  foreach iterm $moving {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_arrival 1e30
+    foreach net $leaves {
+      if {[dict exists $by_leaf [$net getName]]} continue
+      lassign [leaf_driver $net] driver dx dy
+      if {abs($dx - $x) + abs($dy - $y) > 15000} continue
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      if {$arrival < $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+        set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      }
+    }
+    if {$best eq ""} {
+      error "no free leaf within 15 um of [[$iterm getInst] getName]"
+    }
+    set old_name [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $best
+    dict set by_leaf [$best getName] [list $iterm]
+    puts [format "Clocked %s from %s instead of %s, %.1f um away, driver reached at %.1f ps" [[$iterm getInst] getName] \
+      [$best getName] $old_name [expr {$best_distance / 1000.0}] $best_arrival]
+  }
+
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 6 -allow_setup_violations
   set locked {}
