@@ -652,3 +652,44 @@ notch, along the west and south edges, apart from the notch's own obstruction; a
 strip stands at least a pitch plus that spacing (0.072 um or more) from the notch, and the gap is too narrow for a wire.
 ``make check-floorplan`` checks the notch and both strips on every routing layer, and fails on tests/cases/missing_strip.tcl,
 which removes M4's west strip. This needs a new floorplan, so only the release run below tests it.
+
+The second release run
+----------------------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` in a clean checkout of eee4cd7 with an empty build folder; the commit that took
+the three rows out of signoff/pending (4041720, no flow input changed) was pulled into the checkout during global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - Result
+   * - Synthesis, floorplan
+     - 92,198 cells; starting utilization 52.8%; the notch strips in place
+   * - Clock trees
+     - setup -234.9 ps after the tree, -20.8 ps after repair; hold +8.3 ps
+   * - Global route
+     - setup -56.2 ps and hold -2.0 ps before repair, -19.3 ps and -3.5 ps after it and its reroute
+   * - Detailed route
+     - 47 minutes at 12 threads (34.5 GB); 3 markers, all on one M4 wire of net12866 that ends 0.013 um from the M4 strip
+       (x = 64.739 um, y = 163.15 um): spacing to the strip and end-of-line spacing, and 0.061 um to the notch itself
+   * - Routed repair
+     - routed and extracted: setup -37.5 ps (TNS -2,125 ps), hold -2.6 ps, 146 slew violations; 118 buffers on 80 nets, 152 cells
+       resized (115 to another threshold), 106 hold buffers; 807 nets changed, net12866 among them
+   * - Incremental route
+     - attempts 1 and 2 stopped with DRT-1231 on ``round_keys[712]/SE`` and ``axi_awaddr[7]/SE``; the third finished in 16
+       minutes (33.4 GB), no marker left
+   * - Extracted, swapped
+     - setup -68.4 ps (TNS -2,228 ps), hold +1.8 ps, 5 slew violations; 696 cells to SLVT in two passes left setup at -31.5 ps
+       (TNS -847 ps) and 2 pins 1.2% over the slew limit
+
+The strips did not stop the router from ending a wire within spacing of them on M4; the routed repair reroutes that net, and
+the markers went. All 49 endpoints that still missed were ``u_counter_cache.s3_counter_q`` and ``s3_hit_q``, from the tag
+``u_tag1``, on paths whose cells were all SLVT already. The clock-tree stage had hung ``u_tag1`` and ``u_bank3`` on one leaf:
+its driver was reached at 423 ps at SS, the leaves around it at 372 to 398 ps, and the tag's clock pin at 440.6 ps against
+329.8 ps at the capture registers. The routed repair now moves each SRAM on a shared leaf to the free leaf reached first within
+15 um of its clock pin (commit e2d92ea): timed on this run's routed database, ``u_tag1`` is then clocked at 381.2 ps and
+``u_bank3`` at 378.5 ps. The repair's slew and capacitance margin rose from 5% to 10% for the two slew pins. That commit
+changes only the routed repair, so the sign-off of this layout was stopped, the commit pulled into the same checkout, and
+``make signoff`` run again there: it restarted from the routed repair.
