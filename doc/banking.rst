@@ -151,8 +151,9 @@ Results
 -------
 
 The figures with the write registers come from the bench at RTL 4e6a503 and from the sign-off of the closure run (*Closure runs*,
-"Sign-off of the closure run", commit bb7cee5). The release run met setup at SS with +5.9 ps after its threshold swap (*Closure
-runs*, "The release run's routed repair, again").
+"Sign-off of the closure run", commit bb7cee5). The second release run met setup at SS with +5.2 ps after its threshold swap (*Closure
+runs*, "The second release run, after its SRAM clock fix"), once the routed repair had moved ``u_bank3`` and ``u_tag1`` off the
+clock leaf they shared.
 
 .. list-table::
    :header-rows: 1

@@ -190,14 +190,14 @@ The static drop limit is 3% of the supply on each rail. In a hierarchy that limi
      - Drop inside the block
      - Left for the levels above
    * - ``VDD``
-     - 2.05% (14.4 mV), at tag 1
+     - 2.05% (14.3 mV), at tag 1
      - 0.95%
    * - ``VSS``
-     - 2.10% (14.7 mV), at tag 0
-     - 0.90%
+     - 2.09% (14.7 mV), at tag 0
+     - 0.91%
 
 These figures come from the sign-off of the release run (the README names it) with the SRAMs at their estimated 3 mW (256x64) and
-1 mW (64x28). On the workload the block draws 95.4 mW at TT, of which 50.9 mW is the SRAMs and 16.7 mW the clock network.
+1 mW (64x28). On the workload the block draws 95.7 mW at TT, of which 50.9 mW is the SRAMs and 16.9 mW the clock network.
 
 Scan and test modes
 -------------------
@@ -318,7 +318,8 @@ Note the following limits of the views.
 What is not signed off
 ----------------------
 
-The block is not signed off. In the release run setup is met at every corner and DRC, LVS and IR drop pass, but hold at FF misses
-by 4.1 ps at three endpoints behind the input ``cmp_meta_data[2]``, 8 pins exceed the slew limit at SS, three router markers stand
-at the notch edge, and the starting utilization exceeds its target on the fixed outline. The README gives each with its figure
-under "What is closed and what is open". The views were built and read back from the release run's final database.
+The block is not signed off. In the release run setup, hold, slew and capacitance are met at every corner, the router left no
+marker, and DRC, LVS and IR drop pass; but 15 of the 942 registers on ``clk`` port paths are clocked more than 5% of the period
+after the registers' mean (51.9 ps at SS, in the counter cache's bank write registers), so the port budgets there rest on a wider
+skew than sign-off allows, and the starting utilization exceeds its target on the fixed outline. The README gives each with its
+figure under "What is closed and what is open". The views were built and read back from the release run's final database.

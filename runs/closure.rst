@@ -693,3 +693,51 @@ its driver was reached at 423 ps at SS, the leaves around it at 372 to 398 ps, a
 ``u_bank3`` at 378.5 ps. The repair's slew and capacitance margin rose from 5% to 10% for the two slew pins. That commit
 changes only the routed repair, so the sign-off of this layout was stopped, the commit pulled into the same checkout, and
 ``make signoff`` run again there: it restarted from the routed repair.
+
+The second release run, after its SRAM clock fix
+------------------------------------------------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` again in the same checkout, now at e2d92ea: every stage from the routed repair on
+ran anew (the build's stamps hold the content of each stage's inputs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stage
+     - Result
+   * - Routed repair
+     - ``u_bank3`` moved to ``clknet_leaf_266_clk_regs`` (driver reached at 366.4 ps) and ``u_tag1`` to
+       ``clknet_leaf_257_clk_regs`` (368.7 ps); 169 buffers on 112 nets, 118 cells resized (99 to another threshold), 99 hold
+       buffers; 803 nets changed
+   * - Incremental route
+     - attempts 1 and 2 stopped with DRT-1231 on the same two scan-enable pins as before; the third finished in 15 minutes
+       (33.7 GB), no marker left
+   * - Extracted, swapped
+     - setup -68.6 ps (TNS -1,110 ps), hold +3.0 ps, 1 slew violation; 680 cells to SLVT in two passes: setup +5.2 ps, TNS 0,
+       hold +3.0 ps, no slew or capacitance violation
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 386 s
+   PASS  slack        42 of 42 items passed, 392 s
+   PASS  gatesim      24 of 24 items passed, 432 s
+   PASS  drc          3 of 3 items passed, 760 s
+   PASS  ir           2 of 2 items passed, 872 s
+   FAIL  clocks       13 of 16 items passed, 953 s
+           fail port_skew/func/SS/clk: 0.051921 ns (at most 0.04545), u_counter_cache.bank_wdata[77]$_DFFE_PP_/CLK at 0.3782, mean 0.3263; 15 of 942 port registers over
+           fail port_skew/func/TT/clk: 0.050234 ns (at most 0.04545), u_counter_cache.bank_wdata[77]$_DFFE_PP_/CLK at 0.3012, mean 0.251; 15 of 942 port registers over
+           fail port_skew/func/FF/clk: 0.048644 ns (at most 0.04545), u_counter_cache.bank_wdata[77]$_DFFE_PP_/CLK at 0.2566, mean 0.208; 15 of 942 port registers over
+   PASS  routing      6 of 6 items passed, 1077 s
+   SIGNOFF FAIL pwe (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup in ``func`` +5.2 ps at SS, +126.8 ps at TT, +183.7 ps at FF, ``shift`` +7.77 ns; hold +11.4, +10.7 and +3.0 ps; no slew or
+capacitance violation (worst slew 317 ps at FF); no router marker, no DRC violation; IR drop VDD 2.05% (14.3 mV), VSS 2.09%
+(14.7 mV); 95.7 mW at TT; 100,729 placed cells. The one failure is the skew of port registers: ``bank_wdata[77]`` is clocked from
+``clknet_leaf_252_clk_regs``, not from either leaf that the SRAM move loaded, so the miss comes from this run's clock tree, whose
+counter-cache leaves in the short arm are reached 40 to 100 ps after the mean (the previous release run's tree kept every port
+register within 40.5 ps). It was listed in signoff/pending with its cause (commit 018164e) and ``signoff run`` repeated on the
+same layout with that list (below). The project's own checks on this final database passed: ``make check-floorplan``
+(utilization open, 52.8% at the start and 62.5% final; chains within 11.6 um of their ports; no register of another unit in the
+bank channel; every routing layer's notch strips in place), ``make slvt-share`` (7.8% of 100,729 instances), ``make scan-sim``
+(all 16 chains) and ``make reset-sim`` (four reset sequences from the unknown state, none failed).

@@ -54,3 +54,8 @@ release_run_f1a4060_swap,eco,5.3,0.0,2.8,,3,,closure.rst
 release_run_f1a4060_signoff,signoff,5.9,,-4.1,,3,13962.8,closure.rst
 release_run_routed_incremental_repair,eco,5.4,0.0,2.4,,0,,closure.rst
 release_run_routed_incremental_repair_signoff,signoff,5.4,,2.4,,0,13915.7,closure.rst
+release_run_2_eee4cd7_grt,global-route,-19.3,,-3.5,0,,,closure.rst
+release_run_2_eee4cd7_route,route,,,,,3,,closure.rst
+release_run_2_eee4cd7_eco_swap,eco,-31.5,-846.9,1.8,,0,,closure.rst
+release_run_2_e2d92ea_eco_swap,eco,5.2,0.0,3.0,,0,,closure.rst
+release_run_2_e2d92ea_signoff,signoff,5.2,,3.0,,0,14038.7,closure.rst

@@ -15,17 +15,21 @@ runs/pwe_place.png shows the placed database of the closure run, with the west p
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 has not been made. On the release run's layout `signoff run` gives SIGNOFF OPEN:
-25 checks pass, and what stays open is FF hold at three input-port endpoints (-4.1 ps), 8 slew pins at SS and 3 router markers at
-the notch edge, each listed in signoff/pending with its cause. The starting utilization target is missed on the fixed outline.
-Setup is met at every corner, and DRC, LVS, IR drop, gate simulation, coverage and mutants pass.
+The design is not signed off, and release 1.0 has not been made. On the release run's layout `make signoff` gave SIGNOFF FAIL
+with 27 checks passed and one failed: `clocks`, on the skew of 15 of the 942 registers on `clk` port paths (51.9 ps at SS
+against 45.45 ps), which the clock tree of this run left late in the counter cache. That miss is now listed in signoff/pending
+with its cause (commit 018164e), and `signoff run signoff/pwe.toml --record` on the same layout with that list gives the verdict
+recorded in runs/signoff.csv and runs/closure.rst ("The second release run, after its SRAM clock fix"). Setup, hold, slew,
+capacitance, router markers, DRC, LVS, IR drop, gate simulation, coverage and mutants all pass. The starting utilization target
+is missed on the fixed outline.
 
-The release run was built in two parts (runs/closure.rst, "The release run" and "The release run's routed repair, again").
-`make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout with an empty build folder took the design through detailed
-routing on the files of commit 5495a82. Its build folder was then copied up to the detailed route, and the same command ran in a
-clean checkout of commit f1a4060, which changes only the routed repair, from the routed repair to the final database, the GDS, the
-sign-off, the project's own checks and the views. That sign-off failed only on the FF hold miss, which was then listed in
-signoff/pending (commit 798a9dc), and `signoff run signoff/pwe.toml --record` on the same layout gave the verdict above.
+The release run was built in two parts (runs/closure.rst, "The second release run" and "The second release run, after its
+SRAM clock fix"). `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit eee4cd7 with an empty build folder
+took the design through detailed routing and a first routed repair, which left setup at -31.5 ps behind an SRAM clock leaf
+shared by two macros. Commit e2d92ea, which changes only the routed repair, was then pulled into the same checkout, and the same
+command restarted there from the routed repair through the final database, the GDS, the sign-off, the project's own checks and
+the views. Before that, the same routed repair on the previous release run's routed database gave SIGNOFF PASS (runs/closure.rst,
+"Port reference, incremental reroute and the notch strips"); that layout predates the notch strips and is not the release.
 
 Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-only SRAM views and are estimates.
@@ -35,31 +39,30 @@ propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-on
 | Counter-hit latency | at most 5 cycles | 5 | met |
 | Sustained throughput | cycles per sector x engines at most 12 | 5.513 x 2 = 11.0 (`test=workload`) | met |
 | Throughput, one sector per block | same limit | 5.702 x 2 = 11.4 (`test=compressed`) | met |
-| Bench | every run passes | 12 of 12 on the RTL, and 24 of 24 on both netlists from zeros, ones and three random starts | met |
+| Bench | every run passes | 16 of 16 bench items in sign-off, and 24 of 24 on both netlists from zeros, ones and three random starts | met |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | met; survivors listed |
 | Synthesized cells | about 50,000 planned | 92,198 (sign-off counts 92,189) | over plan, see Sizing |
-| Placed cells | | 100,106 | |
+| Placed cells | | 100,729 | |
 | Die area | 45,349 to 45,350 um2 | 45,349.6 um2, the 194.40 x 233.28 um box with the notch blocked | met |
-| Utilization | 46% of the free area of the L at the start | 52.8% at the start, 62.1% final (`make check-floorplan`) | missed, in signoff/pending |
-| SLVT share | at most 25% | 6.8% of 100,106 instances (`make slvt-share`) | met |
-| Scan | chains end within about 30 um of their ports, every chain shifts | within 5.4 um; all 16 chains shift clean (`make scan-sim`) | met |
+| Utilization | 46% of the free area of the L at the start | 52.8% at the start, 62.5% final (`make check-floorplan`) | missed, in signoff/pending |
+| SLVT share | at most 25% | 7.8% of 100,729 instances (`make slvt-share`) | met |
+| Scan | chains end within about 30 um of their ports, every chain shifts | within 11.6 um; all 16 chains shift clean (`make scan-sim`) | met |
 | Bank channel | counter cache only, density limited | no register of another unit | met |
-| Reset | no control output unknown after reset | none (`make reset-sim` on the final netlist) | met |
-| Core clock, setup | 909 ps | `func` +5.9 ps at SS, +142.1 ps at TT, +206.8 ps at FF; `shift` +7.72 ns at SS | met |
-| Hold | 8 ps uncertainty | +13.6 ps at SS, +7.9 ps at TT, -4.1 ps at FF (3 input-port endpoints) | missed at FF, in signoff/pending |
-| Slew and capacitance | Liberty's limits | 8 pins over 320 ps at SS (worst 357 ps), none at TT and FF; no capacitance violation | missed, in signoff/pending |
-| Static IR drop | at most 3% per rail | VDD 2.05% (14.4 mV), VSS 2.10% (14.7 mV) | met |
-| Power | | 95.4 mW at TT on the workload (SRAMs 50.9 mW, clock 16.7 mW, leakage 1.3 mW) | reported |
-| Router markers | none | 3, between wires and the notch obstruction | missed, in signoff/pending |
+| Reset | no control output unknown after reset | none (`make reset-sim` on the final netlist, four reset sequences) | met |
+| Core clock, setup | 909 ps | `func` +5.2 ps at SS, +126.8 ps at TT, +183.7 ps at FF; `shift` +7.77 ns at SS | met |
+| Hold | 8 ps uncertainty | +11.4 ps at SS, +10.7 ps at TT, +3.0 ps at FF | met |
+| Slew and capacitance | Liberty's limits | no pin over at any corner (worst slew 317 ps at FF against 320) | met |
+| Clock skew at port registers | 5% of the period (45.45 ps) | 51.9 ps at SS, 15 of 942 `clk` port registers over | missed, in signoff/pending |
+| Static IR drop | at most 3% per rail | VDD 2.05% (14.3 mV), VSS 2.09% (14.7 mV) | met |
+| Power | | 95.7 mW at TT on the workload (SRAMs 50.9 mW, clock 16.9 mW, leakage 1.3 mW) | reported |
+| Router markers | none | none | met |
 | DRC | no class beyond a stock block's | none | met |
 | LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `clocks` only, 27 checks passed | not signed off |
 
-Every figure above comes from the release run: the sign-off's own figures (runs/signoff.csv), its bench, and the project's checks
-run by `make signoff` on the final layout. The release run's first routed repair wrote its database after extraction, which drops
-the router's patches, and its sign-off failed on routing, DRC and LVS for that reason; the routed repair now writes the database
-first and applies its threshold swaps to it.
+Every figure above comes from the release run: the sign-off's own figures, its bench, and the project's checks run by
+`make signoff` on the final layout.
 
 ## RTL freeze and later changes
 
@@ -78,29 +81,41 @@ self-checking testbench (doc/verification.rst), constraints for `func` and `shif
 routing, the repair on the routed database and fill, the hand-off views (`make views`) and the integration notes (doc/integration.rst,
 doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-block surface included (5.702 x 2 = 11.4 against 12), and
 coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
-(`test=resets` fails on the outcome again, and passes). In the release run setup is met at every corner, every bench run passes
-on both netlists from zeros, ones and random starts, the scan chains end within 5.4 um of their ports (so `scan_out[0]` meets its
-budget), and DRC, LVS, IR drop, power, clocks, constraints, crossings, equivalence and the macros pass.
+(`test=resets` fails on the outcome again, and passes). In the release run setup and hold are met at every corner, no pin exceeds
+the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones and random
+starts, the scan chains end within 11.6 um of their ports, and DRC, LVS, IR drop, power, constraints, crossings, equivalence and
+the macros pass.
+
+Closed since the previous release run, each at its cause (runs/closure.rst, "Port reference, incremental reroute and the notch
+strips" and the two sections on the second release run):
+
+* FF hold on port paths: the flow read its constraints before the parasitics, so the port budgets' reference register was chosen
+  on unloaded clock wires; the routed repair and global route now read them after the parasitics, and the hold margin went back
+  from 12 to 6 ps.
+* The routed repair no longer routes the whole design: extraction runs in a session of its own, so the repaired database keeps the
+  router's patches, and only the changed nets (and any net the first route left a marker on) are routed again. When the router
+  stops on a kept pin without an access point (DRT-1231, twice in each run so far), flow/eco_route.sh routes that pin's net anew
+  and tries again; after four stops it would route the whole design.
+* Slew: drivers of pins over the limit after the route are swapped to SLVT, and the repair keeps a 10% margin.
+* Router markers at the notch: the keep-out is now a minimum-width strip one pitch outside the notch, apart from the notch's own
+  obstruction. The first route of the release run still left 3 markers on one M4 wire ending 0.013 um from the strip; the routed
+  repair reroutes that net and none were left.
+* SRAMs sharing a clock leaf: the routed repair moves each to the earliest free leaf within 15 um of its clock pin, which took the
+  tag `u_tag1` from 440.6 to 381.2 ps and closed setup on its 49 paths into the counter select.
 
 Open, in the order in which they should be taken:
 
-* Hold at FF: -4.1 ps on three endpoints behind `cmp_meta_data[2]` (into `u_ingress.meta_data_q`). Their capture register's clock
-  leaf arrives 67 ps after the register that sign-off starts the port budget from, which the flow's port constraints do not model,
-  so the routed repair's 12 ps hold margin did not reach them. The flow should time input ports against the same reference, or
-  the routed repair should take the sign-off's hold report as its list.
-* Router markers at the notch edge: every detailed route of the release run left 3 spacing markers between wires and the notch
-  obstruction (M2 and M4 at x = 64.75 um). The router gives the obstruction a wide shape's spacing (0.072 um), and the block's
-  obstructions take no design-rule width. The wires stand 0.109 um from the notch edge itself, more than that spacing, so the
-  markers lie against the floorplan's one-pitch keep-out band. Splitting the band into a minimum-width obstruction of its own,
-  apart from the notch obstruction, would let the router judge it as narrow; that changes the floorplan and has not been tried.
-* Slew: 8 pins over 320 ps at SS after the routed repair's reroute (worst 357 ps); the repair sees them only at its estimate.
-* The reroute after the routed repair takes setup back to about -60 ps, and the threshold swap recovers it (964 cells to SLVT).
-  A 30 ps setup margin in the repair did not help.
+* Clock skew at port registers: 15 of the 942 registers on `clk` port paths arrive more than 5% of the period after the mean
+  (worst `u_counter_cache.bank_wdata[77]`, 51.9 ps at SS). The clock tree of the release run reaches the counter cache's leaves in
+  the short arm 40 to 100 ps after the mean; the previous tree of the same RTL kept every port register within 40.5 ps. Listed in
+  signoff/pending. The cure belongs in the clock-tree stage (balance those leaves, or give the port registers leaves near the
+  mean), which needs a new run from the clock trees.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
-* The routed repair routes the whole design again from its guides. With the routed nets' guides cleared, the router took only the
-  changed nets, but grew to 28.9 GB at 6 threads within a fifth of its first pass, so the incremental route is not met.
+* The release run is in two parts, not one `make signoff` from a clean checkout: the routed repair changed after the first part.
+* The router's DRT-1231 stops cost about seven minutes each in the routed repair; the clock-tree stage still lets two SRAMs share a
+  leaf, which the routed repair then corrects.
 * Synthesis does not repeat its net names exactly from run to run (same cells and area), which changes the global placement.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
@@ -137,7 +152,7 @@ checks them.
 | `make model` | the two Murphi models, with the prefetch's fill registers (outside CI, about 10 minutes) |
 | `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
-| `make eco` | repairs slew, capacitance, setup and hold on the extracted routed database, routes the design again when it changed a net, and swaps the cells of paths still within 5 ps of missing setup to SLVT (in the chain to the final database) |
+| `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
 | `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed (seconds; in CI) |
