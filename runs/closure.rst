@@ -741,3 +741,15 @@ same layout with that list (below). The project's own checks on this final datab
 (utilization open, 52.8% at the start and 62.5% final; chains within 11.6 um of their ports; no register of another unit in the
 bank channel; every routing layer's notch strips in place), ``make slvt-share`` (7.8% of 100,729 instances), ``make scan-sim``
 (all 16 chains) and ``make reset-sim`` (four reset sequences from the unknown state, none failed).
+
+``signoff run signoff/pwe.toml --record -j 8`` on the same layout with the pending list of 018164e:
+
+.. code-block:: text
+
+   OPEN  clocks       13 of 16 items passed, 1123 s
+           fail port_skew/func/SS/clk: 0.051921 ns (at most 0.04545), u_counter_cache.bank_wdata[77]$_DFFE_PP_/CLK at 0.3782, mean 0.3263; 15 of 942 port registers over [open: ...]
+   PASS  routing      6 of 6 items passed, 1240 s
+   PASS  drc          3 of 3 items passed, 1270 s
+   SIGNOFF OPEN pwe (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv.

@@ -18,8 +18,8 @@ runs/pwe_place.png shows the placed database of the closure run, with the west p
 The design is not signed off, and release 1.0 has not been made. On the release run's layout `make signoff` gave SIGNOFF FAIL
 with 27 checks passed and one failed: `clocks`, on the skew of 15 of the 942 registers on `clk` port paths (51.9 ps at SS
 against 45.45 ps), which the clock tree of this run left late in the counter cache. That miss is now listed in signoff/pending
-with its cause (commit 018164e), and `signoff run signoff/pwe.toml --record` on the same layout with that list gives the verdict
-recorded in runs/signoff.csv and runs/closure.rst ("The second release run, after its SRAM clock fix"). Setup, hold, slew,
+with its cause (commit 018164e), and `signoff run signoff/pwe.toml --record` on the same layout with that list gave SIGNOFF
+OPEN, 27 passed, open: clocks (runs/signoff.csv; runs/closure.rst, "The second release run, after its SRAM clock fix"). Setup, hold, slew,
 capacitance, router markers, DRC, LVS, IR drop, gate simulation, coverage and mutants all pass. The starting utilization target
 is missed on the fixed outline.
 
@@ -59,7 +59,7 @@ propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-on
 | Router markers | none | none | met |
 | DRC | no class beyond a stock block's | none | met |
 | LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `clocks` only, 27 checks passed | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `clocks` only, 27 checks passed; SIGNOFF OPEN with the skew listed | not signed off |
 
 Every figure above comes from the release run: the sign-off's own figures, its bench, and the project's checks run by
 `make signoff` on the final layout.
