@@ -585,7 +585,8 @@ the reference was wrong, goes back to 6 ps.
 
 **The reroute.** The repair's database had been written after extraction, which drops the router's patches. Routing only the
 changed nets on such a database met 1.6 million markers against the kept wires, and the stage removed every wire and routed the
-whole design again. With the patches kept, the router's first pass below ended with 3,282 markers. Extraction now runs in a session of its own (flow/eco_extract.tcl); the repair reads
+whole design again. With the patches kept, the router's first pass below ended with 3,282 markers. Extraction now runs in a
+session of its own (flow/eco_extract.tcl); the repair reads
 its SPEF into a fresh copy of the routed database, removes only the wires of the nets it changed (and of any net that the first
 route left a marker on), and the router routes those beside the kept wires. Tested on the release run's routed database:
 
