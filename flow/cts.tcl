@@ -76,8 +76,12 @@ if {![llength $leaves]} {
   error "no leaf of the free clk tree was found"
 }
 
-# Hang each SRAM on the nearest leaf
-# The leaf whose driver is nearest to the SRAM's clock pin takes it, so the SRAM is clocked with the registers around it.
+# Give each SRAM a clock buffer of its own
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from that buffer's input and placed beside it, so
+# that the SRAM is clocked with the registers around it without loading their leaf. Hung on the leaf itself, as before,
+# the SRAM clock pin made the leaf late: in the second release run leaf 258, with u_tag1 and u_bank3 on it, reached its
+# registers 117.8 ps after the mean at this stage's estimate, and its port registers were still 53.9 ps late at sign-off.
+set sram_index 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -88,21 +92,166 @@ foreach iterm $sram_clock_pins {
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
-          set best $net
+          set best $driver
           set best_distance $distance
         }
       }
     }
   }
-  $iterm connect $best
-  puts [format "Clocked %s from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  set leaf_buffer [$best getInst]
+  set feed ""
+  foreach pin [$leaf_buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      set feed [$pin getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  lassign [$leaf_buffer getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setOrient [$leaf_buffer getOrient]
+  $buffer setPlacementStatus PLACED
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $feed
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  puts [format "Clocked %s from %s, a copy of %s fed from %s, %.1f um away" [[$iterm getInst] getName] [$buffer getName] \
+    [$leaf_buffer getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+  incr sram_index
 }
+
+# Move each branch buffer to its leaves
+# The tree builder lays its H-tree over the bounding box, and the branch points that fall in the notch are legalized to
+# the notch edge or to the west edge of the short arm: in the second release run the buffers feeding the leaves at the
+# arm's north end stood 70 to 100 um south of them, each driving nine leaf buffers over one long wire, and those leaves
+# reached their registers up to 54 ps after the mean at sign-off (15 port registers over the 45.45 ps port skew limit).
+# A buffer that feeds leaf buffers and stands more than 40 um from their centroid moves to it, so that the long wire
+# carries one buffer input instead of nine; legalization below finds it a site.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set branch_buffers {}
+foreach net $leaves {
+  set branch [net_driver_inst [input_net [net_driver_inst $net]]]
+  if {$branch ne "NULL" && [is_tree_buffer $branch]} {
+    dict set branch_buffers [$branch getName] $branch
+  }
+}
+set moved_branches 0
+dict for {name branch} $branch_buffers {
+  set sx 0
+  set sy 0
+  set loads 0
+  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr sx $lx
+      incr sy $ly
+      incr loads
+    }
+  }
+  lassign [$branch getLocation] bx by
+  set cx [expr {$sx / $loads}]
+  set cy [expr {$sy / $loads}]
+  set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+  if {$distance > 40000} {
+    $branch setLocation $cx $cy
+    incr moved_branches
+    puts [format "Moved %s %.1f um to the centroid of its %d loads at %.1f %.1f um" $name [expr {$distance / 1000.0}] \
+      $loads [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+  }
+}
+puts "Moved $moved_branches of [dict size $branch_buffers] branch buffers to their leaves"
 
 # Join the new cells' supplies and legalize
 global_connect
 estimate_parasitics -placement
 detailed_placement
+
+# Speed up the late leaves
+# The drivers of a branch whose leaves are still late on average, and then the leaf buffers still late, are swapped to
+# their SLVT flavour, which has the same footprint and needs no placement. Port budgets are read after this, so the
+# arrivals are measured here on propagated clocks with the budgets still counting from the clock.
+source flow/port_registers.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_names [port_register_names]
+report_port_skew "Port skew after the tree" slow $port_names
+report_port_skew "Port skew after the tree" fast $port_names
+
+# {leaf net name: worst offset of its registers from the mean at the slow corner, in ps}
+proc leaf_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set offset [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
+    if {![dict exists $offsets $net] || $offset > [dict get $offsets $net]} {
+      dict set offsets $net $offset
+    }
+  }
+  return $offsets
+}
+proc swap_to_slvt {inst} {
+  set db [ord::get_db]
+  if {[regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster] && [$db findMaster $faster] ne "NULL"} {
+    $inst swapMaster [$db findMaster $faster]
+    return 1
+  }
+  return 0
+}
+set late_bound 20
+set offsets [leaf_offsets]
+set by_branch {}
+foreach net $leaves {
+  set name [$net getName]
+  if {![dict exists $offsets $name]} continue
+  set leaf_buffer [net_driver_inst $net]
+  set branch_buffer [net_driver_inst [input_net $leaf_buffer]]
+  if {$branch_buffer ne "NULL" && [is_tree_buffer $branch_buffer]} {
+    dict lappend by_branch [$branch_buffer getName] [dict get $offsets $name]
+  }
+}
+set swapped_branches 0
+dict for {name values} $by_branch {
+  if {[tcl::mathop::+ {*}$values] / [llength $values] > $late_bound} {
+    incr swapped_branches [swap_to_slvt [$block findInst $name]]
+  }
+}
+# A swap drops the estimated wires of the nets on the cell, so they are estimated again before each measure.
+estimate_parasitics -placement
+set offsets [leaf_offsets]
+set swapped_leaves 0
+foreach net $leaves {
+  set name [$net getName]
+  if {[dict exists $offsets $name] && [dict get $offsets $name] > $late_bound} {
+    incr swapped_leaves [swap_to_slvt [net_driver_inst $net]]
+  }
+}
+estimate_parasitics -placement
+puts "Swapped to SLVT: $swapped_branches branch buffers whose leaves were on average over $late_bound ps late, $swapped_leaves leaf buffers still over"
+report_port_skew "Port skew after the swaps" slow $port_names
+report_port_skew "Port skew after the swaps" fast $port_names
 
 # Read the port budgets against the built trees
 # With the tree built, each port delay counts from the registers' mean clock arrival at every corner.
@@ -112,6 +261,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
+report_port_skew "Port skew with the port budgets" slow $port_names
+report_port_skew "Port skew with the port budgets" fast $port_names
 
 # Repair setup, then hold
 # Hold is repaired at the fast corner with a margin that stands in for the routed wire and the difference between the

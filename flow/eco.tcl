@@ -25,6 +25,10 @@ proc report_state {label} {
   return [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $slew > 0 || $cap > 0}]
 }
 set needed [report_state Routed]
+source flow/port_registers.tcl
+set port_names [port_register_names]
+report_port_skew "Port skew, routed" slow $port_names
+report_port_skew "Port skew, routed" fast $port_names
 report_check_types -max_slew -max_capacitance -violators > $out/5_3_eco_electrical_start.rpt
 
 # Find the leaves of the free clk tree, as the clock-tree stage does (flow/cts.tcl)

@@ -46,7 +46,7 @@ $(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp flow/global_place.tcl flow/scan.
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp flow/place.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/place.stamp flow/cts.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/place.stamp flow/cts.tcl flow/port_registers.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
@@ -55,7 +55,7 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/eco.stamp flow/fill.tcl $(FLOW_KIT) FORCE
@@ -97,7 +97,7 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/4_global.odb
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/4_place.odb
 	@echo "Building the clock trees and repairing setup and hold"
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/5_cts.log 2>&1 || { tail -20 $(FLOW_OUT)/5_cts.log; exit 1; }
-	@grep -E "^(Setup|After repair)" $(FLOW_OUT)/5_cts.log
+	@grep -E "^(Setup|After repair|Port skew with the port)" $(FLOW_OUT)/5_cts.log
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp | $(FLOW_OUT)/5_cts.odb
 	@echo "Routing globally and repairing against the routed estimate"
