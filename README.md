@@ -17,7 +17,7 @@ runs/pwe_place.png shows the placed database of the closure run, with the west p
 
 The design is not signed off, and release 1.0 has not been made. On the release run's layout `make signoff` gave SIGNOFF FAIL
 with 27 checks passed and one failed: `clocks`, on the skew of 15 of the 942 registers on `clk` port paths (51.9 ps at SS
-against 45.45 ps), which the clock tree of this run left late in the counter cache. That miss is now listed in signoff/pending
+against 45.45 ps), which the clock tree of this run left late in the counter cache. That miss was listed in signoff/pending
 with its cause (commit 018164e), and `signoff run signoff/pwe.toml --record` on the same layout with that list gave SIGNOFF
 OPEN, 27 passed, open: clocks (runs/signoff.csv; runs/closure.rst, "The second release run, after its SRAM clock fix"). Setup, hold, slew,
 capacitance, router markers, DRC, LVS, IR drop, gate simulation, coverage and mutants all pass. The starting utilization target
@@ -106,16 +106,18 @@ strips" and the two sections on the second release run):
 Open, in the order in which they should be taken:
 
 * Clock skew at port registers: 15 of the 942 registers on `clk` port paths arrive more than 5% of the period after the mean
-  (worst `u_counter_cache.bank_wdata[77]`, 51.9 ps at SS). The clock tree of the release run reaches the counter cache's leaves in
-  the short arm 40 to 100 ps after the mean; the previous tree of the same RTL kept every port register within 40.5 ps. Listed in
-  signoff/pending. The cure belongs in the clock-tree stage (balance those leaves, or give the port registers leaves near the
-  mean), which needs a new run from the clock trees.
+  (worst `u_counter_cache.bank_wdata[77]`, 51.9 ps at SS). Read on the release run's databases, the cause is the clock tree:
+  the branch buffers of the short arm's north end stood at the notch edge 45 to 100 um from their leaves, and the SRAM clock
+  pins loaded two leaves. The clock-tree stage now gives each SRAM a clock buffer of its own, moves such branch buffers to their
+  leaves and swaps late branches and leaves to SLVT; on the release run's placement that took the port registers' worst offset
+  at the stage's estimate from +117.8 to +20.6 ps at SS (runs/closure.rst, "Port-register skew at its cause"). The release
+  figures above predate that change; the miss is no longer in signoff/pending, so sign-off of the release layout as it stands
+  would fail on it, and a full run with the new clock trees is needed to close it.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
 * The release run is in two parts, not one `make signoff` from a clean checkout: the routed repair changed after the first part.
-* The router's DRT-1231 stops cost about seven minutes each in the routed repair; the clock-tree stage still lets two SRAMs share a
-  leaf, which the routed repair then corrects.
+* The router's DRT-1231 stops cost about seven minutes each in the routed repair.
 * Synthesis does not repeat its net names exactly from run to run (same cells and area), which changes the global placement.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
