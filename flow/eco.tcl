@@ -157,49 +157,66 @@ if {$needed} {
       [$best getName] $old_name [expr {$best_distance / 1000.0}] $best_arrival]
   }
 
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 6 -allow_setup_violations
-  # Split the long wires behind SRAM outputs on missing read paths
+  # Find the long wires behind SRAM outputs on missing read paths
   # In the run of 13658dc the read path from the tag u_tag1 into u_counter_cache.s3_hit_q missed setup by 24.1 ps after the
   # repair and the threshold swap, with every cell SLVT: 103.2 ps of it was the routed wire from rd_out[15] (34.5 fF) to its
   # first gate, which the repair had left as it was. Clocking the tag earlier or the capture register later gained too
   # little (no clock net near the tag reached 20 ps before its own; no leaf within 15 um of s3_hit_q reached the 34 ps later
   # that the miss and the reroute's drift asked for). Each SRAM output on a path that misses at the routed estimate, whose
   # wire to its latest load takes more than 40 ps, gets an SLVT buffer halfway to its loads, so that each half carries about
-  # a quarter of the wire's delay. This runs after the repair, which would otherwise judge the new buffer on the estimate.
-  set split 0
+  # a quarter of the wire's delay. The outputs are chosen here, on the routed wires; the buffers go in after the repair,
+  # which would otherwise judge them on the estimate, and whose estimate already passes these paths.
+  set long_outputs {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slack_max] >= 0} continue
+      set slack [get_property $pin slack_max]
+      if {$slack >= 0} continue
       set wire 0
-      set sx 0
-      set sy 0
-      set loads 0
       foreach load [[$iterm getNet] getITerms] {
         if {![$load isInputSignal]} continue
         set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
         foreach edge {rise fall} {
           set wire [expr {max($wire, [get_property $load_pin arrival_max_$edge] - [get_property $pin arrival_max_$edge])}]
         }
+      }
+      if {$wire > 40} {
+        lappend long_outputs [list $iterm $wire $slack]
+      }
+    }
+  }
+
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 6 -allow_setup_violations
+  # Split the long wires found above
+  set split 0
+  foreach entry $long_outputs {
+    lassign $entry iterm wire slack
+    set inst [$iterm getInst]
+    set sx 0
+    set sy 0
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
         lassign [$load getAvgXY] found lx ly
         set sx [expr {$sx + $lx}]
         set sy [expr {$sy + $ly}]
         incr loads
       }
-      if {!$loads || $wire <= 40} continue
-      lassign [$iterm getAvgXY] found px py
-      set x [expr {($px + $sx / $loads) / 2000.0}]
-      set y [expr {($py + $sy / $loads) / 2000.0}]
-      insert_buffer -net [get_nets -of_objects $pin] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
-        -buffer_name sram_split_$split -net_name sram_split_net_$split
-      puts [format "Split the wire behind %s/%s (%.1f ps to its latest load, slack %.1f ps) at %.1f %.1f um" [$inst getName] \
-        [[$iterm getMTerm] getName] $wire [get_property $pin slack_max] $x $y]
-      incr split
     }
+    if {!$loads} continue
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {($px + $sx / $loads) / 2000.0}]
+    set y [expr {($py + $sy / $loads) / 2000.0}]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name sram_split_$split -net_name sram_split_net_$split
+    puts [format "Split the wire behind %s/%s (%.1f ps to its latest load, slack %.1f ps on the routed wires) at %.1f %.1f um" \
+      [$inst getName] [[$iterm getMTerm] getName] $wire $slack $x $y]
+    incr split
   }
   puts "Split $split SRAM output wires"
 
