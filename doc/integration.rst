@@ -31,8 +31,8 @@ Clocks
 
 The two clocks are asynchronous, and you may drive them from unrelated sources. Every signal that crosses between them goes through a
 two-flop synchronizer or is held stable under a synchronized handshake, so the constraints bound each crossing to one core period
-without the clock trees and drop its hold check. Both trees are built inside the block and the SRAM clock pins hang on the register
-tree. The uncertainty is 27 ps for setup and 8 ps for hold on both clocks.
+without the clock trees and drop its hold check. Both trees are built inside the block, and each SRAM clock pin hangs on a buffer of
+its own at the leaf level of the register tree. The uncertainty is 27 ps for setup and 8 ps for hold on both clocks.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The timing models carry the
 insertion delay of each tree in their arcs, and the written constraints name the register whose arrival is nearest the mean at SS

@@ -155,7 +155,7 @@ checks them.
 | `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
 | `make cts` | builds the clock trees, gives each SRAM a clock buffer of its own at leaf level, moves each branch buffer standing over 40 um from its leaves to their centroid, swaps late branches and leaves to SLVT, prints the port registers' offsets from the mean clock arrival, and repairs setup and hold |
-| `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
+| `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, splits with an SLVT buffer each SRAM output wire over 40 ps on a path that misses on the routed wires, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
 | `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed (seconds; in CI) |
