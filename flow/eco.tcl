@@ -162,9 +162,11 @@ if {$needed} {
   # repair and the threshold swap, with every cell SLVT: 103.2 ps of it was the routed wire from rd_out[15] (34.5 fF) to its
   # first gate, which the repair had left as it was. Clocking the tag earlier or the capture register later gained too
   # little (no clock net near the tag reached 20 ps before its own; no leaf within 15 um of s3_hit_q reached the 34 ps later
-  # that the miss and the reroute's drift asked for). Each SRAM output on a path that misses at the routed estimate, whose
-  # wire to its latest load takes more than 40 ps, gets an SLVT buffer halfway to its loads, so that each half carries about
-  # a quarter of the wire's delay. The outputs are chosen here, on the routed wires; the buffers go in after the repair,
+  # that the miss and the reroute's drift asked for). Each SRAM output on a path within 25 ps of missing on the routed
+  # wires, whose wire to its latest load takes more than 50 ps, gets an SLVT buffer halfway to its loads, so that each half
+  # carries about a quarter of the wire's delay. Splitting only the outputs that missed there (three of u_tag1's) left the
+  # next one, rd_out[12] with 76.2 ps of wire, 5.7 ps short after the reroute and the swap: the repair and the reroute take
+  # 10 to 20 ps from these paths. The outputs are chosen here, on the routed wires; the buffers go in after the repair,
   # which would otherwise judge them on the estimate, and whose estimate already passes these paths.
   set long_outputs {}
   foreach inst [$block getInsts] {
@@ -173,7 +175,7 @@ if {$needed} {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set slack [get_property $pin slack_max]
-      if {$slack >= 0} continue
+      if {$slack >= 25} continue
       set wire 0
       foreach load [[$iterm getNet] getITerms] {
         if {![$load isInputSignal]} continue
@@ -182,7 +184,7 @@ if {$needed} {
           set wire [expr {max($wire, [get_property $load_pin arrival_max_$edge] - [get_property $pin arrival_max_$edge])}]
         }
       }
-      if {$wire > 40} {
+      if {$wire > 50} {
         lappend long_outputs [list $iterm $wire $slack]
       }
     }
