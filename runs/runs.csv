@@ -59,3 +59,8 @@ release_run_2_eee4cd7_route,route,,,,,3,,closure.rst
 release_run_2_eee4cd7_eco_swap,eco,-31.5,-846.9,1.8,,0,,closure.rst
 release_run_2_e2d92ea_eco_swap,eco,5.2,0.0,3.0,,0,,closure.rst
 release_run_2_e2d92ea_signoff,signoff,5.2,,3.0,,0,14038.7,closure.rst
+release_run_3_13658dc_cts,cts,0.0,,9.0,,,,closure.rst
+release_run_3_13658dc_grt,grt,-27.8,-1113.2,-6.1,0,,,closure.rst
+release_run_3_13658dc_signoff,signoff,-24.1,-24.1,4.1,,0,14015.9,closure.rst
+release_run_3_dd814d7_eco_swap,eco,-5.7,-5.7,4.1,,0,,closure.rst
+release_run_3_dd814d7_signoff,signoff,-5.7,-5.7,4.1,,0,,closure.rst

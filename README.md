@@ -15,21 +15,21 @@ runs/pwe_place.png shows the placed database of the closure run, with the west p
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 has not been made. On the release run's layout `make signoff` gave SIGNOFF FAIL
-with 27 checks passed and one failed: `clocks`, on the skew of 15 of the 942 registers on `clk` port paths (51.9 ps at SS
-against 45.45 ps), which the clock tree of this run left late in the counter cache. That miss was listed in signoff/pending
-with its cause (commit 018164e), and `signoff run signoff/pwe.toml --record` on the same layout with that list gave SIGNOFF
-OPEN, 27 passed, open: clocks (runs/signoff.csv; runs/closure.rst, "The second release run, after its SRAM clock fix"). Setup, hold, slew,
-capacitance, router markers, DRC, LVS, IR drop, gate simulation, coverage and mutants all pass. The starting utilization target
-is missed on the fixed outline.
+The design is not signed off, and release 1.0 has not been made. On the third release run's layout `make signoff` gave SIGNOFF
+FAIL with 27 checks passed and one failed: `slack`, on one setup endpoint in `func` at SS, -5.7 ps on the read path from the
+tag `u_tag1` (`rd_out[12]`) into `u_counter_cache.s3_hit_q`. The port skew that the second release run missed now passes at every
+corner (33.7 ps at SS against 45.45 ps), after the clock-tree changes that runs/closure.rst, "Port-register skew at its cause",
+describes. The setup miss is listed in signoff/pending with its cause; `signoff run` was not repeated on this layout with that
+row. Hold, slew, capacitance, clocks, router markers, DRC, LVS, IR drop, gate simulation, coverage and mutants all pass. The
+starting utilization target is missed on the fixed outline.
 
-The release run was built in two parts (runs/closure.rst, "The second release run" and "The second release run, after its
-SRAM clock fix"). `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit eee4cd7 with an empty build folder
-took the design through detailed routing and a first routed repair, which left setup at -31.5 ps behind an SRAM clock leaf
-shared by two macros. Commit e2d92ea, which changes only the routed repair, was then pulled into the same checkout, and the same
+The third release run was built in two parts (runs/closure.rst, "The third release run" and "The third release run, after the
+wire split"). `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit 13658dc with an empty build folder took the
+design through every stage and the sign-off (SIGNOFF FAIL on setup, -24.1 ps on one endpoint behind 103.2 ps of wire from the
+tag's `rd_out[15]`; every other check passed). Commit dd814d7, which changes only the routed repair (an SLVT buffer halfway along
+each SRAM output wire over 40 ps on a path that misses on the routed wires), was then pulled into the same checkout, and the same
 command restarted there from the routed repair through the final database, the GDS, the sign-off, the project's own checks and
-the views. Before that, the same routed repair on the previous release run's routed database gave SIGNOFF PASS (runs/closure.rst,
-"Port reference, incremental reroute and the notch strips"); that layout predates the notch strips and is not the release.
+the views. Synthesis and placement repeated the second release run's exactly at the flow's fixed thread counts.
 
 Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-only SRAM views and are estimates.
@@ -43,26 +43,26 @@ propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-on
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | met; survivors listed |
 | Synthesized cells | about 50,000 planned | 92,198 (sign-off counts 92,189) | over plan, see Sizing |
-| Placed cells | | 100,729 | |
+| Placed cells | | 100,388 | |
 | Die area | 45,349 to 45,350 um2 | 45,349.6 um2, the 194.40 x 233.28 um box with the notch blocked | met |
-| Utilization | 46% of the free area of the L at the start | 52.8% at the start, 62.5% final (`make check-floorplan`) | missed, in signoff/pending |
-| SLVT share | at most 25% | 7.8% of 100,729 instances (`make slvt-share`) | met |
+| Utilization | 46% of the free area of the L at the start | 52.8% at the start, 62.4% final (`make check-floorplan`) | missed, in signoff/pending |
+| SLVT share | at most 25% | 7.3% of 100,388 instances (`make slvt-share`) | met |
 | Scan | chains end within about 30 um of their ports, every chain shifts | within 11.6 um; all 16 chains shift clean (`make scan-sim`) | met |
 | Bank channel | counter cache only, density limited | no register of another unit | met |
 | Reset | no control output unknown after reset | none (`make reset-sim` on the final netlist, four reset sequences) | met |
-| Core clock, setup | 909 ps | `func` +5.2 ps at SS, +126.8 ps at TT, +183.7 ps at FF; `shift` +7.77 ns at SS | met |
-| Hold | 8 ps uncertainty | +11.4 ps at SS, +10.7 ps at TT, +3.0 ps at FF | met |
-| Slew and capacitance | Liberty's limits | no pin over at any corner (worst slew 317 ps at FF against 320) | met |
-| Clock skew at port registers | 5% of the period (45.45 ps) | 51.9 ps at SS, 15 of 942 `clk` port registers over | missed, in signoff/pending |
-| Static IR drop | at most 3% per rail | VDD 2.05% (14.3 mV), VSS 2.09% (14.7 mV) | met |
-| Power | | 95.7 mW at TT on the workload (SRAMs 50.9 mW, clock 16.9 mW, leakage 1.3 mW) | reported |
+| Core clock, setup | 909 ps | `func` -5.7 ps at SS (one endpoint, TNS -5.7 ps), +121.8 ps at TT, +182.1 ps at FF; `shift` +7.79 ns at SS | missed at SS, in signoff/pending |
+| Hold | 8 ps uncertainty | +9.5 ps at SS, +11.0 ps at TT, +4.1 ps at FF | met |
+| Slew and capacitance | Liberty's limits | no pin over at any corner (worst slew 312 ps at SS against 320) | met |
+| Clock skew at port registers | 5% of the period (45.45 ps) | `clk` 33.7 ps at SS, 32.7 ps at FF, 0 of 942 port registers over; `ring_clk` 58.2 ps against 200 | met |
+| Static IR drop | at most 3% per rail | VDD 2.06% (14.4 mV), VSS 2.10% (14.7 mV) | met |
+| Power | | 95.8 mW at TT on the workload (SRAMs 50.9 mW, clock 17.1 mW, leakage 1.3 mW) | reported |
 | Router markers | none | none | met |
 | DRC | no class beyond a stock block's | none | met |
 | LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `clocks` only, 27 checks passed; SIGNOFF OPEN with the skew listed | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `slack` only (one endpoint, -5.7 ps), 27 checks passed | not signed off |
 
-Every figure above comes from the release run: the sign-off's own figures, its bench, and the project's checks run by
-`make signoff` on the final layout.
+Every figure above comes from the third release run's second part (commit dd814d7): the sign-off's own figures, its bench, and
+the project's checks run by `make signoff` on the final layout.
 
 ## RTL freeze and later changes
 
@@ -81,13 +81,17 @@ self-checking testbench (doc/verification.rst), constraints for `func` and `shif
 routing, the repair on the routed database and fill, the hand-off views (`make views`) and the integration notes (doc/integration.rst,
 doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-block surface included (5.702 x 2 = 11.4 against 12), and
 coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
-(`test=resets` fails on the outcome again, and passes). In the release run setup and hold are met at every corner, no pin exceeds
-the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones and random
-starts, the scan chains end within 11.6 um of their ports, and DRC, LVS, IR drop, power, constraints, crossings, equivalence and
-the macros pass.
+(`test=resets` fails on the outcome again, and passes). In the third release run hold is met at every corner and setup at TT and FF and in `shift`, port skew passes at every corner,
+no pin exceeds the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones
+and random starts, the scan chains end within 11.6 um of their ports, and DRC, LVS, IR drop, power, constraints, crossings,
+equivalence and the macros pass.
 
-Closed since the previous release run, each at its cause (runs/closure.rst, "Port reference, incremental reroute and the notch
-strips" and the two sections on the second release run):
+Closed since the previous release runs, each at its cause (runs/closure.rst, "Port reference, incremental reroute and the notch
+strips", the sections on the second release run, and "Port-register skew at its cause"):
+
+* Clock skew at port registers (51.9 ps in the second release run, 33.7 ps now): branch buffers of the short arm's north end stood
+  at the notch edge 45 to 100 um from their leaves, and SRAM clock pins loaded two leaves. The clock-tree stage gives each SRAM a
+  clock buffer of its own, moves such branch buffers to their leaves and swaps late branches and leaves to SLVT.
 
 * FF hold on port paths: the flow read its constraints before the parasitics, so the port budgets' reference register was chosen
   on unloaded clock wires; the routed repair and global route now read them after the parasitics, and the hold margin went back
@@ -105,18 +109,18 @@ strips" and the two sections on the second release run):
 
 Open, in the order in which they should be taken:
 
-* Clock skew at port registers: 15 of the 942 registers on `clk` port paths arrive more than 5% of the period after the mean
-  (worst `u_counter_cache.bank_wdata[77]`, 51.9 ps at SS). Read on the release run's databases, the cause is the clock tree:
-  the branch buffers of the short arm's north end stood at the notch edge 45 to 100 um from their leaves, and the SRAM clock
-  pins loaded two leaves. The clock-tree stage now gives each SRAM a clock buffer of its own, moves such branch buffers to their
-  leaves and swaps late branches and leaves to SLVT; on the release run's placement that took the port registers' worst offset
-  at the stage's estimate from +117.8 to +20.6 ps at SS (runs/closure.rst, "Port-register skew at its cause"). The release
-  figures above predate that change; the miss is no longer in signoff/pending, so sign-off of the release layout as it stands
-  would fail on it, and a full run with the new clock trees is needed to close it.
+* Setup at SS on one endpoint, -5.7 ps: the read path from `u_tag1`'s `rd_out[12]` into `u_counter_cache.s3_hit_q`. The tag is
+  clocked at 385 ps and the capture register at 296 ps, the path crosses from the short arm's north end to the junction with
+  three long wires, and every cell on it is SLVT. The routed repair now splits SRAM output wires over 40 ps on paths that miss on
+  the routed wires with an SLVT buffer; that took the miss from -24.1 to -5.7 ps, and `rd_out[12]`, which had 3.9 ps on the routed
+  wires, was not split. Commit 26c2a42 widens the rule to outputs within 25 ps of missing (nine of the tag's outputs on this
+  database); it has not been through a sign-off. Listed in signoff/pending.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
 * The release run is in two parts, not one `make signoff` from a clean checkout: the routed repair changed after the first part.
+  Placement repeated exactly between the second and third release runs, so a clean run of a later commit should follow the
+  same path up to the routed repair.
 * The router's DRT-1231 stops cost about seven minutes each in the routed repair.
 * Synthesis does not repeat its net names exactly from run to run (same cells and area), which changes the global placement.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
