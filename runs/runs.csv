@@ -64,3 +64,5 @@ release_run_3_13658dc_grt,grt,-27.8,-1113.2,-6.1,0,,,closure.rst
 release_run_3_13658dc_signoff,signoff,-24.1,-24.1,4.1,,0,14015.9,closure.rst
 release_run_3_dd814d7_eco_swap,eco,-5.7,-5.7,4.1,,0,,closure.rst
 release_run_3_dd814d7_signoff,signoff,-5.7,-5.7,4.1,,0,,closure.rst
+release_run_3_26c2a42_eco_swap,eco,5.5,0.0,4.1,,0,,closure.rst
+release_run_3_26c2a42_signoff,signoff,5.5,0.0,4.1,,0,14018.2,closure.rst

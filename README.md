@@ -15,21 +15,20 @@ runs/pwe_place.png shows the placed database of the closure run, with the west p
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 has not been made. On the third release run's layout `make signoff` gave SIGNOFF
-FAIL with 27 checks passed and one failed: `slack`, on one setup endpoint in `func` at SS, -5.7 ps on the read path from the
-tag `u_tag1` (`rd_out[12]`) into `u_counter_cache.s3_hit_q`. The port skew that the second release run missed now passes at every
-corner (33.7 ps at SS against 45.45 ps), after the clock-tree changes that runs/closure.rst, "Port-register skew at its cause",
-describes. The setup miss is listed in signoff/pending with its cause; `signoff run` was not repeated on this layout with that
-row. Hold, slew, capacitance, clocks, router markers, DRC, LVS, IR drop, gate simulation, coverage and mutants all pass. The
-starting utilization target is missed on the fixed outline.
+The third release run's final layout is signed off: `make signoff` gave SIGNOFF PASS at `pwe`, 28 checks passed (runs/signoff.csv;
+runs/closure.rst, "The third release run, with the wider wire split"). Release 1.0 has not been made, because that run was built
+in three parts rather than by one `make signoff` from a clean checkout, and the starting utilization target is missed on the
+fixed outline (listed in signoff/pending).
 
-The third release run was built in two parts (runs/closure.rst, "The third release run" and "The third release run, after the
-wire split"). `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit 13658dc with an empty build folder took the
-design through every stage and the sign-off (SIGNOFF FAIL on setup, -24.1 ps on one endpoint behind 103.2 ps of wire from the
-tag's `rd_out[15]`; every other check passed). Commit dd814d7, which changes only the routed repair (an SLVT buffer halfway along
-each SRAM output wire over 40 ps on a path that misses on the routed wires), was then pulled into the same checkout, and the same
-command restarted there from the routed repair through the final database, the GDS, the sign-off, the project's own checks and
-the views. Synthesis and placement repeated the second release run's exactly at the flow's fixed thread counts.
+`make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit 13658dc with an empty build folder took the design
+through every stage and the sign-off (SIGNOFF FAIL on one setup endpoint, -24.1 ps behind 103.2 ps of wire from the tag
+`u_tag1`'s `rd_out[15]`; port skew and every other check passed). Commit dd814d7 changed the routed repair (an SLVT buffer halfway
+along each SRAM output wire over 40 ps on a path that misses on the routed wires) and was pulled into the same checkout, and the
+same command restarted from the routed repair (SIGNOFF FAIL, -5.7 ps on the tag's next output). Commit 26c2a42 widened the rule
+(wires over 50 ps on paths within 25 ps of missing); its clean checkout took that build's stages up to the detailed route, and the
+same command ran from the routed repair through the final database, the GDS, the sign-off, the project's own checks and the
+views. Synthesis and placement repeated the second release run's exactly at the flow's fixed thread counts, so one clean run of
+26c2a42 should follow the same path.
 
 Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-only SRAM views and are estimates.
@@ -43,25 +42,25 @@ propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-on
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 20 and 96) | met; survivors listed |
 | Synthesized cells | about 50,000 planned | 92,198 (sign-off counts 92,189) | over plan, see Sizing |
-| Placed cells | | 100,388 | |
+| Placed cells | | 100,394 | |
 | Die area | 45,349 to 45,350 um2 | 45,349.6 um2, the 194.40 x 233.28 um box with the notch blocked | met |
 | Utilization | 46% of the free area of the L at the start | 52.8% at the start, 62.4% final (`make check-floorplan`) | missed, in signoff/pending |
-| SLVT share | at most 25% | 7.3% of 100,388 instances (`make slvt-share`) | met |
+| SLVT share | at most 25% | 7.2% of 100,394 instances (`make slvt-share`) | met |
 | Scan | chains end within about 30 um of their ports, every chain shifts | within 11.6 um; all 16 chains shift clean (`make scan-sim`) | met |
 | Bank channel | counter cache only, density limited | no register of another unit | met |
 | Reset | no control output unknown after reset | none (`make reset-sim` on the final netlist, four reset sequences) | met |
-| Core clock, setup | 909 ps | `func` -5.7 ps at SS (one endpoint, TNS -5.7 ps), +121.8 ps at TT, +182.1 ps at FF; `shift` +7.79 ns at SS | missed at SS, in signoff/pending |
-| Hold | 8 ps uncertainty | +9.5 ps at SS, +11.0 ps at TT, +4.1 ps at FF | met |
-| Slew and capacitance | Liberty's limits | no pin over at any corner (worst slew 312 ps at SS against 320) | met |
-| Clock skew at port registers | 5% of the period (45.45 ps) | `clk` 33.7 ps at SS, 32.7 ps at FF, 0 of 942 port registers over; `ring_clk` 58.2 ps against 200 | met |
+| Core clock, setup | 909 ps | `func` +5.5 ps at SS, +128.0 ps at TT, +182.5 ps at FF; `shift` +7.80 ns at SS | met |
+| Hold | 8 ps uncertainty | +14.0 ps at SS, +11.5 ps at TT, +4.1 ps at FF | met |
+| Slew and capacitance | Liberty's limits | no pin over at any corner (worst slew 317 ps at SS against 320) | met |
+| Clock skew at port registers | 5% of the period (45.45 ps) | `clk` 34.4 ps at SS, 33.2 ps at FF, 0 of 942 port registers over; `ring_clk` 58.5 ps against 200 | met |
 | Static IR drop | at most 3% per rail | VDD 2.06% (14.4 mV), VSS 2.10% (14.7 mV) | met |
 | Power | | 95.8 mW at TT on the workload (SRAMs 50.9 mW, clock 17.1 mW, leakage 1.3 mW) | reported |
 | Router markers | none | none | met |
 | DRC | no class beyond a stock block's | none | met |
 | LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on `slack` only (one endpoint, -5.7 ps), 27 checks passed | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met; release run in three parts |
 
-Every figure above comes from the third release run's second part (commit dd814d7): the sign-off's own figures, its bench, and
+Every figure above comes from the third release run's last part (commit 26c2a42): the sign-off's own figures, its bench, and
 the project's checks run by `make signoff` on the final layout.
 
 ## RTL freeze and later changes
@@ -81,7 +80,7 @@ self-checking testbench (doc/verification.rst), constraints for `func` and `shif
 routing, the repair on the routed database and fill, the hand-off views (`make views`) and the integration notes (doc/integration.rst,
 doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-block surface included (5.702 x 2 = 11.4 against 12), and
 coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
-(`test=resets` fails on the outcome again, and passes). In the third release run hold is met at every corner and setup at TT and FF and in `shift`, port skew passes at every corner,
+(`test=resets` fails on the outcome again, and passes). In the third release run setup and hold are met at every corner, port skew passes at every corner,
 no pin exceeds the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones
 and random starts, the scan chains end within 11.6 um of their ports, and DRC, LVS, IR drop, power, constraints, crossings,
 equivalence and the macros pass.
@@ -89,7 +88,11 @@ equivalence and the macros pass.
 Closed since the previous release runs, each at its cause (runs/closure.rst, "Port reference, incremental reroute and the notch
 strips", the sections on the second release run, and "Port-register skew at its cause"):
 
-* Clock skew at port registers (51.9 ps in the second release run, 33.7 ps now): branch buffers of the short arm's north end stood
+* Setup at SS behind the tag's outputs: the read paths from `u_tag1` into `u_counter_cache.s3_hit_q` cross from the short arm's
+  north end to the junction with 76 to 103 ps of wire behind the tag's outputs, every cell SLVT. The routed repair now splits
+  each SRAM output wire over 50 ps on a path within 25 ps of missing on the routed wires with an SLVT buffer halfway to its
+  loads (nine of the tag's outputs): -24.1 ps, then -5.7 ps with only the missing ones split, now +5.5 ps.
+* Clock skew at port registers (51.9 ps in the second release run, 34.4 ps now): branch buffers of the short arm's north end stood
   at the notch edge 45 to 100 um from their leaves, and SRAM clock pins loaded two leaves. The clock-tree stage gives each SRAM a
   clock buffer of its own, moves such branch buffers to their leaves and swaps late branches and leaves to SLVT.
 
@@ -109,19 +112,13 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* Setup at SS on one endpoint, -5.7 ps: the read path from `u_tag1`'s `rd_out[12]` into `u_counter_cache.s3_hit_q`. The tag is
-  clocked at 385 ps and the capture register at 296 ps, the path crosses from the short arm's north end to the junction with
-  three long wires, and every cell on it is SLVT. The routed repair now splits SRAM output wires over 40 ps on paths that miss on
-  the routed wires with an SLVT buffer; that took the miss from -24.1 to -5.7 ps, and `rd_out[12]`, which had 3.9 ps on the routed
-  wires, was not split. Commit 26c2a42 widens the rule to outputs within 25 ps of missing (nine of the tag's outputs on this
-  database); it has not been through a sign-off. Listed in signoff/pending.
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
   limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
   floorplan check prints it as open.
-* The release run is in two parts, not one `make signoff` from a clean checkout: the routed repair changed after the first part.
-  Placement repeated exactly between the second and third release runs, so a clean run of a later commit should follow the
-  same path up to the routed repair.
-* The router's DRT-1231 stops cost about seven minutes each in the routed repair.
+* The release run is in three parts, not one `make signoff` from a clean checkout: the routed repair changed twice after the
+  first part. Placement repeated exactly between the second and third release runs, so a clean run of 26c2a42 should follow the
+  same path; that run, then `signoff run signoff/pwe.toml --release`, is what release 1.0 needs.
+* The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in each part of the third release run).
 * Synthesis does not repeat its net names exactly from run to run (same cells and area), which changes the global placement.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
@@ -159,7 +156,7 @@ checks them.
 | `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
 | `make cts` | builds the clock trees, gives each SRAM a clock buffer of its own at leaf level, moves each branch buffer standing over 40 um from its leaves to their centroid, swaps late branches and leaves to SLVT, prints the port registers' offsets from the mean clock arrival, and repairs setup and hold |
-| `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, splits with an SLVT buffer each SRAM output wire over 40 ps on a path that misses on the routed wires, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
+| `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, splits with an SLVT buffer each SRAM output wire over 50 ps on a path within 25 ps of missing on the routed wires, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
 | `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed (seconds; in CI) |
