@@ -8,7 +8,7 @@ own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros
 
 ![Final layout](runs/pwe_final.png)
 
-The picture is the final database of the release run below: macros in red, the notch for the L2 slice in blue, cells coloured by
+The picture is the final database of the third release run below: macros in red, the notch for the L2 slice in blue, cells coloured by
 unit, fill left out. The counter banks and tags stand in the short arm with the counter cache's hit logic in the channel between
 the bank columns, the ingress (purple) fills the junction of the arms, and the engines and the write-out lie along the south arm.
 runs/pwe_place.png shows the placed database of the closure run, with the west part of the core held to 45% density.
