@@ -153,7 +153,9 @@ Results
 The figures with the write registers come from the bench at RTL 4e6a503 and from the sign-off of the closure run (*Closure runs*,
 "Sign-off of the closure run", commit bb7cee5). The second release run met setup at SS with +5.2 ps after its threshold swap (*Closure
 runs*, "The second release run, after its SRAM clock fix"), once the routed repair had moved ``u_bank3`` and ``u_tag1`` off the
-clock leaf they shared.
+clock leaf they shared. The third release run, whose clock-tree stage gives each SRAM a clock buffer of its own, met it with
++5.5 ps and passed sign-off once the routed repair split the long wires behind the tag's outputs (*Closure runs*, "The third
+release run, with the wider wire split").
 
 .. list-table::
    :header-rows: 1

@@ -190,14 +190,15 @@ The static drop limit is 3% of the supply on each rail. In a hierarchy that limi
      - Drop inside the block
      - Left for the levels above
    * - ``VDD``
-     - 2.05% (14.3 mV), at tag 1
-     - 0.95%
+     - 2.06% (14.4 mV), at tag 1
+     - 0.94%
    * - ``VSS``
-     - 2.09% (14.7 mV), at tag 0
-     - 0.91%
+     - 2.10% (14.7 mV), at tag 0
+     - 0.90%
 
-These figures come from the sign-off of the release run (the README names it) with the SRAMs at their estimated 3 mW (256x64) and
-1 mW (64x28). On the workload the block draws 95.7 mW at TT, of which 50.9 mW is the SRAMs and 16.9 mW the clock network.
+These figures come from the sign-off of the third release run (the README names it) with the SRAMs at their estimated 3 mW
+(256x64) and 1 mW (64x28). On the workload the block draws 95.8 mW at TT, of which 50.9 mW is the SRAMs and 17.1 mW the clock
+network.
 
 Scan and test modes
 -------------------
@@ -315,11 +316,11 @@ Note the following limits of the views.
 
 .. include:: pin_order.rst
 
-What is not signed off
-----------------------
+What is signed off and what is not
+----------------------------------
 
-The block is not signed off. In the release run setup, hold, slew and capacitance are met at every corner, the router left no
-marker, and DRC, LVS and IR drop pass; but 15 of the 942 registers on ``clk`` port paths are clocked more than 5% of the period
-after the registers' mean (51.9 ps at SS, in the counter cache's bank write registers), so the port budgets there rest on a wider
-skew than sign-off allows, and the starting utilization exceeds its target on the fixed outline. The README gives each with its
-figure under "What is closed and what is open". The views were built and read back from the release run's final database.
+The third release run's final layout is signed off: sign-off gave SIGNOFF PASS, with setup, hold, slew and capacitance met at
+every corner, every ``clk`` port register within 34.4 ps of the mean (limit 45.45 ps), no router marker, and DRC, LVS and IR drop
+passing. Release 1.0 has not been made: that run was built in three parts, not by one clean run, and the starting utilization
+exceeds its target on the fixed outline. The README gives each with its figure under "What is closed and what is open". The
+views were built and read back from that run's final database.
