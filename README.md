@@ -16,9 +16,10 @@ runs/pwe_place.png shows the placed database of the closure run, with the west p
 ## Targets and results
 
 The third release run's final layout is signed off: `make signoff` gave SIGNOFF PASS at `pwe`, 28 checks passed (runs/signoff.csv;
-runs/closure.rst, "The third release run, with the wider wire split"). Release 1.0 has not been made, because that run was built
-in three parts rather than by one `make signoff` from a clean checkout, and the starting utilization target is missed on the
-fixed outline (listed in signoff/pending).
+runs/closure.rst, "The third release run, with the wider wire split"), and `signoff run signoff/pwe.toml --release` on the same
+layout gave SIGNOFF PASS, 29 passed (the record check included). Release 1.0 has not been made, because that run was built in
+three parts rather than by one `make signoff` from a clean checkout, and the starting utilization target is missed on the fixed
+outline (listed in signoff/pending).
 
 `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit 13658dc with an empty build folder took the design
 through every stage and the sign-off (SIGNOFF FAIL on one setup endpoint, -24.1 ps behind 103.2 ps of wire from the tag
