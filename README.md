@@ -120,7 +120,9 @@ Open, in the order in which they should be taken:
   first part. Placement repeated exactly between the second and third release runs, so a clean run of 26c2a42 should follow the
   same path; that run, then `signoff run signoff/pwe.toml --release`, is what release 1.0 needs.
 * The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in each part of the third release run).
-* Synthesis does not repeat its net names exactly from run to run (same cells and area), which changes the global placement.
+* Synthesis has not always repeated its net names from run to run (same cells and area), which changes the global placement;
+  the second and third release runs, from clean checkouts, did repeat each other exactly up to the clock trees.
+* Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
   read wait) survives the top-level bench: it changes no value at the ports, only a request's timing that the interface leaves
