@@ -66,3 +66,6 @@ release_run_3_dd814d7_eco_swap,eco,-5.7,-5.7,4.1,,0,,closure.rst
 release_run_3_dd814d7_signoff,signoff,-5.7,-5.7,4.1,,0,,closure.rst
 release_run_3_26c2a42_eco_swap,eco,5.5,0.0,4.1,,0,,closure.rst
 release_run_3_26c2a42_signoff,signoff,5.5,0.0,4.1,,0,14018.2,closure.rst
+utilization_probe_fractional_drive_place,place,-76.9,,,,,,closure.rst
+utilization_probe_fractional_drive_cts,cts,-77.5,,1.0,,,,closure.rst
+utilization_probe_fractional_drive_grt,grt,-114.3,,-3.3,,,,closure.rst
