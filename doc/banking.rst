@@ -155,7 +155,8 @@ The figures with the write registers come from the bench at RTL 4e6a503 and from
 runs*, "The second release run, after its SRAM clock fix"), once the routed repair had moved ``u_bank3`` and ``u_tag1`` off the
 clock leaf they shared. The third release run, whose clock-tree stage gives each SRAM a clock buffer of its own, met it with
 +5.5 ps and passed sign-off once the routed repair split the long wires behind the tag's outputs (*Closure runs*, "The third
-release run, with the wider wire split").
+release run, with the wider wire split"). The release 1.0 run, one ``make signoff`` from a clean checkout, gave the same final
+database and the same figures (*Closure runs*, "The release 1.0 run").
 
 .. list-table::
    :header-rows: 1

@@ -196,7 +196,7 @@ The static drop limit is 3% of the supply on each rail. In a hierarchy that limi
      - 2.10% (14.7 mV), at tag 0
      - 0.90%
 
-These figures come from the sign-off of the third release run (the README names it) with the SRAMs at their estimated 3 mW
+These figures come from the sign-off of the release 1.0 run (the README names it) with the SRAMs at their estimated 3 mW
 (256x64) and 1 mW (64x28). On the workload the block draws 95.8 mW at TT, of which 50.9 mW is the SRAMs and 17.1 mW the clock
 network.
 
@@ -319,8 +319,9 @@ Note the following limits of the views.
 What is signed off and what is not
 ----------------------------------
 
-The third release run's final layout is signed off: sign-off gave SIGNOFF PASS, with setup, hold, slew and capacitance met at
-every corner, every ``clk`` port register within 34.4 ps of the mean (limit 45.45 ps), no router marker, and DRC, LVS and IR drop
-passing. Release 1.0 has not been made: that run was built in three parts, not by one clean run, and the starting utilization
-exceeds its target on the fixed outline. The README gives each with its figure under "What is closed and what is open". The
-views were built and read back from that run's final database.
+Release 1.0 is the layout of one ``make signoff`` from a clean checkout with an empty build folder (the README names the commit).
+Sign-off gave SIGNOFF PASS, with setup, hold, slew and capacitance met at every corner, every ``clk`` port register within 34.4 ps
+of the mean (limit 45.45 ps), no router marker, and DRC, LVS and IR drop passing; ``signoff run --release`` on the same layout
+passed too. The starting utilization exceeds its target on the fixed outline (52.8% against 46%), which stays listed as open, so
+the design is not signed off against the statement of work in full. The README gives the figure and its cause under "What is
+closed and what is open". The views were built and read back from that run's final database.

@@ -66,6 +66,12 @@ release_run_3_dd814d7_eco_swap,eco,-5.7,-5.7,4.1,,0,,closure.rst
 release_run_3_dd814d7_signoff,signoff,-5.7,-5.7,4.1,,0,,closure.rst
 release_run_3_26c2a42_eco_swap,eco,5.5,0.0,4.1,,0,,closure.rst
 release_run_3_26c2a42_signoff,signoff,5.5,0.0,4.1,,0,14018.2,closure.rst
+release_1_0_e2a44c4_place,place,0.4,,,,,,closure.rst
+release_1_0_e2a44c4_cts,cts,0.0,,9.0,,,,closure.rst
+release_1_0_e2a44c4_grt,grt,-27.8,-1113.2,-6.1,0,,,closure.rst
+release_1_0_e2a44c4_route,route,,,,,3,,closure.rst
+release_1_0_e2a44c4_eco_swap,eco,5.5,0.0,4.1,,0,,closure.rst
+release_1_0_e2a44c4_signoff,signoff,5.5,0.0,4.1,,0,14018.2,closure.rst
 utilization_probe_fractional_drive_place,place,-76.9,,,,,,closure.rst
 utilization_probe_fractional_drive_cts,cts,-77.5,,1.0,,,,closure.rst
 utilization_probe_fractional_drive_grt,grt,-114.3,,-3.3,,,,closure.rst

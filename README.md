@@ -8,28 +8,29 @@ own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros
 
 ![Final layout](runs/pwe_final.png)
 
-The picture is the final database of the third release run below: macros in red, the notch for the L2 slice in blue, cells coloured by
+The picture is the final database of the release 1.0 run below: macros in red, the notch for the L2 slice in blue, cells coloured by
 unit, fill left out. The counter banks and tags stand in the short arm with the counter cache's hit logic in the channel between
 the bank columns, the ingress (purple) fills the junction of the arms, and the engines and the write-out lie along the south arm.
 runs/pwe_place.png shows the placed database of the closure run, with the west part of the core held to 45% density.
 
+## Release 1.0
+
+Release 1.0 is commit e2a44c4. The commits after it change only the README, the run record and the notes.
+
+`make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of e2a44c4 with an empty build folder took the design from
+synthesis through every stage, the sign-off, the project's own checks and the hand-off views in one run (2 h 54 min), and ended
+with "make signoff: every step passed". The sign-off gave SIGNOFF PASS at `pwe`, 28 checks passed (runs/signoff.csv; runs/closure.rst,
+"The release 1.0 run"). `signoff run signoff/pwe.toml --release` on that layout, in an output folder of its own, gave SIGNOFF PASS,
+29 passed (the record check included).
+
+Every check that the sign-off makes passes. One target of the statement of work is missed, and so the design is not signed off
+against the statement of work in full: the starting utilization is 52.8% of the free area against 46% on the outline fixed at RTL
+freeze. The closure RTL (the counter prefetch and the bank write registers) added 12,407 cells after the freeze. The item is listed
+in signoff/pending, and the project's floorplan check prints it as open. Synthesis with the kit's fractional-drive cells would
+start at 44.0%, but misses setup by 77.5 ps after the clock trees (runs/closure.rst, "Starting utilization with the kit's
+fractional-drive cells"). Meeting the target needs a larger outline or a smaller design.
+
 ## Targets and results
-
-The third release run's final layout is signed off: `make signoff` gave SIGNOFF PASS at `pwe`, 28 checks passed (runs/signoff.csv;
-runs/closure.rst, "The third release run, with the wider wire split"), and `signoff run signoff/pwe.toml --release` on the same
-layout gave SIGNOFF PASS, 29 passed (the record check included). Release 1.0 has not been made, because that run was built in
-three parts rather than by one `make signoff` from a clean checkout, and the starting utilization target is missed on the fixed
-outline (listed in signoff/pending).
-
-`make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout of commit 13658dc with an empty build folder took the design
-through every stage and the sign-off (SIGNOFF FAIL on one setup endpoint, -24.1 ps behind 103.2 ps of wire from the tag
-`u_tag1`'s `rd_out[15]`; port skew and every other check passed). Commit dd814d7 changed the routed repair (an SLVT buffer halfway
-along each SRAM output wire over 40 ps on a path that misses on the routed wires) and was pulled into the same checkout, and the
-same command restarted from the routed repair (SIGNOFF FAIL, -5.7 ps on the tag's next output). Commit 26c2a42 widened the rule
-(wires over 50 ps on paths within 25 ps of missing); its clean checkout took that build's stages up to the detailed route, and the
-same command ran from the routed repair through the final database, the GDS, the sign-off, the project's own checks and the
-views. Synthesis and placement repeated the second release run's exactly at the flow's fixed thread counts, so one clean run of
-26c2a42 should follow the same path.
 
 Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-only SRAM views and are estimates.
@@ -59,10 +60,10 @@ propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-on
 | Router markers | none | none | met |
 | DRC | no class beyond a stock block's | none | met |
 | LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met; release run in three parts |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; with `--release`, 29 | met |
 
-Every figure above comes from the third release run's last part (commit 26c2a42): the sign-off's own figures, its bench, and
-the project's checks run by `make signoff` on the final layout.
+Every figure above comes from the release 1.0 run (commit e2a44c4, one `make signoff` from a clean checkout): the sign-off's own
+figures, its bench, and the project's checks run by `make signoff` on the final layout.
 
 ## RTL freeze and later changes
 
@@ -81,8 +82,8 @@ self-checking testbench (doc/verification.rst), constraints for `func` and `shif
 routing, the repair on the routed database and fill, the hand-off views (`make views`) and the integration notes (doc/integration.rst,
 doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-block surface included (5.702 x 2 = 11.4 against 12), and
 coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
-(`test=resets` fails on the outcome again, and passes). In the third release run setup and hold are met at every corner, port skew passes at every corner,
-no pin exceeds the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones
+(`test=resets` fails on the outcome again, and passes). In the release 1.0 run setup and hold are met at every corner, port skew
+passes at every corner, no pin exceeds the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones
 and random starts, the scan chains end within 11.6 um of their ports, and DRC, LVS, IR drop, power, constraints, crossings,
 equivalence and the macros pass.
 
@@ -114,15 +115,16 @@ strips", the sections on the second release run, and "Port-register skew at its 
 Open, in the order in which they should be taken:
 
 * The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
-  limit and the utilization target cannot both hold for this RTL; the miss is listed in signoff/pending (key `utilization`), and the
-  floorplan check prints it as open.
-* The release run is in three parts, not one `make signoff` from a clean checkout: the routed repair changed twice after the
-  first part. Placement repeated exactly between the second and third release runs, so a clean run of 26c2a42 should follow the
-  same path; that run, then `signoff run signoff/pwe.toml --release`, is what release 1.0 needs.
-* The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in each part of the third release run).
+  limit and the utilization target cannot both hold for this RTL with cells that close timing; the miss is listed in
+  signoff/pending (key `utilization`), and the floorplan check prints it as open. Synthesis with the kit's fractional-drive cells
+  starts at 44.0% but misses setup by 77.5 ps after the clock trees and by 114.3 ps at the first global route (runs/closure.rst,
+  "Starting utilization with the kit's fractional-drive cells"); that netlist was not taken further.
+* The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in the release 1.0 run).
 * Synthesis has not always repeated its net names from run to run (same cells and area), which changes the global placement;
-  the second and third release runs, from clean checkouts, did repeat each other exactly up to the clock trees.
-* Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO.
+  the third release run's first part and the release 1.0 run, from clean checkouts, wrote byte-identical netlists and placed,
+  clock-tree and routed databases (their global-route databases differ in bytes, their logs do not).
+* Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO. Flat timing of
+  the block inside a top level has not been run; it can read hold inside a block a few picoseconds worse than the block alone.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
   read wait) survives the top-level bench: it changes no value at the ports, only a request's timing that the interface leaves
