@@ -212,3 +212,18 @@ and alone with ``+test=prefetch +seed=21``, because the sign-off takes at most t
      - The register is placed beside its bank column, so the bank's write pins are driven straight from a flop
      - sign-off ``slack``
 
+   * - A1
+     - The area budget counts the synthesized netlist, but the scan swap before global placement turns 14,638 DFFHQN (0.292 um2) into
+       SDFH (0.365 um2), so placement starts at 12,945 um2, 57.6% of the free area, where the floorplan recorded 52.8%
+     - serious
+     - The floorplan records the start after the scan swap and global placement checks that figure against its netlist; the recovery
+       is sized from 12,945 um2 (a cut of about 2,600 um2 to 10,340 um2)
+     - ``make check-floorplan``, which fails on release 1.0's netlist without its pending row and on a record without the swap's area
+       (``make check-floorplan-negative``); runs/area.rst
+   * - A2
+     - Fractional-drive cells chosen by unit land on the port paths and the paths that closed last (ingress, write-out, control), and a
+       mapping per unit gives each side of a cross-unit path the whole ABC target
+     - serious
+     - The mapping stays flat, and only logic whose every path ends at an endpoint with at least 150 ps at SS on the routed database is
+       mapped a second time with fractional-drive cells allowed
+     - Placed and global-route timing of that netlist against release 1.0's, with the area saved (not yet run)

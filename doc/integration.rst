@@ -322,6 +322,6 @@ What is signed off and what is not
 Release 1.0 is the layout of one ``make signoff`` from a clean checkout with an empty build folder (the README names the commit).
 Sign-off gave SIGNOFF PASS, with setup, hold, slew and capacitance met at every corner, every ``clk`` port register within 34.4 ps
 of the mean (limit 45.45 ps), no router marker, and DRC, LVS and IR drop passing; ``signoff run --release`` on the same layout
-passed too. The starting utilization exceeds its target on the fixed outline (52.8% against 46%), which stays listed as open, so
+passed too. The starting utilization exceeds its target on the fixed outline (57.6% against 46% on the netlist that placement starts from, with its scan flops), which stays listed as open, so
 the design is not signed off against the statement of work in full. The README gives the figure and its cause under "What is
 closed and what is open". The views were built and read back from that run's final database.

@@ -46,6 +46,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Count the scan swap
+# Placement starts from the netlist after the scan swap (flow/scan.tcl), which rebuilds every DFFHQN and DFFLQN as its SDFH or
+# SDFL twin, so the starting utilization counts the twins' area (design review, finding A1). Release 1.0 recorded the start
+# before the swap and left out 1,067 um2 of scan flops. Global placement checks this figure against its netlist after the swap.
+set scan_swap_area 0.0
+set scan_swap_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QN(x[123]_ASAP7_75t_\w+)$} [$master getName] -> edge suffix]} {
+    set twin [[ord::get_db] findMaster SDF${edge}$suffix]
+    if {$twin eq "NULL"} {
+      error "no scan twin SDF${edge}$suffix for [$inst getName]"
+    }
+    set scan_swap_area [expr {$scan_swap_area + (double([$twin getWidth]) * [$twin getHeight] \
+      - double([$master getWidth]) * [$master getHeight]) / $dbu / $dbu}]
+    incr scan_swap_count
+  }
+}
+set start_area [expr {$cell_area + $scan_swap_area}]
+puts [format "Scan swap: %d flops, %.1f um2 more, %.1f um2 at the start of placement" $scan_swap_count $scan_swap_area $start_area]
+
 # Fix the outline
 # The outline was sized at RTL freeze for 46% of the area left free by the macros, their halos and the notch, and is fixed
 # since: a 194.40 x 233.28 um box less the notch from W/3 and H/2. Later RTL changes raise the starting utilization instead.
@@ -185,8 +206,12 @@ puts $record "bank_channel_um $channel"
 puts $record "synthesized_cell_area_um2 [format %.1f $cell_area]"
 puts $record "free_area_um2 [format %.1f $row_area]"
 puts $record "tap_area_um2 [format %.1f $tap_area]"
-puts $record "start_utilization [format %.4f [expr {$cell_area / $row_area}]]"
+puts $record "scan_swap_flops $scan_swap_count"
+puts $record "scan_swap_area_um2 [format %.1f $scan_swap_area]"
+puts $record "start_cell_area_um2 [format %.1f $start_area]"
+puts $record "start_utilization [format %.4f [expr {$start_area / $row_area}]]"
 close $record
-puts [format "Free area %.0f um2, starting utilization %.1f%%" $row_area [expr {100 * $cell_area / $row_area}]]
+puts [format "Free area %.0f um2, starting utilization %.1f%% after the scan swap (%.1f%% before it)" $row_area \
+  [expr {100 * $start_area / $row_area}] [expr {100 * $cell_area / $row_area}]]
 
 write_db $out/2_floorplan.odb

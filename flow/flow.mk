@@ -15,7 +15,7 @@ FLOW_EXTRA_RTL ?=
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: grid-trial synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
+.PHONY: area-table grid-trial synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -88,7 +88,7 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/pdn.stamp | $(FLOW_OUT)/2_floorplan.odb
 $(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/global.stamp | $(FLOW_OUT)/3_pdn.odb
 	@echo "Placing globally and stitching the scan chains"
 	$(FLOW_ENV) $(OPENROAD) flow/global_place.tcl > $(FLOW_OUT)/4_global.log 2>&1 || { tail -20 $(FLOW_OUT)/4_global.log; exit 1; }
-	@grep -E "^(Swapped|Chain|Every)" $(FLOW_OUT)/4_global.log
+	@grep -E "^(Swapped|Placement starts|Chain|Every)" $(FLOW_OUT)/4_global.log
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/4_global.odb
 	@echo "Repairing and legalizing the placement"
@@ -169,6 +169,14 @@ final-picture: $(FLOW_OUT)/6_final.odb
 	$(FLOW_ENV) PICTURE_DB=$(FLOW_OUT)/6_final.odb PICTURE_DATA=$(FLOW_OUT)/picture_final.txt $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd data=$(FLOW_OUT)/picture_final.txt -rd png=runs/pwe_final.png -rd width=500 -rd height=600
 
+# Tabulate cells, area and flop bits per unit from a hierarchical mapping in the flow's settings
+AREA_OUT := $(or $(BUILD),build)/area
+area-table: flow-kit
+	@mkdir -p $(AREA_OUT)
+	$(FLOW_ENV) AREA_OUT=$(AREA_OUT) RTL_FILES="$(FLOW_RTL) $(FLOW_EXTRA_RTL)" TMPDIR=/tmp yosys -c scripts/area_by_unit.tcl \
+	  > $(AREA_OUT)/area.log 2>&1 || { tail -20 $(AREA_OUT)/area.log; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/area_by_unit.py $(AREA_OUT) | tee $(AREA_OUT)/area_by_unit.txt
+
 # Judge the grid of flow/pdn.tcl by signoff's drop check on an existing routed database
 # The grid is laid anew on GRID_DB (default: the final database, used as it stands and not rebuilt) and only the ir group
 # runs, with its own output folder.
@@ -186,7 +194,8 @@ CHECK_DB ?= $(FLOW_OUT)/4_global.odb
 check-floorplan: $(CHECK_DB)
 	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_RECORD=$(FLOW_OUT)/floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl
 
-# Show the check failing on a moved bank macro, a forked scan chain and a chain that leaves a synchronizer stage
+# Show the check failing on a moved bank macro, a forked scan chain, a chain that leaves a synchronizer stage, a missing
+# strip and a floorplan record that counts the start before the scan swap
 check-floorplan-negative: $(FLOW_OUT)/4_global.odb
 	@for case in moved_macro forked_chain sync_left missing_strip; do \
 	  $(FLOW_ENV) $(OPENROAD) tests/cases/$$case.tcl || exit 1; \
@@ -196,6 +205,12 @@ check-floorplan-negative: $(FLOW_OUT)/4_global.odb
 	    echo "check_floorplan failed on $$case, as it must"; \
 	  fi; \
 	done
+	@grep -vE "^(scan_swap|start_cell)" $(FLOW_OUT)/floorplan.rpt > $(FLOW_OUT)/floorplan_before_swap.rpt
+	@if $(FLOW_ENV) CHECK_DB=$(FLOW_OUT)/4_global.odb CHECK_RECORD=$(FLOW_OUT)/floorplan_before_swap.rpt $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a record without the scan swap's area"; exit 1; \
+	else \
+	  echo "check_floorplan failed on a record without the scan swap's area, as it must"; \
+	fi
 
 slvt-share: $(CHECK_DB)
 	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/slvt_share.tcl

@@ -6,6 +6,27 @@ read_constraints constraints/pwe_flow.sdc
 
 source flow/scan.tcl
 
+# Hold the recorded start to the netlist that placement starts from
+# The floorplan recorded the starting utilization with the scan swap's area added; the cells here, taps left out, must
+# come to the same area, or the record does not describe this netlist.
+set record_file [open $::env(FLOW_OUT)/floorplan.rpt]
+set floorplan_record [dict create {*}[read $record_file]]
+close $record_file
+set placed_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set start_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getName] ne "TAPCELL_ASAP7_75t_L"} {
+    set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / $placed_dbu / $placed_dbu}]
+  }
+}
+if {abs($start_area - [dict get $floorplan_record start_cell_area_um2]) > 0.5} {
+  error [format "placement starts from %.1f um2 of cells, the floorplan recorded %.1f um2" $start_area \
+    [dict get $floorplan_record start_cell_area_um2]]
+}
+puts [format "Placement starts from %.1f um2 of cells, %.1f%% of the %.1f um2 free area" $start_area \
+  [expr {100 * $start_area / [dict get $floorplan_record free_area_um2]}] [dict get $floorplan_record free_area_um2]]
+
 # Reserve the bank channel for the counter cache
 # In the first full runs the channel between the bank columns held 648 writeback-queue registers and ran at 62% density, and
 # the banks' write data was detoured round it. Every register outside the counter cache is held to the rest of the core,

@@ -61,7 +61,7 @@ units were still landing.
 
 The outline of runs 1 to 3 came out at 198.72 x 238.68 um with the notch from x = 65.88 um and y = 119.88 um, and the
 starting utilization at 46.1% of 23,935 um2 of free area. Run 5 came out at 193.32 x 232.20 um, notch from x = 64.80 um and
-y = 116.64 um, at 45.9% of 22,342 um2.
+y = 116.64 um, at 45.9% of 22,342 um2 before the scan swap.
 
 Run 1 repaired setup from -964 ps to -157 ps:
 
@@ -127,7 +127,7 @@ one call:
    REPORT func hold_worst_slack_ps -3.7
    REPORT func cells 82402
 
-The die is 194.40 x 233.28 um with the notch from x = 64.80 um and y = 116.64 um, at 45.9% starting utilization of
+The die is 194.40 x 233.28 um with the notch from x = 64.80 um and y = 116.64 um, at 45.9% starting utilization, counted before the scan swap, of
 22,535 um2 of free area. ``make check-floorplan`` passes on the placed database, and the picture ``pwe_place.png`` is now
 this run. The bank channel still holds part of the ingress queue, as in run 5.
 

@@ -249,7 +249,7 @@ The project's checks in the same run: ``make slvt-share`` 12.3% of 88,388 instan
 flops on ``clk``, 808 in chain 14, 678 on ``ring_clk``), ``make reset-sim`` no control output unknown. ``make check-floorplan`` failed:
 its chain step followed the first branch through buffers, and on chain 0 a repair buffer on the link's functional fanout led to the
 port axi_wdata[70]. The step now searches every branch and goes on at the one scan input (commit 442b76e); on the same database it
-passes, with utilization 54.9% of the free area at the end (45.9% at the start), and a forked chain is a new negative case.
+passes, with utilization 54.9% of the free area at the end (45.9% at the start, counted before the scan swap), and a forked chain is a new negative case.
 
 With the open-items list brought up to date and the check mended, ``signoff run signoff/pwe.toml -j 12 --record`` and
 ``make check-floorplan`` ran again in the same clone on the same database (below).

@@ -75,3 +75,8 @@ release_1_0_e2a44c4_signoff,signoff,5.5,0.0,4.1,,0,14018.2,closure.rst
 utilization_probe_fractional_drive_place,place,-76.9,,,,,,closure.rst
 utilization_probe_fractional_drive_cts,cts,-77.5,,1.0,,,,closure.rst
 utilization_probe_fractional_drive_grt,grt,-114.3,,-3.3,,,,closure.rst
+release_1_0_second_machine_cts,cts,0.2,,4.4,,,,README.md
+release_1_0_second_machine_grt,grt,-15.5,,2.7,,,,README.md
+release_1_0_second_machine_route,route,-59.9,,,,,,README.md
+release_1_0_second_machine_signoff,signoff,5.3,,5.3,,1,,README.md
+repeat_cts_from_release_1_0_place,cts,0.0,,9.0,,,,area.rst

@@ -175,15 +175,33 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
+# The start is the netlist that placement starts from: the synthesized cells and the scan swap's area (design review,
+# finding A1). A record without the swap's area, as release 1.0's floorplan wrote it, cannot be read as a start.
+foreach key {synthesized_cell_area_um2 scan_swap_area_um2 start_cell_area_um2 start_utilization free_area_um2} {
+  if {![dict exists $record $key]} {
+    fail "the floorplan record has no $key"
+    dict set record $key 0.0
+  }
+}
 set start [dict get $record start_utilization]
 if {abs([dict get $record free_area_um2] - $free_area) > 1.0} {
   fail "free area is $free_area um2, the floorplan recorded [dict get $record free_area_um2]"
 }
+set start_sum [expr {[dict get $record synthesized_cell_area_um2] + [dict get $record scan_swap_area_um2]}]
+if {abs($start_sum - [dict get $record start_cell_area_um2]) > 0.2} {
+  fail [format "the recorded start, %.1f um2, is not the synthesized cells and the scan swap, %.1f um2" \
+    [dict get $record start_cell_area_um2] $start_sum]
+}
+if {abs($start - [dict get $record start_cell_area_um2] / $free_area) > 0.0002} {
+  fail [format "the recorded starting utilization %.4f is not the start's cells over the free area, %.4f" $start \
+    [expr {[dict get $record start_cell_area_um2] / $free_area}]]
+}
 # The outline was sized for 46% at RTL freeze and is fixed since, so RTL added later raises the start. A miss listed
 # under the key utilization in signoff/pending is printed and counted as open, and a listed row with nothing under it fails.
 set listed ""
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set pending [open $pending_file]
   foreach line [split [read $pending] "\n"] {
     if {[lindex $line 0] eq "utilization"} {
       set listed [string trim [string range $line [string length "utilization"] end]]
@@ -194,14 +212,15 @@ if {[file exists signoff/pending]} {
 if {abs($start - 0.46) > 0.01} {
   set message [format "starting utilization is %.1f%%, not 46%%" [expr {100 * $start}]]
   if {$listed ne ""} {
-    puts "OPEN $message (signoff/pending: $listed)"
+    puts "OPEN $message ($pending_file: $listed)"
   } else {
     fail $message
   }
 } elseif {$listed ne ""} {
-  fail "signoff/pending lists utilization, but the starting utilization meets 46%"
+  fail "$pending_file lists utilization, but the starting utilization meets 46%"
 }
-puts [format "  free area %.0f um2, starting utilization %.1f%%, now %.1f%%" $free_area [expr {100 * $start}] [expr {100 * $cell_area / $free_area}]]
+puts [format "  free area %.0f um2, starting utilization %.1f%% (%.0f um2 after the scan swap), now %.1f%%" $free_area \
+  [expr {100 * $start}] [dict get $record start_cell_area_um2] [expr {100 * $cell_area / $free_area}]]
 
 # Macros
 puts "Checking the macros"

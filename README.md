@@ -24,10 +24,11 @@ with "make signoff: every step passed". The sign-off gave SIGNOFF PASS at `pwe`,
 29 passed (the record check included).
 
 Every check that the sign-off makes passes. One target of the statement of work is missed, and so the design is not signed off
-against the statement of work in full: the starting utilization is 52.8% of the free area against 46% on the outline fixed at RTL
-freeze. The closure RTL (the counter prefetch and the bank write registers) added 12,407 cells after the freeze. The item is listed
+against the statement of work in full: the starting utilization is 57.6% of the free area against 46% on the outline fixed at RTL
+freeze, measured on the netlist that placement starts from (12,945 um2 of cells after the scan swap). Release 1.0's records gave
+52.8%, a figure taken before the scan swap that left out 1,067 um2 of scan flops. The closure RTL (the counter prefetch and the bank write registers) added 12,407 cells after the freeze. The item is listed
 in signoff/pending, and the project's floorplan check prints it as open. Synthesis with the kit's fractional-drive cells would
-start at 44.0%, but misses setup by 77.5 ps after the clock trees (runs/closure.rst, "Starting utilization with the kit's
+start at 44.0% before the scan swap (48.8% with it), but misses setup by 77.5 ps after the clock trees (runs/closure.rst, "Starting utilization with the kit's
 fractional-drive cells"). Meeting the target needs a larger outline or a smaller design.
 
 ## Targets and results
@@ -46,7 +47,7 @@ propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-on
 | Synthesized cells | about 50,000 planned | 92,198 (sign-off counts 92,189) | over plan, see Sizing |
 | Placed cells | | 100,394 | |
 | Die area | 45,349 to 45,350 um2 | 45,349.6 um2, the 194.40 x 233.28 um box with the notch blocked | met |
-| Utilization | 46% of the free area of the L at the start | 52.8% at the start, 62.4% final (`make check-floorplan`) | missed, in signoff/pending |
+| Utilization | 46% of the free area of the L at the start | 57.6% at the start of placement (52.8% before the scan swap, as release 1.0 recorded it), 62.4% final (`make check-floorplan`) | missed, in signoff/pending |
 | SLVT share | at most 25% | 7.2% of 100,394 instances (`make slvt-share`) | met |
 | Scan | chains end within about 30 um of their ports, every chain shifts | within 11.6 um; all 16 chains shift clean (`make scan-sim`) | met |
 | Bank channel | counter cache only, density limited | no register of another unit | met |
@@ -114,15 +115,38 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* The starting utilization is 52.8% on the outline fixed at RTL freeze, against 46%: the closure RTL added 12,407 cells. The outline
+* The starting utilization is 57.6% on the outline fixed at RTL freeze, against 46%, on the netlist that placement starts from
+  (52.8% before the scan swap): the closure RTL added 12,407 cells. Reaching 46% needs about 10,340 um2 at the start, a cut of about
+  2,600 um2 (runs/area.rst gives the area by unit). The outline
   limit and the utilization target cannot both hold for this RTL with cells that close timing; the miss is listed in
   signoff/pending (key `utilization`), and the floorplan check prints it as open. Synthesis with the kit's fractional-drive cells
-  starts at 44.0% but misses setup by 77.5 ps after the clock trees and by 114.3 ps at the first global route (runs/closure.rst,
+  starts at 44.0% before the scan swap (48.8% with it) but misses setup by 77.5 ps after the clock trees and by 114.3 ps at the first global route (runs/closure.rst,
   "Starting utilization with the kit's fractional-drive cells"); that netlist was not taken further.
 * The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in the release 1.0 run).
-* Synthesis has not always repeated its net names from run to run (same cells and area), which changes the global placement;
-  the third release run's first part and the release 1.0 run, from clean checkouts, wrote byte-identical netlists and placed,
-  clock-tree and routed databases (their global-route databases differ in bytes, their logs do not).
+* Release 1.0 does not repeat on a second machine. A clean `make signoff SIGNOFF_ARGS="-j 12 --record"` of 3732563 (release 1.0's
+  design) on another machine of the same kind (15 cores, 47 GB) took 4 h 01 min and ended "make signoff: failed: signoff": SIGNOFF
+  FAIL, 26 passed, routing failed on one spacing marker between an M2 wire and the notch obstruction (x = 64.757 um, y = 146.151 um).
+  Every project check and the views passed. Its stages matched the release run up to placement and differed from the clock trees on:
+
+  | Stage | Release 1.0 run | Second machine |
+  |---|---|---|
+  | Clock trees, after repair | setup 0.0, hold +9.0 ps | setup +0.2, hold +4.4 ps |
+  | Global route, after one repair round | -27.8, hold -6.1 ps | -15.5, hold +2.7 ps |
+  | Routed, before repair | -82.8 ps, 109 slew pins | -59.9 ps, 82 slew pins |
+  | DRT-1231 stops in the routed repair | 1 | 2 |
+  | Final: setup SS / hold FF | +5.5 / +4.1 ps | +5.3 / +5.3 ps |
+  | Port-register skew `clk` at FF | 33.2 ps | 44.2 ps (limit 45.45) |
+  | Router markers | 0 | 1 |
+
+  On this machine the runs repeat: the third release run's first part and the release 1.0 run, from clean checkouts, wrote
+  byte-identical netlists and placed, clock-tree and routed databases. The cause of the difference between machines has not been
+  found. The clock-tree stage, run again from release 1.0's placed database, wrote a database byte-identical to the release run's
+  with the C library's AVX-512 routines turned off, with its AVX2 and FMA routines turned off, on four visible cores, and from a
+  checkout under another path with an empty environment (runs/area.rst, "Repeatability between machines"). So the processor's
+  vector extensions, the visible core count, the path and the user do not explain it. The flow still has to hold wherever it runs:
+  the routed repair must reroute every net with a marker until none is left, the notch keep-away must hold a wide obstruction's
+  spacing, and the clock-tree stage must leave room under the port skew. None of these changes has been made yet.
+* Synthesis has not always repeated its net names from run to run (same cells and area), which changes the global placement.
 * Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO. Flat timing of
   the block inside a top level has not been run; it can read hold inside a block a few picoseconds worse than the block alone.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
@@ -139,7 +163,8 @@ cells and the round-key store with its schedule about 5,700, so `ENGINES` is set
 sector per 6 cycles, and the table S-box is used because the composite-field form missed the round by 55 ps before wires at unit
 synthesis, while the table form had 289 ps to spare. At the freeze the design synthesized to 79,791 cells. The counter prefetch, with
 its two 64-byte fill buffers and the look-ahead select into the writeback queue, and the new registers took it to 92,198 (runs/closure.rst),
-which raised the starting utilization on the fixed outline from 45.9% to 52.8%. The queues, the metadata line table and the
+which raised the starting utilization on the fixed outline from 45.9% to 52.8%, both counted before the scan swap; on the netlist that
+placement starts from, with its scan flops, the closure RTL starts at 57.6%. The queues, the metadata line table and the
 write-out's staging registers are flops, and account for most of the difference from the plan.
 
 ## Tools
@@ -168,6 +193,7 @@ checks them.
 | `make read-limit-bound-two` | the same job with the bound lowered to two reads, which must end in a counterexample (about three minutes; in CI) |
 | `make flow-picture`, `make final-picture` | draw the placed and the final layout into runs/ |
 | `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
+| `make area-table` | cells, area, flop bits and enabled flop bits per unit from a hierarchical mapping (runs/area.rst) |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
 | `make grid-trial` | lays the grid of flow/pdn.tcl anew on a routed database (`GRID_DB=`, default the final one) and runs signoff's `ir` group on it |
 | `make power-sources` | writes the grid's feed points for sign-off (signoff/pwe.power.toml) from the grid stage |
