@@ -15,10 +15,17 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 help:
 	@echo "targets: lint bench unit model synth floorplan pdn place ci-flow ci"
 
-# Lint the RTL
+# Lint the RTL with the kit's ICG model, whose own warnings are switched off
+# The package keeps widths that only the benches use, and rst_n clears the reset synchronizers and is also synchronized
+# into the ring clock, so those two warnings are off as well.
+LINT_BUILD := $(BUILD)/lint
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  --top-module pwe $(RTL_FILES) $(MODEL_FILES) -y $(CELL_MODELS)
+	mkdir -p $(LINT_BUILD)
+	printf '`verilator_config\nlint_off -file "*asap7sc7p5t_SEQ_*"\nlint_off -rule UNUSEDPARAM -file "*pwe_pkg.sv"\nlint_off -rule SYNCASYNCNET -file "*rtl/pwe.sv"\n' \
+	  > $(LINT_BUILD)/kit.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	  --top-module pwe $(LINT_BUILD)/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 -include tb/bench.mk
 -include $(wildcard tb/unit/*.mk)

@@ -112,6 +112,7 @@ module pwe
 
   pwe_ring_node u_ring_node (
     .ring_clk         (ring_clk),
+    .scan_en          (scan_en),
     .ring_rst_n       (ring_rst_sync_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_first    (ring_in_first),
@@ -141,6 +142,7 @@ module pwe
 
   pwe_config_sync u_config_sync (
     .ring_clk            (ring_clk),
+    .scan_en             (scan_en),
     .ring_rst_n          (ring_rst_sync_n),
     .core_rst_async_n    (rst_n),
     .reg_commit_write    (reg_commit_write),
@@ -192,6 +194,7 @@ module pwe
 
   pwe_control u_control (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .fence_req           (fence_req),
     .fence_ack           (unit_fence_ack),
@@ -267,6 +270,7 @@ module pwe
 
   pwe_ingress u_ingress (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .cmp_sec_valid   (cmp_sec_valid),
     .cmp_sec_ready   (unit_sec_ready),
@@ -341,6 +345,7 @@ module pwe
 
   pwe_meta_assembly u_meta_assembly (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .meta_base       (meta_base),
     .halted          (halted),
@@ -380,6 +385,7 @@ module pwe
 
   pwe_counter_cache u_counter_cache (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (core_rst_n),
     .key_id           (key_id),
     .counter_base     (counter_base),
@@ -476,6 +482,7 @@ module pwe
 
   pwe_writeout u_writeout (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .halted          (halted),
     .wo_idle         (wo_idle),

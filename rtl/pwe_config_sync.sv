@@ -5,6 +5,7 @@ module pwe_config_sync
 (
   // Ring side
   input  logic         ring_clk,
+  input  logic         scan_en,
   input  logic         ring_rst_n,
   input  logic         core_rst_async_n,
   input  logic         reg_commit_write,

@@ -4,6 +4,7 @@ module pwe_control
   import pwe_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Fence

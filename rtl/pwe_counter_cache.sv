@@ -2,6 +2,7 @@
 
 module pwe_counter_cache (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [7:0]   key_id,
   input  logic [39:0]  counter_base,

@@ -4,6 +4,7 @@ module pwe_meta_assembly
   import pwe_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [39:0]  meta_base,
 

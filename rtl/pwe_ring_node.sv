@@ -4,6 +4,7 @@ module pwe_ring_node
   import pwe_pkg::*;
 (
   input  logic         ring_clk,
+  input  logic         scan_en,
   input  logic         ring_rst_n,
 
   // Ring words

@@ -4,6 +4,7 @@ module pwe_writeout
   import pwe_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Control

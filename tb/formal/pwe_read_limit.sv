@@ -95,6 +95,7 @@ module pwe_read_limit #(
   logic         axi_rlast;
 
   pwe_control u_control (
+    .scan_en             (1'b0),
     .clk                 (clk),
     .rst_n               (rst_n),
     .fence_req           (fence_req),
@@ -135,6 +136,7 @@ module pwe_read_limit #(
   );
 
   pwe_counter_cache u_counter_cache (
+    .scan_en          (1'b0),
     .clk              (clk),
     .rst_n            (rst_n),
     .key_id           (key_id),
@@ -183,6 +185,7 @@ module pwe_read_limit #(
   );
 
   pwe_writeout u_writeout (
+    .scan_en         (1'b0),
     .clk             (clk),
     .rst_n           (rst_n),
     .halted          (halted),

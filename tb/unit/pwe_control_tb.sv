@@ -52,6 +52,7 @@ module pwe_control_tb;
   logic [5:0]   meta_dropped;
 
   pwe_control u_control (
+    .scan_en             (1'b0),
     .clk                 (clk),
     .rst_n               (rst_n),
     .fence_req           (fence_req),

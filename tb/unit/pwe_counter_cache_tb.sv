@@ -65,6 +65,7 @@ module pwe_counter_cache_tb;
   logic [127:0] cwb_beat_data;
 
   pwe_counter_cache dut (
+    .scan_en          (1'b0),
     .clk              (clk),
     .rst_n            (rst_n),
     .key_id           (key_id),

@@ -57,6 +57,7 @@ module pwe_ingress_tb;
   logic [55:0]  rq_counter;
 
   pwe_ingress u_ingress (
+    .scan_en         (1'b0),
     .clk             (clk),
     .rst_n           (rst_n),
     .cmp_sec_valid   (cmp_sec_valid),

@@ -30,6 +30,7 @@ module pwe_meta_assembly_tb;
   logic         stage_free;
 
   pwe_meta_assembly u_meta_assembly (
+    .scan_en         (1'b0),
     .clk             (clk),
     .rst_n           (rst_n),
     .meta_base       (meta_base),

@@ -67,6 +67,7 @@ module pwe_ring_tb;
   );
 
   pwe_ring_node u_ring_node (
+    .scan_en          (1'b0),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),
     .ring_in_valid    (ring_in_valid),
@@ -85,6 +86,7 @@ module pwe_ring_tb;
   );
 
   pwe_config_sync u_config_sync (
+    .scan_en             (1'b0),
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
     .core_rst_async_n    (rst_pin_n),

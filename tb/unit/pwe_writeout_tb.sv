@@ -22,6 +22,7 @@ module pwe_writeout_tb;
   always #5 clk = ~clk;
 
   // Unit ports
+  logic         scan_en = 1'b0;
   logic         halted;
   logic         wo_idle;
   logic         wo_quiet;
