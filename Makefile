@@ -29,6 +29,7 @@ lint:
 
 -include tb/bench.mk
 -include $(wildcard tb/unit/*.mk)
+-include $(wildcard tb/formal/*.mk)
 -include model/model.mk
 -include flow/flow.mk
 -include $(wildcard scripts/*.mk)

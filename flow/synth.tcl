@@ -13,7 +13,9 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 
 # Read the RTL
-read_slang --top pwe --keep-hierarchy {*}$::env(RTL_FILES)
+# Every array is read as registers, because the rows of one array may each run on a clock gate of their own, and yosys
+# maps no memory whose write ports have different clocks.
+read_slang --top pwe --keep-hierarchy --no-implicit-memories {*}$::env(RTL_FILES)
 hierarchy -check -top pwe
 
 # Refuse an async flop outside the reset synchronizer

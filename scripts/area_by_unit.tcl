@@ -17,7 +17,7 @@ set slow_libs [kit_cell_libs SS]
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -lib -overwrite $lib
 }
-read_slang --top pwe --keep-hierarchy {*}$::env(RTL_FILES)
+read_slang --top pwe --keep-hierarchy --no-implicit-memories {*}$::env(RTL_FILES)
 hierarchy -check -top pwe
 yosys proc
 synth -top pwe -noabc
