@@ -7,6 +7,7 @@
 
 EQUIV_BUILD := $(or $(BUILD),build)/equiv
 EQUIV_RELEASE := e2a44c4
+EQUIV_RELEASE_RTL := $(shell git ls-tree --name-only $(EQUIV_RELEASE) rtl/ 2>/dev/null | sort | grep -v /pwe_pkg.sv | sed '1i rtl/pwe_pkg.sv')
 EQUIV_UNITS := ingress counter_cache writeout meta_assembly control ring_node config_sync keystream
 EQUIV_BOX := tb/formal/pwe_clock_gate_box.v
 
@@ -29,11 +30,11 @@ equiv_job = printf '[options]\n\n[gold]\nread_json gold.json\nprep -top %s\n\n[g
 equiv_run = cd $(1) && { eqy -f -j 3 equiv.eqy > eqy.log 2>&1; status=$$?; tail -3 eqy.log; test $$status -eq 0 && grep -q "Successfully proved designs equivalent" eqy.log; }
 
 # Prove one unit against the release
-equiv-%:
+$(addprefix equiv-,$(EQUIV_UNITS)): equiv-%:
 	rm -rf $(EQUIV_BUILD)/$*
 	mkdir -p $(EQUIV_BUILD)/$*/release
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_BUILD)/$*/release
-	$(call equiv_side,$(EQUIV_BUILD)/$*/gold,pwe_$*,$(EQUIV_BUILD)/$*/release/rtl/pwe_pkg.sv $(filter-out %/pwe_pkg.sv,$(sort $(wildcard $(EQUIV_BUILD)/$*/release/rtl/*.sv))))
+	$(call equiv_side,$(EQUIV_BUILD)/$*/gold,pwe_$*,$(addprefix $(EQUIV_BUILD)/$*/release/,$(EQUIV_RELEASE_RTL)))
 	$(call equiv_side,$(EQUIV_BUILD)/$*/gate,pwe_$*,$(RTL_FILES))
 	$(call equiv_job,$(EQUIV_BUILD)/$*,pwe_$*)
 	$(call equiv_run,$(EQUIV_BUILD)/$*,pwe_$*)
@@ -44,6 +45,10 @@ EQUIV_CASES := $(EQUIV_BUILD)/cases
 
 equiv-cases:
 	rm -rf $(EQUIV_CASES)
+	@echo "equiv-cases: the read-limit job's copies of the box and the model"
+	sed -n '/^\[file pwe_clock_gate_box.v\]$$/,/^\[file gate_as_enable.py\]$$/p' tb/formal/pwe_read_limit.sby | sed '1d;$$d' | sed '$$d' \
+	  | diff - $(EQUIV_BOX)
+	sed -n '/^\[file gate_as_enable.py\]$$/,$$p' tb/formal/pwe_read_limit.sby | sed '1d' | diff - tb/formal/gate_as_enable.py
 	mkdir -p $(EQUIV_CASES)/good $(EQUIV_CASES)/bad
 	$(call equiv_side,$(EQUIV_CASES)/good/gold,gated_rows,tests/cases/gated_rows_gold.sv)
 	$(call equiv_side,$(EQUIV_CASES)/good/gate,gated_rows,tests/cases/gated_rows_gate.sv)

@@ -39,8 +39,6 @@ def main(source, target):
             gated[gclk] = (connections["clk"][0], connections["enable"][0], cell_name)
             del cells[cell_name]
             gates += 1
-        if not gated:
-            continue
 
         # Move every flop behind a gate onto its clock, with the gate's enable as its load enable
         for cell_name, cell in list(cells.items()):
