@@ -253,6 +253,74 @@ puts "Swapped to SLVT: $swapped_branches branch buffers whose leaves were on ave
 report_port_skew "Port skew after the swaps" slow $port_names
 report_port_skew "Port skew after the swaps" fast $port_names
 
+# Leave room under the port skew limit
+# Release 1.0 came out of this stage at 27.2 ps at FF on this machine and was signed off at 33.2 ps, but a run of it on
+# another machine was signed off at 44.2 ps against 45.45. A port register more than 30 ps late at either corner gets the
+# driver of its clock pin, and that driver's own driver, swapped to SLVT; one more than 30 ps early gets an SLVT driver back
+# to LVT. The stage stops when a port register is still more than 36 ps off, which leaves about 9 ps for the routed wires.
+proc swap_to_lvt {inst} {
+  set db [ord::get_db]
+  if {[regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {_ASAP7_75t_L} slower] && [$db findMaster $slower] ne "NULL"} {
+    $inst swapMaster [$db findMaster $slower]
+    return 1
+  }
+  return 0
+}
+proc clock_driver {pin} {
+  set net [sta::sta_to_db_net [$pin net]]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  return [net_driver_inst $net]
+}
+set room_target 30.0
+set room_stop 36.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set late {}
+  set early {}
+  foreach corner {slow fast} {
+    lassign [port_register_offsets clk $corner $port_names] mean offsets
+    dict for {name offset} $offsets {
+      set driver [clock_driver [sta::find_pin $name]]
+      if {$driver eq "NULL"} continue
+      if {$offset > $room_target} {
+        dict set late [$driver getName] 1
+        set upstream [input_net $driver]
+        if {$upstream ne "NULL" && [net_driver_inst $upstream] ne "NULL"} {
+          dict set late [[net_driver_inst $upstream] getName] 1
+        }
+      } elseif {$offset < -$room_target} {
+        dict set early [$driver getName] 1
+      }
+    }
+  }
+  set faster 0
+  set slower 0
+  foreach name [dict keys $late] {
+    incr faster [swap_to_slvt [$block findInst $name]]
+  }
+  foreach name [dict keys $early] {
+    if {![dict exists $late $name]} {
+      incr slower [swap_to_lvt [$block findInst $name]]
+    }
+  }
+  estimate_parasitics -placement
+  puts "Port skew room pass $pass: [dict size $late] late and [dict size $early] early drivers, $faster to SLVT, $slower to LVT"
+  if {$faster + $slower == 0} break
+}
+set room_worst 0.0
+foreach corner {slow fast} {
+  report_port_skew "Port skew after the room passes" $corner $port_names
+  lassign [port_register_offsets clk $corner $port_names] mean offsets
+  dict for {name offset} $offsets {
+    set room_worst [expr {max($room_worst, abs($offset))}]
+  }
+}
+if {$room_worst > $room_stop} {
+  error [format "a port register is %.1f ps off its clock's mean after the tree, over the %.1f ps that leaves room for routing" \
+    $room_worst $room_stop]
+}
+
 # Read the port budgets against the built trees
 # With the tree built, each port delay counts from the registers' mean clock arrival at every corner.
 set ::clock_tree_built 1

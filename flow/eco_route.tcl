@@ -54,6 +54,32 @@ if {$changed > 0} {
   puts "Routing $unrouted nets without wires beside the kept ones, $changed changed"
   set_thread_count 12
   detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Reroute every net that still carries a marker
+  # A run of release 1.0 on another machine ended this route with one marker (an M2 via end 0.007 um from the notch strip),
+  # and the flow went on to fill and GDS. Each round removes the wires of every net that a marker names and routes them
+  # again; a marker left after three rounds, or one that names no net, stops the build.
+  for {set round 1} {1} {incr round} {
+    set text [read [open $out/5_3_eco_drc.rpt]]
+    set markers [regexp -all {violation type:} $text]
+    if {$markers == 0} {
+      puts "No router marker left"
+      break
+    }
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+    if {$round > 3 || [llength $names] == 0} {
+      error "$markers router markers left after [expr {$round - 1}] rounds of rerouting, on nets: $names"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Marker round $round: rerouting [llength $names] nets under $markers markers"
+    file rename -force $out/5_3_eco_drc.rpt $out/5_3_eco_drc_round$round.rpt
+    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
 } else {
   puts "No net changed"
 }

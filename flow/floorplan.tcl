@@ -119,22 +119,23 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Keep wires off the notch edges
-# The router left wire ends within spacing of the notch on M2 and M4, so each routing layer is also obstructed one of its
-# own pitches outside the notch, by a strip of the layer's minimum width standing apart from the notch's own obstruction.
-# A band that joined the notch, as at first, was a wide shape: M4 to M7 give a shape wider than their minimum width 0.072 um
-# of spacing, and the release run's router left three wire ends 0.061 um and 0.013 um from it. A strip of minimum width
-# takes the minimum spacing, any wire that keeps that from it stands at least one pitch plus the minimum spacing (0.072 um
-# or more) from the notch, and the gap between strip and notch is narrower than a wire with its spacing on both sides.
+# The router left wire ends within spacing of the notch, so each routing layer is also obstructed outside the notch by a
+# strip of the layer's minimum width, apart from the notch's own obstruction. The strip stands at the spacing that the
+# router asks of a wide shape on that layer (0.072 um on M4 to M7), and at least a pitch (flow/kit.tcl). A band joined to
+# the notch, as at first, was itself a wide shape, and the router left three wire ends 0.061 um and 0.013 um from it. A run
+# of release 1.0 on another machine, with strips one pitch out, ended with a via's M2 end 0.007 um from the M2 strip, which
+# the routed repair now reroutes. The gap between strip and notch is narrower than a wire with its spacing on both sides.
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    set pitch [$layer getPitch]
+    set keep [notch_keep_away $layer]
     set width [$layer getWidth]
     # West edge, from the strip's south corner up to the top of the die
-    odb::dbObstruction_create $block $layer [expr {$notch_x_dbu - $pitch}] [expr {$notch_y_dbu - $pitch}] \
-      [expr {$notch_x_dbu - $pitch + $width}] $die_height_dbu
+    odb::dbObstruction_create $block $layer [expr {$notch_x_dbu - $keep}] [expr {$notch_y_dbu - $keep}] \
+      [expr {$notch_x_dbu - $keep + $width}] $die_height_dbu
     # South edge, from the same corner east to the die's edge
-    odb::dbObstruction_create $block $layer [expr {$notch_x_dbu - $pitch}] [expr {$notch_y_dbu - $pitch}] \
-      $die_width_dbu [expr {$notch_y_dbu - $pitch + $width}]
+    odb::dbObstruction_create $block $layer [expr {$notch_x_dbu - $keep}] [expr {$notch_y_dbu - $keep}] \
+      $die_width_dbu [expr {$notch_y_dbu - $keep + $width}]
+    puts [format "Notch strip on %s at %.3f um" [$layer getName] [expr {double($keep) / $dbu}]]
   }
 }
 

@@ -117,7 +117,7 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_2_route.odb
 	@rm -f $(FLOW_OUT)/5_3_eco_access.txt
 	$(FLOW_ENV) bash flow/eco_route.sh
 	$(FLOW_ENV) $(OPENROAD) flow/eco_swap.tcl > $(FLOW_OUT)/5_3_eco_swap.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_swap.log; exit 1; }
-	@grep -hE "^(Routed|Rerouting|Routing|Repaired|Slew pass|Swapped|Applied|Nothing|No net)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log $(FLOW_OUT)/5_3_eco_swap.log
+	@grep -hE "^(Routed|Rerouting|Routing|Repaired|Slew pass|Swapped|Applied|Nothing|No net|No router|Marker round)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log $(FLOW_OUT)/5_3_eco_swap.log
 
 $(FLOW_OUT)/5_4_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_3_eco.odb
 	@echo "Filling the rows"

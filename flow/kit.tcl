@@ -31,6 +31,20 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 # M8 and M9 carry only the power mesh.
 set top_signal_layer M7
 
+# Distance of the notch strip on a routing layer, in database units
+# A signal layer keeps the spacing that the router asks of a wide shape, since the notch's obstruction is one, and at least
+# a pitch. The grid's layers keep one pitch.
+proc notch_keep_away {layer} {
+  global top_signal_layer
+  set keep [$layer getPitch]
+  set top [[ord::get_db_tech] findLayer $top_signal_layer]
+  if {[$layer getRoutingLevel] <= [$top getRoutingLevel]} {
+    set wide 1000000
+    set keep [expr {max($keep, [$layer getSpacing $wide $wide])}]
+  }
+  return $keep
+}
+
 # Take the macro list from the kit
 # The 256x128 SRAM is withdrawn from the memory release, so it is dropped here and no netlist may use it.
 set withdrawn_macros {fakeram_256x128}

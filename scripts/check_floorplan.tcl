@@ -106,9 +106,9 @@ foreach net [$block getNets] {
 puts "  $intruders instances in the notch"
 
 # Notch edge clearance
-# Each routing layer blocks the notch itself and, one of its pitches outside the notch, a strip at least its minimum width
-# wide along the west and south edges; no cell but fill comes within 0.54 um of the west edge, and no north-stub pin within
-# the widest of those pitches.
+# Each routing layer blocks the notch itself and, at its keep-away outside the notch (flow/kit.tcl: a pitch, or a wide shape's
+# spacing on signal layers if larger), a strip at least its minimum width wide along the west and south edges. No cell but
+# fill comes within 0.54 um of the west edge, and no north-stub pin within the widest keep-away.
 puts "Checking the clearance at the notch edges"
 proc covers {box x0 y0 x1 y1} {
   expr {[um [$box xMin]] <= $x0 + 0.001 && [um [$box yMin]] <= $y0 + 0.001 && [um [$box xMax]] >= $x1 - 0.001 && [um [$box yMax]] >= $y1 - 0.001}
@@ -116,7 +116,7 @@ proc covers {box x0 y0 x1 y1} {
 set widest_pitch 0.0
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  set pitch [um [$layer getPitch]]
+  set pitch [um [notch_keep_away $layer]]
   set min_width [um [$layer getWidth]]
   set widest_pitch [expr {max($widest_pitch, $pitch)}]
   set edge_x [expr {$notch_x - $pitch}]
@@ -156,9 +156,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$nearest_pin < $widest_pitch} {
-  fail [format "a north-stub pin stands %.3f um from the notch, under the %.3f um pitch" $nearest_pin $widest_pitch]
+  fail [format "a north-stub pin stands %.3f um from the notch, under the %.3f um keep-away" $nearest_pin $widest_pitch]
 }
-puts [format "  every routing layer kept its pitch off the notch, %d cells in the 0.54 um strip, nearest stub pin %.2f um away" \
+puts [format "  every routing layer kept its keep-away off the notch, %d cells in the 0.54 um strip, nearest stub pin %.2f um away" \
   $crowding $nearest_pin]
 
 # Utilization
