@@ -110,6 +110,9 @@ module pwe_ingress
   assign arrival_follows = (cmp_sec_addr[39:6] == previous_block) && (previous_sector != 2'd3)
                          && (cmp_sec_addr[5:4] == previous_sector + 2'd1);
 
+  // Load the request
+  // cmp_sec_valid comes from outside the block and is not known to leave a flop there, so the request register and the
+  // sector and metadata skid buffers, which load on the port valids, keep their hold selects instead of clock gates.
   always_ff @(posedge clk) begin
     if (sector_accept) begin
       request_block_q <= cmp_sec_addr[39:6];
@@ -118,11 +121,12 @@ module pwe_ingress
     end
   end
 
+  // Keep the sector before the request
+  // The register reloads the compare's select every cycle, which already holds it while no request waits, so a clock
+  // gate here would only add a cell.
   always_ff @(posedge clk) begin
-    if (request_valid_q) begin
-      last_block_q <= request_block_q;
-      last_sector_q <= request_sector_q;
-    end
+    last_block_q <= previous_block;
+    last_sector_q <= previous_sector;
   end
 
   // Sector data skid buffer
@@ -199,8 +203,12 @@ module pwe_ingress
   } queue_t;
 
   queue_t       queue_q;
+
+  // Rows written on clocks of their own make an array multiply driven for the linter, so that warning is off for them
+  /* verilator lint_off MULTIDRIVEN */
   logic [33:0]  store_block_q [STORE_DEPTH];
   logic [1:0]   store_first_q [STORE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   store_count_q [STORE_DEPTH];
 
   assign wbq_valid = queue_q.front_valid;
@@ -340,11 +348,27 @@ module pwe_ingress
   // Write every request into the free slot at the write pointer, and advance the pointer only for a push
   // The slot is free whenever a request is held, since the port reserves room for it, so the 63 entries are written
   // from registered controls alone.
+  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store_row
+    logic row_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (request_valid_q && queue_q.store_write == 6'(i)),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      store_block_q[i] <= request_block_q;
+      store_first_q[i] <= request_sector_q;
+    end
+  end
+
+  // Count the sectors of each entry
+  // A merge also steps the tail's count, so the three count bits keep a hold select on the ungated clock.
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE_DEPTH; i++) begin
       if (request_valid_q && queue_q.store_write == 6'(i)) begin
-        store_block_q[i] <= request_block_q;
-        store_first_q[i] <= request_sector_q;
         store_count_q[i] <= 3'd1;
       end else if (merge_possible && !queue_q.store_empty && queue_q.store_tail == 6'(i)) begin
         store_count_q[i] <= merged_count;
@@ -389,12 +413,14 @@ module pwe_ingress
   logic         resolved_head_source_q;
   logic         resolved_head_merge_q;
   logic [55:0]  resolved_head_counter_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [33:0]  held_block_q [HELD_DEPTH];
   logic [1:0]   held_first_q [HELD_DEPTH];
   logic [2:0]   held_count_q [HELD_DEPTH];
   logic         held_source_q [HELD_DEPTH];
   logic         held_merge_q [HELD_DEPTH];
   logic [55:0]  held_counter_q [HELD_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   held_write_q;
   logic [2:0]   held_read_q;
   logic [2:0]   held_used_q;
@@ -417,16 +443,23 @@ module pwe_ingress
 
   // Write every result into the free slot at the write pointer, and advance the pointer only for a push
   // The counter cache sends a result only against a free entry, so rq_ready never reaches these enables.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HELD_DEPTH; i++) begin
-      if (res_valid && held_write_q == 3'(i)) begin
-        held_block_q[i] <= res_block;
-        held_first_q[i] <= res_first;
-        held_count_q[i] <= res_count;
-        held_source_q[i] <= res_source;
-        held_merge_q[i] <= res_merge;
-        held_counter_q[i] <= res_counter;
-      end
+  for (genvar i = 0; i < HELD_DEPTH; i++) begin : g_held_row
+    logic row_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (res_valid && held_write_q == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      held_block_q[i] <= res_block;
+      held_first_q[i] <= res_first;
+      held_count_q[i] <= res_count;
+      held_source_q[i] <= res_source;
+      held_merge_q[i] <= res_merge;
+      held_counter_q[i] <= res_counter;
     end
   end
 
@@ -451,23 +484,31 @@ module pwe_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resolved_head_open) begin
-      if (!held_empty_q) begin
-        resolved_head_block_q <= held_block_q[held_read_q];
-        resolved_head_first_q <= held_first_q[held_read_q];
-        resolved_head_count_q <= held_count_q[held_read_q];
-        resolved_head_source_q <= held_source_q[held_read_q];
-        resolved_head_merge_q <= held_merge_q[held_read_q];
-        resolved_head_counter_q <= held_counter_q[held_read_q];
-      end else begin
-        resolved_head_block_q <= res_block;
-        resolved_head_first_q <= res_first;
-        resolved_head_count_q <= res_count;
-        resolved_head_source_q <= res_source;
-        resolved_head_merge_q <= res_merge;
-        resolved_head_counter_q <= res_counter;
-      end
+  // Gate the head payload
+  logic         resolved_head_clock;
+
+  pwe_clock_gate u_resolved_head_gate (
+    .clk     (clk),
+    .enable  (resolved_head_open),
+    .scan_en (scan_en),
+    .gclk    (resolved_head_clock)
+  );
+
+  always_ff @(posedge resolved_head_clock) begin
+    if (!held_empty_q) begin
+      resolved_head_block_q <= held_block_q[held_read_q];
+      resolved_head_first_q <= held_first_q[held_read_q];
+      resolved_head_count_q <= held_count_q[held_read_q];
+      resolved_head_source_q <= held_source_q[held_read_q];
+      resolved_head_merge_q <= held_merge_q[held_read_q];
+      resolved_head_counter_q <= held_counter_q[held_read_q];
+    end else begin
+      resolved_head_block_q <= res_block;
+      resolved_head_first_q <= res_first;
+      resolved_head_count_q <= res_count;
+      resolved_head_source_q <= res_source;
+      resolved_head_merge_q <= res_merge;
+      resolved_head_counter_q <= res_counter;
     end
   end
 
@@ -518,6 +559,7 @@ module pwe_ingress
   assign resolved_free_up = 4'(step_up({4'd0, resolved_free_q}));
   assign resolved_free_down = 4'(step_down({4'd0, resolved_free_q}));
 
+  // Both counts keep their hold select, which folds into the step select, rather than taking a clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       resolved_used_q <= 4'd0;

@@ -15,8 +15,9 @@ unit: unit-ingress unit-meta
 unit-ingress:
 	mkdir -p $(INGRESS_UNIT)/ingress
 	@test -f $(firstword $(INGRESS_SRAM)) || { echo "unit-ingress: no pwe_sram_256x64 source"; exit 1; }
-	$(INGRESS_VERILATOR) --top-module pwe_ingress_tb -Mdir $(INGRESS_UNIT)/ingress \
-	  rtl/pwe_pkg.sv $(INGRESS_SRAM) rtl/pwe_ingress.sv rtl/pwe_sector_buffer.sv tb/unit/pwe_ingress_tb.sv
+	$(INGRESS_VERILATOR) --timescale 1ps/1ps -Wno-SPECIFYIGN --top-module pwe_ingress_tb -Mdir $(INGRESS_UNIT)/ingress \
+	  rtl/pwe_pkg.sv $(INGRESS_SRAM) rtl/pwe_clock_gate.sv rtl/pwe_ingress.sv rtl/pwe_sector_buffer.sv tb/unit/pwe_ingress_tb.sv \
+	  $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	@for seed in $(INGRESS_SEEDS); do \
 	  echo "unit-ingress: seed $$seed"; \
 	  $(INGRESS_UNIT)/ingress/Vpwe_ingress_tb +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \
