@@ -48,8 +48,10 @@ module pwe_meta_assembly
   // Line table
   logic [SLOTS-1:0] line_valid_q;
   logic [SLOTS-1:0] line_closing_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [19:0]      line_tag_q [SLOTS];
   logic [15:0]      line_mask_q [SLOTS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [30:0]      lru_q;
   logic [5:0]       open_count_q;
   logic             closing_any;
@@ -84,10 +86,17 @@ module pwe_meta_assembly
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_accept) begin
-      input_word_q <= in_data;
-    end
+  logic             input_word_clock;
+
+  pwe_clock_gate u_input_word_gate (
+    .clk     (clk),
+    .enable  (input_accept),
+    .scan_en (scan_en),
+    .gclk    (input_word_clock)
+  );
+
+  always_ff @(posedge input_word_clock) begin
+    input_word_q <= in_data;
   end
 
   // Entry stage, alternating between match and allocate until it issues its read
@@ -115,10 +124,17 @@ module pwe_meta_assembly
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_load) begin
-      entry_word_q <= input_word_q;
-    end
+  logic             entry_word_clock;
+
+  pwe_clock_gate u_entry_word_gate (
+    .clk     (clk),
+    .enable  (entry_load),
+    .scan_en (scan_en),
+    .gclk    (entry_word_clock)
+  );
+
+  always_ff @(posedge entry_word_clock) begin
+    entry_word_q <= input_word_q;
   end
 
   // Find the lowest set bit as one bit per slot and as a slot number
@@ -190,16 +206,23 @@ module pwe_meta_assembly
   logic [SLOTS-1:0] free_lines_q;
   logic [SLOTS-1:0] victim_lines_q;
 
-  always_ff @(posedge clk) begin
-    if (entry_valid_q && !entry_allocating_q) begin
-      match_hit_q <= |tag_hit;
-      match_slot_q <= hit_slot;
-      match_lines_q <= tag_hit;
-      free_any_q <= ~&line_valid_q;
-      lines_full_q <= &line_valid_q & ~line_free;
-      free_lines_q <= free_lines;
-      victim_lines_q <= victim_lines;
-    end
+  logic             match_clock;
+
+  pwe_clock_gate u_match_gate (
+    .clk     (clk),
+    .enable  (entry_valid_q & ~entry_allocating_q),
+    .scan_en (scan_en),
+    .gclk    (match_clock)
+  );
+
+  always_ff @(posedge match_clock) begin
+    match_hit_q <= |tag_hit;
+    match_slot_q <= hit_slot;
+    match_lines_q <= tag_hit;
+    free_any_q <= ~&line_valid_q;
+    lines_full_q <= &line_valid_q & ~line_free;
+    free_lines_q <= free_lines;
+    victim_lines_q <= victim_lines;
   end
 
   // Issue the read, allocate a slot, or ask for an eviction
@@ -264,14 +287,21 @@ module pwe_meta_assembly
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_proceed) begin
-      merge_slot_q <= target_slot;
-      merge_lines_q <= target_lines;
-      merge_index_q <= entry_index;
-      merge_word_q <= entry_word_q;
-      merge_mask_q <= (match_hit_q ? target_mask : 16'd0) | (16'd1 << entry_index);
-    end
+  logic             merge_clock;
+
+  pwe_clock_gate u_merge_gate (
+    .clk     (clk),
+    .enable  (entry_proceed),
+    .scan_en (scan_en),
+    .gclk    (merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    merge_slot_q <= target_slot;
+    merge_lines_q <= target_lines;
+    merge_index_q <= entry_index;
+    merge_word_q <= entry_word_q;
+    merge_mask_q <= (match_hit_q ? target_mask : 16'd0) | (16'd1 << entry_index);
   end
 
   assign merged_row = merge_index_q[0] ? {merge_word_q, sram_rdata[31:0]} : {sram_rdata[63:32], merge_word_q};
@@ -335,14 +365,36 @@ module pwe_meta_assembly
   end
 
   // Update tags and entry masks
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (allocate && target_lines[s]) begin
-        line_tag_q[s] <= entry_line;
-        line_mask_q[s] <= 16'd0;
-      end else if (merge_valid_q && merge_lines_q[s]) begin
-        line_mask_q[s] <= merge_mask_q;
-      end
+  // A merge writes only the mask, so each row has one gate for its tag and one for its mask.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_line_row
+    logic allocate_row;
+    logic merge_row;
+    logic tag_clock;
+    logic mask_clock;
+
+    assign allocate_row = allocate & target_lines[s];
+    assign merge_row = merge_valid_q & merge_lines_q[s];
+
+    pwe_clock_gate u_tag_gate (
+      .clk     (clk),
+      .enable  (allocate_row),
+      .scan_en (scan_en),
+      .gclk    (tag_clock)
+    );
+
+    pwe_clock_gate u_mask_gate (
+      .clk     (clk),
+      .enable  (allocate_row | merge_row),
+      .scan_en (scan_en),
+      .gclk    (mask_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      line_tag_q[s] <= entry_line;
+    end
+
+    always_ff @(posedge mask_clock) begin
+      line_mask_q[s] <= allocate_row ? 16'd0 : merge_mask_q;
     end
   end
 
@@ -357,7 +409,9 @@ module pwe_meta_assembly
   // The claim cycle blocks entry reads, so the first copy read never meets a merge write.
   logic             copy_read_q;
   logic [2:0]       copy_row_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [33:0]      req_block_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic             req_merge_q;
   logic [15:0]      stage_mask_q;
 
@@ -406,7 +460,9 @@ module pwe_meta_assembly
   // since synthesis maps it to a ripple carry that would not fit one cycle. meta_base holds still during a copy,
   // because a commit applies only after the flush or the drop has closed every line.
   logic [19:0]      close_tag_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [2:0]       block_carry_q;
+  /* verilator lint_on MULTIDRIVEN */
 
   // Read the closing line's tag and mask through its slot bit, and number the slot while waiting
   logic [19:0]      close_tag;
@@ -423,34 +479,86 @@ module pwe_meta_assembly
     end
   end
 
+  // Gate the close registers by step
+  logic             idle_clock;
+  logic             wait_clock;
+  logic             claim_clock;
+
+  pwe_clock_gate u_idle_gate (
+    .clk     (clk),
+    .enable  (close_state_q == CLOSE_IDLE),
+    .scan_en (scan_en),
+    .gclk    (idle_clock)
+  );
+
+  pwe_clock_gate u_wait_gate (
+    .clk     (clk),
+    .enable  (close_state_q == CLOSE_WAIT),
+    .scan_en (scan_en),
+    .gclk    (wait_clock)
+  );
+
+  pwe_clock_gate u_claim_gate (
+    .clk     (clk),
+    .enable  (copy_claim),
+    .scan_en (scan_en),
+    .gclk    (claim_clock)
+  );
+
+  always_ff @(posedge idle_clock) begin
+    close_lines_q <= closing_lines;
+  end
+
+  always_ff @(posedge wait_clock) begin
+    close_slot_q <= line_number(close_lines_q);
+    close_tag_q <= close_tag;
+  end
+
+  always_ff @(posedge claim_clock) begin
+    req_merge_q <= ~&close_mask;
+    stage_mask_q <= close_mask;
+  end
+
   always_ff @(posedge clk) begin
-    if (close_state_q == CLOSE_IDLE) begin
-      close_lines_q <= closing_lines;
-    end
-    if (close_state_q == CLOSE_WAIT) begin
-      close_slot_q <= line_number(close_lines_q);
-      close_tag_q <= close_tag;
-    end
     if (copy_claim) begin
       close_row_q <= 3'd0;
-      req_merge_q <= ~&close_mask;
-      stage_mask_q <= close_mask;
     end else if (close_state_q == CLOSE_COPY) begin
       close_row_q <= close_row_q + 3'd1;
     end
-    if (close_state_q == CLOSE_COPY) begin
-      case (close_row_q)
-        3'd0: {block_carry_q[0], req_block_q[8:0]} <= {1'b0, meta_base[14:6]} + {1'b0, close_tag_q[8:0]};
-        3'd1: {block_carry_q[1], req_block_q[17:9]} <= {1'b0, meta_base[23:15]} + {1'b0, close_tag_q[17:9]}
-                                                        + {9'd0, block_carry_q[0]};
-        3'd2: {block_carry_q[2], req_block_q[26:18]} <= {1'b0, meta_base[32:24]} + {8'd0, close_tag_q[19:18]}
-                                                         + {9'd0, block_carry_q[1]};
-        3'd3: req_block_q[33:27] <= meta_base[39:33] + {6'd0, block_carry_q[2]};
-        default: begin
-        end
-      endcase
-    end
     copy_row_q <= close_row_q;
+  end
+
+  // Gate each adder slice on its copy cycle
+  // The top slice has only seven bits and keeps its hold select.
+  logic [2:0]       slice_clock;
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_block_slice
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (close_state_q == CLOSE_COPY && close_row_q == 3'(slice)),
+      .scan_en (scan_en),
+      .gclk    (slice_clock[slice])
+    );
+  end
+
+  always_ff @(posedge slice_clock[0]) begin
+    {block_carry_q[0], req_block_q[8:0]} <= {1'b0, meta_base[14:6]} + {1'b0, close_tag_q[8:0]};
+  end
+
+  always_ff @(posedge slice_clock[1]) begin
+    {block_carry_q[1], req_block_q[17:9]} <= {1'b0, meta_base[23:15]} + {1'b0, close_tag_q[17:9]}
+                                             + {9'd0, block_carry_q[0]};
+  end
+
+  always_ff @(posedge slice_clock[2]) begin
+    {block_carry_q[2], req_block_q[26:18]} <= {1'b0, meta_base[32:24]} + {8'd0, close_tag_q[19:18]}
+                                              + {9'd0, block_carry_q[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_state_q == CLOSE_COPY && close_row_q == 3'd3) begin
+      req_block_q[33:27] <= meta_base[39:33] + {6'd0, block_carry_q[2]};
+    end
   end
 
   assign stage_write = copy_read_q;

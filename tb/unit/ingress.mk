@@ -27,8 +27,9 @@ unit-ingress:
 unit-meta:
 	mkdir -p $(INGRESS_UNIT)/meta
 	@test -f $(firstword $(INGRESS_SRAM)) || { echo "unit-meta: no pwe_sram_256x64 source"; exit 1; }
-	$(INGRESS_VERILATOR) --top-module pwe_meta_assembly_tb -Mdir $(INGRESS_UNIT)/meta \
-	  rtl/pwe_pkg.sv $(INGRESS_SRAM) rtl/pwe_meta_assembly.sv tb/unit/pwe_meta_assembly_tb.sv
+	$(INGRESS_VERILATOR) --timescale 1ps/1ps -Wno-SPECIFYIGN --top-module pwe_meta_assembly_tb -Mdir $(INGRESS_UNIT)/meta \
+	  rtl/pwe_pkg.sv $(INGRESS_SRAM) rtl/pwe_clock_gate.sv rtl/pwe_meta_assembly.sv tb/unit/pwe_meta_assembly_tb.sv \
+	  $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 	@for seed in $(INGRESS_SEEDS); do \
 	  echo "unit-meta: seed $$seed"; \
 	  $(INGRESS_UNIT)/meta/Vpwe_meta_assembly_tb +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \

@@ -91,7 +91,11 @@ module pwe_meta_assembly_tb;
   int           last_line = -1;
   int           last_merge = -1;
 
-  assign stage_free = stage_state == STAGE_EMPTY;
+  // Drive stage_free from a register, as the write-out does
+  // A blocking update at the edge would reach the unit's gated flops, whose clocks rise a step after clk.
+  logic         stage_free_q = 1'b1;
+
+  assign stage_free = stage_free_q;
 
   always @(posedge clk) begin
     cycle++;
@@ -101,6 +105,7 @@ module pwe_meta_assembly_tb;
     end else begin
       check_edge();
     end
+    stage_free_q <= stage_state == STAGE_EMPTY;
   end
 
   // Check the outputs of one edge out of reset
