@@ -3,7 +3,9 @@
 # Both sides are elaborated flat, with pwe_clock_gate as a black box and every array as registers as synthesis reads them.
 # tb/formal/gate_as_enable.py then moves the flops behind each gate onto its clock, with the gate's enable as their load
 # enable. EQY then proves the two sides equal, matching registers by name. The result holds with scan_en low, which is
-# functional mode. The release RTL comes from git, so this needs the repository's history.
+# functional mode. The release RTL comes from git, so this needs the repository's history. The partitions run on z3,
+# since yices can pass a false property over a wide sum. tb/formal/equiv_<top>.eqy, where one exists, adds sections to a
+# unit's job, such as nets that must not serve as cut points.
 
 EQUIV_BUILD := $(or $(BUILD),build)/equiv
 EQUIV_RELEASE := e2a44c4
@@ -26,7 +28,8 @@ endef
 
 # Write the EQY job and run it
 # $(1) folder, $(2) top module
-equiv_job = printf '[options]\n\n[gold]\nread_json gold.json\nprep -top %s\n\n[gate]\nread_json gate.json\nprep -top %s\n\n[strategy sby]\nuse sby\ndepth 5\nengine smtbmc yices\n' $(2) $(2) > $(1)/equiv.eqy
+equiv_job = printf '[options]\n\n[gold]\nread_json gold.json\nprep -top %s\n\n[gate]\nread_json gate.json\nprep -top %s\n\n[strategy sby]\nuse sby\ndepth 5\nengine smtbmc z3\n' $(2) $(2) > $(1)/equiv.eqy; \
+	  if [ -f tb/formal/equiv_$(2).eqy ]; then cat tb/formal/equiv_$(2).eqy >> $(1)/equiv.eqy; fi
 equiv_run = cd $(1) && { eqy -f -j 3 equiv.eqy > eqy.log 2>&1; status=$$?; tail -3 eqy.log; test $$status -eq 0 && grep -q "Successfully proved designs equivalent" eqy.log; }
 
 # Prove one unit against the release
