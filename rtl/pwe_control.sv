@@ -218,46 +218,58 @@ module pwe_control
   end
 
   // Copy the snapshot when the commit is taken
-  always_ff @(posedge clk) begin
-    if (take) begin
-      pending_key <= commit_key;
-      pending_key_id <= commit_key_id;
-      pending_counter_base <= commit_counter_base[39:6];
-      pending_meta_base <= commit_meta_base[39:6];
-    end
+  logic pending_clock;
+
+  pwe_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_key <= commit_key;
+    pending_key_id <= commit_key_id;
+    pending_counter_base <= commit_counter_base[39:6];
+    pending_meta_base <= commit_meta_base[39:6];
   end
 
   // Switch to the new key once it is expanded
-  always_ff @(posedge clk) begin
+  // The inverted key ID for the refusal checks loads with it. Synthesis merges a plain copy with current_key_id, whose
+  // long nets to the other units would then sit on the path into the snapshot registers.
+  logic current_clock;
+
+  pwe_clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (!rst_n || apply),
+    .scan_en (scan_en),
+    .gclk    (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
     if (!rst_n) begin
       key_valid <= 1'b0;
       current_key_id <= KEY_ID_INVALID;
       current_counter_base <= '0;
       current_meta_base <= '0;
-    end else if (apply) begin
+      compare_key_id_n <= ~KEY_ID_INVALID;
+    end else begin
       key_valid <= 1'b1;
       current_key_id <= pending_key_id;
       current_counter_base <= pending_counter_base;
       current_meta_base <= pending_meta_base;
+      compare_key_id_n <= ~pending_key_id;
     end
   end
 
-  // Keep inverted copies of the key ID and the halt for the refusal checks.
-  // Synthesis merges plain copies with current_key_id and halt, whose long nets to the other units would then sit on the path
-  // into the snapshot registers.
+  // Keep an inverted copy of the halt for the refusal checks, for the same reason
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_halt_n <= 1'b1;
-      compare_key_id_n <= ~KEY_ID_INVALID;
-    end else begin
-      if (wo_error) begin
-        compare_halt_n <= 1'b0;
-      end else if (apply && !drop_pending) begin
-        compare_halt_n <= 1'b1;
-      end
-      if (apply) begin
-        compare_key_id_n <= ~pending_key_id;
-      end
+    end else if (wo_error) begin
+      compare_halt_n <= 1'b0;
+    end else if (apply && !drop_pending) begin
+      compare_halt_n <= 1'b1;
     end
   end
 
@@ -291,12 +303,19 @@ module pwe_control
 
   assign dropped_sum = {1'b0, dropped_count} + {10'b0, ingress_dropped} + {11'b0, meta_dropped};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  logic dropped_clock;
+
+  pwe_clock_gate u_dropped_gate (
+    .clk     (clk),
+    .enable  (!rst_n || apply || state[DROP]),
+    .scan_en (scan_en),
+    .gclk    (dropped_clock)
+  );
+
+  always_ff @(posedge dropped_clock) begin
+    if (!rst_n || apply) begin
       dropped_count <= '0;
-    end else if (apply) begin
-      dropped_count <= '0;
-    end else if (state[DROP]) begin
+    end else begin
       dropped_count <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
     end
   end
