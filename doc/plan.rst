@@ -69,7 +69,7 @@ issues the AXI write. Completion is in order.
      - Storage
    * - Ingress
      - ``pwe_ingress``
-     - skid buffers, 64-entry writeback queue, 8-entry resolved queue, all in flops
+     - skid buffers, 64-entry writeback queue, 4-entry resolved queue, all in flops
    * - Sector buffer
      - ``pwe_sector_buffer``
      - two 256x64 macros side by side (256 sectors of 128 bits)
@@ -141,7 +141,7 @@ the edge where the last row lands, and the replay reads at the next edge.
 
 The pipeline has no forwarding. A request whose block is at edge 2, 3 or 4 waits at the read until the write has landed, and a read that
 needs a bank being written in that cycle waits one cycle. A victim read-out and an install also wait for a write still at edge 4. A
-dirty victim is read out in four cycles into the write-out's counter-line buffer and written as a 4-beat burst. Up to eight counter
+dirty victim is read out in four cycles into the write-out's counter-line buffer and written as a 4-beat burst. Up to four counter
 writebacks can be outstanding, each with its line address.
 
 Counter prefetch
@@ -213,7 +213,7 @@ the tags before the install never fetches the line a second time into the other 
 before the pipeline reaches the line, a line that a request ahead of it still needs is never displaced early.
 
 A victim's line enters the outstanding counter-writeback table as soon as it leaves the banks, before its AW is accepted, and stays until
-its write response. The table is the one that already holds eight counter writebacks. No fill read is issued for a line in the table,
+its write response. The table is the one that already holds four counter writebacks. No fill read is issued for a line in the table,
 so a fill never reads counters older than those that the cache last held.
 
 A fill beat that returns an error halts the engine at once, as every error response does, and the halt cancels the register, so the
@@ -241,8 +241,8 @@ a cycle of their own. A metadata merge issues eight jobs: the four sectors under
 back, then the four under the new counter.
 
 With three engines the keystream rate is one sector per 3.67 cycles, against the requirement of 4. The margin rests on the 11-cycle
-engine and on the resolved queue, which holds eight writebacks (up to 32 sectors of engine work) so that a counter miss of about 52
-cycles at 40-cycle memory is hidden.
+engine and on the resolved queue, which holds four writebacks (up to 16 sectors, 59 cycles of engine work at three engines) so that
+a counter miss of about 52 cycles at 40-cycle memory is hidden.
 
 Metadata and write-out
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -381,3 +381,109 @@ with its store about 5,700, and the flop queues came out two to three times thei
 nearest the plan, and the placed design is about 82,000 cells. The planned size of this level is corrected to about 80,000 cells. The
 table S-box is kept, because the composite-field form missed the round at unit synthesis. The runs behind these figures are named in
 the README.
+
+Storage sizes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 starts placement at 12,945 um2 of cells, and 46% of the free area allows 10,340 um2. Most of the excess outside the
+engines is flop storage, so every structure of about 300 bits or more outside the macros is sized again here from the rate and the
+latency that it serves. A flop bit costs 0.365 um2 after the scan swap. The area saved also counts the read select and the compare
+logic of each entry that goes, at about 0.06 um2 per bit and port. These areas are estimates, not a synthesis result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Structure
+     - Release 1.0 bits
+     - Release 1.1 bits
+     - What sets the size
+   * - Writeback queue store (``WRITEBACK_DEPTH`` 64)
+     - 63 x 39
+     - 63 x 39
+     - whole blocks must fill the sector buffer while the write address channel is stalled
+   * - Round-key store
+     - 11 x 128
+     - 11 x 128
+     - the round keys are held in flops (Lilongwe-PWE: Statement of Work, Scope of function)
+   * - Metadata line tags and entry masks (``META_LINES`` 32)
+     - 32 x 36
+     - 32 x 36
+     - 32 open metadata lines (Lilongwe-PWE: Statement of Work, Scope of function)
+   * - Fill buffers
+     - 2 x 512
+     - 2 x 512
+     - two counter lines in flight on the one-sector-per-block surface
+   * - Resolved queue (``RESOLVED_DEPTH``)
+     - 8 x 97
+     - 4 x 97
+     - engine work that covers a blocking counter miss
+   * - Counter-line buffer
+     - 4 x 128
+     - 4 x 128
+     - a victim is read out in four cycles whatever the write channel does
+   * - Metadata staging register
+     - 512
+     - 512
+     - frees the line's macro slot at once and sends its four sectors back to back
+   * - Write-out descriptor queue
+     - 8 x 41
+     - 8 x 41
+     - writebacks between dispatch and their last write beat, one sector each in the worst case
+   * - Counter-writeback table (``COUNTER_WRITEBACKS``)
+     - 8 x 35
+     - 4 x 35
+     - victim lines between their first beat and their write response
+
+The resolved queue lets the engines keep working while the pipeline waits on a blocking miss of about 52 cycles at 40-cycle memory.
+Two engines take a sector every 5.5 cycles, so 52 cycles need 10 sectors, which is three whole-block writebacks. ``RESOLVED_DEPTH``
+is 4, which holds 16 sectors, or 88 cycles of work at two engines and 59 at three. If you build with four engines (3 cycles per
+sector), raise ``RESOLVED_DEPTH`` to 5. On the one-sector-per-block surface neither 8 nor 4 entries cover the miss (44 and 22 cycles), and the
+counter prefetch hides it instead.
+
+On the one-sector-per-block surface every install evicts a dirty line, one for every 10 sectors or about 55 cycles at two engines.
+A write response returns about 40 cycles after its burst, so about two entries of the counter-writeback table are in use at a time,
+and ``COUNTER_WRITEBACKS`` is 4 to leave room for stalls of the write channels. The table's pointers wrap at its depth. A fence's
+sweep then has at most four counter lines waiting for their responses, which makes the sweep longer, and the interface sets no time
+for a fence.
+
+The writeback queue cannot shrink. With the write address channel stalled, the stream stops once the writeback queue, the resolved
+queue and about one more writeback are full, so it accepts about ``4 x (WRITEBACK_DEPTH + RESOLVED_DEPTH + 1)`` sectors of whole
+blocks, and the 256 sectors that the sector buffer holds need the two depths to add up to at least 63. Its two copies of the next
+queue state also stay, because they keep the late ``wbq_ready`` to one select in front of the queue registers, on the path that closed
+last.
+
+.. list-table:: Top-level testbench, every bench run
+   :header-rows: 1
+
+   * - Depths (writeback, resolved, counter writebacks)
+     - Workload cycles per sector
+     - One sector per block
+     - Hit latency
+     - Sectors accepted, channel stalled
+     - Runs passed
+   * - 64, 8, 8 (release 1.0 sizes)
+     - 5.513 (11.0)
+     - 5.702 (11.4)
+     - 5
+     - 260
+     - 12 of 12
+   * - 48, 4, 4
+     - 5.513 (11.0)
+     - 5.834 (11.7)
+     - 5
+     - 213
+     - 11 of 12 (``test=hit`` fails)
+   * - 64, 4, 4 (release 1.1 sizes)
+     - 5.513 (11.0)
+     - 5.832 (11.7)
+     - 5
+     - 260
+     - 12 of 12
+
+The runs were made on the RTL of commit 4d777d6 with only the depths and the table's pointer width changed. The figures in
+parentheses are cycles per sector times the two engines, against the limit of 12. The one-sector-per-block surface
+gives up 0.13 cycles per sector and keeps 0.3 of room.
+
+The release 1.1 sizes remove 388 bits from the resolved queue and 140 from the counter-writeback table, 528 flop bits in all. That is
+about 193 um2 of flops, and with the read selects, the four 34-bit compares against the fill line and the row gates, about 230 um2.
