@@ -12,10 +12,14 @@ FLOW_RTL := rtl/pwe_pkg.sv $(filter-out rtl/pwe_pkg.sv,$(sort $(wildcard rtl/*.s
 endif
 FLOW_EXTRA_RTL ?=
 
+# Registers whose logic may take the fractional-drive cells, from a routed database (make relaxed-registers); empty maps all
+# logic on full-drive cells
+SYNTH_RELAXED ?= flow/relaxed_registers.txt
+
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: area-table grid-trial synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
+.PHONY: area-table relaxed-registers grid-trial synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -31,7 +35,7 @@ endef
 
 FORCE:
 
-$(FLOW_OUT)/synth.stamp: flow/synth.tcl flow/kit.tcl $(FLOW_RTL) $(FLOW_EXTRA_RTL) FORCE
+$(FLOW_OUT)/synth.stamp: flow/synth.tcl flow/kit.tcl $(FLOW_RTL) $(FLOW_EXTRA_RTL) $(SYNTH_RELAXED) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/synth.stamp flow/floorplan.tcl flow/pins.tcl $(FLOW_KIT) FORCE
@@ -70,7 +74,8 @@ $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/final.stamp flow/gds.py FORCE
 # Synthesize
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp | flow-kit
 	@echo "Synthesizing $(words $(FLOW_RTL) $(FLOW_EXTRA_RTL)) files"
-	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL) $(FLOW_EXTRA_RTL)" yosys -c flow/synth.tcl > $(FLOW_OUT)/1_synth.log 2>&1 \
+	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL) $(FLOW_EXTRA_RTL)" SYNTH_RELAXED="$(SYNTH_RELAXED)" yosys -c flow/synth.tcl \
+	  > $(FLOW_OUT)/1_synth.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/1_synth.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(FLOW_OUT)/synth_stat.txt | tail -2
 
@@ -170,6 +175,16 @@ final-picture: $(FLOW_OUT)/6_final.odb
 	klayout -zz -r flow/picture.py -rd data=$(FLOW_OUT)/picture_final.txt -rd png=runs/pwe_final.png -rd width=500 -rd height=600
 
 # Tabulate cells, area and flop bits per unit from a hierarchical mapping in the flow's settings
+# List the registers that kept 150 ps at SS on a routed database, for the second mapping in synthesis
+RELAXED_DB ?= $(FLOW_OUT)/6_final.odb
+RELAXED_SPEF ?= $(FLOW_OUT)/6_final.spef
+RELAXED_NOTE ?= the build folder's final database
+relaxed-registers: flow-kit
+	$(FLOW_ENV) RELAXED_DB=$(RELAXED_DB) RELAXED_SPEF=$(RELAXED_SPEF) RELAXED_NOTE="$(RELAXED_NOTE)" \
+	  RELAXED_OUT=flow/relaxed_registers.txt $(OPENROAD) flow/relaxed_endpoints.tcl > $(FLOW_OUT)/relaxed.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/relaxed.log; exit 1; }
+	@tail -1 $(FLOW_OUT)/relaxed.log
+
 AREA_OUT := $(or $(BUILD),build)/area
 area-table: flow-kit
 	@mkdir -p $(AREA_OUT)

@@ -58,7 +58,50 @@ puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.9"
 close $file
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
-abc -D $logic_budget_ps -constr $abc_constraints {*}[concat {*}[lmap lib $slow_libs {list -liberty $lib}]] {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+set liberty_args [concat {*}[lmap lib $slow_libs {list -liberty $lib}]]
+
+# Map logic that feeds only relaxed registers with the fractional-drive cells as well
+# SYNTH_RELAXED names the registers whose D pin kept 150 ps or more at SS on a routed database (flow/relaxed_endpoints.tcl).
+# Every other register, every output port and every input of a macro or a clock gate is tight, and so is the whole input
+# cone of each, up to the flops. That cone is mapped on full-drive cells; the rest may also take the xp cells. A register
+# that the list does not name, such as a new one, is tight.
+set relaxed_file [expr {[info exists ::env(SYNTH_RELAXED)] ? $::env(SYNTH_RELAXED) : ""}]
+if {$relaxed_file ne ""} {
+  set relaxed {}
+  foreach line [split [read [open $relaxed_file]] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+      dict set relaxed $line 1
+    }
+  }
+  tee -q -o $out/flops.txt select -list t:DFFHQN*
+  set tight_file [open $out/tight_flops.txt w]
+  set tight_count 0
+  set relaxed_count 0
+  foreach line [split [read [open $out/flops.txt]] "\n"] {
+    if {$line eq ""} continue
+    set name [lindex [split $line /] end]
+    regsub {\$_[A-Z0-9_]+_$} $name {} register
+    if {[dict exists $relaxed $register]} {
+      incr relaxed_count
+    } else {
+      puts $tight_file $line
+      incr tight_count
+    }
+  }
+  close $tight_file
+  puts "Relaxed registers: $relaxed_count of [expr {$relaxed_count + $tight_count}] flops, [dict size $relaxed] named in $relaxed_file"
+  set stops {-DFFHQNx1_ASAP7_75t_L,DFFHQNx2_ASAP7_75t_L,DFFHQNx3_ASAP7_75t_L,DFFASRHQNx1_ASAP7_75t_L,ICGx1_ASAP7_75t_R,fakeram_256x64,fakeram7_64x28}
+  select -set tight_flops -read $out/tight_flops.txt
+  select -set tight_starts @tight_flops t:DFFASRHQN* t:ICG* t:fakeram* %u %u %u %ci1 o:* %u
+  select -set tight_logic @tight_starts %ci*:$stops t:\$_* %i
+  select -set relaxed_logic t:\$_* @tight_logic %d
+  tee -o $out/relaxed_stat.txt stat @relaxed_logic
+  abc -D $logic_budget_ps -constr $abc_constraints {*}$liberty_args {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]] @tight_logic
+  set dont_use {SDF* ICG* DFF* DHL* DLL*}
+  abc -D $logic_budget_ps -constr $abc_constraints {*}$liberty_args {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]] @relaxed_logic
+} else {
+  abc -D $logic_budget_ps -constr $abc_constraints {*}$liberty_args {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+}
 
 # Tie constants
 setundef -zero
