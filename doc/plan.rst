@@ -69,7 +69,7 @@ issues the AXI write. Completion is in order.
      - Storage
    * - Ingress
      - ``pwe_ingress``
-     - skid buffers, 64-entry writeback queue, 4-entry resolved queue, all in flops
+     - skid buffers, 64-entry writeback queue, resolved queue of 4 entries at two engines and 8 at three or four, all in flops
    * - Sector buffer
      - ``pwe_sector_buffer``
      - two 256x64 macros side by side (256 sectors of 128 bits)
@@ -241,8 +241,8 @@ a cycle of their own. A metadata merge issues eight jobs: the four sectors under
 back, then the four under the new counter.
 
 With three engines the keystream rate is one sector per 3.67 cycles, against the requirement of 4. The margin rests on the 11-cycle
-engine and on the resolved queue, which holds four writebacks (up to 16 sectors, 59 cycles of engine work at three engines) so that
-a counter miss of about 52 cycles at 40-cycle memory is hidden.
+engine and on the resolved queue, which holds four writebacks at two engines (up to 16 sectors, 88 cycles of engine work) and eight
+at three or four, so that a counter miss of about 52 cycles at 40-cycle memory is hidden.
 
 Metadata and write-out
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +416,7 @@ logic of each entry that goes, at about 0.06 um2 per bit and port. These areas a
      - two counter lines in flight on the one-sector-per-block surface
    * - Resolved queue (``RESOLVED_DEPTH``)
      - 8 x 97
-     - 4 x 97
+     - 4 x 97 at two engines, 8 x 97 at three or four
      - engine work that covers a blocking counter miss
    * - Counter-line buffer
      - 4 x 128
@@ -436,16 +436,18 @@ logic of each entry that goes, at about 0.06 um2 per bit and port. These areas a
      - victim lines between their first beat and their write response
 
 The resolved queue lets the engines keep working while the pipeline waits on a blocking miss of about 52 cycles at 40-cycle memory.
-Two engines take a sector every 5.5 cycles, so 52 cycles need 10 sectors, which is three whole-block writebacks. ``RESOLVED_DEPTH``
-is 4, which holds 16 sectors, or 88 cycles of work at two engines and 59 at three. If you build with four engines (3 cycles per
-sector), raise ``RESOLVED_DEPTH`` to 5. On the one-sector-per-block surface neither 8 nor 4 entries cover the miss (44 and 22 cycles), and the
-counter prefetch hides it instead.
+Two engines take a sector every 5.5 cycles, so 52 cycles need 10 sectors, which is three whole-block writebacks. At two engines
+``RESOLVED_DEPTH`` is 4, which holds 16 sectors or 88 cycles of work. At three and four engines it stays at release 1.0's 8, because
+the shorter queue would expose about 15 more cycles of each metadata-line miss that the prefetcher cannot see, and three engines would
+then reach about 4.0 to 4.05 cycles per sector on the one-sector-per-block surface against the limit of 4. The package sets the depth
+from ``ENGINES``. On the one-sector-per-block surface neither 8 nor 4 entries cover the miss at two engines (44 and 22 cycles), and
+the counter prefetch hides it instead.
 
 On the one-sector-per-block surface every install evicts a dirty line, one for every 10 sectors or about 55 cycles at two engines.
-A write response returns about 40 cycles after its burst, so about two entries of the counter-writeback table are in use at a time,
-and ``COUNTER_WRITEBACKS`` is 4 to leave room for stalls of the write channels. The table's pointers wrap at its depth. A fence's
+A write response returns about 40 cycles after its burst, so on average fewer than one entry of the counter-writeback table is in
+use, and ``COUNTER_WRITEBACKS`` is 4 to leave room for stalls of the write channels. The table's pointers wrap at its depth. A fence's
 sweep then has at most four counter lines waiting for their responses, which makes the sweep longer, and the interface sets no time
-for a fence.
+for a fence. A sweep of 128 dirty lines takes about 1,470 cycles with four entries, against about 740 with eight.
 
 The writeback queue cannot shrink. With the write address channel stalled, the stream stops once the writeback queue, the resolved
 queue and about one more writeback are full, so it accepts about ``4 x (WRITEBACK_DEPTH + RESOLVED_DEPTH + 1)`` sectors of whole
@@ -483,7 +485,9 @@ last.
 
 The runs were made on the RTL of commit 4d777d6 with only the depths and the table's pointer width changed. The figures in
 parentheses are cycles per sector times the two engines, against the limit of 12. The one-sector-per-block surface
-gives up 0.13 cycles per sector and keeps 0.3 of room.
+gives up 0.13 cycles per sector and keeps 0.17 of room against the 6 cycles that two engines may take.
 
 The release 1.1 sizes remove 388 bits from the resolved queue and 140 from the counter-writeback table, 528 flop bits in all. That is
 about 193 um2 of flops, and with the read selects, the four 34-bit compares against the fill line and the row gates, about 230 um2.
+This is the smallest of the three parts of the area recovery. The clock gates by row and the second mapping with fractional-drive
+cells carry most of it, and the 46% target stays open until the placed netlist meets it.

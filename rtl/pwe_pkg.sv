@@ -15,7 +15,8 @@ package pwe_pkg;
 
   // Queues
   localparam int WRITEBACK_DEPTH = 64;
-  localparam int RESOLVED_DEPTH = 8;
+  // Four writebacks cover a blocking counter miss at two engines, and three or four engines keep eight
+  localparam int RESOLVED_DEPTH = ENGINES == 2 ? 4 : 8;
   localparam int SECTOR_DEPTH = 256;
   localparam int META_LINES = 32;
   localparam int OUTSTANDING_WRITES = 32;
