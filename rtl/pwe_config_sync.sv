@@ -159,6 +159,8 @@ module pwe_config_sync
   assign cancel = core_reset_seen && (transfer_start || transfer_request) && !ack_seen;
 
   // Load the snapshot
+  // The snapshot and the held status words keep their hold selects and plain clocks, because the sign-off's crossing
+  // table names them as the held words between the clocks.
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       snapshot_key <= reg_key;
@@ -204,12 +206,19 @@ module pwe_config_sync
 
   // Remember the last committed configuration.
   // A transfer cut short by a ring reset may still reach the core, so its snapshot is remembered as committed.
-  always_ff @(posedge ring_clk) begin
-    if (acknowledged || cut_short) begin
-      last_key <= snapshot_key;
-      last_key_id <= snapshot_key_id;
-      last_counter_base <= snapshot_counter_base[39:6];
-    end
+  logic last_clock;
+
+  pwe_clock_gate u_last_gate (
+    .clk     (ring_clk),
+    .enable  (acknowledged || cut_short),
+    .scan_en (scan_en),
+    .gclk    (last_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
+    last_key <= snapshot_key;
+    last_key_id <= snapshot_key_id;
+    last_counter_base <= snapshot_counter_base[39:6];
   end
 
   // Forget it only when both resets are asserted together
@@ -260,12 +269,18 @@ module pwe_config_sync
 
   logic [15:0] status_hold;
   logic [15:0] dropped_hold;
+  logic        captured_clock;
 
-  always_ff @(posedge ring_clk) begin
-    if (status_capture) begin
-      status_captured <= status_hold;
-      dropped_captured <= dropped_hold;
-    end
+  pwe_clock_gate u_captured_gate (
+    .clk     (ring_clk),
+    .enable  (status_capture),
+    .scan_en (scan_en),
+    .gclk    (captured_clock)
+  );
+
+  always_ff @(posedge captured_clock) begin
+    status_captured <= status_hold;
+    dropped_captured <= dropped_hold;
   end
 
   // Discard status taken before or during a core reset

@@ -6,8 +6,8 @@ CONTROL_UNIT_VERILATOR := verilator --binary --timing -j 2 --timescale 1ps/1ps -
 	-Wno-UNUSEDPARAM -Wno-SPECIFYIGN --x-assign unique --x-initial unique
 
 CONTROL_UNIT_CELLS := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RING_UNIT_SOURCES := rtl/pwe_pkg.sv rtl/pwe_sync.sv rtl/pwe_reset_sync.sv rtl/pwe_ring_node.sv \
-	rtl/pwe_config_sync.sv tb/unit/pwe_ring_tb.sv
+RING_UNIT_SOURCES := rtl/pwe_pkg.sv rtl/pwe_sync.sv rtl/pwe_reset_sync.sv rtl/pwe_clock_gate.sv rtl/pwe_ring_node.sv \
+	rtl/pwe_config_sync.sv tb/unit/pwe_ring_tb.sv $(CONTROL_UNIT_CELLS)
 CONTROL_UNIT_SOURCES := rtl/pwe_pkg.sv rtl/pwe_clock_gate.sv rtl/pwe_control.sv tb/unit/pwe_control_tb.sv \
 	$(CONTROL_UNIT_CELLS)
 
