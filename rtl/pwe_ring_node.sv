@@ -47,12 +47,21 @@ module pwe_ring_node
   logic        header_write;
   logic [10:0] header_register;
 
-  always_ff @(posedge ring_clk) begin
+  logic        header_clock;
+
+  pwe_clock_gate u_header_gate (
+    .clk     (ring_clk),
+    .enable  (!ring_rst_n || in_valid),
+    .scan_en (scan_en),
+    .gclk    (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
     if (!ring_rst_n) begin
       header_pending <= 1'b0;
       header_write <= 1'b0;
       header_register <= '0;
-    end else if (in_valid) begin
+    end else begin
       header_pending <= in_first && in_data[15:12] == RING_NODE;
       header_write <= in_data[11];
       header_register <= in_data[10:0];
@@ -69,37 +78,95 @@ module pwe_ring_node
   assign read_hit = frame_hit && !header_write;
 
   // Write registers
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] key;
-  logic [7:0]   key_id;
   logic [39:0]  counter_base;
   logic [39:0]  meta_base;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]   key_id;
   logic         commit_write;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      key <= '0;
-      key_id <= '0;
-      counter_base <= '0;
-      meta_base <= '0;
       commit_write <= 1'b0;
     end else begin
       commit_write <= write_hit && header_register == REG_CONTROL && in_data[0];
-      if (write_hit) begin
-        for (int word = 0; word < 8; word++) begin
-          if (header_register == REG_KEY0 + 11'(word)) begin
-            key[16 * word +: 16] <= in_data;
-          end
-        end
-        case (header_register)
-          REG_KEY_ID: key_id <= in_data[7:0];
-          REG_COUNTER_BASE0: counter_base[15:0] <= in_data;
-          REG_COUNTER_BASE1: counter_base[31:16] <= in_data;
-          REG_COUNTER_BASE2: counter_base[39:32] <= in_data[7:0];
-          REG_META_BASE0: meta_base[15:0] <= in_data;
-          REG_META_BASE1: meta_base[31:16] <= in_data;
-          REG_META_BASE2: meta_base[39:32] <= in_data[7:0];
-          default: ;
-        endcase
+    end
+  end
+
+  // Gate each key word on its write and on the reset
+  for (genvar word = 0; word < 8; word++) begin : g_key_word
+    logic word_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (ring_clk),
+      .enable  (!ring_rst_n || write_hit && header_register == REG_KEY0 + 11'(word)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      if (!ring_rst_n) begin
+        key[16 * word +: 16] <= '0;
+      end else begin
+        key[16 * word +: 16] <= in_data;
+      end
+    end
+  end
+
+  // Gate the key ID
+  logic key_id_clock;
+
+  pwe_clock_gate u_key_id_gate (
+    .clk     (ring_clk),
+    .enable  (!ring_rst_n || write_hit && header_register == REG_KEY_ID),
+    .scan_en (scan_en),
+    .gclk    (key_id_clock)
+  );
+
+  always_ff @(posedge key_id_clock) begin
+    if (!ring_rst_n) begin
+      key_id <= '0;
+    end else begin
+      key_id <= in_data[7:0];
+    end
+  end
+
+  // Gate each part of the two bases
+  for (genvar part = 0; part < 3; part++) begin : g_base_part
+    localparam int LOW = 16 * part;
+    localparam int WIDTH = part == 2 ? 8 : 16;
+
+    logic counter_clock;
+    logic meta_clock;
+
+    pwe_clock_gate u_counter_gate (
+      .clk     (ring_clk),
+      .enable  (!ring_rst_n || write_hit && header_register == REG_COUNTER_BASE0 + 11'(part)),
+      .scan_en (scan_en),
+      .gclk    (counter_clock)
+    );
+
+    pwe_clock_gate u_meta_gate (
+      .clk     (ring_clk),
+      .enable  (!ring_rst_n || write_hit && header_register == REG_META_BASE0 + 11'(part)),
+      .scan_en (scan_en),
+      .gclk    (meta_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (!ring_rst_n) begin
+        counter_base[LOW +: WIDTH] <= '0;
+      end else begin
+        counter_base[LOW +: WIDTH] <= in_data[WIDTH-1:0];
+      end
+    end
+
+    always_ff @(posedge meta_clock) begin
+      if (!ring_rst_n) begin
+        meta_base[LOW +: WIDTH] <= '0;
+      end else begin
+        meta_base[LOW +: WIDTH] <= in_data[WIDTH-1:0];
       end
     end
   end
