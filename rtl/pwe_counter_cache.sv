@@ -109,8 +109,10 @@ module pwe_counter_cache (
 
   // Bank write registers, one beside each bank
   logic [3:0]  bank_write_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0]  bank_write_row_q [4];
   logic [63:0] bank_write_data_q [4];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Open writeback
   logic        open_valid_q;
@@ -119,7 +121,9 @@ module pwe_counter_cache (
   logic [55:0] open_counter_q;
 
   // Replay buffer, oldest first
+  /* verilator lint_off MULTIDRIVEN */
   request_t    replay_q [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  replay_count_q;
 
   // Data request held at the port
@@ -286,10 +290,18 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!held_valid_q) begin
-      held_q <= wbq_request;
-    end
+  // Gate the held request
+  logic held_clock;
+
+  pwe_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (~held_valid_q),
+    .scan_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_q <= wbq_request;
   end
 
   // Open the port for the next cycle only if the holding register will be empty and a resolved-queue place is sure. The
@@ -364,16 +376,24 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
-      s3_request_q <= s2_request_q;
-      s3_hit_q <= |tag_hit;
-      s3_way_q <= tag_hit[1];
-      s3_continue_q <= continues;
-      s3_counter_q <= tag_hit[1] ? way1_counter : way0_counter;
-      s3_carry_q[0] <= group_carry(way0_counter);
-      s3_carry_q[1] <= group_carry(way1_counter);
-    end
+  // Gate the stage 2 register
+  logic s3_clock;
+
+  pwe_clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (s2_valid_q),
+    .scan_en (scan_en),
+    .gclk    (s3_clock)
+  );
+
+  always_ff @(posedge s3_clock) begin
+    s3_request_q <= s2_request_q;
+    s3_hit_q <= |tag_hit;
+    s3_way_q <= tag_hit[1];
+    s3_continue_q <= continues;
+    s3_counter_q <= tag_hit[1] ? way1_counter : way0_counter;
+    s3_carry_q[0] <= group_carry(way0_counter);
+    s3_carry_q[1] <= group_carry(way1_counter);
   end
 
   // Increment each group of eight bits with its registered carry
@@ -405,7 +425,17 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the result
+  logic result_clock;
+
+  pwe_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (drain | (s3_valid_q & s3_hit_q)),
+    .scan_en (scan_en),
+    .gclk    (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     if (drain && replay_pick) begin
       res_block <= replay_q[0].block;
       res_first <= replay_q[0].first;
@@ -420,7 +450,7 @@ module pwe_counter_cache (
       res_source <= 1'b0;
       res_merge <= 1'b0;
       res_counter <= 56'd0;
-    end else if (s3_valid_q && s3_hit_q) begin
+    end else begin
       res_block <= s3_request_q.block;
       res_first <= s3_request_q.first;
       res_count <= s3_request_q.count;
@@ -439,10 +469,18 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid_q) begin
-      s4_block_q <= s3_request_q.block;
-    end
+  // Gate the stage 4 block
+  logic s4_clock;
+
+  pwe_clock_gate u_s4_gate (
+    .clk     (clk),
+    .enable  (s3_valid_q),
+    .scan_en (scan_en),
+    .gclk    (s4_clock)
+  );
+
+  always_ff @(posedge s4_clock) begin
+    s4_block_q <= s3_request_q.block;
   end
 
   // Open writeback register
@@ -459,22 +497,38 @@ module pwe_counter_cache (
       if (s3_continue_q) begin
         open_next_q <= open_next_q + s3_request_q.count;
       end else begin
-        open_block_q <= s3_request_q.block;
         open_next_q <= {1'b0, s3_request_q.first} + s3_request_q.count;
-        open_counter_q <= new_counter;
       end
     end
   end
 
+  // Gate the block and counter of a new writeback
+  logic open_clock;
+
+  pwe_clock_gate u_open_gate (
+    .clk     (clk),
+    .enable  (s3_data_hit & ~s3_continue_q),
+    .scan_en (scan_en),
+    .gclk    (open_clock)
+  );
+
+  always_ff @(posedge open_clock) begin
+    open_block_q <= s3_request_q.block;
+    open_counter_q <= new_counter;
+  end
+
   // Replay buffer: a miss puts the missing request and the one behind it ahead of what is left
   logic [1:0] replay_count_next;
+  logic       replay_advance;
+
+  assign replay_advance = (take || drain) && replay_pick;
 
   always_comb begin
     if (drop) begin
       replay_count_next = 2'd0;
     end else if (s3_miss) begin
       replay_count_next = (s2_valid_q || replay_count_q != 2'd0) ? 2'd2 : 2'd1;
-    end else if ((take || drain) && replay_pick) begin
+    end else if (replay_advance) begin
       replay_count_next = replay_count_q - 2'd1;
     end else begin
       replay_count_next = replay_count_q;
@@ -489,13 +543,33 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each replay entry
+  logic replay_clock [2];
+
+  pwe_clock_gate u_replay_front_gate (
+    .clk     (clk),
+    .enable  (s3_miss | replay_advance),
+    .scan_en (scan_en),
+    .gclk    (replay_clock[0])
+  );
+
+  pwe_clock_gate u_replay_back_gate (
+    .clk     (clk),
+    .enable  (s3_miss),
+    .scan_en (scan_en),
+    .gclk    (replay_clock[1])
+  );
+
+  always_ff @(posedge replay_clock[0]) begin
     if (s3_miss) begin
       replay_q[0] <= s3_request_q;
-      replay_q[1] <= s2_valid_q ? s2_request_q : replay_q[0];
-    end else if ((take || drain) && replay_pick) begin
+    end else begin
       replay_q[0] <= replay_q[1];
     end
+  end
+
+  always_ff @(posedge replay_clock[1]) begin
+    replay_q[1] <= s2_valid_q ? s2_request_q : replay_q[0];
   end
 
   // Count the requests that will hold a resolved-queue place: stages 2 and 3, the replay buffer, the result and the held
@@ -534,11 +608,15 @@ module pwe_counter_cache (
 
   // Fill registers
   fill_state_t  fill_state_q [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [30:0]  fill_line_q [2];
   logic [33:0]  fill_address_q [2];
   logic [3:0]   fill_carry_q [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   fill_step_q [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] fill_data_q [2][4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   fill_count_q [2];
   logic         fill_failed_q [2];
   logic [1:0]   fill_older_q [2];
@@ -775,10 +853,18 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_q == PUSH) begin
-      cwb_beat_data <= work_way_q ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
-    end
+  // Gate the beat data
+  logic push_clock;
+
+  pwe_clock_gate u_push_gate (
+    .clk     (clk),
+    .enable  (state_q == PUSH),
+    .scan_en (scan_en),
+    .gclk    (push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    cwb_beat_data <= work_way_q ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
   end
 
   // Step through the rows of an install
@@ -820,17 +906,36 @@ module pwe_counter_cache (
   logic [30:0] victim_line_q;
   logic [3:0]  victim_carry_q;
 
-  always_ff @(posedge clk) begin
-    if (state_q == TAG) begin
-      victim_line_q <= {tag_rdata[work_way_q][24:0], work_set_q};
-    end
+  // Gate the victim line
+  logic victim_line_clock;
+
+  pwe_clock_gate u_victim_line_gate (
+    .clk     (clk),
+    .enable  (state_q == TAG),
+    .scan_en (scan_en),
+    .gclk    (victim_line_clock)
+  );
+
+  always_ff @(posedge victim_line_clock) begin
+    victim_line_q <= {tag_rdata[work_way_q][24:0], work_set_q};
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the writeback address
+  // Address bits 39:38 and the carries each load in one of the two steps only, so they keep a hold select.
+  logic cwb_address_clock;
+
+  pwe_clock_gate u_cwb_address_gate (
+    .clk     (clk),
+    .enable  (state_q == WAIT_BUFFER || (state_q == PUSH && read_row_q == 3'd1)),
+    .scan_en (scan_en),
+    .gclk    (cwb_address_clock)
+  );
+
+  always_ff @(posedge cwb_address_clock) begin
     if (state_q == WAIT_BUFFER) begin
       {victim_carry_q, cwb_addr[37:6]} <= add_groups(counter_base[37:6], victim_line_q);
       cwb_addr[5:0] <= 6'd0;
-    end else if (state_q == PUSH && read_row_q == 3'd1) begin
+    end else begin
       cwb_addr[39:6] <= add_carries(cwb_addr[37:6], victim_carry_q, counter_base[39:38]);
     end
   end
@@ -878,11 +983,19 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_capture) begin
-      last_line_q <= look_line;
-      prefetch_line_q <= look_line;
-    end
+  // Gate the captured line
+  logic look_clock;
+
+  pwe_clock_gate u_look_gate (
+    .clk     (clk),
+    .enable  (look_capture),
+    .scan_en (scan_en),
+    .gclk    (look_clock)
+  );
+
+  always_ff @(posedge look_clock) begin
+    last_line_q <= look_line;
+    prefetch_line_q <= look_line;
   end
 
   always_ff @(posedge clk) begin
@@ -1037,12 +1150,20 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_beat_valid) begin
-      beat_index_q <= fill_beat_index;
-      beat_data_q <= fill_beat_data;
-      beat_error_q <= fill_beat_error;
-    end
+  // Gate the beat register
+  logic beat_clock;
+
+  pwe_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (fill_beat_valid),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_index_q <= fill_beat_index;
+    beat_data_q <= fill_beat_data;
+    beat_error_q <= fill_beat_error;
   end
 
   // Store a fill word under the current key; a word of another key starts again at 0
@@ -1132,12 +1253,43 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (allocate && allocate_index == i[0]) begin
-        fill_line_q[i] <= allocate_line;
-        {fill_carry_q[i], fill_address_q[i][31:0]} <= add_groups(counter_base[37:6], allocate_line);
-      end else if (fill_step_q[i] == 2'd1) begin
+  // Gate each register's line and address
+  // The allocation loads the line, the carries and the low 32 address bits, and the next cycle loads the 34 address
+  // bits, so address bits 33:32 keep a hold select in the allocation cycle.
+  logic [35:0] allocate_sums;
+
+  assign allocate_sums = add_groups(counter_base[37:6], allocate_line);
+
+  for (genvar i = 0; i < 2; i++) begin : g_fill_address
+    logic allocated;
+    logic line_clock;
+    logic address_clock;
+
+    assign allocated = allocate && allocate_index == 1'(i);
+
+    pwe_clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (allocated),
+      .scan_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    pwe_clock_gate u_address_gate (
+      .clk     (clk),
+      .enable  (allocated || fill_step_q[i] == 2'd1),
+      .scan_en (scan_en),
+      .gclk    (address_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      fill_line_q[i] <= allocate_line;
+      fill_carry_q[i] <= allocate_sums[35:32];
+    end
+
+    always_ff @(posedge address_clock) begin
+      if (allocated) begin
+        fill_address_q[i][31:0] <= allocate_sums[31:0];
+      end else begin
         fill_address_q[i] <= add_carries(fill_address_q[i][31:0], fill_carry_q[i], counter_base[39:38]);
       end
     end
@@ -1156,16 +1308,27 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (fill_beat[i]) begin
-        fill_data_q[i][fill_count_q[i]] <= {fill_word[1], fill_word[0]};
+  // Gate each beat row of the fill buffers
+  for (genvar i = 0; i < 2; i++) begin : g_fill_buffer
+    for (genvar j = 0; j < 4; j++) begin : g_row
+      logic row_clock;
+
+      pwe_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (fill_beat[i] && fill_count_q[i] == 2'(j)),
+        .scan_en (scan_en),
+        .gclk    (row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        fill_data_q[i][j] <= {fill_word[1], fill_word[0]};
       end
     end
   end
 
   // Update valid, dirty and LRU. The victim is invalidated at the install's first row, so a halted install leaves the
-  // way empty. The tag and valid bit follow the last row, at the edge where it lands.
+  // way empty. The tag and valid bit follow the last row, at the edge where it lands. Each bit loads under its own set
+  // and way decode, so these flags keep their hold selects rather than clock gates.
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
       valid_q[0] <= '0;
@@ -1252,16 +1415,24 @@ module pwe_counter_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (bank_load[b]) begin
-        if (state_q == WRITE) begin
-          bank_write_row_q[b] <= {work_set_q, write_row_q};
-          bank_write_data_q[b] <= install_beat[64 * b[0] +: 64];
-        end else begin
-          bank_write_row_q[b] <= s3_request_q.block[8:1];
-          bank_write_data_q[b] <= {key_id, new_counter};
-        end
+  // Gate each bank write register
+  for (genvar b = 0; b < 4; b++) begin : g_bank_write
+    logic write_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (bank_load[b]),
+      .scan_en (scan_en),
+      .gclk    (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      if (state_q == WRITE) begin
+        bank_write_row_q[b] <= {work_set_q, write_row_q};
+        bank_write_data_q[b] <= install_beat[64 * (b % 2) +: 64];
+      end else begin
+        bank_write_row_q[b] <= s3_request_q.block[8:1];
+        bank_write_data_q[b] <= {key_id, new_counter};
       end
     end
   end
