@@ -34,6 +34,15 @@ if {[info exists start_db]} {
 }
 source $platform/setRC.tcl
 
+# Give M3 and M7 the capacitance that the extraction reads
+# On release 1.0's first route, nets mostly on M7 extracted at a median 1.26 times their global-route estimate (up to 1.5),
+# because a long bus there couples to its neighbours, and M3 read 1.15 times. The ingress store's long single-load wires then
+# missed setup by up to 74 ps and the slew limit on 109 pins after the route, while global route and its repair saw them
+# within both. A fit over 24,196 routed nets gave 0.176 fF/um on M3 and 0.208 on M7; every other layer and every resistance
+# matched the platform's values within the fit. Both values are given, since a value left out is set to zero.
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.176
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.208
+
 # Give the grid layers their resistance
 # The platform leaves M8 and M9 without one, which stops the grid check (PSM-0021), so the extraction rules' values are set.
 set_layer_rc -layer M8 -resistance 8.4e-3
