@@ -36,6 +36,14 @@ if {[llength $tags] != 2 || [llength $banks] != 4 || [llength $sector_rams] != 2
 }
 puts "Found $macro_count macros: tags $tags, banks $banks, sector buffer $sector_rams, metadata $meta_rams"
 
+# Remove the synthesis buffers
+# ABC buffers each fanout by its own load model, which gave about 4,800 BUFx2 cells (350 um2) on the release 1.1 netlist.
+# Placement's repair_design buffers the placed nets again where slew, capacitance or fanout need it, so the netlist that
+# placement starts from holds the logic alone.
+set buffered [llength [$block getInsts]]
+remove_buffers
+puts "Removed [expr {$buffered - [llength [$block getInsts]]}] synthesis buffers"
+
 # Measure the synthesized cells
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
