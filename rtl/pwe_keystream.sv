@@ -186,33 +186,52 @@ module pwe_keystream #(
   end
 
   // Load the dispatch register whenever it frees. Its valid bit tells whether a job came with the data, so neither
-  // rq_valid nor a merge reaches the 93 enables. A merge waits a cycle in the current writeback, so the decrement to
-  // its previous counter starts from a register.
-  always_ff @(posedge clk) begin
-    if (dispatch_free) begin
-      if (current_valid) begin
-        dispatch_source <= current_source;
-        dispatch_address <= {current_block, current_sector};
-        dispatch_counter <= current_job_counter;
-      end else begin
-        dispatch_source <= rq_source;
-        dispatch_address <= {rq_block, rq_first};
-        dispatch_counter <= rq_counter;
-      end
+  // rq_valid nor a merge reaches the gate's enable. A merge waits a cycle in the current writeback, so the decrement
+  // to its previous counter starts from a register.
+  logic dispatch_clock;
+
+  pwe_clock_gate u_dispatch_gate (
+    .clk     (clk),
+    .enable  (dispatch_free),
+    .scan_en (scan_en),
+    .gclk    (dispatch_clock)
+  );
+
+  always_ff @(posedge dispatch_clock) begin
+    if (current_valid) begin
+      dispatch_source <= current_source;
+      dispatch_address <= {current_block, current_sector};
+      dispatch_counter <= current_job_counter;
+    end else begin
+      dispatch_source <= rq_source;
+      dispatch_address <= {rq_block, rq_first};
+      dispatch_counter <= rq_counter;
     end
   end
 
   // Split the writeback into sector jobs. A merge decrypts sectors 0 to 3 under the previous counter before it
   // encrypts them under the new one.
+  logic current_clock;
+
+  pwe_clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (rq_ready & ~take_current),
+    .scan_en (scan_en),
+    .gclk    (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    current_block <= rq_block;
+    current_source <= rq_source;
+    current_counter <= rq_counter;
+  end
+
   always_ff @(posedge clk) begin
     if (take_current) begin
       current_sector <= current_sector + 2'd1;
       current_remaining <= current_remaining - 3'd1;
       current_previous <= current_previous & (current_sector != 2'd3);
     end else if (rq_ready) begin
-      current_block <= rq_block;
-      current_source <= rq_source;
-      current_counter <= rq_counter;
       if (rq_merge) begin
         current_sector <= rq_first;
         current_remaining <= 3'd7;
@@ -228,24 +247,34 @@ module pwe_keystream #(
   // Pass the descriptor on from a register
   assign desc_valid = head_valid & ~halted;
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || desc_pop) begin
-      if (skid_valid) begin
-        desc_source <= skid_source;
-        desc_block <= skid_block;
-        desc_first <= skid_first;
-        desc_count <= skid_count;
-        desc_merge <= skid_merge;
-      end else begin
-        desc_source <= rq_source;
-        desc_block <= rq_block;
-        desc_first <= rq_first;
-        desc_count <= rq_count;
-        desc_merge <= rq_merge;
-      end
+  logic desc_clock;
+
+  pwe_clock_gate u_desc_gate (
+    .clk     (clk),
+    .enable  (!head_valid || desc_pop),
+    .scan_en (scan_en),
+    .gclk    (desc_clock)
+  );
+
+  always_ff @(posedge desc_clock) begin
+    if (skid_valid) begin
+      desc_source <= skid_source;
+      desc_block <= skid_block;
+      desc_first <= skid_first;
+      desc_count <= skid_count;
+      desc_merge <= skid_merge;
+    end else begin
+      desc_source <= rq_source;
+      desc_block <= rq_block;
+      desc_first <= rq_first;
+      desc_count <= rq_count;
+      desc_merge <= rq_merge;
     end
   end
 
+  // Leave the skid register on the plain clock
+  // Its hold select is the descriptor's data select, which stays, and it loads in every cycle that it is empty, so a
+  // gate would add area and save little clock power.
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_source <= rq_source;
