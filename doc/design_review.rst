@@ -227,3 +227,24 @@ and alone with ``+test=prefetch +seed=21``, because the sign-off takes at most t
      - The mapping stays flat, and only logic whose every path ends at an endpoint with at least 150 ps at SS on the routed database is
        mapped a second time with fractional-drive cells allowed
      - Placed and global-route timing of that netlist against release 1.0's, with the area saved (not yet run)
+   * - S1
+     - Review of the storage sizes: with the resolved queue at four writebacks, three engines lose about 15 cycles of cover on each
+       metadata-line miss that the prefetcher cannot see, and reach about 4.0 to 4.05 cycles per sector on the one-sector-per-block
+       surface against the limit of 4
+     - serious
+     - ``RESOLVED_DEPTH`` is four at two engines and stays at eight at three and four (rtl/pwe_pkg.sv)
+     - Not run: the testbench builds the design at two engines. At three and four engines the depth, and so the cover, is release
+       1.0's
+   * - S2
+     - Review of the storage sizes: four engines with four writebacks hold 44 cycles of work, under the 52-cycle miss, and nothing tied
+       the depth to ``ENGINES``
+     - serious
+     - As S1, the package sets the depth from ``ENGINES``
+     - As S1
+   * - S3
+     - Review of the storage sizes: the sizing saves about 230 um2 and leaves the 46% target open, while the plan's Floorplan section
+       says the outline is sized for it
+     - serious
+     - The plan now says that the sizing is the smallest of the three parts of the recovery, and that the target stays open until the
+       placed netlist meets it
+     - ``make check-floorplan`` on each run; runs/area.rst
