@@ -423,6 +423,9 @@ module pwe_ingress
   /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   held_write_q;
   logic [2:0]   held_read_q;
+  logic [$clog2(HELD_DEPTH)-1:0] held_index;
+
+  assign held_index = held_read_q[$clog2(HELD_DEPTH)-1:0];
   logic [2:0]   held_used_q;
   logic         held_empty_q;
   logic [3:0]   resolved_used_q;
@@ -496,12 +499,12 @@ module pwe_ingress
 
   always_ff @(posedge resolved_head_clock) begin
     if (!held_empty_q) begin
-      resolved_head_block_q <= held_block_q[held_read_q];
-      resolved_head_first_q <= held_first_q[held_read_q];
-      resolved_head_count_q <= held_count_q[held_read_q];
-      resolved_head_source_q <= held_source_q[held_read_q];
-      resolved_head_merge_q <= held_merge_q[held_read_q];
-      resolved_head_counter_q <= held_counter_q[held_read_q];
+      resolved_head_block_q <= held_block_q[held_index];
+      resolved_head_first_q <= held_first_q[held_index];
+      resolved_head_count_q <= held_count_q[held_index];
+      resolved_head_source_q <= held_source_q[held_index];
+      resolved_head_merge_q <= held_merge_q[held_index];
+      resolved_head_counter_q <= held_counter_q[held_index];
     end else begin
       resolved_head_block_q <= res_block;
       resolved_head_first_q <= res_first;

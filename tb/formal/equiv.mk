@@ -3,7 +3,8 @@
 # Both sides are elaborated flat, with pwe_clock_gate as a black box and every array as registers as synthesis reads them.
 # tb/formal/gate_as_enable.py then moves the flops behind each gate onto its clock, with the gate's enable as their load
 # enable. EQY then proves the two sides equal, matching registers by name. The result holds with scan_en low, which is
-# functional mode. The release RTL comes from git, so this needs the repository's history. The partitions run on z3,
+# functional mode. The release RTL comes from git, so this needs the repository's history. Both sides read the current
+# package, so that the queue sizes of release 1.1 stand on both and only the gates differ. The partitions run on z3,
 # since yices can pass a false property over a wide sum. tb/formal/equiv_<top>.eqy, where one exists, adds sections to a
 # unit's job, such as nets that must not serve as cut points.
 
@@ -37,7 +38,7 @@ $(addprefix equiv-,$(EQUIV_UNITS)): equiv-%:
 	rm -rf $(EQUIV_BUILD)/$*
 	mkdir -p $(EQUIV_BUILD)/$*/release
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_BUILD)/$*/release
-	$(call equiv_side,$(EQUIV_BUILD)/$*/gold,pwe_$*,$(addprefix $(EQUIV_BUILD)/$*/release/,$(EQUIV_RELEASE_RTL)))
+	$(call equiv_side,$(EQUIV_BUILD)/$*/gold,pwe_$*,rtl/pwe_pkg.sv $(addprefix $(EQUIV_BUILD)/$*/release/,$(filter-out rtl/pwe_pkg.sv,$(EQUIV_RELEASE_RTL))))
 	$(call equiv_side,$(EQUIV_BUILD)/$*/gate,pwe_$*,$(RTL_FILES))
 	$(call equiv_job,$(EQUIV_BUILD)/$*,pwe_$*)
 	$(call equiv_run,$(EQUIV_BUILD)/$*,pwe_$*)

@@ -323,7 +323,7 @@ module pwe_ingress_tb;
         void'(expected_resolved.pop_front());
       end
     end
-    if (rq_free > 4'd8 || int'(rq_free) != 8 - int'(u_ingress.resolved_used_q)) begin
+    if (rq_free > 4'(pwe_pkg::RESOLVED_DEPTH) || int'(rq_free) != pwe_pkg::RESOLVED_DEPTH - int'(u_ingress.resolved_used_q)) begin
       fail($sformatf("rq_free %0d does not match the occupancy", rq_free));
     end
 
@@ -550,7 +550,7 @@ module pwe_ingress_tb;
     if (!ingress_idle) begin
       fail("not idle after reset");
     end
-    if (sb_free != 9'd256 || rq_free != 4'd8) begin
+    if (sb_free != 9'd256 || rq_free != 4'(pwe_pkg::RESOLVED_DEPTH)) begin
       fail("free counts wrong after reset");
     end
     hold_streams = 1'b0;
@@ -705,19 +705,19 @@ module pwe_ingress_tb;
     #1;
     res_valid = 1'b0;
     #1;
-    if (rq_free != 4'd8 || rq_valid) begin
+    if (rq_free != 4'(pwe_pkg::RESOLVED_DEPTH) || rq_valid) begin
       fail($sformatf("bypassed result was stored, rq_free %0d", rq_free));
     end
     wait_cycles(2);
 
     // Resolved queue full
-    $display("pwe_ingress_tb: resolved queue fills to 8");
+    $display("pwe_ingress_tb: resolved queue fills to %0d", pwe_pkg::RESOLVED_DEPTH);
     rq_ready = 1'b0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < pwe_pkg::RESOLVED_DEPTH; i++) begin
       send_result(34'h5000 + 34'(i), 56'(i));
     end
     if (rq_free != 4'd0) begin
-      fail($sformatf("rq_free %0d after 8 results", rq_free));
+      fail($sformatf("rq_free %0d after %0d results", rq_free, pwe_pkg::RESOLVED_DEPTH));
     end
     drain_all();
 
@@ -761,7 +761,8 @@ module pwe_ingress_tb;
     send_sector({34'hA02, 2'd0, 4'h0}, 128'hA4);
     send_sector({34'hA02, 2'd1, 4'h0}, 128'hA5);
     send_sector({34'hA03, 2'd2, 4'h0}, 128'hA6);
-    for (int i = 0; i < 5; i++) begin
+    // Leave one entry of the resolved queue free
+    for (int i = 0; i < pwe_pkg::RESOLVED_DEPTH - 1; i++) begin
       send_result(34'h6000 + 34'(i), 56'(i));
     end
     meta_in_ready = 1'b0;
@@ -772,8 +773,8 @@ module pwe_ingress_tb;
     drop = 1'b1;
     #1;
     $display("pwe_ingress_tb: ingress_dropped %0d", ingress_dropped);
-    if (ingress_dropped != 7'd9) begin
-      fail($sformatf("ingress_dropped %0d, expected 4 writebacks and 5 results", ingress_dropped));
+    if (ingress_dropped != 7'(4 + pwe_pkg::RESOLVED_DEPTH - 1)) begin
+      fail($sformatf("ingress_dropped %0d, expected 4 writebacks and %0d results", ingress_dropped, pwe_pkg::RESOLVED_DEPTH - 1));
     end
     @(posedge clk);
     #1;
