@@ -8,8 +8,10 @@
 # and the mean is theirs too, so these figures and the port budgets' reference agree. Times are in ps.
 
 # Instance names of the registers on port paths
+# scan_en and scan_mode are held low by case analysis in func, so their loads are no port registers; counted, they made
+# every scan flop one once the chains were stitched.
 proc port_register_names {} {
-  set clock_ports [get_ports -quiet {clk ring_clk}]
+  set clock_ports [get_ports -quiet {clk ring_clk scan_en scan_mode}]
   set inputs {}
   foreach port [all_inputs] {
     if {[lsearch -exact $clock_ports $port] < 0} {
