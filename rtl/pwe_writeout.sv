@@ -127,10 +127,18 @@ module pwe_writeout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (axi_rvalid) begin
-      r_data_q <= axi_rdata;
-    end
+  // Gate the read data
+  logic r_data_clock;
+
+  pwe_clock_gate u_r_data_gate (
+    .clk     (clk),
+    .enable  (axi_rvalid),
+    .scan_en (scan_en),
+    .gclk    (r_data_clock)
+  );
+
+  always_ff @(posedge r_data_clock) begin
+    r_data_q <= axi_rdata;
   end
 
   // The top level gates the AXI valid and ready outputs with the port reset, so they leave as bare registers
@@ -179,11 +187,14 @@ module pwe_writeout
   // Descriptor queue behind a head register
   // The head descriptor sits in flops of its own, so every decision on it starts from a register and not from an
   // eight-way select by the read pointer.
+  // The linter takes rows written on clocks of their own as multiple drivers, so that warning is off for the arrays
+  /* verilator lint_off MULTIDRIVEN */
   logic [DESC_DEPTH-1:0] queue_source_q;
   logic [DESC_DEPTH-1:0] queue_merge_q;
   logic [33:0]           queue_block_q [DESC_DEPTH];
   logic [1:0]            queue_first_q [DESC_DEPTH];
   logic [2:0]            queue_count_q [DESC_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]            queue_in_q;
   logic [2:0]            queue_out_q;
   logic [3:0]            queue_used_q;
@@ -202,13 +213,23 @@ module pwe_writeout
   assign queue_read = head_free & ~queue_empty;
   assign queue_write = queue_push & ~(head_free & queue_empty);
 
-  always_ff @(posedge clk) begin
-    if (queue_write) begin
-      queue_source_q[queue_in_q] <= desc_source;
-      queue_merge_q[queue_in_q] <= desc_merge;
-      queue_block_q[queue_in_q] <= desc_block;
-      queue_first_q[queue_in_q] <= desc_first;
-      queue_count_q[queue_in_q] <= desc_count;
+  // Gate each queue entry
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_queue_row
+    logic row_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (queue_write && queue_in_q == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      queue_source_q[i] <= desc_source;
+      queue_merge_q[i] <= desc_merge;
+      queue_block_q[i] <= desc_block;
+      queue_first_q[i] <= desc_first;
+      queue_count_q[i] <= desc_count;
     end
   end
 
@@ -243,21 +264,29 @@ module pwe_writeout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      if (queue_empty) begin
-        head_source <= desc_source;
-        head_merge <= desc_merge;
-        head_block <= desc_block;
-        head_first <= desc_first;
-        head_last <= 2'(desc_count - 3'd1);
-      end else begin
-        head_source <= queue_source_q[queue_out_q];
-        head_merge <= queue_merge_q[queue_out_q];
-        head_block <= queue_block_q[queue_out_q];
-        head_first <= queue_first_q[queue_out_q];
-        head_last <= 2'(queue_count_q[queue_out_q] - 3'd1);
-      end
+  // Gate the head descriptor
+  logic head_clock;
+
+  pwe_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_free),
+    .scan_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (queue_empty) begin
+      head_source <= desc_source;
+      head_merge <= desc_merge;
+      head_block <= desc_block;
+      head_first <= desc_first;
+      head_last <= 2'(desc_count - 3'd1);
+    end else begin
+      head_source <= queue_source_q[queue_out_q];
+      head_merge <= queue_merge_q[queue_out_q];
+      head_block <= queue_block_q[queue_out_q];
+      head_first <= queue_first_q[queue_out_q];
+      head_last <= 2'(queue_count_q[queue_out_q] - 3'd1);
     end
   end
 
@@ -300,6 +329,8 @@ module pwe_writeout
   logic [7:0]   aw_skid_len_q;
   logic         aw_take;
   logic         aw_space;
+  logic         aw_load;
+  logic         aw_skid_load;
   logic         aw_push;
   logic [39:0]  aw_push_addr;
   logic [7:0]   aw_push_len;
@@ -311,6 +342,8 @@ module pwe_writeout
   logic         w_skid_last_q;
   logic         w_take;
   logic         w_space;
+  logic         w_load;
+  logic         w_skid_load;
   logic         w_push;
   logic [127:0] w_push_data;
   logic         w_push_last;
@@ -343,19 +376,48 @@ module pwe_writeout
   end
 
   // Load the address registers whenever they are free, so the issue decision reaches only the valid flags
-  always_ff @(posedge clk) begin
+  logic aw_clock;
+  logic aw_skid_clock;
+
+  always_comb begin
+    aw_load = 1'b0;
+    aw_skid_load = 1'b0;
     if (aw_skid_valid_q) begin
-      if (aw_take) begin
-        aw_addr_q <= aw_skid_addr_q;
-        aw_len_q <= aw_skid_len_q;
-      end
+      aw_load = aw_take;
     end else if (!aw_valid_q || aw_take) begin
+      aw_load = 1'b1;
+    end else begin
+      aw_skid_load = 1'b1;
+    end
+  end
+
+  pwe_clock_gate u_aw_gate (
+    .clk     (clk),
+    .enable  (aw_load),
+    .scan_en (scan_en),
+    .gclk    (aw_clock)
+  );
+
+  pwe_clock_gate u_aw_skid_gate (
+    .clk     (clk),
+    .enable  (aw_skid_load),
+    .scan_en (scan_en),
+    .gclk    (aw_skid_clock)
+  );
+
+  always_ff @(posedge aw_clock) begin
+    if (aw_skid_valid_q) begin
+      aw_addr_q <= aw_skid_addr_q;
+      aw_len_q <= aw_skid_len_q;
+    end else begin
       aw_addr_q <= aw_push_addr;
       aw_len_q <= aw_push_len;
-    end else begin
-      aw_skid_addr_q <= aw_push_addr;
-      aw_skid_len_q <= aw_push_len;
     end
+  end
+
+  always_ff @(posedge aw_skid_clock) begin
+    aw_skid_addr_q <= aw_push_addr;
+    aw_skid_len_q <= aw_push_len;
   end
 
   always_ff @(posedge clk) begin
@@ -372,19 +434,49 @@ module pwe_writeout
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the write data and its skid
+  logic w_clock;
+  logic w_skid_clock;
+
+  always_comb begin
+    w_load = 1'b0;
+    w_skid_load = 1'b0;
     if (w_skid_valid_q) begin
-      if (w_take) begin
-        w_data_q <= w_skid_data_q;
-        w_last_q <= w_skid_last_q;
-      end
+      w_load = w_take;
     end else if (!w_valid_q || w_take) begin
+      w_load = 1'b1;
+    end else begin
+      w_skid_load = 1'b1;
+    end
+  end
+
+  pwe_clock_gate u_w_gate (
+    .clk     (clk),
+    .enable  (w_load),
+    .scan_en (scan_en),
+    .gclk    (w_clock)
+  );
+
+  pwe_clock_gate u_w_skid_gate (
+    .clk     (clk),
+    .enable  (w_skid_load),
+    .scan_en (scan_en),
+    .gclk    (w_skid_clock)
+  );
+
+  always_ff @(posedge w_clock) begin
+    if (w_skid_valid_q) begin
+      w_data_q <= w_skid_data_q;
+      w_last_q <= w_skid_last_q;
+    end else begin
       w_data_q <= w_push_data;
       w_last_q <= w_push_last;
-    end else begin
-      w_skid_data_q <= w_push_data;
-      w_skid_last_q <= w_push_last;
     end
+  end
+
+  always_ff @(posedge w_skid_clock) begin
+    w_skid_data_q <= w_push_data;
+    w_skid_last_q <= w_push_last;
   end
 
   // Plaintext prefetch
@@ -395,6 +487,8 @@ module pwe_writeout
   logic [127:0] plain_q;
   logic [127:0] plain_spare_q;
   logic         plain_take;
+  logic         plain_load;
+  logic         plain_spare_load;
   logic [5:0]   unpopped_add;
 
   // Keep at most two sectors read ahead, counted from registers only, so the pop does not wait on the keystream.
@@ -425,27 +519,43 @@ module pwe_writeout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plain_take) begin
-      if (plain_spare_valid_q) begin
-        plain_q <= plain_spare_q;
-        if (pop_pending_q) begin
-          plain_spare_q <= sb_pop_data;
-        end
-      end else if (pop_pending_q) begin
-        plain_q <= sb_pop_data;
-      end
-    end else if (pop_pending_q) begin
-      if (plain_valid_q) begin
-        plain_spare_q <= sb_pop_data;
-      end else begin
-        plain_q <= sb_pop_data;
-      end
+  // Gate the plaintext and its spare
+  logic plain_clock;
+  logic plain_spare_clock;
+
+  assign plain_load = plain_take ? (plain_spare_valid_q | pop_pending_q) : (pop_pending_q & ~plain_valid_q);
+  assign plain_spare_load = pop_pending_q & (plain_take ? plain_spare_valid_q : plain_valid_q);
+
+  pwe_clock_gate u_plain_gate (
+    .clk     (clk),
+    .enable  (plain_load),
+    .scan_en (scan_en),
+    .gclk    (plain_clock)
+  );
+
+  pwe_clock_gate u_plain_spare_gate (
+    .clk     (clk),
+    .enable  (plain_spare_load),
+    .scan_en (scan_en),
+    .gclk    (plain_spare_clock)
+  );
+
+  always_ff @(posedge plain_clock) begin
+    if (plain_take && plain_spare_valid_q) begin
+      plain_q <= plain_spare_q;
+    end else begin
+      plain_q <= sb_pop_data;
     end
   end
 
+  always_ff @(posedge plain_spare_clock) begin
+    plain_spare_q <= sb_pop_data;
+  end
+
   // Counter-line buffer
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] cwb_beat_q [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [39:0]  cwb_line_q;
   logic [2:0]   cwb_received_q;
   logic         cwb_full;
@@ -457,19 +567,39 @@ module pwe_writeout
   assign cwb_capture = cwb_beat_valid & ~cwb_full;
 
   // Shift beats in at the top and out at the bottom, so the write beat needs no select
-  always_ff @(posedge clk) begin
-    if (cwb_capture || cwb_shift) begin
-      cwb_beat_q[0] <= cwb_beat_q[1];
-      cwb_beat_q[1] <= cwb_beat_q[2];
-      cwb_beat_q[2] <= cwb_beat_q[3];
-      cwb_beat_q[3] <= cwb_beat_data;
+  for (genvar i = 0; i < 4; i++) begin : g_cwb_row
+    logic row_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (cwb_capture | cwb_shift),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    if (i == 3) begin : g_top
+      always_ff @(posedge row_clock) begin
+        cwb_beat_q[i] <= cwb_beat_data;
+      end
+    end else begin : g_shift
+      always_ff @(posedge row_clock) begin
+        cwb_beat_q[i] <= cwb_beat_q[i + 1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cwb_capture && cwb_received_q == 3'd0) begin
-      cwb_line_q <= cwb_addr;
-    end
+  // Gate the line address
+  logic cwb_line_clock;
+
+  pwe_clock_gate u_cwb_line_gate (
+    .clk     (clk),
+    .enable  (cwb_capture && cwb_received_q == 3'd0),
+    .scan_en (scan_en),
+    .gclk    (cwb_line_clock)
+  );
+
+  always_ff @(posedge cwb_line_clock) begin
+    cwb_line_q <= cwb_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -484,7 +614,9 @@ module pwe_writeout
   // A line enters the table with its first beat, so a fill of that line waits from the moment the line has left the
   // cache's banks, before its AW is accepted. A line discarded from the buffer on a stop is the newest entry and leaves
   // again at once.
+  /* verilator lint_off MULTIDRIVEN */
   logic [33:0]                   pending_line_q [COUNTER_WRITEBACKS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [COUNTER_WRITEBACKS-1:0] pending_valid_q;
   logic [2:0]                    pending_in_q;
   logic [2:0]                    pending_out_q;
@@ -500,9 +632,19 @@ module pwe_writeout
   assign pending_retract = cwb_discard;
   assign pending_newest = pending_in_q - 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (pending_enter) begin
-      pending_line_q[pending_in_q] <= cwb_addr[39:6];
+  // Gate each pending line
+  for (genvar i = 0; i < COUNTER_WRITEBACKS; i++) begin : g_pending_row
+    logic row_clock;
+
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pending_enter && pending_in_q == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      pending_line_q[i] <= cwb_addr[39:6];
     end
   end
 
@@ -533,8 +675,9 @@ module pwe_writeout
   end
 
   // Metadata staging line
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] stage_q [4];
-  logic [127:0] stage_next [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0]  stage_mask_q;
   logic [7:0]   stage_rows_q;
   logic         stage_busy_q;
@@ -553,10 +696,18 @@ module pwe_writeout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_write) begin
-      stage_mask_q <= stage_mask;
-    end
+  // Gate the entry mask
+  logic stage_mask_clock;
+
+  pwe_clock_gate u_stage_mask_gate (
+    .clk     (clk),
+    .enable  (stage_write),
+    .scan_en (scan_en),
+    .gclk    (stage_mask_clock)
+  );
+
+  always_ff @(posedge stage_mask_clock) begin
+    stage_mask_q <= stage_mask;
   end
 
   // Metadata writeback progress
@@ -612,35 +763,51 @@ module pwe_writeout
   end
 
   // Zero the missing entries, then fold in the read-back copy and both keystreams by XOR, in whatever order they arrive
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      stage_next[s] = stage_q[s];
-      if (stage_write && stage_index[2:1] == 2'(s)) begin
+  // Each sector runs on a gate of its own that opens only for the steps that change it.
+  for (genvar i = 0; i < 4; i++) begin : g_stage_row
+    logic         row_write;
+    logic         row_take;
+    logic         row_merge;
+    logic [127:0] row_next;
+    logic         row_clock;
+
+    assign row_write = stage_write && stage_index[2:1] == 2'(i);
+    assign row_take = meta_take && meta_sector == 2'(i);
+    assign row_merge = r_merge && merge_beat_q == 2'(i);
+
+    always_comb begin
+      row_next = stage_q[i];
+      if (row_write) begin
         if (stage_index[0]) begin
-          stage_next[s][127:64] = stage_word;
+          row_next[127:64] = stage_word;
         end else begin
-          stage_next[s][63:0] = stage_word;
+          row_next[63:0] = stage_word;
         end
       end
       if (meta_clear) begin
-        stage_next[s] = stage_next[s] & entry_bits(stage_mask_q[4*s +: 4]);
+        row_next = row_next & entry_bits(stage_mask_q[4*i +: 4]);
       end
-      if (meta_take && meta_sector == 2'(s)) begin
+      if (row_take) begin
         if (meta_old_block) begin
-          stage_next[s] = stage_next[s] ^ (ks_data & ~entry_bits(stage_mask_q[4*s +: 4]));
+          row_next = row_next ^ (ks_data & ~entry_bits(stage_mask_q[4*i +: 4]));
         end else begin
-          stage_next[s] = stage_next[s] ^ ks_data;
+          row_next = row_next ^ ks_data;
         end
       end
-      if (r_merge && merge_beat_q == 2'(s)) begin
-        stage_next[s] = stage_next[s] ^ (r_data_q & ~entry_bits(stage_mask_q[4*s +: 4]));
+      if (row_merge) begin
+        row_next = row_next ^ (r_data_q & ~entry_bits(stage_mask_q[4*i +: 4]));
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      stage_q[s] <= stage_next[s];
+    pwe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (row_write || meta_clear || row_take || row_merge),
+      .scan_en (scan_en),
+      .gclk    (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      stage_q[i] <= row_next;
     end
   end
 
@@ -823,13 +990,20 @@ module pwe_writeout
   end
 
   // Load the address whenever the register is free, so the fill checks reach only the valid flag
-  always_ff @(posedge clk) begin
-    if (!ar_valid_q) begin
-      if (merge_read_want) begin
-        ar_addr_q <= {head_block, 6'd0};
-      end else begin
-        ar_addr_q <= fill_addr;
-      end
+  logic ar_clock;
+
+  pwe_clock_gate u_ar_gate (
+    .clk     (clk),
+    .enable  (~ar_valid_q),
+    .scan_en (scan_en),
+    .gclk    (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    if (merge_read_want) begin
+      ar_addr_q <= {head_block, 6'd0};
+    end else begin
+      ar_addr_q <= fill_addr;
     end
   end
 
