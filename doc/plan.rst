@@ -141,7 +141,7 @@ the edge where the last row lands, and the replay reads at the next edge.
 
 The pipeline has no forwarding. A request whose block is at edge 2, 3 or 4 waits at the read until the write has landed, and a read that
 needs a bank being written in that cycle waits one cycle. A victim read-out and an install also wait for a write still at edge 4. A
-dirty victim is read out in four cycles into the write-out's counter-line buffer and written as a 4-beat burst. Up to four counter
+dirty victim is read out in four cycles into the write-out's counter-line buffer and written as a 4-beat burst. Up to eight counter
 writebacks can be outstanding, each with its line address.
 
 Counter prefetch
@@ -213,7 +213,7 @@ the tags before the install never fetches the line a second time into the other 
 before the pipeline reaches the line, a line that a request ahead of it still needs is never displaced early.
 
 A victim's line enters the outstanding counter-writeback table as soon as it leaves the banks, before its AW is accepted, and stays until
-its write response. The table is the one that already holds four counter writebacks. No fill read is issued for a line in the table,
+its write response. The table is the one that already holds eight counter writebacks. No fill read is issued for a line in the table,
 so a fill never reads counters older than those that the cache last held.
 
 A fill beat that returns an error halts the engine at once, as every error response does, and the halt cancels the register, so the
@@ -432,8 +432,8 @@ logic of each entry that goes, at about 0.06 um2 per bit and port. These areas a
      - writebacks between dispatch and their last write beat, one sector each in the worst case
    * - Counter-writeback table (``COUNTER_WRITEBACKS``)
      - 8 x 35
-     - 4 x 35
-     - victim lines between their first beat and their write response
+     - 8 x 35
+     - victim lines between their first beat and their write response (four would do, but the start reached 46% without it)
 
 The resolved queue lets the engines keep working while the pipeline waits on a blocking miss of about 52 cycles at 40-cycle memory.
 Two engines take a sector every 5.5 cycles, so 52 cycles need 10 sectors, which is three whole-block writebacks. At two engines
@@ -445,9 +445,9 @@ the counter prefetch hides it instead.
 
 On the one-sector-per-block surface every install evicts a dirty line, one for every 10 sectors or about 55 cycles at two engines.
 A write response returns about 40 cycles after its burst, so on average fewer than one entry of the counter-writeback table is in
-use, and ``COUNTER_WRITEBACKS`` is 4 to leave room for stalls of the write channels. The table's pointers wrap at its depth. A fence's
-sweep then has at most four counter lines waiting for their responses, which makes the sweep longer, and the interface sets no time
-for a fence. A sweep of 128 dirty lines takes about 1,470 cycles with four entries, against about 740 with eight.
+use, and four entries would leave room for stalls of the write channels. The table stays at eight, because the start of placement
+reached 46% with the resolved queue alone, and the recovery stops there. Eight entries also keep a fence's sweep of 128 dirty lines at
+about 740 cycles, against about 1,470 with four.
 
 The writeback queue cannot shrink. With the write address channel stalled, the stream stops once the writeback queue, the resolved
 queue and about one more writeback are full, so it accepts about ``4 x (WRITEBACK_DEPTH + RESOLVED_DEPTH + 1)`` sectors of whole
@@ -476,18 +476,25 @@ last.
      - 5
      - 213
      - 11 of 12 (``test=hit`` fails)
-   * - 64, 4, 4 (release 1.1 sizes)
+   * - 64, 4, 4
      - 5.513 (11.0)
      - 5.832 (11.7)
      - 5
      - 260
      - 12 of 12
+   * - 64, 4, 8 (release 1.1 sizes, with the clock gates)
+     - 5.513 (11.0)
+     - 5.832 (11.7)
+     - 5
+     - not read
+     - every run passed
 
-The runs were made on the RTL of commit 4d777d6 with only the depths and the table's pointer width changed. The figures in
+The first three runs were made on the RTL of commit 4d777d6 with only the depths and the table's pointer width changed, and the last
+on commit 4bacb78 by the sign-off's bench check. The figures in
 parentheses are cycles per sector times the two engines, against the limit of 12. The one-sector-per-block surface
 gives up 0.13 cycles per sector and keeps 0.17 of room against the 6 cycles that two engines may take.
 
-The release 1.1 sizes remove 388 bits from the resolved queue and 140 from the counter-writeback table, 528 flop bits in all. That is
-about 193 um2 of flops, and with the read selects, the four 34-bit compares against the fill line and the row gates, about 230 um2.
-This is the smallest of the three parts of the area recovery. The clock gates by row and the second mapping with fractional-drive
-cells carry most of it, and the 46% target stays open until the placed netlist meets it.
+The release 1.1 sizes remove 388 bits from the resolved queue, about 142 um2 of flops and about 165 um2 with the read selects and the
+row gates. The two runs with four counter writebacks above also had the table at four lines, which release 1.1 does not take. This
+is the smallest of the three parts of the area recovery. The clock gates by row and the second mapping with fractional-drive cells
+carry most of it, and the 46% target holds only once the placed netlist meets it.
