@@ -226,7 +226,9 @@ and alone with ``+test=prefetch +seed=21``, because the sign-off takes at most t
      - serious
      - The mapping stays flat, and only logic whose every path ends at an endpoint with at least 150 ps at SS on the routed database is
        mapped a second time with fractional-drive cells allowed
-     - Placed and global-route timing of that netlist against release 1.0's, with the area saved (not yet run)
+     - Synthesis of release 1.0's RTL with the second mapping: 351 um2 less. Placed and clock-tree timing of the netlist that
+       combines it with the clock gates and the sizing against release 1.0's (runs/area.rst, "Release 1.1 attempts"); the list is
+       still release 1.0's, and the combined netlist is not yet closed after the clock trees
    * - S1
      - Review of the storage sizes: with the resolved queue at four writebacks, three engines lose about 15 cycles of cover on each
        metadata-line miss that the prefetcher cannot see, and reach about 4.0 to 4.05 cycles per sector on the one-sector-per-block

@@ -156,9 +156,242 @@ So the math library's processor-specific code, the visible core count, the check
 difference, and its cause is still open. The stage before it was not run on the second machine's files, so whether its placed
 database matched the release run's byte for byte is not known.
 
+Release 1.1 attempts
+--------------------
+
+The three attempts were made together this time, each in the RTL or the flow, and the netlist that combines them was taken through
+placement, the clock trees and global route. None of it is routed or signed off yet, and release 1.0 (e2a44c4) stays the signed-off
+design.
+
+Clock gating by row. Every array entry and register group of eight bits or more under one enable got a ``pwe_clock_gate`` of its own,
+its test enable on ``scan_en`` and its enable from registered controls. Groups whose enable comes straight from an input port (the
+ingress's request register and skid buffers, 357 bits on ``cmp_sec_valid`` and ``cmp_meta_valid``), bits with an enable of their
+own (valid, dirty and LRU flags) and groups under eight bits keep their hold select, and so do the configuration transfer's
+snapshot words and synchronizers, which the sign-off's crossing rules name. ``make equiv-<unit>`` proves each unit equal to its
+release 1.0 RTL, read with the current package, with every gate taken as a load enable (tb/formal/gate_as_enable.py, EQY with z3).
+``make equiv-cases`` shows the method passing on a small gated row store and failing on a copy with one row on the wrong select.
+Where EQY cut a net that the release reads back through a hold select, a unit's own job file (tb/formal/equiv_pwe_<unit>.eqy) keeps
+that net from being a cut point or folds hold selects into load enables on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - New gates
+     - Equivalence
+   * - Ingress
+     - 71
+     - proved (480 partitions)
+   * - Counter cache
+     - 28
+     - proved with its job file (1,405 partitions)
+   * - Metadata assembly
+     - 74
+     - proved with its job file
+   * - Control, configuration transfer, ring node
+     - 3, 2, 16
+     - proved with their job files
+   * - Keystream (5 gates in the engines already)
+     - 3
+     - proved with its job file
+   * - Write-out
+     - see below
+     - see below
+
+Fractional-drive cells by endpoint slack (design review A2). flow/relaxed_endpoints.tcl lists the registers whose D pin kept 150 ps
+or more at SS on release 1.0's final database: 8,830 of 14,634. Synthesis maps the input cone of every other register, of every output
+port and of every macro and clock-gate input on full-drive cells, and the rest a second time with the xp cells allowed. On release
+1.0's RTL this alone gave 351 um2 less (16,844.5 to 16,493.0 um2 with the macros). The list comes from release 1.0's routed
+database and is to be made again from release 1.1's.
+
+Storage sized to its need. The specification (doc/plan.rst, "Storage sizes in release 1.1") keeps every structure but the resolved
+queue, which holds four writebacks at two engines instead of eight, and the counter-writeback table (four lines instead of eight, not
+yet in the RTL). One independent review of the change found three serious faults, all fixed in the plan or the package
+(doc/design_review.rst, S1 to S3). The locked testbench passes at the new sizes (every run, 5.513 cycles per sector on the workload).
+
+Synthesis buffers. The floorplan stage now removes the buffers that ABC added by its own load model (5,962 on this netlist) before it
+measures the start, and placement's repair buffers the placed nets again.
+
+Area by unit after the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make area-table`` on the gated RTL (the write-out as its gates stood in the working tree, the resolved queue at four), without the
+second mapping, which is flat and has no units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Release 1.0 (um2)
+     - Flop bits
+     - Enabled bits
+   * - u_keystream
+     - 26,486
+     - 3,169.5
+     - 3,210.3
+     - 2,669
+     - 149
+   * - u_ingress
+     - 15,038
+     - 2,072.0
+     - 2,928.1
+     - 3,391
+     - 569
+   * - u_counter_cache
+     - 12,647
+     - 1,773.0
+     - 2,143.3
+     - 2,848
+     - 151
+   * - u_writeout
+     - 10,895
+     - 1,595.0
+     - 1,941.1
+     - 2,626
+     - 101
+   * - u_meta_assembly
+     - 6,045
+     - 957.7
+     - 1,152.0
+     - 1,634
+     - 113
+   * - u_config_sync
+     - 1,614
+     - 240.7
+     - 268.2
+     - 454
+     - 250
+   * - u_control
+     - 931
+     - 143.5
+     - 193.8
+     - 336
+     - 6
+   * - u_ring_node
+     - 849
+     - 127.5
+     - 186.4
+     - 266
+     - 0
+   * - u_sector_buffer
+     - 169
+     - 21.1
+     - 21.1
+     - 25
+     - 25
+   * - top level and the four reset synchronizers
+     - 36
+     - 5.9
+     - 5.9
+     - 8
+     - 0
+   * - Total
+     - 74,710
+     - 10,105.8
+     - 12,050.2
+     - 14,257
+     - 1,364
+
+The gates take 1,944 um2 (16%) out of the hierarchical mapping, most of it in the ingress, the counter cache and the write-out.
+
+The combined netlist through global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make global-route`` ran on a copy of the working tree at commit 865df6d with the write-out's gates as they then stood (not
+committed at the time, so this run is not one of a commit). Synthesis gave 74,704 cells, 9,727 um2 without the macros, with 233
+clock gates and 14,242 flops. The floorplan removed 5,962 synthesis buffers:
+
+.. code-block:: text
+
+   Scan swap: 14242 flops, 1038.2 um2 more, 10347.6 um2 at the start of placement
+   Free area 22477 um2, starting utilization 46.0% after the scan swap (41.4% before it)
+   Placement starts from 10347.6 um2 of cells, 46.0% of the 22476.8 um2 free area
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0 run
+     - Combined netlist
+   * - Start of placement
+     - 12,945 um2, 57.6%
+     - 10,348 um2, 46.0%
+   * - Placement repair
+     - -9.6, then +0.4 ps
+     - -25.3, -13.8, then +0.3 ps
+   * - Clock trees, before repair
+     - -235.2 ps
+     - -347.1 ps
+   * - Clock trees, after repair
+     - setup 0.0, hold +9.0 ps
+     - setup -15.7, hold -19.6 ps
+   * - Port-register skew after the tree (flow estimate, SS / FF)
+     - 24.5 / 27.2 ps
+     - 28.1 / 19.9 ps (780 port registers)
+   * - Clock buffers after the tree
+     - 2,638, 466 um2
+     - 3,194, 802 um2
+   * - Hold buffers after the tree
+     - 3,937, 287 um2
+     - 12,405, 904 um2
+   * - Cell area after the tree
+     - 13,936 um2
+     - 12,807 um2
+   * - Global route, before its repair
+     - setup -40.2, hold -5.2 ps
+     - setup -56.3, hold -36.5 ps
+   * - Global route, after its repair
+     - setup -27.8, hold -6.1 ps
+     - still repairing hold when this record was written
+
+The start meets the target, and the clock trees are the new problem. The tree builder gives every gated net a tree of its own with a
+24x root buffer and up to four levels below a gate (``clkbuf_0_u_writeout.g_cwb_row[3].row_clock`` and its three levels for 36
+flops), and it balances the gates against the free registers only coarsely. The fast corner's worst hold paths are scan shift paths
+from a row clocked at 229 ps into a row clocked at 343 ps, 114 ps apart, and 1,135 endpoints missed hold after the tree's repair. So
+the tree and its hold buffers give back 1,120 um2 of the 2,600 saved at the start. The tree builder's level balancing
+(``-balance_levels``) gave the same tree. Driving a row straight from its gate, with the gate in the place of a leaf buffer, is the
+next thing to try.
+
+The first clock-tree run of this netlist stopped on the new port-skew room check at 54.1 ps: the flow counted every scan flop as a
+port register, since ``scan_en`` reaches every SE pin once the chains are stitched. ``scan_en`` and ``scan_mode``, which func holds
+low, no longer count, and 780 port registers are left (the sign-off counts 942 in release 1.0's layout, which included its
+``scan_en`` loads in shift).
+
+Routed setup against global route
+---------------------------------
+
+Release 1.0 read -27.8 ps after the global-route repair and -82.8 ps on its first detailed route. The same paths were timed both ways
+on release 1.0's databases. The worst routed endpoint, ``u_ingress.store_block_q[17][25]``, lost 73.6 ps, 60 of it on one net: an
+OAI21x1 driving one load over 95 um, 67 um of it on M7, with the routed length equal to its guide. Its capacitance was 15.4 fF in the
+estimate and 22.0 fF extracted, 15.6 fF of the wire's 21.4 fF being coupling to its neighbours in the bus, so its slew went from 255
+to 370 ps. All 109 pins over the slew limit after the route were on this bus or its drivers, and at global route their median slew
+(263 ps) was under the 288 ps that repair works to. A fit over 24,196 routed nets gave M7 1.41 times and M3 1.15 times the
+platform's capacitance, and every other layer and every resistance within a few percent; detours and vias were not the cause.
+flow/setup.tcl now gives M3 0.176 and M7 0.208 fF/um. On release 1.0's global route the estimate then read -57.8 ps (routed -82.8),
+the mean gap on the routed worst 30 paths fell from 26.2 to 8.0 ps, and the global-route repair reached -5.7 ps with no slew
+violation. The detailed route after this change has not been run.
+
+Flow changes for the second machine
+-----------------------------------
+
+* The routed repair's route rereads its marker report, removes the wires of every net that a marker names and routes them again, up
+  to three rounds, and stops the build with the nets' names if a marker is left (flow/eco_route.tcl). Not yet exercised on a
+  route with a marker left.
+* The notch strips stand at the spacing that the router asks of a wide shape on each signal layer, at least a pitch: 0.036 um on M1
+  to M3, 0.072 um on M4 to M7 (was 0.048 and 0.064), 0.080 um on M8 and M9 (flow/kit.tcl, ``notch_keep_away``; the floorplan check
+  reads the same distance).
+* The clock-tree stage swaps the clock driver of a port register more than 30 ps off the mean to SLVT (late) or back to LVT (early),
+  and stops when one is still more than 36 ps off at either corner. On release 1.0's placed database it swapped nothing (27.2 ps) and
+  the stage ended as before (setup 0.0, hold +9.0 ps).
+
+The cause of the cross-machine difference itself is still open.
+
 Not yet run
 -----------
 
-No attempt has been made yet: clock gating by row, fractional-drive cells by endpoint slack and storage sized to its need are still
-to come, and so are the flow changes for the second machine's miss (rerouting every net with a marker, the notch keep-away at a wide
-obstruction's spacing, room under the port skew after the clock trees).
+Release 1.1 is not made: the clock trees of the gated netlist miss hold and setup (above), nothing of it is routed, and the
+counter-writeback table is still eight lines in the RTL. The relaxed-register list is to be made again from release 1.1's routed
+database, and A2's test (placed and global-route timing against release 1.0's with the area saved) is so far only the combined run
+above.

@@ -31,6 +31,25 @@ in signoff/pending, and the project's floorplan check prints it as open. Synthes
 start at 44.0% before the scan swap (48.8% with it), but misses setup by 77.5 ps after the clock trees (runs/closure.rst, "Starting utilization with the kit's
 fractional-drive cells"). Meeting the target needs a larger outline or a smaller design.
 
+## Release 1.1, in progress
+
+The main branch holds the area recovery for release 1.1, which is not made yet. Release 1.0 (e2a44c4, tag v1.0) stays the signed-off
+design and stays buildable from its own checkout. On main:
+
+* Every array entry and register group of eight bits or more under one enable has a clock gate of its own (233 gates), and each
+  changed unit is proved equal to its release 1.0 RTL with every gate taken as a load enable (`make equiv-<unit>`, EQY on z3).
+* Logic that feeds only registers which kept 150 ps at SS on release 1.0's routed database is mapped a second time with the kit's
+  fractional-drive cells (flow/relaxed_registers.txt, `make relaxed-registers`).
+* The resolved queue holds four writebacks at two engines (doc/plan.rst, "Storage sizes in release 1.1", and its review S1 to S3 in
+  doc/design_review.rst).
+* The floorplan removes the synthesis buffers before it measures the start.
+
+Together these start placement at 10,348 um2 of cells after the scan swap, 46.0% of the free area (runs/area.rst, "Release 1.1
+attempts"), so the `utilization` row has left signoff/pending. The netlist is not closed: after the clock trees it misses setup by
+15.7 ps and hold by 19.6 ps, because the tree builder gives every gated net a tree of its own and balances the gates coarsely, and it
+has not been routed. `make signoff` on main therefore does not give SIGNOFF PASS yet, and the design is not signed off against the
+statement of work in full until release 1.1 is.
+
 ## Targets and results
 
 Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
@@ -115,13 +134,9 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* The starting utilization is 57.6% on the outline fixed at RTL freeze, against 46%, on the netlist that placement starts from
-  (52.8% before the scan swap): the closure RTL added 12,407 cells. Reaching 46% needs about 10,340 um2 at the start, a cut of about
-  2,600 um2 (runs/area.rst gives the area by unit). The outline
-  limit and the utilization target cannot both hold for this RTL with cells that close timing; the miss is listed in
-  signoff/pending (key `utilization`), and the floorplan check prints it as open. Synthesis with the kit's fractional-drive cells
-  starts at 44.0% before the scan swap (48.8% with it) but misses setup by 77.5 ps after the clock trees and by 114.3 ps at the first global route (runs/closure.rst,
-  "Starting utilization with the kit's fractional-drive cells"); that netlist was not taken further.
+* Release 1.1: the clock trees of the gated netlist (above), then its route, sign-off and `--release` run. Release 1.0's start
+  stays 57.6% of the free area (12,945 um2 after the scan swap; 52.8% before it, as its records gave), which is why it is not signed
+  off against the statement of work in full.
 * The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in the release 1.0 run).
 * Release 1.0 does not repeat on a second machine. A clean `make signoff SIGNOFF_ARGS="-j 12 --record"` of 3732563 (release 1.0's
   design) on another machine of the same kind (15 cores, 47 GB) took 4 h 01 min and ended "make signoff: failed: signoff": SIGNOFF
@@ -144,12 +159,18 @@ Open, in the order in which they should be taken:
   with the C library's AVX-512 routines turned off, with its AVX2 and FMA routines turned off, on four visible cores, and from a
   checkout under another path with an empty environment (runs/area.rst, "Repeatability between machines"). So the processor's
   vector extensions, the visible core count, the path and the user do not explain it. The flow still has to hold wherever it runs:
-  the routed repair must reroute every net with a marker until none is left, the notch keep-away must hold a wide obstruction's
-  spacing, and the clock-tree stage must leave room under the port skew. None of these changes has been made yet.
+  the routed repair now reroutes every net with a marker, up to three rounds, and stops the build if one is left; the notch strips
+  stand at a wide shape's spacing on each signal layer; and the clock-tree stage swaps the drivers of port registers more than 30 ps
+  off and stops over 36 ps (runs/area.rst, "Flow changes for the second machine"). The first of these has not yet met a route with a
+  marker left.
 * Synthesis has not always repeated its net names from run to run (same cells and area), which changes the global placement.
 * Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO. Flat timing of
   the block inside a top level has not been run; it can read hold inside a block a few picoseconds worse than the block alone.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
+* On main's gated RTL the sign-off's mutant run catches 27 of 30 and 19 of 20 in control (limits 26 and 14; coverage 98.7% of lines
+  and 98.1% of branches), from a run of `signoff run --only coverage,mutants` on commit 4bacb78. Besides 20 and 96, two new mutants
+  survive: 7 (`u_ring_node.counter_base[4]` stuck at 1) and 16 (`u_counter_cache.u_tag0.addr[1]` inverted at the tag macro). Both
+  need a better test, which has not been written yet.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
   read wait) survives the top-level bench: it changes no value at the ports, only a request's timing that the interface leaves
   free (doc/verification.rst); the counter cache unit bench catches it on timing.
