@@ -344,15 +344,22 @@ clock gates and 14,242 flops. The floorplan removed 5,962 synthesis buffers:
      - setup -56.3, hold -36.5 ps
    * - Global route, after its repair
      - setup -27.8, hold -6.1 ps
-     - still repairing hold when this record was written
+     - setup repair -49.0 ps (595 endpoints, 9 left), then the hold repair (1,037 endpoints) had not ended its first pass after 28 minutes and the run was stopped
 
-The start meets the target, and the clock trees are the new problem. The tree builder gives every gated net a tree of its own with a
+The start meets the target, and the clock trees are the new problem. Global route's worst setup endpoints were the ingress's
+look-ahead register (``look_block``) and the held-queue count, both behind the gated store, and its hold misses were scan shift
+paths into the store rows, as after the tree. The tree builder gives every gated net a tree of its own with a
 24x root buffer and up to four levels below a gate (``clkbuf_0_u_writeout.g_cwb_row[3].row_clock`` and its three levels for 36
 flops), and it balances the gates against the free registers only coarsely. The fast corner's worst hold paths are scan shift paths
 from a row clocked at 229 ps into a row clocked at 343 ps, 114 ps apart, and 1,135 endpoints missed hold after the tree's repair. So
 the tree and its hold buffers give back 1,120 um2 of the 2,600 saved at the start. The tree builder's level balancing
-(``-balance_levels``) gave the same tree. Driving a row straight from its gate, with the gate in the place of a leaf buffer, is the
-next thing to try.
+(``-balance_levels``) gave the same tree. A trial that built trees only on the two clock ports and the 46 gated nets of more than 48
+flops, so that 187 gates drove their rows straight (``-clk_nets``), was worse: the mean arrival at SS rose from 380.9 to 412.6 ps and
+the write-out's ``fill_beat_data`` registers stood 63.1 ps early against the mean at SS, 165 port registers beyond 45.45 ps, so the
+stage stopped on its room check. The tree builder's own log shows why the gates are balanced coarsely: it splits ``clk`` into a
+macro tree for the 215 clock gates and a register tree for the 1,917 free registers (``CTS-0011``), where release 1.0 had 5 and
+11,726, and builds and balances the two apart, as it does for SRAMs. A tree that puts the gates on the register tree, or balances the
+gates' own insertion against the free registers, is still to be built.
 
 The first clock-tree run of this netlist stopped on the new port-skew room check at 54.1 ps: the flow counted every scan flop as a
 port register, since ``scan_en`` reaches every SE pin once the chains are stitched. ``scan_en`` and ``scan_mode``, which func holds

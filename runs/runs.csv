@@ -80,3 +80,7 @@ release_1_0_second_machine_grt,grt,-15.5,,2.7,,,,README.md
 release_1_0_second_machine_route,route,-59.9,,,,,,README.md
 release_1_0_second_machine_signoff,signoff,5.3,,5.3,,1,,README.md
 repeat_cts_from_release_1_0_place,cts,0.0,,9.0,,,,area.rst
+release_1_1_combined_place,place,0.3,,,,,10347.6,area.rst
+release_1_1_combined_cts,cts,-15.7,,-19.6,,,12807.2,area.rst
+release_1_1_combined_grt,global-route,-56.3,,-36.5,,,,area.rst
+release_1_1_cts_gates_direct,cts,,,,,,,area.rst
