@@ -358,8 +358,13 @@ flops, so that 187 gates drove their rows straight (``-clk_nets``), was worse: t
 the write-out's ``fill_beat_data`` registers stood 63.1 ps early against the mean at SS, 165 port registers beyond 45.45 ps, so the
 stage stopped on its room check. The tree builder's own log shows why the gates are balanced coarsely: it splits ``clk`` into a
 macro tree for the 215 clock gates and a register tree for the 1,917 free registers (``CTS-0011``), where release 1.0 had 5 and
-11,726, and builds and balances the two apart, as it does for SRAMs. A tree that puts the gates on the register tree, or balances the
-gates' own insertion against the free registers, is still to be built.
+11,726, and builds and balances the two apart, as it does for SRAMs. With ``-no_insertion_delay`` the builder put gates and registers
+on one tree (2,132 sinks) but then counted nothing below a gate, and port registers stood up to 126.0 ps early at SS (452 over
+45.45 ps), so that trial was stopped after the tree. A tree that puts the gates on the register tree and counts their own insertion
+is still to be built.
+
+The committed RTL (commit 3386d72), synthesized in the CI dry run from a fresh clone, starts at 10,324.0 um2 after the scan swap,
+45.9% of the free area (74,727 cells synthesized, 5,942 synthesis buffers removed, 14,242 flops, 233 gates).
 
 The first clock-tree run of this netlist stopped on the new port-skew room check at 54.1 ps: the flow counted every scan flop as a
 port register, since ``scan_en`` reaches every SE pin once the chains are stitched. ``scan_en`` and ``scan_mode``, which func holds

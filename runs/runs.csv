@@ -84,3 +84,5 @@ release_1_1_combined_place,place,0.3,,,,,10347.6,area.rst
 release_1_1_combined_cts,cts,-15.7,,-19.6,,,12807.2,area.rst
 release_1_1_combined_grt,global-route,-56.3,,-36.5,,,,area.rst
 release_1_1_cts_gates_direct,cts,,,,,,,area.rst
+release_1_1_cts_no_insertion_delay,cts,,,,,,,area.rst
+ci_3386d72_global_place,global-place,,,,,,10324.0,area.rst

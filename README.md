@@ -44,8 +44,8 @@ design and stays buildable from its own checkout. On main:
   doc/design_review.rst).
 * The floorplan removes the synthesis buffers before it measures the start.
 
-Together these start placement at 10,348 um2 of cells after the scan swap, 46.0% of the free area (runs/area.rst, "Release 1.1
-attempts"), so the `utilization` row has left signoff/pending. The netlist is not closed: after the clock trees it misses setup by
+Together these start placement at 10,324 um2 of cells after the scan swap, 45.9% of the free area, on commit 3386d72 in a CI run
+from a fresh clone (runs/area.rst, "Release 1.1 attempts"), so the `utilization` row has left signoff/pending. The netlist is not closed: after the clock trees it misses setup by
 15.7 ps and hold by 19.6 ps, because the tree builder puts the 215 gates on a macro tree of their own, apart from the free
 registers, gives every gated net a tree of its own below its gate, and balances the two only coarsely. It has not been routed. `make signoff` on main therefore does not give SIGNOFF PASS yet, and the design is not signed off against the
 statement of work in full until release 1.1 is.
