@@ -169,8 +169,11 @@ Open, in the order in which they should be taken:
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
 * On main's gated RTL the sign-off's mutant run catches 27 of 30 and 19 of 20 in control (limits 26 and 14; coverage 98.7% of lines
   and 98.1% of branches), from a run of `signoff run --only coverage,mutants` on commit 4bacb78. Besides 20 and 96, two new mutants
-  survive: 7 (`u_ring_node.counter_base[4]` stuck at 1) and 16 (`u_counter_cache.u_tag0.addr[1]` inverted at the tag macro). Both
-  need a better test, which has not been written yet.
+  survive: 7 (`u_ring_node.counter_base[4]` stuck at 1) and 16 (`u_counter_cache.u_tag0.addr[1]` inverted at the tag macro). The
+  ring unit bench (`make unit-ring`) fails on a copy of the RTL with mutant 7 written in, on all three seeds ("ring_out_data 0010,
+  expected 0000"), so the locked top-level bench is what misses it. Mutant 16 inverts an address bit of a single-port macro for every
+  read and write alike, which only moves each word to another row; by that reasoning it changes nothing at the ports, but the
+  sign-off's prover could not model the design to show it.
 * Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
   read wait) survives the top-level bench: it changes no value at the ports, only a request's timing that the interface leaves
   free (doc/verification.rst); the counter cache unit bench catches it on timing.
