@@ -213,11 +213,15 @@ checks them.
 | `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, splits with an SLVT buffer each SRAM output wire over 50 ps on a path within 25 ps of missing on the routed wires, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
-| `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed (seconds; in CI) |
+| `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed, every clock gate taken as a load enable (seconds; in CI) |
 | `make read-limit-bound-two` | the same job with the bound lowered to two reads, which must end in a counterexample (about three minutes; in CI) |
 | `make flow-picture`, `make final-picture` | draw the placed and the final layout into runs/ |
 | `make check-floorplan`, `make slvt-share` | the floorplan, scan, utilization and SLVT targets on a database (`CHECK_DB=`) |
 | `make area-table` | cells, area, flop bits and enabled flop bits per unit from a hierarchical mapping (runs/area.rst) |
+| `make equiv-<unit>`, `make equiv` | EQY proof that a unit equals its release 1.0 RTL with every clock gate taken as a load enable (needs the git history; minutes to half an hour a unit) |
+| `make equiv-cases` | the same method on a small row store that must prove equal and a copy with a row on the wrong select that must not, and the read-limit job's copies of the model (seconds; in CI) |
+| `make relaxed-registers` | writes flow/relaxed_registers.txt, the registers that kept 150 ps at SS on a routed database (`RELAXED_DB=`, `RELAXED_SPEF=`), for synthesis's second mapping |
+| `make lint` | Verilator lint of the whole RTL with the kit's clock-gate model |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain (`SCAN_DB=`), and the four-state reset simulation (`RESET_NETLIST=`) |
 | `make grid-trial` | lays the grid of flow/pdn.tcl anew on a routed database (`GRID_DB=`, default the final one) and runs signoff's `ir` group on it |
 | `make power-sources` | writes the grid's feed points for sign-off (signoff/pwe.power.toml) from the grid stage |
