@@ -360,7 +360,8 @@ stage stopped on its room check. The tree builder's own log shows why the gates 
 macro tree for the 215 clock gates and a register tree for the 1,917 free registers (``CTS-0011``), where release 1.0 had 5 and
 11,726, and builds and balances the two apart, as it does for SRAMs. With ``-no_insertion_delay`` the builder put gates and registers
 on one tree (2,132 sinks) but then counted nothing below a gate, and port registers stood up to 126.0 ps early at SS (452 over
-45.45 ps), so that trial was stopped after the tree. A tree that puts the gates on the register tree and counts their own insertion
+45.45 ps), so that trial was stopped after the tree. Both together (one tree, 187 gates driving their rows straight) were worse still: the
+mean arrival at SS rose to 437.0 ps and the ungated port registers stood up to 163.1 ps early. A tree that puts the gates on the register tree and counts their own insertion
 is still to be built.
 
 The committed RTL (commit 3386d72), synthesized in the CI dry run from a fresh clone, starts at 10,324.0 um2 after the scan swap,

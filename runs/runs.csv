@@ -86,3 +86,4 @@ release_1_1_combined_grt,global-route,-56.3,,-36.5,,,,area.rst
 release_1_1_cts_gates_direct,cts,,,,,,,area.rst
 release_1_1_cts_no_insertion_delay,cts,,,,,,,area.rst
 ci_3386d72_global_place,global-place,,,,,,10324.0,area.rst
+release_1_1_cts_one_tree_gates_direct,cts,,,,,,,area.rst
