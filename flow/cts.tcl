@@ -22,20 +22,51 @@ puts "Took [llength $sram_clock_pins] SRAM clock pins off the tree"
 # The trees are routed on M5 to M7, which have less resistance than the platform's clock estimate.
 set_wire_rc -clock -layer M5
 
-# Build the trees
-# 12x buffers and a 24x root keep clock-pin slew low over the 194 um die. The builder's own clustering gave less skew than
-# smaller clusters with level balancing (133 against 210 ps at the slow corner before repair), which left the clock gates'
-# branches early.
+# Clone the clock gates by location (flow/clock_gates.tcl)
+# Each copy drives up to 24 of its gate's flops within 40 um half-perimeter straight, so that every gated register sits one
+# gate below a leaf. The gated netlist's first tree, built with a tree of its own below each gate, left the ingress store rows
+# about 60 ps after the mean at SS, since a row's flops span the arm.
+source flow/clock_gates.tcl
+set gated_nets [clone_clock_gates 24 40]
+
+# Buffer the enables and test enables again
+# A copy takes its gate's enable and test enable, so a net that fed one gate now feeds its copies across the span of the
+# row; in the first trial of the copies, the tree's setup check found a test enable pin 842 ps late before repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Build one tree over the gates and the free registers
+# Only the two clock ports get a tree, so the builder puts no tree below a gate, and with its insertion delay off it puts
+# the gates and the free registers in one tree instead of two. 12x buffers and a 24x root keep clock-pin slew low over the
+# 194 um die.
 repair_clock_inverters
+set root_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+set root_names {}
+foreach net $root_nets {
+  lappend root_names [$net getName]
+}
 clock_tree_synthesis \
+  -clk_nets [join $root_names " "] \
+  -no_insertion_delay \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Put the free registers one buffer below their leaf, as the gated ones are one gate below theirs
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_gate_balance "Clock arrival before the free buffers" slow
+report_gate_balance "Clock arrival before the free buffers" fast
+buffer_free_registers $root_nets BUFx2_ASAP7_75t_L
+estimate_parasitics -placement
+report_gate_balance "Clock arrival after the free buffers" slow
+report_gate_balance "Clock arrival after the free buffers" fast
+
 # Find the leaves of the free clk tree
-# A leaf is a net of the tree that reaches register clock pins; a net behind a clock gate is left out, since the SRAMs are
-# clocked at every edge.
+# A leaf is a net of the tree that reaches register clock pins, now the nets of the free buffers; a net behind a clock gate
+# is left out, since the SRAMs are clocked at every edge, and so is a net that reaches only gates.
 proc is_tree_buffer {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match BUF* $name] || [string match INV* $name]}]
@@ -58,7 +89,7 @@ proc free_leaves {root_net} {
             lappend queue [$out getNet]
           }
         }
-      } elseif {[[$inst getMaster] isSequential]} {
+      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
         incr registers
       }
     }
@@ -81,6 +112,9 @@ if {![llength $leaves]} {
 # that the SRAM is clocked with the registers around it without loading their leaf. Hung on the leaf itself, as before,
 # the SRAM clock pin made the leaf late: in the second release run leaf 258, with u_tag1 and u_bank3 on it, reached its
 # registers 117.8 ps after the mean at this stage's estimate, and its port registers were still 53.9 ps late at sign-off.
+# The leaf buffers are now the free registers' 2x buffers, and a 2x copy reached an SRAM's 25 fF clock pin 110 ps after
+# the registers' mean in the first trial of the copies, so the SRAM's buffer is a 12x one in the same place.
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_index 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -105,7 +139,7 @@ foreach iterm $sram_clock_pins {
       set feed [$pin getNet]
     }
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_index]
   set net [odb::dbNet_create $block clknet_sram_$sram_index]
   $net setSigType CLOCK
   lassign [$leaf_buffer getLocation] bx by

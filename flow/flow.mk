@@ -50,7 +50,7 @@ $(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp flow/global_place.tcl flow/scan.
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp flow/place.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/place.stamp flow/cts.tcl flow/port_registers.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/place.stamp flow/cts.tcl flow/clock_gates.tcl flow/port_registers.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
