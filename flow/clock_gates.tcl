@@ -100,10 +100,23 @@ proc clone_clock_gates {max_sinks max_span_um} {
         set copy [odb::dbInst_create $block $master "clkgate_copy_${index}"]
         set net [odb::dbNet_create $block "clkgate_copy_${index}_gclk"]
         $net setSigType CLOCK
+        # The test enable comes from the scan enable net of a scan flop of the part, where there is one, so that the copy
+        # loads the scan enable's tree where its flops do (the first trial, with every copy on its gate's net, missed the
+        # flow's scan enable timing by 42 ps); it is the same signal.
+        set local_se NULL
+        foreach sink $part {
+          set se [[[lindex $sink 0] getInst] findITerm SE]
+          if {$se ne "NULL" && [$se getNet] ne "NULL"} {
+            set local_se [$se getNet]
+            break
+          }
+        }
         foreach pin [$copy getITerms] {
           set mterm [[$pin getMTerm] getName]
           if {$mterm eq "GCLK"} {
             $pin connect $net
+          } elseif {$mterm eq "SE" && $local_se ne "NULL"} {
+            $pin connect $local_se
           } elseif {[$pin isInputSignal]} {
             set source [[$gate findITerm $mterm] getNet]
             if {$source ne "NULL"} {
@@ -222,4 +235,73 @@ proc report_gate_balance {label corner} {
       [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
       [tcl::mathfunc::max {*}$values]]
   }
+}
+
+# Delay the clock of registers that still miss setup (useful skew)
+# A register whose D pin misses setup at the slow corner, whose own outputs keep out_margin ps or more, and which is no port
+# register, gets its clock pin moved behind one more 2x buffer on its clock net, about 25 ps later at SS; the registers of
+# one clock net share that buffer, placed at their centre. The hold repair after it covers what the later edge takes from
+# hold. The ingress look-ahead register is the case: its capture leaf sat 47 ps before its launch leaf after the tree, and
+# its path is on SLVT cells already. Returns the number of registers moved.
+proc delay_late_captures {port_names out_margin max_registers} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set ports {}
+  foreach name $port_names {
+    dict set ports $name 1
+  }
+  set chosen {}
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    set pin [$path_end pin]
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+    set sta_inst [$pin instance]
+    if {[dict exists $ports [get_full_name $sta_inst]]} continue
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[string match clknet_skew_* [[$clock_pin getNet] getName]]} continue
+    set outputs_ok 1
+    foreach out [get_pins -of_objects $sta_inst] {
+      if {[get_property $out direction] ne "output"} continue
+      set slack [get_property $out slack_max]
+      if {[string is double -strict $slack] && $slack < $out_margin} {
+        set outputs_ok 0
+      }
+    }
+    if {!$outputs_ok} continue
+    dict lappend chosen [[$clock_pin getNet] getName] $clock_pin
+    incr count
+    if {$count >= $max_registers} break
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_skew_*]]
+  dict for {net_name clock_pins} $chosen {
+    set net [$block findNet $net_name]
+    incr index
+    set buffer [odb::dbInst_create $block $master "clkbuf_skew_${index}"]
+    set out [odb::dbNet_create $block "clknet_skew_${index}"]
+    $out setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $out
+      }
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $clock_pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      $iterm disconnect
+      $iterm connect $out
+    }
+    set n [llength $clock_pins]
+    $buffer setLocation [expr {$sx / $n - [$master getWidth] / 2}] [expr {$sy / $n}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Delayed the clock of $count registers that missed setup behind [dict size $chosen] buffers"
+  return $count
 }

@@ -380,6 +380,16 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set worst $repaired
 }
+
+# Delay the clock of the registers that setup repair left short (flow/clock_gates.tcl)
+# Without it, the first run of the copied gates ended this stage at -29.9 ps and global route's repair at -46.6 ps, on the
+# ingress look-ahead register behind a path of SLVT cells whose capture leaf sat 47 ps before its launch leaf.
+if {[delay_late_captures $port_names 60 400]} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+  puts [format "Setup after the delayed clocks: worst slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement

@@ -361,8 +361,8 @@ macro tree for the 215 clock gates and a register tree for the 1,917 free regist
 11,726, and builds and balances the two apart, as it does for SRAMs. With ``-no_insertion_delay`` the builder put gates and registers
 on one tree (2,132 sinks) but then counted nothing below a gate, and port registers stood up to 126.0 ps early at SS (452 over
 45.45 ps), so that trial was stopped after the tree. Both together (one tree, 187 gates driving their rows straight) were worse still: the
-mean arrival at SS rose to 437.0 ps and the ungated port registers stood up to 163.1 ps early. A tree that puts the gates on the register tree and counts their own insertion
-is still to be built.
+mean arrival at SS rose to 437.0 ps and the ungated port registers stood up to 163.1 ps early. The tree that took its place, with each gate copied by location, is in "Clock trees with the gates copied by
+location" below.
 
 The committed RTL (commit 3386d72), synthesized in the CI dry run from a fresh clone, starts at 10,324.0 um2 after the scan swap,
 45.9% of the free area (74,727 cells synthesized, 5,942 synthesis buffers removed, 14,242 flops, 233 gates).
@@ -371,6 +371,76 @@ The first clock-tree run of this netlist stopped on the new port-skew room check
 port register, since ``scan_en`` reaches every SE pin once the chains are stitched. ``scan_en`` and ``scan_mode``, which func holds
 low, no longer count, and 780 port registers are left (the sign-off counts 942 in release 1.0's layout, which included its
 ``scan_en`` loads in shift).
+
+Clock trees with the gates copied by location
+---------------------------------------------
+
+A row's flops lie where their bits' data paths put them, so one gate's net spans much of the block: an ingress store row's 36
+flops cover 70 by 165 um, and the tree builder's trees below such gates were what left the store rows late. The clock-tree stage
+now copies every gate by location before the tree is built (flow/clock_gates.tcl): each gate's flops are halved at the median of
+the longer side of their box until a part holds at most 24 flops within 40 um half-perimeter, and each part gets a copy of the gate
+(same clock, enable and test enable, 2x to 4x by its load, in the clock buffers' LVT flavour) at its centre. Only the two clock
+ports get a tree, so nothing is built below a gate, and with the builder's insertion delay off the gates and the free registers go
+in one tree. After the tree, the free registers of each leaf get one 2x buffer of their own, so every register sits one cell below a
+leaf: its gate or that buffer. Each SRAM's clock buffer is a 12x one beside the free buffer nearest its clock pin.
+
+The copies are the gate itself, wired to the same enable and test enable (the rows that a gate drives are split, not changed), so
+the function at the ports is the RTL's by construction; the sign-off's bench runs on the final netlist are the test of it.
+
+Trials on the placed database of the combined run above (not a commit) and the run of commit 4ee2d27 (``make place`` from a clean
+checkout of 8d34713, whose placement inputs are the same, then ``make cts`` and ``make global-route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - First tree (865df6d copy)
+     - Copies, first trial (865df6d copy)
+     - Copies, 4ee2d27
+   * - Gates after copying
+     - 233
+     - 1,191 (958 copies)
+     - 1,147 (914 copies)
+   * - Clock arrival at SS, gated registers
+     - 372.1 to 502.1 ps (all registers)
+     - 323.1 to 367.8 ps, mean 350.9
+     - 315.3 to 362.4 ps, mean 345.6
+   * - Clock arrival at SS, free registers
+     - (as above)
+     - 326.5 to 356.4 ps, mean 342.9
+     - 297.4 to 347.3 ps, mean 336.6
+   * - Port-register skew after the tree, SS / FF
+     - 28.1 / 19.9 ps
+     - 23.0 / 13.6 ps
+     - 20.3 / 12.0 ps
+   * - Setup before / after repair
+     - -347.1 / -15.7 ps
+     - -323.7 / -26.2 ps
+     - -373.4 / -29.9 ps
+   * - Hold after repair, hold buffers
+     - -19.6 ps, 12,405
+     - +5.5 ps, 8,025
+     - +8.4 ps, 6,304
+   * - Global route, before / after its repair
+     - -56.3 / -49.0 ps
+     - not run
+     - -75.2 / -62.4 ps, hold +5.5 ps
+
+In the first trial of the copies each SRAM's buffer was a copy of its 2x free buffer, which reached the 25 fF SRAM clock pin 110 ps
+after the registers' mean (``u_bank0`` at 461.5 ps); the SRAMs now get a 12x buffer. A trial before it, stopped in its repair, found
+a copy's test enable 842 ps late before repair, since each copy took its gate's scan enable net across the row, so the enables are
+buffered again after copying. On 4ee2d27 the cell area after the tree is 12,119.6 um2 (release 1.0: 13,935.6), of which 1,147 gates 329.4 um2, 965
+clock buffers 189.5 um2 and 6,304 hold buffers 459.6 um2 (release 1.0: 5 gates, 1,506 clock buffers 382.0 um2, 3,937 hold
+buffers 287.0 um2), counted on the databases by one script in the same way for both.
+
+Global route on 4ee2d27 left one family of paths: the ingress look-ahead register ``look_block``, -62.4 ps after repair and the
+incremental route, behind a path of SLVT cells (an adder and the look-ahead select) whose capture leaf sat 47 ps before its launch
+leaf in the tree; the next worst were scan enable paths in the flow's own constraint (-15.6 ps), which neither sign-off mode times.
+So the stage now also delays the clock of a register that still misses setup after the repair, where its own outputs keep 60 ps
+and it is no port register: its clock pin moves behind a 2x buffer on its clock net (useful skew), in the clock-tree stage and
+again in global route's repair, and the hold repair after it covers the later edge. The copies now take their test enable from
+the scan enable net of one of their own flops, which is the same signal, so that a copy loads the scan enable tree where its flops
+do.
 
 Routed setup against global route
 ---------------------------------
