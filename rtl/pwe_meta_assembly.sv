@@ -49,9 +49,14 @@ module pwe_meta_assembly
   logic [SLOTS-1:0] line_valid_q;
   logic [SLOTS-1:0] line_closing_q;
   /* verilator lint_off MULTIDRIVEN */
-  logic [19:0]      line_tag_q [SLOTS];
-  logic [15:0]      line_mask_q [SLOTS];
+  // Rows that run on clock gates of their own are packed arrays, so that a reader which infers memories from
+  // unpacked ones finds none with write ports on different clocks. The ascending row index keeps row 0 at the
+  // most significant end, where the unpacked array had it, so the register names and bits stay as they were.
+  // verilator lint_off ASCRANGE
+  logic [0:SLOTS-1][19:0] line_tag_q;
+  logic [0:SLOTS-1][15:0] line_mask_q;
   /* verilator lint_on MULTIDRIVEN */
+  // verilator lint_on ASCRANGE
   logic [30:0]      lru_q;
   logic [5:0]       open_count_q;
   logic             closing_any;

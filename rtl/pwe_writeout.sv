@@ -191,10 +191,15 @@ module pwe_writeout
   /* verilator lint_off MULTIDRIVEN */
   logic [DESC_DEPTH-1:0] queue_source_q;
   logic [DESC_DEPTH-1:0] queue_merge_q;
-  logic [33:0]           queue_block_q [DESC_DEPTH];
-  logic [1:0]            queue_first_q [DESC_DEPTH];
-  logic [2:0]            queue_count_q [DESC_DEPTH];
+  // Rows that run on clock gates of their own are packed arrays, so that a reader which infers memories from
+  // unpacked ones finds none with write ports on different clocks. The ascending row index keeps row 0 at the
+  // most significant end, where the unpacked array had it, so the register names and bits stay as they were.
+  // verilator lint_off ASCRANGE
+  logic [0:DESC_DEPTH-1][33:0] queue_block_q;
+  logic [0:DESC_DEPTH-1][1:0] queue_first_q;
+  logic [0:DESC_DEPTH-1][2:0] queue_count_q;
   /* verilator lint_on MULTIDRIVEN */
+  // verilator lint_on ASCRANGE
   logic [2:0]            queue_in_q;
   logic [2:0]            queue_out_q;
   logic [3:0]            queue_used_q;
@@ -554,8 +559,10 @@ module pwe_writeout
 
   // Counter-line buffer
   /* verilator lint_off MULTIDRIVEN */
-  logic [127:0] cwb_beat_q [4];
+  // verilator lint_off ASCRANGE
+  logic [0:3][127:0] cwb_beat_q;
   /* verilator lint_on MULTIDRIVEN */
+  // verilator lint_on ASCRANGE
   logic [39:0]  cwb_line_q;
   logic [2:0]   cwb_received_q;
   logic         cwb_full;
@@ -615,8 +622,10 @@ module pwe_writeout
   // cache's banks, before its AW is accepted. A line discarded from the buffer on a stop is the newest entry and leaves
   // again at once.
   /* verilator lint_off MULTIDRIVEN */
-  logic [33:0]                   pending_line_q [COUNTER_WRITEBACKS];
+  // verilator lint_off ASCRANGE
+  logic [0:COUNTER_WRITEBACKS-1][33:0] pending_line_q;
   /* verilator lint_on MULTIDRIVEN */
+  // verilator lint_on ASCRANGE
   logic [COUNTER_WRITEBACKS-1:0] pending_valid_q;
   logic [2:0]                    pending_in_q;
   logic [2:0]                    pending_out_q;
@@ -676,8 +685,10 @@ module pwe_writeout
 
   // Metadata staging line
   /* verilator lint_off MULTIDRIVEN */
-  logic [127:0] stage_q [4];
+  // verilator lint_off ASCRANGE
+  logic [0:3][127:0] stage_q;
   /* verilator lint_on MULTIDRIVEN */
+  // verilator lint_on ASCRANGE
   logic [15:0]  stage_mask_q;
   logic [7:0]   stage_rows_q;
   logic         stage_busy_q;
