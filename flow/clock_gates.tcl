@@ -242,7 +242,8 @@ proc report_gate_balance {label corner} {
 # register, gets its clock pin moved behind one more 2x buffer on its clock net, about 25 ps later at SS; the registers of
 # one clock net share that buffer, placed at their centre. The hold repair after it covers what the later edge takes from
 # hold. The ingress look-ahead register is the case: its capture leaf sat 47 ps before its launch leaf after the tree, and
-# its path is on SLVT cells already. Returns the number of registers moved.
+# its path is on SLVT cells already. A register moved before may be moved again, behind a buffer on its new clock net.
+# Returns the number of registers moved.
 proc delay_late_captures {port_names out_margin max_registers} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -261,7 +262,6 @@ proc delay_late_captures {port_names out_margin max_registers} {
     set inst [sta::sta_to_db_inst $sta_inst]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {[string match clknet_skew_* [[$clock_pin getNet] getName]]} continue
     set outputs_ok 1
     foreach out [get_pins -of_objects $sta_inst] {
       if {[get_property $out direction] ne "output"} continue

@@ -383,12 +383,16 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Delay the clock of the registers that setup repair left short (flow/clock_gates.tcl)
 # Without it, the first run of the copied gates ended this stage at -29.9 ps and global route's repair at -46.6 ps, on the
-# ingress look-ahead register behind a path of SLVT cells whose capture leaf sat 47 ps before its launch leaf.
-if {[delay_late_captures $port_names 60 400]} {
+# ingress look-ahead register behind a path of SLVT cells whose capture leaf sat 47 ps before its launch leaf. One round took
+# that run's placement from -30.6 to -12.9 ps and left the look-ahead register 32.5 ps short at global route, so a register
+# still short after a round may be delayed again behind one more buffer, up to three rounds, for as long as its own outputs
+# keep the margin.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 || ![delay_late_captures $port_names 60 400]} break
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
-  puts [format "Setup after the delayed clocks: worst slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts [format "Setup after delaying clocks, round %d: worst slack %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 detailed_placement

@@ -53,7 +53,7 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp flow/place.tcl $(FLOW_KIT) $(F
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/place.stamp flow/cts.tcl flow/clock_gates.tcl flow/port_registers.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl flow/clock_gates.tcl flow/port_registers.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE

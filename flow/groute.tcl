@@ -2,8 +2,6 @@
 
 set start_db $::env(FLOW_OUT)/5_cts.odb
 source flow/setup.tcl
-source flow/port_registers.tcl
-source flow/clock_gates.tcl
 
 # Route signals on M2 to M7 and the trees on M5 to M7
 # M8 and M9 carry only the grid. The plan builds the clock trees on M5 and above, where a wire has about a third of the
@@ -52,12 +50,6 @@ puts [format "Global route: worst setup slack %.1f ps, worst hold slack %.1f ps"
 for {set round 1} {$round <= 1} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
-  # Delay the clock of the registers still short on the routed estimate (flow/clock_gates.tcl), then repair setup again
-  if {[delay_late_captures [port_register_names] 60 400]} {
-    detailed_placement
-    estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100
-  }
   repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement

@@ -437,10 +437,16 @@ Global route on 4ee2d27 left one family of paths: the ingress look-ahead registe
 incremental route, behind a path of SLVT cells (an adder and the look-ahead select) whose capture leaf sat 47 ps before its launch
 leaf in the tree; the next worst were scan enable paths in the flow's own constraint (-15.6 ps), which neither sign-off mode times.
 So the stage now also delays the clock of a register that still misses setup after the repair, where its own outputs keep 60 ps
-and it is no port register: its clock pin moves behind a 2x buffer on its clock net (useful skew), in the clock-tree stage and
-again in global route's repair, and the hold repair after it covers the later edge. The copies now take their test enable from
-the scan enable net of one of their own flops, which is the same signal, so that a copy loads the scan enable tree where its flops
-do.
+and it is no port register: its clock pin moves behind a 2x buffer on its clock net (useful skew), and the hold repair after it
+covers the later edge. The copies now take their test enable from the scan enable net of one of their own flops, which is the same
+signal, so that a copy loads the scan enable tree where its flops do.
+
+Tried on the placed database of 4ee2d27's run with one round of it (commit 5b20261): 30 registers behind 11 buffers took setup from
+-30.6 to -12.9 ps, and the stage ended at -12.8 ps setup and +8.4 ps hold (6,309 hold buffers), port skew unchanged (20.3 ps SS,
+12.0 ps FF). Global route read -82.5 ps before its repair and the look-ahead register -32.5 ps after it; the same step in global
+route's repair, which made its buffer and net directly in the database, then stopped the tool with a segmentation fault in the
+global router's update of changed nets, so global route no longer delays clocks. The clock-tree stage now runs up to three rounds,
+and a register still short after a round may move behind one more buffer while its outputs keep the margin.
 
 Routed setup against global route
 ---------------------------------
