@@ -305,3 +305,84 @@ proc delay_late_captures {port_names out_margin max_registers} {
   puts "Delayed the clock of $count registers that missed setup behind [dict size $chosen] buffers"
   return $count
 }
+
+# Size the drivers of the clock leaves for the clock slew limit
+# Every register sits one cell below a leaf: a clock gate (or a copy of one), a free register's buffer or a delaying buffer.
+# Chosen by load count alone, the first routed layout of the copied gates had 315 clock pins over the 60 ps limit at TT
+# (up to 74.2 ps), all behind 3x gates driving 16 flops or 4x gates driving 18 over a wide box. A driver whose worst load
+# pin reads more than target_ps of slew at the slow corner (about 1.46 times the slew at TT on that layout's clock pins)
+# takes the smallest size of its kind whose drive is at least its own times slew over target. A gate keeps its flavour.
+# A swap drops the estimated wires of the nets on the cell, so with estimate set the wires are estimated again between
+# passes; on extracted wires one pass is made. Callers legalize the placement after it. Returns the drivers resized.
+proc clock_leaf_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_free_* $name] \
+        || [string match clkbuf_skew_* $name]} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+proc clock_leaf_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins -quiet [string map {"\\" ""} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+      if {$pin eq ""} continue
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value] && $value > $slew} {
+        set slew $value
+      }
+    }
+  }
+  return $slew
+}
+proc drive_of {kind} {
+  regexp {x(\d+)(?:p(\d+))?} $kind -> whole part
+  return [expr {$part eq "" ? double($whole) : double("$whole.$part")}]
+}
+proc size_clock_leaves {label target_ps passes estimate} {
+  set ladders [list \
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC} \
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}]
+  set resized {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set worst 0.0
+    set over 0
+    set swapped 0
+    foreach inst [clock_leaf_drivers] {
+      set slew [clock_leaf_slew $inst]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $target_ps} continue
+      incr over
+      if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind flavour]} continue
+      set need [expr {[drive_of $kind] * $slew / $target_ps}]
+      set next ""
+      foreach ladder $ladders {
+        set at [lsearch -exact $ladder $kind]
+        if {$at < 0} continue
+        foreach candidate [lrange $ladder [expr {$at + 1}] end] {
+          set next $candidate
+          if {[drive_of $candidate] >= $need} break
+        }
+      }
+      if {$next eq ""} continue
+      set master [[ord::get_db] findMaster ${next}_$flavour]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      dict set resized [$inst getName] 1
+      incr swapped
+    }
+    puts [format "%s, pass %d: worst clock leaf slew at the slow corner %.1f ps (target %.1f), %d drivers over, %d resized" \
+      $label $pass $worst $target_ps $over $swapped]
+    if {!$swapped} break
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+  return [dict size $resized]
+}

@@ -220,6 +220,14 @@ global_connect
 estimate_parasitics -placement
 detailed_placement
 
+# Size the leaf drivers for the clock slew limit (flow/clock_gates.tcl)
+# 65 ps at the slow corner is about 45 ps at TT, which leaves room under the 60 ps limit for the routed wires.
+estimate_parasitics -placement
+if {[size_clock_leaves "Clock leaves after the tree" 65 3 1]} {
+  global_connect
+  detailed_placement
+}
+
 # Speed up the late leaves
 # The drivers of a branch whose leaves are still late on average, and then the leaf buffers still late, are swapped to
 # their SLVT flavour, which has the same footprint and needs no placement. Port budgets are read after this, so the
@@ -393,6 +401,12 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
   puts [format "Setup after delaying clocks, round %d: worst slack %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+global_connect
+if {[size_clock_leaves "Clock leaves after the delayed clocks" 65 3 1]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 detailed_placement

@@ -26,6 +26,7 @@ proc report_state {label} {
 }
 set needed [report_state Routed]
 source flow/port_registers.tcl
+source flow/clock_gates.tcl
 set port_names [port_register_names]
 report_port_skew "Port skew, routed" slow $port_names
 report_port_skew "Port skew, routed" fast $port_names
@@ -190,6 +191,9 @@ if {$needed} {
     }
   }
 
+  # The clock leaf drivers against the clock slew limit on the routed wires (flow/clock_gates.tcl): 80 ps at the slow
+  # corner is about 55 ps at TT
+  size_clock_leaves "Clock leaves on the routed wires" 80 1 0
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 6 -allow_setup_violations

@@ -59,7 +59,7 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/cts.stamp flow/groute.tcl $(FLOW_KIT) $(FLOW_
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/clock_gates.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/eco.stamp flow/fill.tcl $(FLOW_KIT) FORCE
