@@ -242,9 +242,9 @@ proc report_gate_balance {label corner} {
 # register, gets its clock pin moved behind one more 2x buffer on its clock net, about 25 ps later at SS; the registers of
 # one clock net share that buffer, placed at their centre. The hold repair after it covers what the later edge takes from
 # hold. The ingress look-ahead register is the case: its capture leaf sat 47 ps before its launch leaf after the tree, and
-# its path is on SLVT cells already. A register moved before may be moved again, behind a buffer on its new clock net.
-# Returns the number of registers moved.
-proc delay_late_captures {port_names out_margin max_registers} {
+# its path is on SLVT cells already. A register moved before may be moved again, behind a buffer on its new clock net, and
+# while its slack is under delayed_margin ps rather than under zero. Returns the number of registers moved.
+proc delay_late_captures {port_names out_margin max_registers {delayed_margin 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set ports {}
@@ -254,7 +254,7 @@ proc delay_late_captures {port_names out_margin max_registers} {
   set chosen {}
   set count 0
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint -slack_max 0] {
+      -unique_paths_to_endpoint -slack_max $delayed_margin] {
     set pin [$path_end pin]
     if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
     set sta_inst [$pin instance]
@@ -262,6 +262,7 @@ proc delay_late_captures {port_names out_margin max_registers} {
     set inst [sta::sta_to_db_inst $sta_inst]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[$path_end slack] >= 0 && ![string match clknet_skew_* [[$clock_pin getNet] getName]]} continue
     set outputs_ok 1
     foreach out [get_pins -of_objects $sta_inst] {
       if {[get_property $out direction] ne "output"} continue

@@ -394,9 +394,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # ingress look-ahead register behind a path of SLVT cells whose capture leaf sat 47 ps before its launch leaf. One round took
 # that run's placement from -30.6 to -12.9 ps and left the look-ahead register 32.5 ps short at global route, so a register
 # still short after a round may be delayed again behind one more buffer, up to three rounds, for as long as its own outputs
-# keep the margin.
+# keep the margin. Two rounds took that placement to +0.1 ps, but global route then read the look-ahead register 24.4 ps
+# short again, so a register delayed before is delayed again while it keeps less than 15 ps.
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 || ![delay_late_captures $port_names 60 400]} break
+  if {![delay_late_captures $port_names 60 400 15]} break
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100

@@ -37,8 +37,17 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 }
 
 # Name array registers as synthesis now reads them
-# A database from before every array was read as registers names a bit of an array word as name[word][bit]. Synthesis now
-# flattens an array of N words of W bits into one vector, word 0 at the top, so that bit becomes name[(N - 1 - word) * W + bit].
+# A database from before the clock gates names a bit of an array word as name[word][bit], as synthesis still names the
+# bits of an unpacked array. The arrays whose rows run on clock gates of their own are now packed, word 0 at the bottom,
+# so there the bit becomes name[word * W + bit].
+set packed_rows {
+  u_counter_cache.bank_write_data_q u_counter_cache.bank_write_row_q u_counter_cache.fill_address_q
+  u_counter_cache.fill_carry_q u_counter_cache.fill_data_q u_counter_cache.fill_line_q u_counter_cache.replay_q
+  u_ingress.held_block_q u_ingress.held_count_q u_ingress.held_counter_q u_ingress.held_first_q u_ingress.held_merge_q
+  u_ingress.held_source_q u_ingress.store_block_q u_ingress.store_first_q u_meta_assembly.line_mask_q
+  u_meta_assembly.line_tag_q u_writeout.cwb_beat_q u_writeout.pending_line_q u_writeout.queue_block_q
+  u_writeout.queue_count_q u_writeout.queue_first_q u_writeout.stage_q
+}
 set shape {}
 dict for {register value} $slack {
   if {[regexp {^(.*)\[([0-9]+)\]\[([0-9]+)\]$} $register -> base word bit]} {
@@ -50,11 +59,13 @@ set renamed {}
 dict for {register value} $slack {
   if {[regexp {^(.*)\[([0-9]+)\]\[([0-9]+)\]$} $register -> base word bit]} {
     lassign [dict get $shape $base] words bits
-    set register "$base\[[expr {($words - 1 - $word) * $bits + $bit}]\]"
+    if {[lsearch -exact $packed_rows $base] >= 0} {
+      set register "$base\[[expr {$word * $bits + $bit}]\]"
+    }
   }
   dict set renamed $register $value
 }
-puts "[dict size $shape] arrays renamed to their flattened form"
+puts "[llength $packed_rows] packed arrays renamed to their flattened form, [dict size $shape] arrays with two indices found"
 
 # Write the registers at or over the bound
 set relaxed {}

@@ -13,9 +13,11 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 
 # Read the RTL
-# Every array is read as registers, because the rows of one array may each run on a clock gate of their own, and yosys
-# maps no memory whose write ports have different clocks.
-read_slang --top pwe --keep-hierarchy --no-implicit-memories {*}$::env(RTL_FILES)
+# An unpacked array is read as a memory and mapped to registers, as the sign-off's RTL check reads it, so that both name
+# its bits name[word][bit]. The arrays whose rows run on clock gates of their own are packed in the RTL, since yosys maps
+# no memory whose write ports have different clocks; read as registers with those arrays unpacked, synthesis named bits
+# that the RTL check could not pair with the RTL's (1,633 registers' next states differed).
+read_slang --top pwe --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top pwe
 
 # Refuse an async flop outside the reset synchronizer

@@ -111,13 +111,11 @@ module pwe_counter_cache (
   logic [3:0]  bank_write_q;
   /* verilator lint_off MULTIDRIVEN */
   // Rows that run on clock gates of their own are packed arrays, so that a reader which infers memories from
-  // unpacked ones finds none with write ports on different clocks. The ascending row index keeps row 0 at the
-  // most significant end, where the unpacked array had it, so the register names and bits stay as they were.
-  // verilator lint_off ASCRANGE
-  logic [0:3][7:0] bank_write_row_q;
-  logic [0:3][63:0] bank_write_data_q;
+  // unpacked ones finds none with write ports on different clocks. Row r holds bits r * W to r * W + W - 1 of the
+  // flattened vector, so a register's flat name in the netlist gives its row and bit as the RTL numbers them.
+  logic [3:0][7:0] bank_write_row_q;
+  logic [3:0][63:0] bank_write_data_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
 
   // Open writeback
   logic        open_valid_q;
@@ -127,10 +125,8 @@ module pwe_counter_cache (
 
   // Replay buffer, oldest first
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  request_t [0:1] replay_q;
+  request_t [1:0] replay_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [1:0]  replay_count_q;
 
   // Data request held at the port
@@ -616,18 +612,14 @@ module pwe_counter_cache (
   // Fill registers
   fill_state_t  fill_state_q [2];
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  logic [0:1][30:0] fill_line_q;
-  logic [0:1][33:0] fill_address_q;
-  logic [0:1][3:0] fill_carry_q;
+  logic [1:0][30:0] fill_line_q;
+  logic [1:0][33:0] fill_address_q;
+  logic [1:0][3:0] fill_carry_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [1:0]   fill_step_q [2];
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  logic [0:1][0:3][127:0] fill_data_q;
+  logic [1:0][3:0][127:0] fill_data_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [1:0]   fill_count_q [2];
   logic         fill_failed_q [2];
   logic [1:0]   fill_older_q [2];

@@ -207,13 +207,11 @@ module pwe_ingress
   // Rows written on clocks of their own make an array multiply driven for the linter, so that warning is off for them
   /* verilator lint_off MULTIDRIVEN */
   // Rows that run on clock gates of their own are packed arrays, so that a reader which infers memories from
-  // unpacked ones finds none with write ports on different clocks. The ascending row index keeps row 0 at the
-  // most significant end, where the unpacked array had it, so the register names and bits stay as they were.
-  // verilator lint_off ASCRANGE
-  logic [0:STORE_DEPTH-1][33:0] store_block_q;
-  logic [0:STORE_DEPTH-1][1:0] store_first_q;
+  // unpacked ones finds none with write ports on different clocks. Row r holds bits r * W to r * W + W - 1 of the
+  // flattened vector, so a register's flat name in the netlist gives its row and bit as the RTL numbers them.
+  logic [STORE_DEPTH-1:0][33:0] store_block_q;
+  logic [STORE_DEPTH-1:0][1:0] store_first_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [2:0]   store_count_q [STORE_DEPTH];
 
   assign wbq_valid = queue_q.front_valid;
@@ -419,15 +417,13 @@ module pwe_ingress
   logic         resolved_head_merge_q;
   logic [55:0]  resolved_head_counter_q;
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  logic [0:HELD_DEPTH-1][33:0] held_block_q;
-  logic [0:HELD_DEPTH-1][1:0] held_first_q;
-  logic [0:HELD_DEPTH-1][2:0] held_count_q;
-  logic [0:HELD_DEPTH-1] held_source_q;
-  logic [0:HELD_DEPTH-1] held_merge_q;
-  logic [0:HELD_DEPTH-1][55:0] held_counter_q;
+  logic [HELD_DEPTH-1:0][33:0] held_block_q;
+  logic [HELD_DEPTH-1:0][1:0] held_first_q;
+  logic [HELD_DEPTH-1:0][2:0] held_count_q;
+  logic [HELD_DEPTH-1:0] held_source_q;
+  logic [HELD_DEPTH-1:0] held_merge_q;
+  logic [HELD_DEPTH-1:0][55:0] held_counter_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [2:0]   held_write_q;
   logic [2:0]   held_read_q;
   logic [$clog2(HELD_DEPTH)-1:0] held_index;

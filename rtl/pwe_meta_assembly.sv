@@ -50,13 +50,11 @@ module pwe_meta_assembly
   logic [SLOTS-1:0] line_closing_q;
   /* verilator lint_off MULTIDRIVEN */
   // Rows that run on clock gates of their own are packed arrays, so that a reader which infers memories from
-  // unpacked ones finds none with write ports on different clocks. The ascending row index keeps row 0 at the
-  // most significant end, where the unpacked array had it, so the register names and bits stay as they were.
-  // verilator lint_off ASCRANGE
-  logic [0:SLOTS-1][19:0] line_tag_q;
-  logic [0:SLOTS-1][15:0] line_mask_q;
+  // unpacked ones finds none with write ports on different clocks. Row r holds bits r * W to r * W + W - 1 of the
+  // flattened vector, so a register's flat name in the netlist gives its row and bit as the RTL numbers them.
+  logic [SLOTS-1:0][19:0] line_tag_q;
+  logic [SLOTS-1:0][15:0] line_mask_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [30:0]      lru_q;
   logic [5:0]       open_count_q;
   logic             closing_any;

@@ -192,14 +192,12 @@ module pwe_writeout
   logic [DESC_DEPTH-1:0] queue_source_q;
   logic [DESC_DEPTH-1:0] queue_merge_q;
   // Rows that run on clock gates of their own are packed arrays, so that a reader which infers memories from
-  // unpacked ones finds none with write ports on different clocks. The ascending row index keeps row 0 at the
-  // most significant end, where the unpacked array had it, so the register names and bits stay as they were.
-  // verilator lint_off ASCRANGE
-  logic [0:DESC_DEPTH-1][33:0] queue_block_q;
-  logic [0:DESC_DEPTH-1][1:0] queue_first_q;
-  logic [0:DESC_DEPTH-1][2:0] queue_count_q;
+  // unpacked ones finds none with write ports on different clocks. Row r holds bits r * W to r * W + W - 1 of the
+  // flattened vector, so a register's flat name in the netlist gives its row and bit as the RTL numbers them.
+  logic [DESC_DEPTH-1:0][33:0] queue_block_q;
+  logic [DESC_DEPTH-1:0][1:0] queue_first_q;
+  logic [DESC_DEPTH-1:0][2:0] queue_count_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [2:0]            queue_in_q;
   logic [2:0]            queue_out_q;
   logic [3:0]            queue_used_q;
@@ -559,10 +557,8 @@ module pwe_writeout
 
   // Counter-line buffer
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  logic [0:3][127:0] cwb_beat_q;
+  logic [3:0][127:0] cwb_beat_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [39:0]  cwb_line_q;
   logic [2:0]   cwb_received_q;
   logic         cwb_full;
@@ -622,10 +618,8 @@ module pwe_writeout
   // cache's banks, before its AW is accepted. A line discarded from the buffer on a stop is the newest entry and leaves
   // again at once.
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  logic [0:COUNTER_WRITEBACKS-1][33:0] pending_line_q;
+  logic [COUNTER_WRITEBACKS-1:0][33:0] pending_line_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [COUNTER_WRITEBACKS-1:0] pending_valid_q;
   logic [2:0]                    pending_in_q;
   logic [2:0]                    pending_out_q;
@@ -685,10 +679,8 @@ module pwe_writeout
 
   // Metadata staging line
   /* verilator lint_off MULTIDRIVEN */
-  // verilator lint_off ASCRANGE
-  logic [0:3][127:0] stage_q;
+  logic [3:0][127:0] stage_q;
   /* verilator lint_on MULTIDRIVEN */
-  // verilator lint_on ASCRANGE
   logic [15:0]  stage_mask_q;
   logic [7:0]   stage_rows_q;
   logic         stage_busy_q;
