@@ -253,16 +253,21 @@ proc delay_late_captures {port_names out_margin max_registers {delayed_margin 0}
   }
   set chosen {}
   set count 0
+  # The path ends are read before any pin property, since a property that updates the timing frees them.
+  set ends {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
       -unique_paths_to_endpoint -slack_max $delayed_margin] {
-    set pin [$path_end pin]
+    lappend ends [list [$path_end pin] [$path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin end_slack
     if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
     set sta_inst [$pin instance]
     if {[dict exists $ports [get_full_name $sta_inst]]} continue
     set inst [sta::sta_to_db_inst $sta_inst]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {[$path_end slack] >= 0 && ![string match clknet_skew_* [[$clock_pin getNet] getName]]} continue
+    if {$end_slack >= 0 && ![string match clknet_skew_* [[$clock_pin getNet] getName]]} continue
     set outputs_ok 1
     foreach out [get_pins -of_objects $sta_inst] {
       if {[get_property $out direction] ne "output"} continue

@@ -448,6 +448,51 @@ route's repair, which made its buffer and net directly in the database, then sto
 global router's update of changed nets, so global route no longer delays clocks. The clock-tree stage now runs up to three rounds,
 and a register still short after a round may move behind one more buffer while its outputs keep the margin.
 
+The first routed layout of the copied gates
+------------------------------------------
+
+A clean ``make signoff`` of the placement of 8d34713 with the clock-tree code of 4ee2d27 (one build folder, the stages run in turn)
+went through global route (-75.2 ps before its repair, -62.4 ps after it and the incremental route, hold +5.5 ps), detailed route
+(0 markers), the routed repair (routed -51.0 ps with 8 slew pins, -42.4 ps after repair with none, -23.1 ps after 183 threshold
+swaps, hold +5.7 ps) and fill, GDS and views. ``signoff run signoff/pwe.toml`` on its final layout, in an output folder of its own
+(no lock to compare in that checkout), gave SIGNOFF FAIL with 24 checks passed and four failed:
+
+* slack: setup at SS -23.1 ps, ``look_distance[1]`` to ``look_block[19]``, 10 of 30,219 endpoints, all ``look_block``; the path is on
+  SLVT cells and its capture leaf stood 45 ps before its launch leaf. Hold +5.7 ps (the worst corner), setup +157.1 ps at TT,
+  +226.1 ps at FF.
+* clocks: slew at TT 74.2 ps against 60 on 315 of 14,250 clock pins, every one behind a gate copy (20 3x copies driving 16 flops and one
+  4x copy driving 18). Port skew 23.2 ps at SS, 18.0 at TT and 16.5 at FF for ``clk`` (limit 45.45; 776 port registers), 64.5 ps for
+  ``ring_clk`` (limit 200).
+* rtl: the check reads the RTL with memory inference on, and stopped on the 23 arrays whose rows run on gates of their own
+  ("write clock is incompatible with other clocks").
+* record: run without ``--record``.
+
+Everything else passed on that layout: the 16 bench runs, coverage and mutants, equivalence with the synthesized netlist, gate-level
+simulation, crossings, placement, macros, grid, routing (0 violations, 716,244 um of wire), DRC (0 beyond the stock markers), LVS,
+electrical (0 slew and 0 capacitance pins over), corners, parasitics, constraints and exceptions. Power at TT on the workload is
+75.6 mW with 10.0 mW of clock, against release 1.0's 95.8 mW with 17.1 mW of clock (the same check, the same workload); IR drop
+2.08% on VSS and 2.03% on VDD; cell area 12,180 um2; 74,718 cells synthesized.
+
+What changed for each:
+
+* rtl: the 23 gated arrays are packed arrays with row 0 at the bottom, and synthesis reads the other arrays as memories again, as
+  the check does, so that both name a bit name[word][bit]. With the arrays packed but row 0 at the top the check read the RTL and
+  found 1,639 next states different, all through names that ran against the RTL's row order; with row 0 at the bottom and
+  synthesis still reading every array as registers it found 1,633, through unpaired state machine, fill and S-box registers. Both
+  changes together pass it: 6 of 6 items on the synthesized netlist of commit f218d03 (``signoff run --only rtl`` on a database
+  written from it, 171 s). The relaxed-register list was made again from the release 1.0 database with the packed arrays' flat
+  names (8,830 registers, as before), and placement still starts at 45.9% (10,327.6 um2).
+* clocks: every gate, free buffer and delaying buffer whose worst load reads over 65 ps at SS after the tree (about 45 ps at TT; SS
+  read 1.46 times TT on that layout's clock pins) takes the size that its slew asks for, and the routed repair does the same at 80 ps.
+  On that run's tree 74 drivers were resized and the worst leaf slew went from 92.8 to 64.9 ps at SS.
+* slack: the clock-tree stage delays capture clocks in up to three rounds (flow/clock_gates.tcl). On the same placed database two
+  rounds (30 registers behind 11 buffers, then 11 behind 6) ended the stage at +0.1 ps setup and +8.4 ps hold (6,316 hold buffers),
+  port skew unchanged, and its global route, routed again from the saved database, read -24.4 ps on ``look_block``. A register delayed
+  before is now delayed again while it keeps under 15 ps.
+
+Detailed route against global route on that run: global route's repair ended at -62.4 ps and the first detailed route read -51.0 ps,
+so with the M3 and M7 capacitance of flow/setup.tcl the routed wires no longer read worse than the estimate.
+
 Routed setup against global route
 ---------------------------------
 
