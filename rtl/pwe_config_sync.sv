@@ -54,9 +54,14 @@ module pwe_config_sync
 
   assign core_reset_seen = !core_reset_pin_seen_n;
 
+  // Clear the commit handshake only when both resets are asserted, so a commit in transfer survives a ring reset
+  logic both_resets;
+
+  assign both_resets = !ring_rst_n && core_reset_seen;
+
   pwe_sync u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (!both_resets),
     .d     (transfer_ack),
     .q     (ack_seen)
   );
@@ -72,9 +77,10 @@ module pwe_config_sync
   logic request_seen;
   logic status_ack_seen;
 
+  // The core answers a request even in reset, so this synchronizer and the acknowledge ignore rst_n
   pwe_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (transfer_request),
     .q     (request_seen)
   );
@@ -88,7 +94,6 @@ module pwe_config_sync
 
   // Ring side state
   logic         transfer_start;
-  logic         transfer_open;
   logic         ack_previous;
   logic         core_reset_flag;
   logic         refused;
@@ -145,18 +150,16 @@ module pwe_config_sync
     end
   end
 
-  assign accept = reg_commit_write && !refuse && ring_rst_n;
+  assign accept = reg_commit_write && !refuse;
 
   // Classify the acknowledge
   logic ack_rise;
   logic acknowledged;
   logic core_refused;
-  logic cancel;
 
   assign ack_rise = ack_seen && !ack_previous;
   assign acknowledged = ack_rise && !transfer_refused;
   assign core_refused = ack_rise && transfer_refused;
-  assign cancel = core_reset_seen && (transfer_start || transfer_request) && !ack_seen;
 
   // Load the snapshot
   // The snapshot and the held status words keep their hold selects and plain clocks, because the sign-off's crossing
@@ -170,18 +173,16 @@ module pwe_config_sync
     end
   end
 
-  // Raise the request one cycle after the snapshot settles
+  // Raise the request one cycle after the snapshot settles, and drop it when the core has answered
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (both_resets) begin
       transfer_start <= 1'b0;
       transfer_request <= 1'b0;
       ack_previous <= 1'b0;
     end else begin
       transfer_start <= accept;
       ack_previous <= ack_seen;
-      if (cancel) begin
-        transfer_request <= 1'b0;
-      end else if (transfer_start) begin
+      if (transfer_start) begin
         transfer_request <= 1'b1;
       end else if (ack_seen) begin
         transfer_request <= 1'b0;
@@ -189,28 +190,12 @@ module pwe_config_sync
     end
   end
 
-  // Track a transfer that a ring reset may cut short
-  logic cut_short;
-
-  assign cut_short = !ring_rst_n && transfer_open;
-
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      transfer_open <= 1'b0;
-    end else if (accept) begin
-      transfer_open <= 1'b1;
-    end else if (ack_rise || cancel) begin
-      transfer_open <= 1'b0;
-    end
-  end
-
-  // Remember the last committed configuration.
-  // A transfer cut short by a ring reset may still reach the core, so its snapshot is remembered as committed.
+  // Remember the configuration that the core applied
   logic last_clock;
 
   pwe_clock_gate u_last_gate (
     .clk     (ring_clk),
-    .enable  (acknowledged || cut_short),
+    .enable  (acknowledged),
     .scan_en (scan_en),
     .gclk    (last_clock)
   );
@@ -223,16 +208,16 @@ module pwe_config_sync
 
   // Forget it only when both resets are asserted together
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n && core_reset_seen) begin
+    if (both_resets) begin
       last_valid <= 1'b0;
-    end else if (acknowledged || cut_short) begin
+    end else if (acknowledged) begin
       last_valid <= 1'b1;
     end
   end
 
   // Flag a core reset since the last committed configuration.
-  // A ring reset can hide the acknowledge of a commit that the core still applies, so a key in the core status also clears
-  // the flag. That key is never older than the reset, because the core drops its key and status_valid falls with core_reset_seen.
+  // A key in the core status also clears the flag. That key is never older than the reset, because the core drops its key and
+  // status_valid falls with core_reset_seen.
   always_ff @(posedge ring_clk) begin
     if (core_reset_seen) begin
       core_reset_flag <= 1'b1;
@@ -243,11 +228,11 @@ module pwe_config_sync
 
   // Keep the refusal until the next accepted commit
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (both_resets) begin
       refused <= 1'b0;
     end else if (accept) begin
       refused <= 1'b0;
-    end else if (reg_commit_write || cancel || core_refused) begin
+    end else if (reg_commit_write || core_refused) begin
       refused <= 1'b1;
     end
   end
@@ -295,7 +280,7 @@ module pwe_config_sync
   // Stay busy until the ring holds status sampled after the acknowledge.
   // The first capture after the acknowledge may carry an older sample, so two are counted.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n || core_reset_seen) begin
+    if (core_reset_seen) begin
       status_wait <= 2'd0;
     end else if (ack_rise) begin
       status_wait <= 2'd2;
@@ -322,22 +307,24 @@ module pwe_config_sync
 
   assign ring_dropped = status_valid ? dropped_captured : 16'h0000;
 
-  // Acknowledge the transfer on the core side
+  // Answer the request on the core side, in reset as a refusal.
+  // Only the refusal flag reads rst_n when the core takes, so a reset that falls at that edge yields one consistent outcome,
+  // and the flag then holds until the ring node drops the request.
+  logic answer;
+
+  assign answer = request_seen && !transfer_ack && (commit_take || commit_refuse || !rst_n);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (answer) begin
+      transfer_ack <= 1'b1;
+    end else if (!request_seen) begin
       transfer_ack <= 1'b0;
-      transfer_refused <= 1'b0;
-    end else begin
-      if (commit_take || commit_refuse) begin
-        transfer_ack <= 1'b1;
-      end else if (!request_seen) begin
-        transfer_ack <= 1'b0;
-      end
-      if (commit_refuse) begin
-        transfer_refused <= 1'b1;
-      end else if (commit_take) begin
-        transfer_refused <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!transfer_ack) begin
+      transfer_refused <= !(commit_take && rst_n);
     end
   end
 

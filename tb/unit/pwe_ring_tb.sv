@@ -221,7 +221,7 @@ module pwe_ring_tb;
   int commit_writes = 0;
 
   always @(posedge ring_clk) begin
-    if (reg_commit_write && ring_rst_n) begin
+    if (reg_commit_write) begin
       commit_writes <= commit_writes + 1;
     end
   end
