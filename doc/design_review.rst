@@ -68,10 +68,12 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
      - The closed line is copied into a 512-bit staging register in the write-out
      - ``metadata``, ``workload``
    * - 11
-     - Returning to an earlier key value under a new ID, or keeping the key and moving the counter base, restarts counters under a key
-       already used, so a keystream repeats
+     - Returning to an earlier key value under a new ID, keeping the key and moving the counter base, or returning to a key under its
+       own ID after another ID has written back words of its counter lines, restarts counters under a key already used, so a keystream
+       repeats
      - serious
-     - The interface requires a key value never committed before for every new ID or base; the ring node refuses a commit that keeps
+     - The interface lets a key value be committed again only with its own ID and counter base, and only if no other ID has used
+       that counter region since. Otherwise it requires a key value never committed before. The ring node refuses a commit that keeps
        the last key with a new ID or base, the case it can detect
      - ``commit``
    * - 12

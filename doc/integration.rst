@@ -134,7 +134,7 @@ gated with its domain's synchronized reset.
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF, which is about 20 um of wire
 into a neighbour's input buffer. If your drivers are weaker or your wires longer, time the ports again with your own values. In
-``shift`` every port has 364 ps at the 10 ns period.
+``shift`` every port keeps its functional external delay from the table above, at the 10 ns period.
 
 Outline
 -------
@@ -238,7 +238,8 @@ The engine protects data only if the software that configures it keeps these rul
 * Key ID 0 is reserved. A commit with key ID 0 is refused.
 * Fill the counter region and the metadata region with zeros before first use, and again whenever a key ID is reused with a new key
   value.
-* Commit a key value that has never been committed before for each new key ID or counter base, in this context or any other.
+* Commit a key value again only with its own key ID and counter base, and only if no other key ID has used that counter region since.
+  Otherwise commit a key value that has never been committed before, in this context or any other.
 * After a core reset or an error halt, commit under a new key ID. The engine refuses the last ID, because memory may hold stale
   counters under it.
 * Start every writeback of a block at sector 0, since a reader decrypts the whole block with its one stored counter.
@@ -251,11 +252,13 @@ Fence
 
 A fence makes every write that the engine has accepted visible in memory. ``fence_req`` is a level, and the handshake has four phases.
 
-#. You raise ``fence_req``. From then on both compressor streams are held (ready low).
+#. You raise ``fence_req``. Sectors and entries accepted at the first two edges that sample it high belong to the fence, and from
+   then on both compressor streams are held (ready low).
 #. The engine finishes every accepted sector, writes every open metadata line and every dirty counter line, and waits for every
    write response.
 #. The engine raises ``fence_ack``.
-#. You lower ``fence_req``. ``fence_ack`` falls in the cycle after the engine samples it low, and the streams resume.
+#. You lower ``fence_req``. ``fence_ack`` is low from the second edge after the first edge that samples it low, and the streams
+   resume.
 
 You must not raise ``fence_req`` again before ``fence_ack`` has fallen. The current writeback stays open across a fence. A fence during
 a key commit is acknowledged after the commit, and a fence during an error halt completes with the error shown in ``STATUS``. After a

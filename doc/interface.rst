@@ -134,8 +134,9 @@ Encryption
 ----------
 
 A sector with address ``A`` is written as ``C = P XOR AES-128(K, B)``, where ``K`` is the current key and the 128-bit input block ``B`` is
-``{source[7:0], 24'b0, A[39:4], 4'b0, counter[55:0]}`` with ``B[127:120]`` as the first byte of the AES state. ``source`` is 0 for data and 1
-for metadata. AES-128 is as defined in FIPS-197, *Advanced Encryption Standard*.
+``{source[7:0], 24'b0, A[39:4], 4'b0, counter[55:0]}`` with ``B[127:120]`` as the first byte of the AES state. The XOR is taken on 128-bit
+vectors, and the first byte of the AES output is bits 127:120, as for ``B``. ``source`` is 0 for data and 1 for metadata. AES-128 is as
+defined in FIPS-197, *Advanced Encryption Standard*.
 
 Writebacks and counters
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,15 +151,19 @@ A reader decrypts every sector of a block with the block's single stored counter
 block. A writeback that starts at a later sector is still encrypted with a fresh counter, but the earlier sectors of that block are then no
 longer decryptable with the stored counter.
 
-The counter of block ``A[39:6]`` is word ``A[8:6]`` of the counter line at ``counter_base + (A[39:9] << 6)``. A counter line holds eight
-64-bit words ``{key_id[7:0], counter[55:0]}``, word ``i`` at byte ``8i`` (little endian, so beat ``b`` carries words ``2b`` in bits 63:0 and
-``2b+1`` in bits 127:64). A stored word whose key ID differs from the current key ID reads as counter 0. A new key with a new ID therefore
-starts every counter again at 1 without clearing memory. Counter lines reach memory only when the engine evicts them or at a fence or key
-commit.
+The counter of block ``A[39:6]`` is word ``A[8:6]`` of the counter line at ``counter_base + (A[39:9] << 6)``, taken modulo
+2\ :sup:`40`. A counter line holds eight 64-bit words ``{key_id[7:0], counter[55:0]}``, word ``i`` at byte ``8i`` (little endian, so beat
+``b`` carries words ``2b`` in bits 63:0 and ``2b+1`` in bits 127:64). A stored word whose key ID differs from the current key ID reads as
+counter 0. A counter line is written back whole, with all eight words under the current key ID and each word of another ID as counter 0.
+A new key with a new ID therefore starts every counter again at 1 without clearing memory. Counter lines reach memory only when the
+engine evicts them or at a fence or key commit.
+
+The counter is a 56-bit sum that wraps to 0. Software must commit a new key before any counter reaches 2\ :sup:`56` - 1.
 
 Key ID 0 is reserved as invalid and a commit with ID 0 is refused. Software must fill the counter region and the metadata region with zeros
-before first use and whenever a key ID is reused with a new key value, and it must never commit a key value that was committed before, in
-this context or any other, under a different key ID or counter base. The engine refuses the cases that it can detect (see Commit rules).
+before first use and whenever a key ID is reused with a new key value. A key value may be committed again only with its own key ID and
+counter base, and only if no other key ID has used that counter region since. Otherwise software must commit a key value that was never
+committed before, in this context or any other. The engine refuses the cases that it can detect (see Commit rules).
 
 Metadata
 ~~~~~~~~
@@ -174,26 +179,29 @@ value received for an entry wins.
 Fence
 -----
 
-``fence_req`` is a level. While it is high, both streams are held (ready low). The engine finishes every accepted sector, writes every
-open metadata line, writes back every dirty counter line, waits for every write response and then raises ``fence_ack``. ``fence_ack``
-falls in the cycle after the engine samples ``fence_req`` low, and the streams resume. The current writeback stays open across a fence.
-``fence_req`` must not rise again before ``fence_ack`` has fallen.
+``fence_req`` is a level. Sectors and entries can still be accepted at the first two edges that sample ``fence_req`` high, and they belong
+to the fence. From then on, while ``fence_req`` is high, both streams are held (ready low). The engine finishes every accepted sector,
+writes every open metadata line, writes back every dirty counter line, waits for every write response and then raises ``fence_ack``.
+``fence_ack`` is low from the second edge after the first edge that samples ``fence_req`` low, and the streams then resume. The current
+writeback stays open across a fence. ``fence_req`` must not rise again before ``fence_ack`` has fallen.
 
 Errors
 ------
 
-A write or read response of SLVERR or DECERR halts the engine at once. Nothing more is written under the current key, a counter fill
-with an error is not installed, writebacks that have not reached the engines are dropped and counted in ``DROPPED``, and outstanding
-responses are still collected. Both streams are held while the engine is halted. A fence during a halt completes, with ``HALTED`` and
-``ERROR`` set in ``STATUS``. Only a commit with a different key ID leaves the halt.
+A write or read response of SLVERR or DECERR halts the engine. From the third ``clk`` edge after the error response is sampled, both stream
+readies are low and no new AXI burst is issued. A write burst that the engine had begun before that edge still completes, with correct data
+and counter, however long the channels stall it. A counter fill with an error is not installed, writebacks that have not reached the engines
+are dropped and counted in ``DROPPED``, and outstanding responses are still collected. Both streams are held while the engine is halted. A
+fence during a halt completes, with ``HALTED`` and ``ERROR`` set in ``STATUS``. Only a commit with a different key ID leaves the halt.
 
 Register ring
 -------------
 
-The ring carries 16-bit words. A frame is a header word ``{node[3:0], write, register[10:0]}`` with ``ring_in_first = 1`` followed by a
-data word with ``ring_in_first = 0``. Each word appears on the output exactly two ``ring_clk`` cycles after it enters. Frames for other
-nodes pass unchanged. The engine is node 3. A write frame to node 3 stores the data word and passes unchanged. A read frame to node 3
-passes with its data word replaced by the register's value. A data word without its header is passed and ignored.
+The ring carries 16-bit words. A frame is a header word ``{node[3:0], write, register[10:0]}`` with ``ring_in_first = 1`` followed by a data
+word with ``ring_in_first = 0``. The data word of a frame is the next valid word after its header, whatever idle cycles come between. Each
+word appears on the output exactly two ``ring_clk`` cycles after it enters. Frames for other nodes pass unchanged. The engine is node 3. A
+write frame to node 3 stores the data word and passes unchanged. A read frame to node 3 passes with its data word replaced by the register's
+value. A data word without its header is passed and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +222,7 @@ passes with its data word replaced by the register's value. A data word without 
    * - 0x009 to 0x00B
      - ``COUNTER_BASE0`` to ``2``
      - RW
-     - Counter region base bits 15:0, 31:16 and 39:32; bits 5:0 are ignored
+     - Counter region base bits 15:0, 31:16 and 39:32; the engine does not use bits 5:0
    * - 0x00C to 0x00E
      - ``META_BASE0`` to ``2``
      - RW
@@ -230,7 +238,9 @@ passes with its data word replaced by the register's value. A data word without 
    * - 0x012
      - ``DROPPED``
      - R
-     - Writebacks dropped by halts since the last commit, saturating
+     - Writebacks dropped by halts since the last applied commit. Each halt adds one for every writeback-queue entry, resolved-queue
+       entry and open metadata line that it drops (a writeback split between the two queues counts in each), saturating at 65,535.
+       A core reset clears it.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -240,13 +250,13 @@ passes with its data word replaced by the register's value. A data word without 
      - Meaning
    * - 0
      - ``KEY_VALID``
-     - The core holds a key and accepts sectors
+     - The core holds a key. The bit stays set while a fence, a commit drain or a halt holds the streams.
    * - 1
      - ``COMMIT_BUSY``
      - A commit is being transferred or applied
    * - 2
      - ``COMMIT_REFUSED``
-     - The last commit request was refused; cleared by the next accepted request
+     - The last commit request was refused, or a commit was cancelled by a core reset. Cleared by the next accepted request.
    * - 3
      - ``HALTED``
      - An error halted the engine
@@ -255,12 +265,17 @@ passes with its data word replaced by the register's value. A data word without 
      - The core was reset since the last applied commit
    * - 5
      - ``FENCE_ACTIVE``
-     - A fence is in progress
+     - Set from the first edge that samples ``fence_req`` high until ``fence_ack`` falls
    * - 6
      - ``ERROR``
-     - An error response arrived since the last commit
+     - An error response arrived since the last applied commit or core reset
 
-Other registers read 0 and ignore writes. Status reaches the ring a few ``ring_clk`` cycles after it changes in the core.
+Bits without a function read 0, except ``COUNTER_BASE0`` and ``META_BASE0`` bits 5:0, which read back as written. ``CONTROL`` bits 15:1
+are ignored, and ``STATUS`` bits 15:7 read 0. Other registers read 0 and ignore writes.
+
+At the rated clocks, a ``STATUS`` bit or ``DROPPED`` that the core changes reads on the ring within 16 ``ring_clk`` cycles of the change.
+A bit that the ring node sets itself (``COMMIT_BUSY`` and ``COMMIT_REFUSED`` at a commit request, ``CORE_RESET`` at a core reset) reads
+within 4.
 
 Commit rules
 ~~~~~~~~~~~~
@@ -271,13 +286,17 @@ response, invalidates the counter cache, expands the new key and resumes. A comm
 a commit is acknowledged after the commit. The commit request is refused, with ``COMMIT_REFUSED`` set and nothing changed, when:
 
 * the key ID is 0;
-* a commit is still being transferred;
+* a commit is still being transferred to the core;
 * the key ID equals the last committed ID and the core was reset or halted since that commit, because memory may then hold stale counters
   under that ID;
 * the key value equals the last committed key but the key ID or the counter base differs.
 
-The last committed key, ID and counter base survive ``ring_rst_n`` alone and a core reset alone. They are forgotten only when both resets
-are asserted together. No sector or metadata entry is accepted before the first commit after a core reset.
+The transfer to the core ends about 6 ``ring_clk`` cycles after the ``CONTROL`` write. A commit written after that is accepted and is
+applied after the earlier one.
+
+The last committed key, ID and counter base are those of the last commit that the core applied, and a refused or cancelled commit changes
+nothing. They survive ``ring_rst_n`` alone and a core reset alone, and they are forgotten only when both resets are asserted together. No
+sector or metadata entry is accepted before the first commit after a core reset.
 
 Resets
 ------
@@ -291,20 +310,27 @@ Resets
    * - ``rst_n``
      - 4 ``clk`` cycles and 4 ``ring_clk`` cycles
      - Every core port goes idle at once. The key, the counter cache and every queue are lost, and no sector is accepted until a new
-       commit. The AXI interconnect must be reset with the core. ``STATUS.CORE_RESET`` is set, and a pending commit transfer is cancelled.
+       commit. The AXI interconnect must be reset with the core. ``STATUS.CORE_RESET`` is set. A commit that the core has not yet
+       taken is cancelled, with ``COMMIT_REFUSED`` set, and changes nothing. One that the core has already taken counts as applied.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - The ring registers and the ring output are cleared (``ring_out_valid`` low). The core keeps running on its key. A commit whose
-       transfer had not been acknowledged is lost or completes, and ``STATUS`` shows which.
+     - The ring registers and the ring output are cleared (``ring_out_valid`` low), and the core keeps running on its key. A commit
+       that the ring node accepted before the reset still completes. ``COMMIT_BUSY`` stays set until the core has applied or refused
+       it, and ``COMMIT_REFUSED`` then shows whether it was refused. ``COMMIT_REFUSED`` and the last committed configuration survive a
+       ring reset alone. Until the first status transfer after the release, within 16 ``ring_clk`` cycles, the core's ``STATUS``
+       bits and ``DROPPED`` read 0.
    * - both
      - the longer of the two
-     - As both, and the last committed key and ID are forgotten.
+     - As both, and the last committed key and ID are forgotten. The resets count as asserted together when both pins are low at
+       once for at least 4 ``ring_clk`` cycles, and as separate when one pin rises at least 3 ``ring_clk`` cycles before the other
+       falls. In between, either can happen.
 
 Both resets are asserted asynchronously and released synchronously by two-stage synchronizers. A transfer on a port completes only if its
 handshake was sampled before the reset fell. The logic behind a port leaves reset at the second rising edge of its clock after the reset
-pin rises, so ready and valid outputs can rise from the third edge on. Ring words that arrive before that edge are discarded. After a core
-reset no sector or entry is accepted until a commit. A fence raised then writes nothing and is acknowledged within 150 cycles, the
-time the counter cache takes to step through its 128 lines.
+pin rises, so ready and valid outputs can rise from the third edge on. Ring words at the first two ``ring_clk`` edges after
+``ring_rst_n`` rises are discarded. After a core reset no sector or entry is accepted until a commit. A fence raised then writes nothing.
+It is acknowledged within 150 ``clk`` cycles, the time the counter cache takes to step through its 128 lines, counted from the later of
+the third ``clk`` edge after ``rst_n`` rises and the first edge that samples ``fence_req`` high.
 
 Where requests meet
 -------------------
@@ -344,5 +370,12 @@ engine dispatch register, counting the acceptance cycle. The engine and the writ
 so on an isolated hit the write beat is presented 16 edges after the accepting edge. A testbench measures the hit latency as the edges
 from acceptance to the write beat, less 11.
 
-With three AES engines, an incompressible surface written in sequence, with its metadata, against a memory of 40-cycle latency is written at
-one encrypted sector per 4 cycles or better, counting data and metadata sectors.
+With three AES engines, ``pwe`` writes one encrypted sector per 4 cycles or better, counting data and metadata sectors. With two
+engines it writes one per 6 cycles or better, and with four one per 3. The rate holds for two surfaces, each written with its metadata:
+
+* an incompressible surface written in sequence;
+* a surface of one sector per block, which is sector 0 of every block in address order, with each block's metadata entry offered once
+  its sector is taken.
+
+The rate is measured from the first sector accepted to the last data or metadata write beat, against a memory with 40 cycles from AR to
+the first R beat and from the last W beat to B, and with no back-pressure.

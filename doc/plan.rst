@@ -446,8 +446,10 @@ the counter prefetch hides it instead.
 On the one-sector-per-block surface every install evicts a dirty line, one for every 10 sectors or about 55 cycles at two engines.
 A write response returns about 40 cycles after its burst, so on average fewer than one entry of the counter-writeback table is in
 use, and four entries would leave room for stalls of the write channels. The table stays at eight, because the start of placement
-reached 46% with the resolved queue alone, and the recovery stops there. Eight entries also keep a fence's sweep of 128 dirty lines at
-about 740 cycles, against about 1,470 with four.
+reached 46% with the resolved queue alone, and the recovery stops there. Eight entries do not limit a fence's sweep either. The single
+counter-line buffer sends one line about every 10 cycles (four cycles of read-out, then four beats), and a write response returns about 40
+cycles after its burst, so no more than five counter writebacks are outstanding. At 40-cycle memory without back-pressure a sweep of 128
+dirty lines takes about 1,350 cycles, 10 for each line and the last response.
 
 The writeback queue cannot shrink. With the write address channel stalled, the stream stops once the writeback queue, the resolved
 queue and about one more writeback are full, so it accepts about ``4 x (WRITEBACK_DEPTH + RESOLVED_DEPTH + 1)`` sectors of whole
