@@ -21,9 +21,18 @@ module pwe_ring_tb;
     forever #(CORE_HALF) clk = !clk;
   end
 
+  // Ring clock, whose next rise a case can delay to set its phase against clk
+  longint ring_next_rise;
+
   initial begin
-    #($urandom_range(1, 2 * RING_HALF));
-    forever #(RING_HALF) ring_clk = !ring_clk;
+    ring_next_rise = longint'($urandom_range(1, 2 * RING_HALF));
+    forever begin
+      #(ring_next_rise - $time);
+      ring_clk = 1'b1;
+      ring_next_rise = $time + longint'(2 * RING_HALF);
+      #(RING_HALF);
+      ring_clk = 1'b0;
+    end
   end
 
   // Design under test
@@ -130,6 +139,7 @@ module pwe_ring_tb;
   bit           force_refuse = 1'b0;
   bit           never_refuse = 1'b0;
   bit           halt_request = 1'b0;
+  bit           hold_decision = 1'b0;
   logic [15:0]  core_dropped_value = 16'h0000;
   int           wait_count;
   int           apply_left;
@@ -149,7 +159,7 @@ module pwe_ring_tb;
   logic         commit_req_previous;
   logic         decide;
 
-  assign decide = commit_req && wait_count >= take_delay;
+  assign decide = commit_req && wait_count >= take_delay && !hold_decision;
   assign commit_refuse = decide && (force_refuse ||
                                     (!never_refuse && core_halted && core_key_valid && commit_key_id == core_key_id));
   assign commit_take = decide && !commit_refuse;
@@ -513,9 +523,67 @@ module pwe_ring_tb;
     repeat (30) @(negedge ring_clk);
   endtask
 
+  // Both resets together, at the minimum length
+  task automatic both_resets_pulse();
+    ring_rst_pin_n = 1'b0;
+    rst_pin_n = 1'b0;
+    #(RESET_RING_CYCLES * 2 * RING_HALF);
+    ring_rst_pin_n = 1'b1;
+    rst_pin_n = 1'b1;
+    model_clear();
+    settle();
+  endtask
+
+  // Queue a commit request without waiting for it
+  task automatic queue_commit();
+    push_word(1'b1, header(RING_NODE, 1'b1, REG_CONTROL), header(RING_NODE, 1'b1, REG_CONTROL), 1'b1, 0);
+    push_word(1'b0, 16'h0001, 16'h0001, 1'b1, 0);
+  endtask
+
+  // Move the next ring_clk rise to phase ps after a clk rise, a whole number of ring periods on, and return that clk rise
+  task automatic align_ring(input int phase, output longint origin);
+    longint target;
+    @(posedge clk);
+    origin = $time;
+    @(posedge ring_clk);
+    #1;
+    target = origin + longint'(phase);
+    while (target < ring_next_rise) target += longint'(2 * RING_HALF);
+    ring_next_rise = target;
+  endtask
+
+  // Let the core model decide a held commit at a clk rise a fixed time after the aligned clocks, then pull the core
+  // reset pin 300 ps after that rise
+  localparam int DECISION_CYCLES = 16;
+  localparam int RESET_AFTER_DECISION = 300;
+
+  task automatic decide_then_core_reset(input int phase, input bit refuse, input string name);
+    longint origin;
+    longint decision;
+    hold_decision = 1'b1;
+    force_refuse = refuse;
+    queue_commit();
+    @(posedge clk iff commit_req);
+    align_ring(phase, origin);
+    decision = origin + longint'(DECISION_CYCLES * 2 * CORE_HALF);
+    #(decision - longint'(CORE_HALF) - $time);
+    hold_decision = 1'b0;
+    #(CORE_HALF - 1);
+    if (refuse ? !commit_refuse : !commit_take) begin
+      fail($sformatf("%s: the core model did not %s the commit at %0d ps", name, refuse ? "refuse" : "take", decision));
+    end
+    #(1 + RESET_AFTER_DECISION);
+    rst_pin_n = 1'b0;
+    force_refuse = 1'b0;
+    #(RESET_RING_CYCLES * 2 * RING_HALF);
+    rst_pin_n = 1'b1;
+  endtask
+
   logic [127:0] key_a;
   logic [127:0] key_b;
   logic [127:0] key_c;
+  logic [127:0] key_first;
+  logic [127:0] key_second;
   logic [15:0]  value;
   logic [15:0]  status;
   int           outcome_count[2];
@@ -861,6 +929,171 @@ module pwe_ring_tb;
     end
     take_delay = 2;
     $display("  %0d ring resets within one ring cycle of the take, %0d later", outcome_count[1], outcome_count[0]);
+
+    // Ring reset at each quarter ring cycle after the ring output shows the CONTROL data word. The ring node takes the
+    // commit at the edge that samples that word, so every trial commits a request that was accepted.
+    $display("pwe_ring_tb: ring reset in each quarter ring cycle after a commit is accepted");
+    key_first = {$urandom, $urandom, $urandom, $urandom};
+    key_second = {$urandom, $urandom, $urandom, $urandom};
+    write_config(key_first, 8'd52, 40'h12_3456_7800, 40'h00_8000_0000);
+    expect_commit("first key under ID 52", APPLIED);
+    outcome_count[0] = 0;
+    outcome_count[1] = 0;
+    for (int quarter = 0; quarter < 40; quarter++) begin
+      logic [127:0] last_key;
+      logic [7:0]   last_id;
+      int           writes_before;
+      int           takes_before;
+      int           errors_before;
+      int           offset;
+      int           length;
+      bit           applied;
+      string        outcome;
+      errors_before = errors;
+      take_delay = 3 * (quarter % 4);
+      offset = $urandom_range(1, RING_HALF / 2 - 1);
+      length = RESET_RING_CYCLES * 2 * RING_HALF + $urandom_range(0, 2 * RING_HALF);
+
+      // Request the second key and reset the ring that long after the CONTROL word leaves
+      write_config(key_second, 8'd53, 40'h12_3456_7800, 40'h00_8000_0000);
+      takes_before = take_count;
+      writes_before = commit_writes;
+      queue_commit();
+      @(negedge ring_clk iff (ring_out_valid && !ring_out_first && ring_out_data == 16'h0001));
+      @(posedge ring_clk);
+      #(quarter * RING_HALF / 2 + offset);
+      ring_rst_pin_n = 1'b0;
+      #(length);
+      ring_rst_pin_n = 1'b1;
+      model_clear();
+      drain();
+      wait_idle(status);
+      applied = take_count != takes_before;
+      outcome_count[applied]++;
+      outcome = "applied";
+      if (!applied) begin
+        outcome = "not taken by the core";
+      end
+      $display("pwe_ring_tb: ring reset %0d quarter cycles and %0d ps after the CONTROL word, %0d ps long: STATUS %h, %s",
+               quarter, offset, length, status, outcome);
+
+      // Hold STATUS to what the core did
+      if (commit_writes == writes_before) begin
+        fail($sformatf("quarter %0d: the ring node did not take the CONTROL write before the ring reset", quarter));
+      end
+      if (applied && (status[STATUS_COMMIT_REFUSED] || core_key !== key_second || core_key_id !== 8'd53)) begin
+        fail($sformatf("quarter %0d: the core took the commit, but STATUS %h, core key ID %0d", quarter, status,
+                       core_key_id));
+      end
+      if (!applied && (!status[STATUS_COMMIT_REFUSED] || core_key !== key_first || core_key_id !== 8'd52)) begin
+        fail($sformatf("quarter %0d: the core never took the commit, but STATUS %h shows it applied", quarter, status));
+      end
+      if (!applied) begin
+        fail($sformatf("quarter %0d: a commit the ring node had accepted was lost in the ring reset", quarter));
+      end
+
+      // Read again once the core status has reached the ring after the release
+      settle();
+      read_status(status);
+      if (!status[STATUS_KEY_VALID] || status[STATUS_CORE_RESET] || status[STATUS_COMMIT_BUSY] ||
+          status[STATUS_COMMIT_REFUSED] == applied) begin
+        fail($sformatf("quarter %0d: STATUS %h after a ring reset alone, with the commit %s", quarter, status, outcome));
+      end
+
+      // Probe the last committed configuration through the commit rules
+      last_key = applied ? key_second : key_first;
+      last_id = applied ? 8'd53 : 8'd52;
+      write_config(last_key, 8'd54, 40'h12_3456_7800, 40'h00_8000_0000);
+      expect_commit("last key applied, under ID 54", REFUSED);
+      write_config(last_key, last_id, 40'h12_3456_7800, 40'h00_8000_0000);
+      expect_commit("last configuration applied, again", APPLIED);
+      if (applied) begin
+        write_config(key_first, 8'd52, 40'h12_3456_7800, 40'h00_8000_0000);
+        expect_commit("first key under ID 52 again", APPLIED);
+      end
+
+      // Start the next trial from the first key, after both resets if this one went wrong
+      if (errors != errors_before) begin
+        $display("pwe_ring_tb: quarter %0d failed, both resets before the next trial", quarter);
+        both_resets_pulse();
+        write_config(key_first, 8'd52, 40'h12_3456_7800, 40'h00_8000_0000);
+        expect_commit("first key under ID 52 after both resets", APPLIED);
+      end
+    end
+    take_delay = 2;
+    $display("  %0d applied, %0d not taken by the core", outcome_count[1], outcome_count[0]);
+
+    // Core reset 300 ps after the core refuses a commit, at 16 phases of ring_clk against clk
+    $display("pwe_ring_tb: core reset just after a core refusal, at each phase of ring_clk");
+    write_config(128'd11, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+    expect_commit("key 11 under ID 7", APPLIED);
+    for (int phase = 0; phase < 16; phase++) begin
+      int takes_before;
+      int errors_before;
+      errors_before = errors;
+      write_config(128'd22, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+      takes_before = take_count;
+      decide_then_core_reset(250 * phase, 1'b1, $sformatf("refusal at phase %0d ps", 250 * phase));
+      settle();
+      wait_idle(status);
+      $display("pwe_ring_tb: core refusal, core reset, ring_clk phase %0d ps: STATUS %h", 250 * phase, status);
+      if (take_count != takes_before) begin
+        fail($sformatf("phase %0d ps: the core model took a commit that it was to refuse", 250 * phase));
+      end
+      if (!status[STATUS_COMMIT_REFUSED] || !status[STATUS_CORE_RESET] || status[STATUS_KEY_VALID]) begin
+        fail($sformatf("phase %0d ps: STATUS %h after a refusal and a core reset, expected 0014", 250 * phase, status));
+      end
+
+      // Expect key 11 under ID 7 still recorded
+      write_config(128'd11, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("ID 7 after the core reset", REFUSED);
+      write_config(128'd11, 8'd8, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("key 11 under ID 8", REFUSED);
+      write_config(128'd22, 8'd9, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("refused key 22 under ID 9", APPLIED);
+      write_config(128'd11, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("key 11 under ID 7 again", APPLIED);
+      if (errors != errors_before) begin
+        $display("pwe_ring_tb: phase %0d ps failed, both resets before the next trial", 250 * phase);
+        both_resets_pulse();
+        write_config(128'd11, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+        expect_commit("key 11 under ID 7 after both resets", APPLIED);
+      end
+    end
+
+    // Core reset 300 ps after the core takes a commit, at the same 16 phases
+    $display("pwe_ring_tb: core reset just after a core take, at each phase of ring_clk");
+    for (int phase = 0; phase < 16; phase++) begin
+      int takes_before;
+      int errors_before;
+      errors_before = errors;
+      write_config(128'd22, 8'd8, 40'h00_0000_0000, 40'h00_9000_0000);
+      takes_before = take_count;
+      decide_then_core_reset(250 * phase, 1'b0, $sformatf("take at phase %0d ps", 250 * phase));
+      settle();
+      wait_idle(status);
+      $display("pwe_ring_tb: core take, core reset, ring_clk phase %0d ps: STATUS %h", 250 * phase, status);
+      if (take_count == takes_before || core_key !== 128'd22 || core_key_id !== 8'd8) begin
+        fail($sformatf("phase %0d ps: the core model did not take key 22 under ID 8", 250 * phase));
+      end
+      if (status[STATUS_COMMIT_REFUSED] || !status[STATUS_CORE_RESET] || status[STATUS_KEY_VALID]) begin
+        fail($sformatf("phase %0d ps: STATUS %h after a take and a core reset, expected 0010", 250 * phase, status));
+      end
+
+      // Expect key 22 under ID 8 recorded
+      write_config(128'd22, 8'd8, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("ID 8 after the core reset", REFUSED);
+      write_config(128'd22, 8'd9, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("key 22 under ID 9", REFUSED);
+      write_config(128'd11, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+      expect_commit("key 11 under ID 7 again", APPLIED);
+      if (errors != errors_before) begin
+        $display("pwe_ring_tb: phase %0d ps failed, both resets before the next trial", 250 * phase);
+        both_resets_pulse();
+        write_config(128'd11, 8'd7, 40'h00_0000_0000, 40'h00_9000_0000);
+        expect_commit("key 11 under ID 7 after both resets", APPLIED);
+      end
+    end
 
     drain();
     if (errors == 0) begin
