@@ -14,9 +14,11 @@ CONTROL_UNIT_SOURCES := rtl/pwe_pkg.sv rtl/pwe_clock_gate.sv rtl/pwe_control.sv 
 .PHONY: unit-ring unit-control
 
 $(CONTROL_UNIT_BUILD)/ring/Vpwe_ring_tb: $(RING_UNIT_SOURCES)
+	mkdir -p $(CONTROL_UNIT_BUILD)/ring
 	$(CONTROL_UNIT_VERILATOR) --top-module pwe_ring_tb --Mdir $(CONTROL_UNIT_BUILD)/ring $(RING_UNIT_SOURCES)
 
 $(CONTROL_UNIT_BUILD)/control/Vpwe_control_tb: $(CONTROL_UNIT_SOURCES)
+	mkdir -p $(CONTROL_UNIT_BUILD)/control
 	$(CONTROL_UNIT_VERILATOR) --top-module pwe_control_tb --Mdir $(CONTROL_UNIT_BUILD)/control $(CONTROL_UNIT_SOURCES)
 
 # Run each bench with several seeds, which also randomize the state before the first reset
