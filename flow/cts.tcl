@@ -403,7 +403,10 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -repair_tns 100
   puts [format "Setup after delaying clocks, round %d: worst slack %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
+# Join the delaying buffers' supplies and estimate again
+# Hold repair stopped with EST-0104 (inconsistent parasitics state) when it followed global_connect without an estimate.
 global_connect
+estimate_parasitics -placement
 if {[size_clock_leaves "Clock leaves after the delayed clocks" 65 3 1]} {
   global_connect
   detailed_placement
