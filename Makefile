@@ -28,6 +28,7 @@ lint:
 	  --top-module pwe $(LINT_BUILD)/kit.vlt $(RTL_FILES) $(MODEL_FILES) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 -include tb/bench.mk
+-include tb/engines.mk
 -include $(wildcard tb/unit/*.mk)
 -include $(wildcard tb/formal/*.mk)
 -include model/model.mk

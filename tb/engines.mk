@@ -1,0 +1,31 @@
+# Top-level testbench at other engine counts
+
+ENGINES_BUILD := $(or $(BUILD),build)/tb/engines
+ENGINES_RUNS := "+test=workload" "+test=compressed"
+
+.PHONY: bench-engines3 bench-engines4
+
+# Build the testbench on a copy of the package with its engine count changed
+$(ENGINES_BUILD)%/V$(BENCH_TOP): $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	mkdir -p $(@D)
+	sed 's/localparam int ENGINES = 2;/localparam int ENGINES = $*;/' rtl/pwe_pkg.sv > $(@D)/pwe_pkg.sv
+	grep -q 'localparam int ENGINES = $*;' $(@D)/pwe_pkg.sv
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) --Mdir $(@D) \
+	  $(@D)/pwe_pkg.sv $(filter-out rtl/pwe_pkg.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_CELLS) $(BENCH_FILES)
+
+# Run the incompressible and the one-sector-per-block surfaces. Each run checks its own cycles per sector times
+# engines against the limit of 12 and passes when its last line is BENCH PASS.
+bench-engines3 bench-engines4: bench-engines%: $(ENGINES_BUILD)%/V$(BENCH_TOP)
+	@failed=""; \
+	for run in $(ENGINES_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+//; s/ +/,/g'); \
+	  log=$(ENGINES_BUILD)$*/$$name.log; \
+	  echo "bench-engines$*: $$name"; \
+	  $< $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  grep '^FIGURE' $$log; \
+	  echo "bench-engines$*: $$name: $$last"; \
+	  if [ "$$last" != "BENCH PASS" ]; then failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-engines$*: failed:$$failed"; exit 1; fi
