@@ -166,7 +166,11 @@ its compare discards the result, and the read is made again.
 One allocator serves the pipeline and the prefetcher. When both ask in one cycle the pipeline wins, and each request is compared
 against the registers including the one allocated in that cycle, so that two registers never hold one line.
 
-There are two fill registers. Each holds the line address, a state and a 64-byte buffer.
+Each fill register holds the line address, a state and a 64-byte buffer. A register is held from its allocation until its line is
+installed, and the prefetcher must allocate it a whole fill (about 52 cycles at 40-cycle memory) before the pipeline reaches the line.
+The one-sector-per-block surface needs a new counter line every 10 sectors, which is ``120 / ENGINES`` cycles at the rated rate (60,
+40 and 30). The package therefore sets ``FILL_REGISTERS`` to the lines that start within one fill time plus the Full one that waits
+for its install, ``ceil(52 / (120 / ENGINES)) + 1``, which is 2 at two engines and 3 at three or four.
 
 .. list-table:: Fill register states
    :header-rows: 1
@@ -410,10 +414,10 @@ logic of each entry that goes, at about 0.06 um2 per bit and port. These areas a
      - 32 x 36
      - 32 x 36
      - 32 open metadata lines (Lilongwe-PWE: Statement of Work, Scope of function)
-   * - Fill buffers
+   * - Fill buffers (``FILL_REGISTERS``)
      - 2 x 512
-     - 2 x 512
-     - two counter lines in flight on the one-sector-per-block surface
+     - 2 x 512 at two engines, 3 x 512 at three or four
+     - counter lines in flight on the one-sector-per-block surface
    * - Resolved queue (``RESOLVED_DEPTH``)
      - 8 x 97
      - 4 x 97 at two engines, 8 x 97 at three or four

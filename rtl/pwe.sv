@@ -372,10 +372,10 @@ module pwe
   logic         fill_valid;
   logic         fill_ready;
   logic [39:0]  fill_addr;
-  logic         fill_index;
-  logic [1:0]   fill_cancel;
+  logic [FILL_INDEX_WIDTH-1:0] fill_index;
+  logic [FILL_REGISTERS-1:0]   fill_cancel;
   logic         fill_beat_valid;
-  logic         fill_beat_index;
+  logic [FILL_INDEX_WIDTH-1:0] fill_beat_index;
   logic [127:0] fill_beat_data;
   logic         fill_beat_error;
   logic         cwb_free;

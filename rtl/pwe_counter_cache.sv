@@ -1,6 +1,8 @@
 // Counter cache
 
-module pwe_counter_cache (
+module pwe_counter_cache
+  import pwe_pkg::*;
+(
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
@@ -37,10 +39,10 @@ module pwe_counter_cache (
   output logic         fill_valid,
   input  logic         fill_ready,
   output logic [39:0]  fill_addr,
-  output logic         fill_index,
-  output logic [1:0]   fill_cancel,
+  output logic [FILL_INDEX_WIDTH-1:0] fill_index,
+  output logic [FILL_REGISTERS-1:0]   fill_cancel,
   input  logic         fill_beat_valid,
-  input  logic         fill_beat_index,
+  input  logic [FILL_INDEX_WIDTH-1:0] fill_beat_index,
   input  logic [127:0] fill_beat_data,
   input  logic         fill_beat_error,
   input  logic         cwb_free,
@@ -79,6 +81,8 @@ module pwe_counter_cache (
     FULL,
     INSTALLED
   } fill_state_t;
+
+  typedef logic [FILL_INDEX_WIDTH-1:0] fill_index_t;
 
   typedef enum logic [2:0] {
     LOOK,
@@ -142,7 +146,7 @@ module pwe_counter_cache (
   logic        work_way_q;
   logic [2:0]  read_row_q;
   logic [1:0]  write_row_q;
-  logic        work_fill_q;
+  fill_index_t work_fill_q;
   logic [1:0]  victim_valid_q;
   logic [1:0]  victim_dirty_q;
   logic        victim_lru_q;
@@ -610,51 +614,64 @@ module pwe_counter_cache (
   assign writes_pending = |bank_write_q;
 
   // Fill registers
-  fill_state_t  fill_state_q [2];
+  fill_state_t  fill_state_q [FILL_REGISTERS];
   /* verilator lint_off MULTIDRIVEN */
-  logic [1:0][30:0] fill_line_q;
-  logic [1:0][33:0] fill_address_q;
-  logic [1:0][3:0] fill_carry_q;
+  logic [FILL_REGISTERS-1:0][30:0] fill_line_q;
+  logic [FILL_REGISTERS-1:0][33:0] fill_address_q;
+  logic [FILL_REGISTERS-1:0][3:0] fill_carry_q;
   /* verilator lint_on MULTIDRIVEN */
-  logic [1:0]   fill_step_q [2];
+  logic [1:0]   fill_step_q [FILL_REGISTERS];
   /* verilator lint_off MULTIDRIVEN */
-  logic [1:0][3:0][127:0] fill_data_q;
+  logic [FILL_REGISTERS-1:0][3:0][127:0] fill_data_q;
   /* verilator lint_on MULTIDRIVEN */
-  logic [1:0]   fill_count_q [2];
-  logic         fill_failed_q [2];
-  logic [1:0]   fill_older_q [2];
-  logic         newest_q;
+  logic [1:0]   fill_count_q [FILL_REGISTERS];
+  logic         fill_failed_q [FILL_REGISTERS];
+  logic [1:0]   fill_older_q [FILL_REGISTERS];
+  fill_index_t  newest_q;
 
   // Match the missing line against the fill registers. Two registers never hold one line, so one match at most.
-  logic [1:0]  missing_match;
-  logic [1:0]  fill_free;
-  logic [1:0]  fill_installed;
-  logic        missing_index;
-  fill_state_t missing_state;
-  logic        free_index;
+  logic [FILL_REGISTERS-1:0] missing_match;
+  logic [FILL_REGISTERS-1:0] fill_free;
+  logic [FILL_REGISTERS-1:0] fill_installed;
+  fill_index_t               missing_index;
+  fill_state_t               missing_state;
+  fill_index_t               free_index;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
       missing_match[i] = fill_state_q[i] != FREE && fill_line_q[i] == missing_line;
       fill_free[i] = fill_state_q[i] == FREE;
       fill_installed[i] = fill_state_q[i] == INSTALLED;
     end
   end
 
-  assign missing_index = missing_match[1];
+  // Encode the match, and take the lowest free register, the highest when none is free
+  always_comb begin
+    missing_index = '0;
+    free_index = fill_index_t'(FILL_REGISTERS - 1);
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
+      if (missing_match[i]) begin
+        missing_index = fill_index_t'(i);
+      end
+    end
+    for (int i = FILL_REGISTERS - 1; i >= 0; i--) begin
+      if (fill_free[i]) begin
+        free_index = fill_index_t'(i);
+      end
+    end
+  end
+
   assign missing_state = fill_state_q[missing_index];
-  assign free_index = ~fill_free[0];
 
-  // Allocate a register for the missing line, or take back the newest when neither is free. Both then hold lines further
-  // down the queue, which the pipeline cannot reach first.
-  logic miss_allocate;
-  logic reclaim;
-  logic miss_index;
+  // Allocate a register for the missing line, or take back the newest when none is free. Every register then holds a
+  // line further down the queue, which the pipeline cannot reach first.
+  logic        miss_allocate;
+  logic        reclaim;
+  fill_index_t miss_index;
 
-  assign miss_allocate = state_q == MISS && !halted && missing_match == 2'b00 && (fill_free != 2'b00
-                                                                                  || fill_installed == 2'b00);
-  assign reclaim = miss_allocate && fill_free == 2'b00;
-  assign miss_index = (fill_free != 2'b00) ? free_index : newest_q;
+  assign miss_allocate = state_q == MISS && !halted && missing_match == '0 && (fill_free != '0 || fill_installed == '0);
+  assign reclaim = miss_allocate && fill_free == '0;
+  assign miss_index = (fill_free != '0) ? free_index : newest_q;
 
   // Sequence misses, installs and flushes
   logic flush_start;
@@ -666,7 +683,7 @@ module pwe_counter_cache (
   logic work_pending;
 
   assign flush_start = state_q == IDLE && !s3_miss && flush_req && !s2_valid_q && !s3_valid_q
-                    && (replay_count_q == 2'd0 || halted) && fill_free == 2'b11;
+                    && (replay_count_q == 2'd0 || halted) && fill_free == '1;
   assign scan_write = state_q == SCAN && flush_req && !scan_end_q && line_dirty_q && !halted;
   assign scan_skip = state_q == SCAN && flush_req && !scan_end_q && !(line_dirty_q && !halted);
   assign write_go = state_q == WRITE && !halted && (write_row_q != 2'd0 || !line_writing);
@@ -690,13 +707,13 @@ module pwe_counter_cache (
         MISS: begin
           if (halted) begin
             state_q <= IDLE;
-          end else if (missing_match != 2'b00 && missing_state == FULL) begin
+          end else if (missing_match != '0 && missing_state == FULL) begin
             if (!writes_pending) begin
               state_q <= VICTIM;
             end
-          end else if (missing_match != 2'b00 && missing_state == INSTALLED) begin
+          end else if (missing_match != '0 && missing_state == INSTALLED) begin
             state_q <= IDLE;
-          end else if (missing_match != 2'b00 || miss_allocate) begin
+          end else if (missing_match != '0 || miss_allocate) begin
             state_q <= WAIT_FILL;
           end
         end
@@ -779,7 +796,7 @@ module pwe_counter_cache (
   // Note the fill register that the miss waits on
   always_ff @(posedge clk) begin
     if (state_q == MISS) begin
-      work_fill_q <= (missing_match != 2'b00) ? missing_index : miss_index;
+      work_fill_q <= (missing_match != '0) ? missing_index : miss_index;
     end
   end
 
@@ -1029,7 +1046,7 @@ module pwe_counter_cache (
 
   always_comb begin
     prefetch_held = miss_allocate && missing_line == prefetch_line_q;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
       if (fill_state_q[i] != FREE && fill_line_q[i] == prefetch_line_q) begin
         prefetch_held = 1'b1;
       end
@@ -1037,7 +1054,7 @@ module pwe_counter_cache (
   end
 
   assign prefetch_allocate = prefetch_state_q == DECIDE && !install && !entry_left && !prefetch_present_q
-                          && !prefetch_held && !miss_allocate && fill_free != 2'b00;
+                          && !prefetch_held && !miss_allocate && fill_free != '0;
 
   always_ff @(posedge clk) begin
     if (prefetch_state_q == COMPARE) begin
@@ -1075,12 +1092,12 @@ module pwe_counter_cache (
             prefetch_state_q <= READ_TAGS;
           end else if (prefetch_present_q || prefetch_held || prefetch_allocate) begin
             prefetch_state_q <= LOOK;
-          end else if (fill_free == 2'b00) begin
+          end else if (fill_free == '0) begin
             prefetch_state_q <= WAIT_FREE;
           end
         end
         WAIT_FREE: begin
-          if (fill_free != 2'b00 && !miss_allocate) begin
+          if (fill_free != '0 && !miss_allocate) begin
             prefetch_state_q <= READ_TAGS;
           end
         end
@@ -1093,7 +1110,7 @@ module pwe_counter_cache (
 
   // Allocate one register per cycle, the pipeline first
   logic        allocate;
-  logic        allocate_index;
+  fill_index_t allocate_index;
   logic [30:0] allocate_line;
   logic        cancel_all;
 
@@ -1103,36 +1120,42 @@ module pwe_counter_cache (
   assign cancel_all = halted | drop | flush_req;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      fill_cancel[i] = cancel_all || (reclaim && miss_index == i[0]);
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
+      fill_cancel[i] = cancel_all || (reclaim && miss_index == fill_index_t'(i));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest_q <= 1'b0;
+      newest_q <= '0;
     end else if (allocate) begin
       newest_q <= allocate_index;
     end
   end
 
-  // Request reads, the register that the pipeline waits on first, else the older one
-  logic [1:0] fill_asking;
-  logic       fill_pick;
-  logic       fill_take;
+  // Request reads, the register that the pipeline waits on first, else the lowest one other than the newest
+  logic [FILL_REGISTERS-1:0] fill_asking;
+  logic [FILL_REGISTERS-1:0] older_asking;
+  fill_index_t               fill_pick;
+  logic                      fill_take;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
       fill_asking[i] = fill_state_q[i] == WAITING && fill_step_q[i] == 2'd2 && !cancel_all;
+      older_asking[i] = fill_asking[i] && newest_q != fill_index_t'(i);
     end
-    if (fill_asking == 2'b11) begin
-      fill_pick = (state_q == WAIT_FILL) ? work_fill_q : ~newest_q;
-    end else begin
-      fill_pick = fill_asking[1];
+    fill_pick = fill_asking[newest_q] ? newest_q : '0;
+    for (int i = FILL_REGISTERS - 1; i >= 0; i--) begin
+      if (older_asking[i]) begin
+        fill_pick = fill_index_t'(i);
+      end
+    end
+    if (state_q == WAIT_FILL && fill_asking[work_fill_q]) begin
+      fill_pick = work_fill_q;
     end
   end
 
-  assign fill_valid = fill_asking != 2'b00;
+  assign fill_valid = fill_asking != '0;
   assign fill_index = fill_pick;
   assign fill_addr = {fill_address_q[fill_pick], 6'd0};
   assign fill_take = fill_valid & fill_ready;
@@ -1141,7 +1164,7 @@ module pwe_counter_cache (
   // The beat's register is decoded from the write-out's read list, and its data crosses from the AXI pins, so the beat gets a
   // cycle of its own before it fans out to the enables of both buffers.
   logic         beat_valid_q;
-  logic         beat_index_q;
+  fill_index_t  beat_index_q;
   logic [127:0] beat_data_q;
   logic         beat_error_q;
 
@@ -1184,28 +1207,28 @@ module pwe_counter_cache (
 
   // Step each fill register through its states. A register that is cancelled is free at once, because the write-out
   // drops the beats of its read. A failed read never becomes Full, and the halt that follows it cancels the register.
-  logic [1:0] fill_beat;
-  logic [1:0] fill_last;
+  logic [FILL_REGISTERS-1:0] fill_beat;
+  logic [FILL_REGISTERS-1:0] fill_last;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      fill_beat[i] = beat_valid_q && beat_index_q == i[0] && fill_state_q[i] == READING;
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
+      fill_beat[i] = beat_valid_q && beat_index_q == fill_index_t'(i) && fill_state_q[i] == READING;
       fill_last[i] = fill_beat[i] && fill_count_q[i] == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
       if (!rst_n) begin
         fill_state_q[i] <= FREE;
-      end else if (allocate && allocate_index == i[0]) begin
+      end else if (allocate && allocate_index == fill_index_t'(i)) begin
         fill_state_q[i] <= WAITING;
       end else if (fill_cancel[i]) begin
         fill_state_q[i] <= FREE;
       end else begin
         case (fill_state_q[i])
           WAITING: begin
-            if (fill_take && fill_pick == i[0]) begin
+            if (fill_take && fill_pick == fill_index_t'(i)) begin
               fill_state_q[i] <= READING;
             end
           end
@@ -1215,7 +1238,7 @@ module pwe_counter_cache (
             end
           end
           FULL: begin
-            if (install && work_fill_q == i[0]) begin
+            if (install && work_fill_q == fill_index_t'(i)) begin
               fill_state_q[i] <= INSTALLED;
             end
           end
@@ -1234,8 +1257,8 @@ module pwe_counter_cache (
 
   // Keep an Installed register matching while a request that read the tags before the install is still in stage 2 or 3
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (install && work_fill_q == i[0]) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
+      if (install && work_fill_q == fill_index_t'(i)) begin
         fill_older_q[i] <= {s3_valid_q | s2_valid_q, s2_valid_q};
       end else begin
         fill_older_q[i] <= {fill_older_q[i][0], 1'b0};
@@ -1245,10 +1268,10 @@ module pwe_counter_cache (
 
   // Form each register's read address in the cycle of its allocation and the one after
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
       if (!rst_n) begin
         fill_step_q[i] <= 2'd2;
-      end else if (allocate && allocate_index == i[0]) begin
+      end else if (allocate && allocate_index == fill_index_t'(i)) begin
         fill_step_q[i] <= 2'd1;
       end else if (fill_step_q[i] != 2'd2) begin
         fill_step_q[i] <= fill_step_q[i] + 2'd1;
@@ -1263,12 +1286,12 @@ module pwe_counter_cache (
 
   assign allocate_sums = add_groups(counter_base[37:6], allocate_line);
 
-  for (genvar i = 0; i < 2; i++) begin : g_fill_address
+  for (genvar i = 0; i < FILL_REGISTERS; i++) begin : g_fill_address
     logic allocated;
     logic line_clock;
     logic address_clock;
 
-    assign allocated = allocate && allocate_index == 1'(i);
+    assign allocated = allocate && allocate_index == fill_index_t'(i);
 
     pwe_clock_gate u_line_gate (
       .clk     (clk),
@@ -1300,8 +1323,8 @@ module pwe_counter_cache (
 
   // Land the beats in the register's own buffer
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (allocate && allocate_index == i[0]) begin
+    for (int i = 0; i < FILL_REGISTERS; i++) begin
+      if (allocate && allocate_index == fill_index_t'(i)) begin
         fill_count_q[i] <= 2'd0;
         fill_failed_q[i] <= 1'b0;
       end else if (fill_beat[i]) begin
@@ -1312,7 +1335,7 @@ module pwe_counter_cache (
   end
 
   // Gate each beat row of the fill buffers
-  for (genvar i = 0; i < 2; i++) begin : g_fill_buffer
+  for (genvar i = 0; i < FILL_REGISTERS; i++) begin : g_fill_buffer
     for (genvar j = 0; j < 4; j++) begin : g_row
       logic row_clock;
 

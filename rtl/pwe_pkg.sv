@@ -22,6 +22,14 @@ package pwe_pkg;
   localparam int OUTSTANDING_WRITES = 32;
   localparam int COUNTER_WRITEBACKS = 8;
 
+  // Counter-line fills
+  // A fill takes about 52 cycles at 40-cycle memory and a new line is needed every 10 sectors. The registers cover the
+  // fills that run in that time plus the full one that waits for its install.
+  localparam int FILL_CYCLES = 52;
+  localparam int LINE_CYCLES = 10 * 12 / ENGINES;
+  localparam int FILL_REGISTERS = (FILL_CYCLES + LINE_CYCLES - 1) / LINE_CYCLES + 1;
+  localparam int FILL_INDEX_WIDTH = $clog2(FILL_REGISTERS);
+
   // Ring node
   localparam logic [3:0] RING_NODE = 4'h3;
 

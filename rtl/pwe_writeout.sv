@@ -42,10 +42,10 @@ module pwe_writeout
   input  logic         fill_valid,
   output logic         fill_ready,
   input  logic [39:0]  fill_addr,
-  input  logic         fill_index,
-  input  logic [1:0]   fill_cancel,
+  input  logic [FILL_INDEX_WIDTH-1:0] fill_index,
+  input  logic [FILL_REGISTERS-1:0]   fill_cancel,
   output logic         fill_beat_valid,
-  output logic         fill_beat_index,
+  output logic [FILL_INDEX_WIDTH-1:0] fill_beat_index,
   output logic [127:0] fill_beat_data,
   output logic         fill_beat_error,
 
@@ -307,16 +307,16 @@ module pwe_writeout
   assign b_counter = b_retire & write_counter_q[write_out_q];
 
   // Outstanding reads
-  logic [READ_DEPTH-1:0] read_merge_q;
-  logic [READ_DEPTH-1:0] read_index_q;
-  logic [READ_DEPTH-1:0] read_discard_q;
-  logic [1:0]            read_in_q;
-  logic [1:0]            read_out_q;
-  logic [2:0]            read_used_q;
-  logic                  read_room;
-  logic                  r_beat;
-  logic                  r_fill;
-  logic                  r_merge;
+  logic [READ_DEPTH-1:0]                       read_merge_q;
+  logic [READ_DEPTH-1:0][FILL_INDEX_WIDTH-1:0] read_index_q;
+  logic [READ_DEPTH-1:0]                       read_discard_q;
+  logic [1:0]                                  read_in_q;
+  logic [1:0]                                  read_out_q;
+  logic [2:0]                                  read_used_q;
+  logic                                        read_room;
+  logic                                        r_beat;
+  logic                                        r_fill;
+  logic                                        r_merge;
 
   assign read_room = read_used_q != 3'(READ_DEPTH);
   assign r_beat = r_valid_q & (read_used_q != 3'd0);
@@ -955,7 +955,7 @@ module pwe_writeout
   assign fill_go = fill_take & ~stop;
   assign ar_push = merge_read_go | fill_go;
 
-  logic reply_index_q;
+  logic [FILL_INDEX_WIDTH-1:0] reply_index_q;
   logic reply_discard_q;
 
   always_ff @(posedge clk) begin
