@@ -5,6 +5,7 @@ const
   META_LINE: 2;
   REQUESTS: 4;
   QUEUE_DEPTH: 2;
+  FILL_COUNT: 2;
   READ_DEPTH: 3;
   CTR_MAX: 7;
   RQ_DEPTH: 2;
@@ -36,7 +37,7 @@ type
   id_t: 0..2;
   count_t: 0..2;
   flush_index_t: 0..2;
-  fill_t: 0..1;
+  fill_t: 0..FILL_COUNT-1;
   queue_count_t: 0..QUEUE_DEPTH;
 
   req_t: record
@@ -530,8 +531,8 @@ var
   complete_s3: boolean;
   miss_allocate: boolean;
   reclaim: boolean;
-  asking: 0..2;
-  m: 0..2;
+  asking: 0..FILL_COUNT;
+  m: 0..FILL_COUNT;
   look_read: boolean;
   look_line: line_t;
   held: boolean;
@@ -788,13 +789,13 @@ begin
       undefine miss_line;
       fsm := F_IDLE;
     else
-      m := 2;
+      m := FILL_COUNT;
       for g: fill_t do
         if matching(g, miss_line) then
           m := g;
         end;
       end;
-      if m < 2 then
+      if m < FILL_COUNT then
         switch fills[m].state
         case FR_FULL:
           work_fill := m;
@@ -810,13 +811,13 @@ begin
         end;
       else
         -- Take a free register, else take back the newest
-        m := 2;
+        m := FILL_COUNT;
         for g: fill_t do
           if fills[g].state = FR_FREE then
             m := g;
           end;
         end;
-        if m < 2 then
+        if m < FILL_COUNT then
           allocate_fill(m, miss_line);
           miss_allocate := true;
           work_fill := m;
@@ -992,20 +993,25 @@ begin
     end;
   end;
 
-  -- Fill reads: the write-out takes one a cycle, the register that the pipeline waits on first, else the older one
-  asking := 2;
+  -- Fill reads: the write-out takes one a cycle, the register that the pipeline waits on first, else the lowest one
+  -- other than the newest
+  asking := FILL_COUNT;
   for g: fill_t do
     if start_fills[g].state = FR_WAITING & fills[g].state = FR_WAITING & fills[g].line = start_fills[g].line then
-      if asking = 2 then
+      if asking = FILL_COUNT then
         asking := g;
-      elsif start_fsm = F_WAIT_FILL then
-        asking := start_work_fill;
-      elsif g != newest then
+      elsif !isundefined(newest) & asking = newest then
         asking := g;
       end;
     end;
   end;
-  if asking < 2 & !error_seen & read_count < READ_DEPTH & !(cwb_valid & cwb_line = fills[asking].line) then
+  if asking < FILL_COUNT & start_fsm = F_WAIT_FILL then
+    if start_fills[start_work_fill].state = FR_WAITING & fills[start_work_fill].state = FR_WAITING
+       & fills[start_work_fill].line = start_fills[start_work_fill].line then
+      asking := start_work_fill;
+    end;
+  end;
+  if asking < FILL_COUNT & !error_seen & read_count < READ_DEPTH & !(cwb_valid & cwb_line = fills[asking].line) then
     fills[asking].state := FR_READING;
     reads[read_count].fill := asking;
     reads[read_count].discard := false;
@@ -1094,7 +1100,7 @@ begin
     elsif look_present | held then
       look := PF_LOOK;
     elsif !miss_allocate & exists g: fill_t do start_fills[g].state = FR_FREE & fills[g].state = FR_FREE endexists then
-      m := 2;
+      m := FILL_COUNT;
       for g: fill_t do
         if start_fills[g].state = FR_FREE & fills[g].state = FR_FREE then
           m := g;
