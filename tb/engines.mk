@@ -1,7 +1,7 @@
 # Top-level testbench at other engine counts
 
 ENGINES_BUILD := $(or $(BUILD),build)/tb/engines
-ENGINES_RUNS := "+test=workload" "+test=compressed"
+ENGINES_RUNS := "+test=workload" "+test=compressed" "+test=hit"
 
 .PHONY: bench-engines3 bench-engines4
 
@@ -14,8 +14,8 @@ $(ENGINES_BUILD)%/V$(BENCH_TOP): $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	  --top-module $(BENCH_TOP) --Mdir $(@D) \
 	  $(@D)/pwe_pkg.sv $(filter-out rtl/pwe_pkg.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_CELLS) $(BENCH_FILES)
 
-# Run the incompressible and the one-sector-per-block surfaces. Each run checks its own cycles per sector times
-# engines against the limit of 12 and passes when its last line is BENCH PASS.
+# Run the incompressible and the one-sector-per-block surfaces, which check cycles per sector times engines against
+# the limit of 12, and the counter hit latency. A run passes when its last line is BENCH PASS.
 bench-engines3 bench-engines4: bench-engines%: $(ENGINES_BUILD)%/V$(BENCH_TOP)
 	@failed=""; \
 	for run in $(ENGINES_RUNS); do \
