@@ -129,7 +129,7 @@ The model settles these details of the pipeline:
 * A fill beat is registered as it arrives and lands in its register's buffer a cycle later, when the register becomes full.
 * A request that misses in stage 3 is matched against the fill registers. A full register installs, one that is waiting or reading
   makes the pipeline wait, and with no match the pipeline starts the fill in a free register, or takes back the newest one when
-  neither is free. The missing request and the one behind it go to the replay buffer and replay from edge 1 after the install.
+  none is free. The missing request and the one behind it go to the replay buffer and replay from edge 1 after the install.
 * The victim is an invalid way if there is one, else the LRU way, chosen only once the fill is full and every write register is
   empty. A dirty victim is read out once its way's write registers are empty. The install reads the buffer into the row register for
   a cycle, then loads the way's write registers and invalidates the way, and the tag and valid bit follow at the edge where the rows

@@ -169,7 +169,7 @@ against the registers including the one allocated in that cycle, so that two reg
 Each fill register holds the line address, a state and a 64-byte buffer. A register is held from its allocation until its line is
 installed, and the prefetcher must allocate it a whole fill (about 52 cycles at 40-cycle memory) before the pipeline reaches the line.
 The one-sector-per-block surface needs a new counter line every 10 sectors, which is ``120 / ENGINES`` cycles at the rated rate (60,
-40 and 30). The package therefore sets ``FILL_REGISTERS`` to the lines that start within one fill time plus the Full one that waits
+40 and 30). The package therefore sets ``FILL_REGISTERS`` to the lines that start within one fill time plus the full one that waits
 for its install, ``ceil(52 / (120 / ENGINES)) + 1``, which is 2 at two engines and 3 at three or four.
 
 .. list-table:: Fill register states
