@@ -485,7 +485,7 @@ What changed for each:
 * clocks: every gate, free buffer and delaying buffer whose worst load reads over 65 ps at SS after the tree (about 45 ps at TT; SS
   read 1.46 times TT on that layout's clock pins) takes the size that its slew asks for, and the routed repair does the same at 80 ps.
   On that run's tree 74 drivers were resized and the worst leaf slew went from 92.8 to 64.9 ps at SS.
-* slack: the clock-tree stage delays capture clocks in up to three rounds (flow/clock_gates.tcl). On the same placed database two
+* slack: the clock-tree stage delays capture clocks in up to three rounds (flow/clock_gates.tcl). On the same placed database (commit 70b6019) two
   rounds (30 registers behind 11 buffers, then 11 behind 6) ended the stage at +0.1 ps setup and +8.4 ps hold (6,316 hold buffers),
   port skew unchanged, and its global route, routed again from the saved database, read -24.4 ps on ``look_block``. A register delayed
   before is now delayed again while it keeps under 15 ps.

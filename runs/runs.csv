@@ -87,3 +87,5 @@ release_1_1_cts_gates_direct,cts,,,,,,,area.rst
 release_1_1_cts_no_insertion_delay,cts,,,,,,,area.rst
 ci_3386d72_global_place,global-place,,,,,,10324.0,area.rst
 release_1_1_cts_one_tree_gates_direct,cts,,,,,,,area.rst
+copied_gates_4ee2d27_route,final,-23.1,-106.3,5.7,,0,12180,area.rst
+copied_gates_two_delay_rounds_70b6019_trial,global-route,-24.4,,4.3,,,,area.rst
