@@ -112,7 +112,8 @@ of the five lines that took entries most recently. The interface fixes neither t
 tree pseudo-LRU over 32 lines can never choose any of the last five lines that it touched, whatever its layout, because each level of
 the tree turns away from the most recent of them below it.
 
-After a ring reset in a commit transfer, the commit may be lost or may complete. Once ``COMMIT_BUSY`` has cleared, ``STATUS`` must
+A commit that the ring node accepted completes across a ring reset, and one whose ``CONTROL`` write the reset cut off is never
+accepted. In ``test=resets`` the ring reset can fall on either side of that write, so once ``COMMIT_BUSY`` has cleared, ``STATUS`` must
 show which: ``KEY_VALID`` without ``CORE_RESET`` if the commit was applied, or ``CORE_RESET`` without ``KEY_VALID`` if it was lost.
 Both bits together fail the run, because ``CORE_RESET`` means a core reset since the last applied commit. The sweep still runs to its
 end first and the failure names every ring cycle where it happened. The bench follows whichever outcome ``STATUS`` shows and checks
@@ -203,7 +204,8 @@ Runs
        write response while a second commit, back to the halted ID with a new key, is written as soon as the ring accepts it. Both
        must apply in order. Last, four commits in traffic at each ``clk`` period of 1.5, 2.6, 5, 7 and 8 ns against the ring's 4 ns,
        with the ring clock's phase moved before each, ``STATUS`` read back to back through each commit and a held fence shown in
-       ``STATUS`` after it.
+       ``STATUS`` after it. At the end every ring register is written with a random word and then its complement and read back
+       against the register table.
      - findings 4, 11, 12 and 14, snapshot and commit handshake, status handshake at other clock ratios
    * - ``test=errors``
      - SLVERR on a sector write with a fence during the halt and ``DROPPED`` read, SLVERR on a counter-line writeback followed by a miss
@@ -239,6 +241,11 @@ Runs
    * - ``test=random`` with seeds 11, 12 and 13
      - Eight phases of random writebacks and entries with random stalls, latency and gaps, each ending in a fence, a commit or a drain
      - interactions
+   * - ``test=ring_reset_commit`` with seed 14 (``make bench-extra``)
+     - K1 applied, then K2 under a new ID; a ring reset 0, 2, 4 and 8 quarter ring cycles after the ``CONTROL`` frame's data word
+       leaves the ring. The next sector must be encrypted under the key that ``STATUS`` shows applied, which must be K2, and K2 under
+       a further ID must be refused.
+     - commit record across a ring reset
 
 Counter fills ahead of the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,6 +410,20 @@ sign-off does. Each log is ``build/tb/bench/NAME.log``. To repeat one run, give 
 place from ``$FLOW_HOME``. ``+test=prefetch +seed=21`` runs the counter prefetch review cases alone. They are not an entry of their own,
 because sign-off takes at most twelve runs and the bench has twelve, so they run at the end of ``test=model``.
 
+``test=ring_reset_commit`` is an entry of ``make bench`` but not of sign-off's list, so CI runs it alone with ``make bench-extra``.
+
+The ring unit bench (``make unit-ring``, three seeds, in CI) sweeps a ring reset over an accepted commit at 40 quarter-cycle
+offsets, each of which must apply the commit with ``STATUS`` and the later refusals agreeing, and a core reset 300 ps after the core's
+answer at 16 phases of ``ring_clk`` against ``clk``, where a refusal must keep the last committed configuration and a take must
+count as applied. Both sweeps failed on the configuration transfer before the mend (7 of 40 commits lost with ``STATUS`` 0001, and
+the core-reset cases at 3 and 13 of 16 phases).
+
+``make bench-engines3`` and ``make bench-engines4`` build the bench on a copy of the package with ``ENGINES`` set to 3 or 4 and run
+``test=workload``, ``test=compressed`` and ``test=hit`` under the same limits. A miss listed in ``signoff/pending`` under
+``engines3`` or ``engines4`` is printed as open. Before the fill registers were sized from ``ENGINES``, the one-sector-per-block
+surface gave 4.292 cycles per sector at three engines (12.9 against 12) and 4.358 at four (17.4). Now it gives 3.970 (11.9) and 3.158
+(12.6, listed), and the incompressible surface 3.680 (11.0) and 2.764 (11.1). The hit latency is 5 at both.
+
 Runs that fail on the design as it stands are listed in ``signoff/pending`` with their figure.
 
 Results
@@ -458,6 +479,11 @@ fix of review finding 16), with ``ENGINES`` = 2. The build takes about 35 s and 
 ``make bench`` run again on the bench and RTL of b1d1c74, which the counter cache unit testbench change does not touch, passed all
 twelve runs in 4.3 s with the same figures: ``cycles_per_sector`` 5.513 for the workload (8704 sectors in 47984 cycles) and 5.702
 for the compressed surface (2560 sectors in 14598 cycles), and ``hit_latency_cycles`` 5.
+
+On the RTL and bench of 8801e09 (gated rows, resolved queue of four, fill registers from ``ENGINES`` and the commit-record mend)
+``make bench`` passed all thirteen runs: ``cycles_per_sector`` 5.513 for the workload (8704 sectors in 47984 cycles) and 5.832 for
+the compressed surface (2560 sectors in 14929 cycles, 11.7 against 12), ``hit_latency_cycles`` 5, 11 of 12 commits completed across
+the ring resets of ``test=resets``, and 17 ring registers read back as written in ``test=commit``.
 
 Sign-off takes the workload's figure as ``bench_cycles_per_sector`` and the larger of the two as ``bench_max_cycles_per_sector``, which
 the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form. On a clean copy at
