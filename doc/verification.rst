@@ -619,6 +619,11 @@ check passed coverage and gave the same counts, with survivors 20 and 96 (393 s 
 runs one mutant alone. It leaves ``mutants/runs/NUMBER.log.cmd`` in its folder, which repeats that mutant's last run with
 ``+signoff_mutant=NUMBER``.
 
+On the gated RTL with the commit-record mend and the register read-back in ``test=commit`` (0c00738), the same command gave 29 of 30
+and 20 of 20 in control, with 98.8% of lines and 98.3% of branches covered (517 s for the mutants). The one survivor is mutant 22,
+``u_counter_cache.s4_valid_q`` stuck at 0, which is the stage-4 read wait described below as mutant 20. Mutant 7
+(``COUNTER_BASE0`` bit 4 stuck at 1) survived before the read-back was added.
+
 The draw follows each expression's text, so the RTL changes for closure drew some numbers afresh. Mutant 92 is still the status
 acknowledge and is now caught by ``test=commit`` with seed 4. Mutant 109 is now a select bit of the counter cache's victim set and is
 caught by ``test=model``. The write-out read limit, which was mutant 109 before, is no longer drawn. Mutant 1 is caught by the eviction

@@ -31,24 +31,33 @@ in signoff/pending, and the project's floorplan check prints it as open. Synthes
 start at 44.0% before the scan swap (48.8% with it), but misses setup by 77.5 ps after the clock trees (runs/closure.rst, "Starting utilization with the kit's
 fractional-drive cells"). Meeting the target needs a larger outline or a smaller design.
 
-## Release 1.1, in progress
+## Main after release 1.0
 
-The main branch holds the area recovery for release 1.1, which is not made yet. Release 1.0 (e2a44c4, tag v1.0) stays the signed-off
-design and stays buildable from its own checkout. On main:
+The main branch holds the area recovery and the mend of the commit record, which are not yet signed off together (see below).
+Release 1.0 (e2a44c4, tag v1.0) stays the signed-off design and stays buildable from its own checkout. On main:
 
 * Every array entry and register group of eight bits or more under one enable has a clock gate of its own (233 gates), and each
-  changed unit is proved equal to its release 1.0 RTL with every gate taken as a load enable (`make equiv-<unit>`, EQY on z3).
+  changed unit was proved equal to its release 1.0 RTL with every gate taken as a load enable (`make equiv-<unit>`, EQY on z3).
 * Logic that feeds only registers which kept 150 ps at SS on release 1.0's routed database is mapped a second time with the kit's
   fractional-drive cells (flow/relaxed_registers.txt, `make relaxed-registers`).
 * The resolved queue holds four writebacks at two engines (doc/plan.rst, "Storage sizes in release 1.1", and its review S1 to S3 in
   doc/design_review.rst).
 * The floorplan removes the synthesis buffers before it measures the start.
+* Each clock gate is copied by location before the clock trees are built, so that every gated register sits one gate below a
+  leaf of one tree over the gates and the free registers. Each free register sits one 2x buffer below its leaf, the leaf drivers
+  are sized for the clock slew limit, and the clock-tree stage delays the clock of registers that setup repair leaves short
+  (flow/clock_gates.tcl; runs/area.rst, "Clock trees with the gates copied by location").
+* The arrays whose rows run on gates of their own are packed, and synthesis reads the other arrays as memories, as the sign-off's
+  RTL check reads them (runs/area.rst, "The first routed layout of the copied gates").
+* The configuration transfer records a commit from the core's answer (doc/interface.rst, "Resets" and "Commit rules"). A commit
+  that the ring node accepted completes across a ring reset, the core answers every request (in reset as a refusal) and neither its
+  acknowledge nor its refusal flag is cleared by `rst_n`. The ring unit bench, `test=ring_reset_commit` and the register read-back
+  at the end of `test=commit` check it (doc/verification.rst).
+* The counter cache has `FILL_REGISTERS` fill registers, 2 at two engines and 3 at three or four (doc/plan.rst), and the bench is
+  built at three and four engines as well (`make bench-engines3`, `make bench-engines4`). At two engines the counter cache and the
+  write-out were proved equal to their previous RTL (EQY, 1,436 and 656 partitions).
 
-Together these start placement at 10,324 um2 of cells after the scan swap, 45.9% of the free area, on commit 3386d72 in a CI run
-from a fresh clone (runs/area.rst, "Release 1.1 attempts"), so the `utilization` row has left signoff/pending. The netlist is not closed: after the clock trees it misses setup by
-15.7 ps and hold by 19.6 ps, because the tree builder puts the 215 gates on a macro tree of their own, apart from the free
-registers, gives every gated net a tree of its own below its gate, and balances the two only coarsely. It has not been routed. `make signoff` on main therefore does not give SIGNOFF PASS yet, and the design is not signed off against the
-statement of work in full until release 1.1 is.
+RELEASE_RESULT
 
 ## Targets and results
 
@@ -167,16 +176,18 @@ Open, in the order in which they should be taken:
 * Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO. Flat timing of
   the block inside a top level has not been run; it can read hold inside a block a few picoseconds worse than the block alone.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
-* On main's gated RTL the sign-off's mutant run catches 27 of 30 and 19 of 20 in control (limits 26 and 14; coverage 98.7% of lines
-  and 98.1% of branches), from a run of `signoff run --only coverage,mutants` on commit 4bacb78. Besides 20 and 96, two new mutants
-  survive: 7 (`u_ring_node.counter_base[4]` stuck at 1) and 16 (`u_counter_cache.u_tag0.addr[1]` inverted at the tag macro). The
-  ring unit bench (`make unit-ring`) fails on a copy of the RTL with mutant 7 written in, on all three seeds ("ring_out_data 0010,
-  expected 0000"), so the locked top-level bench is what misses it. Mutant 16 inverts an address bit of a single-port macro for every
-  read and write alike, which only moves each word to another row; by that reasoning it changes nothing at the ports, but the
-  sign-off's prover could not model the design to show it.
-* Mutant 96 (the transfer acknowledge) survives: its effects are timings that the interface does not fix. Mutant 20 (the stage-4
-  read wait) survives the top-level bench: it changes no value at the ports, only a request's timing that the interface leaves
-  free (doc/verification.rst); the counter cache unit bench catches it on timing.
+* The sign-off's mutant run on commit 0c00738 (`signoff run --only coverage,mutants`) catches 29 of 30, and 20 of 20 in control
+  (limits 26 and 14), with 98.8% of lines and 98.3% of branches covered. Mutant 22 (`u_counter_cache.s4_valid_q` stuck at 0) survives
+  the top-level bench: it lets a request behind a continuing sector of its own block read one cycle early, which changes no value at
+  the ports and only a timing that the interface leaves free (doc/verification.rst). The counter cache unit bench catches it on
+  timing. Mutant 16 (an address bit of a tag macro inverted for every read and write) is set aside by the sign-off's rule.
+* At four engines the one-sector-per-block surface runs at 3.158 cycles per sector, 12.6 against 12 (`make bench-engines4`, listed
+  in signoff/pending as `engines4`). With three fill registers the data lines' fills run ahead of the pipeline, and 17 counter misses
+  of metadata blocks, which the prefetcher does not see because it walks only the writeback queue, held the pipeline for 859 of the
+  8,084 measured cycles. A fourth fill register gave 3.163. Fetching the metadata blocks' counter lines ahead is a change to the
+  counter pipeline's specification, not yet made. Two and three engines meet the limit.
+* The equivalence jobs of the configuration transfer (`make equiv-pwe_config_sync`) compare it with release 1.0's RTL, which the
+  commit-record mend changes on purpose, so that job no longer proves equal.
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
   its western 70 um.
 
@@ -202,7 +213,9 @@ checks them.
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
+| `make bench` | builds the testbench with Verilator and runs its thirteen runs, sign-off's twelve and `test=ring_reset_commit` (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
+| `make bench-extra` | the bench's runs outside sign-off's list of twelve (`test=ring_reset_commit`; in CI) |
+| `make bench-engines3`, `make bench-engines4` | the bench at three or four engines: both surfaces and the hit latency under the same limits, a miss listed in signoff/pending printed as open (in CI) |
 | `make unit-cc-halt-negative` | the counter cache unit bench's fill-error case on a copy whose halt leaves a waiting fill standing, which must fail on every seed (in CI) |
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
 | `python3 scripts/guide_map.py GUIDES [TILE_UM]` | maps the routing demand of a guide file (OpenROAD's `write_guides` after `global_route`) in tiles, as runs/closure.rst quotes it |
