@@ -89,3 +89,9 @@ ci_3386d72_global_place,global-place,,,,,,10324.0,area.rst
 release_1_1_cts_one_tree_gates_direct,cts,,,,,,,area.rst
 copied_gates_4ee2d27_route,final,-23.1,-106.3,5.7,,0,12180,area.rst
 copied_gates_two_delay_rounds_70b6019_trial,global-route,-24.4,,4.3,,,,area.rst
+rehearsal_2593192_cts_est0104,cts,0.2,,,,,,commit_record.rst
+rehearsal_2593192_global_route,global-route,-36.4,-992.9,-0.6,,,,commit_record.rst
+commit_record_3b4e9ad_floorplan,floorplan,,,,,,10322.8,commit_record.rst
+commit_record_3b4e9ad_cts,cts,0.1,,9.2,,,,commit_record.rst
+commit_record_3b4e9ad_global_route,global-route,-24.5,-1127.7,4.2,,,,commit_record.rst
+commit_record_3b4e9ad_routed,route,-44.6,-157.5,0.3,,1,,commit_record.rst

@@ -57,7 +57,24 @@ Release 1.0 (e2a44c4, tag v1.0) stays the signed-off design and stays buildable 
   built at three and four engines as well (`make bench-engines3`, `make bench-engines4`). At two engines the counter cache and the
   write-out were proved equal to their previous RTL (EQY, 1,436 and 656 partitions).
 
-RELEASE_RESULT
+These start placement at 10,322.8 um2 of cells after the scan swap, 45.9% of the free area (74,537 cells synthesized), in the run
+of 3b4e9ad below, so no `utilization` row is listed.
+
+Main is not signed off. A clean `make signoff SIGNOFF_ARGS="-j 12 --record"` of 3b4e9ad (the mend and the fill registers; the later
+commits change the bench, the documents and the run record) was started and had reached the incremental route of the routed repair when it was stopped with the session,
+so none of the sign-off's figures exist for main yet (runs/commit_record.rst):
+
+| Stage | Run of 3b4e9ad | First routed layout of the copied gates (4ee2d27) |
+|---|---|---|
+| Clock trees, after repair | setup +0.1, hold +9.2 ps; leaf slew 64.9 ps at SS | |
+| Global route, after repair | -24.5 ps, hold +4.2 ps | -62.4 ps |
+| Routed, before repair | -44.6 ps, hold +0.3 ps, 12 slew pins | -51.0 ps |
+| Port-register skew `clk`, routed | 22.6 ps at SS, 13.1 ps at FF | 23.2 ps at SS, 16.5 ps at FF (final) |
+| Final, sign-off | not reached | SIGNOFF FAIL: setup -23.1 ps at SS, clock slew 74.2 ps at TT |
+
+Until that run or a later one gives SIGNOFF PASS, release 1.0 stays the signed-off design, and release 1.0 still has the faults of the
+configuration transfer that main mends: a commit cut short by a ring reset is recorded as committed whatever the core did, and a
+core reset right after a refusal in the core can record the refused commit as the last committed one.
 
 ## Targets and results
 
@@ -143,9 +160,10 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* Release 1.1: the clock trees of the gated netlist (above), then its route, sign-off and `--release` run. Release 1.0's start
-  stays 57.6% of the free area (12,945 um2 after the scan swap; 52.8% before it, as its records gave), which is why it is not signed
-  off against the statement of work in full.
+* Main's layout: finish the run of 3b4e9ad (or a later commit) through the routed repair and the sign-off, then the `--release`
+  run, the views and the pin order. Global route of that run read -24.5 ps after repair on the ingress look-ahead registers
+  (`look_block`), which the routed repair must win back. Release 1.0's start stays 57.6% of the free area (12,945 um2 after the scan
+  swap; 52.8% before it, as its records gave), which is why it is not signed off against the statement of work in full.
 * The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in the release 1.0 run).
 * Release 1.0 does not repeat on a second machine. A clean `make signoff SIGNOFF_ARGS="-j 12 --record"` of 3732563 (release 1.0's
   design) on another machine of the same kind (15 cores, 47 GB) took 4 h 01 min and ended "make signoff: failed: signoff": SIGNOFF
