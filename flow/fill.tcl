@@ -1,6 +1,6 @@
 # Filler cells
 
-set start_db $::env(FLOW_OUT)/5_3_eco.odb
+set start_db $::env(FLOW_OUT)/5_3_close.odb
 source flow/setup.tcl
 
 # Fill every empty site

@@ -19,7 +19,7 @@ SYNTH_RELAXED ?= flow/relaxed_registers.txt
 FLOW_KIT := flow/kit.tcl flow/setup.tcl
 FLOW_SDC := constraints/pwe_flow.sdc constraints/pwe_common.sdc
 
-.PHONY: area-table relaxed-registers grid-trial synth floorplan pdn global-place place cts global-route route fill eco final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
+.PHONY: area-table relaxed-registers grid-trial synth floorplan pdn global-place place cts global-route route fill eco eco-close final gds ci-flow check-floorplan check-floorplan-negative slvt-share signoff-early flow-report flow-picture final-picture flow-kit
 .DELETE_ON_ERROR:
 
 flow-kit:
@@ -62,7 +62,10 @@ $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/grt.stamp flow/droute.tcl $(FLOW_KIT) FORCE
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp flow/eco_extract.tcl flow/eco.tcl flow/port_registers.tcl flow/clock_gates.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
 	$(stamp)
 
-$(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/eco.stamp flow/fill.tcl $(FLOW_KIT) FORCE
+$(FLOW_OUT)/close.stamp: $(FLOW_OUT)/eco.stamp flow/eco_close.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl $(FLOW_KIT) $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(FLOW_OUT)/fill.stamp: $(FLOW_OUT)/close.stamp flow/fill.tcl $(FLOW_KIT) FORCE
 	$(stamp)
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/fill.stamp flow/final.tcl $(FLOW_KIT) FORCE
@@ -124,7 +127,21 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/5_2_route.odb
 	$(FLOW_ENV) $(OPENROAD) flow/eco_swap.tcl > $(FLOW_OUT)/5_3_eco_swap.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_eco_swap.log; exit 1; }
 	@grep -hE "^(Routed|Rerouting|Routing|Repaired|Slew pass|Swapped|Applied|Nothing|No net|No router|Marker round)" $(FLOW_OUT)/5_3_eco.log $(FLOW_OUT)/5_3_eco_route.log $(FLOW_OUT)/5_3_eco_swap.log
 
-$(FLOW_OUT)/5_4_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_3_eco.odb
+# Buffer the unbuffered input ports and size the slow buffers on the paths still within 5 ps, on the repaired database
+# The changed nets are routed and the Vt swaps chosen by the routed repair's own scripts, run on the folder close/, where
+# they read and write the files of the same names; its 5_3_eco.odb is this stage's result.
+$(FLOW_OUT)/5_3_close.odb: $(FLOW_OUT)/close.stamp | $(FLOW_OUT)/5_3_eco.odb
+	@echo "Closing the last misses on the repaired design"
+	$(FLOW_ENV) $(OPENROAD) flow/eco_close.tcl > $(FLOW_OUT)/5_3_close.log 2>&1 || { tail -20 $(FLOW_OUT)/5_3_close.log; exit 1; }
+	@rm -f $(FLOW_OUT)/close/5_3_eco_access.txt
+	FLOW_OUT=$(FLOW_OUT)/close FLOW_HOME=$(FLOW_HOME) bash flow/eco_route.sh
+	FLOW_OUT=$(FLOW_OUT)/close FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/eco_swap.tcl > $(FLOW_OUT)/close/5_3_eco_swap.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/close/5_3_eco_swap.log; exit 1; }
+	cp $(FLOW_OUT)/close/5_3_eco.odb $@
+	@grep -hE "^(Swapped|Buffered|Sized|Sizing|Closed|Rerouting [0-9]|Routing|Repaired|Slew pass|Swap pass|Applied|No router|Marker round)" \
+	  $(FLOW_OUT)/5_3_close.log $(FLOW_OUT)/close/5_3_eco_route.log $(FLOW_OUT)/close/5_3_eco_swap.log
+
+$(FLOW_OUT)/5_4_fill.odb: $(FLOW_OUT)/fill.stamp | $(FLOW_OUT)/5_3_close.odb
 	@echo "Filling the rows"
 	$(FLOW_ENV) $(OPENROAD) flow/fill.tcl > $(FLOW_OUT)/5_4_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/5_4_fill.log; exit 1; }
 
@@ -153,6 +170,7 @@ cts: $(FLOW_OUT)/5_cts.odb
 global-route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
+eco-close: $(FLOW_OUT)/5_3_close.odb
 fill: $(FLOW_OUT)/5_4_fill.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
