@@ -73,8 +73,8 @@ last column names the testbench run (``+test=NAME``) or the flow run that covers
        repeats
      - serious
      - The interface lets a key value be committed again only with its own ID and counter base, and only if no other ID has used
-       that counter region since. Otherwise it requires a key value never committed before. The ring node refuses a commit that keeps
-       the last key with a new ID or base, the case it can detect
+       that counter region or that metadata region since. Otherwise it requires a key value never committed before. The ring node
+       refuses a commit that keeps the last key with a new ID or base, the case it can detect
      - ``commit``
    * - 12
      - A commit written while the core is in reset is taken on release without the stale-counter check, and reuses counters under the

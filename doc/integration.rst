@@ -238,8 +238,8 @@ The engine protects data only if the software that configures it keeps these rul
 * Key ID 0 is reserved. A commit with key ID 0 is refused.
 * Fill the counter region and the metadata region with zeros before first use, and again whenever a key ID is reused with a new key
   value.
-* Commit a key value again only with its own key ID and counter base, and only if no other key ID has used that counter region since.
-  Otherwise commit a key value that has never been committed before, in this context or any other.
+* Commit a key value again only with its own key ID and counter base, and only if no other key ID has used that counter region or
+  that metadata region since. Otherwise commit a key value that has never been committed before, in this context or any other.
 * After a core reset or an error halt, commit under a new key ID. The engine refuses the last ID, because memory may hold stale
   counters under it.
 * Start every writeback of a block at sector 0, since a reader decrypts the whole block with its one stored counter.

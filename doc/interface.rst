@@ -162,8 +162,9 @@ The counter is a 56-bit sum that wraps to 0. Software must commit a new key befo
 
 Key ID 0 is reserved as invalid and a commit with ID 0 is refused. Software must fill the counter region and the metadata region with zeros
 before first use and whenever a key ID is reused with a new key value. A key value may be committed again only with its own key ID and
-counter base, and only if no other key ID has used that counter region since. Otherwise software must commit a key value that was never
-committed before, in this context or any other. The engine refuses the cases that it can detect (see Commit rules).
+counter base, and only if no other key ID has used that counter region or that metadata region since. Otherwise software must commit a
+key value that was never committed before, in this context or any other. The engine refuses the cases that it can detect (see Commit
+rules).
 
 Metadata
 ~~~~~~~~

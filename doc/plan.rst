@@ -279,8 +279,8 @@ reset, and starts a four-phase transfer into the core. The core copies the snaps
 a ring reset in the middle of it leaves the snapshot intact. The ring node keeps the last committed key, ID and counter base, and a
 core-reset flag set from the core reset pin, through a ring reset. Core status returns over a second handshake that runs continuously, and
 the ring node discards status taken before a core reset has ended. The flag is cleared when the ring node sees the core acknowledge a
-commit, or when the returned status shows a key. The second case is needed because a ring reset can hide the acknowledge of a commit that
-the core still applies, and because the core loses its key in a core reset, a key in the status always comes from a later commit.
+commit, or when the returned status shows a key, whichever the ring node sees first. Because the core loses its key in a core reset, a
+key in the status always comes from a later commit.
 ``CORE_RESET`` reads 0 whenever that status shows a key, so it is never set beside ``KEY_VALID``.
 
 Floorplan
