@@ -3,8 +3,9 @@ Layout of the commit-record mend
 
 Two runs of ``make signoff`` from clean checkouts (8 flow threads, sign-off at ``-j 12``) laid out main after the gated-row work. The
 first, of 2593192, was a rehearsal of the flow on the netlist before the mend. The second, of 3b4e9ad, carries the commit-record
-mend of the configuration transfer and the fill registers sized from ``ENGINES`` (at two engines the same logic as before), and is
-the layout that the README reports.
+mend of the configuration transfer and the fill registers sized from ``ENGINES`` (at two engines the same logic as before). Its
+final database missed setup by 15.7 ps and the slew limit on six pins, and a closing stage on its repaired database (ba07196) gave
+the layout that the README reports, signed off with SIGNOFF PASS.
 
 The rehearsal stopped in the clock-tree stage
 ---------------------------------------------
@@ -28,8 +29,8 @@ route takes about 30 GB).
 Stages of the run of 3b4e9ad
 ----------------------------
 
-The run started from an empty build folder at 02:59 and was stopped with the session in the routed repair's incremental route, so it
-has no final database and no sign-off. Its stages, each with the flow's own figures (setup at SS, hold at FF):
+The run started from an empty build folder at 02:59 and wrote the GDS at 06:53. Its stages, each with the flow's own figures (setup
+at SS, hold at FF):
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +52,77 @@ has no final database and no sign-off. Its stages, each with the flow's own figu
      - 1 violation left after 60 stubborn-tile iterations (rerouted by the routed repair)
    * - Routed repair, on the extracted wires
      - before repair -44.6 ps setup (TNS -157.5 ps), +0.3 ps hold, 12 slew and 0 capacitance pins; port skew `clk` 22.6 ps at SS
-       and 13.1 ps at FF. Leaf slew 75.3 ps at SS (under the 80 ps target). The repair's own estimate reached +0.8 ps setup (27
-       cells resized) and inserted 31 hold buffers, with the changed nets on wire-load models until they are routed; three tag
-       output wires were split. The incremental route of the 147 changed nets had 3 violations left in its stubborn-tile
-       iterations when the run was stopped.
+       and 13.1 ps at FF. Leaf slew 75.3 ps at SS (under the 80 ps target). The repair resized 27 cells, inserted 31 hold buffers and
+       split three tag output wires. After the incremental route of the 147 changed nets (no marker left, no DRT-1231 stop) it read
+       -35.2 ps (TNS -371.4 ps), hold +6.0 ps and 6 slew pins, and after 282 threshold swaps -15.7 ps (TNS -29.1 ps), hold +3.7 ps
+       and 6 slew pins
 
-Against the first routed layout of the copied gates (4ee2d27; runs/area.rst), the delayed clocks and the leaf sizing took global
-route after repair from -62.4 to -24.5 ps and the routed setup before repair from -51.0 to -44.6 ps, and the leaf slew on the routed
-wires from over the limit to 75.3 ps at SS. Whether the routed repair closes setup is not known: the sign-off, the project's checks
-on the final layout and the views were not reached, so none of their figures exist for this netlist.
+The sign-off of that final database was stopped with the session after 14 of its groups. Two had failed, with the same figures as
+the flow's last estimate:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 632 s
+           fail slew/func/SS: 6 pins over; worst _112349_/A1 0.3328 ns (at most 0.32), _067626_/B 0.3328 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 644 s
+           fail setup/func/SS: -0.015721 ns (at least 0), u_ingress.queue_q[25]$_DFF_P_/QN to look_block[10]$_DFF_P_/D; 4 of 30360 endpoints miss, by 0.02913 ns in all
+
+The remaining groups, run on the same database with ``--only`` in an output folder of their own, passed (power 76.4 mW, IR drop 2.08%,
+gatesim 24 of 24, DRC 3 of 3).
+
+Closing stage
+-------------
+
+The six slew pins are the loads of the ``scan_mode`` port, which drove them unbuffered 220 um away over 34 fF of wire.
+Placement's ``buffer_ports`` skips an input that the flow's constraints hold by case analysis, and the slew repairs do not see such
+a net. The four setup misses (``look_block[10]``, ``[14]``, ``[18]`` and ``[8]``) all run through one fanout buffer, a BUFx4f with
+24 loads on 49 fF and 108 ps of output slew at SS, behind cells that were SLVT already, so a threshold swap could not mend them.
+
+``make eco-close`` (flow/eco_close.tcl, ba07196) starts from the repaired and swapped database with its extracted wires. It puts an
+SLVT buffer at each input port whose net reaches more than a single buffer (``scan_en`` and ``scan_mode``), and sizes each buffer
+on a path within 5 ps of missing whose output slew at SS is over 50 ps to the drive that brings it to 50 ps (14 buffers, the fanout
+buffer to a BUFx12f). The other cells are locked through legalization (16 cells moved, at most 1.8 um). The 25 changed nets were
+routed again by the routed repair's script in 36 minutes of detailed routing, with no marker and no DRT-1231 stop, and its Vt swap
+found nothing left to swap.
+
+.. code-block:: text
+
+   Swapped: worst setup slack -15.7 ps, TNS -29.1 ps, worst hold slack 3.7 ps, 6 slew and 0 capacitance violations
+   Buffered 2 input ports
+   Sized 14 buffers
+   Closed: worst setup slack 6.1 ps, TNS 0.0 ps, worst hold slack 3.7 ps, 0 slew and 0 capacitance violations
+   Rerouting 25 changed nets
+   No router marker left
+   Repaired: worst setup slack 6.5 ps, TNS 0.0 ps, worst hold slack 3.7 ps, 0 slew and 0 capacitance violations
+
+Sign-off of ba07196
+-------------------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` of ba07196 ran in the build folder of the run of 3b4e9ad, to which ``make eco-close``
+had added the closing stage. Every stage's inputs up to the closing stage had the same content as in the run of 3b4e9ad, so make
+took those stages from it and ran fill, the final database, the GDS, the sign-off, the project's checks and the views. It ended with
+SIGNOFF PASS, 27 passed (the lock, frozen, antenna, rebuilt, levels, faults and record checks not applicable), and every project
+check passed. The lock check needs the specification's lock, which the checkout that ran it did not have beside it, and was run
+on its own in the main checkout (``--only lock``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final database of 3b4e9ad
+     - After the closing stage (ba07196)
+   * - Setup, ``func`` at SS
+     - -15.7 ps, TNS -29.1 ps (4 endpoints)
+     - +6.5 ps
+   * - Hold, ``func`` at FF
+     - +3.7 ps
+     - +3.7 ps
+   * - Slew pins over the limit at SS
+     - 6 (0.333 ns against 0.32)
+     - 0 (worst 0.285 ns)
+   * - Sign-off
+     - FAIL: electrical, slack
+     - SIGNOFF PASS, 27 passed
+
+A from-scratch ``make signoff`` of main, from synthesis to the sign-off in one build folder, has not finished yet, so the claim that
+the committed files rebuild this layout rests on the stage hashes and on the earlier runs' repeatability on this machine.

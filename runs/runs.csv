@@ -95,3 +95,7 @@ commit_record_3b4e9ad_floorplan,floorplan,,,,,,10322.8,commit_record.rst
 commit_record_3b4e9ad_cts,cts,0.1,,9.2,,,,commit_record.rst
 commit_record_3b4e9ad_global_route,global-route,-24.5,-1127.7,4.2,,,,commit_record.rst
 commit_record_3b4e9ad_routed,route,-44.6,-157.5,0.3,,1,,commit_record.rst
+commit_record_3b4e9ad_routed_repair,eco,-15.7,-29.1,3.7,,0,,commit_record.rst
+commit_record_3b4e9ad_final_signoff_fail,final,-15.7,-29.1,3.7,,0,,commit_record.rst
+commit_record_ba07196_closing_stage,eco-close,6.5,0.0,3.7,,0,,commit_record.rst
+commit_record_ba07196_signoff_pass,final,6.5,0.0,3.7,,0,12248.0,commit_record.rst

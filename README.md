@@ -8,9 +8,10 @@ own clock. The block is one flat level on ASAP7 at 1.1 GHz with nine SRAM macros
 
 ![Final layout](runs/pwe_final.png)
 
-The picture is the final database of the release 1.0 run below: macros in red, the notch for the L2 slice in blue, cells coloured by
-unit, fill left out. The counter banks and tags stand in the short arm with the counter cache's hit logic in the channel between
-the bank columns, the ingress (purple) fills the junction of the arms, and the engines and the write-out lie along the south arm.
+The picture is the final database of main's sign-off run (ba07196) below: macros in red, the notch for the L2 slice in blue, cells
+coloured by unit (`make final-picture`, flow/picture.py gives the colours), fill left out. The counter banks and tags stand in the
+short arm with the counter cache (gold) between the bank columns, the ingress (purple) runs along the west edge into the junction
+of the arms, and the engines (green), the write-out (blue) and the metadata assembly (red-violet) lie along the south arm.
 runs/pwe_place.png shows the placed database of the closure run, with the west part of the core held to 45% density.
 
 ## Release 1.0
@@ -33,8 +34,10 @@ fractional-drive cells"). Meeting the target needs a larger outline or a smaller
 
 ## Main after release 1.0
 
-The main branch holds the area recovery and the mend of the commit record, which are not yet signed off together (see below).
-Release 1.0 (e2a44c4, tag v1.0) stays the signed-off design and stays buildable from its own checkout. On main:
+The main branch holds the area recovery and the mend of the commit record, signed off together on the layout of ba07196 (see
+below). Release 1.0 (e2a44c4, tag v1.0) stays buildable from its own checkout, and still has the faults of the configuration
+transfer that main mends: a commit cut short by a ring reset is recorded as committed whatever the core did, and a core reset right
+after a refusal in the core can record the refused commit as the last committed one. On main:
 
 * Every array entry and register group of eight bits or more under one enable has a clock gate of its own (233 gates), and each
   changed unit was proved equal to its release 1.0 RTL with every gate taken as a load enable (`make equiv-<unit>`, EQY on z3).
@@ -60,23 +63,62 @@ Release 1.0 (e2a44c4, tag v1.0) stays the signed-off design and stays buildable 
 These start placement at 10,322.8 um2 of cells after the scan swap, 45.9% of the free area (74,537 cells synthesized), in the run
 of 3b4e9ad below, so no `utilization` row is listed.
 
-Main is not signed off. A clean `make signoff SIGNOFF_ARGS="-j 12 --record"` of 3b4e9ad (the mend and the fill registers; the later
-commits change the bench, the documents and the run record) was started and had reached the incremental route of the routed repair when it was stopped with the session,
-so none of the sign-off's figures exist for main yet (runs/commit_record.rst):
+Main's layout is signed off: `make signoff SIGNOFF_ARGS="-j 12 --record"` of ba07196 gave SIGNOFF PASS at `pwe`, 27 checks passed,
+and every project check on the final layout passed (runs/signoff.csv; runs/commit_record.rst, "Sign-off of ba07196"). That run took
+the stages up to the routed repair from the run of 3b4e9ad in the same build folder, whose inputs had the same content, and added
+the closing stage (`make eco-close`), which buffers the `scan_en` and `scan_mode` ports and sizes 14 slow buffers on the last
+setup paths. A from-scratch run of main in an empty build folder has not yet finished. The sign-off's lock check, which needs the
+specification's lock beside the checkout, passed in a run of its own. The `--release` run has not been made on this layout.
 
-| Stage | Run of 3b4e9ad | First routed layout of the copied gates (4ee2d27) |
-|---|---|---|
-| Clock trees, after repair | setup +0.1, hold +9.2 ps; leaf slew 64.9 ps at SS | |
-| Global route, after repair | -24.5 ps, hold +4.2 ps | -62.4 ps |
-| Routed, before repair | -44.6 ps, hold +0.3 ps, 12 slew pins | -51.0 ps |
-| Port-register skew `clk`, routed | 22.6 ps at SS, 13.1 ps at FF | 23.2 ps at SS, 16.5 ps at FF (final) |
-| Final, sign-off | not reached | SIGNOFF FAIL: setup -23.1 ps at SS, clock slew 74.2 ps at TT |
+| Stage | Run of 3b4e9ad, then the closing stage of ba07196 |
+|---|---|
+| Clock trees, after repair | setup +0.1, hold +9.2 ps; leaf slew 64.9 ps at SS |
+| Global route, after repair | -24.5 ps, hold +4.2 ps |
+| Routed, before repair | -44.6 ps, hold +0.3 ps, 12 slew pins |
+| Routed repair and Vt swaps | -15.7 ps (TNS -29.1 ps), hold +3.7 ps, 6 slew pins |
+| Closing stage, after its route | +6.5 ps, hold +3.7 ps, 0 slew pins |
+| Final, sign-off | SIGNOFF PASS, 27 passed |
 
-Until that run or a later one gives SIGNOFF PASS, release 1.0 stays the signed-off design, and release 1.0 still has the faults of the
-configuration transfer that main mends: a commit cut short by a ring reset is recorded as committed whatever the core did, and a
-core reset right after a refusal in the core can record the refused commit as the last committed one.
+One target of the statement of work is still missed, at a configuration that is not laid out: at four engines the surface of one
+sector per block runs at 3.158 cycles per sector, 12.6 against 12 (`engines4` in signoff/pending, see the open items).
 
-## Targets and results
+### Targets and results of main
+
+Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
+propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-only SRAM views and are estimates. Every figure comes
+from the sign-off run of ba07196 and the project's checks that `make signoff` ran after it on the final layout; the bench figures
+are the sign-off's own bench at two engines.
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| Counter-hit latency | at most 5 cycles | 5 | met |
+| Sustained throughput | cycles per sector x engines at most 12 | 5.513 x 2 = 11.0 (`test=workload`) | met |
+| Throughput, one sector per block | same limit | 5.832 x 2 = 11.7 (`test=compressed`) | met |
+| Throughput at three and four engines | same limit | three: 3.970 x 3 = 11.9 and 3.680 x 3 = 11.0; four: 3.158 x 4 = 12.6 and 2.764 x 4 = 11.1 (`make bench-engines3`, `make bench-engines4`, RTL only) | missed at four engines, in signoff/pending |
+| Bench | every run passes | 16 of 16 bench items in sign-off, and 24 of 24 on both netlists | met |
+| Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor 22) | met; survivor listed |
+| Synthesized cells | about 50,000 planned | 74,528 (sign-off's count) | over plan, see Sizing |
+| Placed cells | | 87,433 | |
+| Die area | 45,349 to 45,350 um2 | 45,349.6 um2 | met |
+| Utilization | 46% of the free area of the L at the start | 45.9% at the start of placement (10,323 um2 after the scan swap), 54.5% final (`make check-floorplan`) | met |
+| SLVT share | at most 25% | 9.9% of 87,433 instances (`make slvt-share`) | met |
+| Scan | chains end within about 30 um of their ports, every chain shifts | within 28.0 um; all 16 chains shift clean (`make scan-sim`) | met |
+| Bank channel | counter cache only, density limited | no register of another unit | met |
+| Reset | no control output unknown after reset | none (`make reset-sim` on the final netlist, four reset sequences) | met |
+| Core clock, setup | 909 ps | `func` +6.5 ps at SS, +159.3 ps at TT, +220.8 ps at FF; `shift` +7.94 ns at SS | met |
+| Hold | 8 ps uncertainty | +14.6 ps at SS, +8.4 ps at TT, +3.7 ps at FF | met |
+| Slew and capacitance | Liberty's limits | no pin over at any corner (worst slew 285 ps at SS against 320) | met |
+| Clock slew | at most 60 ps | 57.0 ps at TT | met |
+| Clock skew at port registers | 5% of the period (45.45 ps) | `clk` 22.5 ps at SS, 13.1 ps at FF, 0 of 776 port registers over; `ring_clk` 48.6 ps against 200 | met |
+| Static IR drop | at most 3% per rail | VDD 2.04% (14.3 mV), VSS 2.08% (14.6 mV) | met |
+| Power | | 76.4 mW at TT on the workload (SRAMs 50.9 mW, clock 10.7 mW, leakage 1.3 mW) | reported |
+| Router markers | none | none | met |
+| DRC | no class beyond a stock block's | none; the deck ran on 96 of the die's 480 windows, and 46,912 markers in 17 rules that stock blocks also break are not judged | met |
+| LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, lock passed on its own | met |
+
+## Targets and results of release 1.0
 
 Timing is on the extracted layout at SS, TT and FF with 5% derates, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty and
 propagated clocks. Figures that involve an SRAM pin rest on the kit's typical-only SRAM views and are estimates.
@@ -126,12 +168,13 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) with the counter pre
 with the prefetch's cases (doc/design_review.rst), the two Murphi models with two fill registers (doc/model.rst), the RTL, the
 self-checking testbench (doc/verification.rst), constraints for `func` and `shift`, the flow from RTL to GDS with scan, clock trees,
 routing, the repair on the routed database and fill, the hand-off views (`make views`) and the integration notes (doc/integration.rst,
-doc/banking.rst, doc/pin_order.rst). Every bench run passes, the one-sector-per-block surface included (5.702 x 2 = 11.4 against 12), and
-coverage and mutants run on the whole bench in CI (98.7% of lines, 29 of 30 and 19 of 20 mutants caught). Review finding 16 is fixed
-(`test=resets` fails on the outcome again, and passes). In the release 1.0 run setup and hold are met at every corner, port skew
-passes at every corner, no pin exceeds the slew or capacitance limit, the router left no marker, every bench run passes on both netlists from zeros, ones
-and random starts, the scan chains end within 11.6 um of their ports, and DRC, LVS, IR drop, power, constraints, crossings,
-equivalence and the macros pass.
+doc/banking.rst, doc/pin_order.rst). At two engines every bench run passes, the one-sector-per-block surface included (5.832 x 2 =
+11.7 against 12), and coverage and mutants run on the whole bench in CI (98.8% of lines, 29 of 30 and 20 of 20 mutants caught in
+the sign-off of ba07196). Review finding 16 is fixed (`test=resets` fails on the outcome again, and passes). In the sign-off of
+ba07196, as in the release 1.0 run, setup and hold are met at every corner, port skew passes at every corner, no pin exceeds the
+slew or capacitance limit, the router left no marker, every bench run passes on both netlists, the scan chains end within 30 um of
+their ports (28.0 um on main, 11.6 um in release 1.0), and DRC, LVS, IR drop, power, constraints, crossings, equivalence and the
+macros pass.
 
 Closed since the previous release runs, each at its cause (runs/closure.rst, "Port reference, incremental reroute and the notch
 strips", the sections on the second release run, and "Port-register skew at its cause"):
@@ -160,10 +203,12 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* Main's layout: finish the run of 3b4e9ad (or a later commit) through the routed repair and the sign-off, then the `--release`
-  run, the views and the pin order. Global route of that run read -24.5 ps after repair on the ingress look-ahead registers
-  (`look_block`), which the routed repair must win back. Release 1.0's start stays 57.6% of the free area (12,945 um2 after the scan
-  swap; 52.8% before it, as its records gave), which is why it is not signed off against the statement of work in full.
+* Main's layout: a from-scratch `make signoff` of main in an empty build folder, then the `--release` run, the views' hand-off
+  and the pin order (`make pin-order`) on it. The sign-off of ba07196 reused the stages of the run of 3b4e9ad up to the routed
+  repair. Setup at SS passes by 6.5 ps and FF hold by 3.7 ps, so a later ECO has little room.
+* Placement's `buffer_ports` still leaves the `scan_en` and `scan_mode` ports unbuffered, since the flow's constraints hold them by
+  case analysis. The closing stage buffers them after the route, which costs its own incremental route (36 minutes in the run of
+  ba07196). Buffering them in flow/place.tcl with `insert_buffer` would move that work ahead of the route, and needs a new layout.
 * The router's DRT-1231 stops cost about seven minutes each in the routed repair (once in the release 1.0 run).
 * Release 1.0 does not repeat on a second machine. A clean `make signoff SIGNOFF_ARGS="-j 12 --record"` of 3732563 (release 1.0's
   design) on another machine of the same kind (15 cores, 47 GB) took 4 h 01 min and ended "make signoff: failed: signoff": SIGNOFF
@@ -191,11 +236,11 @@ Open, in the order in which they should be taken:
   off and stops over 36 ps (runs/area.rst, "Flow changes for the second machine"). The first of these has not yet met a route with a
   marker left.
 * Synthesis has not always repeated its net names from run to run (same cells and area), which changes the global placement.
-* Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the signed-off layout: little room for a later ECO. Flat timing of
+* Setup at SS passes by 5.5 ps and FF hold by 4.1 ps on the release 1.0 layout: little room for a later ECO. Flat timing of
   the block inside a top level has not been run; it can read hold inside a block a few picoseconds worse than the block alone.
 * `make` hashes every stage's inputs when it starts, so a commit taken into a running build leaves that stage's stamp stale.
-* The sign-off's mutant run on commit 0c00738 (`signoff run --only coverage,mutants`) catches 29 of 30, and 20 of 20 in control
-  (limits 26 and 14), with 98.8% of lines and 98.3% of branches covered. Mutant 22 (`u_counter_cache.s4_valid_q` stuck at 0) survives
+* The sign-off's mutant run catches 29 of 30, and 20 of 20 in control (limits 26 and 14), with 98.8% of lines and 98.3% of branches
+  covered (the sign-off of ba07196, as on commit 0c00738 with `--only coverage,mutants`). Mutant 22 (`u_counter_cache.s4_valid_q` stuck at 0) survives
   the top-level bench: it lets a request behind a continuing sector of its own block read one cycle early, which changes no value at
   the ports and only a timing that the interface leaves free (doc/verification.rst). The counter cache unit bench catches it on
   timing. Mutant 16 (an address bit of a tag macro inverted for every read and write) is set aside by the sign-off's rule.
@@ -238,10 +283,11 @@ checks them.
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
 | `python3 scripts/guide_map.py GUIDES [TILE_UM]` | maps the routing demand of a guide file (OpenROAD's `write_guides` after `global_route`) in tiles, as runs/closure.rst quotes it |
 | `make model` | the two Murphi models, with the prefetch's fill registers (outside CI, about 10 minutes) |
-| `make synth floorplan pdn global-place place cts global-route route eco fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
+| `make synth floorplan pdn global-place place cts global-route route eco eco-close fill final gds` | the flow by stage to GDS; each stage restarts only when its inputs' content changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/pwe.toml`, the project's own checks on the final layout and the hand-off views (hours) |
 | `make cts` | builds the clock trees, gives each SRAM a clock buffer of its own at leaf level, moves each branch buffer standing over 40 um from its leaves to their centroid, swaps late branches and leaves to SLVT, prints the port registers' offsets from the mean clock arrival, and repairs setup and hold |
 | `make eco` | extracts the routed database, gives SRAMs that share a clock leaf a leaf each, repairs slew, capacitance, setup and hold, splits with an SLVT buffer each SRAM output wire over 50 ps on a path within 25 ps of missing on the routed wires, routes only the changed nets beside the kept wires, and swaps the cells of paths still within 5 ps of missing setup, and the drivers of slew pins, to SLVT (in the chain to the final database) |
+| `make eco-close` | on the repaired database, buffers each input port that reaches more than one buffer and sizes each buffer on a path within 5 ps of missing whose output slew at SS is over 50 ps, with the other cells locked, then routes the changed nets and swaps Vt as `make eco` does (in the chain to the final database) |
 | `make views` | the hand-off views from the final database into `build/views` (doc/integration.rst, "Views") |
 | `make pin-order` | writes doc/pin_order.rst from the final database |
 | `make read-limit-proof` | SymbiYosys proof (k-induction, yices) that the write-out never has more than four reads in flight with its limit removed, every clock gate taken as a load enable (seconds; in CI) |
