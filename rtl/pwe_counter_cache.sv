@@ -982,11 +982,22 @@ module pwe_counter_cache
   assign front_taken = port_accept;
   assign prefetch_restart = halted | hold_streams | drop | flush_req | reclaim;
   assign look_line = look_block[33:3];
-  assign look_usable = prefetch_state_q == LOOK && look_fresh_q && look_valid
-                    && !(look_distance == 7'd0 && front_taken);
+  // Give the look cycle to a metadata line
+  if (META_PREFETCH != 0) begin : g_meta_look
+    assign look_usable = prefetch_state_q == LOOK && look_fresh_q && look_valid
+                      && !(look_distance == 7'd0 && front_taken) && !g_meta_prefetch.capture;
+  end else begin : g_look
+    assign look_usable = prefetch_state_q == LOOK && look_fresh_q && look_valid
+                      && !(look_distance == 7'd0 && front_taken);
+  end
   assign look_skip = look_usable && last_valid_q && look_line == last_line_q;
   assign look_capture = look_usable && !look_skip;
-  assign entry_left = prefetch_state_q != LOOK && front_taken && prefetch_entry_q == 7'd0;
+  // Drop a look whose entry has left
+  if (META_PREFETCH != 0) begin : g_meta_entry
+    assign entry_left = prefetch_state_q != LOOK && front_taken && prefetch_entry_q == 7'd0 && !g_meta_prefetch.meta_q;
+  end else begin : g_entry
+    assign entry_left = prefetch_state_q != LOOK && front_taken && prefetch_entry_q == 7'd0;
+  end
 
   // Step the distance: down when the front is taken, up past each entry looked at
   always_ff @(posedge clk) begin
@@ -1013,9 +1024,29 @@ module pwe_counter_cache
     .gclk    (look_clock)
   );
 
-  always_ff @(posedge look_clock) begin
-    last_line_q <= look_line;
-    prefetch_line_q <= look_line;
+  // Load the line to prefetch
+  if (META_PREFETCH != 0) begin : g_meta_line
+    logic line_clock;
+
+    pwe_clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (look_capture | g_meta_prefetch.capture),
+      .scan_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    always_ff @(posedge look_clock) begin
+      last_line_q <= look_line;
+    end
+
+    always_ff @(posedge line_clock) begin
+      prefetch_line_q <= g_meta_prefetch.capture ? g_meta_prefetch.line_q : look_line;
+    end
+  end else begin : g_line
+    always_ff @(posedge look_clock) begin
+      last_line_q <= look_line;
+      prefetch_line_q <= look_line;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1063,48 +1094,96 @@ module pwe_counter_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || prefetch_restart) begin
-      prefetch_state_q <= LOOK;
-    end else if (entry_left) begin
-      prefetch_state_q <= LOOK;
-    end else begin
-      case (prefetch_state_q)
-        LOOK: begin
-          if (look_capture) begin
-            prefetch_state_q <= READ_TAGS;
+  // Step the prefetcher
+  if (META_PREFETCH != 0) begin : g_meta_state
+    always_ff @(posedge clk) begin
+      if (!rst_n || prefetch_restart) begin
+        prefetch_state_q <= LOOK;
+      end else if (entry_left) begin
+        prefetch_state_q <= LOOK;
+      end else begin
+        case (prefetch_state_q)
+          LOOK: begin
+            if (look_capture || g_meta_prefetch.capture) begin
+              prefetch_state_q <= READ_TAGS;
+            end
           end
-        end
-        READ_TAGS: begin
-          if (prefetch_read) begin
-            prefetch_state_q <= COMPARE;
+          READ_TAGS: begin
+            if (prefetch_read) begin
+              prefetch_state_q <= COMPARE;
+            end
           end
-        end
-        COMPARE: begin
-          if (install) begin
-            prefetch_state_q <= READ_TAGS;
-          end else begin
-            prefetch_state_q <= DECIDE;
+          COMPARE: begin
+            if (install) begin
+              prefetch_state_q <= READ_TAGS;
+            end else begin
+              prefetch_state_q <= DECIDE;
+            end
           end
-        end
-        DECIDE: begin
-          if (install) begin
-            prefetch_state_q <= READ_TAGS;
-          end else if (prefetch_present_q || prefetch_held || prefetch_allocate) begin
+          DECIDE: begin
+            if (install) begin
+              prefetch_state_q <= READ_TAGS;
+            end else if (prefetch_present_q || prefetch_held || prefetch_allocate) begin
+              prefetch_state_q <= LOOK;
+            end else if (fill_free == '0) begin
+              prefetch_state_q <= WAIT_FREE;
+            end
+          end
+          WAIT_FREE: begin
+            if (fill_free != '0 && !miss_allocate) begin
+              prefetch_state_q <= READ_TAGS;
+            end
+          end
+          default: begin
             prefetch_state_q <= LOOK;
-          end else if (fill_free == '0) begin
-            prefetch_state_q <= WAIT_FREE;
           end
-        end
-        WAIT_FREE: begin
-          if (fill_free != '0 && !miss_allocate) begin
-            prefetch_state_q <= READ_TAGS;
+        endcase
+      end
+    end
+  end else begin : g_state
+    always_ff @(posedge clk) begin
+      if (!rst_n || prefetch_restart) begin
+        prefetch_state_q <= LOOK;
+      end else if (entry_left) begin
+        prefetch_state_q <= LOOK;
+      end else begin
+        case (prefetch_state_q)
+          LOOK: begin
+            if (look_capture) begin
+              prefetch_state_q <= READ_TAGS;
+            end
           end
-        end
-        default: begin
-          prefetch_state_q <= LOOK;
-        end
-      endcase
+          READ_TAGS: begin
+            if (prefetch_read) begin
+              prefetch_state_q <= COMPARE;
+            end
+          end
+          COMPARE: begin
+            if (install) begin
+              prefetch_state_q <= READ_TAGS;
+            end else begin
+              prefetch_state_q <= DECIDE;
+            end
+          end
+          DECIDE: begin
+            if (install) begin
+              prefetch_state_q <= READ_TAGS;
+            end else if (prefetch_present_q || prefetch_held || prefetch_allocate) begin
+              prefetch_state_q <= LOOK;
+            end else if (fill_free == '0) begin
+              prefetch_state_q <= WAIT_FREE;
+            end
+          end
+          WAIT_FREE: begin
+            if (fill_free != '0 && !miss_allocate) begin
+              prefetch_state_q <= READ_TAGS;
+            end
+          end
+          default: begin
+            prefetch_state_q <= LOOK;
+          end
+        endcase
+      end
     end
   end
 
@@ -1541,5 +1620,63 @@ module pwe_counter_cache
   // Report idle once nothing is in flight
   assign cc_idle = ~s2_valid_q & ~s3_valid_q & ~res_valid & ~cwb_beat_valid & ~held_valid_q
                  & (state_q == IDLE || state_q == DONE) & (replay_count_q == 2'd0);
+
+  // Take the counter line of each new metadata line ahead of the queue
+  // The metadata assembly sends the line's block on the idle request lines, with meta_merge as its strobe. The line has
+  // no queue entry, so the prefetcher keeps its distance while it works on it and no entry can leave. A hint that
+  // repeats the last one is dropped, and a pending one survives a reclaim, which restarts only the walk.
+  if (META_PREFETCH != 0) begin : g_meta_prefetch
+    logic        pending_q;
+    logic        hinted_q;
+    logic [30:0] line_q;
+    logic        meta_q;
+    logic        hint;
+    logic        capture;
+    logic        hint_clock;
+
+    assign hint = !meta_valid && meta_merge && !(hinted_q && meta_block[33:3] == line_q);
+    assign capture = prefetch_state_q == LOOK && pending_q && !prefetch_restart;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || halted || hold_streams || drop || flush_req) begin
+        pending_q <= 1'b0;
+      end else if (hint) begin
+        pending_q <= 1'b1;
+      end else if (capture) begin
+        pending_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || prefetch_restart) begin
+        hinted_q <= 1'b0;
+      end else if (hint) begin
+        hinted_q <= 1'b1;
+      end
+    end
+
+    // Gate the hinted line
+    pwe_clock_gate u_hint_gate (
+      .clk     (clk),
+      .enable  (hint),
+      .scan_en (scan_en),
+      .gclk    (hint_clock)
+    );
+
+    always_ff @(posedge hint_clock) begin
+      line_q <= meta_block[33:3];
+    end
+
+    // Mark a metadata line in the prefetcher
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        meta_q <= 1'b0;
+      end else if (capture) begin
+        meta_q <= 1'b1;
+      end else if (look_capture) begin
+        meta_q <= 1'b0;
+      end
+    end
+  end
 
 endmodule

@@ -570,8 +570,14 @@ module pwe_meta_assembly
   assign stage_mask = stage_mask_q;
 
   assign req_valid = close_state_q == CLOSE_REQUEST;
-  assign req_block = req_block_q;
-  assign req_merge = req_merge_q;
+  // Share the request lines with the counter hint
+  if (META_PREFETCH != 0) begin : g_hint_request
+    assign req_block = req_valid ? req_block_q : g_counter_hint.hint_block_q;
+    assign req_merge = req_valid ? req_merge_q : g_counter_hint.hint_valid_q;
+  end else begin : g_request
+    assign req_block = req_block_q;
+    assign req_merge = req_merge_q;
+  end
 
   // Share the macro between merges, copies and entry reads
   logic             sram_enable;
@@ -627,5 +633,77 @@ module pwe_meta_assembly
   assign busy_running = input_valid_q | entry_valid_q | merge_valid_q | closing_any | (meta_flush_req & (open_count_q != 6'd0));
   assign busy_halted = merge_valid_q | copy_read_q | (close_state_q == CLOSE_COPY) | (close_state_q == CLOSE_FINISH);
   assign meta_idle = halted ? ~busy_halted : ~busy_running;
+
+  // Hint the counter cache at each line allocated
+  // While no request is offered, the request lines carry the new line's block with req_merge as its strobe, so the
+  // prefetcher can fetch the block's counter line before the line closes. The block is meta_base plus the tag, added in
+  // byte groups at the allocation and their carries a cycle later, because a ripple of this width does not fit one
+  // cycle. The hint is only a prefetch, so a base that a commit changes under it does no harm.
+  if (META_PREFETCH != 0) begin : g_counter_hint
+    logic        sum_valid_q;
+    logic [33:0] sum_groups_q;
+    logic [3:0]  sum_carries_q;
+    logic        hint_valid_q;
+    logic [33:0] hint_block_q;
+    logic [33:0] addend;
+    logic        sum_clock;
+    logic        block_clock;
+
+    assign addend = {14'd0, entry_line};
+
+    // Add each byte group alone
+    pwe_clock_gate u_sum_gate (
+      .clk     (clk),
+      .enable  (allocate),
+      .scan_en (scan_en),
+      .gclk    (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
+      for (int g = 0; g < 4; g++) begin
+        {sum_carries_q[g], sum_groups_q[8 * g +: 8]} <= {1'b0, meta_base[8 * g + 6 +: 8]} + {1'b0, addend[8 * g +: 8]};
+      end
+      sum_groups_q[33:32] <= meta_base[39:38];
+    end
+
+    // Add the carries into the groups above
+    function automatic logic [33:0] add_carries(logic [33:0] sums, logic [3:0] carries);
+      logic [4:0]  group_in;
+      logic [33:0] result;
+      group_in[0] = 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        result[8 * g +: 8] = sums[8 * g +: 8] + {7'd0, group_in[g]};
+        group_in[g + 1] = carries[g] | (group_in[g] & (&sums[8 * g +: 8]));
+      end
+      result[33:32] = sums[33:32] + {1'b0, group_in[4]};
+      return result;
+    endfunction
+
+    pwe_clock_gate u_block_gate (
+      .clk     (clk),
+      .enable  (sum_valid_q),
+      .scan_en (scan_en),
+      .gclk    (block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      hint_block_q <= add_carries(sum_groups_q, sum_carries_q);
+    end
+
+    // Hold the hint until the request lines are free
+    always_ff @(posedge clk) begin
+      if (!rst_n || drop) begin
+        sum_valid_q <= 1'b0;
+        hint_valid_q <= 1'b0;
+      end else begin
+        sum_valid_q <= allocate;
+        if (sum_valid_q) begin
+          hint_valid_q <= 1'b1;
+        end else if (!req_valid) begin
+          hint_valid_q <= 1'b0;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -22,6 +22,10 @@ package pwe_pkg;
   localparam int OUTSTANDING_WRITES = 32;
   localparam int COUNTER_WRITEBACKS = 8;
 
+  // Counter lines of metadata writes fetched ahead
+  // Two engines meet the rate with every such miss taken in full, so they leave it out.
+  localparam int META_PREFETCH = ENGINES > 2 ? 1 : 0;
+
   // Counter-line fills
   // A fill takes about 52 cycles at 40-cycle memory and a new line is needed every 10 sectors. The registers cover the
   // fills that run in that time plus the full one that waits for its install.
