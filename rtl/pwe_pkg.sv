@@ -28,10 +28,10 @@ package pwe_pkg;
 
   // Counter-line fills
   // A fill takes about 52 cycles at 40-cycle memory and a new line is needed every 10 sectors. The registers cover the
-  // fills that run in that time plus the full one that waits for its install.
+  // fills that run in that time plus the full one that waits for its install, and one more for a metadata line.
   localparam int FILL_CYCLES = 52;
   localparam int LINE_CYCLES = 10 * 12 / ENGINES;
-  localparam int FILL_REGISTERS = (FILL_CYCLES + LINE_CYCLES - 1) / LINE_CYCLES + 1;
+  localparam int FILL_REGISTERS = (FILL_CYCLES + LINE_CYCLES - 1) / LINE_CYCLES + 1 + META_PREFETCH;
   localparam int FILL_INDEX_WIDTH = $clog2(FILL_REGISTERS);
 
   // Ring node
