@@ -180,9 +180,10 @@ and alone with ``+test=prefetch +seed=21``, because the sign-off takes at most t
      - At three engines a metadata line that opens a new counter line still misses, about 4.0 to 4.1 cycles per sector on the
        one-sector-per-block surface against 4
      - serious at three engines
-     - A cancelled read frees its register at once. The metadata counter line is not prefetched; this build has two engines, where the
-       limit is 6 cycles per sector
-     - not run at three engines; ``compressed`` at two
+     - A cancelled read frees its register at once. At three and four engines the counter line of each new metadata line is fetched
+       ahead, with one more fill register (design plan, "Counter prefetch"). Two engines leave it out, since their limit is 6 cycles
+       per sector
+     - ``compressed`` at two engines, and ``make bench-engines3`` and ``make bench-engines4`` (3.729 and 2.848 cycles per sector)
    * - M1
      - A commit that cancels the registers while the pipeline waits on a fill leaves the pipeline waiting
      - minor

@@ -379,6 +379,3 @@ engines it writes one per 6 cycles or better, and with four one per 3. The rate 
 
 The rate is measured from the first sector accepted to the last data or metadata write beat, against a memory with 40 cycles from AR to
 the first R beat and from the last W beat to B, and with no back-pressure.
-
-At four engines the surface of one sector per block runs at one sector per 3.16 cycles, short of the rate, because the counter lines of
-the metadata blocks are not fetched ahead. Every other surface and engine count meets it.

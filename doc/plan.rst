@@ -170,7 +170,8 @@ Each fill register holds the line address, a state and a 64-byte buffer. A regis
 installed, and the prefetcher must allocate it a whole fill (about 52 cycles at 40-cycle memory) before the pipeline reaches the line.
 The one-sector-per-block surface needs a new counter line every 10 sectors, which is ``120 / ENGINES`` cycles at the rated rate (60,
 40 and 30). The package therefore sets ``FILL_REGISTERS`` to the lines that start within one fill time plus the full one that waits
-for its install, ``ceil(52 / (120 / ENGINES)) + 1``, which is 2 at two engines and 3 at three or four.
+for its install, ``ceil(52 / (120 / ENGINES)) + 1``, and adds one at three and four engines for the metadata line fetched ahead
+(below). That gives 2 at two engines and 4 at three or four.
 
 .. list-table:: Fill register states
    :header-rows: 1
@@ -230,9 +231,16 @@ register's counter and makes no lookup. So the drain of a fence or a commit, onc
 register before the counter sweep, and the prefetcher starts no fill while the drain holds the streams. The commit's own cancel then
 finds every register free.
 
-At three engines a metadata line that opens a new counter line still misses, because the prefetcher sees only the writeback queue.
-Its cost at three engines is estimated at about 4.0 to 4.1 cycles per sector on the one-sector-per-block surface, against 4; this build
-has two engines, where the bench measures the throughput.
+A metadata block's counter line is not in the writeback queue, so at three and four engines the prefetcher is also told of it ahead.
+When the metadata assembly allocates a line, it adds the line's tag to ``meta_base`` over two cycles and drives the block on its
+request lines while ``req_valid`` is low, with ``req_merge`` as the strobe, and a hint waits while a request is offered. On the
+one-sector-per-block surface a line fills in 16 entries, so the hint comes about 48 cycles at four engines before the line's own
+request. Every allocated line is written at its close or dropped, so the prefetcher still reads only lines that a request will ask
+for. The counter cache holds the newest hint that differs from the last one, and the prefetcher takes it from ``LOOK`` ahead of the
+queue. It keeps its distance while it works on the line, and the line goes through the same tag read, compare and decision as a queued
+one. A halt, a drop, a counter flush and held streams (a commit or a fence) clear the hint. A reclaim restarts only the walk, and if
+it takes the register of a metadata line, that line's request misses and fetches it as before. ``META_PREFETCH`` in the package is 1
+at three and four engines and 0 at two, where the rate is met without it and the logic is left as it was.
 
 Keystream
 ~~~~~~~~~
@@ -416,7 +424,7 @@ logic of each entry that goes, at about 0.06 um2 per bit and port. These areas a
      - 32 open metadata lines (Lilongwe-PWE: Statement of Work, Scope of function)
    * - Fill buffers (``FILL_REGISTERS``)
      - 2 x 512
-     - 2 x 512 at two engines, 3 x 512 at three or four
+     - 2 x 512 at two engines, 4 x 512 at three or four
      - counter lines in flight on the one-sector-per-block surface
    * - Resolved queue (``RESOLVED_DEPTH``)
      - 8 x 97
@@ -441,11 +449,9 @@ logic of each entry that goes, at about 0.06 um2 per bit and port. These areas a
 
 The resolved queue lets the engines keep working while the pipeline waits on a blocking miss of about 52 cycles at 40-cycle memory.
 Two engines take a sector every 5.5 cycles, so 52 cycles need 10 sectors, which is three whole-block writebacks. At two engines
-``RESOLVED_DEPTH`` is 4, which holds 16 sectors or 88 cycles of work. At three and four engines it stays at release 1.0's 8, because
-the shorter queue would expose about 15 more cycles of each metadata-line miss that the prefetcher cannot see, and three engines would
-then reach about 4.0 to 4.05 cycles per sector on the one-sector-per-block surface against the limit of 4. The package sets the depth
-from ``ENGINES``. On the one-sector-per-block surface neither 8 nor 4 entries cover the miss at two engines (44 and 22 cycles), and
-the counter prefetch hides it instead.
+``RESOLVED_DEPTH`` is 4, which holds 16 sectors or 88 cycles of work. At three and four engines it stays at release 1.0's 8, the depth
+at which the bench measures those builds. The package sets the depth from ``ENGINES``. On the one-sector-per-block surface neither 8
+nor 4 entries cover the miss at two engines (44 and 22 cycles), and the counter prefetch hides it instead.
 
 On the one-sector-per-block surface every install evicts a dirty line, one for every 10 sectors or about 55 cycles at two engines.
 A write response returns about 40 cycles after its burst, so on average fewer than one entry of the counter-writeback table is in

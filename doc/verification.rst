@@ -420,9 +420,30 @@ the core-reset cases at 3 and 13 of 16 phases).
 
 ``make bench-engines3`` and ``make bench-engines4`` build the bench on a copy of the package with ``ENGINES`` set to 3 or 4 and run
 ``test=workload``, ``test=compressed`` and ``test=hit`` under the same limits. A miss listed in ``signoff/pending`` under
-``engines3`` or ``engines4`` is printed as open. Before the fill registers were sized from ``ENGINES``, the one-sector-per-block
-surface gave 4.292 cycles per sector at three engines (12.9 against 12) and 4.358 at four (17.4). Now it gives 3.970 (11.9) and 3.158
-(12.6, listed), and the incompressible surface 3.680 (11.0) and 2.764 (11.1). The hit latency is 5 at both.
+``engines3`` or ``engines4`` is printed as open. Both builds meet the limit, and nothing is listed:
+
+.. list-table:: Bench at three and four engines
+   :header-rows: 1
+
+   * - Build
+     - Incompressible
+     - One sector per block
+     - Hit latency
+   * - three engines
+     - 3.680 (11.0)
+     - 3.729 (11.2)
+     - 5
+   * - four engines
+     - 2.764 (11.1)
+     - 2.848 (11.4)
+     - 5
+
+Figures are cycles per sector, with cycles per sector times engines in parentheses. Before the metadata lines' counter lines were
+fetched ahead, the one-sector-per-block surface gave 3.970 at three engines and 3.158 at four (12.6, over the limit). In that run at
+four engines 17 counter misses of metadata blocks held the pipeline in ``WAIT_FILL`` for 859 of the 8,084 measured cycles. With the
+hint and three fill registers it gave 3.049, because the metadata line's fill then held a register that the data lines needed, and
+the fourth register brought it to 2.848. A probe in a copy of the counter cache counts, in the 7,291 measured cycles of that run,
+67 cycles in ``MISS`` and ``WAIT_FILL`` for the 17 metadata misses (876 before) and 308 for the 256 data misses.
 
 Runs that fail on the design as it stands are listed in ``signoff/pending`` with their figure.
 

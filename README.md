@@ -53,9 +53,12 @@ Release 1.0 (e2a44c4, tag v1.0) stays the signed-off design and stays buildable 
   that the ring node accepted completes across a ring reset, the core answers every request (in reset as a refusal) and neither its
   acknowledge nor its refusal flag is cleared by `rst_n`. The ring unit bench, `test=ring_reset_commit` and the register read-back
   at the end of `test=commit` check it (doc/verification.rst).
-* The counter cache has `FILL_REGISTERS` fill registers, 2 at two engines and 3 at three or four (doc/plan.rst), and the bench is
-  built at three and four engines as well (`make bench-engines3`, `make bench-engines4`). At two engines the counter cache and the
-  write-out were proved equal to their previous RTL (EQY, 1,436 and 656 partitions).
+* The counter cache has `FILL_REGISTERS` fill registers, 2 at two engines and 4 at three or four, and at three and four engines
+  the prefetcher also fetches the counter line of each new metadata line (design plan, "Counter prefetch"). At two engines the
+  counter cache and the write-out were proved equal to their RTL before the registers were sized (EQY, 1,436 and 656 partitions),
+  and the metadata prefetch is left out, so the netlist of `make synth` is the same, byte for byte, as without it. The bench is
+  built at three and four engines as well (`make bench-engines3`, `make bench-engines4`) and meets the limit on both surfaces,
+  with 3.729 cycles per sector at three engines and 2.848 at four on the one-sector-per-block surface (11.2 and 11.4 against 12).
 
 These start placement at 10,322.8 um2 of cells after the scan swap, 45.9% of the free area (74,537 cells synthesized), in the run
 of 3b4e9ad below, so no `utilization` row is listed.
@@ -199,11 +202,8 @@ Open, in the order in which they should be taken:
   the top-level bench: it lets a request behind a continuing sector of its own block read one cycle early, which changes no value at
   the ports and only a timing that the interface leaves free (doc/verification.rst). The counter cache unit bench catches it on
   timing. Mutant 16 (an address bit of a tag macro inverted for every read and write) is set aside by the sign-off's rule.
-* At four engines the one-sector-per-block surface runs at 3.158 cycles per sector, 12.6 against 12 (`make bench-engines4`, listed
-  in signoff/pending as `engines4`). With three fill registers the data lines' fills run ahead of the pipeline, and 17 counter misses
-  of metadata blocks, which the prefetcher does not see because it walks only the writeback queue, held the pipeline for 859 of the
-  8,084 measured cycles. A fourth fill register gave 3.163. Fetching the metadata blocks' counter lines ahead is a change to the
-  counter pipeline's specification, not yet made. Two and three engines meet the limit.
+* The read-limit proof and the two Murphi models cover the two-engine build only. The three- and four-engine builds, with four fill
+  registers and the metadata lines' counter lines fetched ahead, rest on `make bench-engines3` and `make bench-engines4`.
 * The equivalence jobs of the configuration transfer (`make equiv-pwe_config_sync`) compare it with release 1.0's RTL, which the
   commit-record mend changes on purpose, so that job no longer proves equal.
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
