@@ -8,6 +8,10 @@ open-writeback register, the replay buffer, the prefetcher and the fill register
 counter is used twice for a block under one key. Memory and the cache never hold a counter below one already used, no line is valid
 in both ways, no increment is lost, order is kept and nothing deadlocks.
 
+Both models follow the two-engine build, with two fill registers and a prefetcher that walks only the writeback queue. At three and
+four engines the counter cache has four fill registers and also fetches the counter line of each new metadata line ahead, which the
+models leave out. Those builds are checked by the bench at three and four engines only.
+
 Running the models
 ------------------
 
