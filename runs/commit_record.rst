@@ -126,3 +126,43 @@ on its own in the main checkout (``--only lock``).
 
 A from-scratch ``make signoff`` of main, from synthesis to the sign-off in one build folder, has not finished yet, so the claim that
 the committed files rebuild this layout rests on the stage hashes and on the earlier runs' repeatability on this machine.
+
+Counter prefetch of the metadata lines at four engines
+------------------------------------------------------
+
+``make bench-engines4`` on the RTL of ba07196 measured 3.158 cycles per sector on the one-sector-per-block surface, 12.6 against the
+limit of 12, with three fill registers. A probe in a copy of the counter cache at four engines counted 17 counter misses of metadata
+blocks in the 8,084 measured cycles, which held the pipeline in ``MISS`` and ``WAIT_FILL`` for 876 cycles. The prefetcher walks only
+the writeback queue, and a metadata line's block never stands in it, so those misses were never fetched ahead. A fourth fill register
+alone had given 3.163.
+
+At three and four engines the metadata assembly now gives the counter cache the block of each new line on its request lines while no
+request is offered, and the prefetcher takes it ahead of the queue. With the hint and three fill registers the surface ran at 3.049,
+because the metadata line's fill held a register that the data lines needed, so the package adds one register at three and four
+engines. At two engines ``META_PREFETCH`` is 0 and synthesis wrote a netlist byte-identical to the one before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build, one sector per block
+     - Before
+     - Hint, three registers
+     - Hint, four registers
+   * - two engines
+     - 5.832 (11.7)
+     -
+     - 5.832 (11.7), unchanged
+   * - three engines
+     - 3.970 (11.9)
+     -
+     - 3.729 (11.2)
+   * - four engines
+     - 3.158 (12.6)
+     - 3.049 (12.2)
+     - 2.848 (11.4)
+
+Figures are cycles per sector, times engines in parentheses. In the final four-engine run the 17 metadata misses spend 67 cycles
+in ``MISS`` and ``WAIT_FILL`` and the 256 data misses 308, of 7,291 measured cycles. The incompressible surfaces stayed at 3.680 and
+2.764, and the hit latency at 5. The hint comes about 48 cycles ahead on this surface, short of the 52-cycle fill, which is the
+remaining wait. The Murphi models and the read-limit proof were not run on the three- and four-engine builds, which rest on the
+bench.
