@@ -166,3 +166,22 @@ in ``MISS`` and ``WAIT_FILL`` and the 256 data misses 308, of 7,291 measured cyc
 2.764, and the hit latency at 5. The hint comes about 48 cycles ahead on this surface, short of the 52-cycle fill, which is the
 remaining wait. The Murphi models and the read-limit proof were not run on the three- and four-engine builds, which rest on the
 bench.
+
+Sign-off of 1005713
+-------------------
+
+The metadata prefetch changed the RTL after the sign-off of ba07196, but at two engines synthesis of 1005713 wrote the same netlist,
+byte for byte, as a synthesis of ba07196's RTL. The sign-off was therefore run again on the final database of ba07196 with the RTL
+of 1005713, first in the build checkout (``signoff run signoff/pwe.toml -j 7 --record``: SIGNOFF PASS, 27 passed, the recorded
+figures unchanged) and then with ``--release`` in a checkout beside the specification's lock, each in an output folder of its own:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 306 s
+   PASS  mutants      2 of 2 items passed, 2311 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The equivalence group compares the RTL with the layout's netlist, so it holds the layout to the new RTL. Coverage (98.8% of lines,
+98.3% of branches) and mutants (29 of 30, 20 of 20 in control, survivor 22) gave the same figures as at ba07196. The project's own
+checks on the layout were not run again, since the layout did not change.

@@ -70,8 +70,10 @@ Main's layout is signed off: `make signoff SIGNOFF_ARGS="-j 12 --record"` of ba0
 and every project check on the final layout passed (runs/signoff.csv; runs/commit_record.rst, "Sign-off of ba07196"). That run took
 the stages up to the routed repair from the run of 3b4e9ad in the same build folder, whose inputs had the same content, and added
 the closing stage (`make eco-close`), which buffers the `scan_en` and `scan_mode` ports and sizes 14 slow buffers on the last
-setup paths. A from-scratch run of main in an empty build folder has not yet finished. The sign-off's lock check, which needs the
-specification's lock beside the checkout, passed in a run of its own. The `--release` run has not been made on this layout.
+setup paths. The metadata prefetch at three and four engines came after it and leaves the two-engine netlist as it was, byte for
+byte, so `signoff run signoff/pwe.toml --release` of 1005713 on the same layout, in an output folder of its own, signed off main's
+RTL on it: SIGNOFF PASS, 29 passed (lock and record included), with the equivalence of that RTL and the layout's netlist among
+them (runs/commit_record.rst, "Sign-off of 1005713"). A from-scratch run of main in an empty build folder has not yet finished.
 
 | Stage | Run of 3b4e9ad, then the closing stage of ba07196 |
 |---|---|
@@ -119,7 +121,7 @@ are the sign-off's own bench at two engines.
 | Router markers | none | none | met |
 | DRC | no class beyond a stock block's | none; the deck ran on 96 of the die's 480 windows, and 46,912 markers in 17 rules that stock blocks also break are not judged | met |
 | LVS | every pin on its net | passes (no LVS deck in the kit: metal and vias traced to the cells' pins) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, lock passed on its own | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (ba07196); with `--release` at 1005713, 29 | met |
 
 ## Targets and results of release 1.0
 
@@ -206,9 +208,9 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* Main's layout: a from-scratch `make signoff` of main in an empty build folder, then the `--release` run, the views' hand-off
-  and the pin order (`make pin-order`) on it. The sign-off of ba07196 reused the stages of the run of 3b4e9ad up to the routed
-  repair. Setup at SS passes by 6.5 ps and FF hold by 3.7 ps, so a later ECO has little room.
+* Main's layout: a from-scratch `make signoff` of main in an empty build folder. The sign-off of ba07196 reused the stages of the
+  run of 3b4e9ad up to the routed repair, and the release run of 1005713 signed off that layout. `make pin-order` on it wrote
+  doc/pin_order.rst unchanged. Setup at SS passes by 6.5 ps and FF hold by 3.7 ps, so a later ECO has little room.
 * Placement's `buffer_ports` still leaves the `scan_en` and `scan_mode` ports unbuffered, since the flow's constraints hold them by
   case analysis. The closing stage buffers them after the route, which costs its own incremental route (36 minutes in the run of
   ba07196). Buffering them in flow/place.tcl with `insert_buffer` would move that work ahead of the route, and needs a new layout.
