@@ -185,3 +185,17 @@ figures unchanged) and then with ``--release`` in a checkout beside the specific
 The equivalence group compares the RTL with the layout's netlist, so it holds the layout to the new RTL. Coverage (98.8% of lines,
 98.3% of branches) and mutants (29 of 30, 20 of 20 in control, survivor 22) gave the same figures as at ba07196. The project's own
 checks on the layout were not run again, since the layout did not change.
+
+From-scratch run of 9e88167
+---------------------------
+
+A ``make signoff`` of 9e88167 in an empty build folder, whose synthesis wrote the same netlist as that of 1005713, reached global route
+with the figures of the run of 3b4e9ad (-61.5 ps before repair and -24.5 ps after, hold +4.2 ps). Its detailed route was killed by
+the kernel at 90% of the first iteration, with 27.5 GB in use, while the release sign-off of 1005713 ran beside it:
+
+.. code-block:: text
+
+   Out of memory: Killed process (openroad.bin) total-vm:29317540kB, anon-rss:28457496kB
+
+A detailed route must have the machine's memory to itself. The run was started again from detailed routing and had not finished
+when this record was written.

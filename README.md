@@ -208,7 +208,9 @@ strips", the sections on the second release run, and "Port-register skew at its 
 
 Open, in the order in which they should be taken:
 
-* Main's layout: a from-scratch `make signoff` of main in an empty build folder. The sign-off of ba07196 reused the stages of the
+* Main's layout: a from-scratch `make signoff` of main in an empty build folder. The first one, of 9e88167 (the same netlist as
+  the head), was killed by the kernel for memory in detailed routing while a sign-off ran beside it; its stages up to global route
+  gave the flow figures of the run of 3b4e9ad (-61.5 ps before repair, -24.5 ps after). The sign-off of ba07196 reused the stages of the
   run of 3b4e9ad up to the routed repair, and the release run of 1005713 signed off that layout. `make pin-order` on it wrote
   doc/pin_order.rst unchanged. Setup at SS passes by 6.5 ps and FF hold by 3.7 ps, so a later ECO has little room.
 * Placement's `buffer_ports` still leaves the `scan_en` and `scan_mode` ports unbuffered, since the flow's constraints hold them by
@@ -251,6 +253,9 @@ Open, in the order in which they should be taken:
   timing. Mutant 16 (an address bit of a tag macro inverted for every read and write) is set aside by the sign-off's rule.
 * The read-limit proof and the two Murphi models cover the two-engine build only. The three- and four-engine builds, with four fill
   registers and the metadata lines' counter lines fetched ahead, rest on `make bench-engines3` and `make bench-engines4`.
+  The metadata hint shares the metadata assembly's request lines while `req_valid` is low, so any later use of those lines outside
+  a request must leave them to it. The prefetcher's state machine is written once for each value of `META_PREFETCH`, so that the
+  two-engine netlist stays as it was, and a change to it must be made in both.
 * The equivalence jobs of the configuration transfer (`make equiv-pwe_config_sync`) compare it with release 1.0's RTL, which the
   commit-record mend changes on purpose, so that job no longer proves equal.
 * `clk` and `rst_n` sit in the middle of the AXI pin span rather than the middle of the south edge, because the three south macros take
