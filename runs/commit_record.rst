@@ -197,5 +197,13 @@ the kernel at 90% of the first iteration, with 27.5 GB in use, while the release
 
    Out of memory: Killed process (openroad.bin) total-vm:29317540kB, anon-rss:28457496kB
 
-A detailed route must have the machine's memory to itself. The run was started again from detailed routing and had not finished
-when this record was written.
+A detailed route must have the machine's memory to itself. The run was started again from detailed routing. Its detailed route left
+1 violation, like that of 3b4e9ad, but the routed database differs from that run's, and the routed repair read:
+
+.. code-block:: text
+
+   Routed: worst setup slack -41.4 ps, TNS -92.8 ps, worst hold slack 0.2 ps, 8 slew and 0 capacitance violations
+   Rerouting 128 changed nets
+
+against -44.6 ps, TNS -157.5 ps, +0.3 ps and 12 slew pins in the run of 3b4e9ad. The run was still in the routed repair's incremental
+route when this record was written, so whether the closing stage closes it, and its sign-off, are not known.

@@ -100,3 +100,4 @@ commit_record_3b4e9ad_final_signoff_fail,final,-15.7,-29.1,3.7,,0,,commit_record
 commit_record_ba07196_closing_stage,eco-close,6.5,0.0,3.7,,0,,commit_record.rst
 commit_record_ba07196_signoff_pass,final,6.5,0.0,3.7,,0,12248.0,commit_record.rst
 from_scratch_9e88167_oom,route,-24.5,,4.2,,,,commit_record.rst
+from_scratch_9e88167_routed,route,-41.4,-92.8,0.2,,1,,commit_record.rst

@@ -210,7 +210,9 @@ Open, in the order in which they should be taken:
 
 * Main's layout: a from-scratch `make signoff` of main in an empty build folder. The first one, of 9e88167 (the same netlist as
   the head), was killed by the kernel for memory in detailed routing while a sign-off ran beside it; its stages up to global route
-  gave the flow figures of the run of 3b4e9ad (-61.5 ps before repair, -24.5 ps after). The sign-off of ba07196 reused the stages of the
+  gave the flow figures of the run of 3b4e9ad (-61.5 ps before repair, -24.5 ps after). Started again from detailed routing, it
+  read -41.4 ps (TNS -92.8 ps), hold +0.2 ps and 8 slew pins on the routed wires, a different layout from that run's, and had not
+  reached the closing stage or the sign-off when this was written. The sign-off of ba07196 reused the stages of the
   run of 3b4e9ad up to the routed repair, and the release run of 1005713 signed off that layout. `make pin-order` on it wrote
   doc/pin_order.rst unchanged. Setup at SS passes by 6.5 ps and FF hold by 3.7 ps, so a later ECO has little room.
 * Placement's `buffer_ports` still leaves the `scan_en` and `scan_mode` ports unbuffered, since the flow's constraints hold them by
