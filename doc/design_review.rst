@@ -183,7 +183,8 @@ and alone with ``+test=prefetch +seed=21``, because the sign-off takes at most t
      - A cancelled read frees its register at once. At three and four engines the counter line of each new metadata line is fetched
        ahead, with one more fill register (design plan, "Counter prefetch"). Two engines leave it out, since their limit is 6 cycles
        per sector
-     - ``compressed`` at two engines, and ``make bench-engines3`` and ``make bench-engines4`` (3.729 and 2.848 cycles per sector)
+     - ``compressed`` at two engines, and ``make bench-engines3`` and ``make bench-engines4`` (3.729 and 2.848 cycles per sector;
+       ``meta_carry``, the same surface under a metadata base whose line index carries between byte groups, 3.731 and 2.855)
    * - M1
      - A commit that cancels the registers while the pipeline waits on a fill leaves the pipeline waiting
      - minor

@@ -246,6 +246,12 @@ Runs
        leaves the ring. The next sector must be encrypted under the key that ``STATUS`` shows applied, which must be K2, and K2 under
        a further ID must be refused.
      - commit record across a ring reset
+   * - ``test=meta_carry`` (``make bench-extra``, ``make bench-engines3``, ``make bench-engines4``)
+     - 2048 blocks of one sector in sequence with their metadata, as ``test=compressed`` measures them, under a metadata base
+       0x3fffc0 above the usual one, so that the block of every metadata line but the first carries out of the base's bits 13:6
+       and on through bits 21:14. Fails over the throughput limit, and on any line read that is neither the counter line of a
+       block of the surface or of its 128 metadata lines nor one of those metadata lines (prints ``stray_reads``).
+     - metadata lines' counter lines fetched ahead, metadata base not aligned to the line index's byte groups
 
 Counter fills ahead of the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +416,8 @@ sign-off does. Each log is ``build/tb/bench/NAME.log``. To repeat one run, give 
 place from ``$FLOW_HOME``. ``+test=prefetch +seed=21`` runs the counter prefetch review cases alone. They are not an entry of their own,
 because sign-off takes at most twelve runs and the bench has twelve, so they run at the end of ``test=model``.
 
-``test=ring_reset_commit`` is an entry of ``make bench`` but not of sign-off's list, so CI runs it alone with ``make bench-extra``.
+``test=ring_reset_commit`` and ``test=meta_carry`` are entries of ``make bench`` but not of sign-off's list, so CI runs them alone
+with ``make bench-extra``.
 
 The ring unit bench (``make unit-ring``, three seeds, in CI) sweeps a ring reset over an accepted commit at 40 quarter-cycle
 offsets, each of which must apply the commit with ``STATUS`` and the later refusals agreeing, and a core reset 300 ps after the core's
@@ -419,8 +426,9 @@ count as applied. Both sweeps failed on the configuration transfer before the me
 the core-reset cases at 3 and 13 of 16 phases).
 
 ``make bench-engines3`` and ``make bench-engines4`` build the bench on a copy of the package with ``ENGINES`` set to 3 or 4 and run
-``test=workload``, ``test=compressed`` and ``test=hit`` under the same limits. A miss listed in ``signoff/pending`` under
-``engines3`` or ``engines4`` is printed as open. Both builds meet the limit, and nothing is listed:
+``test=workload``, ``test=compressed``, ``test=meta_carry`` and ``test=hit`` under the same limits. A miss listed in
+``signoff/pending`` under ``engines3`` or ``engines4`` is printed as open. Both builds meet the limit, and nothing is listed
+(``make bench-engines3`` and ``make bench-engines4`` of the RTL of 57c3ca2 with the bench that added ``test=meta_carry``):
 
 .. list-table:: Bench at three and four engines
    :header-rows: 1
@@ -428,17 +436,28 @@ the core-reset cases at 3 and 13 of 16 phases).
    * - Build
      - Incompressible
      - One sector per block
+     - Metadata base carrying
      - Hit latency
    * - three engines
      - 3.680 (11.0)
      - 3.729 (11.2)
+     - 3.731 (11.2)
      - 5
    * - four engines
      - 2.764 (11.1)
      - 2.848 (11.4)
+     - 2.855 (11.4)
      - 5
 
-Figures are cycles per sector, with cycles per sector times engines in parentheses.
+Figures are cycles per sector, with cycles per sector times engines in parentheses. ``test=meta_carry`` read no stray line in
+either build (``stray_reads`` 0).
+
+``make bench-engines4-carry-negative`` (CI) builds the four-engine bench on a copy of the metadata assembly edited with
+``tests/cases/hint_carry_dropped.sed``, whose hint to the counter cache drops the carry between the byte groups of the metadata
+line's block (an OR made an AND), checks that one line changed, and expects ``test=meta_carry`` to fail with lines read that no
+block of the run uses. On the copy the run read 4 such counter lines, and the surface took 7.426 cycles per sector (29.7 against
+12), so it fails on both checks. The other runs commit the usual metadata base, whose bits 21:6 are zeros, so none of their hints
+carries between byte groups; only ``test=meta_carry`` at four engines was run on the copy.
 
 Runs that fail on the design as it stands are listed in ``signoff/pending`` with their figure.
 
@@ -500,6 +519,10 @@ On the RTL and bench of 8801e09 (gated rows, resolved queue of four, fill regist
 ``make bench`` passed all thirteen runs: ``cycles_per_sector`` 5.513 for the workload (8704 sectors in 47984 cycles) and 5.832 for
 the compressed surface (2560 sectors in 14929 cycles, 11.7 against 12), ``hit_latency_cycles`` 5, 11 of 12 commits completed across
 the ring resets of ``test=resets``, and 17 ring registers read back as written in ``test=commit``.
+
+On the RTL of 57c3ca2 with the bench that added ``test=meta_carry``, ``make bench`` passed all fourteen runs with the same figures
+for the workload (5.513) and the compressed surface (5.832), and ``cycles_per_sector`` 5.846 and ``stray_reads`` 0 for
+``test=meta_carry`` at two engines, where no hint is made.
 
 Sign-off takes the workload's figure as ``bench_cycles_per_sector`` and the larger of the two as ``bench_max_cycles_per_sector``, which
 the throughput limit uses. Both runs print ``FIGURE cycles_per_sector`` and ``FIGURE engines`` in that form. On a clean copy at

@@ -1,7 +1,7 @@
 # Top-level testbench at other engine counts
 
 ENGINES_BUILD := $(or $(BUILD),build)/tb/engines
-ENGINES_RUNS := "+test=workload" "+test=compressed" "+test=hit"
+ENGINES_RUNS := "+test=workload" "+test=compressed" "+test=meta_carry" "+test=hit"
 
 .PHONY: bench-engines3 bench-engines4
 
@@ -37,3 +37,28 @@ bench-engines3 bench-engines4: bench-engines%: $(ENGINES_BUILD)%/V$(BENCH_TOP)
 	elif [ -n "$$listed" ]; then \
 	  echo "bench-engines$*: every run passes, but signoff/pending lists engines$*"; exit 1; \
 	fi
+
+# Build the four-engine bench on a copy of the metadata assembly whose hint drops the carry between byte groups, and
+# expect test=meta_carry to fail on the lines that it reads for blocks outside the run
+CARRY_BAD_BUILD := $(or $(BUILD),build)/tb/engines4_hint_carry
+
+.PHONY: bench-engines4-carry-negative
+
+bench-engines4-carry-negative:
+	rm -rf $(CARRY_BAD_BUILD)
+	mkdir -p $(CARRY_BAD_BUILD)
+	sed 's/localparam int ENGINES = 2;/localparam int ENGINES = 4;/' rtl/pwe_pkg.sv > $(CARRY_BAD_BUILD)/pwe_pkg.sv
+	grep -q 'localparam int ENGINES = 4;' $(CARRY_BAD_BUILD)/pwe_pkg.sv
+	sed -f tests/cases/hint_carry_dropped.sed rtl/pwe_meta_assembly.sv > $(CARRY_BAD_BUILD)/pwe_meta_assembly.sv
+	test $$(diff rtl/pwe_meta_assembly.sv $(CARRY_BAD_BUILD)/pwe_meta_assembly.sv | grep -c '^>') -eq 1
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) --Mdir $(CARRY_BAD_BUILD) \
+	  $(CARRY_BAD_BUILD)/pwe_pkg.sv $(CARRY_BAD_BUILD)/pwe_meta_assembly.sv \
+	  $(filter-out rtl/pwe_pkg.sv rtl/pwe_meta_assembly.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_CELLS) $(BENCH_FILES)
+	@log=$(CARRY_BAD_BUILD)/meta_carry.log; \
+	$(CARRY_BAD_BUILD)/V$(BENCH_TOP) +test=meta_carry +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	grep '^FIGURE' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	echo "bench-engines4-carry-negative: $$last"; \
+	if [ "$$last" = "BENCH PASS" ]; then echo "bench-engines4-carry-negative: passed on the edited copy"; exit 1; fi; \
+	grep -q 'lines read that no block of the surface or of its metadata uses' $$log

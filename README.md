@@ -62,6 +62,9 @@ after a refusal in the core can record the refused commit as the last committed 
   and the metadata prefetch is left out, so the netlist of `make synth` is the same, byte for byte, as without it. The bench is
   built at three and four engines as well (`make bench-engines3`, `make bench-engines4`) and meets the limit on both surfaces,
   with 3.729 cycles per sector at three engines and 2.848 at four on the one-sector-per-block surface (11.2 and 11.4 against 12).
+  `test=meta_carry` repeats that surface under a metadata base whose line index carries between the hint adder's byte groups
+  (3.731 and 2.855) and fails on any line read that no block of the run uses; `make bench-engines4-carry-negative` shows it
+  failing on a copy whose hint drops those carries.
 
 These start placement at 10,322.8 um2 of cells after the scan swap, 45.9% of the free area (74,537 cells synthesized), in the run
 of 3b4e9ad below, so no `utilization` row is listed.
@@ -99,7 +102,7 @@ are the sign-off's own bench at two engines.
 | Counter-hit latency | at most 5 cycles | 5 | met |
 | Sustained throughput | cycles per sector x engines at most 12 | 5.513 x 2 = 11.0 (`test=workload`) | met |
 | Throughput, one sector per block | same limit | 5.832 x 2 = 11.7 (`test=compressed`) | met |
-| Throughput at three and four engines | same limit | one sector per block 3.729 x 3 = 11.2 and 2.848 x 4 = 11.4, incompressible 3.680 x 3 = 11.0 and 2.764 x 4 = 11.1 (`make bench-engines3`, `make bench-engines4`, RTL only) | met |
+| Throughput at three and four engines | same limit | one sector per block 3.729 x 3 = 11.2 and 2.848 x 4 = 11.4, the same with the metadata base carrying 3.731 x 3 = 11.2 and 2.855 x 4 = 11.4, incompressible 3.680 x 3 = 11.0 and 2.764 x 4 = 11.1 (`make bench-engines3`, `make bench-engines4`, RTL only) | met |
 | Bench | every run passes | 16 of 16 bench items in sign-off, and 24 of 24 on both netlists | met |
 | Coverage | 90% of lines and branches | 98.8% of lines, 98.3% of branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor 22) | met; survivor listed |
@@ -285,9 +288,10 @@ checks them.
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its thirteen runs, sign-off's twelve and `test=ring_reset_commit` (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
-| `make bench-extra` | the bench's runs outside sign-off's list of twelve (`test=ring_reset_commit`; in CI) |
-| `make bench-engines3`, `make bench-engines4` | the bench at three or four engines: both surfaces and the hit latency under the same limits, a miss listed in signoff/pending printed as open (in CI) |
+| `make bench` | builds the testbench with Verilator and runs its fourteen runs, sign-off's twelve, `test=ring_reset_commit` and `test=meta_carry` (`+test=prefetch +seed=21` runs the prefetch review cases alone) |
+| `make bench-extra` | the bench's runs outside sign-off's list of twelve (`test=ring_reset_commit`, `test=meta_carry`; in CI) |
+| `make bench-engines3`, `make bench-engines4` | the bench at three or four engines: both surfaces, the one-sector-per-block surface under a carrying metadata base (`test=meta_carry`) and the hit latency under the same limits, a miss listed in signoff/pending printed as open (in CI) |
+| `make bench-engines4-carry-negative` | `test=meta_carry` at four engines on a copy of the metadata assembly whose counter cache hint drops the carry between byte groups, which must fail (in CI) |
 | `make unit-cc-halt-negative` | the counter cache unit bench's fill-error case on a copy whose halt leaves a waiting fill standing, which must fail on every seed (in CI) |
 | `make unit` targets (`unit-cc`, `unit-ks`, `unit-ingress`, `unit-meta`, `unit-writeout`, `unit-ring`, `unit-control`) | unit benches |
 | `python3 scripts/guide_map.py GUIDES [TILE_UM]` | maps the routing demand of a guide file (OpenROAD's `write_guides` after `global_route`) in tiles, as runs/closure.rst quotes it |
